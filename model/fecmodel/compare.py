@@ -14,6 +14,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from .code import ROW, T_VALUES, encode_block, info_columns, parity_of_words
+from .codewords import CodewordCount, check_channel
 from .frame import (ALIGNMENT_WORD, HEADER_BITS, ROWS, STATUS_FLUSH, STATUS_REFUSED, Prbs31,
                     bits_to_int, crc32, header_bits, header_row, int_to_bits, parse_header,
                     payload_columns)
@@ -501,6 +502,7 @@ class SegmentResult:
     mismatch_count: int = 0
     test_bits: int = 0
     notes: list = field(default_factory=list)
+    codewords: list = field(default_factory=list)
 
 
 @dataclass
@@ -514,7 +516,8 @@ class PayloadCount:
 
 class SegmentCheck:
 
-    def __init__(self, number, segment, matchers, max_t, errors, lane_tests=(), stretches=None):
+    def __init__(self, number, segment, matchers, max_t, errors, lane_tests=(), stretches=None,
+                 codewords=True):
         self.number = number
         self.segment = segment
         self.matchers = matchers
@@ -524,6 +527,7 @@ class SegmentCheck:
         self.lane_tests = lane_tests
         # (first slot, end slot) or None per lane test, found by a trial run
         self.stretches = stretches
+        self.codewords = codewords
         self.result = SegmentResult(number, segment.cycles)
 
     def run(self):
@@ -672,6 +676,8 @@ class SegmentCheck:
         for c in range(CHANNELS):
             ChannelWalk(self, c, rows, seen, full, coded, determined, on_all_lanes).run()
         self.result.rows_determined = int(determined.sum())
+        if self.codewords:
+            self._check_codewords(rows, seen, on_all_lanes)
 
         slot_expected = interleave(coded, slots)
         lanes = np.arange(LANES)[:, None]
@@ -680,6 +686,31 @@ class SegmentCheck:
         use = (n < 0) | determined[np.clip(n, 0, None)]
         slot_mask = np.repeat(use, SEGMENT, axis=1)
         return slot_expected, slot_mask
+
+    def _check_codewords(self, rows, seen, on_all_lanes):
+        """Every word seen whole on the line against the generator its block header names."""
+        for c in range(CHANNELS):
+            rates = [self._block_rate(rows, seen, on_all_lanes, c, k)
+                     for k in range(-(-(len(rows) - c) // SLOTS_PER_BLOCK))]
+            count, problems = check_channel(rows, seen, c, rates, f"segment {self.number} channel {c}")
+            self.result.codewords.append(count)
+            self.errors.extend(problems)
+
+    def _block_rate(self, rows, seen, on_all_lanes, channel, k):
+        """t from the header of block k, or None if the header cannot be read."""
+        n0 = SLOTS_PER_BLOCK * k + channel
+        if seen[n0, :HEADER_SEGMENTS].all():
+            header = parse_header(rows[n0])
+            if not header.crc_ok:
+                return None
+        elif on_all_lanes[n0]:
+            bits = recover_header(rows[n0], seen[n0], channel, k)
+            if bits is None:
+                return None
+            header = parse_header(bits)
+        else:
+            return None
+        return header.t if header.t in T_VALUES else None
 
     def _list_mismatches(self, expected, wrong):
         lane_bits = self.segment.lane_bits
@@ -1018,19 +1049,21 @@ def _trial(number, segment, matchers, max_t, lane_tests):
         return None
     trials = [LaneTest(t.lane, t.pattern, t.invert, t.first_cycle, t.last_cycle) for t in lane_tests]
     SegmentCheck(number, segment, [m.probe_copy() for m in matchers], max_t, [],
-                 lane_tests=trials).run()
+                 lane_tests=trials, codewords=False).run()
     found = [(s.first_slot, s.end_slot) if s else None
              for s in (t.stretches[0] if t.stretches else None for t in trials)]
     return found if any(found) else None
 
 
 def compare(line_path, cell_path, max_t=4, min_training=0, lane_tests=(),
-            payload_errors=None, lane_errors=None):
+            payload_errors=None, lane_errors=None, straddles=()):
     """Returns (segment results, matchers, errors).
 
     lane_tests: LaneTest windows, whose stretches are filled in.
     payload_errors, lane_errors: injected errors expected per channel or
     lane, zero where not given.
+    straddles: (old t, new t) changes of which at least one straddling
+    word must have been checked on some channel.
     """
     segments = read_line_file(line_path)
     sent = read_cell_file(cell_path)
@@ -1063,7 +1096,24 @@ def compare(line_path, cell_path, max_t=4, min_training=0, lane_tests=(),
         wanted = lane_errors.get(lane, 0)
         if found != wanted:
             checks.append(f"lane {lane}: {found} lane test error(s) found, {wanted} expected")
+    checked = Counter()
+    for r in results:
+        for count in r.codewords:
+            checked.update(count.straddling)
+    for old, new in straddles:
+        if not checked[(old, new)]:
+            checks.append(f"no word straddling the change from t = {old} to t = {new} was seen whole "
+                          f"and checked on any channel")
     return results, matchers, checks + errors
+
+
+def codeword_counts(results):
+    """Per channel, the codeword counts of every line start added up."""
+    totals = [CodewordCount() for _ in range(CHANNELS)]
+    for r in results:
+        for total, count in zip(totals, r.codewords):
+            total.add(count)
+    return totals
 
 
 def summary(results, matchers, errors, seconds, lane_tests=()):
@@ -1084,6 +1134,8 @@ def summary(results, matchers, errors, seconds, lane_tests=()):
                      f"gaps {len(m.gaps)} (line start {kinds['line start']}, flush {kinds['flush']}, "
                      f"past the last header {kinds['unchecked']}, in partly seen rows "
                      f"{kinds['partly seen rows']}, unreported {kinds[None]})")
+    for c, count in enumerate(codeword_counts(results)):
+        lines.append(f"channel {c}: {count.describe()}")
     for m in matchers:
         p = m.payload
         if p.blocks:
@@ -1132,6 +1184,18 @@ def _expectation(count, what):
     return parse
 
 
+def _straddle(text):
+    old, colon, new = text.partition(":")
+    try:
+        old, new = int(old), int(new)
+    except ValueError:
+        old = new = None
+    if not colon or old not in T_VALUES or new not in T_VALUES or old == new:
+        raise argparse.ArgumentTypeError(f"{text!r} is not OLD:NEW with two different t of "
+                                         f"{', '.join(map(str, T_VALUES))}")
+    return old, new
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m fecmodel.compare")
     parser.add_argument("--line", required=True)
@@ -1151,13 +1215,17 @@ def main(argv=None):
     parser.add_argument("--expect-payload-errors", action="append", default=[], metavar="CHANNEL=N",
                         type=_expectation(CHANNELS, "channel"),
                         help="payload test errors that CHANNEL must show, 0 by default")
+    parser.add_argument("--expect-straddle", action="append", default=[], metavar="OLD:NEW",
+                        type=_straddle,
+                        help="fail unless some channel shows a whole word across a change from "
+                             "t = OLD to t = NEW, checked as a codeword")
     args = parser.parse_args(argv)
 
     began = time.time()
     try:
         results, matchers, errors = compare(args.line, args.cells, args.max_t, args.min_training,
                                             args.lane_test, dict(args.expect_payload_errors),
-                                            dict(args.expect_lane_errors))
+                                            dict(args.expect_lane_errors), args.expect_straddle)
     except (FormatError, OSError, UnicodeDecodeError) as error:
         print(f"compare: cannot read input: {error}", file=sys.stderr)
         if args.report:
