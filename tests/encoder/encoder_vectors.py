@@ -12,6 +12,12 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
 import spec_arithmetic as spec  # noqa: E402
 
+# rate changes each vector set must contain
+CHANGES = {
+    "t4": ((2, 3), (3, 4), (4, 2)),
+    "t5": ((2, 5), (5, 3), (3, 5), (5, 4), (4, 5), (5, 2)),
+}
+
 
 def read_blocks(path):
     """(t of each block, blocks (K, 256, 256)) from a 'block K t T' file."""
@@ -39,7 +45,7 @@ def hex_rows(block):
     return [f"{spec.bits_value(row):064x}" for row in block]
 
 
-def prepare(source, folder):
+def prepare(source, folder, name):
     rates, info = read_blocks(os.path.join(source, "encoder_input.hex"))
     coded_rates, coded = read_blocks(os.path.join(source, "encoder_output.hex"))
     if rates != coded_rates or len(info) != len(coded):
@@ -47,7 +53,7 @@ def prepare(source, folder):
     if len(rates) < 6:
         raise ValueError(f"only {len(rates)} blocks, at least 6 are needed")
     changes = [(a, b) for a, b in zip(rates, rates[1:]) if a != b]
-    for wanted in ((2, 3), (3, 4), (4, 2)):
+    for wanted in CHANGES[name]:
         if wanted not in changes:
             raise ValueError(f"no rate change {wanted[0]} -> {wanted[1]} in the vectors")
 
@@ -107,13 +113,14 @@ def main():
     prepare_parser = commands.add_parser("prepare")
     prepare_parser.add_argument("source")
     prepare_parser.add_argument("folder")
+    prepare_parser.add_argument("--set", dest="name", choices=sorted(CHANGES), default="t4")
     check_parser = commands.add_parser("check")
     check_parser.add_argument("folder")
     check_parser.add_argument("dump")
     args = parser.parse_args()
     try:
         if args.command == "prepare":
-            prepare(args.source, args.folder)
+            prepare(args.source, args.folder, args.name)
             return 0
         return 0 if check(args.folder, args.dump) else 1
     except (OSError, ValueError, IndexError) as error:

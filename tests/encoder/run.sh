@@ -34,46 +34,76 @@ mkdir -p "$build"
 build=$(cd "$build" && pwd)
 
 # vectors
-rm -rf "$build/model_vectors" "$build/vectors"
-PYTHONPATH=$root/model python3 -m fecmodel.vectors "$build/model_vectors" \
-    || fail "vector generation"
-blocks=$(python3 "$here/encoder_vectors.py" prepare "$build/model_vectors" "$build/vectors") \
-    || fail "vector preparation"
-echo "vectors: $blocks blocks"
-
-# build
-verilator --binary --timing --assert -Wno-fatal -j 3 \
-    --top-module tb_staircase_encoder -Mdir "$build/obj" -o simulation \
-    -I"$encoder" -y "$root/rtl/common" \
-    "$here/tb_staircase_encoder.sv" "$encoder"/*.sv \
-    > "$build/verilator.log" 2>&1 \
-    || { tail -n 30 "$build/verilator.log"; fail "verilator build"; }
-
-# runs
-failures=0
-for run in greedy:1 stall:1 stall:2 stall:3 random:4 random:5; do
-    mode=${run%%:*}
-    seed=${run##*:}
-    log=$build/$mode-$seed.log
-    dump=$build/$mode-$seed.rows
-    status=pass
-    timeout 900 "$build/obj/simulation" +vectors="$build/vectors" +blocks="$blocks" \
-        +mode="$mode" +seed="$seed" +dump="$dump" > "$log" 2>&1 || status=fail
-    grep -q '^TEST PASSED' "$log" || status=fail
-    if grep -q '%Error\|%Fatal\|Assertion failed' "$log"; then
-        status=fail
-    fi
-    if [ "$status" = pass ]; then
-        python3 "$here/encoder_vectors.py" check "$build/vectors" "$dump" >> "$log" 2>&1 \
-            || status=fail
-    fi
-    grep -E '^mode |rows not codewords' "$log" || true
-    if [ "$status" = fail ]; then
-        grep -E 'MISMATCH|CODEWORD|ERROR|%Error|%Fatal|Assertion|not codewords' "$log" | head -n 12 || true
-        failures=$((failures + 1))
-    fi
-    echo "$mode seed $seed: $status"
+declare -A blocks
+for set in t4 t5; do
+    rm -rf "$build/$set/model_vectors" "$build/$set/vectors"
+    mkdir -p "$build/$set"
+    PYTHONPATH=$root/model python3 -m fecmodel.vectors "$build/$set/model_vectors" --set "$set" \
+        || fail "$set vector generation"
+    blocks[$set]=$(python3 "$here/encoder_vectors.py" prepare "$build/$set/model_vectors" \
+                   "$build/$set/vectors" --set "$set") \
+        || fail "$set vector preparation"
+    echo "$set vectors: ${blocks[$set]} blocks"
 done
 
-[ "$failures" -eq 0 ] || fail "$failures of 6 runs failed"
+# builds without and with t = 5
+declare -A enable=([t4]=0 [t5]=1) builder
+for image in t4 t5; do
+    verilator --binary --timing --assert -Wno-fatal -j 3 \
+        --top-module tb_staircase_encoder -GENABLE_T5="${enable[$image]}" \
+        -Mdir "$build/$image/obj" -o simulation \
+        -I"$encoder" -y "$root/rtl/common" \
+        "$here/tb_staircase_encoder.sv" "$encoder"/*.sv \
+        > "$build/$image/verilator.log" 2>&1 &
+    builder[$image]=$!
+done
+
+# Both builds are waited for before failing, so that none is left running.
+broken=""
+for image in t4 t5; do
+    if ! wait "${builder[$image]}"; then
+        tail -n 30 "$build/$image/verilator.log"
+        broken="$broken ENABLE_T5=${enable[$image]}"
+    fi
+done
+[ -z "$broken" ] || fail "verilator build with$broken"
+
+# runs
+runs=0
+failures=0
+
+# The image with t = 5 also takes the t4 set, because it codes t = 2 to 4 through the g_5 engine.
+for pairing in t4:t4 t5:t5 t5:t4; do
+    image=${pairing%%:*}
+    set=${pairing##*:}
+    for run in greedy:1 stall:1 stall:2 stall:3 random:4 random:5; do
+        mode=${run%%:*}
+        seed=${run##*:}
+        log=$build/$image/$set-$mode-$seed.log
+        dump=$build/$image/$set-$mode-$seed.rows
+        status=pass
+        timeout 900 "$build/$image/obj/simulation" +vectors="$build/$set/vectors" \
+            +blocks="${blocks[$set]}" +mode="$mode" +seed="$seed" +dump="$dump" > "$log" 2>&1 \
+            || status=fail
+        grep -q '^TEST PASSED' "$log" || status=fail
+        grep -q "^mode $mode seed $seed t5 ${enable[$image]}:" "$log" \
+            || { echo "encoder not built with ENABLE_T5 = ${enable[$image]}"; status=fail; }
+        if grep -q '%Error\|%Fatal\|Assertion failed' "$log"; then
+            status=fail
+        fi
+        if [ "$status" = pass ]; then
+            python3 "$here/encoder_vectors.py" check "$build/$set/vectors" "$dump" >> "$log" 2>&1 \
+                || status=fail
+        fi
+        grep -E '^mode |rows not codewords' "$log" || true
+        if [ "$status" = fail ]; then
+            grep -E 'MISMATCH|CODEWORD|ERROR|%Error|%Fatal|Assertion|not codewords' "$log" | head -n 12 || true
+            failures=$((failures + 1))
+        fi
+        runs=$((runs + 1))
+        echo "ENABLE_T5=${enable[$image]} $set $mode seed $seed: $status"
+    done
+done
+
+[ "$failures" -eq 0 ] || fail "$failures of $runs runs failed"
 echo "run.sh: PASS"

@@ -5,7 +5,9 @@
 
 `timescale 1ns / 1ps
 
-module tb_staircase_encoder;
+module tb_staircase_encoder #(
+    parameter bit ENABLE_T5 = 1'b0
+);
 
     localparam int MAX_BLOCKS   = 32;
     localparam int ROWS         = 256;
@@ -53,7 +55,9 @@ module tb_staircase_encoder;
     logic         out_block_first;
     logic         out_ready;
 
-    staircase_encoder encoder (
+    staircase_encoder #(
+        .ENABLE_T5 (ENABLE_T5)
+    ) encoder (
         .clock           (clock),
         .reset           (reset),
         .word            (word),
@@ -359,8 +363,8 @@ module tb_staircase_encoder;
         if (dump_file != 0)
             $fclose(dump_file);
 
-        $display("mode %s seed %0d: %0d blocks, %0d beats, %0d bit mismatches, %0d bad codewords, %0d tag errors, %0d throughput failures, %0d cycles",
-                 mode, seed, blocks, beat_index, bit_errors, codeword_errors, errors,
+        $display("mode %s seed %0d t5 %0d: %0d blocks, %0d beats, %0d bit mismatches, %0d bad codewords, %0d tag errors, %0d throughput failures, %0d cycles",
+                 mode, seed, encoder.ENABLE_T5, blocks, beat_index, bit_errors, codeword_errors, errors,
                  throughput_errors, cycle);
         if (errors == 0 && bit_errors == 0 && codeword_errors == 0 && throughput_errors == 0) begin
             $display("TEST PASSED");
