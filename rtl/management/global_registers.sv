@@ -3,7 +3,9 @@
 // Identity, control, status and alarm registers
 // ============================================================================
 
-module global_registers (
+module global_registers #(
+    parameter bit ENABLE_T5 = 1'b1
+) (
     input  logic        clock,
     input  logic        reset,
 
@@ -40,7 +42,8 @@ module global_registers (
 );
 
     localparam logic [31:0] IDENTITY = 32'h4D424643;
-    localparam logic [31:0] VERSION  = 32'h00010100;
+    // minor version 2 accepts t = 5
+    localparam logic [31:0] VERSION  = ENABLE_T5 ? 32'h00010200 : 32'h00010100;
 
     localparam logic [7:0] ADDRESS_ID           = 8'h00;
     localparam logic [7:0] ADDRESS_VERSION      = 8'h04;

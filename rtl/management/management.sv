@@ -4,7 +4,8 @@
 // ============================================================================
 
 module management #(
-    parameter int TIMEOUT = 64
+    parameter int TIMEOUT   = 64,
+    parameter bit ENABLE_T5 = 1'b1
 ) (
     input  logic              management_clock,
     input  logic              management_reset,
@@ -220,7 +221,9 @@ module management #(
         .out   ({status_line_running, status_channel_up})
     );
 
-    global_registers global_page (
+    global_registers #(
+        .ENABLE_T5 (ENABLE_T5)
+    ) global_page (
         .clock                (management_clock),
         .reset                (management_reset),
         .access_valid         (global_valid),

@@ -3,7 +3,9 @@
 // Transmit FEC framer device top level
 // ============================================================================
 
-module mortarboard_top (
+module mortarboard_top #(
+    parameter bit ENABLE_T5 = 1'b1
+) (
     input  logic        client_clock,
     input  logic [15:0] client_data,
     output logic        credit,
@@ -266,7 +268,9 @@ module mortarboard_top (
     logic [3:0][2:0]  encoder_t;
     logic [3:0]       encoder_ready;
 
-    framer channel_framer (
+    framer #(
+        .ENABLE_T5 (ENABLE_T5)
+    ) channel_framer (
         .clock                   (core_clock),
         .reset                   (core_reset),
         .device_reset            (core_device_reset),
@@ -318,7 +322,9 @@ module mortarboard_top (
     logic [3:0]   coded_ready;
 
     for (genvar channel = 0; channel < 4; channel++) begin : g_channel
-        staircase_encoder encoder (
+        staircase_encoder #(
+            .ENABLE_T5 (ENABLE_T5)
+        ) encoder (
             .clock           (core_clock),
             .reset           (core_reset),
             .word            (encoder_word[channel]),
@@ -471,7 +477,9 @@ module mortarboard_top (
     // Management
     // ------------------------------------------------------------------------
 
-    management control (
+    management #(
+        .ENABLE_T5 (ENABLE_T5)
+    ) control (
         .management_clock               (management_clock),
         .management_reset               (management_reset),
         .core_clock                     (core_clock),

@@ -7,7 +7,8 @@
 
 module management_testbench;
 
-    parameter int SEED = 11;
+    parameter int SEED      = 11;
+    parameter bit ENABLE_T5 = 1'b1;
 
     // SPI host figures: 10 MHz, and the assumed pad and board delay of MISO
     localparam realtime SCLK_HALF     = 50.0;
@@ -142,7 +143,7 @@ module management_testbench;
     logic [31:0]       line_test_access_read_data = '0;
     logic              line_test_access_error = 1'b1;
 
-    management #(.TIMEOUT(64)) dut (.*);
+    management #(.TIMEOUT(64), .ENABLE_T5(ENABLE_T5)) dut (.*);
 
     // ------------------------------------------------------------------------
     // Check bookkeeping
@@ -293,7 +294,7 @@ module management_testbench;
             case (address[15:8])
                 8'h00: case (offset)
                     8'h00: begin value = 32'h4D424643; error = write; end
-                    8'h04: begin value = 32'h00010100; error = write; end
+                    8'h04: begin value = ENABLE_T5 ? 32'h00010200 : 32'h00010100; error = write; end
                     8'h08: begin value = model_scratch; if (write) model_scratch = merge(value, data, byte_enable); end
                     8'h0C: begin value = {29'b0, model_control};
                                  if (write) model_control = merge(value, data, byte_enable) & 32'h7; end
