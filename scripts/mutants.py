@@ -5,7 +5,9 @@
 # ============================================================================
 """Draw planted faults into a table, or run every fault in the table.
 
-mutants.py --draw N [--seed S]   append N new rows to tests/mutants.tsv
+mutants.py --draw N [--seed S] [--folder F] [--match REGEX]
+                                  append N new rows to tests/mutants.tsv,
+                                  drawn from lines that match REGEX
 mutants.py --build DIR            run each row's check on a mutated copy
 
 A row is caught when its check fails on the mutated copy. The run fails
@@ -87,11 +89,18 @@ def code_line(text):
     return stripped and not stripped.startswith(("//", "#", "`", "import", "module", "endmodule"))
 
 
-def draw(count, seed, only=None):
+def draw(count, seed, only=None, match=None):
     rng = random.Random(seed)
     rows = TABLE.read_text().splitlines()[1:] if TABLE.is_file() else []
     next_id = max((int(row.split("\t")[0]) for row in rows), default=0) + 1
+    drawn = {tuple(row.split("\t")[1:3]) for row in rows}
     files = candidates(only)
+    if match:
+        pattern = re.compile(match)
+        files = [path for path in files if any(code_line(text) and pattern.search(text)
+                                               for text in path.read_text().splitlines())]
+        if not files:
+            sys.exit(f"mutants.py: no code line matches {match}")
     added = 0
     while added < count:
         path = rng.choice(files)
@@ -99,10 +108,15 @@ def draw(count, seed, only=None):
         number = rng.randrange(len(lines))
         if not code_line(lines[number]):
             continue
+        if match and not pattern.search(lines[number]):
+            continue
+        if (str(path), str(number + 1)) in drawn:
+            continue
         for operator in OPERATORS:
             mutated = mutate(lines[number], operator, rng)
             if mutated is not None and mutated != lines[number]:
                 folder = next(key for key in CHECKS if str(path).startswith(key))
+                drawn.add((str(path), str(number + 1)))
                 rows.append("\t".join([str(next_id), str(path), str(number + 1), operator[0],
                                        lines[number].strip(), mutated.strip(), CHECKS[folder], ""]))
                 next_id += 1
@@ -204,10 +218,11 @@ def main():
     parser.add_argument("--draw", type=int)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--folder", help="draw only from this folder")
+    parser.add_argument("--match", help="draw only lines that match this regular expression")
     parser.add_argument("--build", default="build/mutants")
     arguments = parser.parse_args()
     if arguments.draw:
-        draw(arguments.draw, arguments.seed, arguments.folder)
+        draw(arguments.draw, arguments.seed, arguments.folder, arguments.match)
     else:
         run(arguments.build)
 
