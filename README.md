@@ -53,17 +53,17 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is not yet met. The release run of "Interface: ERRORS read lag
-and one-cycle write latency of the test pages" (4f18ac9), made from a clean
-clone with `scripts/release.sh`, is recorded in runs/release.md. Every check
-of that run passed except place and route: the client_word clock missed
-150 MHz on seeds 4 to 7. The test-page paths behind that miss were pipelined
-in "Client test pages: decode and read mux pipelined, response taken later"
-(23822e4), whose four seeds are run 10 of runs/pnr.md: seeds 6 and 7 meet
-every clock with hold and crossing delays checked, seeds 4 and 5 miss
-client_word (137.76 and 149.19 MHz). The committed seed is now 6. No release
-run has been made on that tree yet. Figures below name the run they come
-from.
+Release 1.0 is met. Its release run, made with `scripts/release.sh` from a
+clean clone of "Run 10: pipelined test pages close on seeds 6 and 7;
+committed seed 6" (e9b4503), passed every check: CI, the Murphi models, the
+release scenario set, line coverage, the gate-level smoke test, the
+four-state run, and place and route with every clock met, hold and crossing
+delays checked on the committed seed 6 and on seeds 7 and 8
+(runs/release.md).
+
+The second release, which adds t = 5 (rate 206/256) to every encoder and to
+the header, is under way on the commits after e9b4503 and has had no release
+run yet. Figures below name the run and commit they come from.
 
 ### Met
 
@@ -74,7 +74,8 @@ from.
 | Top-level testbench against the model | ci, restart and prbs scenarios, 217 checks, line compared lane by lane through rate changes, a client clock stop, core resets, a PLL losing lock and every test mode | runs/top_sim.md |
 | Rate state kept across restarts, PLL unlock and restart alarms | restart scenario: headers after a 10 us loss of the line reference show each channel's t, and a change in progress is announced again from block 0 | runs/top_sim.md |
 | Test unit: exactly N errors for N injections, no lock without a pattern | every checker and generator at the top level; tests/prbs for the lock and loss rules | runs/top_sim.md |
-| Release scenario set, line coverage, gate-level smoke, four-state run | 254 checks pass; 92.4% of RTL lines; 12 gate-level checks pass; 1,954 control signals known after reset | runs/release.md |
+| Every clock met on the committed seed and on another, hold too, all four reported | release run of e9b4503: seeds 6 (committed), 7 and 8 meet every clock with hold and crossing delays clean; seed 9 meets every clock with four hold violations of 37 ps | runs/release.md |
+| Release scenario set, line coverage, gate-level smoke, four-state run | release run of e9b4503: 254 checks pass; 92.4% of RTL lines; 12 gate-level checks pass; 1,954 control signals known after reset | runs/release.md |
 | Murphi models of the credit/flush protocol and the rate-change pipeline with restarts | no error; every cleared rule gives its counterexample | runs/murphi.md |
 | Every port has its pin and I/O standard | 43 ports checked against the device database | doc/pin_plan.rst |
 | Every clock crossing listed and synchronized | 84 crossing groups, none unsynchronized | doc/clocking.rst |
@@ -85,8 +86,7 @@ from.
 
 | Target | Best figure | Record |
 |---|---|---|
-| Every clock met on the committed seed and on another, hold too, in a release run | run 10 (23822e4, not a release run): seeds 6 (committed) and 7 meet every clock, hold and crossings clean; seeds 4 and 5 miss client_word at 137.76 and 149.19 MHz. Release run of 4f18ac9: only seed 9 of six closed | runs/pnr.md, runs 9 and 10 |
-| A release run from a clean clone that passes every check | 4f18ac9: 6 of 8 verdict items (all but the two place-and-route items) | runs/release.md |
+| Release 2.0: t = 5 closed again with a release run | not yet run | |
 
 Every open item is also in the known issues below.
 
@@ -94,14 +94,14 @@ Every open item is also in the known issues below.
 
 | Issue | Reason |
 |---|---|
-| Release 1.0 is not met: the release run of 4f18ac9 missed client_word on seeds 4 to 7, and the pipelined tree (23822e4) closes on seeds 6 and 7 only, with 2 to 5% of client margin, and has had no release run | The test-page decode and read mux were the worst client paths of the release netlist; after pipelining them, the client reset's fan-out and the client page's read mux limit seeds 4 and 5 |
+| The client_word and line_word clocks of release 1.0 keep 0.4 to 5% of margin, and seeds 4 and 5 of its netlist miss client_word (137.76 and 149.19 MHz, run 10) | The client reset's fan-out and the client status page's read mux limit those seeds |
 | The core clock keeps little margin on some seeds (89.39 to 107.61 MHz across runs 8 and 9) | An encoder's ready crosses the device into the framer's step and through the ingress gearbox, eleven LUT levels; not restructured |
 | Out-of-context client (169.5 MHz with the test unit) and line (163-168 MHz) clocks miss the 200 MHz target that leaves a third of margin | Routing makes up 70 to 80% of the critical paths; the bank RAMs have no output register |
 | The test unit uses about 6,000 LUTs against the 2,500 estimated (client side about 3,500, framer and line about 2,300) | Sixteen lane checkers, four 16-bit payload checkers and 32-bit saturating counts per checker; the estimate was exceeded and not traded against the specification |
 | A management reset restarts the core and the line, while the specification says other domains keep running | The line start sequencer runs on the management reset |
 | If a domain reset asserts just after the domain has answered an access, the host can get a normal reply carrying reset data instead of FE | The register crossing judges the reset only before the answer |
 | A client clock gap shorter than the 1 us detector, placed mid-cell, can corrupt up to one bit per lane without an alarm | Cells carry no data check, and the DELAYF holds one sample across the gap |
-| nextpnr reports no hold slack, and on seed 7 of the release netlist the SDF check finds four violations of 37 ps at the write address of a distributed RAM of the client error counts | Hold is bounded from the routed SDF by scripts/hold_check.py with an assumed 300 ps clock skew; the write address comes straight from a flop in the next slice |
+| nextpnr reports no hold slack, and on seed 7 of the 4f18ac9 netlist and seed 9 of the release 1.0 netlist the SDF check finds four violations of 37 ps at the write address of a distributed RAM of the client error counts | Hold is bounded from the routed SDF by scripts/hold_check.py with an assumed 300 ps clock skew; the write address comes straight from a flop in the next slice |
 | The HSIO figures of the I/O budget are assumed | The data sheet's External Switching Characteristics table was not found in the documentation available; doc/io_budget.rst marks each figure with its source |
 | The payload checkers need cell words at least 8 client cycles apart, which the write spacing meets with no margin | Asserted in simulation only |
 | A lane-test flush asked for while another flush is requested but not retired is merged with it, so FLUSH_COUNT rises by one | Both use the one flush request of the channel |

@@ -1,6 +1,44 @@
 # Release checks
 
-## Release run of 4f18ac9
+## Release 1.0: release run of e9b4503
+
+`scripts/release.sh` was run once end to end from a clean clone of "Run 10:
+pipelined test pages close on seeds 6 and 7; committed seed 6"
+(e9b45035f5d234722e5edf80bcefb04bc0721eb4), with the installs of `.ci/run`
+and the committed seed 6. It took 3,431 s on a machine shared with six more
+place-and-route runs and unit simulations, so the times are long. Every
+verdict item passed.
+
+| Check | Result | Time |
+|---|---|---|
+| CI checks (`make -k -j4 test`) | 15 passed, 0 failed | synth 468 s, mutants 811 s, top 420 s |
+| Murphi models | both complete with no error (credit_flush 4,887,728 states, rate_change 427,896 states); all eight cleared rules give their counterexample | 243 s |
+| Release scenario set (release, restart and prbs from a random start state) | 254 passed, 0 failed; the three line compares pass | 542 s |
+| Line coverage, ci and release sets merged | 92.4% of RTL lines (1,917 of 2,074) | 1,054 s |
+| Gate-level smoke on the synthesized netlist | 12 passed, 0 failed (28 headers, 104 cells compared) | 546 s |
+| Four-state run after reset (Icarus) | 1,954 passed, 0 failed (5 outputs, 1,949 control signals) | 309 s |
+| Place and route, seeds 6 to 9, with pack, crossing delays and hold | every clock met on all four seeds; every seed packed; crossing delays within bounds; hold clean on seeds 6 to 8, four violations of 37 ps on seed 9 | 983 to 1,143 s |
+| Verdict (`scripts/release_verdict.py`) | 8 of 8 passed: the committed seed 6 and seeds 7 and 8 meet every check | 3,431 s in all |
+
+The four seeds, in MHz against targets of 150 (client_word and line_word),
+90 (core) and 50 (management), are listed below.
+
+| Seed | client_word | core | line_word | management | Hold (61,078 checks) |
+|---|---|---|---|---|---|
+| 6 (committed) | 153.16 | 100.72 | 150.72 | 126.61 | clean, worst slack 59 ps |
+| 7 | 157.13 | 103.35 | 162.84 | 145.71 | clean, worst slack 59 ps |
+| 8 | 150.67 | 97.13 | 169.58 | 148.59 | clean, worst slack 59 ps |
+| 9 | 157.26 | 104.06 | 152.53 | 137.10 | 4 violations, worst slack -37 ps |
+
+Seeds 6 and 7 reproduce run 10 of runs/pnr.md to the last digit, and the
+placement of seed 6 is byte for byte runs/placement_run10_seed6.png. The hold
+violations of seed 9 are the same four as on seed 7 of the run below: the
+write address of a distributed RAM of the client test registers' error
+counts, driven straight from a flop (arrival 680 ps, required 717 ps with the
+300 ps skew allowance that scripts/hold_check.py assumes). The line_word
+margin of the committed seed is 0.5%.
+
+## Release run of 4f18ac9 (failed)
 
 `scripts/release.sh` was run once end to end from a clean clone of
 "Interface: ERRORS read lag and one-cycle write latency of the test pages"
