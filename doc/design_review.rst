@@ -186,6 +186,58 @@ across restarts, before their RTL, are listed below.
      - The far end keeps lane alignment, slot count and block alignment from one line start to the next, as the specification now states.
      - tests/top prbs scenario, line compare through the lane test
 
+Cases worked through the plan of t = 5 in the second release, before its RTL,
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - major
+     - Because g_4 divides g_5, a block coded with g_5 but announced as t = 4 (a descriptor latched one block late at 5 -> 4) passes a far-end codeword check, so valid straddling rows alone prove nothing about a change out of a higher t.
+     - The far-end codeword check is kept beside the bit-exact compare, which finds parity in the payload columns of such a block.
+     - tests/model, late descriptor at 5 -> 4 and 5 -> 2 passes the codeword check and fails the compare; tests/encoder bit compare
+   * - F2
+     - major
+     - The planned sequences never make 5 -> 3, never decode 4 -> 5 at the far end and never request the current t at t = 5.
+     - The encoder's t = 5 vector set moves 2, 5, 3, 5, 4, 5, 2, the first set also runs on the t = 5 build, and the top-level scenario adds 5 -> 3, 4 -> 5 and 5 -> 5.
+     - tests/encoder; tests/top rate5 scenario with --expect-straddle for every change made
+   * - F3
+     - major
+     - A core reset while a channel counts down from 2 to 5, or a line PLL loss during 5 -> 2, is not tested, although a restart must keep the rate state and announce the change again.
+     - Both restarts are run mid-traffic during countdowns to and from 5, with RATE_STATUS read back and the headers after the restart checked.
+     - tests/top rate5 scenario
+   * - F4
+     - major
+     - The specification still refused t = 5 and gave the range 2 to 4, the capacity section predicted idle rows in proportion to the margin, and the VERSION row was not in the plan.
+     - Specification sections 2.1, 4.3 and 11.2 and the interface's VERSION row, rate rule and collision table were corrected.
+     - tests/framer (both builds, 5 refused without t = 5); tests/management (VERSION on both builds); tests/top rate5, no idle rows at t = 5
+   * - F5
+     - major
+     - The plan named only place and route for closing the image again, not the full-length rate run, coverage, gate-level smoke, four-state run and pack.
+     - The release run covers the t = 5 image with every release check, and the rate5 scenario runs 20 superblocks at t = 5 in the release set.
+     - scripts/release.sh, runs/release.md
+   * - F6
+     - minor
+     - With ENABLE_T5 = 0 a limit of 5 would pass t = 5 to an encoder that divides by g_4 only, and one VERSION on both builds leaves the host unable to tell whether 5 is accepted.
+     - The framer's limit is 4 + ENABLE_T5, and VERSION reads 0x00010200 with t = 5 and 0x00010100 without.
+     - tests/framer at ENABLE_T5 = 0 and 1; tests/management at both settings
+   * - F7
+     - minor
+     - Measuring ENABLE_T5 = 0 and 1 of new code could hide growth in logic that both settings share, and hand-picked fault lines break the draw rule.
+     - The before figures are the first-release RTL itself, and the t = 5 faults are drawn by scripts/mutants.py from the lines that match the t = 5 pattern.
+     - runs/t5_size.md; tests/mutants.tsv rows 17 to 22
+   * - F8
+     - minor
+     - Nothing checked 205 bits a row of payload test at the far end, or idle fill at t = 5 during a client loss.
+     - The rate5 scenario runs a payload test with injected errors and a client clock stop at t = 5.
+     - tests/top rate5 scenario
+
 2. Findings of the protocol models
 ==================================
 

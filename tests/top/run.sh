@@ -6,7 +6,7 @@
 
 set -u
 
-build=${1:?usage: run.sh BUILD_FOLDER [ci|release|restart|prbs]}
+build=${1:?usage: run.sh BUILD_FOLDER [ci|release|restart|prbs|rate5]}
 scenario=${2:-ci}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/top
@@ -29,12 +29,12 @@ finish() {
     exit $?
 }
 
-# The restart and test pattern scenarios run beside the main one.
+# The restart, test pattern and t = 5 scenarios run beside the main one.
 case $scenario in
-    ci)           runs=(ci restart prbs) ;;
-    release)      runs=(release restart prbs) ;;
-    restart|prbs) runs=("$scenario") ;;
-    *)            result arguments fail "scenario $scenario is not ci, release, restart or prbs"; finish ;;
+    ci)                 runs=(ci restart prbs rate5) ;;
+    release)            runs=(release restart prbs rate5) ;;
+    restart|prbs|rate5) runs=("$scenario") ;;
+    *)                  result arguments fail "scenario $scenario is not ci, release, restart, prbs or rate5"; finish ;;
 esac
 
 # ----------------------------------------------------------------------------
@@ -45,7 +45,7 @@ for tool in verilator python3 timeout; do
     command -v "$tool" > /dev/null || { result tools fail "$tool not found"; finish; }
 done
 for file in rtl/top/mortarboard_top.sv model/fecmodel/compare.py tests/top/tb_top.sv \
-            tests/top/restart_steps.svh tests/top/prbs_steps.svh \
+            tests/top/restart_steps.svh tests/top/prbs_steps.svh tests/top/rate5_steps.svh \
             tests/top/client_mapper.sv tests/top/line_receiver.sv tests/top/spi_host.sv \
             tests/top/components_tb.sv tests/cases/model_compare_line.txt tests/cases/model_compare_cells.txt; do
     [ -f "$root/$file" ] || { result sources fail "$file missing"; finish; }
@@ -187,12 +187,18 @@ record() {
     printf '%s %s %s\n' "$2" "$1" "${3:-}" >> "$build/$run.results"
 }
 
+# The release list runs the t = 5 scenario at full length.
 scenario_run() {
     local run=$1
     local limit=420
+    local length=()
     [ "$run" = release ] && limit=3600
+    if [ "$run" = rate5 ] && [ "$scenario" = release ]; then
+        limit=1200
+        length=(+full_length)
+    fi
     local log=$build/$run.log
-    simulate "$run" "$limit" +scenario="$run"
+    simulate "$run" "$limit" +scenario="$run" "${length[@]}"
     local status=$?
     grep -E '^(PHASE|CHECK)' "$log" | sed "s/^/  $run: /"
     while read -r word name verdict rest; do
@@ -246,7 +252,8 @@ planted_run() {
     fi
 }
 
-# Three simulations at a time, so the planted run follows the shortest one.
+# Four simulations at a time. The planted run follows the restart one, which
+# ends well before the main one.
 began=$(date +%s)
 jobs_started=()
 for run in "${runs[@]}"; do

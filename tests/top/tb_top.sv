@@ -538,6 +538,8 @@ module tb_top;
             restart_scenario();
         if (scenario == "prbs")
             prbs_scenario();
+        if (scenario == "rate5")
+            rate5_scenario();
 
         power_up();
         traffic("t2", 3.5, 1'b1);
@@ -625,5 +627,6 @@ module tb_top;
 
     `include "restart_steps.svh"
     `include "prbs_steps.svh"
+    `include "rate5_steps.svh"
 
 endmodule
