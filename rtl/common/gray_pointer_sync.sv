@@ -32,10 +32,11 @@ module gray_pointer_sync #(
         .out   (destination_gray)
     );
 
+    // Each bit is the parity of the Gray bits above it, written out in full
+    // so that synthesis builds trees rather than one chain down the word.
     always_comb begin
-        destination_value[WIDTH-1] = destination_gray[WIDTH-1];
-        for (int bit_index = WIDTH - 2; bit_index >= 0; bit_index--)
-            destination_value[bit_index] = destination_value[bit_index+1] ^ destination_gray[bit_index];
+        for (int bit_index = 0; bit_index < WIDTH; bit_index++)
+            destination_value[bit_index] = ^(destination_gray >> bit_index);
     end
 
 endmodule

@@ -4,6 +4,8 @@
 // ============================================================================
 
 module client_registers (
+    input  logic             clock,
+
     // register access
     input  logic             access_valid,
     input  logic             access_write,
@@ -31,21 +33,30 @@ module client_registers (
     assign lane    = access_address[5:2];
     assign channel = access_address[3:2];
 
+    logic [31:0] read_data;
+    logic        read_error;
+
     // every register here is read-only
     always_comb begin
-        access_read_data = '0;
-        access_error     = access_write;
+        read_data  = '0;
+        read_error = access_write;
         if (access_address[7:6] == 2'b00)
-            access_read_data = {lane_loss_count[lane], 2'b0, lane_slip_offset[lane], lane_tap[lane],
-                                lane_state[lane]};
+            read_data = {lane_loss_count[lane], 2'b0, lane_slip_offset[lane], lane_tap[lane], lane_state[lane]};
         else if (access_address[7:4] == 4'h4)
-            access_read_data = {7'b0, channel_up[channel], epoch[channel], cell_errors[channel]};
+            read_data = {7'b0, channel_up[channel], epoch[channel], cell_errors[channel]};
         else
-            access_error = 1'b1;
+            read_error = 1'b1;
         if (access_address[1:0] != 2'b00)
-            access_error = 1'b1;
-        if (access_error)
-            access_read_data = '0;
+            read_error = 1'b1;
+        if (read_error)
+            read_data = '0;
+    end
+
+    // The answer is registered, since the crossing takes it three cycles
+    // after the strobe and the lane mux would otherwise reach its capture flops.
+    always_ff @(posedge clock) begin
+        access_read_data <= read_data;
+        access_error     <= read_error;
     end
 
     // nothing here is writable, so the strobe and write fields go unused

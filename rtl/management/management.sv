@@ -377,7 +377,8 @@ module management #(
     logic        client_page_error;
 
     // The client test pages register their command, decode and read mux, so
-    // their read data is ready three client cycles after the strobe.
+    // their read data is ready three client cycles after the strobe. The
+    // status page registers its answer too.
     register_crossing #(
         .ADDRESS_WIDTH  (11),
         .TIMEOUT        (TIMEOUT),
@@ -417,6 +418,7 @@ module management #(
     assign client_access_error            = client_test_page ? client_test_access_error : client_page_error;
 
     client_registers client_page (
+        .clock              (client_clock),
         .access_valid       (client_access_valid && !client_test_page),
         .access_write       (client_access_write),
         .access_address     (client_access_address[7:0]),

@@ -246,7 +246,7 @@ module client_test_registers (
             visited     <= visiting;
             visit_valid <= 1'b1;
             zeroed      <= (zeroed & ~visited) | clear;
-            next_zeroed <= zeroed[visit_next] || |(clear & {visiting[BLOCKS-2:0], visiting[BLOCKS-1]});
+            next_zeroed <= |((zeroed | clear) & {visiting[BLOCKS-2:0], visiting[BLOCKS-1]});
         end
         visit_block   <= visit;
         visit_count   <= next_zeroed || visit_cleared ? 32'd0 : errors_memory[visit];
@@ -262,6 +262,16 @@ module client_test_registers (
     // Read mux
     // ------------------------------------------------------------------------
 
+    // The checkers are spread over the client region, so their status is
+    // taken into local flops first and read a cycle late.
+    logic [BLOCKS-1:0] active_seen;
+    logic [BLOCKS-1:0] locked_seen;
+
+    always_ff @(posedge clock) begin
+        active_seen <= active;
+        locked_seen <= locked;
+    end
+
     logic [4:0]  field;
     logic [4:0]  field_read;
     logic [31:0] errors_read;
@@ -275,7 +285,7 @@ module client_test_registers (
             if (read_select[b] && read_control)
                 field = field | {enable[b], 1'b0, invert[b], pattern[b]};
             if (read_select[b] && read_status)
-                field = field | {2'b0, lock_lost[b], locked[b], active[b]};
+                field = field | {2'b0, lock_lost[b], locked_seen[b], active_seen[b]};
         end
     end
 
