@@ -3,7 +3,7 @@
 Production image of the transmit FEC framer of a 10G metro transponder, on a
 Lattice LFE5U-85F (speed grade 8, CABGA756). Sixteen client LVDS lanes at
 600 Mb/s enter on the left edge, four rate-adaptive staircase-code channels
-(t = 2, 3 or 4 per channel) carry them in 256 x 256-bit blocks, a diagonal
+(t = 2, 3, 4 or 5 per channel) carry them in 256 x 256-bit blocks, a diagonal
 interleaver spreads every coded row over all lanes, and sixteen line LVDS lanes
 at 600 Mb/s leave on the right edge: 9.6 Gb/s of coded line that never pauses.
 A test unit generates and checks the ITU-T O.150 patterns on every client
@@ -69,9 +69,11 @@ run yet. Figures below name the run and commit they come from.
 
 | Target | Figure | Record |
 |---|---|---|
-| Bit-exact reference model and far-end decoder, with the test patterns | 215 model tests pass; D = 130 corrects a 256 UI all-lane burst at t = 2 | runs/model_ber.md, CI |
+| Bit-exact reference model and far-end decoder, with the test patterns | 232 model tests pass; D = 130 corrects a 256 UI all-lane burst at t = 2 and 3 and a 512 UI one at t = 4 and 5 | runs/model_ber.md, CI |
 | Full-size RTL of every unit, the test unit included, each with its testbench | 15 CI checks pass from a clean clone with an empty HOME in 19 min (machine shared with place and route) | CI |
-| Top-level testbench against the model | ci, restart and prbs scenarios, 217 checks, line compared lane by lane through rate changes, a client clock stop, core resets, a PLL losing lock and every test mode | runs/top_sim.md |
+| Top-level testbench against the model | ci, restart, prbs and rate5 scenarios, 355 checks, line compared lane by lane and every word seen whole decoded as a codeword, through rate changes, a client clock stop, core resets, a PLL losing lock and every test mode | runs/top_sim.md |
+| t = 5 in every encoder and in the header | encoder bench through 2->5->3->5->4->5->2; at the top level changes to and from 5 in every direction on different channels at once, each straddle decoded valid at the far end, sustained 1.915 Gb/s a channel at t = 5 with no idle rows | runs/top_sim.md |
+| t = 5 within a tenth of the encoder and framer | out of context: encoder +3.8% LUTs, +0.8% FFs; framer -1.6% LUTs, FFs unchanged; RAMs unchanged | runs/t5_size.md |
 | Rate state kept across restarts, PLL unlock and restart alarms | restart scenario: headers after a 10 us loss of the line reference show each channel's t, and a change in progress is announced again from block 0 | runs/top_sim.md |
 | Test unit: exactly N errors for N injections, no lock without a pattern | every checker and generator at the top level; tests/prbs for the lock and loss rules | runs/top_sim.md |
 | Every clock met on the committed seed and on another, hold too, all four reported | release run of e9b4503: seeds 6 (committed), 7 and 8 meet every clock with hold and crossing delays clean; seed 9 meets every clock with four hold violations of 37 ps | runs/release.md |
@@ -109,5 +111,7 @@ Every open item is also in the known issues below.
 | Exact-cycle register collisions (CLEAR with an error, LOCK_LOST set and cleared, two INJECTs) are tested in the unit testbenches only | The top-level SPI host cannot place an access on a given cycle of the client domain |
 | The drain fix for the ingress gearbox (a flush at t = 2 that could not read its cell's last word) was shown with 200 flushes in a scratch testbench that is not in the repository | tests/client and tests/top cover flushes at every t but not 200 in a row |
 | The testbench mapper drops its credit state on a missed alignment word, against mapper rule 3 | Model simplification; the RTL follows the rule |
-| Six of the fifteen planted faults drawn are equivalent, and row 9's line was rewritten, so it no longer applies | The constant operator often hits declaration widths; each row keeps its reason |
-| t = 5 (second release) is built behind a parameter and not enabled | Second release |
+| Nine of the twenty-one planted faults drawn are equivalent, and row 9's line was rewritten, so it no longer applies | The constant operator often hits declaration widths, and three of the six t = 5 draws widened tables past their last index read; each row keeps its reason |
+| The far-end codeword check cannot see a block coded with a larger t than its header names, because g_2 divides g_3, g_3 divides g_4 and g_4 divides g_5; the encoder bench's own codeword check has the same blind spot | Such a block is found only by the bit-exact comparisons (tests/model shows it for a late descriptor at 5 -> 4 and 5 -> 2) |
+| The line compare does not check header status bit 2 against the requests made | Only the rate5 scenario's own header check covers the refused bit |
+| The framer alone keeps about 7% of margin out of context at 120 MHz (131.35 MHz with t = 5), less than the third asked for | Its row sequencer's step ANDs the four channels' readiness into the next row's decision, eight LUT levels |

@@ -360,3 +360,68 @@ The committed seed is now 6, since seed 4 does not close this netlist, and
 all four seeds are reported above. The client clock keeps 2 to 5% of margin
 on the seeds that close. No release run was made on this tree.
 runs/placement_run10_seed6.png shows the placement of seed 6.
+
+## Run 11: t = 5 enabled
+
+Netlist of "t = 5 enabled in the device image, register map version 1.2"
+(b417c61), 42,227 TRELLIS_COMB and 31,742 FFs (release 1.0: 41,487), 136
+block RAMs as before, seeds 4 to 9 side by side beside the release 1.0 run.
+
+| Clock (MHz) | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 | Seed 9 | Target |
+|---|---|---|---|---|---|---|---|
+| client_word | 153.12 | 153.70 | 149.30 | 148.96 | 149.81 | 154.06 | 150 |
+| core | 96.40 | 95.21 | 100.68 | 99.31 | 100.58 | 97.97 | 90 |
+| line_word | 179.86 | 160.77 | 169.64 | 166.00 | 167.08 | 174.73 | 150 |
+| management | 131.68 | 140.11 | 136.46 | 122.13 | 146.80 | 149.45 | 50 |
+| Run time (s) | 1,549 | 1,034 | 988 | 1,441 | 1,251 | 1,163 | |
+
+The encoders' wider parity engine did not reach the worst paths. Seeds 4, 5
+and 9 meet every clock, and seeds 6 to 8 miss client_word by up to 0.7% on
+two paths of the client domain that the release 1.0 netlist already had. On
+seeds 7 and 8 a lane's tap setting runs through the status page's read mux,
+which was not registered, into the crossing's response register (six LUT
+levels). On seed 6 the error-count visitor looks up the next block's zeroed
+flag through a 5-bit adder and a 20-way mux (seven LUT levels):
+
+```
+Info:   clk-to-q  0.40  0.40 Source client.g_lane[13].receiver.tap_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  6.71 Source control.client_crossing.response_data_TRELLIS_FF_Q_2.DI
+Info: 1.48 ns logic, 5.23 ns routing
+```
+
+The status page now registers its answer, which the crossing takes three
+cycles after the strobe, and the visitor takes the zeroed flag with the
+one-hot visit vector instead of the adder (run 12).
+
+## Run 12: client status page registered, zeroed flag by one-hot
+
+The tree of run 11 with the two client changes, 42,313 TRELLIS_COMB and
+31,775 FFs, seeds 4 to 9.
+
+| Clock (MHz) | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 | Seed 9 | Target |
+|---|---|---|---|---|---|---|---|
+| client_word | 148.83 | 162.44 | 148.15 | 165.04 | 161.37 | 163.61 | 150 |
+| core | 99.97 | 102.40 | 91.84 | 94.92 | 85.40 | 92.23 | 90 |
+| line_word | 171.91 | 169.58 | 174.61 | 149.84 | 152.86 | 159.67 | 150 |
+| management | 150.65 | 144.43 | 134.50 | 144.49 | 137.93 | 139.70 | 50 |
+| Run time (s) | 1,075 | 1,312 | 1,007 | 936 | 798 | 860 | |
+
+client_word rose to 161 to 165 MHz on four seeds, and seeds 5 and 9 meet every
+clock. Three other causes now show. On seeds 4 and 6 the test registers' read
+of the CONTROL and STATUS fields gathers the lock and active bits straight
+from checkers spread over the client region (seven LUT levels, 5.1 ns of
+routing). On seed 7 the line side's Gray decode of the interleaver writer's
+count is a chain of nine LUTs, which misses line_word by 0.1%. On seed 8 the
+core path from an encoder's ready through the row sequencer's step into the
+ingress gearbox (eleven LUT levels, 9.9 ns of routing) misses the core clock:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_channel[1].encoder.ready_registered_TRELLIS_FF_Q.Q
+Info:      setup  0.00 11.71 Source client.g_channel[0].ingress.window[2]_TRELLIS_FF_Q_30.CE
+Info: 1.84 ns logic, 9.87 ns routing
+```
+
+The test registers now take the lock and active bits into local flops and
+read them a cycle late, and each bit of the Gray decode is written as the
+parity of the bits above it (run 13). The core path is the known issue of the
+README and was not restructured.

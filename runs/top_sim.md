@@ -68,3 +68,48 @@ countdown 0 after a restart instead of announcing the change again, the
 framer's payload-test state did not reach the ingress, so the generator never
 became active under traffic, and the test logic's reset copy in the client
 link had no power-up value, so a random start state ran it one cycle unreset.
+
+## t = 5 scenario
+
+The rate5 scenario runs beside ci, restart and prbs. On the working tree of
+"Top level: rate5 scenario, and the t = 5 review findings" (198c08c, with the
+client read and Gray decode changes that followed it in the tree), the ci set
+gave 355 checks passed and 0 failed in 5 min 33 s wall (build 120 s, the four
+scenarios in parallel, rate5 the longest at 190 s).
+
+| Step | What it drives | Checks |
+|---|---|---|
+| Mixed changes | channels to 2, 3, 5, 5, then 2 -> 5, 3 -> 5, 5 -> 4 and 5 -> 2 together | RATE_STATUS fields during each countdown and after it |
+| Refusals | T_NEXT = 6 on channel 0 and 1 on channel 3 | REFUSED on those channels only, t kept, ALARMS bit 5 and alarm_n, header status bit 2 in exactly one header |
+| Core reset | CONTROL core reset during 4 -> 5 and 2 -> 5 | rate state kept, one new line start, headers of blocks 0-5 announce the change again with countdown 4 |
+| Line PLL loss | line reference stopped for 10 us during 5 -> 2 on channel 3 | RATE_STATUS in the first cycle after the restart, ALARMS 0x3C0, RESTARTS core 1 and line 1, headers 5/2/4 to 2/2/0 |
+| More changes | 5 -> 3, 5 -> 5, 5 -> 4, 2 -> 5, then 3 -> 5 and 4 -> 5 | a request for the current t counts down and changes nothing |
+| Payload test | PRBS-23 inverted generator on channel 1 at t = 5, three injections | far end finds exactly 3 errors in 470,475 bits (9 blocks of 255 x 205) |
+| Client clock stop | all channels at t = 5 | idle rows only, at least 510 more idle rows a channel, retrain without a line restart, a flush on every channel |
+| Sustained t = 5 | mapper loaded, 3 superblocks (24 in the release set) | no idle rows, cell rate within 2% of 255 x 205 bits a block |
+
+The line compare ran with `--max-t 5`, `--expect-payload-errors 1=3` and one
+`--expect-straddle` for each of the seven changes made, over three line
+starts: 28,116,896 of 28,194,560 line bits compared (99.72%), none
+mismatched, and the far-end codeword check found every word seen whole valid.
+
+| Channel | Codewords checked | Invalid | Straddling words checked |
+|---|---|---|---|
+| 0 | 26,067 | 0 | 2->5: 256, 3->5: 256, 5->3: 256 |
+| 1 | 26,067 | 0 | 2->3: 256, 3->5: 256 |
+| 2 | 26,066 | 0 | 2->5: 256, 4->5: 512, 5->4: 512 |
+| 3 | 26,066 | 0 | 2->5: 768, 5->2: 512 |
+
+A release-style run of the scenario with `+full_length` (random start state,
+run directly rather than through run.sh) measured 767 to 768 cells a channel
+in 820.4 us of sustained t = 5, which is 1.9148 to 1.9173 Gb/s against the
+stated 1.9143 Gb/s. The 3-superblock window of the ci set reads about 1% high,
+because the FIFO refills inside it. Each new check family was seen to fail
+on a copy of the testbench with a fault switched on, and the compare failed
+on a wrong payload error count and on an --expect-straddle for a change that
+was not made.
+
+The countdown check polls until every channel matches, so a fault on one
+channel fails all four countdown checks. The compare does not check header
+status bit 2 against the requests, which only the testbench's header check
+does.
