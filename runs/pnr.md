@@ -425,3 +425,25 @@ The test registers now take the lock and active bits into local flops and
 read them a cycle late, and each bit of the Gray decode is written as the
 parity of the bits above it (run 13). The core path is the known issue of the
 README and was not restructured.
+
+## Run 13: status bits from local flops, Gray decode by parity
+
+Netlist of "Client read paths shortened: status page registered, local
+status flops" (f01b7f3), 42,279 TRELLIS_COMB and 31,815 FFs, seeds 4 to 9.
+Hold was checked on every seed with scripts/hold_check.py.
+
+| Clock (MHz) | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 | Seed 9 | Target |
+|---|---|---|---|---|---|---|---|
+| client_word | 158.81 | 164.45 | 156.62 | 164.31 | 157.88 | 159.90 | 150 |
+| core | 104.00 | 94.53 | 104.60 | 109.55 | 97.00 | 101.68 | 90 |
+| line_word | 156.47 | 145.88 | 167.56 | 151.86 | 174.83 | 162.21 | 150 |
+| management | 146.80 | 137.85 | 142.13 | 151.47 | 140.85 | 155.30 | 50 |
+| Hold, worst slack (ps) | 59 | 59 | 17 | 59 | 59 | 17 | 0 |
+| Run time (s) | 699 | 835 | 721 | 710 | 965 | 727 | |
+
+Five of six seeds meet every clock, and no seed has a hold violation in its
+61,362 checks. client_word now keeps 4 to 10% of margin on every seed. Seed 5
+misses line_word by 2.7% on the Gray decode of the interleaver writer's
+count, which synthesis still maps as a chain of nine LUTs although each bit
+is now written as the parity of the bits above it. The committed seed stays
+6, and seeds 7 to 9 also close, so the release run was started on this tree.

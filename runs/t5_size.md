@@ -2,7 +2,7 @@
 
 ## 1. Run
 
-The staircase encoder and the framer were each synthesized and placed and routed alone, once with ENABLE_T5 = 0 (before) and once with ENABLE_T5 = 1 (after). The tree measured is commit e9b4503, and the figures are those of the RTL at that commit. The encoder used `syn/encoder_ooc.sh <build folder> 1 [t5]` and the framer `syn/framer_ooc.sh <build folder> 1 [t5]`. The four runs were made side by side on seed 1.
+The staircase encoder and the framer were each synthesized and placed and routed alone, once with ENABLE_T5 = 0 (before) and once with ENABLE_T5 = 1 (after). The tree measured is commit e9b4503, and the figures are those of the RTL at that commit. The encoder and framer sources (with the two test register files the framer reads) did not change after it, so the ENABLE_T5 = 1 figures are also those of the second release. The encoder used `syn/encoder_ooc.sh <build folder> 1 [t5]` and the framer `syn/framer_ooc.sh <build folder> 1 [t5]`. The four runs were made side by side on seed 1.
 
 The tools were the same for all four runs.
 
