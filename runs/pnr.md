@@ -392,6 +392,7 @@ Info: 1.48 ns logic, 5.23 ns routing
 The status page now registers its answer, which the crossing takes three
 cycles after the strobe, and the visitor takes the zeroed flag with the
 one-hot visit vector instead of the adder (run 12).
+runs/placement_run11_seed4.png shows the placement of seed 4.
 
 ## Run 12: client status page registered, zeroed flag by one-hot
 
@@ -424,7 +425,8 @@ Info: 1.84 ns logic, 9.87 ns routing
 The test registers now take the lock and active bits into local flops and
 read them a cycle late, and each bit of the Gray decode is written as the
 parity of the bits above it (run 13). The core path is the known issue of the
-README and was not restructured.
+README and was not restructured. runs/placement_run12_seed5.png shows the
+placement of seed 5.
 
 ## Run 13: status bits from local flops, Gray decode by parity
 
@@ -447,3 +449,4 @@ misses line_word by 2.7% on the Gray decode of the interleaver writer's
 count, which synthesis still maps as a chain of nine LUTs although each bit
 is now written as the parity of the bits above it. The committed seed stays
 6, and seeds 7 to 9 also close, so the release run was started on this tree.
+runs/placement_run13_seed6.png shows the placement of the committed seed.
