@@ -220,7 +220,7 @@ are listed below.
    * - F5
      - major
      - The plan named only place and route for closing the image again, not the full-length rate run, coverage, gate-level smoke, four-state run and pack.
-     - The release run covers the t = 5 image with every release check, and the rate5 scenario runs 20 superblocks at t = 5 in the release set.
+     - The release run covers the t = 5 image with every release check, and the rate5 scenario runs 24 superblocks at t = 5 in the release set.
      - scripts/release.sh, runs/release.md
    * - F6
      - minor

@@ -95,7 +95,9 @@ TRELLIS_ECLKBUF  4       8
 ===============  ======  ======
 
 The block RAMs split as 96 for the encoders (24 each), 24 for the interleaver
-banks and 16 for the ingress FIFOs.
+banks and 16 for the ingress FIFOs. The release 2.0 netlist (run 13, seed 6)
+uses 42,279 TRELLIS_COMB, 31,815 TRELLIS_FF and 176 TRELLIS_RAMW, and the
+same counts as above of every other resource.
 
 4. I/O and clock resources
 ==========================
@@ -310,7 +312,9 @@ core clock met 90 MHz on every seed of run 5 with this freedom (99.29 to
 7. Placement picture
 ====================
 
-``runs/placement_seed4.png`` shows the placement of run 5 on seed 4. The
+``runs/placement_run13_seed6.png`` shows the release 2.0 placement on the
+committed seed 6, and ``runs/placement_seed4.png`` the placement of run 5 on
+seed 4 that sections 3, 4 and 6 describe. The
 post-route hook ``syn/dump_placement.py`` writes the location of every placed
 cell, and ``scripts/plot_placement.py`` draws it. Each tile is 7 by 7 pixels,
 with x to the right and row 0 at the top. A logic cell is one pixel in the
@@ -341,9 +345,9 @@ The items below are outside the floorplan or not checked by the flow.
   recorded and with the rows of its half. It does not judge whether the
   sites are good ones, and the route from each RAM to its serializer is read
   from the SDF by hand, not checked.
-* The pinned floorplan has been placed and routed on seed 4 only. Seeds 5 to
-  7 have not been run with it, and sections 3, 4, 6 and 7 still describe run
-  5.
+* Every run after run 5 and both release runs used the pinned floorplan, on
+  seeds 4 to 9, and the check found all 24 bank RAMs on their sites each
+  time. Sections 3, 4 and 6 still describe run 5.
 * The reason that the regions did not hold (section 5.3) was read from the
   nextpnr placer source, not traced inside a run, and the pinning relies on
   that behaviour of nextpnr-ecp5 0.11.1.
@@ -352,4 +356,4 @@ The items below are outside the floorplan or not checked by the flow.
 * The encoders, FIFOs and all logic move with the seed. Section 6 describes
   seed 4 only.
 * The placement dumps, ``pinned.txt`` and the routed SDFs that sections 5 and
-  6 were read from are not committed. Only the picture of run 5 is.
+  6 were read from are not committed. Only the pictures are.

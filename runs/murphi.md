@@ -75,7 +75,7 @@ rate_change was extended for the core restart. The model used to judge a request
 
 credit_flush covers one channel with a FIFO of 2 cells instead of 32. Credit windows of 3 to 32 cells behave in the same way, but effects of a deep FIFO (many cells abandoned in one flush, a credit window reopening in steps) are not seen. Epochs are modulo 4 instead of 256, and states in which a held epoch is three or more flushes behind the core's, or an epoch in flight two or more, are discarded. This leaves out a message that outlives two flushes, which cannot happen when messages take well under a microsecond and two flushes are at least one SPI frame or one client reset hold apart. Sequence numbers are modulo 4, which keeps the two cells that a window of 2 allows apart from the two before them. Granted counts are modulo 8, so a count that goes back by up to five is still seen as going back. At most one cell and one credit word are in flight. The four lanes of a channel act as one, so deskew and the loss of a single lane are not modelled apart from a whole lane group. The other channels' credit words and the alignment word are not modelled, except that a missed alignment word loses one credit word. Rule 2 of section 3.5 reacts to one report of an unaligned lane instead of two. No clock runs, so the four-cycle wait, T_cs and T_ct appear only as the rule guards described above. A cell is read in two steps without its data, partial rows and the row buffer are not modelled, and the client side's own overflow alarm is not modelled because the overflow assertion never fires.
 
-rate_change covers one channel with two rows per block and one core edge per row, so the eight cycles of a row and the t selection that is made a cycle ahead are not modelled. Row data, the header CRC, the far end and the other three channels are left out. The device reset appears only as the start state, with t = 2. t takes the values 2 to 5, where 5 stands for any value out of range. A header built before a core restart and lost in the pipeline is not rebuilt, so the model checks the header sequence as built and not as received at the far end. A core restart is one step, so a request that reaches the framer in the first cycle of the reset is not modelled. T_NEXT and REFUSED are held on the management side, and REFUSED is not checked.
+rate_change covers one channel with two rows per block and one core edge per row, so the eight cycles of a row and the t selection that is made a cycle ahead are not modelled. Row data, the header CRC, the far end and the other three channels are left out. The device reset appears only as the start state, with t = 2. t takes the values 2 to 5, where 5 stands for any value out of range. The second release accepts t = 5, and the model was not changed for it, because its rules treat every accepted t alike, so three accepted values and one refused value stand for the image's four accepted values and the refused ones. A header built before a core restart and lost in the pipeline is not rebuilt, so the model checks the header sequence as built and not as received at the far end. A core restart is one step, so a request that reaches the framer in the first cycle of the reset is not modelled. T_NEXT and REFUSED are held on the management side, and REFUSED is not checked.
 
 ## 6. Rules the passes depend on
 

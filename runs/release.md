@@ -1,5 +1,51 @@
 # Release checks
 
+## Release 2.0: release run of e46c6a8
+
+`scripts/release.sh` was run once end to end from a clean clone of "Runs 11
+and 12, the rate5 scenario record, README for t = 5"
+(e46c6a8c8f1174343b3023e1f55285c08de8dbd3), which builds t = 5 into every
+encoder and the header, with the installs of `.ci/run` and the committed
+seed 6. Its RTL is that of run 13 of runs/pnr.md. It took 3,197 s, and every
+verdict item passed.
+
+| Check | Result | Time |
+|---|---|---|
+| CI checks (`make -k -j4 test`) | 15 passed, 0 failed | synth 474 s, mutants 802 s, top 414 s |
+| Murphi models | both complete with no error (credit_flush 4,887,728 states, rate_change 427,896 states); all nine cleared rules give their counterexample | 219 s |
+| Release scenario set (release, restart, prbs and rate5 from a random start state) | 400 passed, 0 failed; the four line compares pass | 414 s |
+| Line coverage, ci and release sets merged | 92.7% of RTL lines (1,927 of 2,078) | 1,036 s |
+| Gate-level smoke on the synthesized netlist | 12 passed, 0 failed (28 headers, 104 cells compared) | 451 s |
+| Four-state run after reset (Icarus) | 1,955 passed, 0 failed (5 outputs, 1,950 control signals) | 259 s |
+| Place and route, seeds 6 to 9, with pack, crossing delays and hold | every clock met on all four seeds; every seed packed; the ten crossing pairs within bounds; hold clean on all four | 743 to 1,017 s |
+| Verdict (`scripts/release_verdict.py`) | 8 of 8 passed: the committed seed 6 and seeds 7 to 9 meet every check | 3,197 s in all |
+
+The four seeds, in MHz against targets of 150 (client_word and line_word),
+90 (core) and 50 (management), are listed below. They reproduce run 13 of
+runs/pnr.md to the last digit, and runs/placement_run13_seed6.png shows the
+committed seed.
+
+| Seed | client_word | core | line_word | management | Hold (61,362 checks) |
+|---|---|---|---|---|---|
+| 6 (committed) | 156.62 | 104.60 | 167.56 | 142.13 | clean, worst slack 17 ps |
+| 7 | 164.31 | 109.55 | 151.86 | 151.47 | clean, worst slack 59 ps |
+| 8 | 157.88 | 97.00 | 174.83 | 140.85 | clean, worst slack 59 ps |
+| 9 | 159.90 | 101.68 | 162.21 | 155.30 | clean, worst slack 17 ps |
+
+The rate5 scenario of the release set ran 24 superblocks at t = 5 with the
+mapper loaded. Every channel sent 767 cells in 820.4 us (1.9148 Gb/s against
+the 1.9143 Gb/s of the specification) with no idle row. Its line compare
+covered 35,947,760 of 36,070,144 line bits (99.66%) with none mismatched,
+found exactly the three injected payload errors, and decoded every word seen
+whole, 33,757 or 33,758 a channel, as a codeword, with straddling words of
+the changes 2->3, 2->5, 3->5, 4->5, 5->2, 5->3 and 5->4 among them.
+
+A CI run of "Placement pictures of runs 11 to 13" (f8cb9af), which differs
+from e46c6a8 only in run records, from a clean clone with an empty HOME
+(`bash .ci/run`) passed 15 of 15 checks in 1,125 s, beside the release run's
+coverage, gate-level and four-state steps. The planted-fault check took
+837 s, synthesis 504 s and the top-level set 485 s.
+
 ## Release 1.0: release run of e9b4503
 
 `scripts/release.sh` was run once end to end from a clean clone of "Run 10:
@@ -12,7 +58,7 @@ verdict item passed.
 | Check | Result | Time |
 |---|---|---|
 | CI checks (`make -k -j4 test`) | 15 passed, 0 failed | synth 468 s, mutants 811 s, top 420 s |
-| Murphi models | both complete with no error (credit_flush 4,887,728 states, rate_change 427,896 states); all eight cleared rules give their counterexample | 243 s |
+| Murphi models | both complete with no error (credit_flush 4,887,728 states, rate_change 427,896 states); all nine cleared rules give their counterexample | 243 s |
 | Release scenario set (release, restart and prbs from a random start state) | 254 passed, 0 failed; the three line compares pass | 542 s |
 | Line coverage, ci and release sets merged | 92.4% of RTL lines (1,917 of 2,074) | 1,054 s |
 | Gate-level smoke on the synthesized netlist | 12 passed, 0 failed (28 headers, 104 cells compared) | 546 s |
