@@ -60,7 +60,7 @@ passed every check: CI, the Murphi models, the release scenario set with the
 rate5 scenario, line coverage, the gate-level smoke test, the four-state run,
 and place and route with every clock met and hold and crossing delays clean
 on the committed seed 6 and on seeds 7, 8 and 9 (runs/release.md). The
-commits after e46c6a8 change only run records and this file.
+commits after e46c6a8 change only documents and run records.
 
 Release 1.0 (t = 2 to 4) was met at "Run 10: pipelined test pages close on
 seeds 6 and 7; committed seed 6" (e9b4503), whose release run is also in
