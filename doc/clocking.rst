@@ -11,9 +11,9 @@ Mortarboard clock and reset plan
 1. Design
 =========
 
-The framer runs four clock domains that hold flops and RAM ports:
-client_word, core, line_word and management. Two 300 MHz edge clocks clock
-only the IDDRX2F and ODDRX2F gearboxes. The four domains are treated as
+The framer runs five clock domains that hold flops and RAM ports:
+client_word, core, line_word, management and oscillator. Two 300 MHz edge
+clocks clock only the IDDRX2F and ODDRX2F gearboxes. The five domains are treated as
 asynchronous to one another, and every signal that leaves its domain passes
 through one of the crossing modules of ``rtl/common`` or through a dual-clock
 RAM guarded by a Gray-coded pointer. Each domain has its own reset, asserted
@@ -37,7 +37,8 @@ Domain       Frequency  Period     Source                                       
 client_word  150 MHz    6.667 ns   CLKDIVF /2 of client_edge                    lane receivers, FIFO write, credit lane
 core         90 MHz     11.111 ns  core PLL from the line PLL's 150 MHz output  FIFO read, framer, encoders, bank write
 line_word    150 MHz    6.667 ns   CLKDIVF /2 of line_edge                      bank read, line lanes
-management   50 MHz     20.000 ns  management PLL from the 25 MHz oscillator    SPI, registers, alarms, line start
+management   50 MHz     20.000 ns  management PLL from the 25 MHz oscillator    SPI, registers, alarms
+oscillator   25 MHz     40.000 ns  board oscillator, no PLL                     line start sequencer, lock supervisor
 client_edge  300 MHz    3.333 ns   forwarded client clock through ECLKSYNCB     IDDRX2F, credit ODDRX2F
 line_edge    300 MHz    3.333 ns   line PLL through ECLKSYNCB                   ODDRX2F of the lanes and the line clock
 ===========  =========  =========  ===========================================  =======================================
@@ -60,8 +61,9 @@ section 8.2).
 ==========  ===========================================  ==============================================================
 Domain      Asserted by                                  Reset alone
 ==========  ===========================================  ==============================================================
-management  reset_n, management PLL unlocked             Registers return to reset values and SPI frames are ignored.
-                                                         Other domains keep their last register values.
+management  reset_n, management PLL unlocked             SPI frames are ignored and SCRATCH returns to 0. CONTROL,
+                                                         alarms and counts outlive it. Other domains keep running.
+oscillator  reset_n                                      The line start sequencer and the lock supervisor start over.
 client      reset_n, client clock lost, all lanes lost,  Lanes calibrate again, the credit lane trains again and the
             CONTROL client reset, released T_cs after    FIFO write sides are cleared. The core flushes every channel.
             the clock runs
@@ -77,7 +79,8 @@ reset_n asserts. It clears the registers that outlive a domain reset: the
 epoch, the rate state and T_NEXT in the core, and the controls and counts of
 the test pattern pages in all three domains.
 
-The line start sequencer runs on management. It holds the line gearboxes in
+The line start sequencer runs on the oscillator clock, so no management reset
+reaches the line. It holds the line gearboxes in
 reset, stops the line edge clock, releases the gearboxes, starts the edge
 clock and only then releases the line_word reset, so every lane leaves reset
 on the same word. A port whose domain is in reset accepts no transfer, and a
@@ -161,10 +164,13 @@ asynchronous  management   clocks.management_pll.LOCK                           
 asynchronous  management   spi_clock                                                   synchronizer        control.spi.pins                                                1
 asynchronous  management   spi_mosi                                                    synchronizer        control.spi.pins                                                1
 asynchronous  management   spi_select_n                                                synchronizer        control.spi.pins                                                1
-asynchronous  management   clocks.core_pll.LOCK                                        reset synchronizer  control.core_lock_loss                                          1
-asynchronous  management   clocks.line_pll.LOCK                                        reset synchronizer  control.line_lock_loss                                          1
 asynchronous  management   clocks.management_pll.LOCK                                  reset synchronizer  resets.management_sync                                          1
+asynchronous  management   reset_n                                                     reset synchronizer  resets.management_device_sync                                   1
 asynchronous  management   reset_n                                                     reset synchronizer  resets.management_sync                                          1
+asynchronous  oscillator   clocks.core_pll.LOCK                                        reset synchronizer  locks.core_flag                                                 1
+asynchronous  oscillator   clocks.line_pll.LOCK                                        reset synchronizer  locks.line_flag                                                 1
+asynchronous  oscillator   clocks.management_pll.LOCK                                  reset synchronizer  locks.management_flag                                           1
+asynchronous  oscillator   reset_n                                                     reset synchronizer  resets.oscillator_sync                                          1
 asynchronous  primitive    clocks.line_pll.LOCK                                        primitive control   EHXPLLL.RST                                                     1
 asynchronous  primitive    reset_n                                                     primitive control   EHXPLLL.RST                                                     3
 client_word   core         client.g_channel[*].ingress.acknowledge_sync.request        synchronizer        client.g_channel[*].ingress.acknowledge_sync.request_stage      4
@@ -179,7 +185,7 @@ client_word   management   control.client_crossing.acknowledge                  
 client_word   management   resets.client_reset                                         synchronizer        control.client_crossing.reset_flag                              1
 client_word   management   control.client_crossing.response_data                       handshake           control.client_crossing.acknowledge_stage                       32
 client_word   management   control.client_crossing.response_error                      handshake           control.client_crossing.acknowledge_stage                       1
-client_word   management   control.client_crossing.response_tag                        handshake           control.client_crossing.acknowledge_stage                       36
+client_word   management   control.client_crossing.response_tag                        handshake           control.client_crossing.acknowledge_stage                       42
 client_word   primitive    resets.client_reset                                         primitive control   ODDRX2F.RST                                                     1
 client_word   primitive    resets.client_reset                                         primitive control   IDDRX2F.RST                                                     16
 core          client_word  client.g_channel[*].ingress.acknowledge_sync.acknowledge    synchronizer        client.g_channel[*].ingress.acknowledge_sync.acknowledge_stage  4
@@ -191,12 +197,13 @@ core          line_word    interleaver.writer.writer_count_crossing.source_gray 
 core          line_word    interleaver.g_bank[*].bank.memory                           dual-clock RAM      interleaver.writer.writer_count_crossing                        256
 core          management   client.clock_monitor.lost                                   synchronizer        control.status_stage                                            1
 core          management   client_up_registered                                        synchronizer        control.channel_stage                                           4
-core          management   control.alarm[*].crossing.pending                           synchronizer        control.alarm[*].crossing.pending_stage                         2
+core          management   control.alarm[*].crossing.pending                           synchronizer        control.alarm[*].crossing.pending_stage                         3
 core          management   control.core_crossing.acknowledge                           synchronizer        control.core_crossing.acknowledge_stage                         1
 core          management   resets.core_sync.stage                                      synchronizer        control.core_crossing.reset_flag                                1
+core          management   control.gap_count_crossing.source_gray                      Gray synchronizer   control.gap_count_crossing.gray_stage                           16
 core          management   control.core_crossing.response_data                         handshake           control.core_crossing.acknowledge_stage                         32
 core          management   control.core_crossing.response_error                        handshake           control.core_crossing.acknowledge_stage                         1
-core          management   control.core_crossing.response_tag                          handshake           control.core_crossing.acknowledge_stage                         36
+core          management   control.core_crossing.response_tag                          handshake           control.core_crossing.acknowledge_stage                         42
 line_word     core         interleaver.writer.line_slot_crossing.source_gray           Gray synchronizer   interleaver.writer.line_slot_crossing.gray_stage                16
 line_word     management   control.alarm[*].crossing.pending                           synchronizer        control.alarm[*].crossing.pending_stage                         1
 line_word     management   control.line_crossing.acknowledge                           synchronizer        control.line_crossing.acknowledge_stage                         1
@@ -204,7 +211,7 @@ line_word     management   line_reset_sync.stage                                
 line_word     management   line_running                                                synchronizer        control.channel_stage                                           1
 line_word     management   control.line_crossing.response_data                         handshake           control.line_crossing.acknowledge_stage                         32
 line_word     management   control.line_crossing.response_error                        handshake           control.line_crossing.acknowledge_stage                         1
-line_word     management   control.line_crossing.response_tag                          handshake           control.line_crossing.acknowledge_stage                         36
+line_word     management   control.line_crossing.response_tag                          handshake           control.line_crossing.acknowledge_stage                         42
 management    client_word  control.alarm[*].crossing.acknowledge                       synchronizer        control.alarm[*].crossing.acknowledge_stage                     3
 management    client_word  control.client_crossing.request_level                       synchronizer        control.client_crossing.request_stage                           1
 management    client_word  control.global_page.control                                 reset synchronizer  resets.client_sync                                              3
@@ -213,9 +220,8 @@ management    client_word  control.client_crossing.held_byte_enable             
 management    client_word  control.client_crossing.held_write                          handshake           control.client_crossing.request_stage                           34
 management    client_word  control.client_crossing.held_write_data                     handshake           control.client_crossing.request_stage                           32
 management    client_word  control.client_crossing.request_tag                         handshake           control.client_crossing.request_stage                           1
-management    core         control.alarm[*].crossing.acknowledge                       synchronizer        control.alarm[*].crossing.acknowledge_stage                     2
+management    core         control.alarm[*].crossing.acknowledge                       synchronizer        control.alarm[*].crossing.acknowledge_stage                     3
 management    core         control.core_crossing.request_level                         synchronizer        control.core_crossing.request_stage                             1
-management    core         line_start.core_restart                                     reset synchronizer  resets.core_sync                                                1
 management    core         control.core_crossing.held_address                          handshake           control.core_crossing.request_stage                             759
 management    core         control.core_crossing.held_byte_enable                      handshake           control.core_crossing.request_stage                             36
 management    core         control.core_crossing.held_write                            handshake           control.core_crossing.request_stage                             37
@@ -223,15 +229,19 @@ management    core         control.core_crossing.held_write_data                
 management    core         control.core_crossing.request_tag                           handshake           control.core_crossing.request_stage                             1
 management    line_word    control.alarm[*].crossing.acknowledge                       synchronizer        control.alarm[*].crossing.acknowledge_stage                     1
 management    line_word    control.line_crossing.request_level                         synchronizer        control.line_crossing.request_stage                             1
-management    line_word    line_start.line_domain_reset_release                        reset synchronizer  line_reset_sync                                                 1
 management    line_word    control.line_crossing.held_address                          handshake           control.line_crossing.request_stage                             1243
 management    line_word    control.line_crossing.held_byte_enable                      handshake           control.line_crossing.request_stage                             80
 management    line_word    control.line_crossing.held_write                            handshake           control.line_crossing.request_stage                             81
 management    line_word    control.line_crossing.held_write_data                       handshake           control.line_crossing.request_stage                             80
 management    line_word    control.line_crossing.request_tag                           handshake           control.line_crossing.request_stage                             1
-management    primitive    line_start.edge_stop                                        primitive control   ECLKSYNCB.STOP                                                  1
-management    primitive    line_start.gearbox_reset                                    primitive control   ODDRX2F.RST                                                     17
-management    primitive    line_start.gearbox_reset                                    primitive control   CLKDIVF.RST                                                     1
+management    oscillator   control.alarm[*].crossing.acknowledge                       synchronizer        control.alarm[*].crossing.acknowledge_stage                     4
+management    oscillator   control.global_page.control                                 synchronizer        control_stage                                                   2
+oscillator    core         line_start.core_restart                                     reset synchronizer  resets.core_sync                                                1
+oscillator    line_word    line_start.line_domain_reset_release                        reset synchronizer  line_reset_sync                                                 1
+oscillator    management   control.alarm[*].crossing.pending                           synchronizer        control.alarm[*].crossing.pending_stage                         4
+oscillator    primitive    line_start.edge_stop                                        primitive control   ECLKSYNCB.STOP                                                  1
+oscillator    primitive    line_start.gearbox_reset                                    primitive control   ODDRX2F.RST                                                     17
+oscillator    primitive    line_start.gearbox_reset                                    primitive control   CLKDIVF.RST                                                     1
 ============  ===========  ==========================================================  ==================  ==============================================================  ====
 
 .. crossing table end

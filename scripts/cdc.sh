@@ -13,4 +13,4 @@ mkdir -p "$build"
 
 yosys -q -p "read_slang -v $cells $* -I rtl/encoder --top $top -D SYNTHESIS; hierarchy -top $top; proc; memory_collect; opt_clean; write_json $build/elaborated.json"
 python3 scripts/cdc_check.py netlist "$build/elaborated.json" --output "$build" \
-    --domains client_word,core,line_word,management --document doc/clocking.rst
+    --domains client_word,core,line_word,management,oscillator --document doc/clocking.rst

@@ -74,7 +74,8 @@ HANDSHAKE_CYCLES = 2
 
 PERIODS_NS = {
     "client_word": 1000 / 150, "core": 1000 / 90, "line_word": 1000 / 150,
-    "management": 1000 / 50, "client_edge": 1000 / 300, "line_edge": 1000 / 300,
+    "management": 1000 / 50, "oscillator": 1000 / 25, "client_edge": 1000 / 300,
+    "line_edge": 1000 / 300,
 }
 
 

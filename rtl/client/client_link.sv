@@ -51,6 +51,8 @@ module client_link #(
     output logic              all_lanes_lost,
 
     // core status
+    output logic              client_clock_gap,
+    output logic [15:0]       client_gap_count,
     output logic              client_clock_lost,
 
     // control
@@ -238,21 +240,22 @@ module client_link #(
 
     // The heartbeat divider has no reset, so a client reset never looks
     // like a stopped clock.
-    logic [2:0] heartbeat_count;
+    logic [1:0] heartbeat_count;
     logic       client_reset_seen;
     logic       core_flush_request;
 
     initial heartbeat_count = '0;
 
     always_ff @(posedge client_clock)
-        heartbeat_count <= heartbeat_count + 3'd1;
+        heartbeat_count <= heartbeat_count + 2'd1;
 
     client_clock_monitor #(
         .LOSS_CYCLES (LOSS_CYCLES)
     ) clock_monitor (
         .clock     (core_clock),
         .reset     (core_reset),
-        .heartbeat (heartbeat_count[2]),
+        .heartbeat (heartbeat_count[1]),
+        .gap       (client_clock_gap),
         .lost      (client_clock_lost)
     );
 
@@ -263,7 +266,16 @@ module client_link #(
         .out   (client_reset_seen)
     );
 
-    assign core_flush_request   = client_clock_lost || client_reset_seen;
+    // kept through core restarts, cleared by reset_n only
+    always_ff @(posedge core_clock) begin
+        if (device_reset)
+            client_gap_count <= '0;
+        else if (client_clock_gap && client_gap_count != 16'hFFFF)
+            client_gap_count <= client_gap_count + 16'd1;
+    end
+
+    // A gap flushes every channel, so no word taken after the stop is read
+    assign core_flush_request   = client_clock_lost || client_reset_seen || client_clock_gap;
     assign client_reset_request = client_clock_lost || all_lanes_lost || management_client_reset;
 
     // ------------------------------------------------------------------------
@@ -335,6 +347,7 @@ module client_link #(
             .core_reset            (core_reset),
             .device_reset          (device_reset),
             .flush_request         (core_flush_request),
+            .flush_restart         (client_clock_gap),
             .t_block               (t_block[channel]),
             .payload_test          (payload_test[channel]),
             .row_available         (row_available[channel]),

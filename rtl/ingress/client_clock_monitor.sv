@@ -1,19 +1,22 @@
 // ============================================================================
 // client_clock_monitor.sv
-// Client clock loss detection on the core clock
+// Client clock gap and loss detection on the core clock
 // ============================================================================
 
 module client_clock_monitor #(
+    parameter int GAP_CYCLES  = 4,
     parameter int LOSS_CYCLES = 90
 ) (
     input  logic clock,
     input  logic reset,
     input  logic heartbeat,
+    output logic gap,
     output logic lost
 );
 
     logic                           heartbeat_seen;
     logic                           heartbeat_previous;
+    logic                           armed;
     logic [$clog2(LOSS_CYCLES)-1:0] silent_cycles;
 
     synchronizer heartbeat_sync (
@@ -23,20 +26,33 @@ module client_clock_monitor #(
         .out   (heartbeat_seen)
     );
 
+    // A running client clock changes the seen heartbeat at least every
+    // second core cycle, so GAP_CYCLES silent cycles mean a stop. Only a
+    // seen change arms the gap flag, so one stop flags once, also across a
+    // core reset.
     always_ff @(posedge clock) begin
         if (reset) begin
             heartbeat_previous <= 1'b0;
+            armed              <= 1'b0;
             silent_cycles      <= '0;
+            gap                <= 1'b0;
             lost               <= 1'b0;
         end else begin
             heartbeat_previous <= heartbeat_seen;
+            gap                <= 1'b0;
             if (heartbeat_seen != heartbeat_previous) begin
+                armed         <= 1'b1;
                 silent_cycles <= '0;
                 lost          <= 1'b0;
-            end else if (int'(silent_cycles) == LOSS_CYCLES - 1) begin
-                lost <= 1'b1;
             end else begin
-                silent_cycles <= silent_cycles + 1'b1;
+                if (int'(silent_cycles) == GAP_CYCLES - 1 && armed) begin
+                    gap   <= 1'b1;
+                    armed <= 1'b0;
+                end
+                if (int'(silent_cycles) == LOSS_CYCLES - 1)
+                    lost <= 1'b1;
+                else
+                    silent_cycles <= silent_cycles + 1'b1;
             end
         end
     end

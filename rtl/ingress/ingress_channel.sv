@@ -24,6 +24,7 @@ module ingress_channel (
     input  logic         core_reset,
     input  logic         device_reset,
     input  logic         flush_request,
+    input  logic         flush_restart,
 
     // framer
     input  logic [2:0]   t_block,
@@ -242,8 +243,12 @@ module ingress_channel (
                         read_cell   <= '0;
                         freed       <= '0;
                     end
+                // the client side may acknowledge after a clock gap, so a gap
+                // while waiting runs the flush again under a new epoch
                 default:
-                    if (!flush_request && seen_ack_valid && seen_ack_epoch == epoch)
+                    if (flush_restart)
+                        flush_state <= FLUSH_DRAIN;
+                    else if (!flush_request && seen_ack_valid && seen_ack_epoch == epoch)
                         flush_state <= FLUSH_NONE;
             endcase
 

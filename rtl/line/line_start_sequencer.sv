@@ -78,8 +78,13 @@ module line_start_sequencer #(
                         step  <= RUN;
                         count <= '0;
                     end
-                default:
+                RUN:
                     count <= '0;
+                // an unknown step after a clock glitch starts over
+                default: begin
+                    step  <= HOLD;
+                    count <= '0;
+                end
             endcase
         end
     end

@@ -9,6 +9,9 @@ module management #(
 ) (
     input  logic              management_clock,
     input  logic              management_reset,
+    input  logic              management_device_reset,
+    input  logic              oscillator_clock,
+    input  logic              oscillator_reset,
     input  logic              core_clock,
     input  logic              core_reset,
     input  logic              core_device_reset,
@@ -28,8 +31,12 @@ module management #(
     output logic              client_reset_request,
     output logic              core_reset_request,
     output logic              line_reset_request,
-    output logic              line_pll_lost,
-    output logic              core_pll_lost,
+
+    // oscillator domain, one cycle per loss of lock
+    input  logic              line_unlock,
+    input  logic              core_unlock,
+    input  logic              management_unlock,
+    input  logic              datapath_restart,
 
     // asynchronous status
     input  logic              line_pll_lock,
@@ -38,6 +45,8 @@ module management #(
     input  logic              client_clock_present,
 
     // core domain
+    input  logic              client_clock_gap,
+    input  logic [15:0]       client_gap_count,
     input  logic              client_clock_loss,
     input  logic [3:0]        rate_refusal,
     output logic [3:0][2:0]   t_next,
@@ -179,7 +188,7 @@ module management #(
     logic [3:0] status_pll;
     logic [3:0] status_channel_up;
     logic       status_line_running;
-    logic [5:0] alarm_set;
+    logic [10:0] alarm_set;
 
     // independent status bits, each synchronized alone
     synchronizer #(.WIDTH(4)) status_stage (
@@ -189,29 +198,17 @@ module management #(
         .out   (status_pll)
     );
 
-    // A loss of lock shorter than a management cycle can fall between two
-    // samples, so each lock also drives a reset synchronizer that holds the
-    // loss for three cycles after the lock returns. Its asynchronous rise is
-    // synchronized again.
-    logic [1:0] lock_loss_held;
+    logic [15:0] client_gaps;
 
-    reset_sync line_lock_loss (
-        .clock          (management_clock),
-        .async_reset_in (~line_pll_lock),
-        .reset_out      (lock_loss_held[0])
-    );
-
-    reset_sync core_lock_loss (
-        .clock          (management_clock),
-        .async_reset_in (~core_pll_lock),
-        .reset_out      (lock_loss_held[1])
-    );
-
-    synchronizer #(.WIDTH(2), .RESET_VALUE(2'b11)) lock_loss_stage (
-        .clock (management_clock),
-        .reset (management_reset),
-        .in    (lock_loss_held),
-        .out   ({core_pll_lost, line_pll_lost})
+    gray_pointer_sync #(
+        .WIDTH (16)
+    ) gap_count_crossing (
+        .source_clock      (core_clock),
+        .source_reset      (core_device_reset),
+        .source_value      (client_gap_count),
+        .destination_clock (management_clock),
+        .destination_reset (management_reset),
+        .destination_value (client_gaps)
     );
 
     synchronizer #(.WIDTH(5)) channel_stage (
@@ -226,6 +223,7 @@ module management #(
     ) global_page (
         .clock                (management_clock),
         .reset                (management_reset),
+        .device_reset         (management_device_reset),
         .access_valid         (global_valid),
         .access_write         (bus_write),
         .access_address       (bus_address[7:0]),
@@ -236,8 +234,6 @@ module management #(
         .line_pll_lock        (status_pll[0]),
         .core_pll_lock        (status_pll[1]),
         .management_pll_lock  (status_pll[2]),
-        .line_pll_lost        (line_pll_lost),
-        .core_pll_lost        (core_pll_lost),
         .client_in_reset      (client_in_reset),
         .core_in_reset        (core_in_reset),
         .line_in_reset        (line_in_reset),
@@ -245,6 +241,7 @@ module management #(
         .channel_up           (status_channel_up),
         .line_running         (status_line_running),
         .alarm_event          (alarm_set),
+        .client_gaps          (client_gaps),
         .client_reset_request (client_reset_request),
         .core_reset_request   (core_reset_request),
         .line_reset_request   (line_reset_request),
@@ -255,16 +252,23 @@ module management #(
     // Alarm events
     // ------------------------------------------------------------------------
 
-    logic [5:0] alarm_source_event;
-    logic [5:0] alarm_source_clock;
-    logic [5:0] alarm_source_reset;
+    // The oscillator events wait in their crossings through a management
+    // reset, so a loss of lock that caused or met the reset is still set.
+    logic [10:0] alarm_source_event;
+    logic [10:0] alarm_source_clock;
+    logic [10:0] alarm_source_reset;
 
-    assign alarm_source_event = {|rate_refusal, interleaver_underflow, fifo_overflow, cell_error,
-                                 lane_loss, client_clock_loss};
-    assign alarm_source_clock = {core_clock, line_clock, client_clock, client_clock, client_clock, core_clock};
-    assign alarm_source_reset = {core_reset, line_reset, client_reset, client_reset, client_reset, core_reset};
+    assign alarm_source_event = {management_unlock, client_clock_gap, datapath_restart, core_unlock, line_unlock,
+                                 |rate_refusal, interleaver_underflow, fifo_overflow, cell_error, lane_loss,
+                                 client_clock_loss};
+    assign alarm_source_clock = {oscillator_clock, core_clock, oscillator_clock, oscillator_clock,
+                                 oscillator_clock, core_clock, line_clock, client_clock, client_clock,
+                                 client_clock, core_clock};
+    assign alarm_source_reset = {oscillator_reset, core_reset, oscillator_reset, oscillator_reset,
+                                 oscillator_reset, core_reset, line_reset, client_reset, client_reset,
+                                 client_reset, core_reset};
 
-    for (genvar a = 0; a < 6; a++) begin : alarm
+    for (genvar a = 0; a < 11; a++) begin : alarm
         event_crossing crossing (
             .source_clock      (alarm_source_clock[a]),
             .source_reset      (alarm_source_reset[a]),
@@ -295,6 +299,7 @@ module management #(
     register_crossing #(.ADDRESS_WIDTH(11), .TIMEOUT(TIMEOUT)) core_crossing (
         .management_clock   (management_clock),
         .management_reset   (management_reset),
+        .management_device_reset (management_device_reset),
         .request            (core_request),
         .write              (bus_write),
         .address            (bus_address[10:0]),
@@ -386,6 +391,7 @@ module management #(
     ) client_crossing (
         .management_clock   (management_clock),
         .management_reset   (management_reset),
+        .management_device_reset (management_device_reset),
         .request            (client_request),
         .write              (bus_write),
         .address            (bus_address[10:0]),
@@ -453,6 +459,7 @@ module management #(
     register_crossing #(.ADDRESS_WIDTH(11), .TIMEOUT(TIMEOUT)) line_crossing (
         .management_clock   (management_clock),
         .management_reset   (management_reset),
+        .management_device_reset (management_device_reset),
         .request            (line_request),
         .write              (bus_write),
         .address            (bus_address[10:0]),

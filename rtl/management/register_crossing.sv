@@ -10,6 +10,7 @@ module register_crossing #(
 ) (
     input  logic                     management_clock,
     input  logic                     management_reset,
+    input  logic                     management_device_reset,
     input  logic                     request,
     input  logic                     write,
     input  logic [ADDRESS_WIDTH-1:0] address,
@@ -46,6 +47,7 @@ module register_crossing #(
     logic [3:0]               held_byte_enable;
     logic                     acknowledge_seen;
     logic                     waiting;
+    logic                     settling;
     logic [$clog2(TIMEOUT+1)-1:0] timer;
 
     logic [31:0]              response_data;
@@ -62,15 +64,34 @@ module register_crossing #(
         .out   (domain_in_reset)
     );
 
+    // The held fields keep their values through a management reset, so an
+    // access that the domain still takes after it uses what the host sent.
     always_ff @(posedge management_clock) begin
-        if (management_reset) begin
-            request_level    <= 1'b0;
-            request_tag      <= 1'b0;
+        if (management_device_reset) begin
             held_write       <= 1'b0;
             held_address     <= '0;
             held_write_data  <= '0;
             held_byte_enable <= '0;
+        end else if (!management_reset && !waiting && request && !domain_in_reset && !acknowledge_seen) begin
+            held_write       <= write;
+            held_address     <= address;
+            held_write_data  <= write_data;
+            held_byte_enable <= byte_enable;
+        end
+    end
+
+    // The reset flag and the acknowledge pass through synchronizers of the
+    // same depth. An answer is therefore held for SETTLE_CYCLES more cycles,
+    // in which a reset that asserted just after the answer still turns it
+    // into an error.
+    localparam int SETTLE_CYCLES = 2;
+
+    always_ff @(posedge management_clock) begin
+        if (management_reset) begin
+            request_level    <= 1'b0;
+            request_tag      <= 1'b0;
             waiting          <= 1'b0;
+            settling         <= 1'b0;
             timer            <= '0;
             done             <= 1'b0;
             read_data        <= '0;
@@ -85,30 +106,37 @@ module register_crossing #(
                         error     <= 1'b1;
                         read_data <= '0;
                     end else begin
-                        request_level    <= 1'b1;
-                        request_tag      <= !request_tag;
-                        held_write       <= write;
-                        held_address     <= address;
-                        held_write_data  <= write_data;
-                        held_byte_enable <= byte_enable;
-                        waiting          <= 1'b1;
-                        timer            <= '0;
+                        request_level <= 1'b1;
+                        request_tag   <= !request_tag;
+                        waiting       <= 1'b1;
+                        timer         <= '0;
                     end
                 end
-            end else begin
+            end else if (!settling) begin
                 timer <= timer + 1'b1;
-                if (acknowledge_seen && response_tag == request_tag) begin
-                    done          <= 1'b1;
-                    error         <= response_error;
-                    read_data     <= response_data;
-                    request_level <= 1'b0;
-                    waiting       <= 1'b0;
-                end else if (domain_in_reset || timer == TIMEOUT[$bits(timer)-1:0]) begin
+                if (domain_in_reset || timer == TIMEOUT[$bits(timer)-1:0]) begin
                     done          <= 1'b1;
                     error         <= 1'b1;
                     read_data     <= '0;
                     request_level <= 1'b0;
                     waiting       <= 1'b0;
+                end else if (acknowledge_seen && response_tag == request_tag) begin
+                    error         <= response_error;
+                    read_data     <= response_data;
+                    request_level <= 1'b0;
+                    settling      <= 1'b1;
+                    timer         <= '0;
+                end
+            end else begin
+                timer <= timer + 1'b1;
+                if (domain_in_reset) begin
+                    error     <= 1'b1;
+                    read_data <= '0;
+                end
+                if (timer == SETTLE_CYCLES[$bits(timer)-1:0] - 1'b1) begin
+                    done     <= 1'b1;
+                    waiting  <= 1'b0;
+                    settling <= 1'b0;
                 end
             end
         end
@@ -138,6 +166,9 @@ module register_crossing #(
     assign access_write_data  = held_write_data;
     assign access_byte_enable = held_byte_enable;
 
+    // The response data is not cleared by the domain reset, so an answer
+    // that the management side takes just after a reset is still the one
+    // the domain gave. The reset turns it into an error there.
     // The response is taken RESPONSE_DELAY cycles after the strobe, so that
     // a page may register its decode and read data. Address and data are
     // held for the whole access, so that cycle still sees the same request.
@@ -147,7 +178,6 @@ module register_crossing #(
         if (domain_reset) begin
             taken          <= '0;
             acknowledge    <= 1'b0;
-            response_data  <= '0;
             response_error <= 1'b0;
             response_tag   <= 1'b0;
         end else begin

@@ -36,7 +36,9 @@ module mortarboard_top #(
     logic core_pll_lock;
     logic management_pll_lock;
 
+    logic oscillator_reset;
     logic management_reset;
+    logic management_device_reset;
     logic core_device_reset;
     logic core_reset;
     logic client_device_reset;
@@ -70,6 +72,7 @@ module mortarboard_top #(
         .line_pll_lock          (line_pll_lock),
         .core_pll_lock          (core_pll_lock),
         .management_pll_lock    (management_pll_lock),
+        .oscillator_clock       (oscillator),
         .management_clock       (management_clock),
         .core_clock             (core_clock),
         .client_clock           (client_word_clock),
@@ -77,7 +80,9 @@ module mortarboard_top #(
         .client_reset_request   (client_reset_request),
         .datapath_reset_request (core_restart),
         .client_loss            (1'b0),
+        .oscillator_reset       (oscillator_reset),
         .management_reset       (management_reset),
+        .management_device_reset(management_device_reset),
         .core_device_reset      (core_device_reset),
         .core_reset             (core_reset),
         .client_device_reset    (client_device_reset),
@@ -85,24 +90,44 @@ module mortarboard_top #(
         .line_device_reset      (line_device_reset)
     );
 
-    // the management block holds every loss of lock for at least three cycles
-    logic line_pll_lost;
-    logic core_pll_lost;
+    // The line start runs on the oscillator with reset_n alone, so a
+    // management reset or a management PLL unlock never touches the line.
     logic datapath_locked;
+    logic line_unlock;
+    logic core_unlock;
+    logic management_unlock;
+    logic datapath_restart;
+    logic line_reset_seen;
+    logic core_reset_seen;
 
-    always_ff @(posedge management_clock) begin
-        if (management_reset)
-            datapath_locked <= 1'b0;
-        else
-            datapath_locked <= !line_pll_lost && !core_pll_lost;
-    end
+    lock_supervisor locks (
+        .clock               (oscillator),
+        .reset               (oscillator_reset),
+        .line_pll_lock       (line_pll_lock),
+        .core_pll_lock       (core_pll_lock),
+        .management_pll_lock (management_pll_lock),
+        .datapath_locked     (datapath_locked),
+        .line_unlock         (line_unlock),
+        .core_unlock         (core_unlock),
+        .management_unlock   (management_unlock),
+        .datapath_restart    (datapath_restart)
+    );
+
+    synchronizer #(.WIDTH(2)) control_stage (
+        .clock (oscillator),
+        .reset (oscillator_reset),
+        .in    ({core_reset_register, line_reset_register}),
+        .out   ({core_reset_seen, line_reset_seen})
+    );
 
     // line restart with the edge clock stopped, so every gearbox starts together
-    line_start_sequencer line_start (
-        .clock                     (management_clock),
-        .reset                     (management_reset),
-        .line_reset_request        (line_reset_register),
-        .core_reset_request        (core_reset_register),
+    line_start_sequencer #(
+        .LOCK_WAIT (512)
+    ) line_start (
+        .clock                     (oscillator),
+        .reset                     (oscillator_reset),
+        .line_reset_request        (line_reset_seen),
+        .core_reset_request        (core_reset_seen),
         .pll_locked                (datapath_locked),
         .edge_stop                 (line_edge_stop),
         .gearbox_reset             (line_gearbox_reset),
@@ -180,6 +205,8 @@ module mortarboard_top #(
     logic [3:0][15:0]  cell_errors;
     logic [3:0][7:0]   overflow_count;
     logic [3:0][7:0]   client_epoch;
+    logic              client_clock_gap;
+    logic [15:0]       client_gap_count;
     logic              client_clock_lost;
 
     io_client client_io (
@@ -230,6 +257,8 @@ module mortarboard_top #(
         .overflow_count          (overflow_count),
         .client_epoch            (client_epoch),
         .all_lanes_lost          (all_lanes_lost),
+        .client_clock_gap        (client_clock_gap),
+        .client_gap_count        (client_gap_count),
         .client_clock_lost       (client_clock_lost),
         .retrain                 ('0),
         .management_client_reset (client_reset_register),
@@ -415,8 +444,8 @@ module mortarboard_top #(
     // ------------------------------------------------------------------------
 
     logic [15:0][15:0] lane_loss_previous;
-    logic [3:0][15:0]  cell_errors_previous;
-    logic [3:0][7:0]   overflow_previous;
+    logic [3:0]        cell_errors_previous;
+    logic [3:0]        overflow_previous;
     logic [15:0]       lane_loss_changed;
     logic              lane_loss_event;
     logic              cell_error_event;
@@ -424,6 +453,8 @@ module mortarboard_top #(
     logic              clock_lost_previous;
     logic              clock_loss_event;
 
+    // The error and overflow counts step by at most one a cycle, so a change
+    // of their lowest bit is a change of the count.
     always_ff @(posedge client_word_clock) begin
         if (client_reset) begin
             lane_loss_previous   <= '0;
@@ -435,13 +466,21 @@ module mortarboard_top #(
             overflow_event       <= 1'b0;
         end else begin
             lane_loss_previous   <= lane_loss_count;
-            cell_errors_previous <= cell_errors;
-            overflow_previous    <= overflow_count;
+            for (int channel = 0; channel < 4; channel++) begin
+                cell_errors_previous[channel] <= cell_errors[channel][0];
+                overflow_previous[channel]    <= overflow_count[channel][0];
+            end
             for (int lane = 0; lane < 16; lane++)
                 lane_loss_changed[lane] <= lane_loss_count[lane] != lane_loss_previous[lane];
             lane_loss_event      <= |lane_loss_changed;
-            cell_error_event     <= cell_errors != cell_errors_previous;
-            overflow_event       <= overflow_count != overflow_previous;
+            cell_error_event     <= 1'b0;
+            overflow_event       <= 1'b0;
+            for (int channel = 0; channel < 4; channel++) begin
+                if (cell_errors[channel][0] != cell_errors_previous[channel])
+                    cell_error_event <= 1'b1;
+                if (overflow_count[channel][0] != overflow_previous[channel])
+                    overflow_event <= 1'b1;
+            end
         end
     end
 
@@ -482,6 +521,9 @@ module mortarboard_top #(
     ) control (
         .management_clock               (management_clock),
         .management_reset               (management_reset),
+        .management_device_reset        (management_device_reset),
+        .oscillator_clock               (oscillator),
+        .oscillator_reset               (oscillator_reset),
         .core_clock                     (core_clock),
         .core_reset                     (core_reset),
         .core_device_reset              (core_device_reset),
@@ -497,12 +539,16 @@ module mortarboard_top #(
         .client_reset_request           (client_reset_register),
         .core_reset_request             (core_reset_register),
         .line_reset_request             (line_reset_register),
-        .line_pll_lost                  (line_pll_lost),
-        .core_pll_lost                  (core_pll_lost),
+        .line_unlock                    (line_unlock),
+        .core_unlock                    (core_unlock),
+        .management_unlock              (management_unlock),
+        .datapath_restart               (datapath_restart),
         .line_pll_lock                  (line_pll_lock),
         .core_pll_lock                  (core_pll_lock),
         .management_pll_lock            (management_pll_lock),
         .client_clock_present           (~client_clock_lost),
+        .client_clock_gap               (client_clock_gap),
+        .client_gap_count               (client_gap_count),
         .client_clock_loss              (clock_loss_event),
         .rate_refusal                   (rate_refusal),
         .t_next                         (t_next),

@@ -11,6 +11,7 @@ module reset_control #(
     input  logic core_pll_lock,
     input  logic management_pll_lock,
 
+    input  logic oscillator_clock,
     input  logic management_clock,
     input  logic core_clock,
     input  logic client_clock,
@@ -20,7 +21,9 @@ module reset_control #(
     input  logic datapath_reset_request,
     input  logic client_loss,
 
+    output logic oscillator_reset,
     output logic management_reset,
+    output logic management_device_reset,
     output logic core_device_reset,
     output logic core_reset,
     output logic client_device_reset,
@@ -28,7 +31,20 @@ module reset_control #(
     output logic line_device_reset
 );
 
-    // management
+    // oscillator, for the line start sequencer and the lock supervisor
+    reset_sync oscillator_sync (
+        .clock          (oscillator_clock),
+        .async_reset_in (~reset_n_pin),
+        .reset_out      (oscillator_reset)
+    );
+
+    // management, with the device reset kept apart for CONTROL
+    reset_sync management_device_sync (
+        .clock          (management_clock),
+        .async_reset_in (~reset_n_pin),
+        .reset_out      (management_device_reset)
+    );
+
     reset_sync management_sync (
         .clock          (management_clock),
         .async_reset_in (~reset_n_pin | ~management_pll_lock),
