@@ -6,7 +6,7 @@
 
 set -u
 
-build=${1:?usage: run.sh BUILD_FOLDER [ci|release|restart|prbs|rate5]}
+build=${1:?usage: run.sh BUILD_FOLDER [ci|release|restart|prbs|rate5|resets|gaps]}
 scenario=${2:-ci}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/top
@@ -29,12 +29,13 @@ finish() {
     exit $?
 }
 
-# The restart, test pattern and t = 5 scenarios run beside the main one.
+# The restart, test pattern, t = 5, domain reset and clock gap scenarios run
+# beside the main one.
 case $scenario in
-    ci)                 runs=(ci restart prbs rate5) ;;
-    release)            runs=(release restart prbs rate5) ;;
-    restart|prbs|rate5) runs=("$scenario") ;;
-    *)                  result arguments fail "scenario $scenario is not ci, release, restart, prbs or rate5"; finish ;;
+    ci)                               runs=(ci restart prbs rate5 resets gaps) ;;
+    release)                          runs=(release restart prbs rate5 resets gaps) ;;
+    restart|prbs|rate5|resets|gaps)   runs=("$scenario") ;;
+    *)                                result arguments fail "scenario $scenario is not ci, release, restart, prbs, rate5, resets or gaps"; finish ;;
 esac
 
 # ----------------------------------------------------------------------------
@@ -46,6 +47,7 @@ for tool in verilator python3 timeout; do
 done
 for file in rtl/top/mortarboard_top.sv model/fecmodel/compare.py tests/top/tb_top.sv \
             tests/top/restart_steps.svh tests/top/prbs_steps.svh tests/top/rate5_steps.svh \
+            tests/top/resets_steps.svh tests/top/gaps_steps.svh \
             tests/top/client_mapper.sv tests/top/line_receiver.sv tests/top/spi_host.sv \
             tests/top/components_tb.sv tests/cases/model_compare_line.txt tests/cases/model_compare_cells.txt; do
     [ -f "$root/$file" ] || { result sources fail "$file missing"; finish; }
@@ -123,7 +125,7 @@ began=$(date +%s)
 timeout 900 verilator --binary --timing --assert -Wno-fatal -j 3 --output-groups 0 "${coverage_flags[@]}" \
     --timescale 1ns/1ps --x-assign unique --x-initial unique \
     -MAKEFLAGS "OPT_FAST=-O2" \
-    --top-module tb_top -Mdir "$build/obj" -o simulation \
+    --top-module tb_top -Mdir "$build/obj" -o simulation ${TOP_DEFINES:-} \
     -I"$root/rtl/encoder" -I"$here" \
     "$here/tb_top.sv" "$here/client_mapper.sv" "$here/line_receiver.sv" "$here/spi_host.sv" \
     "${rtl[@]}" "$root"/sim/ecp5/*.sv \
@@ -252,7 +254,7 @@ planted_run() {
     fi
 }
 
-# Four simulations at a time. The planted run follows the restart one, which
+# Every scenario runs at once. The planted run follows the restart one, which
 # ends well before the main one.
 began=$(date +%s)
 jobs_started=()

@@ -540,6 +540,10 @@ module tb_top;
             prbs_scenario();
         if (scenario == "rate5")
             rate5_scenario();
+        if (scenario == "resets")
+            resets_scenario();
+        if (scenario == "gaps")
+            gaps_scenario();
 
         power_up();
         traffic("t2", 3.5, 1'b1);
@@ -628,5 +632,7 @@ module tb_top;
     `include "restart_steps.svh"
     `include "prbs_steps.svh"
     `include "rate5_steps.svh"
+    `include "resets_steps.svh"
+    `include "gaps_steps.svh"
 
 endmodule
