@@ -19,3 +19,20 @@ for enable in 1 0; do
     "$object/Vmanagement_testbench" > "$object.log" 2>&1 || { tail -30 "$object.log"; exit 1; }
     grep -E 'passed|trials|frames|^PASS' "$object.log"
 done
+
+# register crossing against domain resets: the line page (150 MHz), the core
+# page (90 MHz) and the client page (150 MHz, response three cycles late)
+for delay in 1 3; do
+    verilator --binary --timing -Wno-fatal -j 3 \
+        --top-module crossing_testbench -GRESPONSE_DELAY=$delay -Mdir "$build/crossing_$delay" \
+        "$source_root"/rtl/common/synchronizer.sv "$source_root"/rtl/management/register_crossing.sv \
+        "$source_root"/tests/management/crossing_testbench.sv > "$build/crossing_$delay.build.log" 2>&1
+done
+for setting in 1:150 1:90 3:150; do
+    delay=${setting%%:*}
+    mhz=${setting##*:}
+    log="$build/crossing_${delay}_$mhz.log"
+    "$build/crossing_$delay/Vcrossing_testbench" +domain_mhz=$mhz > "$log" 2>&1 || { tail -30 "$log"; exit 1; }
+    grep -E '^crossing_testbench: (domain|sweep|[0-9])' "$log"
+    grep -q '^PASS crossing_testbench' "$log" || { grep FAIL "$log" | head -20; exit 1; }
+done
