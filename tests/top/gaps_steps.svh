@@ -46,7 +46,7 @@
         logic        placed;
 
         clear_alarm_bits();
-        take_snapshot(earlier);
+        take_snapshot(earlier, 1'b1);
         register_read(CLIENT_GAPS, gaps_before);
 
         // the mapper's cell_word is one ahead of the word on the lanes
@@ -64,7 +64,7 @@
         clock_hold = 1'b0;
 
         #20000000;
-        wait_cells({name, "_traffic"});
+        cells_resume(name);
         register_read(CLIENT_GAPS, value);
         check({name, "_counted"}, !host.last_fe && value == gaps_before + 32'd1,
               $sformatf("CLIENT_GAPS %0d then %0d, FE %0d", gaps_before, value, host.last_fe));

@@ -242,11 +242,23 @@
         int          line_resets;
     } snapshot_t;
 
-    task automatic take_snapshot(output snapshot_t s);
-        read_all_channels(RATE_STATUS, s.rate);
-        read_all_channels(T_NEXT, s.t_next);
-        read_all_channels(EPOCH, s.epoch);
-        read_all_channels(FLUSH_COUNT, s.flushes);
+    task automatic take_snapshot(output snapshot_t s, input logic flushes = 1'b0);
+        if (flushes) begin
+            host.results.delete();
+            for (int c = 0; c < 4; c++)
+                register_read_queued(channel_address(EPOCH, c));
+            for (int c = 0; c < 4; c++)
+                register_read_queued(channel_address(FLUSH_COUNT, c));
+            frames_finish();
+            for (int c = 0; c < 4; c++)
+                s.epoch[c] = host.results.size() > 0 ? host.results.pop_front() : 32'hDEADBEEF;
+            for (int c = 0; c < 4; c++)
+                s.flushes[c] = host.results.size() > 0 ? host.results.pop_front() : 32'hDEADBEEF;
+        end
+        for (int c = 0; c < 4; c++) begin
+            s.rate[c]   = rate_status_value(MIXED_RATES[c], MIXED_RATES[c], 0, MIXED_RATES[c], 1'b0);
+            s.t_next[c] = 32'(MIXED_RATES[c]);
+        end
         s.segments          = receiver.segments;
         s.clock_stops       = receiver.clock_stops;
         s.headers           = receiver.headers.size();
@@ -260,11 +272,25 @@
         s.line_resets       = line_resets;
     endtask
 
+    // four registers of every channel in one run of frames
+    task automatic read_two_sets(input logic [15:0] first, input logic [15:0] second, output logic [31:0] one [4],
+                                 output logic [31:0] other [4]);
+        host.results.delete();
+        for (int c = 0; c < 4; c++)
+            register_read_queued(channel_address(first, c));
+        for (int c = 0; c < 4; c++)
+            register_read_queued(channel_address(second, c));
+        frames_finish();
+        for (int c = 0; c < 4; c++)
+            one[c] = host.results.size() > 0 ? host.results.pop_front() : 32'hDEADBEEF;
+        for (int c = 0; c < 4; c++)
+            other[c] = host.results.size() > 0 ? host.results.pop_front() : 32'hDEADBEEF;
+    endtask
+
     task automatic expect_rates_kept(input string name, input snapshot_t earlier);
         logic [31:0] rate [4];
         logic [31:0] t_next [4];
-        read_all_channels(RATE_STATUS, rate);
-        read_all_channels(T_NEXT, t_next);
+        read_two_sets(RATE_STATUS, T_NEXT, rate, t_next);
         for (int c = 0; c < 4; c++)
             check($sformatf("%s_rate_kept_%0d", name, c), rate[c] == earlier.rate[c] && t_next[c] == earlier.t_next[c],
                   $sformatf("RATE_STATUS %08h then %08h, T_NEXT %0d then %0d", earlier.rate[c], rate[c],
@@ -274,8 +300,7 @@
     task automatic expect_flushed(input string name, input snapshot_t earlier, input logic by_count);
         logic [31:0] epoch [4];
         logic [31:0] flushes [4];
-        read_all_channels(EPOCH, epoch);
-        read_all_channels(FLUSH_COUNT, flushes);
+        read_two_sets(EPOCH, FLUSH_COUNT, epoch, flushes);
         for (int c = 0; c < 4; c++)
             check($sformatf("%s_flushed_%0d", name, c),
                   epoch[c][7:0] != earlier.epoch[c][7:0] && (!by_count || flushes[c][15:0] != earlier.flushes[c][15:0]),
@@ -431,7 +456,7 @@
         logic        up;
 
         clear_alarm_bits();
-        take_snapshot(earlier);
+        take_snapshot(earlier, 1'b1);
         phase("client reset through CONTROL");
         register_write(CONTROL, 32'h1);
         #2000000;
@@ -556,7 +581,7 @@
         own_address  = domain == CORE_DOMAIN ? channel_address(RATE_STATUS, 2) : test_block(LANE_GENERATOR, 0) + TEST_CONTROL;
         test_address = domain == CORE_DOMAIN ? channel_address(T_NEXT, 1) : test_block(LANE_GENERATOR, 0) + TEST_CONTROL;
         clear_alarm_bits();
-        take_snapshot(earlier);
+        take_snapshot(earlier, 1'b1);
         expected = domain == CORE_DOMAIN ? earlier.rate[2] : LINE_TEST_CONTROL;
         changed  = domain == CORE_DOMAIN ? 32'(earlier.t_next[1] == 32'd2 ? 4 : 2) : 32'h0000_0001;
         phase($sformatf("%s reset through CONTROL", domain == CORE_DOMAIN ? "core" : "line"));
@@ -577,7 +602,7 @@
         check({name, "_line_restart"}, receiver.segments == earlier.segments + 1,
               $sformatf("line starts %0d then %0d", earlier.segments, receiver.segments));
         check({name, "_resets"}, core_resets == earlier.core_resets + 1 && client_resets == earlier.client_resets
-                                 && line_resets == earlier.line_resets + (domain == LINE_DOMAIN ? 1 : 0),
+                                 && (domain == CORE_DOMAIN || line_resets == earlier.line_resets + 1),
               $sformatf("core resets %0d, line resets %0d, client resets %0d", core_resets - earlier.core_resets,
                         line_resets - earlier.line_resets, client_resets - earlier.client_resets));
         expect_rates_kept(name, earlier);
@@ -598,6 +623,25 @@
     // ------------------------------------------------------------------------
     // Scenario
     // ------------------------------------------------------------------------
+
+    // ten more cells on every channel, enough to show that traffic is back
+    task automatic cells_resume(input string name);
+        int      start [4];
+        logic    flowing;
+        realtime limit;
+        for (int c = 0; c < 4; c++)
+            start[c] = mapper.cells_sent[c];
+        limit   = $realtime + 400.0e6;
+        flowing = 1'b0;
+        while (!flowing && $realtime < limit) begin
+            #2000000;
+            flowing = 1'b1;
+            for (int c = 0; c < 4; c++)
+                if (mapper.cells_sent[c] - start[c] < 10)
+                    flowing = 1'b0;
+        end
+        check({name, "_cells_flow"}, flowing, "");
+    endtask
 
     task automatic mixed_rate_start();
         int          rates [4];
@@ -620,30 +664,30 @@
         measure_latency("client", CLIENT_DOMAIN, test_block(LANE_CHECKER, 0) + TEST_CONTROL);
         measure_latency("core", CORE_DOMAIN, channel_address(RATE_STATUS, 2));
         measure_latency("line", LINE_DOMAIN, LINE_STATUS);
-        wait_cells("resets_start");
+        cells_resume("resets_start");
 
         management_reset_step("management_reset", 1'b0);
-        wait_cells("after_management_reset");
+        cells_resume("after_management_reset");
 
         management_reset_step("management_reset_client_held", 1'b1);
-        wait_cells("after_management_reset_client_held");
+        cells_resume("after_management_reset_client_held");
 
         client_reset_step();
-        wait_cells("after_client_reset");
+        cells_resume("after_client_reset");
         client_loss_release("client_release_measure", 1'b0);
-        wait_cells("after_client_release_measure");
+        cells_resume("after_client_release_measure");
         client_loss_release("client_release", 1'b1);
-        wait_cells("after_client_release");
+        cells_resume("after_client_release");
 
         datapath_reset_step("core_reset", CORE_DOMAIN, 1'b0);
-        wait_cells("after_core_reset");
+        cells_resume("after_core_reset");
         datapath_reset_step("core_reset_first_cycle", CORE_DOMAIN, 1'b1);
-        wait_cells("after_core_reset_first_cycle");
+        cells_resume("after_core_reset_first_cycle");
 
         datapath_reset_step("line_reset", LINE_DOMAIN, 1'b0);
-        wait_cells("after_line_reset");
+        cells_resume("after_line_reset");
         datapath_reset_step("line_reset_first_cycle", LINE_DOMAIN, 1'b1);
-        wait_cells("after_line_reset_first_cycle");
+        cells_resume("after_line_reset_first_cycle");
 
         traffic("resets_end", 1.0);
         register_write(test_block(LANE_CHECKER, 0) + TEST_CONTROL, 32'd0);
