@@ -327,59 +327,44 @@ module ingress_channel (
     // Word w of a row is 32 bits of the client stream starting one bit
     // before the row's first payload bit, at offset bit_offset into the
     // window head. The data flag takes the place of that first bit.
-    logic       active;
-    logic       loaded;
-    logic [3:0] word_next;
+    logic       committed;
+    logic [2:0] word_next;
     logic [4:0] bit_offset;
     logic [2:0] row_t;
     logic [3:0] row_advance;
     logic       pending;
     logic [2:0] pending_t;
 
-    logic       consume;
-    logic       room;
-    logic       row_finished;
-    logic       start;
-    logic [2:0] start_t;
-    logic [3:0] load_index;
-    logic [3:0] start_advance;
+    logic       commit;
+    logic [7:0] row_t_bits;
     logic       need_head;
     logic       need_next;
     logic       data_ready;
     logic       load;
-    logic       take_used;
-    logic       pending_next;
 
-    assign consume      = loaded && row_word_ready;
-    assign room         = !loaded || consume;
-    assign row_finished = active && word_next == 4'd8 && room;
-    assign start        = (!active || row_finished) && (row_take || pending);
-    assign start_t      = pending ? pending_t : t_block;
-    assign start_advance = 4'(({4'd0, bit_offset} + {1'b0, row_bits(start_t)}) >> 5);
+    logic [31:0] queue [2];
+    logic        queue_valid;
+    logic        queue_full;
+    logic        read_slot;
+    logic        write_slot;
+    logic        consume;
 
-    // Everything a load needs is worked out for both cases from registers,
-    // and start, which follows the framer's row_take, only picks one.
-    logic       continue_ready;
-    logic       start_ready;
-    logic [7:0] row_t_bits;
-
-    assign row_t_bits     = row_bits(row_t);
-    assign need_head      = word_next != 4'd7 || row_t_bits > 8'd224;
-    assign need_next      = bit_offset != 5'd0 && {1'b0, bit_offset} >= next_threshold(row_t, word_next[2:0]);
-    assign continue_ready = (!need_head || window_count != 3'd0) && (!need_next || window_count >= 3'd2);
-    assign start_ready    = bit_offset == 5'd0 ? window_count != 3'd0 : window_count >= 3'd2;
-
-    assign load_index   = start ? 4'd0 : word_next;
-    assign data_ready   = start ? start_ready : continue_ready;
-    assign load         = (start || (active && !row_finished && room && word_next != 4'd8)) && data_ready;
-    assign window_pop   = load && (start || word_next < row_advance);
-
-    assign take_used    = start && !pending;
-    assign pending_next = pending ? (!start || row_take) : (row_take && !take_used);
+    // The framer's take and step reach only pending and the queue pointers,
+    // so the window and the funnel are driven from registers alone. Words 0
+    // and 1 of a row are the same at every t, so they are loaded before the
+    // take and wait in the queue through idle rows. With the stale row_t of
+    // an uncommitted row they still get the whole-word mask and readiness.
+    assign commit     = pending && !committed;
+    assign row_t_bits = row_bits(row_t);
+    assign need_head  = word_next != 3'd7 || row_t_bits > 8'd224;
+    assign need_next  = bit_offset != 5'd0 && {1'b0, bit_offset} >= next_threshold(row_t, word_next);
+    assign data_ready = (!need_head || window_count != 3'd0) && (!need_next || window_count >= 3'd2);
+    assign load       = (committed || word_next[2:1] == 2'd0) && !queue_full && data_ready;
+    assign window_pop = load && (!committed || {1'b0, word_next} < row_advance);
+    assign consume    = queue_valid && row_word_ready;
 
     // word contents
     logic [31:0] window_word;
-    logic [31:0] word_mask;
     logic [31:0] word_bits;
 
     // funnel: bits 63 - offset down to 32 - offset of the window pair
@@ -396,50 +381,62 @@ module ingress_channel (
     end
 
     always_comb begin
-        word_mask = start ? 32'hFFFFFFFF : row_mask(row_t, word_next[2:0]);
-        word_bits = window_word & word_mask;
-        if (load_index == 4'd0)
+        word_bits = window_word & row_mask(row_t, word_next);
+        if (word_next == 3'd0)
             word_bits[31] = 1'b1;
     end
 
     always_ff @(posedge core_clock) begin
         if (core_reset) begin
-            active      <= 1'b0;
-            loaded      <= 1'b0;
+            committed   <= 1'b0;
             word_next   <= '0;
             bit_offset  <= 5'd31;
             row_t       <= 3'd2;
             row_advance <= '0;
             pending     <= 1'b0;
             pending_t   <= 3'd2;
-            row_word    <= '0;
         end else begin
-            pending <= pending_next;
-            if (row_take && !take_used)
+            pending <= row_take || (pending && !commit);
+            if (row_take)
                 pending_t <= t_block;
 
-            if (start) begin
-                active      <= 1'b1;
-                row_t       <= start_t;
-                row_advance <= start_advance;
-                word_next   <= '0;
-            end else if (row_finished) begin
-                active <= 1'b0;
+            if (commit) begin
+                committed   <= 1'b1;
+                row_t       <= pending_t;
+                row_advance <= 4'(({4'd0, bit_offset} + {1'b0, row_bits(pending_t)}) >> 5);
             end
 
             if (load) begin
-                row_word  <= word_bits;
-                loaded    <= 1'b1;
-                word_next <= load_index + 4'd1;
-                if (load_index == 4'd7)
+                word_next <= word_next + 3'd1;
+                if (word_next == 3'd7) begin
+                    committed  <= 1'b0;
                     bit_offset <= bit_offset + row_t_bits[4:0];
-            end else if (consume) begin
-                loaded <= 1'b0;
+                end
             end
         end
     end
 
-    assign row_word_valid = loaded;
+    // two-word queue toward the framer
+    always_ff @(posedge core_clock) begin
+        if (core_reset) begin
+            queue_valid <= 1'b0;
+            queue_full  <= 1'b0;
+            read_slot   <= 1'b0;
+            write_slot  <= 1'b0;
+            queue[0]    <= '0;
+            queue[1]    <= '0;
+        end else begin
+            queue_valid <= queue_full || load || (queue_valid && !consume);
+            queue_full  <= queue_full ? !consume : (queue_valid && load && !consume);
+            read_slot   <= read_slot ^ consume;
+            write_slot  <= write_slot ^ load;
+            if (load)
+                queue[write_slot] <= word_bits;
+        end
+    end
+
+    assign row_word       = queue[read_slot];
+    assign row_word_valid = queue_valid;
 
     // ------------------------------------------------------------------------
     // Row accounting
@@ -486,7 +483,7 @@ module ingress_channel (
             available_register <= available;
             unconsumed <= unconsumed + (issue ? 13'sd128 : 13'sd0)
                         - (row_take ? $signed({5'd0, row_bits(t_block)}) : 13'sd0);
-            row_available <= !row_take && !pending_next
+            row_available <= !row_take && !pending
                           && available >= $signed({5'd0, row_bits(t_block)});
         end
     end
