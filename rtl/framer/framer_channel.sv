@@ -327,55 +327,6 @@ module framer_channel #(
     end
 
     // ------------------------------------------------------------------------
-    // Word position tables
-    // ------------------------------------------------------------------------
-
-    // Every shift the sequence can move by in one word, zero first
-    localparam int ADVANCES [7] = '{0, 2, 12, 14, 24, 31, 32};
-
-    // a count outside the list, unused at t = 2 to 5, holds the sequence
-    function automatic logic [6:0] advance_code(input logic [5:0] bits);
-        advance_code = '0;
-        for (int k = 1; k < 7; k++)
-            if (bits == 6'(ADVANCES[k]))
-                advance_code[k] = 1'b1;
-        advance_code[0] = advance_code[6:1] == '0;
-    endfunction
-
-    // The sequence shift and the parity mask of the current word are
-    // registered from the next t and word index, so step only selects
-    // between two table entries and the tables stay off the word paths.
-    logic [2:0]  t_after;
-    logic [2:0]  word_after;
-    logic [6:0]  advance_select;
-    logic [31:0] mask;
-
-    always_comb begin
-        if (device_reset)
-            t_after = T_RESET;
-        else if (header_capture && !reset)
-            t_after = t_following;
-        else
-            t_after = t_current;
-        if (reset)
-            word_after = '0;
-        else
-            word_after = word_index + 3'(step);
-    end
-
-    always_ff @(posedge clock) begin
-        advance_select <= advance_code(IDLE_BITS[{t_after, word_after}]);
-        mask           <= MASKS[{t_after, word_after}];
-    end
-
-`ifndef SYNTHESIS
-    always @(posedge clock)
-        if (!reset && (advance_select != advance_code(IDLE_BITS[{t_current, word_index}])
-                       || mask != MASKS[{t_current, word_index}]))
-            $error("framer_channel: word tables out of step with t %0d word %0d", t_current, word_index);
-`endif
-
-    // ------------------------------------------------------------------------
     // Idle and test sequences
     // ------------------------------------------------------------------------
 
@@ -447,6 +398,7 @@ module framer_channel #(
     logic [1:0]  sequence_pattern;
     logic [30:0] prbs_next;
     logic [62:0] prbs_extended;
+    logic [5:0]  prbs_advance;
 
     assign sequence_state   = row_kind == ROW_TEST ? payload_state : prbs_state;
     assign sequence_pattern = row_kind == ROW_TEST ? test_pattern_held : 2'd3;
@@ -460,11 +412,18 @@ module framer_channel #(
         endcase
     end
 
+    assign prbs_advance = IDLE_BITS[{t_current, word_index}];
+
     always_comb begin
-        prbs_next = '0;
-        for (int k = 0; k < 7; k++)
-            if (advance_select[k])
-                prbs_next = prbs_next | (k == 0 ? sequence_state : prbs_extended[ADVANCES[k] +: 31]);
+        case (prbs_advance)
+            6'd2:    prbs_next = prbs_extended[2 +: 31];
+            6'd12:   prbs_next = prbs_extended[12 +: 31];
+            6'd14:   prbs_next = prbs_extended[14 +: 31];
+            6'd24:   prbs_next = prbs_extended[24 +: 31];
+            6'd31:   prbs_next = prbs_extended[31 +: 31];
+            6'd32:   prbs_next = prbs_extended[32 +: 31];
+            default: prbs_next = sequence_state;
+        endcase
     end
 
     always_ff @(posedge clock) begin
@@ -498,7 +457,7 @@ module framer_channel #(
     logic inject_pending;
     logic payload_advance;
 
-    assign payload_advance = step && row_kind == ROW_TEST && !advance_select[0];
+    assign payload_advance = step && row_kind == ROW_TEST && prbs_advance != 6'd0;
 
     always_ff @(posedge clock) begin
         if (reset)
@@ -511,11 +470,13 @@ module framer_channel #(
     // Encoder word
     // ------------------------------------------------------------------------
 
+    logic [31:0] mask;
     logic [31:0] sequence_word;
     logic        sequence_invert;
     logic [31:0] header_word;
     logic [31:0] raw_word;
 
+    assign mask = MASKS[{t_current, word_index}];
 
     // idle and test rows, which differ in the flag and the inversion
     assign sequence_invert = row_kind == ROW_TEST && test_invert_held;
