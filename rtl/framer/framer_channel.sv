@@ -300,6 +300,10 @@ module framer_channel #(
     // ------------------------------------------------------------------------
 
     row_kind_t row_kind;
+    row_kind_t row_kind_decided;
+
+    // the kind of the next row comes from registers only, so step is its enable
+    assign row_kind_decided = test_active ? ROW_TEST : row_available ? ROW_DATA : ROW_IDLE;
 
     // every row of a test block is a data row of the generator
     assign row_take = row_decide && row_available && !test_active;
@@ -312,12 +316,8 @@ module framer_channel #(
         end else begin
             if (header_capture)
                 row_kind <= ROW_HEADER;
-            else if (row_decide && test_active)
-                row_kind <= ROW_TEST;
-            else if (row_take)
-                row_kind <= ROW_DATA;
             else if (row_decide)
-                row_kind <= ROW_IDLE;
+                row_kind <= row_kind_decided;
 
             if (row_decide && (row_available || test_active))
                 data_rows <= data_rows + 32'd1;
