@@ -35,7 +35,7 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
     --placer static --seed "$seed" \
     --json "$build/client_link.json" \
     --pre-pack syn/client_ooc.py \
-    --report "$build/report.json" \
+    --report "$build/report.json" --sdf "$build/routed.sdf" \
     --log "$build/nextpnr.log" --quiet
 
 grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:" "$build/nextpnr.log"

@@ -111,8 +111,12 @@ module client_channel #(
             deskew_overflow <= |lane_overflow;
     end
 
+    // The write slot is kept one-hot and encoded in front of the LUT RAM,
+    // because its write address inputs need about 40 ps more hold than a
+    // flop input, which a flop in the next slice does not always give.
     for (genvar lane = 0; lane < 4; lane++) begin : g_deskew
         logic [34:0] entries [4];
+        logic [3:0]  write_slot;
         logic [1:0]  write_index;
         logic [1:0]  read_index;
         logic        push;
@@ -120,6 +124,7 @@ module client_channel #(
         assign push                = all_aligned && lane_word_valid[lane] && fill[lane] != 3'd4;
         assign lane_overflow[lane] = all_aligned && lane_word_valid[lane] && fill[lane] == 3'd4;
         assign head[lane]          = entries[read_index];
+        assign write_index         = {write_slot[2] | write_slot[3], write_slot[1] | write_slot[3]};
 
         // configuration clears the buffer, so a head read before the first
         // push shows no role rather than an unknown one
@@ -134,12 +139,12 @@ module client_channel #(
 
         always_ff @(posedge clock) begin
             if (reset || !all_aligned || deskew_overflow) begin
-                write_index <= '0;
-                read_index  <= '0;
-                fill[lane]  <= '0;
+                write_slot <= 4'b0001;
+                read_index <= '0;
+                fill[lane] <= '0;
             end else begin
                 if (push)
-                    write_index <= write_index + 2'd1;
+                    write_slot <= {write_slot[2:0], write_slot[3]};
                 if (pop_pending[lane])
                     read_index <= read_index + 2'd1;
                 fill[lane] <= fill[lane] + 3'(push) - 3'(pop_pending[lane]);

@@ -92,8 +92,6 @@ module client_test_registers (
     // decode stage
     logic [4:0]        read_block;
     logic [BLOCKS-1:0] read_select;
-    logic              read_control;
-    logic              read_status;
     logic              read_errors;
     logic              read_refused;
     logic [BLOCKS-1:0] control_write;
@@ -104,8 +102,6 @@ module client_test_registers (
     always_ff @(posedge clock) begin
         read_block    <= block;
         read_select   <= selected;
-        read_control  <= offset == OFFSET_CONTROL;
-        read_status   <= offset == OFFSET_STATUS;
         read_errors   <= offset == OFFSET_ERRORS;
         read_refused  <= refused;
         control_value <= {access_write_data[4], access_write_data[2:0]};
@@ -123,30 +119,46 @@ module client_test_registers (
     // Control and status
     // ------------------------------------------------------------------------
 
-    logic [BLOCKS-1:0] restart;
+    logic [BLOCKS-1:0]      restart;
+    logic [BLOCKS-1:0][1:0] pattern_next;
+    logic [BLOCKS-1:0]      invert_next;
+    logic [BLOCKS-1:0]      enable_next;
+    logic [BLOCKS-1:0]      lock_lost_next;
 
     // A lock that ends in the cycle of a W1C write stays recorded. The lock
     // loss inputs are delayed by the decode stage, so that rule still holds
-    // against the strobe.
-    always_ff @(posedge clock) begin
+    // against the strobe. The next values also feed the read mux.
+    always_comb begin
+        pattern_next   = pattern;
+        invert_next    = invert;
+        enable_next    = enable;
+        lock_lost_next = (lock_lost & ~lock_lost_clear) | lock_lost_event;
+        for (int b = 0; b < BLOCKS; b++)
+            if (control_write[b]) begin
+                pattern_next[b] = control_value[1:0];
+                invert_next[b]  = control_value[2];
+                enable_next[b]  = control_value[3];
+            end
         if (reset) begin
-            pattern         <= '0;
-            invert          <= '0;
-            enable          <= '0;
+            pattern_next   = '0;
+            invert_next    = '0;
+            enable_next    = '0;
+            lock_lost_next = '0;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        pattern   <= pattern_next;
+        invert    <= invert_next;
+        enable    <= enable_next;
+        lock_lost <= lock_lost_next;
+        if (reset) begin
             restart         <= '0;
-            lock_lost       <= '0;
             lock_lost_event <= '0;
         end else begin
-            for (int b = 0; b < BLOCKS; b++) begin
+            for (int b = 0; b < BLOCKS; b++)
                 restart[b] <= control_write[b] && control_value[2:0] != {invert[b], pattern[b]};
-                if (control_write[b]) begin
-                    pattern[b] <= control_value[1:0];
-                    invert[b]  <= control_value[2];
-                    enable[b]  <= control_value[3];
-                end
-            end
             lock_lost_event <= {payload_lock_lost, lane_lock_lost};
-            lock_lost       <= (lock_lost & ~lock_lost_clear) | lock_lost_event;
         end
     end
 
@@ -165,11 +177,14 @@ module client_test_registers (
 
     // The 32-bit counts live in distributed RAM, and a single adder visits
     // one block a cycle. A block's errors since its last visit wait in a
-    // small counter, which the visit or a CLEAR resets. The error inputs are
-    // delayed one cycle more than the CLEAR decode, so the errors that
-    // arrive with a CLEAR reach the counter just after its reset and count.
-    // A zeroed block reads as 0 and its RAM word is ignored until a visit
-    // rewrites it, which covers both CLEAR and the device reset.
+    // small counter, which the visit restarts from the errors arriving with
+    // it, so the visit takes a bare register. CLEAR empties the counter. The
+    // error inputs are delayed one cycle more than the CLEAR decode, so the
+    // errors that arrive with a CLEAR reach the counter just after it is
+    // emptied and count. A zeroed block reads as 0 and its RAM word is
+    // ignored until a visit rewrites it, which covers both CLEAR and the
+    // device reset. A CLEAR in the visit cycle keeps the block zeroed
+    // through the write that follows, so the next visit starts again.
     localparam int LANE_PENDING    = 7;
     localparam int PAYLOAD_PENDING = 9;
 
@@ -183,29 +198,23 @@ module client_test_registers (
     logic [4:0]                      visit;
     logic [BLOCKS-1:0]               visiting;
     logic [BLOCKS-1:0]               visited;
+    logic [BLOCKS-1:0]               visit_cleared;
     logic [4:0]                      visit_block;
     logic                            visit_valid;
     logic [31:0]                     visit_count;
     logic [PAYLOAD_PENDING-1:0]      visit_pending;
     logic [PAYLOAD_PENDING-1:0]      taken_pending;
-    logic [4:0]                      taken_errors;
     logic [32:0]                     visit_sum;
-    logic                            visit_cleared;
     logic [4:0]                      visit_next;
     logic                            next_zeroed;
 
-    // the visited block's pending count and latest errors, one-hot select
+    // the visited block's pending count, one-hot select
     always_comb begin
         taken_pending = '0;
-        taken_errors  = '0;
-        for (int b = 0; b < 16; b++) begin
+        for (int b = 0; b < 16; b++)
             taken_pending = taken_pending | ({PAYLOAD_PENDING{visiting[b]}} & PAYLOAD_PENDING'(lane_pending[b]));
-            taken_errors  = taken_errors | ({5{visiting[b]}} & 5'(lane_arrived[b]));
-        end
-        for (int c = 0; c < 4; c++) begin
+        for (int c = 0; c < 4; c++)
             taken_pending = taken_pending | ({PAYLOAD_PENDING{visiting[16+c]}} & payload_pending[c]);
-            taken_errors  = taken_errors | ({5{visiting[16+c]}} & payload_arrived[c]);
-        end
     end
 
     always_ff @(posedge clock) begin
@@ -214,43 +223,56 @@ module client_test_registers (
         lane_arrived    <= reset ? '0 : lane_delayed;
         payload_arrived <= reset ? '0 : payload_delayed;
         for (int b = 0; b < 16; b++)
-            if (reset || visiting[b] || clear[b])
+            if (reset || clear[b])
                 lane_pending[b] <= '0;
+            else if (visiting[b])
+                lane_pending[b] <= LANE_PENDING'(lane_arrived[b]);
             else
                 lane_pending[b] <= lane_pending[b] + LANE_PENDING'(lane_arrived[b]);
         for (int c = 0; c < 4; c++)
-            if (reset || visiting[16+c] || clear[16+c])
+            if (reset || clear[16+c])
                 payload_pending[c] <= '0;
+            else if (visiting[16+c])
+                payload_pending[c] <= PAYLOAD_PENDING'(payload_arrived[c]);
             else
                 payload_pending[c] <= payload_pending[c] + PAYLOAD_PENDING'(payload_arrived[c]);
     end
 
     // visit: read the count and take the pending errors, then write the sum
-    // The zeroed flag of the next block is looked up a cycle ahead, and a
-    // CLEAR in the visit cycle itself is caught separately.
-    assign visit_cleared = |(clear & visiting);
-    assign visit_next    = visiting[BLOCKS-1] ? '0 : visit + 5'd1;
-    assign visit_sum     = {1'b0, visit_count} + 33'(visit_pending);
+    // The zeroed flag of the next block is looked up a cycle ahead.
+    assign visit_next = visiting[BLOCKS-1] ? '0 : visit + 5'd1;
+    assign visit_sum  = {1'b0, visit_count} + 33'(visit_pending);
 
     always_ff @(posedge clock) begin
         if (reset) begin
-            next_zeroed <= 1'b1;
-            visit       <= '0;
-            visiting    <= BLOCKS'(1);
-            visited     <= '0;
-            visit_valid <= 1'b0;
-            zeroed      <= '1;
+            next_zeroed   <= 1'b1;
+            visit         <= '0;
+            visiting      <= BLOCKS'(1);
+            visited       <= '0;
+            visit_cleared <= '0;
+            visit_valid   <= 1'b0;
+            zeroed        <= '1;
         end else begin
-            visit       <= visit_next;
-            visiting    <= {visiting[BLOCKS-2:0], visiting[BLOCKS-1]};
-            visited     <= visiting;
-            visit_valid <= 1'b1;
-            zeroed      <= (zeroed & ~visited) | clear;
-            next_zeroed <= |((zeroed | clear) & {visiting[BLOCKS-2:0], visiting[BLOCKS-1]});
+            visit         <= visit_next;
+            visiting      <= {visiting[BLOCKS-2:0], visiting[BLOCKS-1]};
+            visited       <= visiting;
+            visit_cleared <= visiting & clear;
+            visit_valid   <= 1'b1;
+            zeroed        <= (zeroed & ~(visited & ~visit_cleared)) | clear;
+            next_zeroed   <= |((zeroed | clear) & {visiting[BLOCKS-2:0], visiting[BLOCKS-1]});
         end
-        visit_block   <= visit;
-        visit_count   <= next_zeroed || visit_cleared ? 32'd0 : errors_memory[visit];
-        visit_pending <= visit_cleared ? '0 : taken_pending + PAYLOAD_PENDING'(taken_errors);
+        visit_count   <= next_zeroed ? 32'd0 : errors_memory[visit];
+        visit_pending <= taken_pending;
+    end
+
+    // The write address is encoded from the one-hot visited flags and not
+    // taken from a flop. The write address inputs of a LUT RAM need about
+    // 40 ps more hold than a flop input, and a flop in the next slice left
+    // too little, so the encoding LUT is kept in every address path.
+    always_comb begin
+        visit_block = '0;
+        for (int b = 0; b < BLOCKS; b++)
+            visit_block = visit_block | ({5{visited[b]}} & 5'(b));
     end
 
     always_ff @(posedge clock) begin
@@ -262,31 +284,41 @@ module client_test_registers (
     // Read mux
     // ------------------------------------------------------------------------
 
-    // The checkers are spread over the client region, so their status is
-    // taken into local flops first and read a cycle late.
-    logic [BLOCKS-1:0] active_seen;
-    logic [BLOCKS-1:0] locked_seen;
+    // The field mux is split over the decode and read stages. The decode
+    // stage picks the register and the block within each group of four
+    // from the held address, and the read stage picks the group. The decode
+    // stage takes the next values of the fields and the status inputs
+    // themselves, so a read still shows the state of the cycle before the
+    // read stage.
+    localparam int GROUPS = BLOCKS / 4;
+
+    logic [GROUPS-1:0][4:0] group_field;
+    logic [GROUPS-1:0]      read_group;
+    logic [4:0]             field;
+    logic [4:0]             field_read;
+    logic [31:0]            errors_read;
+    logic                   zeroed_read;
+    logic                   errors_wanted;
+    logic                   read_error;
 
     always_ff @(posedge clock) begin
-        active_seen <= active;
-        locked_seen <= locked;
+        for (int g = 0; g < GROUPS; g++) begin
+            read_group[g] <= int'(block[4:2]) == g;
+            if (offset == OFFSET_CONTROL)
+                group_field[g] <= {enable_next[4*g+int'(block[1:0])], 1'b0, invert_next[4*g+int'(block[1:0])],
+                                   pattern_next[4*g+int'(block[1:0])]};
+            else if (offset == OFFSET_STATUS)
+                group_field[g] <= {2'b0, lock_lost_next[4*g+int'(block[1:0])], locked[4*g+int'(block[1:0])],
+                                   active[4*g+int'(block[1:0])]};
+            else
+                group_field[g] <= '0;
+        end
     end
-
-    logic [4:0]  field;
-    logic [4:0]  field_read;
-    logic [31:0] errors_read;
-    logic        zeroed_read;
-    logic        errors_wanted;
-    logic        read_error;
 
     always_comb begin
         field = '0;
-        for (int b = 0; b < BLOCKS; b++) begin
-            if (read_select[b] && read_control)
-                field = field | {enable[b], 1'b0, invert[b], pattern[b]};
-            if (read_select[b] && read_status)
-                field = field | {2'b0, lock_lost[b], locked_seen[b], active_seen[b]};
-        end
+        for (int g = 0; g < GROUPS; g++)
+            field = field | ({5{read_group[g]}} & group_field[g]);
     end
 
     always_ff @(posedge clock) begin

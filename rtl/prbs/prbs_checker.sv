@@ -43,31 +43,46 @@ module prbs_checker #(
         endcase
     endfunction
 
-    // While locked, every tap must come from the history. Above six bits a
-    // cycle the two short sequences therefore use the recurrence of their
-    // polynomial raised to a power of two, (x^7 + x^6 + 1)^4 = x^28 + x^24 + 1
-    // and (x^15 + x^14 + 1)^2 = x^30 + x^28 + 1, which the sequence also obeys.
+    // While locked, every tap must reach past the word in flight and the one
+    // before it, so the lock taken on the last word can still pick the
+    // history entry of that word a cycle later. The checker therefore uses
+    // the recurrence of the polynomial raised to the smallest power of two
+    // whose short tap covers two words, for example
+    // (x^7 + x^6 + 1)^8 = x^56 + x^48 + 1 at 16 bits a cycle, which the
+    // sequence also obeys.
+    function automatic int own_power(input logic [1:0] code);
+        int power;
+        power = 1;
+        while (search_short(code) * power < 2 * WIDTH)
+            power = power * 2;
+        return power;
+    endfunction
+
     function automatic int own_long(input logic [1:0] code);
-        if (WIDTH <= 6)
-            return search_long(code);
-        case (code)
-            2'd0:    return 28;
-            2'd1:    return 30;
-            2'd2:    return 23;
-            default: return 31;
-        endcase
+        return search_long(code) * own_power(code);
     endfunction
 
     function automatic int own_short(input logic [1:0] code);
-        if (WIDTH <= 6)
-            return search_short(code);
-        case (code)
-            2'd0:    return 24;
-            2'd1:    return 28;
-            2'd2:    return 18;
-            default: return 28;
-        endcase
+        return search_short(code) * own_power(code);
     endfunction
+
+    function automatic int longest_own();
+        int longest;
+        longest = 0;
+        for (int code = 0; code < 4; code++)
+            if (own_long(2'(code)) > longest)
+                longest = own_long(2'(code));
+        return longest;
+    endfunction
+
+    // The run that takes the lock must hold every tap of the first locked
+    // word, because bits before the run may be the checker's own copy.
+    localparam int OWN_LONGEST = longest_own();
+    localparam int OLDER_BITS  = OWN_LONGEST - WIDTH;
+
+    if (OWN_LONGEST > 64) begin : g_tap_check
+        $error("prbs_checker: own tap %0d reaches past the lock run", OWN_LONGEST);
+    end
 
     function automatic logic [ERROR_BITS-1:0] ones(input logic [WIDTH-1:0] value);
         logic [ERROR_BITS-1:0] count;
@@ -95,26 +110,30 @@ module prbs_checker #(
     // ways, and the search judges the registered misses a cycle later. The
     // lock it takes there already applies to the word being predicted, whose
     // own copy goes into the history, so the lock still falls at the end of
-    // the word that completes the run.
-    logic [30:0]      history;
-    logic [WIDTH-1:0] predicted_search;
-    logic [WIDTH-1:0] predicted_own;
-    logic [WIDTH-1:0] reference;
-    logic             locked_now;
+    // the word that completes the run. The latest word waits as its own copy
+    // and its lock beside the received bits, and enters the history when the
+    // next word arrives, which keeps the lock decision off the history inputs.
+    logic [OLDER_BITS-1:0] history;
+    logic [WIDTH-1:0]      latest_own;
+    logic                  latest_locked;
+    logic [WIDTH-1:0]      predicted_search;
+    logic [WIDTH-1:0]      predicted_own;
+    logic                  locked_now;
 
-    // history[0] is the latest bit. Bit i of a word (i = 0 earliest) sits at
-    // stream[WIDTH - 1 - i], and the bit d places before it at
-    // stream[WIDTH - 1 - i + d].
-    logic [WIDTH+30:0] stream;
-    logic [WIDTH-1:0]  tap_search;
-    logic [WIDTH-1:0]  tap_own;
+    // history[0] is the last bit of the word before the latest one. Bit i of
+    // a word (i = 0 earliest) sits at stream[WIDTH - 1 - i], and the bit d
+    // places before it at stream[WIDTH - 1 - i + d]. The own taps never reach
+    // the word in flight or the latest one, which are left zero in own_stream.
+    logic [OLDER_BITS+2*WIDTH-1:0] own_stream;
+    logic [WIDTH-1:0]              tap_search;
+    logic [WIDTH-1:0]              tap_own;
 
     // The search always predicts from received bits, so after a lost lock it
     // does not start from the checker's own copy.
     logic [30:0]       received;
     logic [WIDTH+30:0] received_stream;
 
-    assign stream          = {history, data};
+    assign own_stream      = {history, {(2 * WIDTH){1'b0}}};
     assign received_stream = {received, data};
 
     always_comb begin
@@ -122,19 +141,19 @@ module prbs_checker #(
             case (pattern_held)
                 2'd0: begin
                     tap_search[i] = received_stream[WIDTH-1-i+search_long(2'd0)] ^ received_stream[WIDTH-1-i+search_short(2'd0)];
-                    tap_own[i]    = stream[WIDTH-1-i+own_long(2'd0)] ^ stream[WIDTH-1-i+own_short(2'd0)];
+                    tap_own[i]    = own_stream[WIDTH-1-i+own_long(2'd0)] ^ own_stream[WIDTH-1-i+own_short(2'd0)];
                 end
                 2'd1: begin
                     tap_search[i] = received_stream[WIDTH-1-i+search_long(2'd1)] ^ received_stream[WIDTH-1-i+search_short(2'd1)];
-                    tap_own[i]    = stream[WIDTH-1-i+own_long(2'd1)] ^ stream[WIDTH-1-i+own_short(2'd1)];
+                    tap_own[i]    = own_stream[WIDTH-1-i+own_long(2'd1)] ^ own_stream[WIDTH-1-i+own_short(2'd1)];
                 end
                 2'd2: begin
                     tap_search[i] = received_stream[WIDTH-1-i+search_long(2'd2)] ^ received_stream[WIDTH-1-i+search_short(2'd2)];
-                    tap_own[i]    = stream[WIDTH-1-i+own_long(2'd2)] ^ stream[WIDTH-1-i+own_short(2'd2)];
+                    tap_own[i]    = own_stream[WIDTH-1-i+own_long(2'd2)] ^ own_stream[WIDTH-1-i+own_short(2'd2)];
                 end
                 default: begin
                     tap_search[i] = received_stream[WIDTH-1-i+search_long(2'd3)] ^ received_stream[WIDTH-1-i+search_short(2'd3)];
-                    tap_own[i]    = stream[WIDTH-1-i+own_long(2'd3)] ^ stream[WIDTH-1-i+own_short(2'd3)];
+                    tap_own[i]    = own_stream[WIDTH-1-i+own_long(2'd3)] ^ own_stream[WIDTH-1-i+own_short(2'd3)];
                 end
             endcase
             predicted_search[WIDTH-1-i] = tap_search[i] ^ invert_held;
@@ -142,15 +161,17 @@ module prbs_checker #(
         end
     end
 
-    assign reference = locked_now ? predicted_own : data;
-
     always_ff @(posedge clock)
         if (reset) begin
-            history  <= '0;
-            received <= '0;
+            history       <= '0;
+            received      <= '0;
+            latest_own    <= '0;
+            latest_locked <= 1'b0;
         end else if (data_valid) begin
-            history  <= {history[30-WIDTH:0], reference};
-            received <= {received[30-WIDTH:0], data};
+            history       <= {history[OLDER_BITS-WIDTH-1:0], latest_locked ? latest_own : received[WIDTH-1:0]};
+            received      <= {received[30-WIDTH:0], data};
+            latest_own    <= predicted_own;
+            latest_locked <= locked_now;
         end
 
     // ------------------------------------------------------------------------
