@@ -97,12 +97,15 @@ module prbs_checker #(
     // ------------------------------------------------------------------------
 
     // PATTERN and INVERT are taken a cycle late, which a restart covers.
-    logic [1:0] pattern_held;
+    // The code is held one-hot, which keeps each prediction two LUT levels
+    // deep.
+    logic [3:0] code_held;
     logic       invert_held;
 
     always_ff @(posedge clock) begin
-        pattern_held <= pattern;
-        invert_held  <= invert;
+        for (int code = 0; code < 4; code++)
+            code_held[code] <= pattern == 2'(code);
+        invert_held <= invert;
     end
 
     // The history holds the received bits while searching and the checker's
@@ -138,24 +141,14 @@ module prbs_checker #(
 
     always_comb begin
         for (int i = 0; i < WIDTH; i++) begin
-            case (pattern_held)
-                2'd0: begin
-                    tap_search[i] = received_stream[WIDTH-1-i+search_long(2'd0)] ^ received_stream[WIDTH-1-i+search_short(2'd0)];
-                    tap_own[i]    = own_stream[WIDTH-1-i+own_long(2'd0)] ^ own_stream[WIDTH-1-i+own_short(2'd0)];
-                end
-                2'd1: begin
-                    tap_search[i] = received_stream[WIDTH-1-i+search_long(2'd1)] ^ received_stream[WIDTH-1-i+search_short(2'd1)];
-                    tap_own[i]    = own_stream[WIDTH-1-i+own_long(2'd1)] ^ own_stream[WIDTH-1-i+own_short(2'd1)];
-                end
-                2'd2: begin
-                    tap_search[i] = received_stream[WIDTH-1-i+search_long(2'd2)] ^ received_stream[WIDTH-1-i+search_short(2'd2)];
-                    tap_own[i]    = own_stream[WIDTH-1-i+own_long(2'd2)] ^ own_stream[WIDTH-1-i+own_short(2'd2)];
-                end
-                default: begin
-                    tap_search[i] = received_stream[WIDTH-1-i+search_long(2'd3)] ^ received_stream[WIDTH-1-i+search_short(2'd3)];
-                    tap_own[i]    = own_stream[WIDTH-1-i+own_long(2'd3)] ^ own_stream[WIDTH-1-i+own_short(2'd3)];
-                end
-            endcase
+            tap_search[i] = 1'b0;
+            tap_own[i]    = 1'b0;
+            for (int code = 0; code < 4; code++) begin
+                tap_search[i] = tap_search[i] | (code_held[code]
+                              & (received_stream[WIDTH-1-i+search_long(2'(code))] ^ received_stream[WIDTH-1-i+search_short(2'(code))]));
+                tap_own[i]    = tap_own[i] | (code_held[code]
+                              & (own_stream[WIDTH-1-i+own_long(2'(code))] ^ own_stream[WIDTH-1-i+own_short(2'(code))]));
+            end
             predicted_search[WIDTH-1-i] = tap_search[i] ^ invert_held;
             predicted_own[WIDTH-1-i]    = tap_own[i] ^ invert_held;
         end
