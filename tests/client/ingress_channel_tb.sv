@@ -109,6 +109,7 @@ module ingress_channel_tb;
     int         gap_count;
     int         cells_written;
     logic       flush_asked;
+    int         slot_id [32];
 
     always_ff @(posedge client_clock) begin
         if (client_reset) begin
@@ -166,6 +167,7 @@ module ingress_channel_tb;
                     gap_count   <= 0;
                     word_number <= 0;
                     current_id  <= next_id;
+                    slot_id[write_pointer[4:0]] <= next_id;
                     next_id     <= next_id + 1;
                     sent        <= sent + 8'd1;
                 end
@@ -260,6 +262,30 @@ module ingress_channel_tb;
         end
     end
 
+    // cells begun by the reader, in order
+    bit track_begun;
+    int begun [$];
+    int owed_starts;
+    int gearbox_stalls;
+
+    always @(posedge core_clock) begin
+        if (!core_reset && dut.issue && dut.word_index == 4'd0) begin
+            if (dut.flush_state == 2'd1) begin
+                if (!dut.owed) begin
+                    $display("ERROR: cell begun in a drain with no row owed at %0t", $time);
+                    errors++;
+                end
+                owed_starts++;
+            end
+            begun.push_back(slot_id[dut.read_cell[4:0]]);
+        end
+    end
+
+    // a taken data row must never wait for its next word
+    always @(posedge core_clock)
+        if (!core_reset && !stall && !hold_rows && kind == KIND_DATA && !row_word_valid)
+            gearbox_stalls++;
+
     // whole-cell check of the delivered stream
     always @(posedge core_clock) begin
         while (delivered.size() >= 2048) begin
@@ -274,6 +300,17 @@ module ingress_channel_tb;
                     errors++;
                     break;
                 end
+            end
+            if (track_begun) begin
+                if (begun.size() == 0) begin
+                    $display("ERROR: cell %0d delivered but never begun", id);
+                    errors++;
+                end else if (begun[0] != id) begin
+                    $display("ERROR: cell %0d delivered where cell %0d was begun", id, begun[0]);
+                    errors++;
+                end
+                if (begun.size() != 0)
+                    void'(begun.pop_front());
             end
             if (id <= last_id) begin
                 $display("ERROR: cell %0d delivered after cell %0d", id, last_id);
@@ -300,6 +337,11 @@ module ingress_channel_tb;
 
     string scenario;
     logic [7:0] epoch_before;
+    int         t_fixed;
+    int         flush_limit = 5000;
+    int         flushes_done;
+    int         offset_hits [16];
+    int         phase_hits [32];
 
     task automatic run_core(input int cycles);
         repeat (cycles) @(posedge core_clock);
@@ -308,6 +350,11 @@ module ingress_channel_tb;
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
             scenario = "steady";
+        if ($value$plusargs("t=%d", t_fixed)) begin
+            if (t_fixed < 2 || t_fixed > 5)
+                $fatal(1, "t = %0d outside 2 to 5", t_fixed);
+            t_schedule = '{3'(t_fixed), 3'(t_fixed), 3'(t_fixed), 3'(t_fixed)};
+        end
         flush_request = 1'b0;
         flush_asked   = 1'b0;
         hold_rows     = 1'b0;
@@ -405,11 +452,101 @@ module ingress_channel_tb;
                 end
             end
 
+            // 200 core flushes in a row at one t, each raised mid-cell
+            "flushes": begin
+                track_begun = 1'b1;
+                run_core(3000);
+                for (int k = 0; k < 200; k++) begin
+                    int target;
+                    int extra;
+                    int waited;
+                    int offset;
+
+                    // vary the FIFO fill, cell word and chunk at the flush
+                    cell_interval = (k % 4 == 3) ? 20 : 136;
+                    hold_rows = 1'b1;
+                    run_core(150 * (k % 5));
+                    hold_rows = 1'b0;
+                    // Every fourth flush meets a row take, which may leave a row owed.
+                    target = (k % 4 == 3) ? 13 + (k / 4) % 3 : 1 + (k * 7) % 15;
+                    extra  = (target == 15 || k % 4 == 3) ? 0 : (k / 15) % 4;
+                    waited = 0;
+                    do begin
+                        @(negedge core_clock);
+                        waited++;
+                    end while (!(dut.word_index == 4'(target) && !flush_active && (k % 4 != 3 || row_take))
+                               && waited < flush_limit);
+                    if (waited >= flush_limit) begin
+                        $display("ERROR: flush %0d found no cell at word %0d", k, target);
+                        errors++;
+                        break;
+                    end
+                    repeat (extra) @(negedge core_clock);
+                    offset = int'(dut.word_index);
+                    offset_hits[offset]++;
+                    phase_hits[dut.bit_offset]++;
+
+                    epoch_before  = epoch;
+                    flush_request = 1'b1;
+                    @(negedge core_clock);
+                    flush_request = 1'b0;
+                    waited = 0;
+                    while (flush_active && waited < flush_limit) begin
+                        @(negedge core_clock);
+                        waited++;
+                    end
+                    if (flush_active) begin
+                        $display("ERROR: flush %0d at cell word %0d not released after %0d cycles, drain at word %0d",
+                                 k, offset, flush_limit, dut.word_index);
+                        errors++;
+                        break;
+                    end
+                    if (epoch != epoch_before + 8'd1) begin
+                        $display("ERROR: epoch %0d after flush %0d from %0d", epoch, k, epoch_before);
+                        errors++;
+                    end
+                    flushes_done++;
+                    run_core(200 + (k * 131) % 1500);
+                end
+
+                // let the last drained bits out behind new data
+                cell_interval = 136;
+                run_core(6000);
+                if (flushes_done != 200 || flush_count != 16'd201) begin
+                    $display("ERROR: %0d flushes released, flush count %0d, expected 200 and 201",
+                             flushes_done, flush_count);
+                    errors++;
+                end
+                for (int w = 1; w < 16; w++)
+                    if (flushes_done == 200 && offset_hits[w] == 0) begin
+                        $display("ERROR: no flush at cell word %0d", w);
+                        errors++;
+                    end
+                if (begun.size() > 2) begin
+                    $display("ERROR: %0d begun cells not delivered", begun.size());
+                    errors++;
+                end
+                begin
+                    int phases;
+                    phases = 0;
+                    foreach (phase_hits[i])
+                        if (phase_hits[i] != 0)
+                            phases++;
+                    $display("flushes: t = %0d, %0d gearbox bit offsets, %0d cells begun on an owed row",
+                             t_schedule[0], phases, owed_starts);
+                end
+            end
+
             default: $fatal(1, "unknown scenario %s", scenario);
         endcase
 
-        $display("%s: %0d cells written, %0d delivered, %0d data rows, %0d idle rows, epoch %0d, %0d flushes",
-                 scenario, cells_written, cells_delivered, data_rows, idle_rows, epoch, flush_count);
+        if (gearbox_stalls != 0) begin
+            $display("ERROR: gearbox stalled a data row for %0d cycles", gearbox_stalls);
+            errors++;
+        end
+
+        $display("%s: %0d cells written, %0d delivered, %0d data rows, %0d idle rows, epoch %0d, %0d flushes, %0d stall cycles",
+                 scenario, cells_written, cells_delivered, data_rows, idle_rows, epoch, flush_count, gearbox_stalls);
         if (errors != 0)
             $fatal(1, "FAIL %s: %0d errors", scenario, errors);
         $display("PASS %s", scenario);

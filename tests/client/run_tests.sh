@@ -55,6 +55,9 @@ run lane_late_training "$build/lane_channel_tb/simulation" +scenario=cells +late
 for scenario in steady flush core_reset; do
     run "ingress_$scenario" "$build/ingress_channel_tb/simulation" "+scenario=$scenario"
 done
+for t in 2 3 4 5; do
+    run "ingress_flushes_t$t" "$build/ingress_channel_tb/simulation" +scenario=flushes "+t=$t"
+done
 run clock_monitor "$build/clock_monitor_tb/simulation"
 run prbs_checker_4 "$build/prbs_checker_4/simulation"
 run prbs_checker_16 "$build/prbs_checker_16/simulation"
