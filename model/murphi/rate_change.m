@@ -12,7 +12,7 @@ const
   ROWS      : 2;
   COUNTDOWN : 4;
   T_LOW     : 2;
-  T_HIGH    : 4;
+  T_HIGH    : 5;
 
   -- Design choices, each true in the design. run.sh clears one at a time and
   -- expects the checker to fail.
@@ -22,7 +22,8 @@ const
   RESTART_ANNOUNCES_AGAIN  : true;
 
 type
-  t_value   : 2 .. 5;
+  -- 6 stands for every t that the image refuses
+  t_value   : 2 .. 6;
   count_t   : 0 .. COUNTDOWN;
   row_t     : 0 .. ROWS - 1;
   outcome_t : enum { ACCEPTED, REFUSED };
@@ -314,6 +315,7 @@ begin
         countdown := countdown - 1;
         if countdown = 0 then
           cover "t changed" t_current != t_pending;
+          cover "t changed to the highest t" t_pending = T_HIGH;
           t_current := t_pending;
         end;
       end;

@@ -2,25 +2,25 @@
 
 ## 1. Result
 
-The two protocol models were checked with rumur v2025.02.02 by `model/murphi/run.sh`, which `make model` calls. The script takes the build folder as its only argument (build/murphi in the checkout by default), generates each checker, compiles it with `cc -O2 -mcx16 -std=c11` and runs it with a limit of 300 s. A run passes only with "No error found". After the two models it clears one design switch at a time and requires the checker to report the named failure. The last complete run, after rate_change gained the core restart, took 4 min 13 s on three threads with a machine load of 11, and every one of the eleven checks passed.
+The two protocol models were checked with rumur v2025.02.02 by `model/murphi/run.sh`, which `make model` calls. The script takes the build folder as its only argument (build/murphi in the checkout by default), generates each checker, compiles it with `cc -O2 -mcx16 -std=c11` and runs it with a limit of 300 s. A run passes only with "No error found". After the two models it clears one design switch at a time and requires the checker to report the named failure. The last complete run, after t = 5 became an accepted value in rate_change, took 4 min 11 s on three threads with a machine load of 10 to 13, and every one of the eleven checks passed.
 
 The results are listed below.
 
 | Check | States | Rules fired | Time | Result |
 |---|---|---|---|---|
-| credit_flush | 4,887,728 | 33,334,076 | 100 s | no error |
-| rate_change | 427,896 | 4,189,584 | 4 s | no error |
-| credit_flush, mapper keeps credit across an FPGA reset | 917,833 | 5,365,590 | 9 s | "credit count of the mapper's epoch went backward" |
-| credit_flush, missed alignment word discards credit | 4,956,792 | 33,839,348 | 103 s | liveness violated |
+| credit_flush | 4,887,728 | 33,334,076 | 102 s | no error |
+| rate_change | 1,201,770 | 12,982,270 | 11 s | no error |
+| credit_flush, mapper keeps credit across an FPGA reset | 917,833 | 5,365,590 | 7 s | "credit count of the mapper's epoch went backward" |
+| credit_flush, missed alignment word discards credit | 4,956,792 | 33,839,348 | 99 s | liveness violated |
 | credit_flush, acknowledgement without the wait | 67,568 | 358,300 | 1 s | "cell read twice or never written" |
 | credit_flush, client side resets itself | 8,206 | 35,424 | 0 s | "acknowledgement while not waiting" |
 | credit_flush, client reset keeps the awaited epoch | 3,084 | 12,384 | 0 s | deadlock |
-| rate_change, encoder reads the live t register | 10,024 | 81,071 | 0 s | "row coded with another t than its header shows" |
-| rate_change, framer reads T_NEXT at the header | 1,067 | 5,363 | 0 s | "accepted t is not the requested t" |
-| rate_change, core restart clears the rate state | 4,872 | 37,037 | 0 s | "change in progress not announced again after a restart" |
-| rate_change, core restart completes the change | 5,032 | 37,915 | 0 s | "change in progress not announced again after a restart" |
+| rate_change, encoder reads the live t register | 15,492 | 137,580 | 0 s | "row coded with another t than its header shows" |
+| rate_change, framer reads T_NEXT at the header | 1,590 | 8,621 | 0 s | "accepted t is not the requested t" |
+| rate_change, core restart clears the rate state | 7,482 | 62,467 | 0 s | "change in progress not announced again after a restart" |
+| rate_change, core restart completes the change | 7,682 | 63,703 | 0 s | "change in progress not announced again after a restart" |
 
-Most of the time of credit_flush is rumur's liveness proof, which runs on one thread over 2.27 million open constraints (20 s of search and 54 s of proof at a load of 8, 100 s in all at a load of 11). Every cover point in both models is reached, so none of the checked branches is vacuous. The script was also seen to fail on a model with an error in it, on a limit of 20 s (credit_flush gave no result in time), and with rumur missing from the path.
+Most of the time of credit_flush is rumur's liveness proof, which runs on one thread over 2.27 million open constraints (20 s of search and 54 s of proof at a load of 8, 102 s in all at a load of 10 to 13). Every cover point in both models is reached, so none of the checked branches is vacuous. In rate_change this includes a change to t = 5 (11,520 hits) and a refusal for a t out of range (3,920 hits). The script was also seen to fail on a model with an error in it, on a limit of 20 s (credit_flush gave no result in time), and with rumur missing from the path.
 
 ## 2. Models
 
@@ -71,11 +71,23 @@ One intermediate run reported a false liveness failure. The epoch window discard
 
 rate_change was extended for the core restart. The model used to judge a request at the header. It now judges it when it arrives, as the framer does, because a restart between the acceptance and the next header is the case that decides whether a change can be lost. It was first run with a restart that completes a change in progress at once, and found no error (358,056 states). The rule was then changed so that a restart never switches t at an unannounced boundary, and the model with the new rule found no error with 427,896 states, against 185,568 before the restart was added.
 
+rate_change still refused t = 5 after the second release began to accept it, because 5 was the model's stand-in for every value out of range. The model now accepts 2 to 5 and takes 6 as the refused value, as section 4.3 of the functional specification and section 4.3 (channel pages) of the interface specification state. The refused value is still reached and refused, every switch still gives its counterexample, and each trace keeps its length (14, 6, 10 and 10 steps). The figures before and after are listed below.
+
+| Check | States, t 2 to 4 | States, t 2 to 5 | Time, t 2 to 5 |
+|---|---|---|---|
+| rate_change | 427,896 | 1,201,770 | 11 s |
+| encoder reads the live t register | 10,024 | 15,492 | 0 s |
+| framer reads T_NEXT at the header | 1,067 | 1,590 | 0 s |
+| core restart clears the rate state | 4,872 | 7,482 | 0 s |
+| core restart completes the change | 5,032 | 7,682 | 0 s |
+
+The state count grows by a factor of 2.8 because every t register of the model takes one more value. The whole run stays under the limit of five minutes, so nothing was cut.
+
 ## 5. What the models leave out
 
 credit_flush covers one channel with a FIFO of 2 cells instead of 32. Credit windows of 3 to 32 cells behave in the same way, but effects of a deep FIFO (many cells abandoned in one flush, a credit window reopening in steps) are not seen. Epochs are modulo 4 instead of 256, and states in which a held epoch is three or more flushes behind the core's, or an epoch in flight two or more, are discarded. This leaves out a message that outlives two flushes, which cannot happen when messages take well under a microsecond and two flushes are at least one SPI frame or one client reset hold apart. Sequence numbers are modulo 4, which keeps the two cells that a window of 2 allows apart from the two before them. Granted counts are modulo 8, so a count that goes back by up to five is still seen as going back. At most one cell and one credit word are in flight. The four lanes of a channel act as one, so deskew and the loss of a single lane are not modelled apart from a whole lane group. The other channels' credit words and the alignment word are not modelled, except that a missed alignment word loses one credit word. Rule 2 of section 3.5 reacts to one report of an unaligned lane instead of two. No clock runs, so the four-cycle wait, T_cs and T_ct appear only as the rule guards described above. A cell is read in two steps without its data, partial rows and the row buffer are not modelled, and the client side's own overflow alarm is not modelled because the overflow assertion never fires.
 
-rate_change covers one channel with two rows per block and one core edge per row, so the eight cycles of a row and the t selection that is made a cycle ahead are not modelled. Row data, the header CRC, the far end and the other three channels are left out. The device reset appears only as the start state, with t = 2. t takes the values 2 to 5, where 5 stands for any value out of range. The second release accepts t = 5, and the model was not changed for it, because its rules treat every accepted t alike, so three accepted values and one refused value stand for the image's four accepted values and the refused ones. A header built before a core restart and lost in the pipeline is not rebuilt, so the model checks the header sequence as built and not as received at the far end. A core restart is one step, so a request that reaches the framer in the first cycle of the reset is not modelled. T_NEXT and REFUSED are held on the management side, and REFUSED is not checked.
+rate_change covers one channel with two rows per block and one core edge per row, so the eight cycles of a row and the t selection that is made a cycle ahead are not modelled. Row data, the header CRC, the far end and the other three channels are left out. The device reset appears only as the start state, with t = 2. t takes the values 2 to 6. The values 2 to 5 are accepted, as in an image built with t = 5, and 6 stands for every value that the image refuses (0, 1, 6 and 7). An image built without t = 5 is not checked separately. It differs only in the bound of the range check, which the earlier runs with T_HIGH at 4 covered. No property names the range itself, so a range check that accepted 6 would not be reported. The range is seen only in the cover point of a refusal, and an accepted value of any size passes the same header checks. A header built before a core restart and lost in the pipeline is not rebuilt, so the model checks the header sequence as built and not as received at the far end. A core restart is one step, so a request that reaches the framer in the first cycle of the reset is not modelled. T_NEXT and REFUSED are held on the management side, and REFUSED is not checked.
 
 ## 6. Rules the passes depend on
 
@@ -91,7 +103,7 @@ Both models pass only under the rules below, which the specification has to carr
 | Epoch after an FPGA reset | The register is cleared and the reset flush increments it, so the first epoch is 1. |
 | Valid | Set while the client side holds an epoch, clear from a client reset until the first pair arrives. |
 | Older pair | After a client reset the handshake can deliver one pair of an older epoch. Cells taken against it are abandoned at the next release. |
-| Rate request | REQUEST captures T_NEXT. A REQUEST written while BUSY is refused at once. A request is judged when it reaches the framer and is refused while another is held, while the last header showed a countdown above 0, or when it names t outside 2 to 4. A request in the cycle of the header that shows 0 is therefore refused. Status bit 2 is set in the next header, which is that same header when the request arrives with it. |
+| Rate request | REQUEST captures T_NEXT. A REQUEST written while BUSY is refused at once. A request is judged when it reaches the framer and is refused while another is held, while the last header showed a countdown above 0, or when it names t outside 2 to 5 (2 to 4 on an image built without t = 5). A request in the cycle of the header that shows 0 is therefore refused. Status bit 2 is set in the next header, which is that same header when the request arrives with it. |
 | Core restart and rate | t, pending t, a held request, REFUSED and T_NEXT are cleared only by the device reset. A core restart turns a countdown into a held request, so block 0 announces the change again with countdown 4, and clears the core half of the handshake. |
 | Core restart and access | The core reset lasts until the management side has seen it, so a request in flight ends with FE and never reaches the framer twice. |
 | Encoder | t is taken from the block descriptor of row 0 and held for the block. |
