@@ -93,6 +93,7 @@ module client_mapper #(
     int              cells_sent [4];
     int              trainings [4];
     int              credit_retrains;
+    int              alignment_slips;
     int              epochs_started [4];
 
     logic [3:0]      error_pending;
@@ -141,6 +142,7 @@ module client_mapper #(
             epochs_started[c]    = 0;
         end
         credit_retrains = 0;
+        alignment_slips = 0;
         error_pending   = 4'b0;
     end
 
@@ -517,16 +519,24 @@ module client_mapper #(
         end
     end
 
+    // Scrambled words cannot alternate for this long, because 43 is odd and
+    // only a run of 21 plain ones would allow it.
+    localparam int TRAINING_RUN_BITS = 64;
+
     logic [42:0] credit_history;
     logic [31:0] credit_window;
     int          credit_bits;
     int          credit_slot;
+    int          alternating_bits;
+    logic        training_seen;
 
     initial begin
-        credit_history = '0;
-        credit_window  = '0;
-        credit_bits    = 0;
-        credit_slot    = 0;
+        credit_history   = '0;
+        credit_window    = '0;
+        credit_bits      = 0;
+        credit_slot      = 0;
+        alternating_bits = 0;
+        training_seen    = 1'b0;
     end
 
     task automatic credit_word(input logic [31:0] word, input int c);
@@ -581,6 +591,17 @@ module client_mapper #(
         #(sample_phase);
         sampled        = credit_far;
         plain          = sampled ^ credit_history[42];
+
+        // rule 3, training on the credit lane ends the credit state
+        alternating_bits = sampled != credit_history[0] ? alternating_bits + 1 : 0;
+        if (alternating_bits < TRAINING_RUN_BITS) begin
+            training_seen = 1'b0;
+        end else if (!training_seen) begin
+            training_seen = 1'b1;
+            hunting       = 1'b1;
+            discard_credit_state("training on the credit lane");
+        end
+
         credit_history = {credit_history[41:0], sampled};
         credit_window  = {credit_window[30:0], plain};
         if (hunting) begin
@@ -596,9 +617,11 @@ module client_mapper #(
                 credit_bits = 0;
                 credit_slot = (credit_slot + 1) % 5;
                 if (credit_slot == 0) begin
+                    // rule 3, slip onto the next alignment word with the credit state kept
                     if (credit_window != IDLE_WORD) begin
                         hunting = 1'b1;
-                        discard_credit_state($sformatf("alignment word missed, got %08h", credit_window));
+                        alignment_slips++;
+                        note($sformatf("credit lane alignment word missed, got %08h", credit_window));
                     end
                 end else begin
                     credit_word(credit_window, credit_slot - 1);

@@ -188,6 +188,29 @@ module tb_top;
     always @(negedge alarm_n)
         alarm_seen_low = 1'b1;
 
+    // The payload checkers take a FIFO word in eight chunks, so a channel's
+    // FIFO writes must come at least eight client_word cycles apart.
+    localparam int WRITE_SPACING = 8;
+
+    int write_spacing_errors = 0;
+
+    for (genvar c = 0; c < 4; c++) begin : g_write_spacing
+        int since_write = WRITE_SPACING;
+
+        always @(posedge dut.client_word_clock) begin
+            if (since_write < WRITE_SPACING)
+                since_write++;
+            if (dut.client.g_channel[c].payload.write_enable) begin
+                if (since_write < WRITE_SPACING) begin
+                    write_spacing_errors++;
+                    $error("tb_top: channel %0d FIFO writes %0d client_word cycles apart, at least %0d needed",
+                           c, since_write, WRITE_SPACING);
+                end
+                since_write = 0;
+            end
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Register helpers
     // ------------------------------------------------------------------------
@@ -226,8 +249,10 @@ module tb_top;
     task automatic change_rate(input int t);
         for (int c = 0; c < 4; c++)
             host.write_queued(channel_address(T_NEXT, c), 32'(t));
-        for (int c = 0; c < 4; c++)
+        for (int c = 0; c < 4; c++) begin
             host.write_queued(channel_address(RATE_CONTROL, c), 32'd1);
+            receiver.note_event($sformatf("rate_request %0d %0d", c, t));
+        end
         host.finish();
         phase($sformatf("rate change to t = %0d requested", t));
     endtask
@@ -495,6 +520,8 @@ module tb_top;
         check("outputs_known", unknown_outputs == 0,
               $sformatf("%0d unknown output values (two-state simulator, see the four-state run)",
                         unknown_outputs));
+        check("payload_write_spacing", write_spacing_errors == 0,
+              $sformatf("%0d FIFO writes closer than %0d client_word cycles", write_spacing_errors, WRITE_SPACING));
         check("miso_quiet_when_deselected", miso_while_idle == 0, $sformatf("%0d", miso_while_idle));
         check("spi_replies", host.errors == 0,
               $sformatf("%0d frames, %0d replies checked, %0d wrong", host.frames, host.checked, host.errors));
@@ -504,7 +531,8 @@ module tb_top;
         for (int c = 0; c < 4; c++)
             $display("mapper channel %0d: %0d cells sent, %0d trainings, %0d epochs", c,
                      mapper.cells_sent[c], mapper.trainings[c], mapper.epochs_started[c]);
-        $display("mapper credit lane retrains %0d", mapper.credit_retrains);
+        $display("mapper credit lane retrains %0d, alignment slips %0d", mapper.credit_retrains,
+                 mapper.alignment_slips);
         receiver.close();
         $display("tb_top: %0d checks passed, %0d failed", passed, failed);
         $finish;
