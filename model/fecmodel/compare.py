@@ -40,6 +40,16 @@ START_ERRORS = 4
 START_CANDIDATES = 8
 NEARBY_CELLS = 64
 
+# The testbench writes a rate request event once the SPI frame and the select
+# gap after it have ended, so the request reached the framer at most
+# REQUEST_ARRIVAL line cycles earlier. The encoder and interleaver hold a
+# header for about two blocks, so in steady running it is built HEADER_LEAD
+# line cycles before its slot leaves on lane 0. The top-level runs show 8,688
+# to 9,290, and the bounds leave about 250 cycles on either side.
+REQUEST_EVENT = "rate_request"
+REQUEST_ARRIVAL = 300
+HEADER_LEAD = (8448, 9472)
+
 
 # -----------------------------------------------------------------------------
 # Delivered cells
@@ -503,6 +513,9 @@ class SegmentResult:
     test_bits: int = 0
     notes: list = field(default_factory=list)
     codewords: list = field(default_factory=list)
+    slot_cycle: int = 0
+    end_cycle: int = 0
+    header_log: list = field(default_factory=lambda: [{} for _ in range(CHANNELS)])
 
 
 @dataclass
@@ -529,6 +542,7 @@ class SegmentCheck:
         self.stretches = stretches
         self.codewords = codewords
         self.result = SegmentResult(number, segment.cycles)
+        self.result.end_cycle = segment.first_cycle + segment.cycles
 
     def run(self):
         lane_bits = self.segment.lane_bits
@@ -565,6 +579,7 @@ class SegmentCheck:
         first = start.shape[1]
         slots = max(0, (bits - first) // SEGMENT)
         result.slots = slots
+        result.slot_cycle = self.segment.first_cycle + first // CYCLE_BITS
         windows = self._lane_windows(first, slots)
         if slots:
             region = slice(first, first + slots * SEGMENT)
@@ -908,6 +923,7 @@ class ChannelWalk:
         if fields_seen:
             self.matcher.last_header = k
             check.result.headers += 1
+            check.result.header_log[self.channel][k] = header
             for problem in check_header(header, self.channel, k, previous, check.max_t):
                 check.errors.append(f"segment {check.number} channel {self.channel} block {k} header: {problem}")
             if header.t not in T_VALUES:
@@ -1035,6 +1051,199 @@ class ChannelWalk:
 
 
 # -----------------------------------------------------------------------------
+# Rate requests against header status bit 2
+# -----------------------------------------------------------------------------
+
+@dataclass
+class RateRequest:
+    cycle: int
+    channel: int
+    t: int
+    first: int = 0
+    last: int = 0
+
+
+@dataclass
+class HeaderSlot:
+    """A header the framer built between line cycles built_after and built_by, seen or not (header None)."""
+    segment: int
+    block: int
+    built_after: int
+    built_by: int
+    header: object = None
+    previous: object = None
+    restart: bool = False
+
+    def describe(self):
+        if self.block < 0:
+            return f"headers after segment {self.segment}"
+        return f"segment {self.segment} block {self.block}"
+
+
+def rate_requests(segments):
+    """RateRequest of every rate_request event in the capture, and the malformed ones."""
+    requests, problems = [], []
+    for segment in segments:
+        for cycle, text in segment.events:
+            words = text.split()
+            if words[:1] != [REQUEST_EVENT]:
+                continue
+            try:
+                channel, t = (int(w) for w in words[1:])
+            except ValueError:
+                channel = t = -1
+            if not 0 <= channel < CHANNELS or not 0 <= t <= 7:
+                problems.append(f"cycle {cycle}: event {text!r} is not '{REQUEST_EVENT} CHANNEL T'")
+                continue
+            requests.append(RateRequest(cycle, channel, t))
+    return requests, problems
+
+
+def header_slots(results, channel):
+    """Every header of a channel in build order, with one unseen slot after each line start.
+
+    The slot after a line start stands for the headers built but cut off by
+    a restart or by the end of the capture. The first blocks after a line
+    start are built while the line trains, so no header is taken as built
+    before the line start that carries it.
+    """
+    slots = []
+    for r in results:
+        floor = r.end_cycle - r.cycles
+        blocks = -(-(r.slots - channel) // SLOTS_PER_BLOCK) if r.slots > channel else 0
+        for k in range(blocks):
+            header = r.header_log[channel].get(k)
+            before = slots[-1] if slots and k > 0 else None
+            if k == 0:
+                previous = 0 if r.number == 0 else None
+            else:
+                previous = before.header.countdown if before and before.header else None
+            sent = r.slot_cycle + CYCLE_BITS * (SLOTS_PER_BLOCK * k + channel)
+            built_after = max(floor, sent - HEADER_LEAD[1])
+            built_by = max(sent - HEADER_LEAD[0], min(sent, r.slot_cycle), built_after)
+            slots.append(HeaderSlot(r.number, k, built_after, built_by, header, previous,
+                                    restart=k == 0 and r.number > 0))
+        slots.append(HeaderSlot(r.number, -1, max(floor, r.end_cycle - HEADER_LEAD[1]), r.end_cycle))
+    return slots
+
+
+def judged(ts, previous, max_t):
+    """(refused, t accepted or None) of requests judged in order between two headers."""
+    held, refused = None, False
+    for t in ts:
+        if held is not None or previous > 0 or not 2 <= t <= max_t:
+            refused = True
+        else:
+            held = t
+    return refused, held
+
+
+def header_explained(slot, ts, max_t):
+    """True if the header's status bit 2 and any new countdown follow from requests ts."""
+    header = slot.header
+    if header is None:
+        return True
+    for previous in ([slot.previous] if slot.previous is not None else [0, 1]):
+        refused, held = judged(ts, previous, max_t)
+        if bool(header.status & STATUS_REFUSED) != refused:
+            continue
+        announced = header.countdown == COUNTDOWN_START and slot.previous == 0
+        if held is not None:
+            if header.countdown == COUNTDOWN_START and header.pending_t == held:
+                return True
+        elif not announced or slot.restart:
+            return True
+    return False
+
+
+def check_channel_requests(slots, requests, max_t):
+    """Problems if no order-keeping assignment of requests to headers explains every header."""
+    if not slots:
+        return [] if not requests else [f"{len(requests)} rate request(s) but no header built"]
+    for request in requests:
+        request.first = next((j for j, s in enumerate(slots) if s.built_by > request.cycle - REQUEST_ARRIVAL),
+                             len(slots) - 1)
+        request.last = next((j for j, s in enumerate(slots) if s.built_after > request.cycle),
+                            len(slots) - 1)
+        request.last = max(request.last, request.first)
+    empty = [header_explained(s, (), max_t) for s in slots]
+    bad_before = np.concatenate([[0], np.cumsum(~np.array(empty))])
+
+    def quiet(a, b):
+        return bad_before[b] == bad_before[a]
+
+    memo = {}
+
+    def fits(i, j, k):
+        """Requests k .. i - 1 judged before header j, the rest after it."""
+        key = (i, j, k)
+        if key not in memo:
+            group = tuple(r.t for r in requests[k:i])
+            if i == len(requests):
+                memo[key] = header_explained(slots[j], group, max_t) and quiet(j + 1, len(slots))
+            else:
+                r = requests[i]
+                ok = r.first <= j <= r.last and fits(i + 1, j, k)
+                if not ok and header_explained(slots[j], group, max_t):
+                    for n in range(max(j + 1, r.first), r.last + 1):
+                        if quiet(j + 1, n) and fits(i + 1, n, i):
+                            ok = True
+                            break
+                memo[key] = ok
+        return memo[key]
+
+    if not requests:
+        start_ok = quiet(0, len(slots))
+    else:
+        start_ok = any(quiet(0, j) and fits(1, j, 0) for j in range(requests[0].first, requests[0].last + 1))
+    if start_ok:
+        return []
+
+    problems = []
+    for j, s in enumerate(slots):
+        if s.header is None or any(r.first <= j <= r.last for r in requests):
+            continue
+        if s.header.status & STATUS_REFUSED:
+            problems.append(f"{s.describe()}: status bit 2 set, and no rate request can have been judged "
+                            f"before this header")
+        elif not empty[j]:
+            problems.append(f"{s.describe()}: countdown {COUNTDOWN_START} announced, and no rate request can "
+                            f"have been judged before this header")
+    for r in requests:
+        if not 2 <= r.t <= max_t and all(slots[j].header is not None and
+                                         not slots[j].header.status & STATUS_REFUSED
+                                         for j in range(r.first, r.last + 1)):
+            problems.append(f"request for t = {r.t} at cycle {r.cycle}: no header from "
+                            f"{slots[r.first].describe()} to {slots[r.last].describe()} shows status bit 2")
+    if not problems:
+        shown = [f"t = {r.t} at cycle {r.cycle} ({slots[r.first].describe()} to {slots[r.last].describe()})"
+                 for r in requests]
+        marked = [s.describe() for s in slots if s.header is not None and s.header.status & STATUS_REFUSED]
+        problems.append(f"no order of the rate requests [{'; '.join(shown)}] explains status bit 2 in "
+                        f"[{', '.join(marked)}] and the countdowns announced")
+    return problems
+
+
+def check_requests(segments, results, max_t):
+    """(problems, summary line) of every channel's headers against the listed rate requests."""
+    requests, problems = rate_requests(segments)
+    judged_seen = 0
+    marked = 0
+    for c in range(CHANNELS):
+        slots = header_slots(results, c)
+        own = [r for r in requests if r.channel == c]
+        for p in check_channel_requests(slots, own, max_t):
+            problems.append(f"channel {c}: {p}")
+        judged_seen += sum(all(slots[j].header is not None for j in range(r.first, r.last + 1)) for r in own)
+        marked += sum(1 for s in slots if s.header is not None and s.header.status & STATUS_REFUSED)
+    if requests and not judged_seen:
+        problems.append(f"none of the {len(requests)} rate requests is judged between headers seen on the line")
+    line = (f"rate requests {len(requests)}, {judged_seen} judged between headers seen, "
+            f"status bit 2 in {marked} header(s)")
+    return problems, line
+
+
+# -----------------------------------------------------------------------------
 # Whole capture
 # -----------------------------------------------------------------------------
 
@@ -1056,14 +1265,16 @@ def _trial(number, segment, matchers, max_t, lane_tests):
 
 
 def compare(line_path, cell_path, max_t=4, min_training=0, lane_tests=(),
-            payload_errors=None, lane_errors=None, straddles=()):
-    """Returns (segment results, matchers, errors).
+            payload_errors=None, lane_errors=None, straddles=(), requests_listed=False):
+    """Returns (segment results, matchers, errors, summary notes).
 
     lane_tests: LaneTest windows, whose stretches are filled in.
     payload_errors, lane_errors: injected errors expected per channel or
     lane, zero where not given.
     straddles: (old t, new t) changes of which at least one straddling
     word must have been checked on some channel.
+    requests_listed: the capture lists every rate request, so status
+    bit 2 of each header is checked against them.
     """
     segments = read_line_file(line_path)
     sent = read_cell_file(cell_path)
@@ -1104,7 +1315,12 @@ def compare(line_path, cell_path, max_t=4, min_training=0, lane_tests=(),
         if not checked[(old, new)]:
             checks.append(f"no word straddling the change from t = {old} to t = {new} was seen whole "
                           f"and checked on any channel")
-    return results, matchers, checks + errors
+    notes = []
+    if requests_listed:
+        problems, line = check_requests(segments, results, max_t)
+        checks.extend(problems)
+        notes.append(line)
+    return results, matchers, checks + errors, notes
 
 
 def codeword_counts(results):
@@ -1116,7 +1332,7 @@ def codeword_counts(results):
     return totals
 
 
-def summary(results, matchers, errors, seconds, lane_tests=()):
+def summary(results, matchers, errors, seconds, lane_tests=(), notes=()):
     lines = []
     compared = sum(r.compared_bits for r in results)
     total = sum(r.total_bits for r in results)
@@ -1147,6 +1363,7 @@ def summary(results, matchers, errors, seconds, lane_tests=()):
             lines.append(f"{test.describe()}: segment {stretch.segment} slots {stretch.first_slot} to "
                          f"{stretch.end_slot - 1} (cycles {stretch.first_cycle} to {stretch.last_cycle}), "
                          f"bits {stretch.bits}, errors {stretch.errors}")
+    lines.extend(notes)
     lines.append(f"compared {compared} of {total} line bits ({100.0 * compared / max(total, 1):.2f}%), "
                  f"mismatched {mismatched}")
     shown = [(r.number,) + x for r in results for x in r.mismatches][:SHOW]
@@ -1215,6 +1432,9 @@ def main(argv=None):
     parser.add_argument("--expect-payload-errors", action="append", default=[], metavar="CHANNEL=N",
                         type=_expectation(CHANNELS, "channel"),
                         help="payload test errors that CHANNEL must show, 0 by default")
+    parser.add_argument("--requests-listed", action="store_true",
+                        help=f"the line file lists every rate request as a '# {REQUEST_EVENT} CHANNEL T' "
+                             f"event, so status bit 2 of every header is checked against them")
     parser.add_argument("--expect-straddle", action="append", default=[], metavar="OLD:NEW",
                         type=_straddle,
                         help="fail unless some channel shows a whole word across a change from "
@@ -1223,9 +1443,10 @@ def main(argv=None):
 
     began = time.time()
     try:
-        results, matchers, errors = compare(args.line, args.cells, args.max_t, args.min_training,
+        results, matchers, errors, notes = compare(args.line, args.cells, args.max_t, args.min_training,
                                             args.lane_test, dict(args.expect_payload_errors),
-                                            dict(args.expect_lane_errors), args.expect_straddle)
+                                            dict(args.expect_lane_errors), args.expect_straddle,
+                                            args.requests_listed)
     except (FormatError, OSError, UnicodeDecodeError) as error:
         print(f"compare: cannot read input: {error}", file=sys.stderr)
         if args.report:
@@ -1233,7 +1454,7 @@ def main(argv=None):
                 out.write(f"result FAIL\nerror: cannot read input: {error}\n")
         return 2
 
-    lines, passed = summary(results, matchers, errors, time.time() - began, args.lane_test)
+    lines, passed = summary(results, matchers, errors, time.time() - began, args.lane_test, notes)
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     if args.report:

@@ -70,17 +70,26 @@ class LineSegment:
 
 
 def write_line_file(path, segments, events=None):
-    """segments: list of lane bit arrays (16, 4 * cycles), each after a line start."""
+    """segments: list of lane bit arrays (16, 4 * cycles), each after a line start.
+
+    events: per segment, (cycle within the segment, text) pairs, each
+    written as a '# text' line ahead of that cycle.
+    """
     with open(path, "w") as out:
-        for lane_bits in segments:
+        for number, lane_bits in enumerate(segments):
             out.write("# line_start\n")
             lane_bits = np.asarray(lane_bits, dtype=np.uint8)
             cycles = lane_bits.shape[1] // CYCLE_BITS
             per_cycle = lane_bits[:, :cycles * CYCLE_BITS].reshape(LANES, cycles, CYCLE_BITS)
             rows = bits_to_hex_rows(per_cycle.transpose(1, 0, 2), LANES)
-            out.write("\n".join(rows))
-            if rows:
-                out.write("\n")
+            written = 0
+            for cycle, text in sorted(events[number] if events else [], key=lambda e: e[0]):
+                for row in rows[written:cycle]:
+                    out.write(row + "\n")
+                out.write(f"# {text}\n")
+                written = max(written, min(cycle, len(rows)))
+            for row in rows[written:]:
+                out.write(row + "\n")
 
 
 def read_line_file(path):

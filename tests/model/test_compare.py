@@ -7,9 +7,13 @@ import os
 import subprocess
 import sys
 
+from types import SimpleNamespace
+
 import pytest
 
 import make_cases
+from fecmodel import compare, frame, linefile, scenario
+from fecmodel.transmit import SLOTS_PER_BLOCK
 
 CASES = os.path.join(os.path.dirname(__file__), "..", "cases")
 LINE = os.path.join(CASES, "model_compare_line.txt")
@@ -83,3 +87,97 @@ def test_gap_without_flush_fails(tmp_path):
 def test_missing_cell_file_fails(tmp_path):
     code, output = run_compare(LINE, tmp_path / "absent.txt")
     assert code != 0
+
+
+# ----------------------------------------------------------------------------
+# Rate requests against header status bit 2
+# ----------------------------------------------------------------------------
+
+REQUEST_TRAINING = 64
+REQUEST_BLOCKS = 9
+
+# channel 1 goes to t = 3 at block 4 and is refused t = 4 at block 5 during
+# the countdown, and channel 2 is refused t = 7 at block 5
+REQUESTS = {(1, 4, 3), (1, 5, 4), (2, 5, 7)}
+
+
+def request_cycle(channel, block):
+    """A line cycle at which the compare takes a request as judged just before the header of block."""
+    slot = SLOTS_PER_BLOCK * block + channel
+    return REQUEST_TRAINING + 8 + 4 * slot - compare.HEADER_LEAD[1] - 100
+
+
+def request_case(folder, listed):
+    requests = {}
+    for channel, block, t in REQUESTS:
+        requests.setdefault(channel, {})[block] = t
+    segment = scenario.Segment(training=REQUEST_TRAINING, cycles=REQUEST_BLOCKS * SLOTS_PER_BLOCK * 4,
+                               requests=requests)
+    lanes, sent = scenario.make_capture([segment], t=2, seed=5)
+    events = [[(request_cycle(c, k), f"rate_request {c} {t}") for c, k, t in sorted(listed)]]
+    line = folder / "requests_line.txt"
+    cells = folder / "requests_cells.txt"
+    linefile.write_line_file(line, lanes, events)
+    linefile.write_cell_file(cells, sent)
+    return line, cells
+
+
+def run_request_compare(line, cells):
+    result = subprocess.run(
+        [sys.executable, "-m", "fecmodel.compare", "--line", str(line), "--cells", str(cells),
+         "--requests-listed"],
+        capture_output=True, text=True, timeout=120)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_listed_requests_pass(tmp_path):
+    code, output = run_request_compare(*request_case(tmp_path, REQUESTS))
+    assert code == 0, output
+    assert "rate requests 3, 3 judged between headers seen, status bit 2 in 2 header(s)" in output
+
+
+@pytest.mark.parametrize("listed, message", [
+    # bit 2 set on channel 2 with no request behind it
+    (REQUESTS - {(2, 5, 7)}, "channel 2: segment 0 block 5: status bit 2 set"),
+    # bit 2 clear on channel 3 after a request for t = 6
+    (REQUESTS | {(3, 5, 6)}, "channel 3: request for t = 6"),
+    # the refusal shown one header before its request
+    (REQUESTS - {(1, 5, 4)} | {(1, 6, 4)}, "channel 1: segment 0 block 5: status bit 2 set"),
+])
+def test_wrong_status_bit_2_fails(tmp_path, listed, message):
+    code, output = run_request_compare(*request_case(tmp_path, listed))
+    assert code == 1, output
+    assert message in output, output
+
+
+def test_unlisted_announcement_fails():
+    # the committed case announces a change on channel 3 that no event lists
+    result = subprocess.run(
+        [sys.executable, "-m", "fecmodel.compare", "--line", LINE, "--cells", CELLS, "--requests-listed"],
+        capture_output=True, text=True, timeout=120)
+    assert result.returncode == 1
+    assert "segment 0 block 1: countdown 4 announced" in result.stdout
+
+
+def header_slot(block, countdown, pending_t, refused, previous, restart=False):
+    header = SimpleNamespace(countdown=countdown, pending_t=pending_t,
+                             status=frame.STATUS_REFUSED if refused else 0)
+    return compare.HeaderSlot(0, block, 4096 * block, 4096 * block + 1000, header, previous, restart)
+
+
+@pytest.mark.parametrize("shown, good", [
+    # the second request finds the first held and is refused
+    ((4, 3, True), True),
+    ((4, 3, False), False),
+])
+def test_request_behind_a_held_one(shown, good):
+    slots = [header_slot(0, 0, 2, False, 0), header_slot(1, *shown, previous=0)]
+    requests = [compare.RateRequest(2000, 0, 3), compare.RateRequest(2100, 0, 4)]
+    assert (compare.check_channel_requests(slots, requests, 4) == []) == good
+
+
+@pytest.mark.parametrize("refused, good", [(False, True), (True, False)])
+def test_restart_announcement_needs_no_request(refused, good):
+    # block 0 after a restart repeats a change that was counting down
+    slots = [header_slot(0, 4, 3, refused, None, restart=True), header_slot(1, 3, 3, False, 4)]
+    assert (compare.check_channel_requests(slots, [], 4) == []) == good

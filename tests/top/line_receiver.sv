@@ -387,6 +387,12 @@ module line_receiver #(
         take_sample(line_data);
     end
 
+    // testbench event in the capture, placed at the current line cycle
+    function automatic void note_event(input string text);
+        if (line_file != 0)
+            $fwrite(line_file, "# %s\n", text);
+    endfunction
+
     task automatic close();
         if (line_file != 0) begin
             $fclose(line_file);

@@ -213,8 +213,10 @@
             if (t[c] != 0)
                 register_write_queued(channel_address(T_NEXT, c), 32'(t[c]));
         for (int c = 0; c < 4; c++)
-            if (t[c] != 0)
+            if (t[c] != 0) begin
                 register_write_queued(channel_address(RATE_CONTROL, c), 32'd1);
+                receiver.note_event($sformatf("rate_request %0d %0d", c, t[c]));
+            end
         frames_finish();
         phase($sformatf("rate requests t = %0d %0d %0d %0d (0 none)", t[0], t[1], t[2], t[3]));
     endtask

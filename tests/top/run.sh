@@ -216,11 +216,12 @@ scenario_run() {
         record "$run-simulation" pass
     fi
 
-    # injected errors and lane test windows that the scenario reports
-    local options=()
-    mapfile -t options < <(sed -n 's/^COMPARE //p' "$log" | tr ' ' '\n' | grep -v '^$')
+    # injected errors and lane test windows that the scenario reports, and
+    # the rate requests that the testbench lists in the line file
+    local options=(--requests-listed)
+    mapfile -t -O 1 options < <(sed -n 's/^COMPARE //p' "$log" | tr ' ' '\n' | grep -v '^$')
     if [ -s "$build/$run.line" ] && [ -s "$build/$run.cells" ]; then
-        [ ${#options[@]} -gt 0 ] && echo "  compare options ${options[*]}"
+        echo "  compare options ${options[*]}"
         compare "$run" "${options[@]}"
         status=$?
         sed 's/^/  /' "$build/$run.compare" | head -n 40
@@ -241,7 +242,7 @@ planted_run() {
         record planted-fault-caught fail "planted run did not complete, exit $status"
         return
     fi
-    compare planted
+    compare planted --requests-listed
     status=$?
     grep -E 'mismatched|^result' "$build/planted.compare" | sed 's/^/  /' | tail -n 3
     # the fault must show where it was put, lane 0 at cycle 424
