@@ -18,6 +18,7 @@ module client_mapper #(
     input  logic [15:0] lane_break,
     input  logic [3:0]  cell_error_request,
     input  logic        pause_cells,
+    input  logic        credit_stuck,
     input  logic        credit,
     output logic        client_clock,
     output logic [15:0] client_data
@@ -589,7 +590,7 @@ module client_mapper #(
         logic sampled;
         logic plain;
         #(sample_phase);
-        sampled        = credit_far;
+        sampled        = credit_far & !credit_stuck;
         plain          = sampled ^ credit_history[42];
 
         // rule 3, training on the credit lane ends the credit state

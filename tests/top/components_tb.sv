@@ -44,6 +44,7 @@ module components_tb;
         .lane_break         (lane_break),
         .cell_error_request (cell_error_request),
         .pause_cells        (1'b0),
+        .credit_stuck       (1'b0),
         .credit             (credit),
         .client_clock       (client_clock),
         .client_data        (client_data)

@@ -111,6 +111,7 @@ module tb_top;
     logic [15:0] lane_break   = '0;
     logic [3:0]  cell_error_request = '0;
     logic        pause_cells  = 1'b0;
+    logic        credit_stuck = 1'b0;
     logic        client_clock;
     logic [15:0] client_data;
     logic        credit;
@@ -129,6 +130,7 @@ module tb_top;
         .lane_break         (lane_break),
         .cell_error_request (cell_error_request),
         .pause_cells        (pause_cells),
+        .credit_stuck       (credit_stuck),
         .credit             (credit),
         .client_clock       (client_clock),
         .client_data        (client_data)
@@ -493,6 +495,31 @@ module tb_top;
                       $sformatf("FLUSH_COUNT %0d then %0d", flushes_before[c], flushes_after[c]));
     endtask
 
+    // The mapper must slip onto the next alignment word and go on with its
+    // credit state, so the channels see no flush.
+    task automatic credit_word_loss(input real stuck_ns, input string name);
+        logic [31:0] flushes_before [4];
+        logic [31:0] flushes_after [4];
+        int          slips;
+        int          retrains;
+        read_channels(FLUSH_COUNT, flushes_before);
+        slips    = mapper.alignment_slips;
+        retrains = mapper.credit_retrains;
+        phase($sformatf("credit lane stuck low at the mapper for %0.0f ns", stuck_ns));
+        credit_stuck = 1'b1;
+        #(stuck_ns * 1000.0);
+        credit_stuck = 1'b0;
+        wait_cells(name);
+        check({name, "_slipped"}, mapper.alignment_slips > slips && mapper.credit_retrains == retrains,
+              $sformatf("%0d alignment slips, %0d retrains", mapper.alignment_slips - slips,
+                        mapper.credit_retrains - retrains));
+        read_channels(FLUSH_COUNT, flushes_after);
+        for (int c = 0; c < 4; c++)
+            check($sformatf("%s_no_flush_%0d", name, c), flushes_after[c] == flushes_before[c],
+                  $sformatf("FLUSH_COUNT %0d then %0d", flushes_before[c], flushes_after[c]));
+        expect_alarms({name, "_alarms"}, 6'd0, 6'd0);
+    endtask
+
     task automatic domain_reset(input int bit_number, input string name, input logic line_restarts);
         int          segments_before;
         logic [31:0] value;
@@ -584,6 +611,7 @@ module tb_top;
         wait_rate(4, 250.0);
         wait_cells("after_clock_stop");
         traffic("t4", 3.5);
+        credit_word_loss(2000.0, "credit_loss");
 
         if (scenario == "release") begin
             release_steps();
