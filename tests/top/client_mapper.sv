@@ -590,7 +590,8 @@ module client_mapper #(
         logic sampled;
         logic plain;
         #(sample_phase);
-        sampled        = credit_far & !credit_stuck;
+        // an unconnected credit_stuck reads as released
+        sampled        = credit_stuck === 1'b1 ? 1'b0 : credit_far;
         plain          = sampled ^ credit_history[42];
 
         // rule 3, training on the credit lane ends the credit state
