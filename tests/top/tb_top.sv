@@ -111,6 +111,7 @@ module tb_top;
     logic [15:0] lane_break   = '0;
     logic [3:0]  cell_error_request = '0;
     logic        pause_cells  = 1'b0;
+    logic        credit_stuck = 1'b0;
     logic        client_clock;
     logic [15:0] client_data;
     logic        credit;
@@ -129,6 +130,7 @@ module tb_top;
         .lane_break         (lane_break),
         .cell_error_request (cell_error_request),
         .pause_cells        (pause_cells),
+        .credit_stuck       (credit_stuck),
         .credit             (credit),
         .client_clock       (client_clock),
         .client_data        (client_data)
@@ -188,6 +190,29 @@ module tb_top;
     always @(negedge alarm_n)
         alarm_seen_low = 1'b1;
 
+    // The payload checkers take a FIFO word in eight chunks, so a channel's
+    // FIFO writes must come at least eight client_word cycles apart.
+    localparam int WRITE_SPACING = 8;
+
+    int write_spacing_errors = 0;
+
+    for (genvar c = 0; c < 4; c++) begin : g_write_spacing
+        int since_write = WRITE_SPACING;
+
+        always @(posedge dut.client_word_clock) begin
+            if (since_write < WRITE_SPACING)
+                since_write++;
+            if (dut.client.g_channel[c].payload.write_enable) begin
+                if (since_write < WRITE_SPACING) begin
+                    write_spacing_errors++;
+                    $error("tb_top: channel %0d FIFO writes %0d client_word cycles apart, at least %0d needed",
+                           c, since_write, WRITE_SPACING);
+                end
+                since_write = 0;
+            end
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Register helpers
     // ------------------------------------------------------------------------
@@ -226,8 +251,10 @@ module tb_top;
     task automatic change_rate(input int t);
         for (int c = 0; c < 4; c++)
             host.write_queued(channel_address(T_NEXT, c), 32'(t));
-        for (int c = 0; c < 4; c++)
+        for (int c = 0; c < 4; c++) begin
             host.write_queued(channel_address(RATE_CONTROL, c), 32'd1);
+            receiver.note_event($sformatf("rate_request %0d %0d", c, t));
+        end
         host.finish();
         phase($sformatf("rate change to t = %0d requested", t));
     endtask
@@ -468,6 +495,31 @@ module tb_top;
                       $sformatf("FLUSH_COUNT %0d then %0d", flushes_before[c], flushes_after[c]));
     endtask
 
+    // The mapper must slip onto the next alignment word and go on with its
+    // credit state, so the channels see no flush.
+    task automatic credit_word_loss(input real stuck_ns, input string name);
+        logic [31:0] flushes_before [4];
+        logic [31:0] flushes_after [4];
+        int          slips;
+        int          retrains;
+        read_channels(FLUSH_COUNT, flushes_before);
+        slips    = mapper.alignment_slips;
+        retrains = mapper.credit_retrains;
+        phase($sformatf("credit lane stuck low at the mapper for %0.0f ns", stuck_ns));
+        credit_stuck = 1'b1;
+        #(stuck_ns * 1000.0);
+        credit_stuck = 1'b0;
+        wait_cells(name);
+        check({name, "_slipped"}, mapper.alignment_slips > slips && mapper.credit_retrains == retrains,
+              $sformatf("%0d alignment slips, %0d retrains", mapper.alignment_slips - slips,
+                        mapper.credit_retrains - retrains));
+        read_channels(FLUSH_COUNT, flushes_after);
+        for (int c = 0; c < 4; c++)
+            check($sformatf("%s_no_flush_%0d", name, c), flushes_after[c] == flushes_before[c],
+                  $sformatf("FLUSH_COUNT %0d then %0d", flushes_before[c], flushes_after[c]));
+        expect_alarms({name, "_alarms"}, 6'd0, 6'd0);
+    endtask
+
     task automatic domain_reset(input int bit_number, input string name, input logic line_restarts);
         int          segments_before;
         logic [31:0] value;
@@ -495,6 +547,8 @@ module tb_top;
         check("outputs_known", unknown_outputs == 0,
               $sformatf("%0d unknown output values (two-state simulator, see the four-state run)",
                         unknown_outputs));
+        check("payload_write_spacing", write_spacing_errors == 0,
+              $sformatf("%0d FIFO writes closer than %0d client_word cycles", write_spacing_errors, WRITE_SPACING));
         check("miso_quiet_when_deselected", miso_while_idle == 0, $sformatf("%0d", miso_while_idle));
         check("spi_replies", host.errors == 0,
               $sformatf("%0d frames, %0d replies checked, %0d wrong", host.frames, host.checked, host.errors));
@@ -504,7 +558,8 @@ module tb_top;
         for (int c = 0; c < 4; c++)
             $display("mapper channel %0d: %0d cells sent, %0d trainings, %0d epochs", c,
                      mapper.cells_sent[c], mapper.trainings[c], mapper.epochs_started[c]);
-        $display("mapper credit lane retrains %0d", mapper.credit_retrains);
+        $display("mapper credit lane retrains %0d, alignment slips %0d", mapper.credit_retrains,
+                 mapper.alignment_slips);
         receiver.close();
         $display("tb_top: %0d checks passed, %0d failed", passed, failed);
         $finish;
@@ -560,6 +615,7 @@ module tb_top;
         wait_rate(4, 250.0);
         wait_cells("after_clock_stop");
         traffic("t4", 3.5);
+        credit_word_loss(2000.0, "credit_loss");
 
         if (scenario == "release") begin
             release_steps();
