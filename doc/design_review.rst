@@ -238,6 +238,79 @@ are listed below.
      - The rate5 scenario runs a payload test with injected errors and a client clock stop at t = 5.
      - tests/top rate5 scenario
 
+Cases worked through the change that keeps every domain reset to its own
+domain and catches short client clock stops, before its RTL, are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - major
+     - The host enables CLIENT_CLOCK_GAP on alarm_n, the gap alarm is pending, and the management PLL unlocks for 1 us. ALARMS and ALARM_ENABLE return to 0, so the pending alarm is lost and the new unlock alarm never reaches alarm_n.
+     - ALARMS, ALARM_ENABLE, RESTARTS and CLIENT_GAPS are cleared only by reset_n, like CONTROL.
+     - tests/management, registers across a management reset; tests/top resets scenario, management reset
+   * - D2
+     - major
+     - A 5 ns management unlock ends the management reset 25 to 65 ns later, before a loss count from the oscillator domain can arrive, so a compare made only when the reset ends misses the loss.
+     - The loss is an event that waits in a handshake crossing until the management domain takes it, whenever that is.
+     - tests/management, lock supervisor bench; tests/top resets scenario, MANAGEMENT_PLL_UNLOCK after the reset
+   * - D3
+     - major
+     - The line PLL unlocks during a 2 us management unlock. The line restarts, but the in-reset edges fall inside the management reset, so RESTARTS stays 0 and no unlock alarm is set.
+     - The lock supervisor raises one event per loss and one unrequested-restart event per line or core loss; management counts the events, not the in-reset edges.
+     - tests/management, restart counting; lock supervisor bench
+   * - D4
+     - major
+     - A 20 ns client clock stop inside a cell is never flagged (the seen heartbeat interval stays under 5 T_c), and the cell reaches the line with a wrong bit and its descrambler copy.
+     - Not fixed. The limit (stops under 31 ns are never caught, 31 to 43 ns depending on phase) is stated in the specification and listed as a known issue.
+     - tests/client clock monitor, stops of 20 ns never flagged and 43 ns always flagged
+   * - D5
+     - minor
+     - A CONTROL request reaches the in-reset flags 6 to 12 management cycles later through the oscillator domain, past the 8-cycle window that marked a restart as requested.
+     - Requested restarts are no longer told apart by timing, because only loss-of-lock events count.
+     - tests/management, CONTROL resets leave RESTARTS at 0; tests/top resets scenario
+   * - D6
+     - minor
+     - A core reset between the domain's answer and the management sample clears the response register, and a reset seen late returns FE = 0 with zero data.
+     - The management side takes the data in the cycle it sees the answer, from a register the domain reset does not clear, and holds the answer two cycles for the reset to show.
+     - tests/management crossing bench, resets one cycle before, at and after the answer
+   * - D7
+     - minor
+     - A management reset during an access zeroes the held address and data while the domain may still see the request, or a request pending at a domain reset is applied after the release.
+     - The held fields are cleared only by reset_n. A pending request is dropped, because the domain's request synchronizer is held in reset and the management side ends the access with FE.
+     - tests/management crossing bench; tests/management, management reset mid-access
+   * - D8
+     - minor
+     - Gaps counted through the alarm event crossing merge when flagged less than a round trip apart, and a core reset inside a stop makes it count twice.
+     - CLIENT_GAPS counts in the core domain and crosses as a Gray code. The detector is armed only by a seen change.
+     - tests/client clock monitor, one flag per stop across a core reset; tests/top gaps scenario, one count per gap
+   * - D9
+     - minor
+     - A clock glitch on the oscillator can leave the sequencer in a step it does not know, which would hold the line in reset.
+     - Any unknown step returns to the first step. reset_n is held by the board until the oscillator is stable, which the specification states.
+     - Not simulated: the step encoding has three unused values that no testbench can reach without forcing
+   * - D10
+     - minor
+     - The ordering bound took two core cycles for the pointer crossing without naming the reader's pointer register that makes the second.
+     - The derivation names the Gray synchronizer and the pointer register, and a cell begun by the drain is one whose words all arrived before the stop.
+     - Specification section 5.4
+   * - D11
+     - minor
+     - ALARMS bit 10 claimed stops of 43 ns or more, but stops from 31 ns can set it.
+     - The bit refers to the detector's rule in section 5.4.
+     - Interface specification section 4.2
+   * - D12
+     - minor
+     - The restart after a loss of lock was described twice, differently.
+     - Stated once, in section 8.2.
+     - Specification section 8.2
+
 2. Findings of the protocol models
 ==================================
 

@@ -463,7 +463,9 @@
         for (int c = 0; c < 4; c++)
             check($sformatf("t5_clock_stop_idle_%0d", c), idle_after[c] - idle_before[c] >= 32'(2 * 255),
                   $sformatf("IDLE_ROWS %0d then %0d", idle_before[c], idle_after[c]));
-        expect_alarm_bits("t5_clock_stop_alarms", 10'(ALARM_CLOCK_LOSS), 10'(ALARM_LANE_LOSS | ALARM_CELL_ERROR));
+        // a stop that goes on to a clock loss is a gap as well
+        expect_alarm_bits("t5_clock_stop_alarms", 12'(ALARM_CLOCK_LOSS) | ALARM_CLOCK_GAP,
+                          12'(ALARM_LANE_LOSS | ALARM_CELL_ERROR));
         clear_every_alarm();
         check_changes_headers("to_5555", segment, first_block, from, to, requests);
         check_payload_headers("t5_payload_headers", segment, 1, 4'b1101, 5);

@@ -14,7 +14,8 @@
     localparam logic [9:0] ALARM_CORE_PLL_UNLOCK = 10'h080;
     localparam logic [9:0] ALARM_CORE_RESTART    = 10'h100;
     localparam logic [9:0] ALARM_LINE_RESTART    = 10'h200;
-    localparam logic [9:0] ALARMS_ALL            = 10'h3FF;
+    localparam logic [11:0] ALARMS_ALL           = 12'hFFF;
+    localparam logic [11:0] ALARM_CLOCK_GAP      = 12'h400;
 
     // ------------------------------------------------------------------------
     // Register access
@@ -189,14 +190,14 @@
         alarm_seen_low = 1'b0;
     endtask
 
-    task automatic expect_alarm_bits(input string name, input logic [9:0] required, input logic [9:0] allowed);
+    task automatic expect_alarm_bits(input string name, input logic [11:0] required, input logic [11:0] allowed);
         logic [31:0] value;
         register_read(ALARMS, value);
-        check(name, (value[9:0] & required) == required && (value[9:0] & ~(required | allowed)) == 10'd0
-                    && value[31:10] == '0,
-              $sformatf("ALARMS %03h, required %03h, allowed %03h, alarm_n went low %0d", value[9:0],
+        check(name, (value[11:0] & required) == required && (value[11:0] & ~(required | allowed)) == 12'd0
+                    && value[31:12] == '0,
+              $sformatf("ALARMS %03h, required %03h, allowed %03h, alarm_n went low %0d", value[11:0],
                         required, allowed, alarm_seen_low));
-        if (required != 10'd0)
+        if (required != 12'd0)
             check({name, "_pin"}, alarm_seen_low, "");
     endtask
 

@@ -641,9 +641,8 @@ module tb_top;
         logic up;
         clear_alarms();
 
-        // A gap stops the bits inside the DELAYF, so up to one bit per lane
-        // is taken twice. Cell data carries no check, so the gap is placed
-        // between cells, where the damaged word is an idle word.
+        // A gap between cells, where the damaged word is an idle word. The
+        // core flags it and flushes every channel all the same.
         pause_cells = 1'b1;
         #3000000;
         client_clock_stop(500.0, "clock_gap", 1'b0);
