@@ -214,7 +214,10 @@ module ingress_channel (
     assign read_address = {read_cell[4:0], word_index};
 
     assign flush_trigger = flush_request || seen_flush_request || !seen_ack_valid || seen_ack_epoch != epoch;
-    assign reset_step    = flush_state == FLUSH_DRAIN && word_index == 4'd0 && !owed;
+    // row_available lags a cycle, so a row can still be taken in the first
+    // drain cycle. The reset step waits for that take, which the drain then
+    // completes with one more cell.
+    assign reset_step    = flush_state == FLUSH_DRAIN && word_index == 4'd0 && !owed && !row_take;
     assign released      = flush_state == FLUSH_NONE;
 
     always_ff @(posedge core_clock) begin
