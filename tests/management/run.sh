@@ -1,7 +1,7 @@
 #!/bin/sh
 # ============================================================================
 # run.sh
-# Build and run the management testbench
+# Build and run the management testbenches
 # ============================================================================
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -14,8 +14,17 @@ for enable in 1 0; do
     object="$build/management_t5_$enable"
     verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD -j 3 \
         --top-module management_testbench -GENABLE_T5=$enable -Mdir "$object" \
-        "$source_root"/rtl/common/*.sv "$source_root"/rtl/management/*.sv \
+        "$source_root"/rtl/common/*.sv "$source_root"/rtl/management/*.sv "$source_root"/rtl/top/lock_supervisor.sv \
         "$source_root"/tests/management/management_testbench.sv > "$object.build.log" 2>&1
     "$object/Vmanagement_testbench" > "$object.log" 2>&1 || { tail -30 "$object.log"; exit 1; }
-    grep -E 'passed|trials|frames|^PASS' "$object.log"
+    grep -E 'passed|trials|frames|gaps|^PASS' "$object.log"
 done
+
+# lock supervisor on the oscillator clock
+object="$build/lock_supervisor"
+verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD -j 3 \
+    --top-module lock_supervisor_testbench -Mdir "$object" \
+    "$source_root"/rtl/common/*.sv "$source_root"/rtl/top/lock_supervisor.sv \
+    "$source_root"/tests/management/lock_supervisor_testbench.sv > "$object.build.log" 2>&1
+"$object/Vlock_supervisor_testbench" > "$object.log" 2>&1 || { tail -30 "$object.log"; exit 1; }
+grep -E 'passed|apart|before the core|short losses|^PASS' "$object.log"
