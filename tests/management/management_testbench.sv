@@ -26,6 +26,7 @@ module management_testbench;
     logic core_clock_free       = 1'b0;
     logic client_clock_free     = 1'b0;
     logic line_clock_free       = 1'b0;
+    logic oscillator_clock      = 1'b0;
     logic core_run              = 1'b1;
     logic client_run            = 1'b1;
     logic line_run              = 1'b1;
@@ -33,6 +34,7 @@ module management_testbench;
     always #10.002 management_clock_free = ~management_clock_free;
     always #5.5556 core_clock_free       = ~core_clock_free;
     always #3.3331 client_clock_free     = ~client_clock_free;
+    always #20.0   oscillator_clock      = ~oscillator_clock;
     initial begin
         #1.7;
         forever #3.3334 line_clock_free = ~line_clock_free;
@@ -56,6 +58,8 @@ module management_testbench;
     logic line_hold       = 1'b0;
 
     logic management_reset;
+    logic management_device_reset;
+    logic oscillator_reset;
     logic core_reset;
     logic core_device_reset;
     logic client_reset;
@@ -74,19 +78,62 @@ module management_testbench;
         line_request_stages <= {line_request_stages[0], line_reset_request};
     end
 
+    // The PLLs behind the lock supervisor are apart from the lock inputs of
+    // STATUS, so that STATUS can take random values without loss events.
+    logic line_pll      = 1'b1;
+    logic core_pll      = 1'b1;
+    logic management_pll = 1'b1;
+
     reset_sync management_reset_unit (.clock(management_clock),
-                                      .async_reset_in(power_on | device_hold | management_hold),
+                                      .async_reset_in(power_on | device_hold | management_hold | !management_pll),
                                       .reset_out(management_reset));
+    reset_sync management_device_unit (.clock(management_clock), .async_reset_in(power_on | device_hold),
+                                       .reset_out(management_device_reset));
+    reset_sync oscillator_reset_unit (.clock(oscillator_clock), .async_reset_in(power_on | device_hold),
+                                      .reset_out(oscillator_reset));
     reset_sync core_device_unit  (.clock(core_clock), .async_reset_in(power_on | device_hold),
                                   .reset_out(core_device_reset));
     reset_sync core_reset_unit   (.clock(core_clock),
-                                  .async_reset_in(power_on | device_hold | core_hold | core_request_stages[1]),
+                                  .async_reset_in(power_on | device_hold | core_hold | core_request_stages[1]
+                                                  | !line_pll | !core_pll),
                                   .reset_out(core_reset));
     reset_sync client_reset_unit (.clock(client_clock), .async_reset_in(power_on | device_hold | client_hold | client_reset_request),
                                   .reset_out(client_reset));
     reset_sync line_reset_unit   (.clock(line_clock),
-                                  .async_reset_in(power_on | device_hold | line_hold | line_request_stages[1]),
+                                  .async_reset_in(power_on | device_hold | line_hold | line_request_stages[1]
+                                                  | !line_pll | !core_pll),
                                   .reset_out(line_reset));
+
+    // oscillator domain events, as in the device
+    logic datapath_locked;
+    logic line_unlock;
+    logic core_unlock;
+    logic management_unlock;
+    logic datapath_restart;
+
+    lock_supervisor locks (
+        .clock               (oscillator_clock),
+        .reset               (oscillator_reset),
+        .line_pll_lock       (line_pll),
+        .core_pll_lock       (core_pll),
+        .management_pll_lock (management_pll),
+        .datapath_locked     (datapath_locked),
+        .line_unlock         (line_unlock),
+        .core_unlock         (core_unlock),
+        .management_unlock   (management_unlock),
+        .datapath_restart    (datapath_restart)
+    );
+
+    // client clock gaps, counted in the core domain as the client link does
+    logic        client_clock_gap = 1'b0;
+    logic [15:0] client_gap_count;
+
+    always @(posedge core_clock) begin
+        if (core_device_reset)
+            client_gap_count <= '0;
+        else if (client_clock_gap && client_gap_count != 16'hFFFF)
+            client_gap_count <= client_gap_count + 16'd1;
+    end
 
     // ------------------------------------------------------------------------
     // Device
@@ -98,7 +145,6 @@ module management_testbench;
     logic              spi_miso;
     logic              alarm_n;
     logic              line_pll_lock, core_pll_lock, management_pll_lock, client_clock_present;
-    logic              line_pll_lost, core_pll_lost;
     logic              client_clock_loss = 1'b0;
     logic [3:0]        rate_refusal = '0;
     logic [3:0][2:0]   t_next;
@@ -165,12 +211,19 @@ module management_testbench;
         CHECK_ALARM_PIN,
         CHECK_RESTART,
         CHECK_T_NEXT_KEPT,
+        CHECK_KEPT,
+        CHECK_EVENT_IN_RESET,
+        CHECK_RESET_OVER_ACCESS,
+        CHECK_HELD_REQUEST,
+        CHECK_CLIENT_GAPS,
         CHECK_COUNT
     } check_t;
 
     string check_name [CHECK_COUNT] = '{"reply bits", "spi timing", "parity error", "unmapped fe",
         "domain in reset fe", "access after reset", "w1c against set", "frame length", "time-out",
-        "rate control", "register fields", "counter read", "alarm pin", "restart alarms", "t_next kept"};
+        "rate control", "register fields", "counter read", "alarm pin", "restart alarms", "t_next kept",
+        "kept by management reset", "event in management reset", "reset over an access",
+        "request through reset", "client gaps"};
 
     int passes   [CHECK_COUNT];
     int failures [CHECK_COUNT];
@@ -236,8 +289,9 @@ module management_testbench;
 
     logic [31:0]     model_scratch;
     logic [2:0]      model_control;
-    logic [9:0]      model_alarms;
-    logic [9:0]      model_alarm_enable;
+    logic [11:0]     model_alarms;
+    logic [11:0]     model_alarm_enable;
+    logic [15:0]     model_client_gaps;
     logic [15:0]     model_core_restarts;
     logic [15:0]     model_line_restarts;
     logic [3:0][2:0] model_t_next;
@@ -294,17 +348,18 @@ module management_testbench;
             case (address[15:8])
                 8'h00: case (offset)
                     8'h00: begin value = 32'h4D424643; error = write; end
-                    8'h04: begin value = ENABLE_T5 ? 32'h00010200 : 32'h00010100; error = write; end
+                    8'h04: begin value = ENABLE_T5 ? 32'h00010300 : 32'h00010301; error = write; end
                     8'h08: begin value = model_scratch; if (write) model_scratch = merge(value, data, byte_enable); end
                     8'h0C: begin value = {29'b0, model_control};
                                  if (write) model_control = merge(value, data, byte_enable) & 32'h7; end
                     8'h10: begin value = expected_status(); error = write; end
-                    8'h14: begin value = {22'b0, model_alarms};
+                    8'h14: begin value = {20'b0, model_alarms};
                                  if (write && byte_enable[0]) model_alarms[7:0] &= ~data[7:0];
-                                 if (write && byte_enable[1]) model_alarms[9:8] &= ~data[9:8]; end
-                    8'h18: begin value = {22'b0, model_alarm_enable};
-                                 if (write) model_alarm_enable = 10'(merge(value, data, byte_enable)); end
+                                 if (write && byte_enable[1]) model_alarms[11:8] &= ~data[11:8]; end
+                    8'h18: begin value = {20'b0, model_alarm_enable};
+                                 if (write) model_alarm_enable = 12'(merge(value, data, byte_enable)); end
                     8'h1C: begin value = {model_line_restarts, model_core_restarts}; error = write; end
+                    8'h20: begin value = {16'b0, model_client_gaps}; error = write; end
                     default: error = 1'b1;
                 endcase
                 8'h01: if (model_core_in_reset) begin
@@ -512,11 +567,7 @@ module management_testbench;
     // ------------------------------------------------------------------------
 
     task automatic randomize_status();
-        logic [1:0] locks_before;
-        locks_before = {core_pll_lock, line_pll_lock};
         {line_pll_lock, core_pll_lock, management_pll_lock, client_clock_present} = 4'(random_next());
-        if (!power_on)
-            model_alarms[7:6] |= locks_before & ~{core_pll_lock, line_pll_lock};
         channel_up   = 4'(random_next());
         line_running = 1'(random_next());
         line_state   = 2'(random_next() % 3);
@@ -609,14 +660,7 @@ module management_testbench;
         model_core_in_reset   = 1'b0;
         model_client_in_reset = 1'b0;
         model_line_in_reset   = 1'b0;
-        // each hold is a restart that CONTROL did not request
-        if (domain == 0) begin
-            model_alarms[8] = 1'b1;
-            model_core_restarts++;
-        end else if (domain == 2) begin
-            model_alarms[9] = 1'b1;
-            model_line_restarts++;
-        end
+        // a hold is no loss of lock, so it counts no restart
         // the reply of this frame comes with the next one
         spi_frame(read_frame(domain == 0 ? 16'h0100 : (domain == 1 ? 16'h0208 : 16'h0300)), 64, reply, SLOW_GAP);
         check(CHECK_AFTER_RESET, issued[domain], "no request issued");
@@ -649,49 +693,57 @@ module management_testbench;
         value = last_reply[32:1];
     endtask
 
-    // a restart that CONTROL did not request, as from a lock loss
-    task automatic unrequested_restart(input bit core, input bit line);
-        core_hold = core;
-        line_hold = line;
-        settle(300.0);
-        core_hold = 1'b0;
-        line_hold = 1'b0;
-        settle(500.0);
-        if (core) begin
-            model_alarms[8] = 1'b1;
-            if (model_core_restarts != 16'hFFFF) model_core_restarts++;
-        end
-        if (line) begin
-            model_alarms[9] = 1'b1;
-            if (model_line_restarts != 16'hFFFF) model_line_restarts++;
-        end
+    // a read outside the model, for values that only the bench counts
+    task automatic raw_read(input logic [15:0] address, output logic [31:0] value);
+        logic [63:0] reply;
+        spi_frame(read_frame(address), 64, reply);
+        spi_frame(read_frame(16'h0004), 64, reply);
+        value = reply[32:1];
+        expected_known = 1'b0;
     endtask
 
-    task automatic expect_restarts(input logic [9:0] alarms, input logic [15:0] core, input logic [15:0] line,
-                                   input string what);
+    // model of one loss of lock after the first lock
+    task automatic model_loss(input bit line, input bit core);
+        if (line) model_alarms[6] = 1'b1;
+        if (line || core) model_alarms[7] = 1'b1;
+        model_alarms[9:8] = 2'b11;
+        if (model_core_restarts != 16'hFFFF) model_core_restarts++;
+        if (model_line_restarts != 16'hFFFF) model_line_restarts++;
+    endtask
+
+    // The line PLL is the core PLL's reference, so a line loss takes the
+    // core lock with it.
+    task automatic lock_loss(input bit line, input bit core, input realtime length = 300.0,
+                             input realtime wait_after = 800.0);
+        if (line) line_pll = 1'b0;
+        if (line || core) core_pll = 1'b0;
+        #(length);
+        line_pll = 1'b1;
+        if (line) #(40.0);
+        core_pll = 1'b1;
+        model_loss(line, core);
+        settle(wait_after);
+    endtask
+
+    task automatic expect_restarts(input logic [11:0] alarms, input logic [15:0] core, input logic [15:0] line,
+                                   input string what, input check_t which = CHECK_RESTART);
         logic [31:0] value;
         read_value(16'h0014, value);
-        check(CHECK_RESTART, value == 32'(alarms), $sformatf("%s: ALARMS %h expected %h", what, value, alarms));
+        check(which, value == 32'(alarms), $sformatf("%s: ALARMS %h expected %h", what, value, alarms));
         read_value(16'h001C, value);
-        check(CHECK_RESTART, value == {line, core}, $sformatf("%s: RESTARTS %h expected %h", what, value, {line, core}));
+        check(which, value == {line, core}, $sformatf("%s: RESTARTS %h expected %h", what, value, {line, core}));
     endtask
 
-    int lost_cycles;
-
     task automatic restart_checks();
-        logic [15:0] core_count;
-        logic [15:0] line_count;
         logic [31:0] value;
-        line_pll_lock = 1'b1;
-        core_pll_lock = 1'b1;
         settle(200.0);
-        transact(write_frame(16'h0014, 32'h3FF, 4'h3));
+        transact(write_frame(16'h0014, 32'hFFF, 4'h3));
+
+        // Domain holds from the top level and CONTROL resets are no loss of
+        // lock, so none of the release trials counted.
         read_value(16'h001C, value);
-        core_count = value[15:0];
-        line_count = value[31:16];
-        check(CHECK_RESTART, core_count == 16'd40 && line_count == 16'd24,
-              $sformatf("RESTARTS %h after the release trials", value));
-        expect_restarts(10'h000, core_count, line_count, "after the clear");
+        check(CHECK_RESTART, value == 32'h0, $sformatf("RESTARTS %h after the release trials", value));
+        expect_restarts(12'h000, 16'd0, 16'd0, "after the clear");
 
         // restarts requested through CONTROL are not counted
         transact(write_frame(16'h000C, 32'h2));
@@ -706,7 +758,7 @@ module management_testbench;
         settle(500.0);
         transact(write_frame(16'h000C, 32'h0));
         settle(500.0);
-        expect_restarts(10'h000, core_count, line_count, "requested restarts");
+        expect_restarts(12'h000, 16'd0, 16'd0, "requested restarts");
 
         // A CONTROL bit set for one cycle, which no SPI write can do: the
         // domain reset rises after the bit has cleared and is still requested.
@@ -720,70 +772,88 @@ module management_testbench;
         #(1.0);
         release dut.global_page.control;
         settle(500.0);
-        expect_restarts(10'h000, core_count, line_count, "one-cycle request");
+        expect_restarts(12'h000, 16'd0, 16'd0, "one-cycle request");
 
-        // unrequested restarts: core, line, both
-        unrequested_restart(1'b1, 1'b0);
-        expect_restarts(10'h100, core_count + 16'd1, line_count, "core restart");
-        unrequested_restart(1'b0, 1'b1);
-        expect_restarts(10'h300, core_count + 16'd1, line_count + 16'd1, "line restart");
-        unrequested_restart(1'b1, 1'b1);
-        expect_restarts(10'h300, core_count + 16'd2, line_count + 16'd2, "core and line restart");
+        // each loss counts once in both fields and sets its own alarms
+        lock_loss(1'b0, 1'b1);
+        expect_restarts(12'h380, 16'd1, 16'd1, "core PLL loss");
+        lock_loss(1'b1, 1'b0);
+        expect_restarts(12'h3C0, 16'd2, 16'd2, "line PLL loss");
+        lock_loss(1'b1, 1'b1, 2000.0);
+        expect_restarts(12'h3C0, 16'd3, 16'd3, "line and core PLL loss");
 
-        // a restart while CONTROL holds the domain in reset is not a new one
+        // a loss while CONTROL holds the core and line in reset counts too
         transact(write_frame(16'h000C, 32'h6));
         settle(300.0);
-        core_hold = 1'b1;
-        line_hold = 1'b1;
-        settle(300.0);
+        lock_loss(1'b0, 1'b1);
         transact(write_frame(16'h000C, 32'h0));
-        settle(300.0);
-        core_hold = 1'b0;
-        line_hold = 1'b0;
         settle(500.0);
-        expect_restarts(10'h300, core_count + 16'd2, line_count + 16'd2, "hold during a CONTROL reset");
+        expect_restarts(12'h3C0, 16'd4, 16'd4, "core PLL loss during a CONTROL reset");
 
-        // bits 9-8 clear only with byte enable 1, and drive the pin when enabled
+        // a second loss while the first restart is under way counts again
+        foreach (loss_spacings[i]) begin
+            transact(write_frame(16'h0014, 32'hFFF, 4'h3));
+            model_alarms = '0;
+            lock_loss(1'b0, 1'b1, 100.0, loss_spacings[i]);
+            lock_loss(1'b0, 1'b1, 100.0);
+            expect_restarts(12'h380, model_core_restarts, model_line_restarts,
+                            $sformatf("two core PLL losses %0.0f ns apart", loss_spacings[i]));
+        end
+
+        // Close losses: every datapath_restart event counts, however soon
+        // it follows the one before.
+        for (int k = 0; k < 24; k++) begin
+            int   events_before;
+            logic [31:0] restarts_before;
+            raw_read(16'h001C, restarts_before);
+            events_before = restart_events_seen;
+            @(posedge oscillator_clock);
+            #(2.0 + 1.5 * k);
+            core_pll = 1'b0;
+            #(3.0);
+            core_pll = 1'b1;
+            #(150.0 + 2.5 * k);
+            core_pll = 1'b0;
+            #(3.0);
+            core_pll = 1'b1;
+            settle(1000.0);
+            raw_read(16'h001C, value);
+            check(CHECK_RESTART, value[15:0] - restarts_before[15:0] == 16'(restart_events_seen - events_before)
+                  && value[31:16] - restarts_before[31:16] == 16'(restart_events_seen - events_before),
+                  $sformatf("losses %0.1f ns apart: %0d restart events, RESTARTS %h from %h", 153.0 + 2.5 * k,
+                            restart_events_seen - events_before, value, restarts_before));
+            close_loss_counts[restart_events_seen - events_before]++;
+            model_core_restarts = value[15:0];
+            model_line_restarts = value[31:16];
+        end
+        $display("close core PLL losses: %0d counted once, %0d counted twice", close_loss_counts[1],
+                 close_loss_counts[2]);
+        model_alarms[9:7] = 3'b111;
+
+        // bits 11-8 clear only with byte enable 1, and drive the pin when enabled
         transact(write_frame(16'h0018, 32'h200));
         transact(read_frame(16'h0004));
         check(CHECK_RESTART, alarm_n == 1'b0, "alarm pin high with LINE_RESTART set and enabled");
-        transact(write_frame(16'h0014, 32'h300, 4'h1));
-        expect_restarts(10'h300, core_count + 16'd2, line_count + 16'd2, "clear without byte enable 1");
-        transact(write_frame(16'h0014, 32'h300, 4'h2));
+        transact(write_frame(16'h0014, 32'hF00, 4'h1));
+        expect_restarts(12'h380, model_core_restarts, model_line_restarts, "clear without byte enable 1");
+        transact(write_frame(16'h0014, 32'hF00, 4'h2));
         transact(read_frame(16'h0004));
         check(CHECK_RESTART, alarm_n == 1'b1, "alarm pin low after LINE_RESTART cleared");
         transact(write_frame(16'h0018, 32'h0));
-        expect_restarts(10'h000, core_count + 16'd2, line_count + 16'd2, "clear with byte enable 1");
+        transact(write_frame(16'h0014, 32'hFF, 4'h1));
+        model_alarms = '0;
+        expect_restarts(12'h000, model_core_restarts, model_line_restarts, "clear with byte enable 1");
 
-        // lock losses set their own alarms, a lock gained sets none
-        line_pll_lock = 1'b0;
-        settle(200.0);
-        model_alarms[6] = 1'b1;
-        expect_restarts(10'h040, core_count + 16'd2, line_count + 16'd2, "line PLL unlock");
-        core_pll_lock = 1'b0;
-        settle(200.0);
-        model_alarms[7] = 1'b1;
-        expect_restarts(10'h0C0, core_count + 16'd2, line_count + 16'd2, "core PLL unlock");
-        line_pll_lock = 1'b1;
-        core_pll_lock = 1'b1;
-        settle(200.0);
-        transact(write_frame(16'h0014, 32'hC0));
-        expect_restarts(10'h000, core_count + 16'd2, line_count + 16'd2, "locks regained");
-        check(CHECK_RESTART, !line_pll_lost && !core_pll_lost, "loss flags set with both PLLs locked");
-
-        // a 5 ns loss between two management samples still counts, and the
-        // loss flag that stops the line holds it for more than a cycle
-        @(posedge management_clock);
-        #(7.0);
-        line_pll_lock = 1'b0;
-        #(5.0);
-        line_pll_lock = 1'b1;
-        lost_cycles = 0;
-        repeat (10) @(posedge management_clock) lost_cycles += int'(line_pll_lost);
-        check(CHECK_RESTART, lost_cycles >= 3, $sformatf("short loss held for %0d cycles", lost_cycles));
-        model_alarms[6] = 1'b1;
-        expect_restarts(10'h040, core_count + 16'd2, line_count + 16'd2, "5 ns line lock loss");
-        transact(write_frame(16'h0014, 32'h40));
+        // a loss shorter than an oscillator cycle counts, at several phases
+        for (int k = 0; k < 6; k++) begin
+            @(posedge oscillator_clock);
+            #(3.0 + 6.0 * k);
+            lock_loss(k % 2 == 0, 1'b1, 5.0);
+            expect_restarts(k % 2 == 0 ? 12'h3C0 : 12'h380, model_core_restarts, model_line_restarts,
+                            $sformatf("5 ns loss %0.0f ns into the oscillator cycle", 3.0 + 6.0 * k));
+            transact(write_frame(16'h0014, 32'hFFF, 4'h3));
+            model_alarms = '0;
+        end
 
         // RESTARTS is read-only and saturates
         transact(write_frame(16'h001C, 32'h0));
@@ -795,14 +865,23 @@ module management_testbench;
         release dut.global_page.line_restarts;
         model_core_restarts = 16'hFFFE;
         model_line_restarts = 16'hFFFD;
-        unrequested_restart(1'b1, 1'b1);
-        unrequested_restart(1'b1, 1'b1);
-        expect_restarts(10'h300, 16'hFFFF, 16'hFFFF, "saturation");
-        unrequested_restart(1'b1, 1'b1);
-        expect_restarts(10'h300, 16'hFFFF, 16'hFFFF, "saturation held");
-        transact(write_frame(16'h0014, 32'h300, 4'h2));
+        lock_loss(1'b0, 1'b1);
+        lock_loss(1'b0, 1'b1);
+        expect_restarts(12'h380, 16'hFFFF, 16'hFFFF, "saturation");
+        lock_loss(1'b1, 1'b1);
+        expect_restarts(12'h3C0, 16'hFFFF, 16'hFFFF, "saturation held");
+        transact(write_frame(16'h0014, 32'hFFF, 4'h3));
+        model_alarms = '0;
         transact(read_frame(16'h0004));
     endtask
+
+    realtime loss_spacings [5] = '{2000.0, 1000.0, 500.0, 300.0, 220.0};
+    int      close_loss_counts [3] = '{0, 0, 0};
+    int      restart_events_seen = 0;
+
+    always @(posedge oscillator_clock)
+        if (datapath_restart)
+            restart_events_seen++;
 
     // Run from a process of its own, because Verilator 5.046 loses a fork
     // variable when it splits a main sequence of this length.
@@ -863,23 +942,237 @@ module management_testbench;
     endtask
 
     // ------------------------------------------------------------------------
+    // Client clock gaps
+    // ------------------------------------------------------------------------
+
+    task automatic client_gap();
+        @(posedge core_clock_free);
+        client_clock_gap <= 1'b1;
+        @(posedge core_clock_free);
+        client_clock_gap <= 1'b0;
+        model_alarms[10] = 1'b1;
+        if (model_client_gaps != 16'hFFFF)
+            model_client_gaps++;
+    endtask
+
+    // reads of CLIENT_GAPS while gaps are counted
+    task automatic client_gap_reads();
+        logic [63:0] reply;
+        logic [15:0] count_before;
+        logic [15:0] previous;
+        int          reads;
+        count_before = model_client_gaps;
+        previous     = count_before;
+        reads        = 0;
+        fork
+            for (int g = 0; g < 40; g++) begin
+                #(random_time(60.0, 900.0));
+                client_gap();
+            end
+            for (int r = 0; r < 12; r++) begin
+                spi_frame(read_frame(16'h0020), 64, reply, 300.0);
+                if (r > 0) begin
+                    check(CHECK_CLIENT_GAPS, !reply[53] && reply[32:17] == 16'h0 && reply[16:1] >= previous
+                          && reply[16:1] <= model_client_gaps,
+                          $sformatf("CLIENT_GAPS %h read while counting, previous %h, count now %h", reply[32:1],
+                                    previous, model_client_gaps));
+                    previous = reply[16:1];
+                    reads++;
+                end
+            end
+        join
+        settle(300.0);
+        spi_frame(read_frame(16'h0020), 64, reply, 300.0);
+        spi_frame(read_frame(16'h0004), 64, reply, 300.0);
+        check(CHECK_CLIENT_GAPS, reply[32:1] == 32'(model_client_gaps) && model_client_gaps == count_before + 16'd40,
+              $sformatf("CLIENT_GAPS %h after 40 gaps from %h", reply[32:1], count_before));
+        expected_known = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Domain reset over an access
+    // ------------------------------------------------------------------------
+
+    // The rule of the specification, watched in the management domain: FE
+    // when the synchronized reset shows from the request until two cycles
+    // after the answer is seen.
+    bit      window_open [3];
+    bit      window_reset_seen [3];
+    int      window_after_answer [3];
+    bit      window_answer_last [3];
+    realtime domain_answer_time [3];
+    realtime domain_request_time [3];
+
+    always @(posedge management_clock) begin
+        logic [2:0] flags;
+        logic [2:0] requests;
+        logic [2:0] answers;
+        flags    = {dut.line_in_reset, dut.client_in_reset, dut.core_in_reset};
+        requests = {dut.line_request, dut.client_request, dut.core_request};
+        answers  = {dut.line_crossing.acknowledge_seen, dut.client_crossing.acknowledge_seen,
+                    dut.core_crossing.acknowledge_seen};
+        for (int d = 0; d < 3; d++) begin
+            if (requests[d]) begin
+                window_open[d]         = 1'b1;
+                window_reset_seen[d]   = flags[d];
+                window_after_answer[d] = -1;
+                domain_request_time[d] = $realtime;
+            end else if (window_open[d]) begin
+                window_reset_seen[d] |= flags[d];
+                if (window_after_answer[d] < 0) begin
+                    if (answers[d])
+                        window_after_answer[d] = 0;
+                end else begin
+                    window_after_answer[d]++;
+                    if (window_after_answer[d] == 2)
+                        window_open[d] = 1'b0;
+                end
+            end
+        end
+    end
+
+    always @(posedge dut.core_crossing.acknowledge)
+        domain_answer_time[0] = $realtime;
+    always @(posedge dut.line_crossing.acknowledge)
+        domain_answer_time[2] = $realtime;
+
+    int over_access_fe;
+    int over_access_good;
+    int over_access_near;
+
+    // A read of DATA_ROWS or LINE_STATUS with the domain's reset asserted
+    // at offset from the end of the frame.
+    task automatic reset_over_access_trial(input int domain, input realtime offset);
+        logic [63:0] reply;
+        logic [63:0] unused_reply;
+        logic [31:0] counter_at_request;
+        logic [31:0] counter_at_reset;
+        realtime     reset_time;
+        realtime     frame_length;
+        bit          fe_required;
+        frame_length = 64 * 2 * SCLK_HALF + 120.0;
+        domain_answer_time[domain] = 1.0e12;
+        window_open[domain] = 1'b0;
+        counter_at_request = '0;
+        counter_at_reset = '0;
+        fork
+            spi_frame(read_frame(domain == 0 ? 16'h0118 : 16'h0300), 64, unused_reply, SLOW_GAP);
+            begin
+                wait (domain == 0 ? dut.core_request : dut.line_request);
+                counter_at_request = data_rows[0];
+            end
+            begin
+                #(frame_length + offset);
+                reset_time = $realtime;
+                counter_at_reset = data_rows[0];
+                if (domain == 0) core_hold = 1'b1; else line_hold = 1'b1;
+                #(300.0);
+                core_hold = 1'b0;
+                line_hold = 1'b0;
+            end
+        join
+        spi_frame(read_frame(16'h0004), 64, reply, SLOW_GAP);
+        fe_required = reset_time <= domain_answer_time[domain] + 20.0;
+        check(CHECK_RESET_OVER_ACCESS, reply[53] == window_reset_seen[domain],
+              $sformatf("domain %0d, reset %0.1f ns after the frame: FE %b, reset seen in the window %b", domain,
+                        offset, reply[53], window_reset_seen[domain]));
+        check(CHECK_RESET_OVER_ACCESS, !fe_required || reply[53],
+              $sformatf("domain %0d: no FE with the reset %0.1f ns after the domain answered", domain,
+                        reset_time - domain_answer_time[domain]));
+        if (reply[53])
+            check(CHECK_RESET_OVER_ACCESS, reply[32:1] == 32'h0, "read data with FE");
+        else if (domain == 0)
+            check(CHECK_RESET_OVER_ACCESS, reply[32:1] >= counter_at_request && reply[32:1] <= counter_at_reset,
+                  $sformatf("DATA_ROWS %h outside %h..%h, the values before the reset", reply[32:1],
+                            counter_at_request, counter_at_reset));
+        else
+            check(CHECK_RESET_OVER_ACCESS, reply[32:1] == {underflow_count, 14'b0, line_state}, "LINE_STATUS");
+        if (reply[53]) over_access_fe++; else over_access_good++;
+        if (reset_time > domain_answer_time[domain] - 12.0 && reset_time < domain_answer_time[domain] + 40.0)
+            over_access_near++;
+        expected_known = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Management reset while an access is passed on
+    // ------------------------------------------------------------------------
+
+    int held_taken;
+    int held_dropped;
+
+    // REQUEST of channel 1 or a T_NEXT write of channel 2, with the
+    // management reset at offset from the end of the frame
+    task automatic held_request_trial(input bit rate_request_write, input realtime offset);
+        logic [63:0] unused_reply;
+        logic [2:0]  value;
+        int          seen_before [4];
+        realtime     frame_length;
+        frame_length = 64 * 2 * SCLK_HALF + 120.0;
+        value = model_t_next[2] == 3'd3 ? 3'd4 : 3'd3;
+        for (int c = 0; c < 4; c++)
+            seen_before[c] = requests_seen[c];
+        fork
+            spi_frame(rate_request_write ? write_frame(16'h0144, 32'h1) : write_frame(16'h0180, 32'(value)), 64,
+                      unused_reply, SLOW_GAP);
+            begin
+                #(frame_length + offset);
+                management_hold = 1'b1;
+                #(60.0);
+                management_hold = 1'b0;
+            end
+        join
+        settle(300.0);
+        if (rate_request_write) begin
+            check(CHECK_HELD_REQUEST, requests_seen[1] - seen_before[1] <= 1 && requests_seen[0] == seen_before[0]
+                  && requests_seen[2] == seen_before[2] && requests_seen[3] == seen_before[3]
+                  && (requests_seen[1] == seen_before[1] || request_t_seen[1] == model_t_next[1]),
+                  $sformatf("REQUEST through a management reset %0.1f ns after the frame: requests %0d %0d %0d %0d",
+                            offset, requests_seen[0] - seen_before[0], requests_seen[1] - seen_before[1],
+                            requests_seen[2] - seen_before[2], requests_seen[3] - seen_before[3]));
+            if (requests_seen[1] != seen_before[1]) held_taken++; else held_dropped++;
+        end else begin
+            check(CHECK_HELD_REQUEST, (t_next[2] == value || t_next[2] == model_t_next[2]) && t_next[0] == model_t_next[0]
+                  && t_next[1] == model_t_next[1] && t_next[3] == model_t_next[3],
+                  $sformatf("T_NEXT %0d %0d %0d %0d after a write of %0d to channel 2 through a management reset",
+                            t_next[0], t_next[1], t_next[2], t_next[3], value));
+            if (t_next[2] == value) held_taken++; else held_dropped++;
+            model_t_next[2] = t_next[2];
+        end
+        management_reset_model();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Scenario
     // ------------------------------------------------------------------------
 
+    // a management reset clears SCRATCH and the pending reply only
+    task automatic management_reset_model();
+        model_scratch     = '0;
+        expected_reply    = '0;
+        expected_known    = 1'b1;
+        expected_counting = 1'b0;
+    endtask
+
     task automatic reset_model();
-        model_scratch      = '0;
-        model_control      = '0;
+        management_reset_model();
+        model_control       = '0;
         model_alarms        = '0;
         model_alarm_enable  = '0;
         model_core_restarts = '0;
         model_line_restarts = '0;
-        expected_reply     = '0;
-        expected_known     = 1'b1;
-        expected_counting  = 1'b0;
+        model_client_gaps   = '0;
     endtask
 
-    logic [15:0] unmapped_addresses [16] = '{16'h0020, 16'h00FC, 16'h0124, 16'h013C, 16'h0250, 16'h02FC,
+    logic [15:0] unmapped_addresses [16] = '{16'h0024, 16'h00FC, 16'h0124, 16'h013C, 16'h0250, 16'h02FC,
         16'h0304, 16'h03FC, 16'h0400, 16'h0404, 16'h04FC, 16'h0500, 16'hFFFC, 16'h0009, 16'h0102, 16'h0201};
+
+    // the core reset that CONTROL holds must not fall in a management reset
+    bit watch_core_reset   = 1'b0;
+    bit core_reset_dropped = 1'b0;
+
+    always @(negedge core_reset)
+        if (watch_core_reset)
+            core_reset_dropped = 1'b1;
 
     int total_failures;
     int reply_mark;
@@ -932,7 +1225,7 @@ module management_testbench;
                 4: address = 16'h0300;
                 5: address = 16'h0018;
                 6: address = 16'h000C;
-                default: address = 16'h0000;
+                default: address = (random_next() % 2) == 0 ? 16'h0000 : 16'h0020;
             endcase
             if (address == 16'h000C || (random_next() % 2) == 0)
                 transact(read_frame(address));
@@ -1052,7 +1345,7 @@ module management_testbench;
         @(posedge client_clock_free) cell_error <= 1'b1;
         @(posedge client_clock_free) cell_error <= 1'b0;
         settle(500.0);
-        model_alarms |= 10'b00_0011_0111;
+        model_alarms |= 12'b0000_0011_0111;
         transact(write_frame(16'h0018, 32'h0));
         transact(read_frame(16'h0014));
         check(CHECK_ALARM_PIN, alarm_n == 1'b1, "alarm pin low with no alarm enabled");
@@ -1069,9 +1362,33 @@ module management_testbench;
         transact(write_frame(16'h0018, 32'h08));
         transact(read_frame(16'h0014));
         check(CHECK_ALARM_PIN, alarm_n == 1'b0, "alarm pin for the FIFO overflow");
-        transact(write_frame(16'h0014, 32'h3FF, 4'h3));
+        transact(write_frame(16'h0014, 32'hFFF, 4'h3));
         transact(read_frame(16'h0014));
         check(CHECK_ALARM_PIN, alarm_n == 1'b1 && failures[CHECK_REPLY_BITS] == reply_mark, "alarm register");
+
+        // client clock gaps: CLIENT_CLOCK_GAP, its pin enable and CLIENT_GAPS
+        reply_mark = failures[CHECK_REPLY_BITS];
+        transact(read_frame(16'h0020));
+        client_gap();
+        settle(500.0);
+        transact(read_frame(16'h0014));
+        transact(write_frame(16'h0018, 32'h400));
+        transact(read_frame(16'h0020));
+        check(CHECK_ALARM_PIN, alarm_n == 1'b0, "alarm pin for CLIENT_CLOCK_GAP");
+        transact(write_frame(16'h0014, 32'h400, 4'h1));
+        transact(write_frame(16'h0014, 32'h400, 4'h2));
+        model_alarms[10] = 1'b0;
+        transact(read_frame(16'h0014));
+        check(CHECK_ALARM_PIN, alarm_n == 1'b1, "alarm pin after CLIENT_CLOCK_GAP cleared");
+        transact(write_frame(16'h0020, 32'h0));
+        transact(write_frame(16'h0018, 32'h0));
+        transact(read_frame(16'h0004));
+        check(CHECK_CLIENT_GAPS, failures[CHECK_REPLY_BITS] == reply_mark && model_client_gaps == 16'd1,
+              "CLIENT_GAPS and CLIENT_CLOCK_GAP after one gap");
+        client_gap_reads();
+        transact(write_frame(16'h0014, 32'hFFF, 4'h3));
+        model_alarms = '0;
+        transact(read_frame(16'h0004));
 
         // W1C against a hardware set, swept across the clear cycle
         for (int k = 0; k < 70; k++)
@@ -1185,10 +1502,23 @@ module management_testbench;
         wait (restart_checks_done);
         check(CHECK_RESTART, failures[CHECK_REPLY_BITS] == reply_mark, "replies during the restart checks");
 
-        // management reset in mid-frame: other domains keep their registers
+        // Management reset in mid-frame: SCRATCH clears, and CONTROL,
+        // ALARMS, ALARM_ENABLE, RESTARTS and CLIENT_GAPS stay, with the
+        // core reset that CONTROL holds kept asserted throughout.
         reply_mark = failures[CHECK_REPLY_BITS];
+        lock_loss(1'b0, 1'b1);
+        client_gap();
+        fire_lane_loss();
+        model_alarms[1] = 1'b1;
+        settle(500.0);
         transact(write_frame(16'h0140, 32'h3));
+        transact(write_frame(16'h0018, 32'h202));
+        transact(write_frame(16'h000C, 32'h2));
         transact(write_frame(16'h0008, 32'h600D_F00D));
+        settle(500.0);
+        model_core_in_reset = 1'b1;
+        core_reset_dropped = 1'b0;
+        watch_core_reset = 1'b1;
         fork
             spi_frame(write_frame(16'h0008, 32'hBAD0_BAD0), 64, reply);
             begin
@@ -1198,36 +1528,146 @@ module management_testbench;
                 management_hold = 1'b0;
             end
         join
-        reset_model();
+        management_reset_model();
         model_t_next[1] = 3'd3;
         settle(500.0);
+        check(CHECK_KEPT, alarm_n == 1'b0, "alarm pin after a management reset with LINE_RESTART enabled");
         transact(read_frame(16'h0008));
-        transact(read_frame(16'h0140));
         transact(read_frame(16'h000C));
+        transact(read_frame(16'h0014));
+        transact(read_frame(16'h0018));
+        transact(read_frame(16'h001C));
+        transact(read_frame(16'h0020));
+        transact(read_frame(16'h0140));
+        transact(read_frame(16'h0010));
+        watch_core_reset = 1'b0;
+        check(CHECK_KEPT, !core_reset_dropped && core_reset, "the core reset held by CONTROL fell in a management reset");
+        transact(write_frame(16'h000C, 32'h0));
+        settle(500.0);
+        model_core_in_reset = 1'b0;
+        transact(read_frame(16'h0140));
         transact(read_frame(16'h0004));
-        check(CHECK_RESET_FE, failures[CHECK_REPLY_BITS] == reply_mark, "registers after a management reset");
+        check(CHECK_KEPT, failures[CHECK_REPLY_BITS] == reply_mark, "registers after a management reset");
 
-        // T_NEXT through a core reset, then a device reset
+        // Events during a management reset wait and are set when it ends:
+        // line and core loss, a gap, a lane loss and a management PLL loss.
+        reply_mark = failures[CHECK_REPLY_BITS];
+        transact(write_frame(16'h0014, 32'hFFF, 4'h3));
+        model_alarms = '0;
+        transact(read_frame(16'h0004));
+        management_hold = 1'b1;
+        settle(200.0);
+        lock_loss(1'b1, 1'b0, 300.0, 200.0);
+        client_gap();
+        fire_lane_loss();
+        model_alarms[1] = 1'b1;
+        settle(2000.0);
+        management_hold = 1'b0;
+        settle(500.0);
+        management_reset_model();
+        transact(read_frame(16'h0014));
+        transact(read_frame(16'h001C));
+        transact(read_frame(16'h0020));
+        transact(read_frame(16'h0004));
+        check(CHECK_EVENT_IN_RESET, failures[CHECK_REPLY_BITS] == reply_mark,
+              "events during a management reset, read after it");
+        for (int k = 0; k < 4; k++) begin
+            realtime length;
+            length = k == 0 ? 4.0 : (k == 1 ? 15.0 : (k == 2 ? 300.0 : 5000.0));
+            reply_mark = failures[CHECK_REPLY_BITS];
+            transact(write_frame(16'h0014, 32'hFFF, 4'h3));
+            model_alarms = '0;
+            transact(read_frame(16'h0004));
+            @(posedge oscillator_clock);
+            #(7.0 + 9.0 * k);
+            management_pll = 1'b0;
+            #(length);
+            management_pll = 1'b1;
+            settle(1000.0);
+            model_alarms[11] = 1'b1;
+            management_reset_model();
+            transact(read_frame(16'h0014));
+            transact(read_frame(16'h000C));
+            transact(read_frame(16'h0004));
+            check(CHECK_EVENT_IN_RESET, failures[CHECK_REPLY_BITS] == reply_mark,
+                  $sformatf("MANAGEMENT_PLL_UNLOCK after a %0.0f ns loss", length));
+        end
+        transact(write_frame(16'h0014, 32'hFFF, 4'h3));
+        model_alarms = '0;
+        transact(read_frame(16'h0004));
+
+        // domain reset over an access, swept across the answer
+        over_access_fe = 0;
+        over_access_good = 0;
+        over_access_near = 0;
+        for (int k = 0; k < 120; k++)
+            reset_over_access_trial(0, -40.0 + 3.1 * k);
+        for (int k = 0; k < 60; k++)
+            reset_over_access_trial(2, -40.0 + 5.3 * k);
+        $display("reset over an access: %0d FE, %0d completed, %0d with the reset near the answer",
+                 over_access_fe, over_access_good, over_access_near);
+        check(CHECK_RESET_OVER_ACCESS, over_access_fe > 20 && over_access_good > 20 && over_access_near > 5,
+              "the sweep missed the answer");
+        transact(read_frame(16'h0004));
+
+        // management reset while an access is passed on
+        held_taken = 0;
+        held_dropped = 0;
+        for (int k = 0; k < 40; k++)
+            held_request_trial(1'b1, -30.0 + 4.0 * k);
+        for (int k = 0; k < 40; k++)
+            held_request_trial(1'b0, -30.0 + 4.0 * k);
+        $display("management reset during an access: %0d taken, %0d dropped", held_taken, held_dropped);
+        check(CHECK_HELD_REQUEST, held_taken > 0 && held_dropped > 0, "the sweep missed the request");
+        expected_known = 1'b0;
+        transact(read_frame(16'h0004));
+
+        // T_NEXT through a core reset, then a device reset clears every global register
         reply_mark = failures[CHECK_REPLY_BITS];
         transact(write_frame(16'h0180, 32'h4));
-        unrequested_restart(1'b1, 1'b0);
+        transact(write_frame(16'h0140, 32'h3));
+        core_hold = 1'b1;
+        settle(300.0);
+        core_hold = 1'b0;
+        settle(500.0);
+        model_t_next[1] = 3'd3;
         model_t_next[2] = 3'd4;
         transact(read_frame(16'h0180));
         transact(read_frame(16'h0140));
         transact(read_frame(16'h0004));
         check(CHECK_T_NEXT_KEPT, t_next[1] == 3'd3 && t_next[2] == 3'd4,
               $sformatf("T_NEXT %0d %0d after a core restart", t_next[1], t_next[2]));
-        device_hold = 1'b1;
+        lock_loss(1'b1, 1'b0);
+        client_gap();
+        transact(write_frame(16'h0018, 32'hFFF));
+        transact(write_frame(16'h000C, 32'h1));
+        transact(write_frame(16'h0008, 32'h1));
         settle(300.0);
+        // the PLLs drop with reset_n, as at power-up, and set no alarm
+        device_hold = 1'b1;
+        line_pll = 1'b0;
+        core_pll = 1'b0;
+        management_pll = 1'b0;
+        settle(300.0);
+        line_pll = 1'b1;
+        core_pll = 1'b1;
+        management_pll = 1'b1;
+        settle(200.0);
         device_hold = 1'b0;
-        settle(500.0);
+        settle(1500.0);
         reset_model();
         model_t_next = {4{3'd2}};
         transact(read_frame(16'h0140));
+        transact(read_frame(16'h0008));
+        transact(read_frame(16'h000C));
+        transact(read_frame(16'h0014));
+        transact(read_frame(16'h0018));
         transact(read_frame(16'h001C));
+        transact(read_frame(16'h0020));
         transact(read_frame(16'h0004));
         check(CHECK_T_NEXT_KEPT, t_next == {4{3'd2}}, "T_NEXT after a device reset");
-        check(CHECK_T_NEXT_KEPT, failures[CHECK_REPLY_BITS] == reply_mark, "registers around a core and a device reset");
+        check(CHECK_KEPT, failures[CHECK_REPLY_BITS] == reply_mark && alarm_n && !client_reset_request,
+              "global registers after a device reset");
 
         total_failures = 0;
         for (int i = 0; i < CHECK_COUNT; i++) begin
