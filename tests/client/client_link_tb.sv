@@ -70,6 +70,8 @@ module client_link_tb;
     logic [3:0][7:0]   overflow_count;
     logic [3:0][7:0]   client_epoch;
     logic              all_lanes_lost;
+    logic              client_clock_gap;
+    logic [15:0]       client_gap_count;
     logic              client_clock_lost;
     logic              test_access_valid       = 1'b0;
     logic              test_access_write       = 1'b0;
@@ -113,6 +115,8 @@ module client_link_tb;
         .overflow_count          (overflow_count),
         .client_epoch            (client_epoch),
         .all_lanes_lost          (all_lanes_lost),
+        .client_clock_gap        (client_clock_gap),
+        .client_gap_count        (client_gap_count),
         .client_clock_lost       (client_clock_lost),
         .retrain                 (16'd0),
         .management_client_reset (1'b0),

@@ -15,7 +15,9 @@ module ingress_channel_tb;
     logic core_reset   = 1'b1;
     logic device_reset = 1'b1;
 
-    always #3333 client_clock = ~client_clock;
+    logic client_run = 1'b1;
+
+    always #3333 if (client_run) client_clock = ~client_clock;
     always #5555 core_clock   = ~core_clock;
 
     // ------------------------------------------------------------------------
@@ -33,6 +35,7 @@ module ingress_channel_tb;
     logic         client_ack_valid;
     logic         client_flush_request;
     logic         flush_request;
+    logic         flush_restart = 1'b0;
     logic [2:0]   t_block;
     logic         row_available;
     logic         row_take;
@@ -66,6 +69,7 @@ module ingress_channel_tb;
         .core_reset            (core_reset),
         .device_reset          (device_reset),
         .flush_request         (flush_request),
+        .flush_restart         (flush_restart),
         .t_block               (t_block),
         .row_available         (row_available),
         .row_take              (row_take),
@@ -301,6 +305,36 @@ module ingress_channel_tb;
     string scenario;
     logic [7:0] epoch_before;
 
+    // ------------------------------------------------------------------------
+    // Client clock gap during a flush: cells written under a stale epoch
+    // ------------------------------------------------------------------------
+
+    bit stale_window = 1'b0;
+    bit stale_cells [int];
+    int stale_delivered = 0;
+    int last_id_seen = 0;
+
+    task automatic gap_error(input string message);
+        $display("ERROR: %s", message);
+        errors++;
+    endtask
+
+    always @(posedge client_clock)
+        if (stale_window && write_enable)
+            stale_cells[int'(write_data[127:96])] = 1'b1;
+
+    always @(posedge core_clock) begin
+        if (stale_window && !flush_active)
+            gap_error("flush released on the acknowledgement of a stale epoch");
+        if (last_id != last_id_seen) begin
+            last_id_seen = last_id;
+            if (stale_cells.exists(last_id)) begin
+                stale_delivered++;
+                gap_error($sformatf("cell %0d, written under a stale epoch, delivered", last_id));
+            end
+        end
+    end
+
     task automatic run_core(input int cycles);
         repeat (cycles) @(posedge core_clock);
     endtask
@@ -403,6 +437,64 @@ module ingress_channel_tb;
                     $display("ERROR: FIFO level %0d", fifo_level);
                     errors++;
                 end
+            end
+
+            // ----------------------------------------------------------------
+            // Client clock gap while the flush waits for its release
+            // ----------------------------------------------------------------
+
+            // The client clock stops after the client took the new epoch and
+            // before it acknowledged, and the gap restarts the flush. The
+            // next epoch is kept from the client for 300 client cycles, so
+            // it acknowledges the old one and writes whole cells under it.
+            "gap_restart": begin
+                cell_interval = 4;
+                run_core(9000);
+                for (int k = 0; k < 4; k++) begin
+                    logic [15:0] count_before;
+                    int          delivered_before;
+                    epoch_before = epoch;
+                    count_before = flush_count;
+                    @(negedge core_clock);
+                    flush_request = 1'b1;
+                    @(negedge core_clock);
+                    flush_request = 1'b0;
+                    @(posedge client_clock iff (held_epoch == epoch_before + 8'd1 && !released));
+                    #(100 + 1500 * k);
+                    client_run = 1'b0;
+                    run_core(10 + 7 * k);
+                    if (dut.flush_state != 2'd2)
+                        gap_error($sformatf("flush not waiting for its release, state %0d", dut.flush_state));
+                    @(negedge core_clock);
+                    flush_request = 1'b1;
+                    flush_restart = 1'b1;
+                    @(negedge core_clock);
+                    flush_request = 1'b0;
+                    flush_restart = 1'b0;
+                    run_core(20);
+                    if (epoch != epoch_before + 8'd2 || flush_count != count_before + 16'd2)
+                        gap_error($sformatf("epoch %0d, FLUSH_COUNT %0d after a gap in the wait, from %0d and %0d",
+                                            epoch, flush_count, epoch_before, count_before));
+                    force dut.credit_sync.request_seen = 1'b1;
+                    stale_window = 1'b1;
+                    delivered_before = cells_delivered;
+                    client_run = 1'b1;
+                    repeat (300) @(posedge client_clock);
+                    release dut.credit_sync.request_seen;
+                    wait (client_ack_valid && client_ack_epoch == epoch_before + 8'd2);
+                    @(posedge client_clock);
+                    stale_window = 1'b0;
+                    run_core(6000);
+                    if (cells_delivered == delivered_before)
+                        gap_error("no cell delivered after the restarted flush");
+                end
+                run_core(6000);
+                $display("gap_restart: %0d cells written under a stale epoch, %0d of them delivered", stale_cells.size(),
+                         stale_delivered);
+                if (stale_cells.size() == 0)
+                    gap_error("no cell was written under the stale epoch");
+                if (flush_count != 16'd9)
+                    gap_error($sformatf("FLUSH_COUNT %0d, expected 9", flush_count));
             end
 
             default: $fatal(1, "unknown scenario %s", scenario);

@@ -52,7 +52,7 @@ for scenario in cells sequence damage no_idle; do
     run "lane_$scenario" "$build/lane_channel_tb/simulation" "+scenario=$scenario"
 done
 run lane_late_training "$build/lane_channel_tb/simulation" +scenario=cells +late=3000
-for scenario in steady flush core_reset; do
+for scenario in steady flush core_reset gap_restart; do
     run "ingress_$scenario" "$build/ingress_channel_tb/simulation" "+scenario=$scenario"
 done
 run clock_monitor "$build/clock_monitor_tb/simulation"
