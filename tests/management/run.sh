@@ -17,7 +17,7 @@ for enable in 1 0; do
         "$source_root"/rtl/common/*.sv "$source_root"/rtl/management/*.sv "$source_root"/rtl/top/lock_supervisor.sv \
         "$source_root"/tests/management/management_testbench.sv > "$object.build.log" 2>&1
     "$object/Vmanagement_testbench" > "$object.log" 2>&1 || { tail -30 "$object.log"; exit 1; }
-    grep -E 'passed|trials|frames|gaps|^PASS' "$object.log"
+    grep -E 'passed|trials|frames|gaps|losses|an access|^PASS' "$object.log"
 done
 
 # lock supervisor on the oscillator clock
