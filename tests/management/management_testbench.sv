@@ -1097,8 +1097,24 @@ module management_testbench;
     // Management reset while an access is passed on
     // ------------------------------------------------------------------------
 
-    int held_taken;
-    int held_dropped;
+    int          held_taken;
+    int          held_dropped;
+    bit          held_trial_active = 1'b0;
+    int          held_strobes;
+    logic [10:0] held_address_sent;
+    logic [31:0] held_data_sent;
+
+    // every strobe in the core domain carries what the host sent
+    always @(posedge core_clock) begin
+        if (held_trial_active && dut.core_access_valid) begin
+            held_strobes++;
+            check(CHECK_HELD_REQUEST, dut.core_access_write && dut.core_access_address == held_address_sent
+                  && dut.core_access_write_data == held_data_sent && dut.core_access_byte_enable == 4'hF,
+                  $sformatf("core access write %b address %h data %h byte enables %h, the host sent a write of %h to %h",
+                            dut.core_access_write, dut.core_access_address, dut.core_access_write_data,
+                            dut.core_access_byte_enable, held_data_sent, held_address_sent));
+        end
+    end
 
     // REQUEST of channel 1 or a T_NEXT write of channel 2, with the
     // management reset at offset from the end of the frame
@@ -1111,6 +1127,10 @@ module management_testbench;
         value = model_t_next[2] == 3'd3 ? 3'd4 : 3'd3;
         for (int c = 0; c < 4; c++)
             seen_before[c] = requests_seen[c];
+        held_address_sent = rate_request_write ? 11'h144 : 11'h180;
+        held_data_sent    = rate_request_write ? 32'h1 : 32'(value);
+        held_strobes      = 0;
+        held_trial_active = 1'b1;
         fork
             spi_frame(rate_request_write ? write_frame(16'h0144, 32'h1) : write_frame(16'h0180, 32'(value)), 64,
                       unused_reply, SLOW_GAP);
@@ -1122,6 +1142,8 @@ module management_testbench;
             end
         join
         settle(300.0);
+        held_trial_active = 1'b0;
+        check(CHECK_HELD_REQUEST, held_strobes <= 1, $sformatf("%0d core accesses from one request", held_strobes));
         if (rate_request_write) begin
             check(CHECK_HELD_REQUEST, requests_seen[1] - seen_before[1] <= 1 && requests_seen[0] == seen_before[0]
                   && requests_seen[2] == seen_before[2] && requests_seen[3] == seen_before[3]
