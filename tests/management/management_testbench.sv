@@ -1057,9 +1057,13 @@ module management_testbench;
         counter_at_reset = '0;
         fork
             spi_frame(read_frame(domain == 0 ? 16'h0118 : 16'h0300), 64, unused_reply, SLOW_GAP);
-            begin
-                wait (domain == 0 ? dut.core_request : dut.line_request);
-                counter_at_request = data_rows[0];
+            // bounded, so a frame that never reaches the bus still ends the trial
+            for (int cycle = 0; cycle < 400; cycle++) begin
+                @(posedge management_clock);
+                if (domain == 0 ? dut.core_request : dut.line_request) begin
+                    counter_at_request = data_rows[0];
+                    break;
+                end
             end
             begin
                 #(frame_length + offset);
