@@ -19,12 +19,17 @@ module client_clock_monitor #(
     logic                           armed;
     logic [$clog2(LOSS_CYCLES)-1:0] silent_cycles;
 
+    // The heartbeat and its last value are followed through a core reset,
+    // so a stop that the reset falls into never shows a change afterwards.
     synchronizer heartbeat_sync (
         .clock (clock),
-        .reset (reset),
+        .reset (1'b0),
         .in    (heartbeat),
         .out   (heartbeat_seen)
     );
+
+    always_ff @(posedge clock)
+        heartbeat_previous <= heartbeat_seen;
 
     // A running client clock changes the seen heartbeat at least every
     // second core cycle, so GAP_CYCLES silent cycles mean a stop. Only a
@@ -32,13 +37,11 @@ module client_clock_monitor #(
     // core reset.
     always_ff @(posedge clock) begin
         if (reset) begin
-            heartbeat_previous <= 1'b0;
             armed              <= 1'b0;
             silent_cycles      <= '0;
             gap                <= 1'b0;
             lost               <= 1'b0;
         end else begin
-            heartbeat_previous <= heartbeat_seen;
             gap                <= 1'b0;
             if (heartbeat_seen != heartbeat_previous) begin
                 armed         <= 1'b1;
