@@ -569,6 +569,8 @@ module ingress_channel_tb;
                     $display("flushes: t = %0d, %0d gearbox bit offsets, %0d cells begun on an owed row",
                              t_schedule[0], phases, owed_starts);
                 end
+            end
+
             // ----------------------------------------------------------------
             // Client clock gap while the flush waits for its release
             // ----------------------------------------------------------------
