@@ -29,9 +29,15 @@ module interleaver_bank #(
             memory[write_address] <= write_data;
     end
 
+    // The RAM output is registered in the fabric next to the bank, because
+    // its clock to output leaves no time for the route to the lanes. The
+    // line reads a cycle earlier to keep the slot timing.
+    logic [15:0] read_word;
+
     always_ff @(posedge line_clock) begin
         if (read_enable)
-            read_data <= memory[read_address];
+            read_word <= memory[read_address];
+        read_data <= read_word;
     end
 
     // ------------------------------------------------------------------------

@@ -129,7 +129,11 @@ module interleaver_writer #(
             slot_limit <= line_slot_seen + SLOT_WIDTH'(LEAD_LIMIT);
     end
 
-    gray_pointer_sync #(.WIDTH(SLOT_WIDTH)) writer_count_crossing (
+    // the line takes the count through a registered decode, a cycle later
+    gray_pointer_sync #(
+        .WIDTH        (SLOT_WIDTH),
+        .SPLIT_DECODE (1'b1)
+    ) writer_count_crossing (
         .source_clock      (core_clock),
         .source_reset      (core_reset),
         .source_value      (written),

@@ -49,14 +49,16 @@ module line_control #(
     // Slot phase
     // ------------------------------------------------------------------------
 
-    // The next slot is decided in phase 0, its bank word is read in phase 1
+    // The next slot is decided at the end of phase 3, on the edge where the
+    // lanes load the current one. Its bank word is read in phase 0, passes
+    // the bank output register in phase 1 and the lane register in phase 2,
     // and the lanes load it at the end of phase 3, so every lane leaves one
     // slot after the decision on the same cycle. The lanes settle their own
     // choice for the slot at the end of phase 2.
     logic [1:0] phase;
     logic       decide;
 
-    assign decide = (phase == 2'd0);
+    assign decide = (phase == 2'd3);
 
     always_ff @(posedge clock) begin
         if (reset) begin
@@ -82,8 +84,9 @@ module line_control #(
     logic                      written_ahead;
 
     // The lead tests are registered twice after the crossing for timing.
-    // line_slot moves only in phase 0, so they are current again by the
-    // next phase 0 and the writer count is at most two cycles old.
+    // line_slot moves only at the end of phase 3, so they are current again
+    // by the next decision. The writer count reaches them three cycles after
+    // its Gray stage, which only understates the lead.
     assign lead = writer_seen - line_slot;
 
     always_ff @(posedge clock) begin
@@ -98,10 +101,11 @@ module line_control #(
         end
     end
 
+    // the slot loaded before the first decision is training, so it counts
     always_ff @(posedge clock) begin
         if (reset) begin
             line_state      <= TRAINING;
-            training_slots  <= '0;
+            training_slots  <= TRAINING_WIDTH'(1);
             fill_slots      <= '0;
             line_slot       <= '0;
             read_enable     <= 1'b0;

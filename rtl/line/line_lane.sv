@@ -9,8 +9,8 @@ module line_lane (
 
     input  logic        slot_load,
     input  logic        slot_prepare,
-    input  logic [1:0]  slot_kind,
-    input  logic        fill,
+    input  logic [1:0]  next_kind,
+    input  logic        next_fill,
     input  logic [15:0] read_data,
 
     // lane test
@@ -32,10 +32,24 @@ module line_lane (
     logic [15:0] held;
     logic [15:0] segment;
     logic [11:0] remaining;
+    logic [1:0]  slot_kind;
+    logic        fill;
 
     // bank output register, kept apart from the mux for timing
     always_ff @(posedge clock)
         held <= read_data;
+
+    // The kind of the next slot is taken a cycle before the load, so the
+    // broadcast from the line control ends at a register in every lane.
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            slot_kind <= 2'd0;
+            fill      <= 1'b1;
+        end else if (slot_prepare) begin
+            slot_kind <= next_kind;
+            fill      <= next_fill;
+        end
+    end
 
     always_comb begin
         case (slot_kind)
@@ -60,7 +74,7 @@ module line_lane (
         if (reset)
             test_select <= 1'b0;
         else if (slot_prepare)
-            test_select <= test_enable && slot_kind == KIND_DATA;
+            test_select <= test_enable && next_kind == KIND_DATA;
     end
 
     prbs_generator #(.WIDTH(4)) generator (

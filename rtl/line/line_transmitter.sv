@@ -69,7 +69,6 @@ module line_transmitter #(
     // Lane test registers
     // ------------------------------------------------------------------------
 
-    // kept by the device reset only, so a line restart resumes the tests
     logic [15:0][1:0] test_pattern;
     logic [15:0]      test_invert;
     logic [15:0]      test_enable;
@@ -77,16 +76,50 @@ module line_transmitter #(
     logic [15:0]      test_active;
     logic [15:0]      test_active_seen;
 
+    // The access is registered on its way in and out, so that the line reset
+    // gate of the crossing strobe and the page decode stay off the register
+    // enables and the read mux ends in a flop. A write lands two cycles after
+    // the strobe, and the read data is ready two cycles after it, which the
+    // response delay of the line register crossing allows for.
+    /* verilator lint_off PROCASSINIT */
+    logic        test_reset = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+    logic        command_valid;
+    logic        command_write;
+    logic [7:0]  command_address;
+    logic [31:0] command_write_data;
+    logic [3:0]  command_byte_enable;
+    logic [31:0] command_read_data;
+    logic        command_error;
+
+    (* keep *)
+    always_ff @(posedge clock)
+        test_reset <= device_reset;
+
+    always_ff @(posedge clock) begin
+        if (test_reset)
+            command_valid <= 1'b0;
+        else
+            command_valid <= test_access_valid;
+        command_write         <= test_access_write;
+        command_address       <= test_access_address;
+        command_write_data    <= test_access_write_data;
+        command_byte_enable   <= test_access_byte_enable;
+        test_access_read_data <= command_read_data;
+        test_access_error     <= command_error;
+    end
+
+    // kept by the device reset only, so a line restart resumes the tests
     line_test_registers test_registers (
         .clock              (clock),
-        .reset              (device_reset),
-        .access_valid       (test_access_valid),
-        .access_write       (test_access_write),
-        .access_address     (test_access_address),
-        .access_write_data  (test_access_write_data),
-        .access_byte_enable (test_access_byte_enable),
-        .access_read_data   (test_access_read_data),
-        .access_error       (test_access_error),
+        .reset              (test_reset),
+        .access_valid       (command_valid),
+        .access_write       (command_write),
+        .access_address     (command_address),
+        .access_write_data  (command_write_data),
+        .access_byte_enable (command_byte_enable),
+        .access_read_data   (command_read_data),
+        .access_error       (command_error),
         .pattern            (test_pattern),
         .invert             (test_invert),
         .enable             (test_enable),
@@ -94,9 +127,22 @@ module line_transmitter #(
         .active             (test_active_seen)
     );
 
-    // the lanes span the right edge, so their status is registered before the read mux
-    always_ff @(posedge clock)
-        test_active_seen <= test_active;
+    // The lanes span the right edge, so their status is registered before
+    // the read mux, and each lane takes its controls from its own copy. The
+    // register block then sits with the access registers, and a control
+    // reaches its lane a cycle after the write.
+    logic [15:0][1:0] lane_test_pattern;
+    logic [15:0]      lane_test_invert;
+    logic [15:0]      lane_test_enable;
+    logic [15:0]      lane_test_inject;
+
+    always_ff @(posedge clock) begin
+        test_active_seen  <= test_active;
+        lane_test_pattern <= test_pattern;
+        lane_test_invert  <= test_invert;
+        lane_test_enable  <= test_enable;
+        lane_test_inject  <= test_inject;
+    end
 
     // ------------------------------------------------------------------------
     // Lanes
@@ -120,13 +166,13 @@ module line_transmitter #(
             .reset        (lane_reset),
             .slot_load    (slot_load),
             .slot_prepare (slot_prepare),
-            .slot_kind    (slot_kind),
-            .fill         (fill[lane]),
+            .next_kind    (slot_kind),
+            .next_fill    (fill[lane]),
             .read_data    (read_data[lane]),
-            .test_enable  (test_enable[lane]),
-            .test_pattern (test_pattern[lane]),
-            .test_invert  (test_invert[lane]),
-            .test_inject  (test_inject[lane]),
+            .test_enable  (lane_test_enable[lane]),
+            .test_pattern (lane_test_pattern[lane]),
+            .test_invert  (lane_test_invert[lane]),
+            .test_inject  (lane_test_inject[lane]),
             .test_active  (test_active[lane]),
             .line_bits    (line_bits[lane])
         );

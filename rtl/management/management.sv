@@ -450,7 +450,7 @@ module management #(
     logic [31:0] line_page_read_data;
     logic        line_page_error;
 
-    register_crossing #(.ADDRESS_WIDTH(11), .TIMEOUT(TIMEOUT)) line_crossing (
+    register_crossing #(.ADDRESS_WIDTH(11), .TIMEOUT(TIMEOUT), .RESPONSE_DELAY(2)) line_crossing (
         .management_clock   (management_clock),
         .management_reset   (management_reset),
         .request            (line_request),
