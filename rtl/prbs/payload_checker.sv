@@ -3,7 +3,9 @@
 // Sequence checker on the cell words a channel writes
 // ============================================================================
 
-module payload_checker (
+module payload_checker #(
+    parameter int HELD_LIMIT = 5
+) (
     input  logic         clock,
     input  logic         reset,
     input  logic [1:0]   pattern,
@@ -21,38 +23,75 @@ module payload_checker (
 );
 
     // ------------------------------------------------------------------------
+    // Word queue
+    // ------------------------------------------------------------------------
+
+    // FIFO words can be written three cycles apart, faster than the eight
+    // cycles a word takes to check, so every written word goes into an
+    // eight-word LUT RAM and is checked from there. The write spacing keeps at
+    // most HELD_LIMIT words held, which the assertion below checks.
+    logic [127:0] queue [8];
+    logic [7:0]   write_slot;
+    logic [2:0]   write_index;
+    logic [2:0]   read_index;
+    logic [3:0]   held;
+    logic         push;
+    logic         release_word;
+
+    // The write slot is one-hot and encoded in front of the LUT RAM, which
+    // gives its write address inputs the extra hold they need over a flop.
+    assign push        = write_enable && !reset;
+    assign write_index = {|write_slot[7:4],
+                          write_slot[7] | write_slot[6] | write_slot[3] | write_slot[2],
+                          write_slot[7] | write_slot[5] | write_slot[3] | write_slot[1]};
+
+    // configuration clears the queue, so a read before the first write shows
+    // zero rather than an unknown word
+    initial
+        for (int entry = 0; entry < 8; entry++)
+            queue[entry] = '0;
+
+    always_ff @(posedge clock) begin
+        if (push)
+            queue[write_index] <= write_data;
+    end
+
+    // ------------------------------------------------------------------------
     // Chunks
     // ------------------------------------------------------------------------
 
-    // A FIFO word is checked 16 bits a cycle, bit 127 first, straight from
-    // the channel's write register, which holds it until the next write.
-    // Data words are written at most once in eight cycles, the period of a
-    // lane word, so the eighth chunk is taken before the next word arrives.
-    // The spacing is asserted below.
-    logic        busy;
-    logic [2:0]  chunk;
-    logic [2:0]  chunk_shown;
-    logic        chunk_valid;
-    logic [15:0] chunk_data;
+    // the head word is checked 16 bits a cycle, bit 127 first
+    logic [127:0] head_word;
+    logic [2:0]   chunk;
+    logic         chunk_valid;
+    logic [15:0]  chunk_data;
 
-    assign chunk_shown = write_enable ? 3'd0 : chunk;
-    assign chunk_valid = write_enable || busy;
-    assign chunk_data  = write_data[127 - 16 * int'(chunk_shown) -: 16];
+    assign head_word    = queue[read_index];
+    assign chunk_valid  = held != 4'd0;
+    assign chunk_data   = head_word[127 - 16 * int'(chunk) -: 16];
+    assign release_word = chunk_valid && chunk == 3'd7;
 
     always_ff @(posedge clock) begin
         if (reset) begin
-            busy  <= 1'b0;
-            chunk <= '0;
-        end else if (chunk_valid) begin
-            busy  <= chunk_shown != 3'd7;
-            chunk <= chunk_shown + 3'd1;
+            write_slot <= 8'b0000_0001;
+            read_index <= '0;
+            chunk      <= '0;
+            held       <= '0;
+        end else begin
+            if (push)
+                write_slot <= {write_slot[6:0], write_slot[7]};
+            if (chunk_valid)
+                chunk <= chunk + 3'd1;
+            if (release_word)
+                read_index <= read_index + 3'd1;
+            held <= held + 4'(push) - 4'(release_word);
         end
     end
 
 `ifndef SYNTHESIS
     always @(posedge clock)
-        if (!reset && write_enable && busy)
-            $error("payload_checker: FIFO word written while chunk %0d of the last one was unchecked", chunk);
+        if (!reset && push && !release_word && held == 4'(HELD_LIMIT))
+            $error("payload_checker: FIFO word written with %0d words already held", held);
 `endif
 
     // ------------------------------------------------------------------------
