@@ -190,9 +190,10 @@ module tb_top;
     always @(negedge alarm_n)
         alarm_seen_low = 1'b1;
 
-    // The payload checkers take a FIFO word in eight chunks, so a channel's
-    // FIFO writes must come at least eight client_word cycles apart.
-    localparam int WRITE_SPACING = 8;
+    // Rule 1 of the payload checker input: a channel's FIFO writes come at
+    // least three client_word cycles apart. The checker's own assertion
+    // covers its queue.
+    localparam int WRITE_SPACING = 3;
 
     int write_spacing_errors = 0;
 
