@@ -34,14 +34,48 @@
     int management_pll_drops = 0;
 
     always @(posedge dut.management_reset) management_resets++;
-    always @(posedge dut.client_reset)     client_resets++;
-    always @(negedge dut.client_reset)     client_releases++;
     always @(posedge dut.core_reset)       core_resets++;
     always @(posedge dut.line_reset)       line_resets++;
 
     always @(negedge dut.management_pll_lock)
         if (reset_n)
             management_pll_drops++;
+
+    // client reset edges
+    realtime client_reset_rose_at = 0.0;
+    realtime client_released_at   = 0.0;
+
+    always @(posedge dut.client_reset) begin
+        client_resets++;
+        client_reset_rose_at = $realtime;
+    end
+
+    always @(negedge dut.client_reset) begin
+        client_releases++;
+        client_released_at = $realtime;
+    end
+
+    // The settling counter steps on every client edge once the clock is
+    // back, so the edge at which it reaches CLIENT_SETTLE - SETTLE_LEAD times
+    // the release SETTLE_LEAD + 1 edges ahead. The period is taken over the
+    // SETTLE_SPAN edges before it.
+    localparam int CLIENT_SETTLE = 1024;
+    localparam int SETTLE_LEAD   = 64;
+    localparam int SETTLE_SPAN   = 32;
+
+    realtime settle_span_start  = 0.0;
+    realtime settle_lead_at     = 0.0;
+    realtime client_word_period = 0.0;
+
+    always @(dut.resets.settle_count) begin
+        if (dut.client_reset && int'(dut.resets.settle_count) == CLIENT_SETTLE - SETTLE_LEAD - SETTLE_SPAN)
+            settle_span_start = $realtime;
+        if (dut.client_reset && int'(dut.resets.settle_count) == CLIENT_SETTLE - SETTLE_LEAD
+            && settle_span_start > settle_lead_at) begin
+            client_word_period = ($realtime - settle_span_start) / SETTLE_SPAN;
+            settle_lead_at     = $realtime;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Crossing probes
@@ -62,6 +96,7 @@
     int         watched        = -1;
     logic       watched_seen   = 1'b0;
     logic       watched_first  = 1'b0;
+    logic       watched_early  = 1'b0;
     realtime    watched_taken  = 0.0;
     logic [2:0] in_reset_last  = '1;
     realtime    released_at [3] = '{0.0, 0.0, 0.0};
@@ -73,6 +108,7 @@
         if (watched >= 0 && !watched_seen && crossing_request[watched]) begin
             watched_seen  = 1'b1;
             watched_first = !crossing_in_reset[watched] && in_reset_last[watched];
+            watched_early = crossing_in_reset[watched];
             watched_taken = management_edge + management_period;
         end
         in_reset_last = crossing_in_reset;
@@ -82,6 +118,7 @@
         watched       = domain;
         watched_seen  = 1'b0;
         watched_first = 1'b0;
+        watched_early = 1'b0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -107,7 +144,6 @@
 
     // from the aligned release step to the edge that shows the domain out of reset
     realtime release_delay [3] = '{0.0, 0.0, 0.0};
-    real     release_interval = 0.0;
 
     task automatic measure_latency(input string name, input int domain, input logic [15:0] address);
         realtime rise;
@@ -488,75 +524,153 @@
         clear_alarm_bits();
     endtask
 
-    // The client reset that follows a clock loss ends T_cs after the clock
-    // returns, which a frame can be placed against. The return is aligned
-    // with the other clocks, and the measured release is scaled with the
-    // mapper's bit time, which drifts between the two runs.
-    task automatic client_loss_release(input string name, input logic predict);
+    // A stop of 3 us is a clock loss, so the client domain is reset and
+    // released T_cs after the clock returns. The stop is placed mid-traffic
+    // and the release is measured against the return and the client edge.
+    task automatic client_loss_measure(input string name);
         realtime anchor;
-        realtime rise;
-        logic    late;
+        realtime stop_at;
+        realtime limit;
+        realtime lag;
+        real     cycles;
+        int      resets;
         logic    up;
-        logic [31:0] value;
 
-        late = 1'b0;
-        phase($sformatf("client clock stopped for 3 us%0s", predict ? ", access at the client release" : ""));
+        phase("client clock stopped for 3 us");
+        resets     = client_resets;
+        stop_at    = $realtime;
         clock_hold = 1'b1;
-        host.results.delete();
-        if (predict) begin
+        anchor     = aligned_time($realtime + 3.0e6);
+        #(anchor - $realtime);
+        clock_hold = 1'b0;
+
+        limit = $realtime + 100.0e6;
+        #1000000;
+        while (crossing_in_reset[CLIENT_DOMAIN] && $realtime < limit)
+            #100000;
+
+        // The release is stamped on the falling management edge after the
+        // rising one that shows it, and the poll can wake between the two.
+        #(management_period);
+
+        lag    = released_at[CLIENT_DOMAIN] - client_released_at;
+        cycles = client_word_period > 0.0 ? (client_released_at - anchor) / client_word_period : 0.0;
+        check({name, "_clock_loss_reset"}, client_resets == resets + 1 && client_reset_rose_at > stop_at
+                                           && client_reset_rose_at < anchor,
+              $sformatf("%0d client resets, asserted %0.1f ns into the stop", client_resets - resets,
+                        (client_reset_rose_at - stop_at) / 1000.0));
+        check({name, "_release_after_t_cs"}, client_released_at > anchor && cycles >= real'(CLIENT_SETTLE)
+                                             && cycles <= real'(CLIENT_SETTLE + 16),
+              $sformatf("client domain out of reset %0.1f client cycles of %0.3f ns after the clock returned",
+                        cycles, client_word_period / 1000.0));
+        check({name, "_release_measured"}, !crossing_in_reset[CLIENT_DOMAIN] && released_at[CLIENT_DOMAIN] > anchor
+                                           && lag > management_period && lag <= 2.0 * management_period,
+              $sformatf("client seen out of reset %0.1f ns after the clock returned, %0.1f ns after the client domain",
+                        (released_at[CLIENT_DOMAIN] - anchor) / 1000.0, lag / 1000.0));
+        wait_link({name, "_recovered"}, 500.0, up);
+        clear_alarm_bits();
+    endtask
+
+    // A read of the lane checker is shifted during the clock-loss reset and
+    // its select held low. The select is raised from the release that the
+    // settling counter foretells, so that the request comes up at the
+    // management edge at which the crossing's flag falls, the second after
+    // the client release. A try that misses that edge is repeated after the
+    // link is back.
+    localparam int RELEASE_TRIES = 3;
+
+    task automatic client_release_access(input string name);
+        logic [63:0] read;
+        logic [31:0] value;
+        logic        fe;
+        logic        first;
+        logic        up;
+        int          tries;
+        int          edges;
+        realtime     predicted;
+        string       outcome;
+
+        read    = host.command(1'b1, test_block(LANE_CHECKER, 0) + TEST_CONTROL, 32'd0, 4'hF);
+        edges   = int'($ceil(access_latency[CLIENT_DOMAIN] / management_period));
+        first   = 1'b0;
+        tries   = 0;
+        value   = 32'hDEADBEEF;
+        fe      = 1'b1;
+        outcome = "not tried";
+        while (!first && tries < RELEASE_TRIES) begin
+            realtime anchor;
+            realtime stop_at;
+            logic    ready;
+
+            tries++;
+            phase($sformatf("client clock stopped for 3 us, access at the client release, try %0d", tries));
+            host.results.delete();
             host.hold_select = 1'b1;
             watch(CLIENT_DOMAIN);
-        end
-        fork
-            begin
-                anchor = aligned_time($realtime + 3.0e6);
-                #(anchor - $realtime);
-                clock_hold = 1'b0;
-            end
-            if (predict) begin
-                #500000;
-                fork
-                    begin
-                        frame(host.command(1'b1, test_block(LANE_CHECKER, 0) + TEST_CONTROL, 32'd0, 4'hF));
-                        frames_finish();
-                    end
-                    begin
-                        @(negedge spi_select_n);
-                        #(FRAME_SHIFT);
-                        wait (!clock_hold);
-                        rise = anchor + release_delay[CLIENT_DOMAIN] * mapper.unit_interval / release_interval
-                               + management_period - access_latency[CLIENT_DOMAIN];
-                        if (rise < $realtime)
-                            late = 1'b1;
-                        else
+            ready      = 1'b0;
+            predicted  = 0.0;
+            stop_at    = $realtime;
+            clock_hold = 1'b1;
+            fork
+                begin
+                    anchor = aligned_time($realtime + 3.0e6);
+                    #(anchor - $realtime);
+                    clock_hold = 1'b0;
+                end
+                begin
+                    #500000;
+                    frame(read, 1'b0, 1'b1);
+                    frames_finish();
+                end
+                begin
+                    realtime limit;
+                    realtime rise;
+                    @(negedge spi_select_n);
+                    #(FRAME_SHIFT);
+                    limit = $realtime + 20.0e6;
+                    while (settle_lead_at < stop_at && $realtime < limit)
+                        #10000;
+                    if (settle_lead_at > stop_at) begin
+                        predicted = settle_lead_at + real'(SETTLE_LEAD + 1) * client_word_period;
+                        rise      = edge_after(management_edge, management_period, predicted, 2)
+                                    - (real'(edges) - 1.5) * management_period;
+                        if (rise > $realtime) begin
                             #(rise - $realtime);
-                        host.hold_select = 1'b0;
+                            ready = 1'b1;
+                        end
                     end
-                join
-            end
-        join
-        host.hold_select = 1'b0;
-        if (predict) begin
+                    host.hold_select = 1'b0;
+                end
+            join
             watched = -1;
             value   = host.results.size() > 0 ? host.results.pop_front() : 32'hDEADBEEF;
-            check({name, "_first_cycle"}, !late && watched_seen && watched_first,
-                  $sformatf("access %0s", late ? "not ready" : !watched_seen ? "not seen"
-                                        : watched_first ? "in the first management cycle out of reset"
-                                        : "outside the first management cycle out of reset"));
-            check({name, "_first_cycle_data"}, !host.last_fe && value == CLIENT_TEST_CONTROL,
-                  $sformatf("lane checker CONTROL %08h, FE %0d", value, host.last_fe));
-        end else begin
-            realtime limit;
-            limit = $realtime + 100.0e6;
-            #1000000;
-            while (crossing_in_reset[CLIENT_DOMAIN] && $realtime < limit)
-                #100000;
-            release_delay[CLIENT_DOMAIN] = released_at[CLIENT_DOMAIN] - anchor;
-            release_interval             = mapper.unit_interval;
-            check({name, "_release_measured"}, !crossing_in_reset[CLIENT_DOMAIN] && released_at[CLIENT_DOMAIN] > anchor,
-                  $sformatf("client seen out of reset %0.1f ns after the clock returned",
-                            release_delay[CLIENT_DOMAIN] / 1000.0));
+            fe      = host.last_fe;
+            first   = watched_seen && watched_first;
+            outcome = !ready ? (predicted == 0.0 ? "with no release foretold" : "not ready")
+                      : !watched_seen ? "not seen"
+                      : first ? "in the first management cycle out of reset"
+                      : watched_early ? "while the client was in reset"
+                      : "after the first management cycle out of reset";
+
+            // a miss still has a defined reply
+            if (watched_seen && watched_early)
+                check($sformatf("%s_in_reset_fe_%0d", name, tries), fe && value == 32'd0,
+                      $sformatf("access in reset, lane checker CONTROL %08h, FE %0d", value, fe));
+            else if (watched_seen && !first)
+                check($sformatf("%s_late_access_%0d", name, tries), !fe && value == CLIENT_TEST_CONTROL,
+                      $sformatf("access after the first cycle, lane checker CONTROL %08h, FE %0d", value, fe));
+            if (!first && tries < RELEASE_TRIES) begin
+                $display("%s: try %0d missed, access %s", name, tries, outcome);
+                wait_link($sformatf("%s_recovered_%0d", name, tries), 500.0, up);
+                clear_alarm_bits();
+            end
         end
+
+        check({name, "_first_cycle"}, first,
+              $sformatf("access %0s on try %0d of %0d, release foretold at %0.3f ns, client reset fell at %0.3f ns",
+                        outcome, tries, RELEASE_TRIES, predicted / 1000.0, client_released_at / 1000.0));
+        check({name, "_first_cycle_data"}, first && !fe && value == CLIENT_TEST_CONTROL,
+              $sformatf("lane checker CONTROL %08h, FE %0d%0s", value, fe, first ? "" : ", no access in the first cycle"));
         wait_link({name, "_recovered"}, 500.0, up);
         clear_alarm_bits();
     endtask
@@ -674,9 +788,9 @@
 
         client_reset_step();
         cells_resume("after_client_reset");
-        client_loss_release("client_release_measure", 1'b0);
+        client_loss_measure("client_release_measure");
         cells_resume("after_client_release_measure");
-        client_loss_release("client_release", 1'b1);
+        client_release_access("client_release");
         cells_resume("after_client_release");
 
         datapath_reset_step("core_reset", CORE_DOMAIN, 1'b0);
