@@ -51,7 +51,8 @@ module client_test_registers (
     // the controls and counts of the 20 blocks are spread over the client
     // region. Writes land a cycle after the strobe and the read data follows
     // the address two cycles later. The address is held for the whole
-    // access, so a registered select still belongs to the same request.
+    // access, so the registered read selects still belong to the same
+    // request.
     logic [BLOCKS-1:0][1:0] pattern;
     logic [BLOCKS-1:0]      invert;
     logic [BLOCKS-1:0]      enable;
@@ -92,6 +93,8 @@ module client_test_registers (
     // decode stage
     logic [4:0]        read_block;
     logic [BLOCKS-1:0] read_select;
+    logic [BLOCKS-1:0] control_select;
+    logic [BLOCKS-1:0] status_select;
     logic              read_errors;
     logic              read_refused;
     logic [BLOCKS-1:0] control_write;
@@ -100,11 +103,13 @@ module client_test_registers (
     logic [3:0]        control_value;
 
     always_ff @(posedge clock) begin
-        read_block    <= block;
-        read_select   <= selected;
-        read_errors   <= offset == OFFSET_ERRORS;
-        read_refused  <= refused;
-        control_value <= {access_write_data[4], access_write_data[2:0]};
+        read_block     <= block;
+        read_select    <= selected;
+        control_select <= selected & {BLOCKS{offset == OFFSET_CONTROL && mapped}};
+        status_select  <= selected & {BLOCKS{offset == OFFSET_STATUS && mapped}};
+        read_errors    <= offset == OFFSET_ERRORS;
+        read_refused   <= refused;
+        control_value  <= {access_write_data[4], access_write_data[2:0]};
         for (int b = 0; b < BLOCKS; b++) begin
             control_write[b]   <= !reset && write_strobe && selected[b] && offset == OFFSET_CONTROL
                                && access_byte_enable[0];
@@ -127,7 +132,7 @@ module client_test_registers (
 
     // A lock that ends in the cycle of a W1C write stays recorded. The lock
     // loss inputs are delayed by the decode stage, so that rule still holds
-    // against the strobe. The next values also feed the read mux.
+    // against the strobe.
     always_comb begin
         pattern_next   = pattern;
         invert_next    = invert;
@@ -284,61 +289,41 @@ module client_test_registers (
     // Read mux
     // ------------------------------------------------------------------------
 
-    // The field mux is split over the decode and read stages. The decode
-    // stage picks the register and the block within each group of four
-    // from the held address, and the read stage picks the group. The decode
-    // stage takes the next values of the fields and the status inputs
-    // themselves, so a read still shows the state of the cycle before the
-    // read stage.
-    localparam int GROUPS = BLOCKS / 4;
+    // The decode stage gives one select per block and register, and the
+    // read stage gathers the fields of each channel (its four lanes and its
+    // payload checker) into a group. The groups and the count are ORed on
+    // the way out, and the command stage of the link registers the result.
+    localparam int GROUPS = 4;
 
+    logic [GROUPS-1:0][4:0] group_next;
     logic [GROUPS-1:0][4:0] group_field;
-    logic [GROUPS-1:0]      read_group;
-    logic [4:0]             field;
-    logic [4:0]             field_read;
-    logic [31:0]            errors_read;
-    logic                   zeroed_read;
-    logic                   errors_wanted;
+    logic [31:0]            errors_part;
     logic                   read_error;
+    logic [4:0]             field;
+
+    always_comb begin
+        group_next = '0;
+        for (int b = 0; b < BLOCKS; b++)
+            group_next[b < 16 ? b / 4 : b - 16] |= ({5{control_select[b]}} & {enable[b], 1'b0, invert[b], pattern[b]})
+                                                | ({5{status_select[b]}} & {2'b0, lock_lost[b], locked[b], active[b]});
+    end
 
     always_ff @(posedge clock) begin
-        for (int g = 0; g < GROUPS; g++) begin
-            read_group[g] <= int'(block[4:2]) == g;
-            if (offset == OFFSET_CONTROL)
-                group_field[g] <= {enable_next[4*g+int'(block[1:0])], 1'b0, invert_next[4*g+int'(block[1:0])],
-                                   pattern_next[4*g+int'(block[1:0])]};
-            else if (offset == OFFSET_STATUS)
-                group_field[g] <= {2'b0, lock_lost_next[4*g+int'(block[1:0])], locked[4*g+int'(block[1:0])],
-                                   active[4*g+int'(block[1:0])]};
-            else
-                group_field[g] <= '0;
-        end
+        group_field <= group_next;
+        if (read_errors && !read_refused && !(|(zeroed & read_select)))
+            errors_part <= errors_memory[read_block];
+        else
+            errors_part <= '0;
+        read_error <= read_refused;
     end
 
     always_comb begin
         field = '0;
         for (int g = 0; g < GROUPS; g++)
-            field = field | ({5{read_group[g]}} & group_field[g]);
+            field = field | group_field[g];
     end
 
-    always_ff @(posedge clock) begin
-        field_read    <= field;
-        zeroed_read   <= |(zeroed & read_select);
-        errors_read   <= errors_memory[read_block];
-        errors_wanted <= read_errors && !read_refused;
-        read_error    <= read_refused;
-    end
-
-    assign access_error = read_error;
-
-    always_comb begin
-        access_read_data = '0;
-        if (!read_error) begin
-            if (errors_wanted)
-                access_read_data = zeroed_read ? 32'd0 : errors_read;
-            else
-                access_read_data = {27'b0, field_read};
-        end
-    end
+    assign access_error     = read_error;
+    assign access_read_data = errors_part | {27'b0, field};
 
 endmodule

@@ -88,12 +88,23 @@ module prbs_checker #(
         $error("prbs_checker: own tap %0d reaches past the lock run", OWN_LONGEST);
     end
 
-    function automatic logic [ERROR_BITS-1:0] ones(input logic [WIDTH-1:0] value);
-        logic [ERROR_BITS-1:0] count;
+    // misses are counted in nibbles, then the nibble counts are added
+    localparam int NIBBLES = (WIDTH + 3) / 4;
+
+    function automatic logic [2:0] nibble_ones(input logic [WIDTH-1:0] value, input int nibble);
+        logic [2:0] count;
         count = '0;
-        for (int i = 0; i < WIDTH; i++)
-            count = count + {{(ERROR_BITS-1){1'b0}}, value[i]};
+        for (int i = 4 * nibble; i < 4 * nibble + 4 && i < WIDTH; i++)
+            count = count + {2'b0, value[i]};
         return count;
+    endfunction
+
+    function automatic logic [ERROR_BITS-1:0] sum_nibbles(input logic [NIBBLES-1:0][2:0] counts);
+        logic [ERROR_BITS-1:0] sum;
+        sum = '0;
+        for (int n = 0; n < NIBBLES; n++)
+            sum = sum + ERROR_BITS'(counts[n]);
+        return sum;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -165,10 +176,13 @@ module prbs_checker #(
             latest_own    <= '0;
             latest_locked <= 1'b0;
         end else if (data_valid) begin
-            history       <= {history[OLDER_BITS-WIDTH-1:0], latest_locked ? latest_own : received[WIDTH-1:0]};
+            history       <= {history[OLDER_BITS-WIDTH-1:0],
+                              latest_locked && !lock_lost ? latest_own : received[WIDTH-1:0]};
             received      <= {received[30-WIDTH:0], data};
             latest_own    <= predicted_own;
             latest_locked <= locked_now;
+        end else if (lock_lost) begin
+            latest_locked <= 1'b0;
         end
 
     // ------------------------------------------------------------------------
@@ -178,8 +192,6 @@ module prbs_checker #(
     // Over a run of correct predictions the register state moves on without
     // ever reaching or leaving the stuck state, so the stuck rule reduces to
     // requiring one bit other than the stuck value among the run's 64 bits.
-    // One counter serves as the run length while searching and as the word
-    // count of the window while locked.
     logic                   word_valid;
     logic                   word_locked;
     logic [WIDTH-1:0]       word_miss_search;
@@ -198,7 +210,7 @@ module prbs_checker #(
     logic                   window_end;
     logic                   unlock;
 
-    assign searched   = word_valid && !word_locked && !locked;
+    assign searched   = word_valid && !(word_locked && !lock_lost) && !locked;
     assign run_last   = int'(count) == RUN_WORDS - 1;
     assign lock_taken = searched && word_miss_search == '0 && run_last && (run_unstuck || word_unstuck);
     assign locked_now = locked || lock_taken;
@@ -215,14 +227,13 @@ module prbs_checker #(
         word_miss_own    <= data ^ predicted_own;
     end
 
+    // The run that takes the lock leaves count and run_unstuck at zero, and
+    // they stay there while locked, so a lock loss only has to clear locked.
     always_ff @(posedge clock) begin
-        if (reset || restart || !enable || unlock) begin
+        if (reset || restart || !enable) begin
             locked      <= 1'b0;
             count       <= '0;
             run_unstuck <= 1'b0;
-        end else if (locked) begin
-            if (counted)
-                count <= count + 1'b1;
         end else if (searched) begin
             if (word_miss_search != '0 || run_last) begin
                 count       <= '0;
@@ -232,6 +243,8 @@ module prbs_checker #(
                 run_unstuck <= run_unstuck || word_unstuck;
             end
             locked <= lock_taken;
+        end else if (unlock) begin
+            locked <= 1'b0;
         end
     end
 
@@ -239,28 +252,56 @@ module prbs_checker #(
     // Errors
     // ------------------------------------------------------------------------
 
-    // The errors of a word checked while locked are counted from its
-    // registered misses, then added to the window and reported a cycle
-    // later. A window that ends the lock clears the lock, and that alone
-    // drops the errors of the two words behind it, which lie past the window.
+    // The misses of a locked word are counted in nibbles, summed a cycle
+    // later and added to the window a cycle after that. The window stage
+    // therefore runs on counted_locked, the lock of the cycle before with an
+    // ending lock already cleared, and keeps its own word count, so that a
+    // restart in the cycle after a full window cannot hide its loss. Words
+    // behind a window that ends the lock are dropped.
+    //
+    // A lock now ends a cycle later than the window, so the word that
+    // arrives in the cycle of the loss is still predicted as locked. The
+    // registered loss undoes that a cycle later: the word is searched and
+    // enters the history as received bits, so the search resumes at the
+    // same word as with a single-cycle count. Keeping the loss off
+    // locked_now keeps the window sum off the history path. Older history
+    // entries may also turn to received bits, which is harmless because the
+    // next lock's taps reach only into its own run.
+    logic                    nibbles_valid;
+    logic [NIBBLES-1:0][2:0] nibble_errors;
+    logic                    counted_locked;
+    logic [WINDOW_BITS-1:0]  window_count;
+
     assign window_sum = 5'(window_errors) + 5'(word_errors);
-    assign window_end = counted && int'(count) == WINDOW_WORDS - 1;
+    assign window_end = counted && counted_locked && int'(window_count) == WINDOW_WORDS - 1;
     assign unlock     = window_end && (window_full || window_sum[4]);
 
     always_ff @(posedge clock) begin
         if (reset) begin
-            counted       <= 1'b0;
-            word_errors   <= '0;
-            error_count   <= '0;
-            window_errors <= '0;
-            window_full   <= 1'b0;
-            lock_lost     <= 1'b0;
+            nibbles_valid  <= 1'b0;
+            nibble_errors  <= '0;
+            counted        <= 1'b0;
+            counted_locked <= 1'b0;
+            window_count   <= '0;
+            word_errors    <= '0;
+            error_count    <= '0;
+            window_errors  <= '0;
+            window_full    <= 1'b0;
+            lock_lost      <= 1'b0;
         end else begin
-            counted     <= word_valid && word_locked;
-            word_errors <= word_valid && word_locked ? ones(word_miss_own) : '0;
-            error_count <= counted && locked ? word_errors : '0;
-            lock_lost   <= unlock;
-            if (!locked || window_end) begin
+            nibbles_valid  <= word_valid && word_locked;
+            for (int n = 0; n < NIBBLES; n++)
+                nibble_errors[n] <= word_valid && word_locked ? nibble_ones(word_miss_own, n) : 3'd0;
+            counted        <= nibbles_valid;
+            counted_locked <= locked && !unlock;
+            word_errors    <= sum_nibbles(nibble_errors);
+            error_count    <= counted && counted_locked ? word_errors : '0;
+            lock_lost      <= unlock;
+            if (!counted_locked)
+                window_count <= '0;
+            else if (counted)
+                window_count <= window_count + 1'b1;
+            if (!counted_locked || window_end) begin
                 window_errors <= '0;
                 window_full   <= 1'b0;
             end else if (counted) begin

@@ -19,6 +19,8 @@ module prbs_width_bench #(
     localparam int COUNT_WIDTH     = $clog2(WIDTH + 1);
     localparam int SEQUENCE_LENGTH = 1 << 16;
     localparam int LATENCY         = 3;
+    // the window is summed a cycle after the errors are counted
+    localparam int LOSS_LATENCY    = LATENCY + 1;
     localparam int LOCK_BITS       = 64;
     localparam int WINDOW          = 256;
     localparam int LOSS_ERRORS     = 16;
@@ -561,11 +563,11 @@ module prbs_width_bench #(
               $sformatf("pattern %0d invert %0d: locked after %0d bits, 64th correct prediction at bit %0d",
                         pattern, invert, rise_fed.size() ? rise_fed[0] : -1, lock_bit));
         check(CHECK_WINDOW, fall_fed.size() >= 1 && fall_fed[0] >= first + 3 * WINDOW &&
-              fall_fed[0] <= first + 3 * WINDOW + LATENCY * WIDTH,
+              fall_fed[0] <= first + 3 * WINDOW + LOSS_LATENCY * WIDTH,
               $sformatf("pattern %0d invert %0d: lock fell after %0d bits, window of 16 ends at %0d", pattern,
                         invert, fall_fed.size() ? fall_fed[0] : -1, first + 3 * WINDOW));
         check(CHECK_LOCK_LOST_PULSE, lost_fed.size() == 1 && lost_wide == 0 &&
-              in_range(lost_fed[0], first + 3 * WINDOW, first + 3 * WINDOW + LATENCY * WIDTH),
+              in_range(lost_fed[0], first + 3 * WINDOW, first + 3 * WINDOW + LOSS_LATENCY * WIDTH),
               $sformatf("pattern %0d invert %0d: lock_lost at %p, %0d wide pulses", pattern, invert, lost_fed,
                         lost_wide));
         check(CHECK_ERROR_COUNT, error_sum == expected_errors && stray_counts == 0,
@@ -650,7 +652,7 @@ module prbs_width_bench #(
                         error_sum, injected));
         check(CHECK_WINDOW, lost_fed.size() == 1 &&
               in_range(lost_fed[0], word_end(cluster + 3 * (LOSS_ERRORS - 1)),
-                       first + (window + 1) * WINDOW + LATENCY * WIDTH),
+                       first + (window + 1) * WINDOW + LOSS_LATENCY * WIDTH),
               $sformatf("pattern %0d invert %0d: lock_lost at %p, 16 errors from bit %0d, window ends at %0d",
                         pattern, invert, lost_fed, cluster, first + (window + 1) * WINDOW));
         check(CHECK_LOCK_LOST_PULSE, lost_wide == 0 && fall_fed.size() == 1,
