@@ -34,15 +34,23 @@ module credit_lane_transmitter #(
     logic [30:0] credit_fields;
     logic [15:0] aligned_register;
 
-    // The fields and parity of every channel are formed side by side, and
-    // the slot only selects among them, so the parity tree stays off the select.
+    // The fields and parity of every channel are registered side by side,
+    // and the slot only selects among them, so the parity tree and the
+    // channel state stay off the select. The word is taken seven cycles
+    // after the slot moves, so the extra cycle costs nothing.
     logic [3:0][30:0] channel_fields;
     logic [3:0]       channel_parity;
 
     for (genvar index = 0; index < 4; index++) begin : g_fields
-        assign channel_fields[index] = {6'b110000, 2'(index), channel_granted[index], channel_epoch[index],
-                                         aligned_register[4*index +: 4], channel_valid[index], 1'b0, channel_test[index]};
-        assign channel_parity[index] = ~^channel_fields[index];
+        logic [30:0] fields;
+
+        assign fields = {6'b110000, 2'(index), channel_granted[index], channel_epoch[index],
+                         aligned_register[4*index +: 4], channel_valid[index], 1'b0, channel_test[index]};
+
+        always_ff @(posedge clock) begin
+            channel_fields[index] <= fields;
+            channel_parity[index] <= ~^fields;
+        end
     end
 
     // The next word is built every cycle from registered inputs and taken
