@@ -229,10 +229,10 @@ management    core         control.core_crossing.held_write_data                
 management    core         control.core_crossing.request_tag                           handshake           control.core_crossing.request_stage                             1
 management    line_word    control.alarm[*].crossing.acknowledge                       synchronizer        control.alarm[*].crossing.acknowledge_stage                     1
 management    line_word    control.line_crossing.request_level                         synchronizer        control.line_crossing.request_stage                             1
-management    line_word    control.line_crossing.held_address                          handshake           control.line_crossing.request_stage                             1243
-management    line_word    control.line_crossing.held_byte_enable                      handshake           control.line_crossing.request_stage                             80
-management    line_word    control.line_crossing.held_write                            handshake           control.line_crossing.request_stage                             81
-management    line_word    control.line_crossing.held_write_data                       handshake           control.line_crossing.request_stage                             80
+management    line_word    control.line_crossing.held_address                          handshake           control.line_crossing.request_stage                             374
+management    line_word    control.line_crossing.held_byte_enable                      handshake           control.line_crossing.request_stage                             4
+management    line_word    control.line_crossing.held_write                            handshake           control.line_crossing.request_stage                             2
+management    line_word    control.line_crossing.held_write_data                       handshake           control.line_crossing.request_stage                             32
 management    line_word    control.line_crossing.request_tag                           handshake           control.line_crossing.request_stage                             1
 management    oscillator   control.alarm[*].crossing.acknowledge                       synchronizer        control.alarm[*].crossing.acknowledge_stage                     4
 management    oscillator   control.global_page.control                                 synchronizer        control_stage                                                   2

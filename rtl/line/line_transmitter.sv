@@ -77,10 +77,11 @@ module line_transmitter #(
     logic [15:0]      test_active_seen;
 
     // The access is registered on its way in and out, so that the line reset
-    // gate of the crossing strobe and the page decode stay off the register
-    // enables and the read mux ends in a flop. A write lands two cycles after
-    // the strobe, and the read data is ready two cycles after it, which the
-    // response delay of the line register crossing allows for.
+    // gate of the crossing strobe stays off the decode and the read mux ends
+    // in a flop. The registers decode a write into one strobe flop per block,
+    // so a write lands in the registers three cycles after the crossing
+    // strobe. The read data is ready two cycles after it, which the response
+    // delay of the line register crossing allows for.
     /* verilator lint_off PROCASSINIT */
     logic        test_reset = 1'b1;
     /* verilator lint_on PROCASSINIT */

@@ -4,7 +4,8 @@
 // ============================================================================
 
 module generator_registers #(
-    parameter int BLOCKS = 4
+    parameter int BLOCKS      = 4,
+    parameter bit WRITE_STAGE = 1'b0
 ) (
     input  logic                   clock,
     input  logic                   reset,
@@ -57,21 +58,49 @@ module generator_registers #(
 
     assign control_write = access_valid && access_write && !access_error && offset == OFFSET_CONTROL;
 
-    always_ff @(posedge clock) begin
-        if (reset) begin
-            pattern <= '0;
-            invert  <= '0;
-            enable  <= '0;
-            inject  <= '0;
-        end else begin
-            inject <= '0;
-            if (control_write && access_byte_enable[0]) begin
-                pattern[block] <= access_write_data[1:0];
-                invert[block]  <= access_write_data[2];
-                enable[block]  <= access_write_data[4];
+    if (WRITE_STAGE) begin : g_staged
+        // Each block takes its write from its own one-hot strobe flop, so
+        // that a long route to a block carries a registered enable and the
+        // decode stays with the access flops. The reset is folded into the
+        // strobe and the value, which leaves no logic in front of the block
+        // enables. Fields and INJECT reach the outputs two cycles after the
+        // access, and a reset clears the blocks one cycle after it asserts.
+        logic [BLOCKS-1:0] control_strobe;
+        logic [BLOCKS-1:0] inject_strobe;
+        logic [3:0]        control_value;
+
+        always_ff @(posedge clock) begin
+            control_value <= reset ? 4'b0 : {access_write_data[4], access_write_data[2:0]};
+            for (int b = 0; b < BLOCKS; b++) begin
+                control_strobe[b] <= reset || (control_write && access_byte_enable[0] && int'(block) == b);
+                inject_strobe[b]  <= !reset && control_write && access_byte_enable[1] && access_write_data[9]
+                                  && int'(block) == b;
             end
-            if (control_write && access_byte_enable[1])
-                inject[block] <= access_write_data[9];
+        end
+
+        always_ff @(posedge clock) begin
+            inject <= inject_strobe;
+            for (int b = 0; b < BLOCKS; b++)
+                if (control_strobe[b])
+                    {enable[b], invert[b], pattern[b]} <= control_value;
+        end
+    end else begin : g_direct
+        always_ff @(posedge clock) begin
+            if (reset) begin
+                pattern <= '0;
+                invert  <= '0;
+                enable  <= '0;
+                inject  <= '0;
+            end else begin
+                inject <= '0;
+                if (control_write && access_byte_enable[0]) begin
+                    pattern[block] <= access_write_data[1:0];
+                    invert[block]  <= access_write_data[2];
+                    enable[block]  <= access_write_data[4];
+                end
+                if (control_write && access_byte_enable[1])
+                    inject[block] <= access_write_data[9];
+            end
         end
     end
 

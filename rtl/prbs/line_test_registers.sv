@@ -24,6 +24,6 @@ module line_test_registers (
     input  logic [15:0]      active
 );
 
-    generator_registers #(.BLOCKS(16)) blocks (.*);
+    generator_registers #(.BLOCKS(16), .WRITE_STAGE(1'b1)) blocks (.*);
 
 endmodule

@@ -17,6 +17,9 @@ module prbs_generator_register_bench #(
 
     localparam string PAGE = BLOCKS == 4 ? "core" : "line";
 
+    // cycles from an access to the outputs
+    localparam int WRITE_LATENCY = BLOCKS == 4 ? 1 : 2;
+
     // ------------------------------------------------------------------------
     // Device under test
     // ------------------------------------------------------------------------
@@ -49,6 +52,7 @@ module prbs_generator_register_bench #(
         CHECK_RESET_VALUE,
         CHECK_CONTROL,
         CHECK_STROBE,
+        CHECK_LATENCY,
         CHECK_STATUS,
         CHECK_UNMAPPED,
         CHECK_DEVICE_RESET,
@@ -56,7 +60,7 @@ module prbs_generator_register_bench #(
     } check_t;
 
     string check_name [CHECK_COUNT] = '{"reset values", "control and byte enables", "inject strobe",
-        "status", "unmapped offsets", "device reset"};
+        "write latency", "status", "unmapped offsets", "device reset"};
 
     function automatic string padded(input string text, input int width);
         string result = text;
@@ -176,11 +180,17 @@ module prbs_generator_register_bench #(
         end
     endtask
 
+    function automatic bit outputs_match(input int b, input logic [31:0] control);
+        return pattern[b] === control[1:0] && invert[b] === control[2] && enable[b] === control[4];
+    endfunction
+
     task automatic control_checks();
         logic [31:0] data;
         logic [31:0] value;
+        logic [31:0] previous;
         logic [3:0]  byte_enable;
         logic        error;
+        bit          injected;
         int          block;
         int          earlier [BLOCKS];
 
@@ -195,7 +205,19 @@ module prbs_generator_register_bench #(
             earlier = inject_pulses;
             write_register(8'(16 * block), value, byte_enable, error);
             check(CHECK_CONTROL, !error, $sformatf("write of CONTROL %0d gave error", block));
+            previous             = control_model[block];
             control_model[block] = control_update(control_model[block], value, byte_enable);
+            injected             = value[9] && byte_enable[1];
+
+            // old outputs and no strobe until the write latency, then both at once
+            for (int cycle = 1; cycle <= WRITE_LATENCY; cycle++) begin
+                check(CHECK_LATENCY, outputs_match(block, cycle < WRITE_LATENCY ? previous : control_model[block])
+                      && inject[block] === (cycle == WRITE_LATENCY && injected),
+                      $sformatf("cycle %0d after CONTROL %0d write %h: pattern %0d invert %0d enable %0d inject %0d",
+                                cycle, block, value, pattern[block], invert[block], enable[block], inject[block]));
+                if (cycle < WRITE_LATENCY)
+                    next_edge();
+            end
             repeat (2) next_edge();
             for (int b = 0; b < BLOCKS; b++)
                 check(CHECK_STROBE, inject_pulses[b] - earlier[b] ==
@@ -210,6 +232,7 @@ module prbs_generator_register_bench #(
         // strobes read as 0
         write_register(8'h0, 32'h0000_0317, 4'h3, error);
         control_model[0] = 32'h17;
+        repeat (WRITE_LATENCY - 1) next_edge();
         read_register(8'h0, data, error);
         check(CHECK_STROBE, data === 32'h17, $sformatf("CONTROL with strobes written reads %h", data));
 
@@ -266,8 +289,9 @@ module prbs_generator_register_bench #(
         next_edge();
         earlier = inject_pulses;
         write_register(8'h0, 32'h0000_0213, 4'hF, error);
-        check(CHECK_DEVICE_RESET, inject_pulses[0] == earlier[0], "inject pulse during reset");
         reset = 1'b0;
+        repeat (WRITE_LATENCY) next_edge();
+        check(CHECK_DEVICE_RESET, inject_pulses[0] == earlier[0], "inject pulse from a write during reset");
         for (int b = 0; b < BLOCKS; b++)
             control_model[b] = '0;
         expect_controls(CHECK_DEVICE_RESET, "after device reset");
@@ -277,7 +301,7 @@ module prbs_generator_register_bench #(
         reset = 1'b0;
         write_register(8'(16 * (BLOCKS - 1)), 32'h0000_0216, 4'h3, error);
         control_model[BLOCKS - 1] = 32'h16;
-        next_edge();
+        repeat (WRITE_LATENCY) next_edge();
         check(CHECK_DEVICE_RESET, !error && inject_pulses[BLOCKS - 1] == earlier[BLOCKS - 1] + 1,
               $sformatf("write in the first cycle after reset: error %0d, %0d inject pulses", error,
                         inject_pulses[BLOCKS - 1] - earlier[BLOCKS - 1]));
