@@ -20,6 +20,8 @@ module staircase_encoder #(
     input  logic         block_start,
     input  logic [2:0]   t,
     output logic         ready,
+    output logic         ready_taken,
+    output logic         ready_held,
 
     output logic [127:0] out_data,
     output logic         out_valid,
@@ -163,8 +165,10 @@ module staircase_encoder #(
 
     // A row starts only when the previous block's column of the same index
     // is complete and, for row 0, when the slot has been read out. Both
-    // outcomes are prepared from registers so that valid only selects one.
+    // outcomes are prepared from registers a cycle early so that valid only
+    // selects one.
     logic ready_if_held, ready_if_taken, next_ready;
+    logic ready_if_held_after, ready_if_taken_after, row_following_ready;
 
     always_comb begin
         if (position_index != 3'd0)
@@ -180,13 +184,34 @@ module staircase_encoder #(
         else
             ready_if_taken = columns_ready > 9'(position_row) + 9'd1;
 
-        next_ready = accept ? ready_if_taken : ready_if_held;
+        // both outcomes once more after a take, which moves the position
+        // on by one word and ends the block after row 255
+        row_following_ready  = position_row != 8'd255 && columns_ready > 9'(position_row) + 9'd1;
+        ready_if_taken_after = position_index != 3'd6 || row_following_ready;
+        ready_if_held_after  = position_index != 3'd7 || row_following_ready;
     end
+
+    // ready_taken and ready_held are ready_if_taken and ready_if_held of the
+    // next cycle, judged with columns_ready and busy of this one. Within a
+    // block both only move towards ready, so the look-ahead can be late by a
+    // cycle but never early. After a take that ends the block columns_ready
+    // is zero, which row_following_ready covers.
+    logic ready_registered;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            ready_taken <= 1'b0;
+            ready_held  <= 1'b0;
+        end else begin
+            ready_taken <= accept ? ready_if_taken_after : ready_if_taken;
+            ready_held  <= accept ? ready_if_held_after : ready_if_held;
+        end
+    end
+
+    assign next_ready = accept ? ready_taken : ready_held;
 
     // The reset input is asserted asynchronously, so both handshakes are
     // gated with it to refuse transfers before the first reset edge.
-    logic ready_registered;
-
     always_ff @(posedge clock) begin
         if (reset)
             ready_registered <= 1'b0;

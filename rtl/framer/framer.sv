@@ -56,7 +56,9 @@ module framer #(
     output logic [3:0][2:0]  encoder_word_index,
     output logic [3:0]       encoder_block_start,
     output logic [3:0][2:0]  encoder_t,
-    input  logic [3:0]       encoder_ready
+    input  logic [3:0]       encoder_ready,
+    input  logic [3:0]       encoder_ready_taken,
+    input  logic [3:0]       encoder_ready_held
 );
 
     logic        step;
@@ -65,12 +67,12 @@ module framer #(
     logic        header_capture;
     logic        row_decide;
     logic [15:0] header_block_number;
-    logic [3:0]  word_available;
+    logic [3:0]  channel_ready;
 
     row_sequencer #(.CHANNELS(4)) sequencer (
         .clock               (clock),
         .reset               (reset),
-        .channel_ready       (word_available),
+        .channel_ready       (channel_ready),
         .step                (step),
         .row                 (row),
         .word_index          (word_index),
@@ -124,7 +126,7 @@ module framer #(
             .header_capture      (header_capture),
             .row_decide          (row_decide),
             .header_block_number (header_block_number),
-            .word_available      (word_available[c]),
+            .channel_ready       (channel_ready[c]),
             .t_block             (t_block[c]),
             .row_available       (row_available[c]),
             .row_take            (row_take[c]),
@@ -158,7 +160,9 @@ module framer #(
             .encoder_word_index  (encoder_word_index[c]),
             .encoder_block_start (encoder_block_start[c]),
             .encoder_t           (encoder_t[c]),
-            .encoder_ready       (encoder_ready[c])
+            .encoder_ready       (encoder_ready[c]),
+            .encoder_ready_taken (encoder_ready_taken[c]),
+            .encoder_ready_held  (encoder_ready_held[c])
         );
     end
 

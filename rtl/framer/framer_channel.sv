@@ -18,7 +18,7 @@ module framer_channel #(
     input  logic        header_capture,
     input  logic        row_decide,
     input  logic [15:0] header_block_number,
-    output logic        word_available,
+    output logic        channel_ready,
 
     // ingress
     output logic [2:0]  t_block,
@@ -62,7 +62,9 @@ module framer_channel #(
     output logic [2:0]  encoder_word_index,
     output logic        encoder_block_start,
     output logic [2:0]  encoder_t,
-    input  logic        encoder_ready
+    input  logic        encoder_ready,
+    input  logic        encoder_ready_taken,
+    input  logic        encoder_ready_held
 );
 
     localparam logic [31:0] ALIGNMENT_WORD = 32'h1ACFFC1D;
@@ -301,6 +303,7 @@ module framer_channel #(
 
     row_kind_t row_kind;
     row_kind_t row_kind_decided;
+    row_kind_t row_kind_following;
 
     // the kind of the next row comes from registers only, so step is its enable
     assign row_kind_decided = test_active ? ROW_TEST : row_available ? ROW_DATA : ROW_IDLE;
@@ -308,16 +311,22 @@ module framer_channel #(
     // every row of a test block is a data row of the generator
     assign row_take = row_decide && row_available && !test_active;
 
+    always_comb begin
+        if (header_capture)
+            row_kind_following = ROW_HEADER;
+        else if (row_decide)
+            row_kind_following = row_kind_decided;
+        else
+            row_kind_following = row_kind;
+    end
+
     always_ff @(posedge clock) begin
         if (reset) begin
             row_kind  <= ROW_HEADER;
             data_rows <= '0;
             idle_rows <= '0;
         end else begin
-            if (header_capture)
-                row_kind <= ROW_HEADER;
-            else if (row_decide)
-                row_kind <= row_kind_decided;
+            row_kind <= row_kind_following;
 
             if (row_decide && (row_available || test_active))
                 data_rows <= data_rows + 32'd1;
@@ -325,6 +334,55 @@ module framer_channel #(
                 idle_rows <= idle_rows + 32'd1;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Row word buffer
+    // ------------------------------------------------------------------------
+
+    // Words are taken from the ingress ahead of their step, so the word for
+    // the next cycle is known from the count and this cycle's transfers.
+    logic [3:0][31:0] buffer;
+    logic [1:0]       buffer_read;
+    logic [1:0]       buffer_write;
+    logic [2:0]       buffer_count;
+    logic             buffer_push;
+    logic             buffer_pop;
+    logic             word_following;
+    logic [31:0]      data_word;
+
+    assign row_word_ready = buffer_count != 3'd4;
+    assign buffer_push    = row_word_valid && row_word_ready;
+    assign buffer_pop     = step && row_kind == ROW_DATA;
+    assign word_following = buffer_push || buffer_count > 3'(buffer_pop);
+    assign data_word      = buffer[buffer_read];
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            buffer_read  <= '0;
+            buffer_write <= '0;
+            buffer_count <= '0;
+        end else begin
+            buffer_read  <= buffer_read + 2'(buffer_pop);
+            buffer_write <= buffer_write + 2'(buffer_push);
+            buffer_count <= buffer_count + 3'(buffer_push) - 3'(buffer_pop);
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (buffer_push)
+            buffer[buffer_write] <= row_word;
+    end
+
+    // ------------------------------------------------------------------------
+    // Readiness for the next cycle
+    // ------------------------------------------------------------------------
+
+    // A step is a take at the encoder, because step is only set when every
+    // encoder is ready, so step picks which of its look-ahead values holds.
+    logic encoder_following;
+
+    assign encoder_following = step ? encoder_ready_taken : encoder_ready_held;
+    assign channel_ready     = encoder_following && (row_kind_following != ROW_DATA || word_following);
 
     // ------------------------------------------------------------------------
     // Idle and test sequences
@@ -507,7 +565,7 @@ module framer_channel #(
     always_comb begin
         case (row_kind)
             ROW_HEADER: raw_word = header_word;
-            ROW_DATA:   raw_word = row_word;
+            ROW_DATA:   raw_word = data_word;
             default:    raw_word = sequence_word;
         endcase
     end
@@ -519,7 +577,13 @@ module framer_channel #(
     assign encoder_block_start = row == 8'd0 && word_index == 3'd0;
     assign encoder_t           = t_current;
 
-    assign word_available = encoder_ready && (row_kind != ROW_DATA || row_word_valid);
-    assign row_word_ready = step && row_kind == ROW_DATA;
+`ifndef SYNTHESIS
+    always @(posedge clock) begin
+        if (!reset && step && !encoder_ready)
+            $error("framer_channel %0d: word sent while the encoder was not ready", CHANNEL);
+        if (!reset && buffer_pop && buffer_count == 3'd0)
+            $error("framer_channel %0d: data word sent from an empty buffer", CHANNEL);
+    end
+`endif
 
 endmodule

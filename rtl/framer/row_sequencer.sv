@@ -20,13 +20,24 @@ module row_sequencer #(
 
     // launch holds the first cycle after reset for the header of block 0
     logic launch;
-    logic row_end;
+    logic launch_following;
+    logic last_word;
+    logic last_row;
 
-    assign step    = !launch && (&channel_ready);
-    assign row_end = step && (word_index == 3'd7);
+    assign launch_following = 1'b0;
 
-    assign header_capture      = launch || (row_end && row == 8'd255);
-    assign row_decide          = row_end && row != 8'd255;
+    // channel_ready is each channel's readiness for the next cycle, so step
+    // is a register and the AND of the channels and the fan-out of step fall
+    // in different cycles
+    always_ff @(posedge clock) begin
+        if (reset)
+            step <= 1'b0;
+        else
+            step <= !launch_following && (&channel_ready);
+    end
+
+    assign header_capture      = launch || (step && last_word && last_row);
+    assign row_decide          = step && last_word && !last_row;
     logic [31:0] block_following;
 
     assign block_following     = launch ? 32'd0 : block_number + 32'd1;
@@ -37,13 +48,18 @@ module row_sequencer #(
             launch       <= 1'b1;
             row          <= '0;
             word_index   <= '0;
+            last_word    <= 1'b0;
+            last_row     <= 1'b0;
             block_number <= '0;
         end else begin
-            launch <= 1'b0;
+            launch <= launch_following;
             if (step) begin
                 word_index <= word_index + 3'd1;
-                if (word_index == 3'd7)
-                    row <= row + 8'd1;
+                last_word  <= word_index == 3'd6;
+                if (word_index == 3'd7) begin
+                    row      <= row + 8'd1;
+                    last_row <= row == 8'd254;
+                end
             end
             if (header_capture)
                 block_number <= block_following;

@@ -359,15 +359,16 @@ module ingress_channel (
 
     // The framer's take and step reach only pending and the queue pointers,
     // so the window and the funnel are driven from registers alone. Words 0
-    // and 1 of a row are the same at every t, so they are loaded before the
-    // take and wait in the queue through idle rows. With the stale row_t of
-    // an uncommitted row they still get the whole-word mask and readiness.
+    // to 2 of a row are the same at every t, so they are loaded before the
+    // take and wait through idle rows, here or in the framer's buffer. With
+    // the stale row_t of an uncommitted row they still get the whole-word
+    // mask and readiness.
     assign commit     = pending && !committed;
     assign row_t_bits = row_bits(row_t);
     assign need_head  = word_next != 3'd7 || row_t_bits > 8'd224;
     assign need_next  = bit_offset != 5'd0 && {1'b0, bit_offset} >= next_threshold(row_t, word_next);
     assign data_ready = (!need_head || window_count != 3'd0) && (!need_next || window_count >= 3'd2);
-    assign load       = (committed || word_next[2:1] == 2'd0) && !queue_full && data_ready;
+    assign load       = (committed || word_next < 3'd3) && !queue_full && data_ready;
     assign window_pop = load && (!committed || {1'b0, word_next} < row_advance);
     assign consume    = queue_valid && row_word_ready;
 

@@ -296,6 +296,8 @@ module mortarboard_top #(
     logic [3:0]       encoder_block_start;
     logic [3:0][2:0]  encoder_t;
     logic [3:0]       encoder_ready;
+    logic [3:0]       encoder_ready_taken;
+    logic [3:0]       encoder_ready_held;
 
     framer #(
         .ENABLE_T5 (ENABLE_T5)
@@ -340,7 +342,9 @@ module mortarboard_top #(
         .encoder_word_index      (encoder_word_index),
         .encoder_block_start     (encoder_block_start),
         .encoder_t               (encoder_t),
-        .encoder_ready           (encoder_ready)
+        .encoder_ready           (encoder_ready),
+        .encoder_ready_taken     (encoder_ready_taken),
+        .encoder_ready_held      (encoder_ready_held)
     );
 
     logic [127:0] coded_data [4];
@@ -363,6 +367,8 @@ module mortarboard_top #(
             .block_start     (encoder_block_start[channel]),
             .t               (encoder_t[channel]),
             .ready           (encoder_ready[channel]),
+            .ready_taken     (encoder_ready_taken[channel]),
+            .ready_held      (encoder_ready_held[channel]),
             .out_data        (coded_data[channel]),
             .out_valid       (coded_valid[channel]),
             .out_beat        (coded_beat[channel]),

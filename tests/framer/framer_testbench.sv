@@ -52,6 +52,8 @@ module framer_testbench;
     logic [3:0]       encoder_block_start;
     logic [3:0][2:0]  encoder_t;
     logic [3:0]       encoder_ready;
+    logic [3:0]       encoder_ready_taken;
+    logic [3:0]       encoder_ready_held;
 
     // payload test registers left idle
     logic [3:0]       payload_test;
@@ -205,11 +207,12 @@ module framer_testbench;
     int            trace_length;
     logic [8:0]    trace [8];
 
-    // ingress model
-    logic [31:0]   ingress_queue [4][8];
-    int            ingress_fill  [4];
-    int            ingress_head  [4];
+    // ingress model: words offered in stream order, and words handed to the
+    // framer and not yet sent
+    logic [31:0]   offered [4][$];
+    logic [31:0]   handed  [4][$];
     int            payload_serial [4];
+    localparam int BUFFER_WORDS = 4;
 
     function automatic int last_info_column(input logic [2:0] t);
         return 255 - 10 * int'(t);
@@ -263,8 +266,6 @@ module framer_testbench;
             next_kind[c]         = 0;
             data_count[c]        = 0;
             idle_count[c]        = 0;
-            ingress_fill[c]      = 0;
-            ingress_head[c]      = 0;
         end
         block_expected = '0;
         row_expected   = '0;
@@ -347,25 +348,38 @@ module framer_testbench;
 
     logic [3:0] row_word_valid_next;
 
-    task automatic build_data_row(input int c, input logic [2:0] t);
+    // Words 0 to 2 of a row do not depend on t, so like the ingress the
+    // model offers them before the take and the rest after it.
+    task automatic offer_row_start(input int c);
         logic [31:0] word;
-        for (int w = 0; w < 8; w++) begin
+        for (int w = 0; w < 3; w++) begin
             word = random_next();
             if (w == 0)
                 word[31] = 1'b1;
-            ingress_queue[c][w] = word & mask_of(t, w);
+            offered[c].push_back(word);
         end
-        ingress_fill[c] = 8;
-        ingress_head[c] = 0;
+    endtask
+
+    task automatic build_data_row(input int c, input logic [2:0] t);
+        for (int w = 3; w < 8; w++)
+            offered[c].push_back(random_next() & mask_of(t, w));
+        offer_row_start(c);
         payload_serial[c]++;
     endtask
 
     always @(posedge clock) begin
         cycle <= cycle + 1;
         if (reset) begin
-            row_available  <= '0;
-            row_word_valid <= '0;
-            encoder_ready  <= '0;
+            row_available       <= '0;
+            row_word_valid      <= '0;
+            encoder_ready       <= '0;
+            encoder_ready_taken <= '0;
+            encoder_ready_held  <= '0;
+            for (int c = 0; c < 4; c++) begin
+                offered[c].delete();
+                handed[c].delete();
+                offer_row_start(c);
+            end
         end else begin
             logic header_now;
             logic row_end;
@@ -408,10 +422,8 @@ module framer_testbench;
                           $sformatf("channel %0d encoder t %0d during a block of t %0d", c, encoder_t[c], expected_header[c].t));
                     sent_words[c][word_expected] = encoder_word[c];
                     if (row_kind_expected[c] == 1) begin
-                        check(CHECK_DATA_ROWS, row_word_ready[c] && row_word_valid[c], "data word passed without a handshake");
-                        row_words[c][word_expected] = row_word[c];
-                    end else begin
-                        check(CHECK_DATA_ROWS, !row_word_ready[c], "ready to ingress outside a data row");
+                        check(CHECK_DATA_ROWS, handed[c].size() != 0, "data word passed without a handshake");
+                        row_words[c][word_expected] = handed[c].size() != 0 ? handed[c].pop_front() : 'x;
                     end
                 end
                 if (row_expected == 0 && word_expected == 0) begin
@@ -496,22 +508,31 @@ module framer_testbench;
                 end
             end
 
-            // ingress: consume, take a new row, present words
+            // ingress: hand over, take a new row, present words
             for (int c = 0; c < 4; c++) begin
                 if (row_word_valid[c] && row_word_ready[c]) begin
-                    ingress_head[c]++;
+                    handed[c].push_back(offered[c].pop_front());
+                    check(CHECK_DATA_ROWS, handed[c].size() <= BUFFER_WORDS,
+                          $sformatf("channel %0d holds %0d words", c, handed[c].size()));
                     row_word_valid_next[c] = 1'b0;
                 end else begin
                     row_word_valid_next[c] = row_word_valid[c];
                 end
                 if (row_take[c])
                     build_data_row(c, t_block[c]);
-                if (!row_word_valid_next[c] && ingress_head[c] < ingress_fill[c] && chance(valid_percent))
+                if (!row_word_valid_next[c] && offered[c].size() != 0 && chance(valid_percent))
                     row_word_valid_next[c] = 1'b1;
                 row_word_valid[c] <= row_word_valid_next[c];
-                row_word[c]       <= ingress_queue[c][ingress_head[c] % 8];
+                row_word[c]       <= offered[c].size() != 0 ? offered[c][0] : 'x;
                 row_available[c]  <= chance(available_percent[c]);
-                encoder_ready[c]  <= chance(ready_percent);
+            end
+
+            // Encoder model: ready follows the look-ahead value that this
+            // cycle's transfer selects.
+            for (int c = 0; c < 4; c++) begin
+                encoder_ready[c]       <= encoder_valid[c] ? encoder_ready_taken[c] : encoder_ready_held[c];
+                encoder_ready_taken[c] <= chance(ready_percent);
+                encoder_ready_held[c]  <= chance(ready_percent);
             end
 
             // flush_seen is sticky until cleared, and a set wins over the clear
