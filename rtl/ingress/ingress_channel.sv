@@ -169,6 +169,7 @@ module ingress_channel (
     logic [7:0]         freed;
     logic [5:0]         cells_committed;
     logic signed [12:0] unconsumed;
+    logic [2:0]         ram_words;
     logic               owed;
     logic               head_valid;
     logic               head_finishing;
@@ -214,10 +215,12 @@ module ingress_channel (
     assign read_address = {read_cell[4:0], word_index};
 
     assign flush_trigger = flush_request || seen_flush_request || !seen_ack_valid || seen_ack_epoch != epoch;
-    // row_available lags a cycle, so a row can still be taken in the first
-    // drain cycle. The reset step waits for that take, which the drain then
-    // completes with one more cell.
-    assign reset_step    = flush_state == FLUSH_DRAIN && word_index == 4'd0 && !owed && !row_take;
+    // row_available and the RAM word count behind it each lag a cycle, so a
+    // row granted on waiting cells can still be taken in the first two drain
+    // cycles. The reset step waits for the count to clear and for a take in
+    // its own cycle, and the drain completes such a take with one more cell.
+    assign reset_step    = flush_state == FLUSH_DRAIN && word_index == 4'd0 && !owed && !row_take
+                        && ram_words == 3'd0;
     assign released      = flush_state == FLUSH_NONE;
 
     always_ff @(posedge core_clock) begin
@@ -454,7 +457,6 @@ module ingress_channel (
     logic               has_cell;
     logic               more_cells;
     logic [2:0]         remaining_clamped;
-    logic [2:0]         ram_words;
     logic signed [12:0] available;
     logic signed [12:0] available_register;
 
