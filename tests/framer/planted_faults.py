@@ -38,6 +38,8 @@ PLANTS = [
     ("rtl/framer/framer_channel.sv", "if (reset && countdown != 3'd0) begin", "if (1'b0) begin", "core restart"),
     ("rtl/framer/framer_channel.sv", "assign rate_configured = request_held ? request_t : t_pending;",
      "assign rate_configured = t_pending;", "core restart"),
+    ("rtl/framer/framer_channel.sv", "assign row_word_ready = buffer_count != 3'd4;",
+     "assign row_word_ready = buffer_count != 3'd5;", "data rows"),
 ]
 
 
