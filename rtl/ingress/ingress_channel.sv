@@ -169,6 +169,7 @@ module ingress_channel (
     logic [7:0]         freed;
     logic [5:0]         cells_committed;
     logic signed [12:0] unconsumed;
+    logic [2:0]         ram_words;
     logic               owed;
     logic               head_valid;
     logic               head_finishing;
@@ -214,10 +215,12 @@ module ingress_channel (
     assign read_address = {read_cell[4:0], word_index};
 
     assign flush_trigger = flush_request || seen_flush_request || !seen_ack_valid || seen_ack_epoch != epoch;
-    // row_available lags a cycle, so a row can still be taken in the first
-    // drain cycle. The reset step waits for that take, which the drain then
-    // completes with one more cell.
-    assign reset_step    = flush_state == FLUSH_DRAIN && word_index == 4'd0 && !owed && !row_take;
+    // row_available and the RAM word count behind it each lag a cycle, so a
+    // row granted on waiting cells can still be taken in the first two drain
+    // cycles. The reset step waits for the count to clear and for a take in
+    // its own cycle, and the drain completes such a take with one more cell.
+    assign reset_step    = flush_state == FLUSH_DRAIN && word_index == 4'd0 && !owed && !row_take
+                        && ram_words == 3'd0;
     assign released      = flush_state == FLUSH_NONE;
 
     always_ff @(posedge core_clock) begin
@@ -359,15 +362,16 @@ module ingress_channel (
 
     // The framer's take and step reach only pending and the queue pointers,
     // so the window and the funnel are driven from registers alone. Words 0
-    // and 1 of a row are the same at every t, so they are loaded before the
-    // take and wait in the queue through idle rows. With the stale row_t of
-    // an uncommitted row they still get the whole-word mask and readiness.
+    // to 2 of a row are the same at every t, so they are loaded before the
+    // take and wait through idle rows, here or in the framer's buffer. With
+    // the stale row_t of an uncommitted row they still get the whole-word
+    // mask and readiness.
     assign commit     = pending && !committed;
     assign row_t_bits = row_bits(row_t);
     assign need_head  = word_next != 3'd7 || row_t_bits > 8'd224;
     assign need_next  = bit_offset != 5'd0 && {1'b0, bit_offset} >= next_threshold(row_t, word_next);
     assign data_ready = (!need_head || window_count != 3'd0) && (!need_next || window_count >= 3'd2);
-    assign load       = (committed || word_next[2:1] == 2'd0) && !queue_full && data_ready;
+    assign load       = (committed || word_next < 3'd3) && !queue_full && data_ready;
     assign window_pop = load && (!committed || {1'b0, word_next} < row_advance);
     assign consume    = queue_valid && row_word_ready;
 
@@ -453,7 +457,6 @@ module ingress_channel (
     logic               has_cell;
     logic               more_cells;
     logic [2:0]         remaining_clamped;
-    logic [2:0]         ram_words;
     logic signed [12:0] available;
     logic signed [12:0] available_register;
 

@@ -25,18 +25,21 @@ PLANTS = [
      "else if (step && row_kind != ROW_HEADER)", "idle prbs continuity"),
     ("rtl/framer/framer_channel.sv", "localparam logic [31:0] FILL_WORD      = 32'hAAAAAAAA;",
      "localparam logic [31:0] FILL_WORD      = 32'h55555555;", "header fields and crc"),
-    ("rtl/framer/framer_channel.sv", "ROW_DATA:   raw_word = row_word;", "ROW_DATA:   raw_word = row_word ^ 32'h1;",
+    ("rtl/framer/framer_channel.sv", "ROW_DATA:   raw_word = data_word;", "ROW_DATA:   raw_word = data_word ^ 32'h1;",
      "data rows"),
     ("rtl/framer/framer_channel.sv", "assign row_take = row_decide && row_available && !test_active;",
      "assign row_take = row_available && !test_active;", "row sequence and lockstep"),
     ("rtl/framer/framer_channel.sv", "idle_rows <= idle_rows + 32'd1;", "idle_rows <= idle_rows + 32'd2;",
      "row counters"),
-    ("rtl/framer/row_sequencer.sv", "launch <= 1'b0;", "launch <= header_capture && !launch;", "throughput"),
+    ("rtl/framer/row_sequencer.sv", "assign launch_following = 1'b0;",
+     "assign launch_following = header_capture && !launch;", "throughput"),
     ("rtl/framer/framer_channel.sv", "        if (device_reset) begin\n            t_current            <= T_RESET;",
      "        if (device_reset || reset) begin\n            t_current            <= T_RESET;", "core restart"),
     ("rtl/framer/framer_channel.sv", "if (reset && countdown != 3'd0) begin", "if (1'b0) begin", "core restart"),
     ("rtl/framer/framer_channel.sv", "assign rate_configured = request_held ? request_t : t_pending;",
      "assign rate_configured = t_pending;", "core restart"),
+    ("rtl/framer/framer_channel.sv", "assign row_word_ready = buffer_count != 3'd4;",
+     "assign row_word_ready = buffer_count != 3'd5;", "data rows"),
 ]
 
 
