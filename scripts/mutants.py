@@ -157,7 +157,9 @@ def mutate_and_check(row, build):
     tree = build / f"mutant{identifier}"
     if tree.exists():
         shutil.rmtree(tree)
-    shutil.copytree(".", tree, ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
+    # every build folder stays out of the copy, whatever its name, because
+    # a copied build folder holds the earlier copies too
+    shutil.copytree(".", tree, ignore=shutil.ignore_patterns("build*", ".git", "__pycache__"))
     indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
     lines[index] = indent + mutated
     (tree / file).write_text("\n".join(lines) + "\n")

@@ -450,3 +450,40 @@ count, which synthesis still maps as a chain of nine LUTs although each bit
 is now written as the parity of the bits above it. The committed seed stays
 6, and seeds 7 to 9 also close, so the release run was started on this tree.
 runs/placement_run13_seed6.png shows the placement of the committed seed.
+
+## Run 14: resets and clock gaps, first line fixes
+
+The tree of "Merge branch 'wt-topinfra'" (6d69b3f), which holds the
+oscillator-domain line start, the clock gap detector, the first client
+timing pass and the ingress row queue, merged with the first line pass
+(6a053a6: split Gray decode, registered bank RAM outputs, registered line
+test access). 42,482 TRELLIS_COMB, 32,618 FFs, 136 block RAMs. The bar of
+this release is 5% above every clock: client_word and line_word 157.5 MHz,
+core 94.5 MHz.
+
+| Clock (MHz) | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 | Seed 9 | Bar |
+|---|---|---|---|---|---|---|---|
+| client_word | 158.48 | 169.26 | 162.63 | 167.31 | 161.97 | 162.44 | 157.5 |
+| core | 88.83 | 89.32 | 93.87 | 107.54 | 95.30 | 94.07 | 94.5 |
+| line_word | 172.18 | 163.45 | 177.75 | 160.62 | 151.33 | 133.73 | 157.5 |
+| management | 143.58 | 140.25 | 153.40 | 145.86 | 145.37 | 143.35 | 52.5 |
+| Run time (s) | 1,062 | 998 | 1,009 | 1,458 | 1,104 | 1,409 | |
+
+The Gray decode and the bank RAM paths left the top of the line report, but
+the core fell below its bar on four seeds. The ingress row queue had cut the
+old path into the gearbox window, and every worst core path now ran through
+the row sequencer's step from one channel to another (11.26 ns on seed 4):
+
+```
+Info:   clk-to-q  0.40  0.40 Source channel_framer.channel[1].framer.row_kind_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00 11.26 Source client.g_channel[2].ingress.owed_TRELLIS_FF_Q.DI
+Info: 2.62 ns logic, 8.64 ns routing
+```
+
+line_word was limited on seeds 5 to 9 by the line test registers' write
+decode, which fans out from one set of command flops to sixteen blocks along
+the right edge (7.48 ns on seed 9, 6.18 ns of it routing). client_word was
+limited by the payload checker's miss count and the test registers' field
+select (6.17 to 6.31 ns). The step became a register fed by look-ahead
+readiness, each line test block got its own write strobe flop, and the
+checker counts a word's misses over two cycles (run 15).
