@@ -609,6 +609,34 @@ module client_link_tb;
             all_lost_seen = 1'b1;
     end
 
+    // gap flags and CLIENT_GAPS
+    int          gap_pulses;
+    int          gaps_expected;
+    logic        gap_window;
+    logic [15:0] gap_count_seen;
+
+    always @(posedge core_clock) begin
+        if (device_reset) begin
+            gap_count_seen = client_gap_count;
+        end else begin
+            if (client_clock_gap === 1'b1) begin
+                gap_pulses++;
+                if (!gap_window) begin
+                    $display("ERROR: gap flagged at %0t while the client clock ran", $time);
+                    errors++;
+                end
+            end
+            if (client_gap_count !== gap_count_seen) begin
+                if (!gap_window || client_gap_count !== gap_count_seen + 16'd1) begin
+                    $display("ERROR: CLIENT_GAPS moved from %0d to %0d at %0t%s", gap_count_seen, client_gap_count,
+                             $time, gap_window ? "" : " while the client clock ran");
+                    errors++;
+                end
+                gap_count_seen = client_gap_count;
+            end
+        end
+    end
+
     // test pattern pages: lane l at {0, 0x10 l}, payload c at {1, 0x10 c}
     task automatic test_write(input logic [8:0] address, input logic [31:0] value, input logic [3:0] enables);
         // the register crossing holds the command before its strobe
@@ -678,15 +706,53 @@ module client_link_tb;
         repeat (count) @(posedge core_clock);
     endtask
 
+    // A flag may follow the clock's return by a few core cycles, so the
+    // window stays open for 12 cycles after it.
+    task automatic check_gaps(input string what, input int expected_gaps, input int pulses_before,
+                              input logic [15:0] count_before);
+        core_cycles(12);
+        gap_window = 1'b0;
+        gaps_expected += expected_gaps;
+        if (gap_pulses - pulses_before != expected_gaps || client_gap_count !== count_before + 16'(expected_gaps)) begin
+            $display("ERROR: %s: %0d gap flags, CLIENT_GAPS %0d to %0d, expected %0d gaps", what,
+                     gap_pulses - pulses_before, count_before, client_gap_count, expected_gaps);
+            errors++;
+        end
+    endtask
+
     // client clock stop, with the mapper sending on in real time
     task automatic stop_client(input int stop_cycles);
+        int          pulses_before;
+        logic [15:0] count_before;
         @(negedge client_clock);
-        client_run = 1'b0;
+        pulses_before = gap_pulses;
+        count_before  = client_gap_count;
+        gap_window    = 1'b1;
+        client_run    = 1'b0;
         #(stop_cycles * 6666);
         for (int i = 0; i < 4 * stop_cycles; i++)
             credit_bit(1'b0);
         cycle = cycle + stop_cycles;
         client_run = 1'b1;
+        check_gaps($sformatf("%0d cycle stop", stop_cycles), 1, pulses_before, count_before);
+    endtask
+
+    // Short stop with the mapper held as well, so no lane slips. The low
+    // phase grows by whole half periods, and client_run returns 1 ns after
+    // the last skipped edge to avoid a race with the clock generator.
+    task automatic hold_client(input int stop_ns, input int expected_gaps);
+        int          half_periods;
+        int          pulses_before;
+        logic [15:0] count_before;
+        half_periods = stop_ns * 1000 / 3333;
+        @(negedge client_clock);
+        pulses_before = gap_pulses;
+        count_before  = client_gap_count;
+        gap_window    = 1'b1;
+        client_run    = 1'b0;
+        #(half_periods * 3333 + 1000);
+        client_run = 1'b1;
+        check_gaps($sformatf("%0d ps stop", half_periods * 3333), expected_gaps, pulses_before, count_before);
     endtask
 
     task automatic wait_traffic(input int cells, input int limit_cycles);
@@ -731,6 +797,9 @@ module client_link_tb;
         hold_rows       = 1'b0;
         lost_seen       = 1'b0;
         all_lost_seen   = 1'b0;
+        gap_pulses      = 0;
+        gaps_expected   = 0;
+        gap_window      = 1'b0;
         for (int i = 0; i < 43; i++)
             credit_history.push_back(1'b0);
         for (int lane = 0; lane < 16; lane++) begin
@@ -759,6 +828,10 @@ module client_link_tb;
         device_reset = 1'b0;
         core_reset   = 1'b0;
         power_on     = 1'b0;
+        if (client_gap_count !== 16'd0) begin
+            $display("ERROR: CLIENT_GAPS %0d after the device reset", client_gap_count);
+            errors++;
+        end
 
         wait_traffic(30, 80000);
         $display("traffic at %0t: delivered %0d %0d %0d %0d, taps %0d %0d %0d %0d", $time, cells_delivered[0],
@@ -799,9 +872,14 @@ module client_link_tb;
                 check_counters(expected, 0);
             end
 
-            // 500 ns gap, under the loss detector, slips every lane
+            // 20 ns and 60 ns stops, then a 500 ns gap, under the loss
+            // detector, that slips every lane
             "clock_gap": begin
                 core_cycles(3000);
+                hold_client(20, 0);
+                core_cycles(100);
+                hold_client(60, 1);
+                wait_traffic(10, 40000);
                 stop_client(75);
                 wait_traffic(30, 150000);
                 if (lost_seen || !all_lost_seen) begin
@@ -810,12 +888,14 @@ module client_link_tb;
                     errors++;
                 end
                 for (int c = 0; c < 4; c++)
-                    expected[c] = 2;
+                    expected[c] = 3;
                 check_counters(expected, 1);
             end
 
-            // core reset with every FIFO full
+            // core reset with every FIFO full, after a counted gap
             "core_reset": begin
+                hold_client(60, 1);
+                wait_traffic(10, 40000);
                 hold_rows = 1'b1;
                 core_cycles(6000);
                 for (int c = 0; c < 4; c++) begin
@@ -835,9 +915,13 @@ module client_link_tb;
                 core_reset = 1'b0;
                 hold_rows  = 1'b0;
                 wait_traffic(60, 60000);
+                if (client_gap_count !== 16'd1) begin
+                    $display("ERROR: CLIENT_GAPS %0d after the core reset", client_gap_count);
+                    errors++;
+                end
                 for (int c = 0; c < 4; c++) begin
-                    expected[c] = 2;
-                    if (epoch[c] != 8'd2) begin
+                    expected[c] = 3;
+                    if (epoch[c] != 8'd3) begin
                         $display("ERROR: channel %0d epoch %0d after the core reset", c, epoch[c]);
                         errors++;
                     end
@@ -1026,6 +1110,12 @@ module client_link_tb;
                      trainings[c]);
         $display("credit lane retrains %0d, clock lost %0d, all lanes lost %0d", credit_retrains, lost_seen,
                  all_lost_seen);
+        $display("gap flags %0d, CLIENT_GAPS %0d, gaps expected %0d", gap_pulses, client_gap_count, gaps_expected);
+        if (gap_pulses != gaps_expected || client_gap_count !== 16'(gaps_expected)) begin
+            $display("ERROR: %0d gap flags and CLIENT_GAPS %0d for %0d gaps", gap_pulses, client_gap_count,
+                     gaps_expected);
+            errors++;
+        end
         if (errors != 0)
             $fatal(1, "FAIL %s: %0d errors", scenario, errors);
         $display("PASS %s", scenario);
