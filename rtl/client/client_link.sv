@@ -299,9 +299,19 @@ module client_link #(
         logic [127:0] write_data;
         logic [5:0]   write_pointer;
 
+        // A reset copy per channel, as for the lanes, keeps the client reset
+        // net off the paths of the cell acceptance logic.
+        /* verilator lint_off PROCASSINIT */
+        logic channel_reset = 1'b1;
+        /* verilator lint_on PROCASSINIT */
+
+        (* keep *)
+        always_ff @(posedge client_clock)
+            channel_reset <= client_reset;
+
         client_channel unit (
             .clock           (client_clock),
-            .reset           (client_reset),
+            .reset           (channel_reset),
             .lane_word       (lane_word[4*channel +: 4]),
             .lane_word_valid (lane_word_valid[4*channel +: 4]),
             .lane_word_role  (lane_word_role[4*channel +: 4]),
@@ -331,7 +341,7 @@ module client_link #(
 
         ingress_channel ingress (
             .client_clock          (client_clock),
-            .client_reset          (client_reset),
+            .client_reset          (channel_reset),
             .write_enable          (write_enable),
             .write_address         (write_address),
             .write_data            (write_data),
