@@ -487,3 +487,40 @@ limited by the payload checker's miss count and the test registers' field
 select (6.17 to 6.31 ns). The step became a register fed by look-ahead
 readiness, each line test block got its own write strobe flop, and the
 checker counts a word's misses over two cycles (run 15).
+runs/placement_run14_seed4.png shows the placement of seed 4.
+
+## Run 15: registered row step, line test strobes, second client pass
+
+Netlist of "Specification: the row sequencer's step is a register fed by
+look-ahead readiness" (f61c027), which adds to run 14 the registered row
+step with each encoder's look-ahead readiness and a four-word buffer in every
+framer channel, a registered write strobe for each line test block, the
+payload checker's input queue, the checker's miss count over two cycles, the
+per-block test register selects and the registered credit lane fields.
+43,983 TRELLIS_COMB, 33,646 FFs, 136 block RAMs.
+
+| Clock (MHz) | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 | Seed 9 | Bar |
+|---|---|---|---|---|---|---|---|
+| client_word | 153.80 | 172.89 | 158.23 | 155.40 | 169.64 | 164.42 | 157.5 |
+| core | 112.80 | 113.79 | 118.54 | 120.37 | 122.01 | 123.09 | 94.5 |
+| line_word | 179.99 | 171.76 | 174.28 | 179.31 | 174.73 | 180.31 | 157.5 |
+| management | 142.45 | 140.39 | 136.07 | 141.12 | 137.87 | 138.91 | 52.5 |
+| Run time (s) | 1,528 | 1,176 | 1,030 | 1,758 | 1,247 | 906 | |
+
+core now keeps 19 to 30% of margin and line_word 9 to 14% on every seed.
+client_word misses the bar on seeds 4 and 7, both still above 150 MHz. On
+those seeds and on seed 6 the worst client path starts at the client reset
+flop in the middle of the device and crosses 3.2 ns of routing into a
+channel's cell acceptance logic:
+
+```
+Info:   clk-to-q  0.40  0.40 Source resets.client_reset_TRELLIS_FF_Q.Q
+Info:    routing  3.28  3.68 Net client_reset (84,30) -> (43,47)
+Info:      setup  0.00  6.50 Source client.g_channel[3].unit.cell_state_TRELLIS_FF_Q.DI
+Info: 1.29 ns logic, 5.21 ns routing
+```
+
+Each channel now takes a registered copy of the client reset next to it, as
+the lanes already did, for its cell acceptance and its FIFO write side. The
+release run was made on that tree (run 16).
+runs/placement_run15_seed6.png shows the placement of seed 6.
