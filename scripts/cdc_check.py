@@ -904,9 +904,14 @@ def routed_mode(arguments):
             return HANDSHAKE_CYCLES * destination, f"{HANDSHAKE_CYCLES} destination periods"
         return 0.0, "unsynchronized"
 
+    # A pair whose only crossings enter reset synchronizers or primitive
+    # controls is listed but not timed; nextpnr still reports its path.
+    untimed = set()
     tightest, loosest = {}, {}
     for row in listing["rows"]:
         pair = (row["source_domain"], row["destination_domain"])
+        if row["kind"] in ("reset", "control"):
+            untimed.add(pair)
         if row["kind"] in ("reset", "ram", "control") or "asynchronous" in pair:
             continue
         bound = bound_of(row["kind"], pair)
@@ -949,7 +954,9 @@ def routed_mode(arguments):
         if None in pair or pair[0] == pair[1]:
             continue
         measured[pair] = max(delay, measured.get(pair, 0.0))
-        if pair not in bounds:
+        if pair not in bounds and pair in untimed:
+            print(f"{pair[0]:<12} {pair[1]:<12} {delay:9.2f} {'-':>9}  reset synchronizer or primitive control, not timed")
+        elif pair not in bounds:
             failures.append(f"{pair[0]} -> {pair[1]}: routed path of {delay:.2f} ns is not in the crossing list")
 
     print(f"{'From':<12} {'To':<12} {'Delay ns':>9} {'Bound ns':>9}  Bound")
