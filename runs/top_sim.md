@@ -113,3 +113,45 @@ The countdown check polls until every channel matches, so a fault on one
 channel fails all four countdown checks. The compare does not check header
 status bit 2 against the requests, which only the testbench's header check
 does.
+
+## Domain resets and client clock gaps
+
+Two scenarios run beside ci, restart, prbs and rate5 in both the ci and the
+release lists. Figures are from the CI run inside the release run of
+"Client link: a reset copy per channel for the cell acceptance and the FIFO
+write side" (2b1a799), whose RTL and testbench are those of release 2.1:
+605 checks passed and none failed over the six scenarios and the planted run,
+with the build taking 294 s and the longest scenario (resets) 295 s.
+
+| Scenario | What it drives | Result |
+|---|---|---|
+| resets | Channels at t = 2, 3, 4 and 5 with traffic. The management PLL model loses lock for 7.5 us, once alone and once with a client reset held in CONTROL; then a client reset, a 3 us client clock stop whose release is met by an access in the first management cycle out of reset, and a core reset and a line reset through CONTROL, each twice, the second with a read of the domain's own page in the first management cycle out of reset | 173 checks pass. The management reset ignores SPI frames, restarts no domain, keeps every t, T_NEXT and CONTROL, and sets MANAGEMENT_PLL_UNLOCK afterwards. Every domain answers FE in reset and answers the first-cycle access without FE. Line compared over five line starts: 39,048,240 of 39,576,064 bits, none mismatched, every word seen whole a valid codeword |
+| gaps | Loaded link at t = 2, 3, 4 and 5. The forwarded client clock stops for 43 ns in data word 4 of a channel 1 cell, 500 ns in word 9 of channel 2 and 950 ns in word 13 of channel 3 | 62 checks pass. Each gap counts one in CLIENT_GAPS, sets ALARMS bit 10 and flushes every channel, traffic resumes, no line restart. Line compared: 17,580,800 of 17,580,992 bits, none mismatched |
+
+With the core's gap flag forced low (a build with
+`+define+CLIENT_GAP_FLAG=dut.client.clock_monitor.gap` and the plusarg
+`+gap_detector_off`), the gaps scenario failed 17 checks (no count, no
+alarm, no flush) and its line compare failed with ten cells "delivered cell
+matches no sent cell", the cells that the stops had corrupted. The compare
+therefore sees a corrupted cell, and the detector is what keeps it off the
+line. This was run once by hand on the tree of "Merge branch 'wt-resettest'"
+with the gap detector in place (6d69b3f); it is not part of CI.
+
+Two findings came from these scenarios before the release tree:
+
+1. A drain that began in a cycle in which the framer took a row reached its
+   reset step with the row still owed, so the framer waited for words that
+   never came and the interleaver underflowed until the next line restart
+   (86 line receiver errors after the 3 us stop). The reset step now waits
+   for a take in its cycle and for the RAM word count to clear.
+2. The client-release checks read the management side's release stamp five
+   nanoseconds before it was written. The first-cycle access is now timed
+   from the client domain's own settle counter, with up to three tries (one
+   was needed).
+
+The testbench mapper now follows mapper rule 3: a missed alignment word
+makes it slip and keep its credit state, and only credit-lane training makes
+it drop the state. A ci step holds the credit lane low for 2 us and checks
+that no channel flushes. The line compare checks header status bit 2
+against the rate requests that the testbench lists in the capture
+(`--requests-listed`), within the limits given in the README's known issues.
