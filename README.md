@@ -53,64 +53,94 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Release 2.0 is met. It adds t = 5 (rate 206/256) to every encoder and to the
-header. Its release run, made with `scripts/release.sh` from a clean clone of
-"Runs 11 and 12, the rate5 scenario record, README for t = 5" (e46c6a8),
-passed every check: CI, the Murphi models, the release scenario set with the
-rate5 scenario, line coverage, the gate-level smoke test, the four-state run,
-and place and route with every clock met and hold and crossing delays clean
-on the committed seed 6 and on seeds 7, 8 and 9 (runs/release.md). The
-commits after e46c6a8 change only documents and run records.
+Release 2.1 is not yet met. Its design work is done and tested: every
+domain reset stays in its own domain (a management reset or a management PLL
+unlock no longer touches the core or the line), an access whose domain resets
+around the answer gets FE, a client clock stop of 43 ns or more is caught and
+every channel is flushed before a corrupted cell can reach the line, and
+core and line_word keep their 5% bar on every seed. Its release run, made
+with `scripts/release.sh` from a clean clone of "Routed crossing check: a
+pair crossed only by reset synchronizers is reported, not failed" (e157052),
+passed CI (15 of 15), the Murphi models, the release scenario set (650
+checks), the gate-level smoke test and place and route on seeds 6 to 9, but
+two items are open (runs/release.md):
 
-Release 1.0 (t = 2 to 4) was met at "Run 10: pipelined test pages close on
-seeds 6 and 7; committed seed 6" (e9b4503), whose release run is also in
-runs/release.md. Figures below name the run and commit they come from.
+- The four-state run failed, because Icarus cannot elaborate three
+  constructs of this release's RTL: unpacked array parameters in
+  rtl/prbs/prbs_checker.sv, an assignment without an explicit cast in
+  rtl/framer/framer_channel.sv and a loop-variable index into a packed
+  array in the alarm events of rtl/top/mortarboard_top.sv.
+- Seed 9 meets every clock but keeps client_word 3.5% above 150 MHz
+  (155.21 MHz) against the 5% bar; seeds 4 to 8 keep the bar on every clock
+  (runs/pnr.md, run 16).
+
+Release 2.0 (t = 5) was met at e46c6a8 and release 1.0 (t = 2 to 4) at
+e9b4503; their release runs are also in runs/release.md. Figures below name
+the run and commit they come from.
 
 ### Met
 
 | Target | Figure | Record |
 |---|---|---|
-| Bit-exact reference model and far-end decoder, with the test patterns | 232 model tests pass; D = 130 corrects a 256 UI all-lane burst at t = 2 and 3 and a 512 UI one at t = 4 and 5 | runs/model_ber.md, CI |
-| Full-size RTL of every unit, the test unit included, each with its testbench | 15 CI checks pass from a clean clone of f8cb9af with an empty HOME in 18 min 45 s (machine shared with the release run's coverage) | runs/release.md |
-| Top-level testbench against the model | ci, restart, prbs and rate5 scenarios, 355 checks, line compared lane by lane and every word seen whole decoded as a codeword, through rate changes, a client clock stop, core resets, a PLL losing lock and every test mode | runs/top_sim.md |
-| t = 5 in every encoder and in the header | encoder bench through 2->5->3->5->4->5->2; at the top level changes to and from 5 in every direction on different channels at once, each straddle decoded valid at the far end, sustained 1.915 Gb/s a channel at t = 5 with no idle rows | runs/top_sim.md |
-| t = 5 within a tenth of the encoder and framer | out of context: encoder +3.8% LUTs, +0.8% FFs; framer -1.6% LUTs, FFs unchanged; RAMs unchanged | runs/t5_size.md |
+| Bit-exact reference model and far-end decoder, with the test patterns | 287 model and tool tests pass; D = 130 corrects a 256 UI all-lane burst at t = 2 and 3 and a 512 UI one at t = 4 and 5 | runs/model_ber.md, CI |
+| Full-size RTL of every unit, the test unit included, each with its testbench | 15 CI checks pass in the release run of e157052 (planted faults 878 s, top level 617 s, synthesis 493 s, on a machine shared with four place-and-route jobs) | runs/release.md |
+| Top-level testbench against the model | ci, restart, prbs, rate5, resets and gaps scenarios, 605 checks, line compared lane by lane and every word seen whole decoded as a codeword, through rate changes, client clock stops and gaps, every domain reset alone, PLL losses and every test mode | runs/top_sim.md |
+| Each domain reset alone as specified, with an access in the first cycle after it | resets scenario: a 7.5 us management PLL unlock restarts nothing and changes no line bit, and client, core and line resets each have their effects of specification section 8.2; the crossing bench places a domain reset one domain cycle before, at and after the answer (FE every time) | runs/top_sim.md; tests/management |
+| No corrupted cell on a client clock stop of 43 ns or more | gaps scenario at 43 ns, 500 ns and 950 ns mid-cell: every gap counted and flushed, no mismatched line bit; with the detector forced off the compare fails on the corrupted cells | runs/top_sim.md |
+| Every clock met on seeds 4 to 9, hold and crossings clean | run 16 (release 2.1 netlist): every clock met on all six seeds; core 115.83 to 119.98 MHz and line_word 179.47 to 185.56 MHz; client_word 161.08 to 172.50 MHz on seeds 4 to 8; hold clean (67,514 checks, worst slack 59 ps on seeds 4 and 5); crossings within bounds | runs/pnr.md, runs/release.md |
+| t = 5 in every encoder and in the header | encoder bench through 2->5->3->5->4->5->2; at the top level changes to and from 5 in every direction on different channels at once, each straddle decoded valid at the far end | runs/top_sim.md |
+| t = 5 within a tenth of the encoder and framer | out of context: encoder +3.8% LUTs, +0.8% FFs; framer -1.6% LUTs, FFs unchanged; RAMs unchanged (release 2.0 RTL) | runs/t5_size.md |
 | Rate state kept across restarts, PLL unlock and restart alarms | restart scenario: headers after a 10 us loss of the line reference show each channel's t, and a change in progress is announced again from block 0 | runs/top_sim.md |
-| Test unit: exactly N errors for N injections, no lock without a pattern | every checker and generator at the top level; tests/prbs for the lock and loss rules | runs/top_sim.md |
-| Every clock met on the committed seed and on another, hold too, all four reported | release run of e46c6a8: seeds 6 (committed), 7, 8 and 9 meet every clock with hold and crossing delays clean, client_word 156.62 MHz and core 104.60 MHz on seed 6 | runs/release.md |
-| Release scenario set, line coverage, gate-level smoke, four-state run | release run of e46c6a8: 400 checks pass; 92.7% of RTL lines; 12 gate-level checks pass; 1,955 control signals known after reset | runs/release.md |
-| Full-length run at the stated rate | release run of e46c6a8: 24 superblocks at t = 5, 1.9148 Gb/s a channel against 1.9143 Gb/s, no idle rows | runs/release.md |
-| Murphi models of the credit/flush protocol and the rate-change pipeline with restarts | no error; every cleared rule gives its counterexample | runs/murphi.md |
+| Test unit: exactly N errors for N injections, no lock without a pattern | every checker and generator at the top level; tests/prbs for the lock and loss rules, with the payload checkers fed at the fastest write spacing the deskew allows | runs/top_sim.md; tests/prbs |
+| Release scenario set and gate-level smoke | release run of e157052: 650 checks pass over the six scenarios; 12 gate-level checks pass | runs/release.md |
+| Full-length run at the stated rate | release run of e157052: 24 superblocks at t = 5, 767 cells a channel in 820.4 us (1.9148 Gb/s against 1.9143 Gb/s), no idle rows | runs/release.md |
+| Murphi models of the credit/flush protocol and the rate-change pipeline with restarts, t = 5 legal and 6 refused | no error; every cleared rule gives its counterexample | runs/murphi.md |
 | Every port has its pin and I/O standard | 43 ports checked against the device database | doc/pin_plan.rst |
-| Every clock crossing listed and synchronized | 84 crossing groups, none unsynchronized | doc/clocking.rst |
+| Every clock crossing listed and synchronized | 91 crossing groups over five domains, none unsynchronized | doc/clocking.rst |
 | Interleaver bank RAMs where the floorplan puts them | 24 of 24 on their sites on every routed seed, checked by the place-and-route report | doc/floorplan.rst |
 | Bitstream packs | ecppack on every routed seed | runs/pnr.md |
 
 ### Open
 
-No target of the two releases is open. The known issues below list what
-falls short of a margin or was left as it is.
+| Target | State |
+|---|---|
+| Four-state run after reset on the release 2.1 RTL | fails to elaborate in Icarus (three constructs, listed above); last passed on the release 2.0 RTL (1,955 checks) |
+| 5% margin on every clock of seeds 4 to 9 | met on seeds 4 to 8; seed 9 client_word 155.21 MHz, limited by a lane receiver's calibration decision (dwell counter into the tap enable) |
+| Line coverage of 90% on the release 2.1 RTL | not measured: the release run's coverage step had not finished when the records were written (release 2.0: 92.7%) |
+
+### Retired in release 2.1
+
+These known issues of release 2.0 were removed: the management reset that
+restarted the core and the line; the normal reply with reset data after a
+domain reset; the silent corruption by a client clock gap of 43 ns or more;
+the line_word miss on the Gray decode and the thin core margin (core and
+line_word now keep 5% on every seed); the 37 ps hold violations at the client error-count RAM's
+write address (every LUT RAM write address now passes through a LUT); the
+payload checkers' need for eight client cycles between words (an input queue
+takes the fastest spacing the deskew allows, specification section 12.6);
+the 200-flush drain test that lived only in a scratch testbench (now in
+tests/client at every t); the testbench mapper that broke mapper rule 3; the
+line compare that did not check header status bit 2; and the Murphi rate
+model that used 5 as its out-of-range value.
 
 ## Known issues
 
 | Issue | Reason |
 |---|---|
-| The line_word clock keeps 1 to 17% of margin across seeds, and seed 5 of the release 2.0 netlist misses it at 145.88 MHz (run 13) | The line side's Gray decode of the interleaver writer's count maps to a chain of nine LUTs, although each bit is written as the parity of the bits above it |
-| The core clock keeps little margin on some seeds (85.40 to 109.55 MHz across runs 11 to 13, a miss on seed 8 of run 12) | An encoder's ready crosses the device into the framer's step and through the ingress gearbox, eleven LUT levels; not restructured |
-| Out-of-context client (169.5 MHz with the test unit) and line (163-168 MHz) clocks miss the 200 MHz target that leaves a third of margin | Routing makes up 70 to 80% of the critical paths; the bank RAMs have no output register |
-| The test unit uses about 6,000 LUTs against the 2,500 estimated (client side about 3,500, framer and line about 2,300) | Sixteen lane checkers, four 16-bit payload checkers and 32-bit saturating counts per checker; the estimate was exceeded and not traded against the specification |
-| A management reset restarts the core and the line, while the specification says other domains keep running | The line start sequencer runs on the management reset |
-| If a domain reset asserts just after the domain has answered an access, the host can get a normal reply carrying reset data instead of FE | The register crossing judges the reset only before the answer |
-| A client clock gap shorter than the 1 us detector, placed mid-cell, can corrupt up to one bit per lane without an alarm | Cells carry no data check, and the DELAYF holds one sample across the gap |
-| nextpnr reports no hold slack, and on seed 7 of the 4f18ac9 netlist and seed 9 of the release 1.0 netlist the SDF check found four violations of 37 ps at the write address of a distributed RAM of the client error counts (none on the release 2.0 seeds) | Hold is bounded from the routed SDF by scripts/hold_check.py with an assumed 300 ps clock skew; the write address comes straight from a flop in the next slice |
+| The four-state run of the release 2.1 RTL fails to elaborate in Icarus | Unpacked array parameters (rtl/prbs/prbs_checker.sv), an assignment that Icarus wants cast (rtl/framer/framer_channel.sv) and a loop-variable index into a packed array (alarm events of rtl/top/mortarboard_top.sv); packing the checker's tables was tried and showed the other two, so the RTL was left as released |
+| Seed 9 of the release 2.1 netlist keeps client_word 3.5% above 150 MHz (155.21 MHz), short of the 5% bar | A lane receiver's calibration decision, from the tap dwell counter through the end-of-dwell and longest-run decisions into the tap enable (1.48 ns logic, 4.97 ns routing); registering the end of a dwell a cycle ahead was not done |
+| A client clock stop shorter than 31 ns is never caught, and one of 31 to 43 ns only at some phases, so such a stop placed mid-cell can still deliver a cell with one wrong bit per lane and its descrambler copy | The core samples a heartbeat that changes every 13.33 ns with its 11.11 ns clock, and a shorter stop cannot be told from the heartbeat's own jitter (specification section 5.4) |
+| Out-of-context client link (best 186.67 MHz) and line side (best 184.33 MHz) miss the 200 MHz that leaves a third of margin; the framer keeps 2.6% and 8.0% above 120 MHz | The lane receivers' calibration logic limits the client link, the bank RAMs' clock-to-out without an output register limits the line side (the DP16KD output register is not inferred by Yosys), the idle sequence decode limits the framer (runs/unit_timing.md) |
+| The test unit uses about 6,800 LUT sites against the 2,500 estimated | Sixteen lane checkers, four 16-bit payload checkers with eight-word input queues in LUT RAM, 32-bit saturating counts; the estimate was exceeded and not traded against the specification |
+| nextpnr reports no hold slack | Hold is bounded from the routed SDF by scripts/hold_check.py with an assumed 300 ps clock skew; the LUT RAM write addresses of the client error counts, the deskew buffers and the payload queues now pass through a LUT, which removed the 37 ps violations seen on earlier netlists |
 | The HSIO figures of the I/O budget are assumed | The data sheet's External Switching Characteristics table was not found in the documentation available; doc/io_budget.rst marks each figure with its source |
-| The payload checkers need cell words at least 8 client cycles apart, which the write spacing meets with no margin | Asserted in simulation only |
+| Losses of one PLL's lock less than about 200 ns apart count as one loss | The lock supervisor's flag falls three oscillator cycles after the lock returns (interface specification, section 4.2) |
+| The line start sequencer's return from an unknown step after an oscillator glitch is not simulated | The step encoding has three unused values that no testbench reaches without forcing |
+| The header status bit 2 check of the line compare accepts either outcome for about a third of the requests, those near a block boundary or within two blocks of a restart | A request can be judged at either of two headers, and a restart cuts the headers of a request before it; the header latency of 8,448 to 9,472 line cycles is measured, not specified |
 | A lane-test flush asked for while another flush is requested but not retired is merged with it, so FLUSH_COUNT rises by one | Both use the one flush request of the channel |
 | A lane enabled for test while its channel is already in test and not aligned stays in Calibrate until the test ends | Rule 2 is suspended during a channel test, so the mapper sends no training |
 | Exact-cycle register collisions (CLEAR with an error, LOCK_LOST set and cleared, two INJECTs) are tested in the unit testbenches only | The top-level SPI host cannot place an access on a given cycle of the client domain |
-| The drain fix for the ingress gearbox (a flush at t = 2 that could not read its cell's last word) was shown with 200 flushes in a scratch testbench that is not in the repository | tests/client and tests/top cover flushes at every t but not 200 in a row |
-| The testbench mapper drops its credit state on a missed alignment word, against mapper rule 3 | Model simplification; the RTL follows the rule |
-| Nine of the twenty-one planted faults drawn are equivalent, and row 9's line was rewritten, so it no longer applies | The constant operator often hits declaration widths, and three of the six t = 5 draws widened tables past their last index read; each row keeps its reason |
+| Twelve of the twenty-seven planted faults drawn are equivalent, and rows 9 and 12 no longer apply because their lines were rewritten | The constant operator often hits declaration widths; row 27 only moves a flush by up to three core cycles, which no rule fixes; each row keeps its reason |
 | The far-end codeword check cannot see a block coded with a larger t than its header names, because g_2 divides g_3, g_3 divides g_4 and g_4 divides g_5; the encoder bench's own codeword check has the same blind spot | Such a block is found only by the bit-exact comparisons (tests/model shows it for a late descriptor at 5 -> 4 and 5 -> 2) |
-| The line compare does not check header status bit 2 against the requests made | Only the rate5 scenario's own header check covers the refused bit |
-| The framer alone keeps about 7% of margin out of context at 120 MHz (131.35 MHz with t = 5), less than the third asked for | Its row sequencer's step ANDs the four channels' readiness into the next row's decision, eight LUT levels |
+| The framer's planted-fault script (tests/framer/planted_faults.py, run by hand) leaves plant 1 (countdown 4 made 3) to the bench's time-out instead of a failed check | The bench waits for countdown 4 without a limit of its own |
+| The client and line test-page write latencies (three domain cycles to CONTROL, four to a line lane) are read from the RTL and checked at the registers alone, not end to end | No testbench times a write through the register crossing and the command stage |

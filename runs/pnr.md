@@ -524,3 +524,40 @@ Each channel now takes a registered copy of the client reset next to it, as
 the lanes already did, for its cell acceptance and its FIFO write side. The
 release run was made on that tree (run 16).
 runs/placement_run15_seed6.png shows the placement of seed 6.
+
+## Run 16: release 2.1 netlist
+
+Netlist of the release run of "Routed crossing check: a pair crossed only by
+reset synchronizers is reported, not failed" (e157052), 44,047 TRELLIS_COMB,
+33,650 FFs, 136 block RAMs. Seeds 6 to 9 are the release run's own
+(runs/release.md); seeds 4 and 5 were placed and routed beside it from a
+netlist with the same content (the release run of 2b1a799, whose RTL is the
+same, gave a netlist with the same MD5 sum). Hold was checked on every seed
+with scripts/hold_check.py and the routed crossing delays with
+scripts/cdc_check.py.
+
+| Clock (MHz) | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 | Seed 9 | Bar |
+|---|---|---|---|---|---|---|---|
+| client_word | 172.50 | 161.08 | 163.11 | 168.32 | 169.03 | 155.21 | 157.5 |
+| core | 118.43 | 115.83 | 116.77 | 119.98 | 118.06 | 116.47 | 94.5 |
+| line_word | 179.47 | 185.56 | 184.03 | 184.84 | 180.73 | 182.48 | 157.5 |
+| management | 143.70 | 146.16 | 146.01 | 140.45 | 140.88 | 140.08 | 52.5 |
+| Run time (s) | 917 | 885 | 890 | 875 | 1,036 | 1,538 | |
+
+Every seed meets every clock. Five of the six keep the 5% bar on every
+clock, with core 23 to 27% and line_word 14 to 18% above its clock. Seed 9
+misses the client_word bar by 1.5% (155.21 MHz, 3.5% above 150 MHz). The
+client reset no longer shows; its worst path is the calibration of a lane
+receiver, from the tap dwell counter through the end-of-dwell and
+longest-run decisions into the tap enable, which was also the out-of-context
+limit (runs/unit_timing.md):
+
+```
+Info:   clk-to-q  0.40  0.40 Source client.g_lane[10].receiver.dwell_TRELLIS_FF_Q_4.Q
+Info:      setup  0.00  6.44 Source client.g_lane[10].receiver.tap_TRELLIS_FF_Q_6.CE
+Info: 1.48 ns logic, 4.97 ns routing
+```
+
+Registering the end of a dwell one cycle ahead would take four LUT levels
+off it; that was not done in this release. runs/placement_run16_seed6.png
+shows the placement of the committed seed.

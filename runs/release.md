@@ -1,5 +1,53 @@
 # Release checks
 
+## Release 2.1: release run of e157052
+
+`scripts/release.sh` was run once end to end from a clean clone of "Routed
+crossing check: a pair crossed only by reset synchronizers is reported, not
+failed" (e157052), with the installs of `.ci/run` and the committed seed 6.
+Its RTL is that of run 16 of runs/pnr.md. The run had taken more than
+3,400 s and was in its coverage step when this record was written, so it has
+no verdict yet. The failed four-state run rules out a pass.
+
+| Check | Result | Time |
+|---|---|---|
+| CI checks (`make -k -j4 test`) | 15 passed, 0 failed | synth 493 s, planted faults 878 s, top level 617 s |
+| Murphi models | both complete with no error; every cleared rule gives its counterexample | 207 s |
+| Release scenario set (release, restart, prbs, rate5, resets and gaps from a random start state) | 650 passed, 0 failed; the six line compares pass | 629 s |
+| Line coverage, ci and release sets merged | the ci set passed its 605 checks under coverage; the release set was still running when this record was written, so no line figure is given | over 862 s |
+| Gate-level smoke on the synthesized netlist | 12 passed, 0 failed | 642 s |
+| Four-state run after reset (Icarus) | failed: Icarus could not elaborate the RTL (unpacked array parameters in prbs_checker, a cast in framer_channel, a loop-variable index into a packed array in the top level's alarm events) | 1 s |
+| Place and route, seeds 6 to 9, with pack, crossing delays and hold | every clock met on all four seeds; every seed packed; crossing delays of seeds 4 and 5 of the same netlist within bounds (the release run's own crossing and hold steps come after coverage); hold clean on seeds 4 and 5 (67,514 checks, worst slack 59 ps) | 875 to 1,538 s |
+| Verdict (`scripts/release_verdict.py`) | not reached when this record was written | not reached |
+
+The four seeds, in MHz against targets of 150 (client_word and line_word),
+90 (core) and 50 (management), are listed below with the release bar of 5%
+above each clock. Seeds 4 and 5 of the same netlist are in run 16 of
+runs/pnr.md; they meet the bar, with hold clean and crossings within bounds.
+
+| Seed | client_word | core | line_word | management |
+|---|---|---|---|---|
+| 6 (committed) | 163.11 | 116.77 | 184.03 | 146.01 |
+| 7 | 168.32 | 119.98 | 184.84 | 140.45 |
+| 8 | 169.03 | 118.06 | 180.73 | 140.88 |
+| 9 | 155.21 (below the 157.5 MHz bar) | 116.47 | 182.48 | 140.08 |
+
+The rate5 scenario of the release set ran 24 superblocks at t = 5 with the
+mapper loaded: every channel sent 767 cells in 820.4 us (1.9148 Gb/s against
+the 1.9143 Gb/s of the specification) with no idle row. The CI run inside
+the release run is the first CI of the release 2.1 tree from a clean clone;
+an earlier attempt on a scratch copy had filled the disk, because the
+planted-fault script copied a build folder not named build into every mutant
+(fixed in scripts/mutants.py).
+
+A first release run of 2b1a799, the same RTL, passed CI 15 of 15 and met
+every clock on seeds 6 to 8, but its routed crossing check failed the
+oscillator to core and oscillator to line_word pairs as missing from the
+crossing list. Those pairs hold only the line start sequencer's reset
+requests, which the list marks as reset synchronizers, not timed, so the
+check now prints them as not timed, and the run was stopped and made again
+on e157052.
+
 ## Release 2.0: release run of e46c6a8
 
 `scripts/release.sh` was run once end to end from a clean clone of "Runs 11
