@@ -206,6 +206,14 @@ module client_lane_receiver #(
     logic dwell_end;
     assign dwell_end = int'(dwell) == TAP_CYCLES - 1;
 
+    // dwell_end a cycle ahead, from a register: the tap moves and judgements
+    // take it, the dwell count itself keeps the compare
+    logic dwell_last;
+
+    if (TAP_CYCLES < 2) begin : g_dwell_check
+        $error("client_lane_receiver: TAP_CYCLES %0d below 2", TAP_CYCLES);
+    end
+
     // Compared a cycle late. Moves come every other cycle, and the flags are
     // used only in a cycle after no move.
     logic dwell_started;
@@ -234,6 +242,7 @@ module client_lane_receiver #(
             calibrate_phase   <= PHASE_SEARCH;
             tap               <= '0;
             dwell             <= '0;
+            dwell_last        <= 1'b0;
             tap_good          <= 1'b1;
             run_length        <= '0;
             run_start         <= '0;
@@ -262,17 +271,19 @@ module client_lane_receiver #(
             judged     <= 1'b0;
             sweep_done <= 1'b0;
             held       <= hold && state == STATE_ALIGNED;
+            dwell_last <= 1'b0;
 
             case (state)
                 // delay sweep
                 STATE_CALIBRATE: begin
-                    dwell    <= dwell_end ? '0 : dwell + 1'b1;
-                    tap_good <= verdict;
+                    dwell      <= dwell_end ? '0 : dwell + 1'b1;
+                    dwell_last <= int'(dwell) == TAP_CYCLES - 2;
+                    tap_good   <= verdict;
                     case (calibrate_phase)
                         // the tap is judged at the end of its dwell and acted on
                         // in the next cycle, inside the settling time
                         PHASE_SEARCH: begin
-                            if (dwell_end) begin
+                            if (dwell_last) begin
                                 tap_good    <= 1'b1;
                                 judged      <= 1'b1;
                                 judged_good <= verdict;
@@ -282,6 +293,7 @@ module client_lane_receiver #(
                                     calibrate_phase <= PHASE_SWEEP;
                                     tap             <= '0;
                                     dwell           <= '0;
+                                    dwell_last      <= 1'b0;
                                     delay_load      <= 1'b1;
                                     run_length      <= '0;
                                     best_length     <= '0;
@@ -296,7 +308,7 @@ module client_lane_receiver #(
                         end
 
                         PHASE_SWEEP: begin
-                            if (dwell_end) begin
+                            if (dwell_last) begin
                                 tap_good    <= 1'b1;
                                 judged      <= 1'b1;
                                 judged_good <= verdict;
@@ -316,6 +328,7 @@ module client_lane_receiver #(
                             if (sweep_done) begin
                                 tap        <= '0;
                                 dwell      <= '0;
+                                dwell_last <= 1'b0;
                                 delay_load <= 1'b1;
                                 if (best_length == 8'd0)
                                     calibrate_phase <= PHASE_SEARCH;
@@ -334,6 +347,7 @@ module client_lane_receiver #(
                                     idle_run    <= '0;
                                     skip_next   <= 1'b1;
                                     dwell       <= '0;
+                                    dwell_last  <= 1'b0;
                                 end else begin
                                     tap        <= tap + 7'd1;
                                     delay_move <= 1'b1;
@@ -411,5 +425,13 @@ module client_lane_receiver #(
             endcase
         end
     end
+
+`ifndef SYNTHESIS
+    // the register taken for the end of the dwell must match the compare
+    always @(posedge clock) begin
+        if (!reset && state == STATE_CALIBRATE && dwell_last != dwell_end)
+            $error("client_lane_receiver: dwell_last %0b against dwell %0d", dwell_last, dwell);
+    end
+`endif
 
 endmodule

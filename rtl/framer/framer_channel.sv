@@ -306,7 +306,14 @@ module framer_channel #(
     row_kind_t row_kind_following;
 
     // the kind of the next row comes from registers only, so step is its enable
-    assign row_kind_decided = test_active ? ROW_TEST : row_available ? ROW_DATA : ROW_IDLE;
+    always_comb begin
+        if (test_active)
+            row_kind_decided = ROW_TEST;
+        else if (row_available)
+            row_kind_decided = ROW_DATA;
+        else
+            row_kind_decided = ROW_IDLE;
+    end
 
     // every row of a test block is a data row of the generator
     assign row_take = row_decide && row_available && !test_active;

@@ -77,10 +77,15 @@ module prbs_checker #(
 
     // The run that takes the lock must hold every tap of the first locked
     // word, because bits before the run may be the checker's own copy.
-    localparam int SEARCH_LONG  [4] = '{search_long(2'd0), search_long(2'd1), search_long(2'd2), search_long(2'd3)};
-    localparam int SEARCH_SHORT [4] = '{search_short(2'd0), search_short(2'd1), search_short(2'd2), search_short(2'd3)};
-    localparam int OWN_LONG     [4] = '{own_long(2'd0), own_long(2'd1), own_long(2'd2), own_long(2'd3)};
-    localparam int OWN_SHORT    [4] = '{own_short(2'd0), own_short(2'd1), own_short(2'd2), own_short(2'd3)};
+    // packed tables, one byte a code (every tap is at most 64, checked below)
+    localparam logic [3:0][7:0] SEARCH_LONG  = {8'(search_long(2'd3)), 8'(search_long(2'd2)),
+                                                8'(search_long(2'd1)), 8'(search_long(2'd0))};
+    localparam logic [3:0][7:0] SEARCH_SHORT = {8'(search_short(2'd3)), 8'(search_short(2'd2)),
+                                                8'(search_short(2'd1)), 8'(search_short(2'd0))};
+    localparam logic [3:0][7:0] OWN_LONG     = {8'(own_long(2'd3)), 8'(own_long(2'd2)),
+                                                8'(own_long(2'd1)), 8'(own_long(2'd0))};
+    localparam logic [3:0][7:0] OWN_SHORT    = {8'(own_short(2'd3)), 8'(own_short(2'd2)),
+                                                8'(own_short(2'd1)), 8'(own_short(2'd0))};
     localparam int OWN_LONGEST      = longest_own();
     localparam int OLDER_BITS  = OWN_LONGEST - WIDTH;
 
@@ -160,9 +165,9 @@ module prbs_checker #(
             tap_own[i]    = 1'b0;
             for (int code = 0; code < 4; code++) begin
                 tap_search[i] = tap_search[i] | (code_held[code]
-                              & (received_stream[WIDTH-1-i+SEARCH_LONG[code]] ^ received_stream[WIDTH-1-i+SEARCH_SHORT[code]]));
+                              & (received_stream[WIDTH-1-i+int'(SEARCH_LONG[code])] ^ received_stream[WIDTH-1-i+int'(SEARCH_SHORT[code])]));
                 tap_own[i]    = tap_own[i] | (code_held[code]
-                              & (own_stream[WIDTH-1-i+OWN_LONG[code]] ^ own_stream[WIDTH-1-i+OWN_SHORT[code]]));
+                              & (own_stream[WIDTH-1-i+int'(OWN_LONG[code])] ^ own_stream[WIDTH-1-i+int'(OWN_SHORT[code])]));
             end
             predicted_search[WIDTH-1-i] = tap_search[i] ^ invert_held;
             predicted_own[WIDTH-1-i]    = tap_own[i] ^ invert_held;

@@ -450,6 +450,8 @@ module mortarboard_top #(
     // ------------------------------------------------------------------------
 
     logic [15:0][15:0] lane_loss_previous;
+    logic [3:0]        cell_errors_lowest;
+    logic [3:0]        overflow_lowest;
     logic [3:0]        cell_errors_previous;
     logic [3:0]        overflow_previous;
     logic [15:0]       lane_loss_changed;
@@ -458,6 +460,11 @@ module mortarboard_top #(
     logic              overflow_event;
     logic              clock_lost_previous;
     logic              clock_loss_event;
+
+    for (genvar channel = 0; channel < 4; channel++) begin : g_count_lowest
+        assign cell_errors_lowest[channel] = cell_errors[channel][0];
+        assign overflow_lowest[channel]    = overflow_count[channel][0];
+    end
 
     // The error and overflow counts step by at most one a cycle, so a change
     // of their lowest bit is a change of the count.
@@ -472,21 +479,13 @@ module mortarboard_top #(
             overflow_event       <= 1'b0;
         end else begin
             lane_loss_previous   <= lane_loss_count;
-            for (int channel = 0; channel < 4; channel++) begin
-                cell_errors_previous[channel] <= cell_errors[channel][0];
-                overflow_previous[channel]    <= overflow_count[channel][0];
-            end
+            cell_errors_previous <= cell_errors_lowest;
+            overflow_previous    <= overflow_lowest;
             for (int lane = 0; lane < 16; lane++)
                 lane_loss_changed[lane] <= lane_loss_count[lane] != lane_loss_previous[lane];
             lane_loss_event      <= |lane_loss_changed;
-            cell_error_event     <= 1'b0;
-            overflow_event       <= 1'b0;
-            for (int channel = 0; channel < 4; channel++) begin
-                if (cell_errors[channel][0] != cell_errors_previous[channel])
-                    cell_error_event <= 1'b1;
-                if (overflow_count[channel][0] != overflow_previous[channel])
-                    overflow_event <= 1'b1;
-            end
+            cell_error_event     <= cell_errors_lowest != cell_errors_previous;
+            overflow_event       <= overflow_lowest != overflow_previous;
         end
     end
 
