@@ -223,6 +223,17 @@ module client_lane_receiver #(
         dwell_started <= dwell != '0;
     end
 
+    // The slip offset and its turn count change only at a classified word,
+    // and words are classified at least two cycles apart, so their last
+    // values are compared a cycle late (checked in simulation below).
+    logic slip_wrap;
+    logic slip_give_up;
+
+    always_ff @(posedge clock) begin
+        slip_wrap    <= slip_offset == 5'd31;
+        slip_give_up <= slip_offset == 5'd31 && dwell[4:0] == 5'd31;
+    end
+
     // Loss is counted apart from the lane clear. A loss request is only
     // ever raised with a calibrate request, so it always falls in a clear.
     always_ff @(posedge clock) begin
@@ -378,9 +389,9 @@ module client_lane_receiver #(
                             skip_next   <= 1'b1;
                             // Slip reuses dwell to count turns of the offset. 32 turns
                             // outlast any training, so the tap itself must be wrong.
-                            if (slip_offset == 5'd31)
+                            if (slip_wrap)
                                 dwell <= dwell + 1'b1;
-                            if (slip_offset == 5'd31 && dwell[4:0] == 5'd31)
+                            if (slip_give_up)
                                 calibrate_request <= 1'b1;
                         end
                     end
@@ -431,6 +442,10 @@ module client_lane_receiver #(
     always @(posedge clock) begin
         if (!reset && state == STATE_CALIBRATE && dwell_last != dwell_end)
             $error("client_lane_receiver: dwell_last %0b against dwell %0d", dwell_last, dwell);
+        if (!reset && !retrain && !calibrate_request && state == STATE_SLIP && classified && !skip_next
+                && (slip_wrap != (slip_offset == 5'd31)
+                    || slip_give_up != (slip_offset == 5'd31 && dwell[4:0] == 5'd31)))
+            $error("client_lane_receiver: slip compare stale at offset %0d, turn %0d", slip_offset, dwell[4:0]);
     end
 `endif
 

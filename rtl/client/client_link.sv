@@ -188,6 +188,7 @@ module client_link #(
     // can be 17 words apart between channels, so the window is wide.
     localparam int TICK_CYCLES = LOSS_WINDOW / 2;
 
+    logic [15:0]                    aligned_register;
     logic [15:0]                    aligned_previous;
     logic [15:0]                    departure;
     logic [15:0][1:0]               recent;
@@ -197,8 +198,14 @@ module client_link #(
     logic [$clog2(TICK_CYCLES)-1:0] tick_count;
     logic                           tick;
 
-    assign departure = aligned_previous & ~lane_aligned;
-    assign tick      = int'(tick_count) == TICK_CYCLES - 1;
+    // Departures are taken from a registered copy of the lane states, and
+    // the tick a cycle ahead of its count, so neither reaches across the
+    // sixteen lanes in the cycle that uses it.
+    assign departure = aligned_previous & ~aligned_register;
+
+    if (TICK_CYCLES < 2) begin : g_tick_check
+        $error("client_link: LOSS_WINDOW %0d below 4", LOSS_WINDOW);
+    end
 
     always_comb begin
         for (int lane = 0; lane < 16; lane++)
@@ -207,16 +214,20 @@ module client_link #(
 
     always_ff @(posedge client_clock) begin
         if (client_reset) begin
+            aligned_register <= '0;
             aligned_previous <= '0;
             marked_register  <= '0;
             departure_seen   <= 1'b0;
             recent           <= '0;
             tick_count       <= '0;
+            tick             <= 1'b0;
             channel_force    <= '0;
             all_lanes_lost   <= 1'b0;
         end else begin
-            aligned_previous <= lane_aligned;
+            aligned_register <= lane_aligned;
+            aligned_previous <= aligned_register;
             tick_count       <= tick ? '0 : tick_count + 1'b1;
+            tick             <= int'(tick_count) == TICK_CYCLES - 2;
             for (int lane = 0; lane < 16; lane++) begin
                 if (departure[lane])
                     recent[lane] <= 2'd3;
@@ -441,10 +452,22 @@ module client_link #(
     end
 
     // Cleared by the device reset only, so that a client reset keeps the
-    // test settings and counts.
+    // test settings and counts. The registers take a copy of the device
+    // reset, kept apart, so the reset net is placed with them. The copy is
+    // released on the edge at which command_valid, cleared by the device
+    // reset itself, can first rise, so no command reaches the registers while
+    // they are in reset (checked in simulation below).
+    /* verilator lint_off PROCASSINIT */
+    logic registers_reset = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *)
+    always_ff @(posedge client_clock)
+        registers_reset <= client_device_reset;
+
     client_test_registers test_registers (
         .clock              (client_clock),
-        .reset              (client_device_reset),
+        .reset              (registers_reset),
         .access_valid       (command_valid),
         .access_write       (command_write),
         .access_address     (command_address),
@@ -468,5 +491,12 @@ module client_link #(
         .payload_lock_lost  (payload_lock_lost),
         .payload_errors     (payload_errors)
     );
+
+`ifndef SYNTHESIS
+    always @(posedge client_clock) begin
+        if (command_valid && registers_reset)
+            $error("client_link: test register command while the registers are in reset");
+    end
+`endif
 
 endmodule
