@@ -561,3 +561,42 @@ Info: 1.48 ns logic, 4.97 ns routing
 Registering the end of a dwell one cycle ahead would take four LUT levels
 off it; that was not done in this release. runs/placement_run16_seed6.png
 shows the placement of the committed seed.
+
+## Run 17: end of dwell registered
+
+Netlist of "Four-state run elaborates in Icarus ..." (4bd822c), which adds
+to run 16 the lane receiver's end of dwell taken from a register a cycle
+ahead, and rewrites three constructs for Icarus with the same function.
+44,034 TRELLIS_COMB, 33,666 FFs, 136 block RAMs. All six seeds were placed
+and routed side by side from one synthesis (`scripts/pnr.sh`, `--placer
+static`); hold and routed crossings were not checked on this netlist.
+
+| Clock (MHz) | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 | Seed 9 | Bar |
+|---|---|---|---|---|---|---|---|
+| client_word | 171.94 | 164.58 | 143.60 (fail) | 161.24 | 171.53 | 167.95 | 157.5 |
+| core | 115.18 | 116.09 | 122.03 | 108.72 | 116.06 | 113.44 | 94.5 |
+| line_word | 175.65 | 162.34 | 164.88 | 184.67 | 179.76 | 177.90 | 157.5 |
+| management | 142.88 | 140.65 | 141.92 | 154.99 | 144.78 | 141.18 | 52.5 |
+| Run time (s) | 754 | 766 | 754 | 1,027 | 805 | 1,351 | |
+
+Seed 9 now keeps client_word at 167.95 MHz (155.21 MHz in run 16): the
+dwell path is gone from every seed. Seed 6 misses the 150 MHz clock itself.
+Its worst path starts at the client device reset flop, placed in the middle
+of the device, and crosses 3.9 ns of routing into the client test registers'
+write decode:
+
+```
+Info:   clk-to-q  0.40  0.40 Source client.client_device_reset_TRELLIS_FF_Q.Q
+Info:    routing  3.93  4.33 Net client_device_reset (77,48) -> (16,27)
+Info:      setup  0.00  6.96 Source client.test_registers.lock_lost_clear_TRELLIS_FF_Q_19.DI
+Info: 0.94 ns logic, 6.03 ns routing
+```
+
+Seeds 5 and 7 were limited by a lane receiver's slip offset, through the
+offset's increment carry chain, into the enable of its calibration request
+(1.88 ns logic, 4.2 to 4.3 ns routing); seeds 4 and 8 by the client test
+registers' read select (5.8 ns). line_word was limited on seeds 5 and 6 by
+the line test registers' command decode (162.34 and 164.88 MHz, 3 to 5%
+above the bar). The test registers now take a kept copy of the device reset,
+the slip offset and turn count are compared a cycle late, and the client
+link's loss tick and lane departures come from registers (run 18).

@@ -56,3 +56,49 @@ RTL reaches 200.2 to 214.0 MHz out of context.
 On the full device every clock keeps its 5% bar on seeds 4 to 9 (runs/pnr.md,
 run 15), so the out-of-context shortfall of the client link and the line side
 is listed in the README's known issues with the figures above.
+
+## Client link after the lane calibration and loss registers
+
+The client link was run again out of context (syn/client_ooc.sh, seeds 1
+and 2) on two later trees. "Four-state run elaborates in Icarus ..."
+(4bd822c) registers the lane receiver's end of dwell a cycle ahead; "Client
+link: the test registers take a kept copy of the device reset ..." (56ee20f)
+also compares the slip offset a cycle late, takes lane departures from
+registered lane states and the loss tick a cycle ahead, and gives the test
+registers their own reset copy.
+
+| Tree | Seed 1 client_word | Seed 1 core | Seed 2 client_word | Seed 2 core | Target |
+|---|---|---|---|---|---|
+| f61c027 (above) | 172.44 | 121.04 | 186.67 | 125.52 | 200 / 120 |
+| 4bd822c | 172.29 | 128.50 | 174.09 | 125.42 | 200 / 120 |
+| 56ee20f | 189.83 | 133.40 | 177.65 | 129.38 | 200 / 120 |
+
+With the dwell path gone, 4bd822c was limited by the loss logic of the
+client link (the loss tick into the synchronous clear of its counter, 5.80
+ns; a lane state through the sixteen-lane departure OR, 5.74 ns). On 56ee20f
+the client link's best figure is 189.83 MHz, still short of 200 MHz. Seed 1
+is limited by a lane receiver's state into the synchronous clear of its
+calibration registers (the retrain and calibration request terms), seed 2 by
+the test registers' write decode:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_lane[14].receiver.state_TRELLIS_FF_Q_1.Q
+Info:      setup  0.29  5.27 Source g_lane[14].receiver.judged_TRELLIS_FF_Q.LSR
+Info: 1.58 ns logic, 3.69 ns routing
+Info:   clk-to-q  0.40  0.40 Source command_address_TRELLIS_FF_Q_7.Q
+Info:      setup  0.00  5.63 Source test_registers.lock_lost_clear_TRELLIS_FF_Q_16.DI
+Info: 1.48 ns logic, 4.15 ns routing
+```
+
+Each register that replaces a compare has a simulation check in the RTL
+(`ifndef SYNTHESIS`) that the register equals the compare wherever it is
+used, and the test registers' reset copy has a check that no command reaches
+the registers while they are in reset. Each check was seen to fire once in
+tests/client on a planted fault: the end of dwell taken at TAP_CYCLES - 3
+(lane_cells and eleven other tests fail on "dwell_last 1 against dwell
+62"), the slip wrap compared against offset 0 (lane_cells, lane_damage,
+lane_late_training and others), and the reset copy held at 1 (link_lane_test,
+link_lane_test_reset and link_payload). The line side's RTL did not change
+after f61c027, and the framer's changed only in the form of one assignment
+(the next row kind written as an if chain for Icarus); neither was run out
+of context again, so their figures above are those of f61c027.
