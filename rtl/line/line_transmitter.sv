@@ -78,9 +78,9 @@ module line_transmitter #(
 
     // The access is registered on its way in and out, so that the line reset
     // gate of the crossing strobe stays off the decode and the read mux ends
-    // in a flop. The registers decode a write into one strobe flop per block,
-    // so a write lands in the registers three cycles after the crossing
-    // strobe. The read data is ready two cycles after it, which the response
+    // in a flop. The registers decode a write into a one-hot select and then
+    // one strobe flop per block, so a write lands in the registers four
+    // cycles after the crossing strobe. The read data is ready two cycles after it, which the response
     // delay of the line register crossing allows for.
     /* verilator lint_off PROCASSINIT */
     logic        test_reset = 1'b1;

@@ -59,22 +59,35 @@ module generator_registers #(
     assign control_write = access_valid && access_write && !access_error && offset == OFFSET_CONTROL;
 
     if (WRITE_STAGE) begin : g_staged
-        // Each block takes its write from its own one-hot strobe flop, so
-        // that a long route to a block carries a registered enable and the
-        // decode stays with the access flops. The reset is folded into the
+        // The access is decoded into a one-hot select a cycle before the
+        // strobes, so the decode stays with the access flops, and each block
+        // takes its write from its own strobe flop, so that a long route to
+        // a block carries a registered enable. The reset is folded into the
         // strobe and the value, which leaves no logic in front of the block
-        // enables. Fields and INJECT reach the outputs two cycles after the
+        // enables; a write decoded while the reset is asserted is dropped.
+        // Fields and INJECT reach the outputs three cycles after the
         // access, and a reset clears the blocks one cycle after it asserts.
+        logic [BLOCKS-1:0] control_select;
+        logic [BLOCKS-1:0] inject_select;
+        logic [3:0]        select_value;
         logic [BLOCKS-1:0] control_strobe;
         logic [BLOCKS-1:0] inject_strobe;
         logic [3:0]        control_value;
 
         always_ff @(posedge clock) begin
-            control_value <= reset ? 4'b0 : {access_write_data[4], access_write_data[2:0]};
+            select_value <= {access_write_data[4], access_write_data[2:0]};
             for (int b = 0; b < BLOCKS; b++) begin
-                control_strobe[b] <= reset || (control_write && access_byte_enable[0] && int'(block) == b);
-                inject_strobe[b]  <= !reset && control_write && access_byte_enable[1] && access_write_data[9]
+                control_select[b] <= !reset && control_write && access_byte_enable[0] && int'(block) == b;
+                inject_select[b]  <= !reset && control_write && access_byte_enable[1] && access_write_data[9]
                                   && int'(block) == b;
+            end
+        end
+
+        always_ff @(posedge clock) begin
+            control_value <= reset ? 4'b0 : select_value;
+            for (int b = 0; b < BLOCKS; b++) begin
+                control_strobe[b] <= reset || control_select[b];
+                inject_strobe[b]  <= !reset && inject_select[b];
             end
         end
 

@@ -18,7 +18,7 @@ module prbs_generator_register_bench #(
     localparam string PAGE = BLOCKS == 4 ? "core" : "line";
 
     // cycles from an access to the outputs
-    localparam int WRITE_LATENCY = BLOCKS == 4 ? 1 : 2;
+    localparam int WRITE_LATENCY = BLOCKS == 4 ? 1 : 3;
 
     // ------------------------------------------------------------------------
     // Device under test
