@@ -600,3 +600,37 @@ the line test registers' command decode (162.34 and 164.88 MHz, 3 to 5%
 above the bar). The test registers now take a kept copy of the device reset,
 the slip offset and turn count are compared a cycle late, and the client
 link's loss tick and lane departures come from registers (run 18).
+
+## Run 18: test register reset copy, slip and loss registers
+
+Netlist of "Client link: the test registers take a kept copy of the device
+reset ..." (56ee20f), 44,009 TRELLIS_COMB, 33,716 FFs, 136 block RAMs.
+Seeds 6 to 9 are those of the release run made on that tree; seeds 4 and 5
+were not run on this netlist.
+
+| Clock (MHz) | Seed 6 | Seed 7 | Seed 8 | Seed 9 | Bar |
+|---|---|---|---|---|---|
+| client_word | 164.93 | 170.65 | 165.04 | 171.82 | 157.5 |
+| core | 120.21 | 123.95 | 122.10 | 115.65 | 94.5 |
+| line_word | 183.79 | 172.65 | 155.45 (below the bar) | 173.37 | 157.5 |
+| management | 149.50 | 139.24 | 147.56 | 148.10 | 52.5 |
+| Run time (s) | 1,247 | 781 | 772 | 947 | |
+
+client_word keeps 4.8 to 9.1% above the bar on all four seeds; its worst
+paths are now a channel's alignment flag into its write data enables, the
+payload checker's history into its miss count and the test registers' count
+visit into their LUT RAM (5.8 to 6.1 ns). Seed 8 misses the line_word bar
+by 1.3% on the line test registers' write decode, the path that also limited
+seeds 5 and 6 of run 17:
+
+```
+Info:   clk-to-q  0.40  0.40 Source line_lanes.command_address_TRELLIS_FF_Q_2.Q
+Info:    routing  2.15  4.89 Net line_lanes.command_write_LUT4_C_Z[1] (99,32) -> (121,45)
+Info:      setup  0.00  6.43 Source line_lanes.test_registers.blocks.g_staged.inject_strobe_TRELLIS_FF_Q_1.DI
+Info: 1.29 ns logic, 5.14 ns routing
+```
+
+The decode now ends in a one-hot select register before the block strobes
+(run 19). The other checks of that release run passed on this tree: CI 15
+of 15, the release scenario set (650 passed, none failed), the gate-level smoke test
+(12 passed) and the four-state run (2,069 signals, none unknown). Its coverage step was still running when the next release run began.
