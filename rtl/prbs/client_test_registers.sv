@@ -49,16 +49,19 @@ module client_test_registers (
 
     // The decode is registered, and so is the read mux behind it, because
     // the controls and counts of the 20 blocks are spread over the client
-    // region. Writes land a cycle after the strobe and the read data follows
-    // the address two cycles later. The address is held for the whole
-    // access, so the registered read selects still belong to the same
-    // request.
+    // region. A write is decoded into one-hot selects next to the command
+    // stage, and each block takes its write from a strobe flop a cycle
+    // later, so the long route to a block carries a registered enable.
+    // Writes land two cycles after the strobe and the read data follows the
+    // address two cycles later. The address is held for the whole access,
+    // so the registered read selects still belong to the same request.
     logic [BLOCKS-1:0][1:0] pattern;
     logic [BLOCKS-1:0]      invert;
     logic [BLOCKS-1:0]      enable;
     logic [BLOCKS-1:0]      active;
     logic [BLOCKS-1:0]      locked;
     logic [BLOCKS-1:0]      lock_lost;
+    logic [BLOCKS-1:0]      lock_lost_early;
     logic [BLOCKS-1:0]      lock_lost_event;
     logic [BLOCKS-1:0]      zeroed;
 
@@ -97,6 +100,10 @@ module client_test_registers (
     logic [BLOCKS-1:0] status_select;
     logic              read_errors;
     logic              read_refused;
+    logic [BLOCKS-1:0] control_write_select;
+    logic [BLOCKS-1:0] clear_select;
+    logic [BLOCKS-1:0] lock_lost_clear_select;
+    logic [3:0]        select_value;
     logic [BLOCKS-1:0] control_write;
     logic [BLOCKS-1:0] clear;
     logic [BLOCKS-1:0] lock_lost_clear;
@@ -109,14 +116,28 @@ module client_test_registers (
         status_select  <= selected & {BLOCKS{offset == OFFSET_STATUS && mapped}};
         read_errors    <= offset == OFFSET_ERRORS;
         read_refused   <= refused;
-        control_value  <= {access_write_data[4], access_write_data[2:0]};
+        select_value   <= {access_write_data[4], access_write_data[2:0]};
         for (int b = 0; b < BLOCKS; b++) begin
-            control_write[b]   <= !reset && write_strobe && selected[b] && offset == OFFSET_CONTROL
-                               && access_byte_enable[0];
-            clear[b]           <= !reset && write_strobe && selected[b] && offset == OFFSET_CONTROL
-                               && access_byte_enable[1] && access_write_data[8];
-            lock_lost_clear[b] <= !reset && write_strobe && selected[b] && offset == OFFSET_STATUS
-                               && access_byte_enable[0] && access_write_data[2];
+            control_write_select[b]   <= !reset && write_strobe && selected[b] && offset == OFFSET_CONTROL
+                                      && access_byte_enable[0];
+            clear_select[b]           <= !reset && write_strobe && selected[b] && offset == OFFSET_CONTROL
+                                      && access_byte_enable[1] && access_write_data[8];
+            lock_lost_clear_select[b] <= !reset && write_strobe && selected[b] && offset == OFFSET_STATUS
+                                      && access_byte_enable[0] && access_write_data[2];
+        end
+    end
+
+    // strobe stage: a select taken just before a reset is dropped too
+    always_ff @(posedge clock) begin
+        control_value <= select_value;
+        if (reset) begin
+            control_write   <= '0;
+            clear           <= '0;
+            lock_lost_clear <= '0;
+        end else begin
+            control_write   <= control_write_select;
+            clear           <= clear_select;
+            lock_lost_clear <= lock_lost_clear_select;
         end
     end
 
@@ -131,8 +152,8 @@ module client_test_registers (
     logic [BLOCKS-1:0]      lock_lost_next;
 
     // A lock that ends in the cycle of a W1C write stays recorded. The lock
-    // loss inputs are delayed by the decode stage, so that rule still holds
-    // against the strobe.
+    // loss inputs are delayed by the decode and strobe stages, so that rule
+    // still holds against the access.
     always_comb begin
         pattern_next   = pattern;
         invert_next    = invert;
@@ -159,11 +180,13 @@ module client_test_registers (
         lock_lost <= lock_lost_next;
         if (reset) begin
             restart         <= '0;
+            lock_lost_early <= '0;
             lock_lost_event <= '0;
         end else begin
             for (int b = 0; b < BLOCKS; b++)
                 restart[b] <= control_write[b] && control_value[2:0] != {invert[b], pattern[b]};
-            lock_lost_event <= {payload_lock_lost, lane_lock_lost};
+            lock_lost_early <= {payload_lock_lost, lane_lock_lost};
+            lock_lost_event <= lock_lost_early;
         end
     end
 
@@ -184,7 +207,8 @@ module client_test_registers (
     // one block a cycle. A block's errors since its last visit wait in a
     // small counter, which the visit restarts from the errors arriving with
     // it, so the visit takes a bare register. CLEAR empties the counter. The
-    // error inputs are delayed one cycle more than the CLEAR decode, so the
+    // error inputs are delayed one cycle more than the CLEAR decode and
+    // strobe stages, so the
     // errors that arrive with a CLEAR reach the counter just after it is
     // emptied and count. A zeroed block reads as 0 and its RAM word is
     // ignored until a visit rewrites it, which covers both CLEAR and the
@@ -195,6 +219,8 @@ module client_test_registers (
 
     logic [15:0][2:0]                lane_delayed;
     logic [3:0][4:0]                 payload_delayed;
+    logic [15:0][2:0]                lane_waiting;
+    logic [3:0][4:0]                 payload_waiting;
     logic [15:0][2:0]                lane_arrived;
     logic [3:0][4:0]                 payload_arrived;
     logic [15:0][LANE_PENDING-1:0]   lane_pending;
@@ -225,8 +251,10 @@ module client_test_registers (
     always_ff @(posedge clock) begin
         lane_delayed    <= reset ? '0 : lane_errors;
         payload_delayed <= reset ? '0 : payload_errors;
-        lane_arrived    <= reset ? '0 : lane_delayed;
-        payload_arrived <= reset ? '0 : payload_delayed;
+        lane_waiting    <= reset ? '0 : lane_delayed;
+        payload_waiting <= reset ? '0 : payload_delayed;
+        lane_arrived    <= reset ? '0 : lane_waiting;
+        payload_arrived <= reset ? '0 : payload_waiting;
         for (int b = 0; b < 16; b++)
             if (reset || clear[b])
                 lane_pending[b] <= '0;

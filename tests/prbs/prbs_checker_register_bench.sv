@@ -288,7 +288,8 @@ module prbs_checker_register_bench #(
             earlier = restart_pulses;
             write_register(block_address(block, 0), value, byte_enable, error);
             check(CHECK_CONTROL, !error, $sformatf("write of CONTROL %0d gave error", block));
-            repeat (2) next_edge();
+            // the write lands two cycles after its strobe, and the restart a cycle later
+            repeat (3) next_edge();
             for (int b = 0; b < BLOCKS; b++)
                 check(CHECK_STROBE, restart_pulses[b] - earlier[b] ==
                       int'(b == block && updated[2:0] != control_model[block][2:0]),
@@ -303,6 +304,7 @@ module prbs_checker_register_bench #(
         // strobes read as 0
         write_register(block_address(17, 0), 32'h0000_0313, 4'h3, error);
         control_model[17] = 32'h13;
+        next_edge();
         read_register(block_address(17, 0), data, error);
         check(CHECK_STROBE, data === 32'h13, $sformatf("CONTROL with strobes written reads %h", data));
         expect_controls(CHECK_CONTROL, "after strobes");
@@ -331,9 +333,13 @@ module prbs_checker_register_bench #(
         lock_lost[block] = 1'b0;
     endtask
 
+    // The bench presents a read's address two cycles ahead of its strobe, so
+    // it waits a cycle first: a loss reaches LOCK_LOST three cycles after its
+    // input, and a W1C lands two cycles after its strobe.
     task automatic expect_lock_lost(input int block, input bit value, input string when);
         logic [31:0] data;
         logic        error;
+        next_edge();
         read_register(block_address(block, 4), data, error);
         check(CHECK_LOCK_LOST, !error && data[2] === value,
               $sformatf("%s: STATUS %0d reads %h, LOCK_LOST expected %0d", when, block, data, value));

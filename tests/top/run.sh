@@ -189,10 +189,12 @@ record() {
     printf '%s %s %s\n' "$2" "$1" "${3:-}" >> "$build/$run.results"
 }
 
-# The release list runs the t = 5 scenario at full length.
+# The release list runs the t = 5 scenario at full length. The limit of
+# the other scenarios leaves room for the resets scenario on a machine shared
+# with four place-and-route runs, where it once passed 420 s.
 scenario_run() {
     local run=$1
-    local limit=420
+    local limit=1200
     local length=()
     [ "$run" = release ] && limit=3600
     if [ "$run" = rate5 ] && [ "$scenario" = release ]; then
