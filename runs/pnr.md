@@ -634,3 +634,92 @@ The decode now ends in a one-hot select register before the block strobes
 (run 19). The other checks of that release run passed on this tree: CI 15
 of 15, the release scenario set (650 passed, none failed), the gate-level smoke test
 (12 passed) and the four-state run (2,069 signals, none unknown). Its coverage step was still running when the next release run began.
+
+## Run 19: staged line test decode
+
+Netlist of "Records: run 18 ..." (fd300b5), whose RTL is that of "Line test
+registers: the write is decoded into a one-hot select ..." (9239b65):
+44,014 TRELLIS_COMB, 33,752 FFs, 136 block RAMs. Seeds 6 to 9 come from a
+release run of that tree, seeds 4 and 5 from the same netlist beside it. The
+crossing and hold checks were run on all six routed seeds after the release
+run was stopped (below).
+
+| Clock (MHz) | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 | Seed 9 | Bar |
+|---|---|---|---|---|---|---|---|
+| client_word | 156.18 (below the bar) | 168.83 | 156.91 (below the bar) | 170.74 | 149.86 (misses 150) | 162.76 | 157.5 |
+| core | 117.32 | 119.60 | 122.49 | 120.18 | 118.41 | 122.17 | 94.5 |
+| line_word | 185.15 | 174.98 | 179.34 | 180.67 | 177.94 | 186.46 | 157.5 |
+| management | 143.02 | 152.65 | 160.33 | 135.92 | 149.99 | 147.08 | 52.5 |
+| Hold, worst slack (ps) | 59 | 59 | 17 | 59 | 59 | 17 | 0 |
+| Run time (s) | 1,675 | 1,582 | 1,758 | 1,546 | 1,563 | 1,618 | |
+
+The staged decode took the line test registers out of the line_word limits:
+line_word keeps 11 to 18% above its bar on all six seeds. Hold is clean on
+every seed (67,649 checks) and the twelve routed crossing pairs are within
+bounds. client_word, though, misses the bar on seeds 4 and 6 and the clock
+itself on seed 8, and every one of its four lowest seeds is limited by the
+same path: the client command stage's address, placed next to the register
+crossing in the middle of the device, routed 2.8 to 3.2 ns to the test
+registers at the left edge, then through the unmapped-offset decode and the
+write term into a block's CONTROL, CLEAR or LOCK_LOST strobe.
+
+```
+Info:   clk-to-q  0.40  0.40 Source client.command_address_TRELLIS_FF_Q_4.Q
+Info:    routing  3.02  3.42 Net client.command_address[8] (88,23) -> (19,23)
+Info:      setup  0.00  6.67 Source client.test_registers.lock_lost_clear_TRELLIS_FF_Q_16.DI
+Info: 1.12 ns logic, 5.56 ns routing
+```
+
+The client test registers now decode a write into one-hot selects a cycle
+before the per-block strobes, as the line test registers do (run 20).
+
+## Run 20: staged client test decode (release 2.1 netlist)
+
+Netlist of "Client test registers: the write is decoded into one-hot selects
+a cycle before the per-block strobe flops ..." (f600a91), the release 2.1
+tree: 44,052 TRELLIS_COMB, 33,904 FFs, 136 block RAMs. Seeds 6 to 9 are
+those of the release run of that tree (runs/release.md), seeds 4 and 5 were
+routed from the same netlist file beside it, each followed by
+`scripts/cdc_check.py routed` with the routed SDF and `scripts/hold_check.py`.
+
+| Clock (MHz) | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 | Seed 9 | Bar |
+|---|---|---|---|---|---|---|---|
+| client_word | 177.78 | 159.41 | 160.21 | 174.67 | 163.91 | 166.09 | 157.5 |
+| core | 118.40 | 118.12 | 117.40 | 116.28 | 120.98 | 117.26 | 94.5 |
+| line_word | 186.05 | 185.01 | 182.35 | 170.47 | 181.85 | 179.24 | 157.5 |
+| management | 154.70 | 144.78 | 141.32 | 143.86 | 155.01 | 146.26 | 52.5 |
+| Run time (s) | 1,802 | 2,176 | 2,032 | 1,683 | 2,259 | 1,573 | |
+
+Every clock keeps its 5% bar on all six seeds, and every seed packed. The
+lowest figures are client_word 159.41 MHz (6.3% above 150 MHz, seed 5),
+core 116.28 MHz (29.2% above 90 MHz, seed 7) and line_word 170.47 MHz (13.6%
+above 150 MHz, seed 7). Hold and crossings of seeds 4 and 5: 67,949 hold
+checks with no violation (worst slack 59 ps on both) and the twelve routed
+crossing pairs within bounds; seeds 6 to 9 are checked by the release run.
+The run times are those of six routes, four unit and top-level simulations
+and two out-of-context runs sharing fifteen cores.
+
+The limits, read from each seed's critical path report:
+
+- client_word, seeds 5, 8 and 9 (159.41 to 166.09 MHz): the new select
+  stage, from the command stage's address, still placed next to the register
+  crossing, across 2.5 to 2.9 ns of routing into the refusal, write and block
+  decode of a CONTROL or LOCK_LOST select (four LUTs, 1.12 ns of logic).
+- client_word, seed 6 (160.21 MHz): the client reset into the LSR of the
+  credit output's I/O logic at the left edge, 5.75 ns of routing from one
+  flop.
+- client_word, seed 4 (177.78 MHz): the test registers' read select into the
+  error count read register.
+- core, seed 7: a channel's ingress word index into its window enables
+  (2.45 ns logic, 6.15 ns routing).
+- line_word, seed 7: an interleaver bank RAM's clock-to-out (4.26 ns) into
+  its read data register.
+
+```
+Info:   clk-to-q  0.40  0.40 Source client.command_address_TRELLIS_FF_Q_4.Q
+Info:    routing  2.91  3.30 Net client.command_address[8] (78,26) -> (18,26)
+Info:      setup  0.00  6.27 Source client.test_registers.lock_lost_clear_select_TRELLIS_FF_Q_15.DI
+Info: 1.12 ns logic, 5.16 ns routing
+```
+
+runs/placement_run20_seed6.png shows the committed seed.

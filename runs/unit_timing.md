@@ -102,3 +102,53 @@ link_lane_test_reset and link_payload). The line side's RTL did not change
 after f61c027, and the framer's changed only in the form of one assignment
 (the next row kind written as an if chain for Icarus); neither was run out
 of context again, so their figures above are those of f61c027.
+
+## Line side after the staged test register decode
+
+The line side was run again out of context (syn/line_ooc.sh, seeds 1 and 2)
+on "Line test registers: the write is decoded into a one-hot select a cycle
+before the per-block strobe flops" (9239b65), the first later tree whose
+line RTL differs from f61c027.
+
+| Tree | Seed 1 line_word | Seed 1 core | Seed 2 line_word | Seed 2 core | Target |
+|---|---|---|---|---|---|
+| f61c027 (above) | 169.43 | 228.94 | 184.33 | 214.36 | 200 / 120 |
+| 9239b65 | 186.12 | 207.94 | 181.16 | 212.36 | 200 / 120 |
+
+Both seeds are still limited by a bank RAM's clock-to-out into the read
+data register (4.26 ns of logic, 1.11 and 1.26 ns of routing), so the best
+figure of the line side is now 186.12 MHz and the test register decode does
+not show among the limits. The management clock reaches 236.13 and
+260.21 MHz against 66.67 MHz.
+
+## Client link after the staged test register decode
+
+The client link was run out of context again (syn/client_ooc.sh, seeds 1
+and 2) on "Client test registers: the write is decoded into one-hot selects
+a cycle before the per-block strobe flops ..." (f600a91), the release 2.1
+tree.
+
+| Tree | Seed 1 client_word | Seed 1 core | Seed 2 client_word | Seed 2 core | Target |
+|---|---|---|---|---|---|
+| 56ee20f (above) | 189.83 | 133.40 | 177.65 | 129.38 | 200 / 120 |
+| f600a91 | 171.94 | 124.95 | 175.56 | 122.79 | 200 / 120 |
+
+Both seeds are limited by the new select stage itself: the command stage's
+address through the unmapped-offset decode (the refusal term), the valid
+and write terms and the block decode into a LOCK_LOST clear select, six
+LUTs in 5.70 to 5.82 ns (1.48 ns of logic). On the full device the same
+path is the client_word limit of seeds 5 and 8 of run 20 (159.41 and
+163.91 MHz), where the command stage sits next to the register crossing and
+the route to the test registers adds 2.5 to 2.9 ns.
+
+A trial that leaves the refusal term out of the write selects was also run.
+A block's CONTROL and STATUS addresses are always mapped, so the term is
+redundant there, and `yosys equiv_make`/`equiv_simple -seq 2`/`equiv_induct`
+proved the trial module equal to the f600a91 module (2,184 equivalence
+cells, none unproven; with one write data bit changed in the trial the same
+script leaves 20 unproven). Out of context the trial reached 176.06 MHz
+(seed 1, core 131.10 MHz) and 181.29 MHz (seed 2, core 128.83 MHz),
+limited by a channel's credit acknowledge into its epoch flag and by the
+payload checker's queue read. The trial is not in the release 2.1 tree,
+because taking it would need another release run; it is listed in the
+README's known issues.
