@@ -53,26 +53,19 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Release 2.1 is not yet met. Its design work is done and tested: every
-domain reset stays in its own domain (a management reset or a management PLL
-unlock no longer touches the core or the line), an access whose domain resets
-around the answer gets FE, a client clock stop of 43 ns or more is caught and
-every channel is flushed before a corrupted cell can reach the line, and
-core and line_word keep their 5% bar on every seed. Its release run, made
-with `scripts/release.sh` from a clean clone of "Routed crossing check: a
-pair crossed only by reset synchronizers is reported, not failed" (e157052),
-passed CI (15 of 15), the Murphi models, the release scenario set (650
-checks), the gate-level smoke test and place and route on seeds 6 to 9, but
-two items are open (runs/release.md):
-
-- The four-state run failed, because Icarus cannot elaborate three
-  constructs of this release's RTL: unpacked array parameters in
-  rtl/prbs/prbs_checker.sv, an assignment without an explicit cast in
-  rtl/framer/framer_channel.sv and a loop-variable index into a packed
-  array in the alarm events of rtl/top/mortarboard_top.sv.
-- Seed 9 meets every clock but keeps client_word 3.5% above 150 MHz
-  (155.21 MHz) against the 5% bar; seeds 4 to 8 keep the bar on every clock
-  (runs/pnr.md, run 16).
+Release 2.1 is met at f600a91 ("Client test registers: the write is
+decoded into one-hot selects ..."); later commits change only run records
+and this file. Every domain reset stays in its own domain (a management
+reset or a management PLL unlock no longer touches the core or the line),
+an access whose domain resets around the answer gets FE, a client clock stop
+of 43 ns or more is caught and every channel is flushed before a corrupted
+cell can reach the line, and every clock keeps 5% above its target on
+seeds 4 to 9. Its release run, made with `scripts/release.sh` from a clean
+clone of f600a91, passed every verdict item (8 of 8): CI 15 of 15,
+the Murphi models, the release scenario set (650 checks), line coverage of
+92.8%, the gate-level smoke test, the four-state run and seeds 6 to 9
+with crossing delays and hold; seeds 4 and 5 of the same netlist were routed
+beside it (runs/release.md, runs/pnr.md run 20).
 
 Release 2.0 (t = 5) was met at e46c6a8 and release 1.0 (t = 2 to 4) at
 e9b4503; their release runs are also in runs/release.md. Figures below name
@@ -83,17 +76,18 @@ the run and commit they come from.
 | Target | Figure | Record |
 |---|---|---|
 | Bit-exact reference model and far-end decoder, with the test patterns | 287 model and tool tests pass; D = 130 corrects a 256 UI all-lane burst at t = 2 and 3 and a 512 UI one at t = 4 and 5 | runs/model_ber.md, CI |
-| Full-size RTL of every unit, the test unit included, each with its testbench | 15 CI checks pass in the release run of e157052 (planted faults 878 s, top level 617 s, synthesis 493 s, on a machine shared with four place-and-route jobs) | runs/release.md |
+| Full-size RTL of every unit, the test unit included, each with its testbench | 15 CI checks pass in the release run of f600a91 (planted faults 1,018 s, top level 1,284 s, synthesis 892 s, on a machine shared with six place-and-route jobs) | runs/release.md |
 | Top-level testbench against the model | ci, restart, prbs, rate5, resets and gaps scenarios, 605 checks, line compared lane by lane and every word seen whole decoded as a codeword, through rate changes, client clock stops and gaps, every domain reset alone, PLL losses and every test mode | runs/top_sim.md |
 | Each domain reset alone as specified, with an access in the first cycle after it | resets scenario: a 7.5 us management PLL unlock restarts nothing and changes no line bit, and client, core and line resets each have their effects of specification section 8.2; the crossing bench places a domain reset one domain cycle before, at and after the answer (FE every time) | runs/top_sim.md; tests/management |
 | No corrupted cell on a client clock stop of 43 ns or more | gaps scenario at 43 ns, 500 ns and 950 ns mid-cell: every gap counted and flushed, no mismatched line bit; with the detector forced off the compare fails on the corrupted cells | runs/top_sim.md |
-| Every clock met on seeds 4 to 9, hold and crossings clean | run 16 (release 2.1 netlist): every clock met on all six seeds; core 115.83 to 119.98 MHz and line_word 179.47 to 185.56 MHz; client_word 161.08 to 172.50 MHz on seeds 4 to 8; hold clean (67,514 checks, worst slack 59 ps on seeds 4 and 5); crossings within bounds | runs/pnr.md, runs/release.md |
+| Every clock 5% above its target on seeds 4 to 9, hold and crossings clean | run 20 (release 2.1 netlist, f600a91): client_word 159.41 to 177.78 MHz, core 116.28 to 120.98 MHz, line_word 170.47 to 186.05 MHz, management 141.32 to 155.01 MHz; hold clean on all six (67,949 checks, worst slack 17 ps); crossings within bounds; every seed packed | runs/pnr.md, runs/release.md |
 | t = 5 in every encoder and in the header | encoder bench through 2->5->3->5->4->5->2; at the top level changes to and from 5 in every direction on different channels at once, each straddle decoded valid at the far end | runs/top_sim.md |
 | t = 5 within a tenth of the encoder and framer | out of context: encoder +3.8% LUTs, +0.8% FFs; framer -1.6% LUTs, FFs unchanged; RAMs unchanged (release 2.0 RTL) | runs/t5_size.md |
 | Rate state kept across restarts, PLL unlock and restart alarms | restart scenario: headers after a 10 us loss of the line reference show each channel's t, and a change in progress is announced again from block 0 | runs/top_sim.md |
 | Test unit: exactly N errors for N injections, no lock without a pattern | every checker and generator at the top level; tests/prbs for the lock and loss rules, with the payload checkers fed at the fastest write spacing the deskew allows | runs/top_sim.md; tests/prbs |
-| Release scenario set and gate-level smoke | release run of e157052: 650 checks pass over the six scenarios; 12 gate-level checks pass | runs/release.md |
-| Full-length run at the stated rate | release run of e157052: 24 superblocks at t = 5, 767 cells a channel in 820.4 us (1.9148 Gb/s against 1.9143 Gb/s), no idle rows | runs/release.md |
+| Release scenario set, gate-level smoke and four-state run | release run of f600a91: 650 checks pass over the six scenarios; 12 gate-level checks pass; the four-state run after reset passes 2,071 checks (5 outputs, 2,066 control signals) | runs/release.md |
+| Line coverage of 90% | release run of f600a91: 92.8% of RTL lines (2,130 of 2,296), ci and release sets merged | runs/release.md |
+| Full-length run at the stated rate | release run of f600a91: 24 superblocks at t = 5, 767 cells a channel in 820.4 us (1.9148 Gb/s against 1.9143 Gb/s), no idle rows | runs/release.md |
 | Murphi models of the credit/flush protocol and the rate-change pipeline with restarts, t = 5 legal and 6 refused | no error; every cleared rule gives its counterexample | runs/murphi.md |
 | Every port has its pin and I/O standard | 43 ports checked against the device database | doc/pin_plan.rst |
 | Every clock crossing listed and synchronized | 91 crossing groups over five domains, none unsynchronized | doc/clocking.rst |
@@ -102,11 +96,8 @@ the run and commit they come from.
 
 ### Open
 
-| Target | State |
-|---|---|
-| Four-state run after reset on the release 2.1 RTL | fails to elaborate in Icarus (three constructs, listed above); last passed on the release 2.0 RTL (1,955 checks) |
-| 5% margin on every clock of seeds 4 to 9 | met on seeds 4 to 8; seed 9 client_word 155.21 MHz, limited by a lane receiver's calibration decision (dwell counter into the tap enable) |
-| Line coverage of 90% on the release 2.1 RTL | not measured: the release run's coverage step had not finished when the records were written (release 2.0: 92.7%) |
+No target of release 2.1 is open. The known issues below list what stays
+short of a wish or is tested less than fully.
 
 ### Retired in release 2.1
 
@@ -120,17 +111,21 @@ payload checkers' need for eight client cycles between words (an input queue
 takes the fastest spacing the deskew allows, specification section 12.6);
 the 200-flush drain test that lived only in a scratch testbench (now in
 tests/client at every t); the testbench mapper that broke mapper rule 3; the
-line compare that did not check header status bit 2; and the Murphi rate
-model that used 5 as its out-of-range value.
+line compare that did not check header status bit 2; the Murphi rate
+model that used 5 as its out-of-range value; the four-state run that Icarus
+could not elaborate; and the client_word margin of seed 9 (the lane
+receiver's end of dwell, slip compares and loss logic are registered, and
+the client and line test registers decode a write a cycle before their
+strobes).
 
 ## Known issues
 
 | Issue | Reason |
 |---|---|
-| The four-state run of the release 2.1 RTL fails to elaborate in Icarus | Unpacked array parameters (rtl/prbs/prbs_checker.sv), an assignment that Icarus wants cast (rtl/framer/framer_channel.sv) and a loop-variable index into a packed array (alarm events of rtl/top/mortarboard_top.sv); packing the checker's tables was tried and showed the other two, so the RTL was left as released |
-| Seed 9 of the release 2.1 netlist keeps client_word 3.5% above 150 MHz (155.21 MHz), short of the 5% bar | A lane receiver's calibration decision, from the tap dwell counter through the end-of-dwell and longest-run decisions into the tap enable (1.48 ns logic, 4.97 ns routing); registering the end of a dwell a cycle ahead was not done |
+| client_word keeps only 6.3 and 6.8% above 150 MHz on seeds 5 and 6 of the release 2.1 netlist (159.41 and 160.21 MHz), 1.2 and 1.7% above the bar | Seed 5: the client command stage sits next to the register crossing, and its address crosses 2.9 ns of routing into the test registers' write select decode (runs/pnr.md, run 20). Seed 6: the client reset reaches the credit output's I/O logic over 5.75 ns of routing. A second command stage near the test registers, the redundant refusal term out of the write selects (tried out of context, below) and a kept copy of the client reset for the I/O logic were not done |
+| The release verdict (`scripts/release_verdict.py`) checks each seed against the clock targets, not against the 5% bar | The bar of release 2.1 was read from each seed's figures by hand (runs/pnr.md, run 20); no script fails a seed that meets its clock by less than 5% |
 | A client clock stop shorter than 31 ns is never caught, and one of 31 to 43 ns only at some phases, so such a stop placed mid-cell can still deliver a cell with one wrong bit per lane and its descrambler copy | The core samples a heartbeat that changes every 13.33 ns with its 11.11 ns clock, and a shorter stop cannot be told from the heartbeat's own jitter (specification section 5.4) |
-| Out-of-context client link (best 186.67 MHz) and line side (best 184.33 MHz) miss the 200 MHz that leaves a third of margin; the framer keeps 2.6% and 8.0% above 120 MHz | The lane receivers' calibration logic limits the client link, the bank RAMs' clock-to-out without an output register limits the line side (the DP16KD output register is not inferred by Yosys), the idle sequence decode limits the framer (runs/unit_timing.md) |
+| Out-of-context client link (release 2.1 RTL: 171.94 and 175.56 MHz; best of the release 2.1 work 189.83 MHz on 56ee20f) and line side (186.12 and 181.16 MHz) miss the 200 MHz that leaves a third of margin; the framer keeps 2.6% and 8.0% above 120 MHz (f61c027) | The client test registers' write select decode, six LUTs with the redundant refusal term, limits the client link; a trial without that term, proven equivalent with Yosys, reached 176.06 and 181.29 MHz and is not in the release. The bank RAMs' clock-to-out without an output register limits the line side (the DP16KD output register is not inferred by Yosys); the idle sequence decode limits the framer (runs/unit_timing.md) |
 | The test unit uses about 6,800 LUT sites against the 2,500 estimated | Sixteen lane checkers, four 16-bit payload checkers with eight-word input queues in LUT RAM, 32-bit saturating counts; the estimate was exceeded and not traded against the specification |
 | nextpnr reports no hold slack | Hold is bounded from the routed SDF by scripts/hold_check.py with an assumed 300 ps clock skew; the LUT RAM write addresses of the client error counts, the deskew buffers and the payload queues now pass through a LUT, which removed the 37 ps violations seen on earlier netlists |
 | The HSIO figures of the I/O budget are assumed | The data sheet's External Switching Characteristics table was not found in the documentation available; doc/io_budget.rst marks each figure with its source |
@@ -143,4 +138,4 @@ model that used 5 as its out-of-range value.
 | Twelve of the twenty-seven planted faults drawn are equivalent, and rows 9 and 12 no longer apply because their lines were rewritten | The constant operator often hits declaration widths; row 27 only moves a flush by up to three core cycles, which no rule fixes; each row keeps its reason |
 | The far-end codeword check cannot see a block coded with a larger t than its header names, because g_2 divides g_3, g_3 divides g_4 and g_4 divides g_5; the encoder bench's own codeword check has the same blind spot | Such a block is found only by the bit-exact comparisons (tests/model shows it for a late descriptor at 5 -> 4 and 5 -> 2) |
 | The framer's planted-fault script (tests/framer/planted_faults.py, run by hand) leaves plant 1 (countdown 4 made 3) to the bench's time-out instead of a failed check | The bench waits for countdown 4 without a limit of its own |
-| The client and line test-page write latencies (three domain cycles to CONTROL, four to a line lane) are read from the RTL and checked at the registers alone, not end to end | No testbench times a write through the register crossing and the command stage |
+| The client and line test-page write latencies (four domain cycles from the crossing strobe to a client checker's CONTROL, five to a line lane) are read from the RTL and checked at the registers alone, not end to end | No testbench times a write through the register crossing and the command stage |

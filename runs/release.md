@@ -1,6 +1,59 @@
 # Release checks
 
-## Release 2.1: release run of e157052
+## Release 2.1: release run of f600a91
+
+`scripts/release.sh` was run once end to end from a clean clone of "Client
+test registers: the write is decoded into one-hot selects a cycle before the
+per-block strobe flops; top-level scenarios get a 1,200 s limit"
+(f600a91c32fe51145570310c229a075bebabfe24), with the installs of `.ci/run`
+and the committed seed 6. Its RTL is that of run 20 of runs/pnr.md. Seeds
+4 and 5 of the same netlist were routed beside it with their crossing and
+hold checks (run 20). It took 5,953 s, and every
+verdict item passed.
+
+| Check | Result | Time |
+|---|---|---|
+| CI checks (`make -k -j4 test`) | 15 passed, 0 failed | synth 892 s, planted faults 1,018 s, top level 1,284 s (resets scenario 532 s), on a machine shared with six place-and-route jobs |
+| Murphi models | both complete with no error (credit_flush 4,887,728 states, rate_change 1,201,770 states); all nine cleared rules give their counterexample | 342 s |
+| Release scenario set (release, restart, prbs, rate5, resets and gaps from a random start state) | 650 passed, 0 failed; the six line compares pass | 2,039 s |
+| Line coverage, ci and release sets merged | 92.8% of RTL lines (2,130 of 2,296); the ci set passed its 605 checks and the release set its 650 under coverage | 2,008 s |
+| Gate-level smoke on the synthesized netlist | 12 passed, 0 failed (28 headers, 104 cells compared) | 747 s |
+| Four-state run after reset (Icarus) | 2,071 passed, 0 failed (5 outputs, 2,066 control signals) | 459 s |
+| Place and route, seeds 6 to 9, with pack, crossing delays and hold | every clock met with the 5% bar on all four seeds; every seed packed; the twelve routed crossing pairs within bounds on all four; hold clean on all four | 1,573 to 2,259 s |
+| Verdict (`scripts/release_verdict.py`) | 8 of 8 passed: the committed seed 6 and seeds 7 to 9 meet every check | 5,953 s in all |
+
+The four seeds, in MHz against targets of 150 (client_word and line_word),
+90 (core) and 50 (management); the release bar is 157.5, 94.5 and 52.5.
+Seeds 4 and 5 of the same netlist (run 20) reach client_word 177.78 and
+159.41, core 118.40 and 118.12, line_word 186.05 and 185.01 MHz, with hold
+clean (67,949 checks, worst slack 59 ps) and crossings within bounds.
+
+| Seed | client_word | core | line_word | management | Hold (67,949 checks) |
+|---|---|---|---|---|---|
+| 6 (committed) | 160.21 | 117.40 | 182.35 | 141.32 | clean, worst slack 17 ps |
+| 7 | 174.67 | 116.28 | 170.47 | 143.86 | clean, worst slack 59 ps |
+| 8 | 163.91 | 120.98 | 181.85 | 155.01 | clean, worst slack 59 ps |
+| 9 | 166.09 | 117.26 | 179.24 | 146.26 | clean, worst slack 17 ps |
+
+The rate5 scenario of the release set ran 24 superblocks at t = 5 with the
+mapper loaded: every channel sent 767 cells in 820.4 us (1.9148 Gb/s against
+the 1.9143 Gb/s of the specification) with no idle row.
+
+Three release runs of earlier release 2.1 trees came before this one. The
+run of e157052 (below) failed the four-state run, because Icarus could not
+elaborate three constructs, and left seed 9 at client_word 155.21 MHz. The
+run of 56ee20f passed CI (15 of 15), the release scenario set (650), the
+gate-level smoke test (12) and the four-state run (2,069 signals), but seed
+8 kept line_word at 155.45 MHz, under the bar, on the line test registers'
+write decode (run 18); it was stopped in its coverage step. The run of
+fd300b5 met every clock on seeds 6, 7 and 9 but seed 8 missed client_word at
+149.86 MHz, and seeds 4 and 6 kept it under the bar, all on the client test
+registers' write decode (run 19); its CI failed one check, the resets
+scenario, which reached its 420 s limit with two out-of-context runs and two
+more routes beside the release run's own load. That run was stopped in its
+release scenario step.
+
+## Release 2.1, first attempt: release run of e157052
 
 `scripts/release.sh` was run once end to end from a clean clone of "Routed
 crossing check: a pair crossed only by reset synchronizers is reported, not
