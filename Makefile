@@ -27,7 +27,8 @@ UNITS        := encoder client framer management interleaver line prbs ecp5
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test: lint model-test unit cdc top-sim synth pack mutants
+# The longest checks are listed first, so that make -j starts them first.
+test: top-sim synth mutants unit-management lint model-test unit cdc pack
 	@$(PYTHON) scripts/summary.py $(BUILD)/results
 
 lint:
