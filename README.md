@@ -54,8 +54,8 @@ redone when the content of its inputs changes.
 ## Status
 
 Release 2.1 is met at f600a91 ("Client test registers: the write is
-decoded into one-hot selects ..."); later commits change only run records
-and this file. Every domain reset stays in its own domain (a management
+decoded into one-hot selects ..."); later commits change only run records,
+this file and the order in which `make test` starts its checks. Every domain reset stays in its own domain (a management
 reset or a management PLL unlock no longer touches the core or the line),
 an access whose domain resets around the answer gets FE, a client clock stop
 of 43 ns or more is caught and every channel is flushed before a corrupted

@@ -53,6 +53,16 @@ scenario, which reached its 420 s limit with two out-of-context runs and two
 more routes beside the release run's own load. That run was stopped in its
 release scenario step.
 
+Two CI runs were made after the release run, each from a clean clone with
+an empty HOME (`.ci/run`) on an otherwise idle machine. The first, of
+"Release 2.1 recorded as met at f600a91 ..." (1203a54, records only after
+f600a91), passed 15 of 15 checks in 26 min 17 s, with the top-level check
+(1,169 s) and synthesis (816 s) started only after several unit checks. The
+Makefile now lists the longest checks first; the second run, of "make test
+starts its longest checks first ..." (b02103e), passed 15 of 15
+in 20 min 25 s, the top-level check taking 1,224 s, the planted faults
+832 s, synthesis 726 s and the management unit 666 s.
+
 ## Release 2.1, first attempt: release run of e157052
 
 `scripts/release.sh` was run once end to end from a clean clone of "Routed
