@@ -17,6 +17,11 @@ mkdir -p "$(dirname "$result")"
 name=$(basename "$result")
 start=$(date +%s)
 echo "== $name: $*"
+# A check sets its own build parallelism (Verilator -j). GNU make 4.4 puts a
+# named jobserver in MAKEFLAGS, and Verilator then leaves -j off the make that
+# it runs, so every C++ compile of every check shared the four slots of
+# `make -j4 test`: the top-level build ran one compile at a time.
+unset MAKEFLAGS MFLAGS MAKELEVEL
 timeout --kill-after=30 "$limit" "$@" > "$result.log" 2>&1
 status=$?
 elapsed=$(( $(date +%s) - start ))

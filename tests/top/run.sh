@@ -120,10 +120,8 @@ fi
 
 # Each scenario is one large C++ function. Without output groups every file
 # compiles on its own, so the jobs share them evenly. The C++ compile is about
-# 850 CPU seconds: with three jobs it took 745 s of a 1,224 s CI run, and
-# 900 s and more (a time-out) when CI shared the machine with the other
-# checks. With twelve jobs the C++ compile took 114 s on an idle machine.
-# TOP_JOBS overrides the count; the time-out only guards against a hang.
+# 850 CPU seconds; with twelve jobs it took 114 s on an idle machine. TOP_JOBS
+# overrides the count; the time-out only guards against a hang.
 mapfile -t rtl < <(find "$root/rtl" -name '*.sv' | sort)
 jobs=${TOP_JOBS:-12}
 began=$(date +%s)
