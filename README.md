@@ -55,7 +55,8 @@ redone when the content of its inputs changes.
 
 Release 2.1 is met at f600a91 ("Client test registers: the write is
 decoded into one-hot selects ..."); later commits change only run records,
-this file and the order in which `make test` starts its checks. Every domain reset stays in its own domain (a management
+this file, the order in which `make test` starts its checks and how many
+compile jobs the checks' builds get (runs/release.md). Every domain reset stays in its own domain (a management
 reset or a management PLL unlock no longer touches the core or the line),
 an access whose domain resets around the answer gets FE, a client clock stop
 of 43 ns or more is caught and every channel is flushed before a corrupted

@@ -63,6 +63,21 @@ starts its longest checks first ..." (b02103e), passed 15 of 15
 in 20 min 25 s, the top-level check taking 1,224 s, the planted faults
 832 s, synthesis 726 s and the management unit 666 s.
 
+The project's CI run of e6a50a0 (records only after b02103e) failed one check
+of 15 after 1,363 s: the top-level Verilator build reached its 900 s time-out.
+`ps` during a later clean-clone run showed the cause: the make that Verilator
+starts for the C++ compile had no `-j`, because GNU make 4.4 puts a named
+jobserver in MAKEFLAGS and Verilator then leaves `-j` to it, so every
+Verilator build in every check shared the four slots of `make -j4 test`,
+and the top-level build compiled one file at a time (745 s of the 1,224 s
+run above). `scripts/run_check.sh` now clears MAKEFLAGS, MFLAGS and MAKELEVEL
+before it starts a check, and the top-level build uses twelve compile jobs
+with a 1,500 s guard. No check changed. A CI run from a clean clone of
+"Checks no longer inherit make's jobserver ..." (20e2237) with an empty HOME
+passed 15 of 15 in 15 min 40 s: top-level build 277 s and check 798 s,
+synthesis 871 s (now the longest), planted faults 552 s, management unit
+431 s.
+
 ## Release 2.1, first attempt: release run of e157052
 
 `scripts/release.sh` was run once end to end from a clean clone of "Routed
