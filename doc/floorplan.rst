@@ -344,7 +344,7 @@ The items below are outside the floorplan or not checked by the flow.
 * The check of section 5.4 compares each bank RAM with the site that the hook
   recorded and with the rows of its half. It does not judge whether the
   sites are good ones, and the route from each RAM to its serializer is read
-  from the SDF by hand, not checked.
+  from the SDF, outside any script, and not checked.
 * Every run after run 5 and both release runs used the pinned floorplan, on
   seeds 4 to 9, and the check found all 24 bank RAMs on their sites each
   time. Sections 3, 4 and 6 still describe run 5.

@@ -124,7 +124,8 @@ strobes).
 | Issue | Reason |
 |---|---|
 | client_word keeps only 6.3 and 6.8% above 150 MHz on seeds 5 and 6 of the release 2.1 netlist (159.41 and 160.21 MHz), 1.2 and 1.7% above the bar | Seed 5: the client command stage sits next to the register crossing, and its address crosses 2.9 ns of routing into the test registers' write select decode (runs/pnr.md, run 20). Seed 6: the client reset reaches the credit output's I/O logic over 5.75 ns of routing. A second command stage near the test registers, the redundant refusal term out of the write selects (tried out of context, below) and a kept copy of the client reset for the I/O logic were not done |
-| The release verdict (`scripts/release_verdict.py`) checks each seed against the clock targets, not against the 5% bar | The bar of release 2.1 was read from each seed's figures by hand (runs/pnr.md, run 20); no script fails a seed that meets its clock by less than 5% |
+| The release verdict (`scripts/release_verdict.py`) checks each seed against the clock targets, not against the 5% bar | The bar of release 2.1 was read from each seed's figures, outside any script (runs/pnr.md, run 20); no script fails a seed that meets its clock by less than 5% |
+| Synthesis (871 s) is the longest CI check, and early in CI the checks run more than 15 compile processes on the 15 cores | Each Verilator build now gets its own compile jobs (the top level twelve, the others three each, the planted faults four workers of three), so a single-threaded step such as synthesis shares its core; CI from a clean clone of 20e2237 took 15 min 40 s (runs/release.md). No cap on the total was set |
 | A client clock stop shorter than 31 ns is never caught, and one of 31 to 43 ns only at some phases, so such a stop placed mid-cell can still deliver a cell with one wrong bit per lane and its descrambler copy | The core samples a heartbeat that changes every 13.33 ns with its 11.11 ns clock, and a shorter stop cannot be told from the heartbeat's own jitter (specification section 5.4) |
 | Out-of-context client link (release 2.1 RTL: 171.94 and 175.56 MHz; best of the release 2.1 work 189.83 MHz on 56ee20f) and line side (186.12 and 181.16 MHz) miss the 200 MHz that leaves a third of margin; the framer keeps 2.6% and 8.0% above 120 MHz (f61c027) | The client test registers' write select decode, six LUTs with the redundant refusal term, limits the client link; a trial without that term, proven equivalent with Yosys, reached 176.06 and 181.29 MHz and is not in the release. The bank RAMs' clock-to-out without an output register limits the line side (the DP16KD output register is not inferred by Yosys); the idle sequence decode limits the framer (runs/unit_timing.md) |
 | The test unit uses about 6,800 LUT sites against the 2,500 estimated | Sixteen lane checkers, four 16-bit payload checkers with eight-word input queues in LUT RAM, 32-bit saturating counts; the estimate was exceeded and not traded against the specification |
@@ -138,5 +139,5 @@ strobes).
 | Exact-cycle register collisions (CLEAR with an error, LOCK_LOST set and cleared, two INJECTs) are tested in the unit testbenches only | The top-level SPI host cannot place an access on a given cycle of the client domain |
 | Twelve of the twenty-seven planted faults drawn are equivalent, and rows 9 and 12 no longer apply because their lines were rewritten | The constant operator often hits declaration widths; row 27 only moves a flush by up to three core cycles, which no rule fixes; each row keeps its reason |
 | The far-end codeword check cannot see a block coded with a larger t than its header names, because g_2 divides g_3, g_3 divides g_4 and g_4 divides g_5; the encoder bench's own codeword check has the same blind spot | Such a block is found only by the bit-exact comparisons (tests/model shows it for a late descriptor at 5 -> 4 and 5 -> 2) |
-| The framer's planted-fault script (tests/framer/planted_faults.py, run by hand) leaves plant 1 (countdown 4 made 3) to the bench's time-out instead of a failed check | The bench waits for countdown 4 without a limit of its own |
+| The framer's planted-fault script (tests/framer/planted_faults.py, run outside CI) leaves plant 1 (countdown 4 made 3) to the bench's time-out instead of a failed check | The bench waits for countdown 4 without a limit of its own |
 | The client and line test-page write latencies (four domain cycles from the crossing strobe to a client checker's CONTROL, five to a line lane) are read from the RTL and checked at the registers alone, not end to end | No testbench times a write through the register crossing and the command stage |

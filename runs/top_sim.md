@@ -134,7 +134,7 @@ With the core's gap flag forced low (a build with
 alarm, no flush) and its line compare failed with ten cells "delivered cell
 matches no sent cell", the cells that the stops had corrupted. The compare
 therefore sees a corrupted cell, and the detector is what keeps it off the
-line. This was run once by hand on the tree of "Merge branch 'wt-resettest'"
+line. This was run once, outside CI, on the tree of "Merge branch 'wt-resettest'"
 with the gap detector in place (6d69b3f); it is not part of CI.
 
 Two findings came from these scenarios before the release tree:
