@@ -69,7 +69,7 @@ module client_test_registers (
     logic [3:0]        offset;
     logic              mapped;
     logic              refused;
-    logic              write_strobe;
+    logic              write_access;
     logic [BLOCKS-1:0] selected;
 
     assign block   = {access_address[8], access_address[7:4]};
@@ -78,7 +78,10 @@ module client_test_registers (
                   && (offset == OFFSET_CONTROL || offset == OFFSET_STATUS || offset == OFFSET_ERRORS);
     assign refused = !mapped || (access_write && offset == OFFSET_ERRORS);
 
-    assign write_strobe = access_valid && access_write && !refused;
+    // A block's CONTROL and STATUS addresses are always mapped (a selected
+    // payload block has address bits 7:6 at zero), so the selects below need
+    // no refusal term and stay a shallow decode of the address.
+    assign write_access = !reset && access_valid && access_write;
 
     always_comb begin
         for (int b = 0; b < BLOCKS; b++)
@@ -112,17 +115,17 @@ module client_test_registers (
     always_ff @(posedge clock) begin
         read_block     <= block;
         read_select    <= selected;
-        control_select <= selected & {BLOCKS{offset == OFFSET_CONTROL && mapped}};
-        status_select  <= selected & {BLOCKS{offset == OFFSET_STATUS && mapped}};
+        control_select <= selected & {BLOCKS{offset == OFFSET_CONTROL}};
+        status_select  <= selected & {BLOCKS{offset == OFFSET_STATUS}};
         read_errors    <= offset == OFFSET_ERRORS;
         read_refused   <= refused;
         select_value   <= {access_write_data[4], access_write_data[2:0]};
         for (int b = 0; b < BLOCKS; b++) begin
-            control_write_select[b]   <= !reset && write_strobe && selected[b] && offset == OFFSET_CONTROL
+            control_write_select[b]   <= write_access && selected[b] && offset == OFFSET_CONTROL
                                       && access_byte_enable[0];
-            clear_select[b]           <= !reset && write_strobe && selected[b] && offset == OFFSET_CONTROL
+            clear_select[b]           <= write_access && selected[b] && offset == OFFSET_CONTROL
                                       && access_byte_enable[1] && access_write_data[8];
-            lock_lost_clear_select[b] <= !reset && write_strobe && selected[b] && offset == OFFSET_STATUS
+            lock_lost_clear_select[b] <= write_access && selected[b] && offset == OFFSET_STATUS
                                       && access_byte_enable[0] && access_write_data[2];
         end
     end

@@ -8,6 +8,7 @@ module io_client (
     input  logic [15:0] client_data_pin,
     output logic        credit_pin,
     input  logic        gearbox_reset,
+    input  logic        credit_reset,
     input  logic [15:0] delay_load,
     input  logic [15:0] delay_move,
     input  logic [15:0] delay_direction,
@@ -87,7 +88,7 @@ module io_client (
         .D3   (credit_bits[0]),
         .SCLK (client_word_clock),
         .ECLK (edge_clock),
-        .RST  (gearbox_reset),
+        .RST  (credit_reset),
         .Q    (credit_pin)
     );
 

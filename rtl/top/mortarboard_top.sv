@@ -43,6 +43,7 @@ module mortarboard_top #(
     logic core_reset;
     logic client_device_reset;
     logic client_reset;
+    logic client_io_reset;
     logic line_device_reset;
     logic line_reset;
 
@@ -87,6 +88,7 @@ module mortarboard_top #(
         .core_reset             (core_reset),
         .client_device_reset    (client_device_reset),
         .client_reset           (client_reset),
+        .client_io_reset        (client_io_reset),
         .line_device_reset      (line_device_reset)
     );
 
@@ -214,6 +216,7 @@ module mortarboard_top #(
         .client_data_pin   (client_data),
         .credit_pin        (credit),
         .gearbox_reset     (client_reset),
+        .credit_reset      (client_io_reset),
         .delay_load        (delay_load),
         .delay_move        (delay_move),
         .delay_direction   (delay_direction),

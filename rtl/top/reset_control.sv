@@ -28,6 +28,7 @@ module reset_control #(
     output logic core_reset,
     output logic client_device_reset,
     output logic client_reset,
+    output logic client_io_reset,
     output logic line_device_reset
 );
 
@@ -104,5 +105,21 @@ module reset_control #(
             client_reset <= 1'b0;
         end
     end
+
+    // The credit output's I/O logic sits at the left edge, far from the
+    // client logic, so it takes its reset from a copy of the flop above.
+    // The keep goes on the flop, because Yosys merges equal flops.
+    logic client_io_copy;
+
+    (* keep *)
+    always_ff @(posedge client_clock or posedge client_hold) begin
+        if (client_hold)
+            client_io_copy <= 1'b1;
+        else
+            client_io_copy <= client_synchronized
+                           || settle_count != CLIENT_SETTLE_CYCLES[$bits(settle_count)-1:0];
+    end
+
+    assign client_io_reset = client_io_copy;
 
 endmodule
