@@ -6,7 +6,7 @@
 
 set -u
 
-build=${1:?usage: run.sh BUILD_FOLDER [ci|release|restart|prbs|rate5|resets|gaps]}
+build=${1:?usage: run.sh BUILD_FOLDER [ci|release|restart|prbs|rate5|resets|gaps|operation|operation-short-wait]}
 scenario=${2:-ci}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/top
@@ -29,13 +29,14 @@ finish() {
     exit $?
 }
 
-# The restart, test pattern, t = 5, domain reset and clock gap scenarios run
-# beside the main one.
+# The restart, test pattern, t = 5, domain reset, clock gap and operating
+# manual scenarios run beside the main one.
 case $scenario in
-    ci)                               runs=(ci restart prbs rate5 resets gaps) ;;
-    release)                          runs=(release restart prbs rate5 resets gaps) ;;
-    restart|prbs|rate5|resets|gaps)   runs=("$scenario") ;;
-    *)                                result arguments fail "scenario $scenario is not ci, release, restart, prbs, rate5, resets or gaps"; finish ;;
+    ci)                                         runs=(ci restart prbs rate5 resets gaps operation) ;;
+    release)                                    runs=(release restart prbs rate5 resets gaps operation) ;;
+    restart|prbs|rate5|resets|gaps|operation)   runs=("$scenario") ;;
+    operation-short-wait)                       runs=() ;;
+    *)                                          result arguments fail "scenario $scenario is not ci, release, restart, prbs, rate5, resets, gaps, operation or operation-short-wait"; finish ;;
 esac
 
 # ----------------------------------------------------------------------------
@@ -47,7 +48,8 @@ for tool in verilator python3 timeout; do
 done
 for file in rtl/top/mortarboard_top.sv model/fecmodel/compare.py tests/top/tb_top.sv \
             tests/top/restart_steps.svh tests/top/prbs_steps.svh tests/top/rate5_steps.svh \
-            tests/top/resets_steps.svh tests/top/gaps_steps.svh \
+            tests/top/resets_steps.svh tests/top/gaps_steps.svh tests/top/operation_steps.svh \
+            scripts/operation_steps.py \
             tests/top/client_mapper.sv tests/top/line_receiver.sv tests/top/spi_host.sv \
             tests/top/components_tb.sv tests/cases/model_compare_line.txt tests/cases/model_compare_cells.txt; do
     [ -f "$root/$file" ] || { result sources fail "$file missing"; finish; }
@@ -112,6 +114,56 @@ else
         --cells "$root/tests/cases/model_compare_cells.txt" > "$build/replay.compare" 2>&1
     status=$?
     result model-line-replay-compare "$([ $status -eq 0 ] && echo pass || echo fail)" "exit $status"
+fi
+
+# ----------------------------------------------------------------------------
+# Operating manual step lists
+# ----------------------------------------------------------------------------
+
+# The operation scenario runs the step tables of the operating manual as a
+# host would. Every procedure takes about 6 ms of device time and took
+# 10 min 23 s on a loaded machine, so the ci list runs the start-up, the
+# first rate change and the cell error alarm (sections 2.1 to 2.4, 3.1 and
+# 4.2), and the release list and the operation scenario alone run them all.
+# OPERATION_DOC names another copy of the document.
+operation_doc=${OPERATION_DOC:-$root/doc/operation.rst}
+short_sections=(2.1 2.2 2.3 2.4 3.1 4.2)
+
+if [[ " ${runs[*]} " == *" operation "* ]]; then
+    sections=()
+    [ "$scenario" = ci ] && sections=(--sections "${short_sections[@]}")
+    if python3 "$root/scripts/operation_steps.py" "$operation_doc" "$build/operation.steps" "${sections[@]}" \
+        > "$build/operation_steps.log" 2>&1; then
+        result operation-steps pass "$(tail -n 1 "$build/operation_steps.log")"
+    else
+        result operation-steps fail "$(tail -n 1 "$build/operation_steps.log")"
+        mapfile -t runs < <(printf '%s\n' "${runs[@]}" | grep -vx operation)
+    fi
+fi
+
+# A copy of the document with the wait of the poll for t = 4 in section 3.2
+# cut from 174 us to 100 us must fail at exactly that step, because the
+# countdown takes about 115 us there. It runs only the start-up before it.
+short_wait_title="3.2 Other rates and return"
+short_wait_step=3
+short_wait="100 us"
+short_wait_ready=0
+if [ "$scenario" = ci ] || [ "$scenario" = operation-short-wait ]; then
+    awk -v title="$short_wait_title" -v step="$short_wait_step" -v wait="$short_wait" '
+        $0 == title { inside = 1 }
+        inside && !row && $0 == "   * - " step { row = NR }
+        row && NR == row + 3 && !done {
+            if ($0 !~ /^     - [0-9.]+ (ns|us|ms|s)$/) exit 2
+            sub(/- .*/, "- " wait)
+            done = 1
+        }
+        { print }
+        END { if (!done) exit 1 }' "$operation_doc" > "$build/short_wait.rst" \
+    && python3 "$root/scripts/operation_steps.py" "$build/short_wait.rst" "$build/short_wait.steps" \
+        --sections 2.1 2.2 2.3 2.4 3.2 > "$build/short_wait_steps.log" 2>&1 \
+    && short_wait_ready=1
+    [ $short_wait_ready = 1 ] \
+        || result operation-short-wait-steps fail "no poll wait to cut at step $short_wait_step of $short_wait_title"
 fi
 
 # ----------------------------------------------------------------------------
@@ -204,6 +256,10 @@ scenario_run() {
         limit=1200
         length=(+full_length)
     fi
+    if [ "$run" = operation ]; then
+        [ "$scenario" = ci ] || limit=2400
+        length=(+steps="$build/operation.steps")
+    fi
     local log=$build/$run.log
     simulate "$run" "$limit" +scenario="$run" "${length[@]}"
     local status=$?
@@ -260,8 +316,24 @@ planted_run() {
     fi
 }
 
-# Every scenario runs at once. The planted run follows the restart one, which
-# ends well before the main one.
+# The cut wait must fail its own step and no step before it.
+short_wait_run() {
+    local run=short_wait
+    simulate short_wait 1200 +scenario=operation +steps="$build/short_wait.steps" +operation_stop
+    local status=$?
+    local failing
+    failing=$(grep -E '^CHECK op_[^ ]+ +FAIL' "$build/short_wait.log" | awk '{print $2}' | tr '\n' ' ')
+    grep -E "^CHECK op_3.2_step_$short_wait_step " "$build/short_wait.log" | sed 's/^/  short_wait: /'
+    if [ $status -eq 0 ] && [ "$failing" = "op_3.2_step_$short_wait_step " ] \
+        && grep -q "^operation: stopped after op_3.2_step_$short_wait_step failed" "$build/short_wait.log"; then
+        record operation-short-wait-caught pass
+    else
+        record operation-short-wait-caught fail "failing steps: ${failing:-none}, exit $status"
+    fi
+}
+
+# Every scenario runs at once. The planted run follows the restart one, and
+# the cut wait the operation one, which end well before the main one.
 began=$(date +%s)
 jobs_started=()
 for run in "${runs[@]}"; do
@@ -269,16 +341,26 @@ for run in "${runs[@]}"; do
     if [ "$run" = restart ] && [ ${#runs[@]} -gt 1 ]; then
         rm -f "$build/planted.results"
         (scenario_run "$run"; run=planted; planted_run) > "$build/$run.progress" 2>&1 &
+    elif [ "$run" = operation ] && [ $short_wait_ready = 1 ]; then
+        rm -f "$build/short_wait.results"
+        (scenario_run "$run"; run=short_wait; short_wait_run) > "$build/$run.progress" 2>&1 &
     else
         (scenario_run "$run") > "$build/$run.progress" 2>&1 &
     fi
     jobs_started+=($!)
 done
+if [ "$scenario" = operation-short-wait ] && [ $short_wait_ready = 1 ]; then
+    rm -f "$build/short_wait.results"
+    (run=short_wait; short_wait_run) > "$build/short_wait.progress" 2>&1 &
+    jobs_started+=($!)
+    runs=(short_wait)
+fi
 wait "${jobs_started[@]}"
 echo "top: scenarios done after $(( $(date +%s) - began )) s"
 
 reported=("${runs[@]}")
 [ ${#runs[@]} -gt 1 ] && reported+=(planted)
+[ "$scenario" = ci ] && [ $short_wait_ready = 1 ] && [[ " ${runs[*]} " == *" operation "* ]] && reported+=(short_wait)
 for run in "${runs[@]}"; do
     cat "$build/$run.progress"
 done

@@ -96,11 +96,26 @@ module spi_host #(
     logic        last_fe;
     logic [31:0] results [$];
 
+    // With silence allowed, an all-zero reply is counted as no answer
+    // instead of an error, for a host that polls a device in reset.
+    logic        silence_allowed = 1'b0;
+    logic        last_silent     = 1'b0;
+    int          silent_replies  = 0;
+
     task automatic check_reply(input logic [63:0] reply);
         string what;
         if (!outstanding_valid)
             return;
         what = $sformatf("%s 0x%04h", outstanding[RD] ? "read" : "write", outstanding[48:33]);
+        last_silent = silence_allowed && reply == 64'd0;
+        if (last_silent) begin
+            silent_replies++;
+            last_read = '0;
+            last_fe   = 1'b0;
+            if (outstanding[RD])
+                results.push_back(32'd0);
+            return;
+        end
         checked++;
         last_read = reply[32:1];
         last_fe   = reply[FE];
