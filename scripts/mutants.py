@@ -40,7 +40,12 @@ OPERATORS = [
     ("io-type", r"IO_TYPE=LVDS", "IO_TYPE=LVCMOS25"),
     ("site", r'SITE "([A-Z]+)(\d+)"', None),
     ("frequency", r"(\d+) MHZ", None),
+    ("option-drop", r'\s--usercode\s+"[^"]*"', ""),
 ]
+
+# The constant operator on a declaration mostly widens a vector by one
+# bit, which no check can see, so declarations are left to the others.
+DECLARATION = re.compile(r"^\s*(input|output|inout|logic|wire|reg|bit|int|localparam|parameter)\b")
 
 # which check covers which folder
 CHECKS = {
@@ -53,12 +58,15 @@ CHECKS = {
     "rtl/line": "tests/line/run_tests.sh+tests/interleaver/run_tests.sh",
     "rtl/prbs": "tests/prbs/run.sh",
     "constraints": "scripts/check_constraints.sh",
+    "scripts/pack_bitstream.sh": "tests/pack/run.sh",
 }
 
 
 def mutate(line, operator, rng):
     name, pattern, replacement = operator
     if not re.search(pattern, line):
+        return None
+    if name == "constant" and DECLARATION.match(line):
         return None
     if name == "constant":
         match = re.search(pattern, line)
@@ -77,6 +85,9 @@ def candidates(only=None):
     files = []
     for folder in CHECKS:
         if only and folder != only:
+            continue
+        if pathlib.Path(folder).is_file():
+            files.append(pathlib.Path(folder))
             continue
         for path in sorted(pathlib.Path(folder).rglob("*")):
             if path.suffix in (".sv", ".lpf") and path.is_file():

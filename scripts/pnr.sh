@@ -23,10 +23,10 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
 route_status=$?
 echo "$(( $(date +%s) - start ))" > "$build/seconds"
 
-# bitstream
+# bitstream, with the image USERCODE checked
 pack_status=1
 if [ -s "$build/routed.config" ]; then
-    ecppack --compress "$build/routed.config" "$build/mortarboard.bit"
+    scripts/pack_bitstream.sh "$build/routed.config" "$build/mortarboard.bit" > "$build/pack.txt" 2>&1
     pack_status=$?
 fi
 

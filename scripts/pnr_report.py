@@ -92,7 +92,9 @@ for name, (x, y, _) in sorted(pinned.items()):
 if route_status != 0:
     problems.append(f"nextpnr exit {route_status}")
 if pack_status != 0:
-    problems.append("bitstream not packed")
+    pack_log = build / "pack.txt"
+    reason = pack_log.read_text(errors="replace").strip().splitlines()[-1:] if pack_log.is_file() else []
+    problems.append("bitstream not packed" + (f" ({reason[0]})" if reason else ""))
 
 seconds = (build / "seconds").read_text().strip() if (build / "seconds").is_file() else "?"
 summary = {
