@@ -39,6 +39,20 @@ The rate5 scenario of the release set ran 24 superblocks at t = 5 with the
 mapper loaded: every channel sent 767 cells in 820.4 us (1.9148 Gb/s against
 the 1.9143 Gb/s of the specification) with no idle row.
 
+The four-state run checks the design's own signals and leaves out the
+insides of the primitive models in sim/ecp5, whose state is that of the
+behavioural models and not of the design. Its log reads `5 output and 2066
+control signals, 11 primitive instances skipped`. The eleven instance names
+are the three PLLs (core_pll, line_pll and management_pll, EHXPLLL), the
+client edge clock bridge and synchronizer (edge_bridge, ECLKBRIDGECS, and
+edge_sync, ECLKSYNCB), the word clock dividers of both edges (word_divider,
+CLKDIVF), the client lane delays and captures of every lane (lane_delay,
+DELAYF, and lane_capture, IDDRX2F), and the credit, line lane and forwarded
+clock serializers (credit_serializer, lane_serializer and clock_serializer,
+ODDRX2F). Their lock counters and shift registers start unknown in the
+models. The nets that they drive into the design are checked like every
+other signal.
+
 Three release runs of earlier release 2.1 trees came before this one. The
 run of e157052 (below) failed the four-state run, because Icarus could not
 elaborate three constructs, and left seed 9 at client_word 155.21 MHz. The

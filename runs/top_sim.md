@@ -40,9 +40,15 @@ runs/release.md.
 
 A 500 ns clock gap placed in the middle of a cell corrupts up to one bit per
 lane: the DELAYF holds one sample across the gap, and the descrambler doubles
-it into two errors 43 bits apart. Cells carry no data check, so the cell is
-delivered with no flush and no alarm. This is listed in the README's known
-issues; the release scenario places its gap between cells.
+it into two errors 43 bits apart. Cells carry no data check, so the cell was
+delivered with no flush and no alarm, and the release scenario placed its
+gap between cells. Fixed in 3184c8c ("Domain resets as specified, reset
+judged over an access, client clock gap detector"): the core now catches a
+client clock stop of 43 ns or more and flushes every channel before the
+damaged cell can reach the line. The gaps scenario places stops of 43, 500
+and 950 ns mid-cell (section "Domain resets and client clock gaps" below).
+A stop shorter than 43 ns is still caught only at some phases, as the
+README's known issues say.
 
 With random power-up state the line logic ran one cycle unreset, because the
 reset synchronizer only set on a rising input. The synchronizer stages now
