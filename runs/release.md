@@ -50,8 +50,8 @@ CLKDIVF), the client lane delays and captures of every lane (lane_delay,
 DELAYF, and lane_capture, IDDRX2F), and the credit, line lane and forwarded
 clock serializers (credit_serializer, lane_serializer and clock_serializer,
 ODDRX2F). Their lock counters and shift registers start unknown in the
-models. The nets that they drive into the design are checked like every
-other signal.
+models. The nets that they drive into the design are judged by the same
+rules as every other design signal.
 
 Three release runs of earlier release 2.1 trees came before this one. The
 run of e157052 (below) failed the four-state run, because Icarus could not
