@@ -133,9 +133,12 @@ within two hierarchy levels of the RAM.
 The primitive controls are asynchronous by design. ECLKSYNCB retimes STOP to
 its edge clock, and the line gearbox and CLKDIVF resets are released by the
 line start sequencer while the edge clock is stopped. The client gearboxes
-and their CLKDIVF take the client domain reset, which stops client_word while
-that domain is in reset. The four-state run shows that the client domain then
-never leaves reset (run record of the crossing checks, section 4).
+take the client domain reset, and the credit ODDRX2F takes a kept copy of its
+last flop (resets.client_io_copy) that can be placed near the left edge. The
+client CLKDIVF is never reset, because the client reset is released on the
+word clock that it makes. An earlier tree reset the divider, and the
+four-state run showed that the client domain then never left reset (run
+record of the crossing checks, section 4).
 
 5. Crossing list
 ================
@@ -152,7 +155,7 @@ only with the design.
 From          To           Signal                                                      Kind                Guard                                                           Bits
 ============  ===========  ==========================================================  ==================  ==============================================================  ====
 asynchronous  client_word  reset_n                                                     reset synchronizer  resets.client_device_sync                                       1
-asynchronous  client_word  reset_n                                                     reset synchronizer  resets.client_sync                                              3
+asynchronous  client_word  reset_n                                                     reset synchronizer  resets.client_sync                                              4
 asynchronous  core         clocks.core_pll.LOCK                                        reset synchronizer  resets.core_sync                                                1
 asynchronous  core         clocks.line_pll.LOCK                                        reset synchronizer  resets.core_sync                                                1
 asynchronous  core         reset_n                                                     reset synchronizer  resets.core_device_sync                                         1
@@ -186,12 +189,12 @@ client_word   management   resets.client_reset                                  
 client_word   management   control.client_crossing.response_data                       handshake           control.client_crossing.acknowledge_stage                       32
 client_word   management   control.client_crossing.response_error                      handshake           control.client_crossing.acknowledge_stage                       1
 client_word   management   control.client_crossing.response_tag                        handshake           control.client_crossing.acknowledge_stage                       42
-client_word   primitive    resets.client_reset                                         primitive control   ODDRX2F.RST                                                     1
+client_word   primitive    resets.client_io_copy                                       primitive control   ODDRX2F.RST                                                     1
 client_word   primitive    resets.client_reset                                         primitive control   IDDRX2F.RST                                                     16
 core          client_word  client.g_channel[*].ingress.acknowledge_sync.acknowledge    synchronizer        client.g_channel[*].ingress.acknowledge_sync.acknowledge_stage  4
 core          client_word  client.g_channel[*].ingress.credit_sync.request             synchronizer        client.g_channel[*].ingress.credit_sync.request_stage           4
 core          client_word  client_up_registered                                        synchronizer        control.client_channel_stage                                    4
-core          client_word  client.clock_monitor.lost                                   reset synchronizer  resets.client_sync                                              3
+core          client_word  client.clock_monitor.lost                                   reset synchronizer  resets.client_sync                                              4
 core          client_word  client.g_channel[*].ingress.credit_sync.held                handshake           client.g_channel[*].ingress.credit_sync.request_stage           64
 core          line_word    interleaver.writer.writer_count_crossing.source_gray        Gray synchronizer   interleaver.writer.writer_count_crossing.gray_stage             16
 core          line_word    interleaver.g_bank[*].bank.memory                           dual-clock RAM      interleaver.writer.writer_count_crossing                        256
@@ -214,7 +217,7 @@ line_word     management   control.line_crossing.response_error                 
 line_word     management   control.line_crossing.response_tag                          handshake           control.line_crossing.acknowledge_stage                         42
 management    client_word  control.alarm[*].crossing.acknowledge                       synchronizer        control.alarm[*].crossing.acknowledge_stage                     3
 management    client_word  control.client_crossing.request_level                       synchronizer        control.client_crossing.request_stage                           1
-management    client_word  control.global_page.control                                 reset synchronizer  resets.client_sync                                              3
+management    client_word  control.global_page.control                                 reset synchronizer  resets.client_sync                                              4
 management    client_word  control.client_crossing.held_address                        handshake           control.client_crossing.request_stage                           373
 management    client_word  control.client_crossing.held_byte_enable                    handshake           control.client_crossing.request_stage                           4
 management    client_word  control.client_crossing.held_write                          handshake           control.client_crossing.request_stage                           34
