@@ -60,6 +60,7 @@ module hold_sample (
         .client_data_pin   (client_data),
         .credit_pin        (credit),
         .gearbox_reset     (1'b0),
+        .credit_reset      (1'b0),
         .delay_load        ('0),
         .delay_move        ('0),
         .delay_direction   ('0),

@@ -140,6 +140,7 @@ module xcheck_sample (
         .client_data_pin   (client_data),
         .credit_pin        (credit),
         .gearbox_reset     (~reset_n),
+        .credit_reset      (~reset_n),
         .delay_load        ('0),
         .delay_move        ('0),
         .delay_direction   ('0),
