@@ -92,7 +92,7 @@ Cases of the second review are listed below.
      - major
      - Line gearboxes leave reset on different edge-clock cycles, giving two UI of lane skew.
      - The edge clock is stopped with ECLKSYNCB while the CLKDIVF and every ODDRX2F leave reset.
-     - tests/line, gearbox word phase over 3,725 edge-clock edges; doc/io_budget.rst
+     - tests/line, gearbox word phase over 5,591 edge-clock edges in nine line starts; doc/io_budget.rst
    * - S3
      - major
      - A line reset alone restarts the line on a block coded against one the far end never received.
@@ -294,7 +294,7 @@ below.
      - minor
      - A clock glitch on the oscillator can leave the sequencer in a step it does not know, which would hold the line in reset.
      - Any unknown step returns to the first step. reset_n is held by the board until the oscillator is stable, which the specification states.
-     - Not simulated: the step encoding has three unused values that no testbench can reach without forcing
+     - tests/line, each unused step encoding of the typedef forced into the step register (in RUN, STOP and RELEASE), the first step on the next edge and a whole line start after it
    * - D10
      - minor
      - The ordering bound took two core cycles for the pointer crossing without naming the reader's pointer register that makes the second.

@@ -118,10 +118,11 @@ on the same edge-clock cycle, and the whole-cycle term is zero.
 
 Reset release is not timed by nextpnr, so the rule holds only while the stop
 lasts longer than the longest reset route. The line start sequencer testbench
-(``tests/line``) spreads the reset arrival over more than one edge-clock period
-and checks the word phase of every gearbox against the divider over six line
-starts. The lane stagger D of the interleaver is part of the line format and
-is not skew, because every lane reads its bank at the same line slot.
+(``tests/line``) spreads the reset arrival over more than one edge-clock
+period and checks the word phase of every gearbox against the divider over
+nine line starts, three of them after the step register was forced to an
+unused value. The lane stagger D of the interleaver is part of the line format
+and is not skew, because every lane reads its bank at the same line slot.
 
 2.4 Data and forwarded clock
 ----------------------------

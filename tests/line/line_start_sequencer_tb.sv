@@ -100,6 +100,8 @@ module line_start_sequencer_tb;
     int       aligned_edges = 0;
     step_type step = HOLD;
     logic     defined = 1'b0;
+    logic     glitch = 1'b0;
+    int       since_glitch = 1000;
 
     task automatic order_error(string what);
         errors++;
@@ -111,13 +113,14 @@ module line_start_sequencer_tb;
         step_type now;
         now = observed(edge_stop, gearbox_reset, line_domain_reset_release, core_restart);
 
-        if (device_reset || line_reset_request || core_reset_request || !pll_locked) begin
+        if (device_reset || line_reset_request || core_reset_request || !pll_locked || glitch) begin
             quiet       = 0;
             since_cause = 0;
         end else begin
             quiet++;
             since_cause++;
         end
+        since_glitch = glitch ? 0 : since_glitch + 1;
 
         // outputs are defined from the first edge under reset
         if (!defined)
@@ -125,7 +128,16 @@ module line_start_sequencer_tb;
         else if (now == ILLEGAL)
             order_error($sformatf("output combination %b%b%b%b", edge_stop, gearbox_reset,
                                   line_domain_reset_release, core_restart));
-        else if (now != step) begin
+        else if (since_glitch < 3) begin
+            // An unknown step drives the RESTART pattern for one cycle, and
+            // any step may follow a glitch, but the line must stay held.
+            if (now != step && now != HOLD && now != RESTART)
+                order_error($sformatf("%s from %s after a step glitch", now.name(), step.name()));
+            if (now != step)
+                dwell = 1;
+            else
+                dwell++;
+        end else if (now != step) begin
             case (now)
                 HOLD:
                     if (since_cause > 4)
@@ -187,6 +199,27 @@ module line_start_sequencer_tb;
         repeat (100) @(posedge management_clock);
     endtask
 
+    // Force the step register to an encoding that the typedef leaves unused,
+    // as an oscillator glitch would leave it, and expect the first step on
+    // the next edge.
+    task automatic glitch_step(int encoding);
+        var type(sequencer.step) first_step;
+        first_step = first_step.first();
+        @(negedge management_clock);
+        glitch = 1'b1;
+        force sequencer.step = type(sequencer.step)'(encoding);
+        #1 release sequencer.step;
+        if (int'(sequencer.step) != encoding)
+            order_error($sformatf("step encoding %0d did not hold after the release", encoding));
+        @(posedge management_clock);
+        #1;
+        if (sequencer.step != first_step)
+            order_error($sformatf("step encoding %0d followed by %0d, not %s", encoding,
+                                  int'(sequencer.step), first_step.name()));
+        @(negedge management_clock);
+        glitch = 1'b0;
+    endtask
+
     task automatic wait_step(step_type target);
         int cycles;
         cycles = 0;
@@ -201,7 +234,27 @@ module line_start_sequencer_tb;
         repeat (3) @(posedge management_clock);
     endtask
 
+    // unused step encodings
+    int unused_steps [$];
+
     initial begin
+        var type(sequencer.step) named;
+        for (int encoding = 0; encoding < 2 ** $bits(sequencer.step); encoding++) begin
+            bit found;
+            found = 1'b0;
+            named = named.first();
+            repeat (named.num()) begin
+                found |= int'(named) == encoding;
+                named = named.next();
+            end
+            if (!found)
+                unused_steps.push_back(encoding);
+        end
+    end
+
+    initial begin
+        int glitch_edges;
+
         // power-up, lock after 5 us
         repeat (10) @(posedge management_clock);
         device_reset = 1'b0;
@@ -245,9 +298,35 @@ module line_start_sequencer_tb;
         device_reset = 1'b0;
         wait_run(6);
 
-        $display("%0d line starts, %0d edge-clock edges checked for gearbox alignment, %0d errors",
-                 runs, aligned_edges, errors);
-        if (errors != 0 || runs != 6 || aligned_edges == 0)
+        // Each unused step encoding in turn, in RUN, STOP and RELEASE, and a
+        // whole line start after each.
+        if (unused_steps.size() == 0)
+            order_error("the step typedef leaves no encoding unused");
+        foreach (unused_steps[index]) begin
+            case (index % 3)
+                0: ;
+                1: begin
+                    @(negedge management_clock) line_reset_request = 1'b1;
+                    @(negedge management_clock) line_reset_request = 1'b0;
+                    wait_step(STOP);
+                end
+                default: begin
+                    @(negedge management_clock) line_reset_request = 1'b1;
+                    @(negedge management_clock) line_reset_request = 1'b0;
+                    wait_step(RELEASE);
+                end
+            endcase
+            $display("step encoding %0d forced in %s", unused_steps[index], step.name());
+            glitch_step(unused_steps[index]);
+            glitch_edges = aligned_edges;
+            wait_run(7 + index);
+            if (aligned_edges == glitch_edges)
+                order_error($sformatf("no aligned edge-clock edge after step encoding %0d", unused_steps[index]));
+        end
+
+        $display("%0d line starts (%0d after a step glitch), %0d edge-clock edges checked for gearbox alignment, %0d errors",
+                 runs, unused_steps.size(), aligned_edges, errors);
+        if (errors != 0 || runs != 6 + unused_steps.size() || aligned_edges == 0)
             $fatal(1, "FAIL line_start_sequencer_tb");
         $display("PASS line_start_sequencer_tb");
         $finish;
