@@ -767,10 +767,17 @@ module framer_testbench;
                   $sformatf("header %0d after the restart: t/pending/countdown %0d/%0d/%0d", i,
                             trace[i][8:6], trace[i][5:3], trace[i][2:0]));
 
-        // a restart in the cycle after the header that starts a countdown
+        // A restart in the cycle after the header that starts a countdown.
+        // The first header after an accepted request shows countdown 4
+        // (functional specification, section 4.3), so the wait ends at that
+        // header, at most one block after the request.
         request(3, 3'd3);
-        while (rate_countdown[3] != 3'd4)
+        while (!dut.sequencer.header_capture)
             @(negedge clock);
+        @(negedge clock);
+        check(CHECK_COUNTDOWN, rate_countdown[3] == 3'd4 && rate_pending_t[3] == 3'd3,
+              $sformatf("channel 3 countdown/pending %0d/%0d at the first header after the request, expected 4/3",
+                        rate_countdown[3], rate_pending_t[3]));
         core_reset(1);
         expect_rate(3, 3'd4, 3'd3, 3'd3, 1'b1, 1'b0, "restart right after countdown 4");
         wait_blocks(6);

@@ -9,8 +9,10 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
+RUN_LIMIT = 600
 
 # file, original text, planted text, check that must fail
 PLANTS = [
@@ -62,16 +64,40 @@ def run_plant(build: pathlib.Path, index: int, plant) -> bool:
     compile_command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-TIMESCALEMOD", "-j", "3",
                        "--top-module", "framer_testbench", "-Mdir", str(objects)]
     compile_command += [str(source) for source in sources] + [str(tree / "tests/framer/framer_testbench.sv")]
+    started = time.monotonic()
     built = subprocess.run(compile_command, capture_output=True, text=True)
+    build_seconds = time.monotonic() - started
     if built.returncode != 0:
         print(f"plant {index}: does not build")
         return False
-    result = subprocess.run([str(objects / "Vframer_testbench")], capture_output=True, text=True, timeout=600)
-    match = re.search(rf"^{re.escape(check)}\s+\d+\s+passed\s+(\d+)\s+failed", result.stdout, re.MULTILINE)
-    caught = result.returncode != 0 and match is not None and int(match.group(1)) > 0
-    print(f"plant {index}: {path}: '{original}' -> '{planted}': "
-          f"{check} {'failed as required' if caught else 'NOT CAUGHT'}"
-          + (f" ({match.group(1)} failures)" if match else ""))
+
+    started = time.monotonic()
+    try:
+        result = subprocess.run([str(objects / "Vframer_testbench")], capture_output=True, text=True,
+                                timeout=RUN_LIMIT)
+        output, returncode = result.stdout, result.returncode
+    except subprocess.TimeoutExpired:
+        output, returncode = "", None
+    run_seconds = time.monotonic() - started
+    (tree / "run.log").write_text(output)
+
+    match = re.search(rf"^{re.escape(check)}\s+\d+\s+passed\s+(\d+)\s+failed", output, re.MULTILINE)
+    caught = returncode not in (0, None) and match is not None and int(match.group(1)) > 0
+    first = re.search(rf"^FAIL {re.escape(check)} at .*$", output, re.MULTILINE)
+
+    # a time-out, the bench's own or this script's, fails no check and is a miss
+    if returncode is None:
+        how = f"NOT CAUGHT, run killed after {RUN_LIMIT} s"
+    elif "time-out" in output:
+        how = "NOT CAUGHT, bench time-out"
+    elif caught:
+        how = f"{check} failed as required ({match.group(1)} failures)"
+    else:
+        how = "NOT CAUGHT"
+    print(f"plant {index}: {path}: '{original}' -> '{planted}': {how}, "
+          f"build {build_seconds:.0f} s, run {run_seconds:.0f} s")
+    if first:
+        print(f"    {first.group(0)}")
     return caught
 
 
