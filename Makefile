@@ -37,7 +37,7 @@ lint:
 
 model-test:
 	mkdir -p $(BUILD)/results
-	scripts/run_check.sh $(BUILD)/results/model -- $(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/pins tests/io_budget tests/xcheck
+	scripts/run_check.sh $(BUILD)/results/model -- $(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/pins tests/io_budget tests/xcheck tests/release
 
 unit: $(addprefix unit-,$(UNITS))
 

@@ -64,7 +64,7 @@ for offset in 0 1 2 3; do
         "$build/pnr/seed$current/routed.sdf" --report "$build/pnr/seed$current/hold.json"
 done
 
-# verdict: every check, the committed seed and at least one other
+# verdict: every check, the committed seed and at least one other with the 5% bar
 echo "elapsed $(( $(date +%s) - began )) s" | tee -a "$results/commit"
-python3 scripts/release_verdict.py "$results" "$seed" | tee "$results/verdict.txt"
+python3 scripts/release_verdict.py "$results" "$seed" "$build/pnr" | tee "$results/verdict.txt"
 exit "${PIPESTATUS[0]}"
