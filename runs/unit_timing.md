@@ -152,3 +152,30 @@ limited by a channel's credit acknowledge into its epoch flag and by the
 payload checker's queue read. The trial is not in the release 2.1 tree,
 because taking it would need another release run; it is listed in the
 README's known issues.
+
+## Client link of release 2.2
+
+The client test registers of release 2.2 (05e2031) leave the refusal term
+out of the write selects, as the trial above did. A block's CONTROL and
+STATUS addresses are always mapped, so the term was redundant. The module was
+proven equal to that of f600a91 again with Yosys (`read_slang` of both,
+`proc; memory; opt_clean`, `equiv_make`, `async2sync`, `equiv_simple -seq 2`,
+`equiv_induct`, `equiv_status -assert`): 2,289 equivalence cells, all
+proven. The same script on a copy with bit 0 of the CONTROL write value
+inverted stops with one unproven cell (`select_value`), so the proof can
+fail.
+
+The client link was run out of context on the release 2.2 tree
+(syn/client_ooc.sh, seeds 1 and 2, beside six full-device routes).
+
+| Tree | Seed 1 client_word | Seed 1 core | Seed 2 client_word | Seed 2 core | Target |
+|---|---|---|---|---|---|
+| f600a91 (release 2.1) | 171.94 | 124.95 | 175.56 | 122.79 | 200 / 120 |
+| 05e2031 (release 2.2) | 176.06 | 131.10 | 181.29 | 128.83 | 200 / 120 |
+
+The figures are those of the trial to the digit. Seed 1 is now limited by a
+channel's synchronized credit epoch into its epoch-valid decode (four LUTs),
+and seed 2 by the payload checker's queue read index. The write select
+decode no longer shows among the limits. The kept copy of the client reset
+for the credit output's I/O logic is outside the client link, so it does
+not show here; runs/pnr.md (run 21) gives its effect on the full device.
