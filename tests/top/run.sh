@@ -6,7 +6,7 @@
 
 set -u
 
-build=${1:?usage: run.sh BUILD_FOLDER [ci|release|restart|prbs|rate5|resets|gaps]}
+build=${1:?usage: run.sh BUILD_FOLDER [ci|release|restart|prbs|rate5|resets|gaps|latency]}
 scenario=${2:-ci}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/top
@@ -29,13 +29,13 @@ finish() {
     exit $?
 }
 
-# The restart, test pattern, t = 5, domain reset and clock gap scenarios run
-# beside the main one.
+# The restart, test pattern, t = 5, domain reset, clock gap and write latency
+# scenarios run beside the main one.
 case $scenario in
-    ci)                               runs=(ci restart prbs rate5 resets gaps) ;;
-    release)                          runs=(release restart prbs rate5 resets gaps) ;;
-    restart|prbs|rate5|resets|gaps)   runs=("$scenario") ;;
-    *)                                result arguments fail "scenario $scenario is not ci, release, restart, prbs, rate5, resets or gaps"; finish ;;
+    ci)                                       runs=(ci restart prbs rate5 resets gaps latency) ;;
+    release)                                  runs=(release restart prbs rate5 resets gaps latency) ;;
+    restart|prbs|rate5|resets|gaps|latency)   runs=("$scenario") ;;
+    *)                                        result arguments fail "scenario $scenario is not ci, release, restart, prbs, rate5, resets, gaps or latency"; finish ;;
 esac
 
 # ----------------------------------------------------------------------------
@@ -47,7 +47,7 @@ for tool in verilator python3 timeout; do
 done
 for file in rtl/top/mortarboard_top.sv model/fecmodel/compare.py tests/top/tb_top.sv \
             tests/top/restart_steps.svh tests/top/prbs_steps.svh tests/top/rate5_steps.svh \
-            tests/top/resets_steps.svh tests/top/gaps_steps.svh \
+            tests/top/resets_steps.svh tests/top/gaps_steps.svh tests/top/latency_steps.svh \
             tests/top/client_mapper.sv tests/top/line_receiver.sv tests/top/spi_host.sv \
             tests/top/components_tb.sv tests/cases/model_compare_line.txt tests/cases/model_compare_cells.txt; do
     [ -f "$root/$file" ] || { result sources fail "$file missing"; finish; }

@@ -600,6 +600,8 @@ module tb_top;
             resets_scenario();
         if (scenario == "gaps")
             gaps_scenario();
+        if (scenario == "latency")
+            latency_scenario();
 
         power_up();
         traffic("t2", 3.5, 1'b1);
@@ -690,5 +692,6 @@ module tb_top;
     `include "rate5_steps.svh"
     `include "resets_steps.svh"
     `include "gaps_steps.svh"
+    `include "latency_steps.svh"
 
 endmodule
