@@ -155,3 +155,59 @@ it drop the state. A ci step holds the credit lane low for 2 us and checks
 that no channel flushes. The line compare checks header status bit 2
 against the rate requests that the testbench lists in the capture
 (`--requests-listed`), within the limits given in the README's known issues.
+
+## Test page write latency
+
+The latency scenario runs beside the others in both the ci and the release
+lists. It times writes to CONTROL from the last rising SCLK edge of the frame
+at the testbench's SPI host to the change of the block's CONTROL flops, read
+through a hierarchical reference, and checks each write against the bounds
+of the interface specification, section 4.6. The bounds are computed per
+write with the host's own interval from the last SCLK edge to SPI_CS_N
+rising (100 ns) and the clock periods measured over 64 edges. The oscillator
+runs 200 ppm slow in this scenario, so the core and line clocks move against
+the management clock, and the client clock drifts with the mapper. Each
+target gets eight writes. The first is placed with SPI_CS_N 2% of a
+management cycle before a management edge and the crossing request about
+0.2 domain cycles before a domain edge, the second at 98% and 0.8, and the
+other six at spread management phases. A check per target fails unless one
+write lies within a domain cycle of each bound.
+
+Run with `TOP_JOBS=4 tests/top/run.sh BUILD latency` on e83d844: 64 checks
+passed and none failed in 6 min 36 s wall on a machine shared with
+place-and-route runs (components 60 s, build 313 s, the scenario 45 s of
+simulation for 498 us of device time and 3 s of line compare, 4,264,704 line
+bits compared, none mismatched). The latencies measured from the last SCLK
+edge are listed below against the bounds at the host's 100 ns.
+
+| CONTROL of | Writes | Bounds (ns) | Measured (ns) |
+|---|---|---|---|
+| Client lane checker (lanes 0, 5, 10, 15, 4, 9, 14, 3) | 8 | 193.34 to 220.01 | 195.72 to 218.69 |
+| Payload checker (channels 0 to 3, twice) | 8 | 193.35 to 220.02 | 196.02 to 218.98 |
+| Payload generator (channels 0 to 3, twice) | 8 | 182.24 to 213.35 | 185.31 to 211.75 |
+| Line lane generator (lanes 2, 9, 0, 7, 14, 5, 12, 3) | 8 | 193.35 to 220.02 | 195.71 to 218.95 |
+| Line lane generator, lane copy (same writes) | 8 | 200.02 to 226.69 | 202.37 to 225.62 |
+
+The bounds differ slightly from the nominal ones because the management
+clock runs 200 ppm slow and the client clock drifts. Every write changed its
+block's flops exactly once, to the value written.
+
+With the bounds moved one domain cycle inwards at each end
+(`+latency_tighten=1`, the binary of the same build run directly), 21 of the
+45 latency checks failed, among them both placed writes of every target, and
+the run ended with failed checks. A design one domain cycle slower or faster
+on any of these paths would therefore fail the scenario.
+
+What the scenario leaves out: the pad and routing delay of SPI_CS_N (zero in
+simulation), writes while the domain is in reset or its clock stopped (the
+resets and gaps scenarios cover the FE answers), and the read path, whose
+response delay is checked only through the reply data of the other
+scenarios.
+
+The probes of the scenario are compiled into every scenario. The resets
+scenario, run alone from the same build, passed its 173 checks and its line
+compare (39,048,240 of 39,576,064 bits, none mismatched) in 450 s. The prbs
+scenario passed its 92 checks and its line compare on the build of the step
+before, which differed only in the wording of the latency check messages.
+The full ci list, which now starts seven simulations at once, was not run on
+this tree.
