@@ -427,7 +427,7 @@ module client_link #(
     // out to every lane's controls. The test registers add a decode stage
     // and a read stage. The crossing holds address and data for the whole
     // access and takes the response three cycles after the strobe, so the
-    // registered read data answers the same request. A write lands three
+    // registered read data answers the same request. A write lands four
     // cycles after the strobe.
     logic        command_valid;
     logic        command_write;

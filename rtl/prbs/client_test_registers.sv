@@ -52,7 +52,7 @@ module client_test_registers (
     // region. A write is decoded into one-hot selects next to the command
     // stage, and each block takes its write from a strobe flop a cycle
     // later, so the long route to a block carries a registered enable.
-    // Writes land two cycles after the strobe and the read data follows the
+    // Writes land three cycles after the strobe and the read data follows the
     // address two cycles later. The address is held for the whole access,
     // so the registered read selects still belong to the same request.
     logic [BLOCKS-1:0][1:0] pattern;
