@@ -600,6 +600,8 @@ module tb_top;
             resets_scenario();
         if (scenario == "gaps")
             gaps_scenario();
+        if (scenario == "latency")
+            latency_scenario();
         if (scenario == "operation")
             operation_scenario();
 
@@ -692,6 +694,7 @@ module tb_top;
     `include "rate5_steps.svh"
     `include "resets_steps.svh"
     `include "gaps_steps.svh"
+    `include "latency_steps.svh"
     `include "operation_steps.svh"
 
 endmodule
