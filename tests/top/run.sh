@@ -165,6 +165,7 @@ if [ "$scenario" = ci ] || [ "$scenario" = operation-short-wait ]; then
     [ $short_wait_ready = 1 ] \
         || result operation-short-wait-steps fail "no poll wait to cut at step $short_wait_step of $short_wait_title"
 fi
+[ ${#runs[@]} -eq 0 ] && [ $short_wait_ready = 0 ] && finish
 
 # ----------------------------------------------------------------------------
 # Build
