@@ -217,3 +217,83 @@ scenario passed its 92 checks and its line compare on the build of the step
 before, which differed only in the wording of the latency check messages.
 The full ci list, which now starts seven simulations at once, was not run on
 this tree.
+
+## Operating manual scenario
+
+The operation scenario runs the step tables of doc/operation.rst as the
+board controller would. `scripts/operation_steps.py` turns every table into a
+step list, and the testbench makes each access with the SPI host, polls back
+to back until the expectation holds or the documented wait has passed, and
+drives each event through the testbench's own controls. A cell beyond the
+credit and the interleaver underflow have no outside cause that the testbench
+can place on demand, so both are forces (tests/top/operation_steps.svh says
+how). The line is compared with the model as in the other scenarios, with the
+rate requests, the payload test errors and the line lane test window that the
+writes imply.
+
+The ci list runs sections 2.1 to 2.4, 3.1 and 4.2 (start-up, one rate change
+with its countdown, the cell error alarm). The release list and `run.sh BUILD
+operation` run every procedure. The figures below are from the document of
+wt-opdoc b9b20ed on the tree of "Merge branch 'main' into wt-opscen"
+(3c9626d), with `OPERATION_DOC` naming a copy of that document.
+
+| Form | Steps | Checks | Device time | Simulation wall time | Line compare |
+|---|---|---|---|---|---|
+| ci (run.sh ci with only this scenario in the list) | 69 | 74, all pass | 1.27 ms | 117 s, then 78 s for the cut wait below | 11,649,536 bits, none mismatched |
+| full (binary run directly) | 282 | 277, all pass | 6.13 ms | 10 min 58 s on a loaded machine | 55,165,248 of 55,436,480 bits over 5 line starts, none mismatched; lane 9 test 1 error, channel 2 payload test 1 error |
+
+In the ci list the operation scenario and the cut wait run one after the
+other beside the other scenarios, 200 s together against the resets
+scenario's 295 to 450 s, so the top-level check should keep its length. The
+whole ci list was not run on this tree, because it starts nine simulations
+at once and the machine was shared.
+
+Most polls hold on their first reply, two frames (16.5 us) after the step
+starts. The polls that waited longer are listed below against their
+documented waits.
+
+| Step | Waits for | Held after | Wait written |
+|---|---|---|---|
+| 3.2 steps 3, 6, 9 | t = 4, 5, 2 after REQUEST | 115.5, 123.8, 115.5 us | 174 us |
+| 4.3 step 5 | channels up after lane 5 broke | 99.0 us | 144 us |
+| 4.5 step 5 | channels up after a 2 us clock stop | 214.5 us | 258 us |
+| 4.8 step 10 | t = 2 requested again | 132.0 us | 174 us |
+| 5.1 step 5 | channels up after a client restart | 231.0 us | 256 us |
+| 5.2 and 5.3 step 5 | line and channels after a core or line restart | 57.8 us | 75 us |
+| 5.4 and 5.5 step 4 | locks, line and channels after a 10 us PLL loss | 49.5 us | 30.085 and 15.085 ms |
+
+### Cut wait
+
+`run.sh BUILD operation-short-wait` (and the ci list) copies the document with
+the wait of section 3.2 step 3 changed from 174 us to 100 us, runs sections
+2.1 to 2.4 and 3.2 with `+operation_stop`, and passes only if that step is the
+one failing step. The countdown to t = 4 needs about 115.5 us there.
+
+| Step | Wait written | Wait needed | Failing check |
+|---|---|---|---|
+| 3.2 step 3, Poll RATE_STATUS 1 for 0x00004044 | 100 us | 115.5 us (held after 13 reads in the full run) | `CHECK op_3.2_step_3 FAIL at 984780 ns poll 0x0148 did not hold after 107.3 us of 100.0 us, 12 reads (0 FE or no answer), last 00014142, RATE_STATUS[31:0] eq 0x14142` |
+
+The last value read shows the countdown at 1 with t = 4 pending, so the step
+failed on the RTL's countdown and not on the read time.
+
+### Faults found on the way
+
+The first full runs failed in three places, each a testbench fault: the PLL
+lock checks were made 1 ns after the loss began, before the models drop LOCK
+at the end of their PFD period; the line lane test window opened after the
+enabling write's reply frame, about 1,450 line cycles after the generator had
+taken lane 9, so the compare found no pattern start in it and failed
+418,656 bits; and the rate requests were listed after the reply frame, so
+the compare saw a countdown 4 announced before any request. The lock is now
+checked when the loss ends, the window opens before the write, and the
+request is listed right after its frame.
+
+On the release 2.2 RTL before "STATUS LINE_RUNNING reads 0 while the line
+domain is in reset" (9b37379), sections 5.2 and 5.3 failed at step 4,
+because LINE_RUNNING kept 1 while the line was held. That was the RTL, and the
+change on main removes it. No step failed on account of the document.
+
+What the scenario does not check: the alarm_n pin (the document reads ALARMS
+instead), the far end's view of the payload checker test of section 6.2
+(it only reads the device's checker), and any host with frames slower than
+the testbench's 8.25 us.
