@@ -245,7 +245,7 @@ wt-opdoc b9b20ed on the tree of "Merge branch 'main' into wt-opscen"
 In the ci list the operation scenario and the cut wait run one after the
 other beside the other scenarios, 200 s together against the resets
 scenario's 295 to 450 s, so the top-level check should keep its length. The
-whole ci list was not run on this tree, because it starts nine simulations
+whole ci list was not run on this tree, because it starts eight simulations
 at once and the machine was shared.
 
 Most polls hold on their first reply, two frames (16.5 us) after the step
@@ -294,6 +294,6 @@ because LINE_RUNNING kept 1 while the line was held. That was the RTL, and the
 change on main removes it. No step failed on account of the document.
 
 What the scenario does not check: the alarm_n pin (the document reads ALARMS
-instead), the far end's view of the payload checker test of section 6.2
-(it only reads the device's checker), and any host with frames slower than
-the testbench's 8.25 us.
+instead), a host with frames slower than the testbench's 8.25 us, and the
+order of two events in one step. A Write or Read wait is counted from the
+reply frame, one frame after the access.
