@@ -240,7 +240,7 @@ wt-opdoc b9b20ed on the tree of "Merge branch 'main' into wt-opscen"
 | Form | Steps | Checks | Device time | Simulation wall time | Line compare |
 |---|---|---|---|---|---|
 | ci (run.sh ci with only this scenario in the list) | 69 | 74, all pass | 1.27 ms | 117 s, then 78 s for the cut wait below | 11,649,536 bits, none mismatched |
-| full (binary run directly) | 282 | 277, all pass | 6.13 ms | 10 min 58 s on a loaded machine | 55,165,248 of 55,436,480 bits over 5 line starts, none mismatched; lane 9 test 1 error, channel 2 payload test 1 error |
+| full (`run.sh BUILD operation`) | 282 | 277, all pass | 6.13 ms | 609 s, and 10 min 58 s for the same run on a more loaded machine | 55,165,248 of 55,436,480 bits over 5 line starts, none mismatched; lane 9 test 1 error, channel 2 payload test 1 error |
 
 In the ci list the operation scenario and the cut wait run one after the
 other beside the other scenarios, 200 s together against the resets
@@ -274,7 +274,9 @@ one failing step. The countdown to t = 4 needs about 115.5 us there.
 | 3.2 step 3, Poll RATE_STATUS 1 for 0x00004044 | 100 us | 115.5 us (held after 13 reads in the full run) | `CHECK op_3.2_step_3 FAIL at 984780 ns poll 0x0148 did not hold after 107.3 us of 100.0 us, 12 reads (0 FE or no answer), last 00014142, RATE_STATUS[31:0] eq 0x14142` |
 
 The last value read shows the countdown at 1 with t = 4 pending, so the step
-failed on the RTL's countdown and not on the read time.
+failed on the RTL's countdown and not on the read time. The check passed in
+both the ci form above and `run.sh BUILD operation-short-wait` (91 s of
+simulation).
 
 ### Faults found on the way
 
