@@ -723,3 +723,44 @@ Info: 1.12 ns logic, 5.16 ns routing
 ```
 
 runs/placement_run20_seed6.png shows the committed seed.
+
+## Run 21: client write selects and the credit reset copy
+
+Netlist of "Release 2.2 RTL: client test write selects without the redundant
+refusal term, a kept copy of the client reset for the credit output's I/O
+logic, VERSION 0x00020200 ..." (05e2031): 33,905 FFs, one more than run 20
+(the reset copy). Seeds 4 to 9 were routed side by side from one netlist
+file, each packed by scripts/pack_bitstream.sh (USERCODE 0x00020200 read
+back from every bitstream) and followed by `scripts/cdc_check.py routed`
+and `scripts/hold_check.py`.
+
+| Clock (MHz) | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 | Seed 9 | Bar |
+|---|---|---|---|---|---|---|---|
+| client_word | 164.64 | 169.46 | 163.77 | 160.15 | 161.66 | 168.72 | 157.5 |
+| core | 116.36 | 114.21 | 115.86 | 115.86 | 118.50 | 116.60 | 94.5 |
+| line_word | 186.25 | 181.69 | 175.96 | 181.49 | 168.61 | 179.24 | 157.5 |
+| management | 147.28 | 148.65 | 143.53 | 149.54 | 143.37 | 147.97 | 52.5 |
+| Run time (s) | 2,258 | 2,314 | 2,058 | 2,109 | 1,634 | 1,545 | |
+
+Every clock keeps its 5% bar on all six seeds. The lowest client_word is
+160.15 MHz (seed 7, 6.8% above 150 MHz) against 159.41 MHz in run 20, and
+seeds 5 and 6, the two thinnest of run 20, rose to 169.46 and 163.77 MHz.
+The credit output's reset no longer shows among the limits. Every routed
+crossing pair is within its bound on all six seeds, and the hold check found
+no violation on any (67,951 checks, worst slack 17 ps on seed 9 and 59 ps on
+the others).
+
+The client_word limits, read from each seed's critical path report:
+
+- seeds 7 and 8: a lane checker's word error count into its lock flag's
+  clock enable (1.62 to 1.67 ns of logic, 4.57 ns of routing);
+- seed 6: the test registers' reset into the command stage's valid and write
+  data decode, 2.58 ns of routing across the client region;
+- seed 4: the command stage's write flag into a LOCK_LOST clear select;
+- seed 5: the client error count visit carry chain;
+- seed 9: a lane receiver's state into the client page read data.
+
+This netlist is not the release netlist: STATUS LINE_RUNNING was changed
+after it (run 22).
+
+runs/placement_run21_seed6.png shows the committed seed.
