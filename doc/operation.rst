@@ -1,0 +1,306 @@
+..
+   ===========================================================================
+   operation.rst
+   Host operating procedures of the framer
+   ===========================================================================
+
+==========================================
+Mortarboard transmit FEC framer operation
+==========================================
+
+1. Design
+=========
+
+The board controller runs the framer through the registers of the interface
+specification (section 4) over SPI and watches alarm_n. It starts the device,
+changes channel rates, services alarms, restarts domains, runs the test unit
+and reads counters, each by a fixed procedure. The procedures are written
+for one device in one sequence, and each of them leaves every channel
+carrying traffic, so the next can follow at once.
+
+Every procedure is given as step tables. Each row is one step, with its
+columns as listed below.
+
+========  =====================================================================
+Column    Contents
+========  =====================================================================
+Step      Number of the step within its table
+Access    ``Write``, ``Read`` or ``Poll`` with the register name and address,
+          ``Wait``, or ``Event`` with something that happens outside the host
+Value     Written value, or the fields expected with their register bits
+Wait      For a poll, the longest time until the value holds. For a write or
+          read, the time to let pass after it. For an event, the time after
+          its start before the next step
+========  =====================================================================
+
+A poll reads the register back to back until every field holds. A field
+marked ``rise`` compares its increase since the previous read of that address
+in the same procedure, modulo the field width. ``any`` marks a read that is
+taken only for the host's record. Every wait is the bound derived in the
+functional specification (section 13) for SPI frames of 8.25 us at 10 MHz.
+A host with slower frames lengthens the waits as that section gives. A poll
+that does not end within its wait is a device fault, and the host takes the
+device out of service and reports the last value read.
+
+While a poll waits for a domain to leave reset, a read can return an all-zero
+reply (management domain in reset) or FE (page in reset). Both mean that the
+value does not hold yet.
+
+2. Start-up
+===========
+
+2.1 Image and clocks
+--------------------
+
+The board holds reset_n low until the oscillator and the line reference run,
+and it releases the client mapper from its own reset before reset_n, so the
+mapper's first training has begun by then. Before the board controller
+releases reset_n it reads the bitstream's USERCODE over JTAG (interface
+specification, section 6). After reset_n it polls VERSION over SPI. Both must
+read 0x00020200, or the image is not trusted and the device is reloaded.
+
+The steps from reset_n to running PLLs and a running line are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Event reset_n released
+     - -
+     - -
+   * - 2
+     - Poll VERSION (0x0004)
+     - VERSION[31:0] = 0x00020200
+     - 15.025 ms
+   * - 3
+     - Read ID (0x0000)
+     - ID[31:0] = 0x4D424643
+     - -
+   * - 4
+     - Poll STATUS (0x0010)
+     - LINE_PLL_LOCK[0] = 1, CORE_PLL_LOCK[1] = 1, MANAGEMENT_PLL_LOCK[2] = 1
+     - 30.025 ms
+   * - 5
+     - Poll STATUS (0x0010)
+     - LINE_RUNNING[16] = 1, CORE_IN_RESET[5] = 0, LINE_IN_RESET[6] = 0
+     - 75 us
+   * - 6
+     - Read LINE_STATUS (0x0300)
+     - STATE[1:0] = 2, UNDERFLOWS[31:16] = 0
+     - -
+   * - 7
+     - Read CONTROL (0x000C)
+     - CONTROL[31:0] = 0
+     - -
+
+2.2 Client link
+---------------
+
+The client reset is released 1,024 client cycles after the forwarded client
+clock runs. The credit lane then trains for T_ct, the mapper trains each
+channel whose lanes the credit words show as not aligned, and every lane
+calibrates its delay, slips to the idle word and reports Aligned. A channel is
+up once its four lanes are aligned and its first epoch is released. The host
+waits for all four channels and then reads every lane, as given below. The
+lane's TAP and SLIP_OFFSET are read for the host's record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Poll STATUS (0x0010)
+     - CHANNEL_UP[15:12] = 0xF, CLIENT_IN_RESET[4] = 0, CLIENT_CLOCK[8] = 1
+     - 274 us
+   * - 2
+     - Read CHANNEL_STATUS 0 (0x0240)
+     - UP[24] = 1
+     - -
+   * - 3
+     - Read CHANNEL_STATUS 1 (0x0244)
+     - UP[24] = 1
+     - -
+   * - 4
+     - Read CHANNEL_STATUS 2 (0x0248)
+     - UP[24] = 1
+     - -
+   * - 5
+     - Read CHANNEL_STATUS 3 (0x024C)
+     - UP[24] = 1
+     - -
+   * - 6
+     - Read LANE_STATUS 0 (0x0200)
+     - STATE[1:0] = 2
+     - -
+   * - 7
+     - Read LANE_STATUS 1 (0x0204)
+     - STATE[1:0] = 2
+     - -
+   * - 8
+     - Read LANE_STATUS 2 (0x0208)
+     - STATE[1:0] = 2
+     - -
+   * - 9
+     - Read LANE_STATUS 3 (0x020C)
+     - STATE[1:0] = 2
+     - -
+   * - 10
+     - Read LANE_STATUS 4 (0x0210)
+     - STATE[1:0] = 2
+     - -
+   * - 11
+     - Read LANE_STATUS 5 (0x0214)
+     - STATE[1:0] = 2
+     - -
+   * - 12
+     - Read LANE_STATUS 6 (0x0218)
+     - STATE[1:0] = 2
+     - -
+   * - 13
+     - Read LANE_STATUS 7 (0x021C)
+     - STATE[1:0] = 2
+     - -
+   * - 14
+     - Read LANE_STATUS 8 (0x0220)
+     - STATE[1:0] = 2
+     - -
+   * - 15
+     - Read LANE_STATUS 9 (0x0224)
+     - STATE[1:0] = 2
+     - -
+   * - 16
+     - Read LANE_STATUS 10 (0x0228)
+     - STATE[1:0] = 2
+     - -
+   * - 17
+     - Read LANE_STATUS 11 (0x022C)
+     - STATE[1:0] = 2
+     - -
+   * - 18
+     - Read LANE_STATUS 12 (0x0230)
+     - STATE[1:0] = 2
+     - -
+   * - 19
+     - Read LANE_STATUS 13 (0x0234)
+     - STATE[1:0] = 2
+     - -
+   * - 20
+     - Read LANE_STATUS 14 (0x0238)
+     - STATE[1:0] = 2
+     - -
+   * - 21
+     - Read LANE_STATUS 15 (0x023C)
+     - STATE[1:0] = 2
+     - -
+
+2.3 First cells
+---------------
+
+Once a channel is up, the mapper starts sending cells and the framer fills
+data rows. The host confirms the first data rows of every channel as given
+below. DATA_ROWS is read once for the record and then polled for its rise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Read DATA_ROWS 0 (0x0118)
+     - any
+     - -
+   * - 2
+     - Read DATA_ROWS 1 (0x0158)
+     - any
+     - -
+   * - 3
+     - Read DATA_ROWS 2 (0x0198)
+     - any
+     - -
+   * - 4
+     - Read DATA_ROWS 3 (0x01D8)
+     - any
+     - -
+   * - 5
+     - Poll DATA_ROWS 0 (0x0118)
+     - rise DATA_ROWS[31:0] >= 1
+     - 28 us
+   * - 6
+     - Poll DATA_ROWS 1 (0x0158)
+     - rise DATA_ROWS[31:0] >= 1
+     - 28 us
+   * - 7
+     - Poll DATA_ROWS 2 (0x0198)
+     - rise DATA_ROWS[31:0] >= 1
+     - 28 us
+   * - 8
+     - Poll DATA_ROWS 3 (0x01D8)
+     - rise DATA_ROWS[31:0] >= 1
+     - 28 us
+
+2.4 Rate state and alarms
+-------------------------
+
+After reset_n every channel runs at t = 2 with no change under way, and no
+restart or client clock gap is counted. Start-up sets no alarm by itself, but
+a lane that aligned on the mapper's first training can leave Aligned when
+the mapper trains again, so the host clears every alarm before it enables
+them. The last steps of the start-up are given below. From here on alarm_n
+is low while any alarm is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Read RATE_STATUS 0 (0x0108)
+     - RATE_STATUS[31:0] = 0x00002022
+     - -
+   * - 2
+     - Read RATE_STATUS 1 (0x0148)
+     - RATE_STATUS[31:0] = 0x00002022
+     - -
+   * - 3
+     - Read RATE_STATUS 2 (0x0188)
+     - RATE_STATUS[31:0] = 0x00002022
+     - -
+   * - 4
+     - Read RATE_STATUS 3 (0x01C8)
+     - RATE_STATUS[31:0] = 0x00002022
+     - -
+   * - 5
+     - Read RESTARTS (0x001C)
+     - RESTARTS[31:0] = 0
+     - -
+   * - 6
+     - Read CLIENT_GAPS (0x0020)
+     - CLIENT_GAPS[15:0] = 0
+     - -
+   * - 7
+     - Write ALARMS (0x0014)
+     - 0x00000FFF (every bit cleared)
+     - -
+   * - 8
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+   * - 9
+     - Write ALARM_ENABLE (0x0018)
+     - 0x00000FFF (every alarm drives alarm_n)
+     - -
+   * - 10
+     - Read ALARM_ENABLE (0x0018)
+     - ALARM_ENABLE[31:0] = 0x00000FFF
+     - -
