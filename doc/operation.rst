@@ -304,3 +304,147 @@ is low while any alarm is set.
      - Read ALARM_ENABLE (0x0018)
      - ALARM_ENABLE[31:0] = 0x00000FFF
      - -
+
+3. Rate change
+==============
+
+3.1 Change and its countdown
+----------------------------
+
+A channel changes its t at a block boundary that its headers announce four
+blocks ahead (functional specification, section 4.3). The host writes the new
+t to T_NEXT and then writes REQUEST. The framer takes the request at the next
+header, which shows the new t as pending with countdown 4, and the block
+whose header shows countdown 0 is the first one coded with the new t. The
+other channels carry on unchanged. RATE_STATUS follows the headers, so the
+host sees each countdown value and then T equal to the new t with BUSY
+clear. RATE_STATUS reads 0x00002022 at t = 2, 0x00003033 at t = 3,
+0x00004044 at t = 4 and 0x00005055 at t = 5 with no change under way.
+
+At the far end, the header of every block carries the pending t and the
+countdown, so the decoder knows four blocks ahead which block changes t. The
+codeword rows that straddle the change are valid at both t. A data row then
+carries 255 - 10t client bits, so the channel's payload per block changes
+with t (section 7). The host makes only one change per channel at a time,
+because a REQUEST while BUSY is set is refused (section 4.9), and it requests
+t = 5 only when the far end decodes it.
+
+The change of channel 1 from t = 2 to t = 3 is given below, with the
+countdown followed on every header. Channel 0 is read before and after to
+show that it runs on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Read DATA_ROWS 0 (0x0118)
+     - any
+     - -
+   * - 2
+     - Write T_NEXT 1 (0x0140)
+     - 0x00000003 (t = 3)
+     - -
+   * - 3
+     - Write RATE_CONTROL 1 (0x0144)
+     - 0x00000001 (REQUEST = 1)
+     - -
+   * - 4
+     - Poll RATE_STATUS 1 (0x0148)
+     - T[2:0] = 2, PENDING_T[6:4] = 3, COUNTDOWN[10:8] = 4, CONFIGURED[14:12] = 3, BUSY[16] = 1
+     - 55 us
+   * - 5
+     - Poll RATE_STATUS 1 (0x0148)
+     - T[2:0] = 2, PENDING_T[6:4] = 3, COUNTDOWN[10:8] = 3, BUSY[16] = 1
+     - 55 us
+   * - 6
+     - Poll RATE_STATUS 1 (0x0148)
+     - T[2:0] = 2, PENDING_T[6:4] = 3, COUNTDOWN[10:8] = 2, BUSY[16] = 1
+     - 55 us
+   * - 7
+     - Poll RATE_STATUS 1 (0x0148)
+     - T[2:0] = 2, PENDING_T[6:4] = 3, COUNTDOWN[10:8] = 1, BUSY[16] = 1
+     - 55 us
+   * - 8
+     - Poll RATE_STATUS 1 (0x0148)
+     - RATE_STATUS[31:0] = 0x00003033
+     - 55 us
+   * - 9
+     - Read RATE_STATUS 0 (0x0108)
+     - RATE_STATUS[31:0] = 0x00002022
+     - -
+   * - 10
+     - Read DATA_ROWS 0 (0x0118)
+     - rise DATA_ROWS[31:0] >= 1
+     - -
+
+3.2 Other rates and return
+--------------------------
+
+Without the countdown steps, a change is a write of T_NEXT, a write of
+REQUEST and one poll of RATE_STATUS for the new t. Channel 1 is taken through
+t = 4 and 5 and back to 2, as given below, so that the procedures that
+follow find every channel at t = 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Write T_NEXT 1 (0x0140)
+     - 0x00000004 (t = 4)
+     - -
+   * - 2
+     - Write RATE_CONTROL 1 (0x0144)
+     - 0x00000001 (REQUEST = 1)
+     - -
+   * - 3
+     - Poll RATE_STATUS 1 (0x0148)
+     - RATE_STATUS[31:0] = 0x00004044
+     - 174 us
+   * - 4
+     - Write T_NEXT 1 (0x0140)
+     - 0x00000005 (t = 5)
+     - -
+   * - 5
+     - Write RATE_CONTROL 1 (0x0144)
+     - 0x00000001 (REQUEST = 1)
+     - -
+   * - 6
+     - Poll RATE_STATUS 1 (0x0148)
+     - RATE_STATUS[31:0] = 0x00005055
+     - 174 us
+   * - 7
+     - Write T_NEXT 1 (0x0140)
+     - 0x00000002 (t = 2)
+     - -
+   * - 8
+     - Write RATE_CONTROL 1 (0x0144)
+     - 0x00000001 (REQUEST = 1)
+     - -
+   * - 9
+     - Poll RATE_STATUS 1 (0x0148)
+     - RATE_STATUS[31:0] = 0x00002022
+     - 174 us
+   * - 10
+     - Read RATE_STATUS 0 (0x0108)
+     - RATE_STATUS[31:0] = 0x00002022
+     - -
+   * - 11
+     - Read RATE_STATUS 2 (0x0188)
+     - RATE_STATUS[31:0] = 0x00002022
+     - -
+   * - 12
+     - Read RATE_STATUS 3 (0x01C8)
+     - RATE_STATUS[31:0] = 0x00002022
+     - -
+   * - 13
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
