@@ -326,7 +326,7 @@ countdown, so the decoder knows four blocks ahead which block changes t. The
 codeword rows that straddle the change are valid at both t. A data row then
 carries 255 - 10t client bits, so the channel's payload per block changes
 with t (section 7). The host makes only one change per channel at a time,
-because a REQUEST while BUSY is set is refused (section 4.9), and it requests
+because a REQUEST while BUSY is set is refused (section 4.8), and it requests
 t = 5 only when the far end decodes it.
 
 The change of channel 1 from t = 2 to t = 3 is given below, with the
@@ -448,3 +448,580 @@ follow find every channel at t = 2.
      - Read ALARMS (0x0014)
      - ALARMS[11:0] = 0
      - -
+
+4. Alarms
+=========
+
+4.1 Servicing alarm_n
+---------------------
+
+alarm_n is low while any bit of ALARMS that ALARM_ENABLE enables is set. The
+host reads ALARMS, services each bit that is set as given in the table below
+and in the sections that follow, and then clears the bits it has serviced by
+writing 1 to them. A bit is set once per event and is not set again by a
+cause that goes on, so a bit that is set again after the clear means a new
+event. Several bits often come together, because one event has several
+effects (a clock stop also counts as a gap, a broken lane can also cut a
+cell).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 18 28 30
+
+   * - Bit
+     - Alarm
+     - Read next
+     - Device action
+     - Host action
+   * - 0
+     - CLIENT_CLOCK_LOSS
+     - STATUS, CLIENT_GAPS
+     - Resets the client domain, flushes every channel, and the client link
+       trains again when the clock returns
+     - Waits for CHANNEL_UP (section 4.5)
+   * - 1
+     - LANE_LOSS
+     - LANE_STATUS, FLUSH_COUNT
+     - Sends the channel's four lanes to Calibrate and flushes the channel.
+       The mapper trains them again
+     - Waits for CHANNEL_UP and records the lane (section 4.3)
+   * - 2
+     - CELL_ERROR
+     - CHANNEL_STATUS, FLUSH_COUNT
+     - Discards the cell and flushes the channel
+     - Records CELL_ERRORS (section 4.2)
+   * - 3
+     - FIFO_OVERFLOW
+     - FLUSH_COUNT, CHANNEL_STATUS
+     - Discards the cell and flushes the channel
+     - Reports a mapper that sends beyond its credit (section 4.6)
+   * - 4
+     - INTERLEAVER_UNDERFLOW
+     - LINE_STATUS
+     - Sends the bank contents regardless, so the far end loses the rows
+       of that slot
+     - Reports a device fault, and restarts the line if the count goes on
+       rising (section 4.7)
+   * - 5
+     - RATE_REFUSED
+     - RATE_STATUS of every channel
+     - Keeps t and any countdown, and sets status bit 2 in the next header
+     - Finds the channel with REFUSED set and requests again when BUSY is
+       clear (section 4.8)
+   * - 6
+     - LINE_PLL_UNLOCK
+     - STATUS, RESTARTS
+     - Restarts the core and the line when the PLLs lock again
+     - Waits for the line and the channels (section 5.4)
+   * - 7
+     - CORE_PLL_UNLOCK
+     - STATUS, RESTARTS
+     - As for bit 6
+     - As for bit 6 (section 5.5)
+   * - 8
+     - CORE_RESTART
+     - RESTARTS
+     - Restarts the core, keeps every channel's rate state
+     - Services it with bit 6 or 7
+   * - 9
+     - LINE_RESTART
+     - RESTARTS
+     - Restarts the line with training
+     - Services it with bit 6 or 7
+   * - 10
+     - CLIENT_CLOCK_GAP
+     - CLIENT_GAPS, FLUSH_COUNT
+     - Flushes every channel
+     - Records the gap (section 4.4)
+   * - 11
+     - MANAGEMENT_PLL_UNLOCK
+     - SCRATCH, CONTROL
+     - Reset the management domain, which ignored SPI frames until the PLL
+       locked again
+     - Writes SCRATCH again (section 5.6)
+
+Bits 8 and 9 are set only by a loss of line or core lock, never by a
+restart that CONTROL requests, so they are serviced with the unlock alarm
+that comes with them.
+
+4.2 Cell error
+--------------
+
+A cell error is a cell that the client side cannot accept: a bad start word,
+lanes that disagree, a sequence gap or a control word where data was
+expected. The device discards the cell and flushes the channel, because the
+lost cell also lost its credit, and the channel is up again once the new epoch
+is released. The host records the count and clears the bit. A cell error on
+channel 1 is serviced as given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Read CHANNEL_STATUS 1 (0x0244)
+     - any
+     - -
+   * - 2
+     - Read FLUSH_COUNT 1 (0x0154)
+     - any
+     - -
+   * - 3
+     - Event client sends an errored cell
+     - channel 1
+     - -
+   * - 4
+     - Poll ALARMS (0x0014)
+     - CELL_ERROR[2] = 1
+     - 29 us
+   * - 5
+     - Read CHANNEL_STATUS 1 (0x0244)
+     - rise CELL_ERRORS[15:0] = 1
+     - -
+   * - 6
+     - Read FLUSH_COUNT 1 (0x0154)
+     - rise FLUSH_COUNT[15:0] = 1
+     - -
+   * - 7
+     - Poll STATUS (0x0010)
+     - CHANNEL_UP[15:12] = 0xF
+     - 26 us
+   * - 8
+     - Read ALARMS (0x0014)
+     - CELL_ERROR[2] = 1, ALARMS[1:0] = 0, ALARMS[11:3] = 0
+     - -
+   * - 9
+     - Write ALARMS (0x0014)
+     - 0x00000004 (CELL_ERROR cleared)
+     - -
+   * - 10
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+   * - 11
+     - Read DATA_ROWS 1 (0x0158)
+     - any
+     - -
+   * - 12
+     - Poll DATA_ROWS 1 (0x0158)
+     - rise DATA_ROWS[31:0] >= 1
+     - 28 us
+
+4.3 Lane loss
+-------------
+
+A lane that sees four invalid control words in a row leaves Aligned and
+counts one in its LOSS_COUNT. The device sends the other three lanes of the
+channel to Calibrate with it and flushes the channel. The credit words show
+the lanes as not aligned, the mapper trains the channel again (functional
+specification, section 3.5, rule 2) and the channel comes up after the
+training. A broken lane can also cut a cell, so CELL_ERROR may come with
+LANE_LOSS. A lane that is lost again and again points to the board or the
+mapper, and the host reports it with its TAP and SLIP_OFFSET. A loss of lane
+5 is serviced as given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Read LANE_STATUS 5 (0x0214)
+     - any
+     - -
+   * - 2
+     - Read FLUSH_COUNT 1 (0x0154)
+     - any
+     - -
+   * - 3
+     - Event client lane breaks
+     - lane 5, 2 us
+     - -
+   * - 4
+     - Poll ALARMS (0x0014)
+     - LANE_LOSS[1] = 1
+     - 27 us
+   * - 5
+     - Poll STATUS (0x0010)
+     - CHANNEL_UP[15:12] = 0xF
+     - 144 us
+   * - 6
+     - Read LANE_STATUS 5 (0x0214)
+     - STATE[1:0] = 2, rise LOSS_COUNT[31:16] = 1
+     - -
+   * - 7
+     - Read FLUSH_COUNT 1 (0x0154)
+     - rise FLUSH_COUNT[15:0] >= 1
+     - -
+   * - 8
+     - Read ALARMS (0x0014)
+     - LANE_LOSS[1] = 1, ALARMS[0] = 0, ALARMS[11:3] = 0
+     - -
+   * - 9
+     - Write ALARMS (0x0014)
+     - 0x00000006 (LANE_LOSS and CELL_ERROR cleared)
+     - -
+   * - 10
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+   * - 11
+     - Read DATA_ROWS 1 (0x0158)
+     - any
+     - -
+   * - 12
+     - Poll DATA_ROWS 1 (0x0158)
+     - rise DATA_ROWS[31:0] >= 1
+     - 28 us
+
+4.4 Client clock gap
+--------------------
+
+A stop of the forwarded client clock of 43 ns or more, too short to be a
+clock loss, is flagged as a gap. The device flushes every channel, so that no
+cell that holds a word damaged by the stop reaches the line, counts the gap
+in CLIENT_GAPS and keeps the lanes aligned. The host records the count and
+clears the bit. A gap that cuts a cell can also count as a cell error. A
+stop of 500 ns is serviced as given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Read CLIENT_GAPS (0x0020)
+     - any
+     - -
+   * - 2
+     - Read FLUSH_COUNT 0 (0x0114)
+     - any
+     - -
+   * - 3
+     - Read FLUSH_COUNT 1 (0x0154)
+     - any
+     - -
+   * - 4
+     - Read FLUSH_COUNT 2 (0x0194)
+     - any
+     - -
+   * - 5
+     - Read FLUSH_COUNT 3 (0x01D4)
+     - any
+     - -
+   * - 6
+     - Event client clock stops
+     - 500 ns
+     - -
+   * - 7
+     - Poll ALARMS (0x0014)
+     - CLIENT_CLOCK_GAP[10] = 1
+     - 26 us
+   * - 8
+     - Read CLIENT_GAPS (0x0020)
+     - rise CLIENT_GAPS[15:0] = 1
+     - -
+   * - 9
+     - Read FLUSH_COUNT 0 (0x0114)
+     - rise FLUSH_COUNT[15:0] >= 1
+     - -
+   * - 10
+     - Read FLUSH_COUNT 1 (0x0154)
+     - rise FLUSH_COUNT[15:0] >= 1
+     - -
+   * - 11
+     - Read FLUSH_COUNT 2 (0x0194)
+     - rise FLUSH_COUNT[15:0] >= 1
+     - -
+   * - 12
+     - Read FLUSH_COUNT 3 (0x01D4)
+     - rise FLUSH_COUNT[15:0] >= 1
+     - -
+   * - 13
+     - Poll STATUS (0x0010)
+     - CHANNEL_UP[15:12] = 0xF, CLIENT_CLOCK[8] = 1
+     - 26 us
+   * - 14
+     - Read ALARMS (0x0014)
+     - CLIENT_CLOCK_GAP[10] = 1, ALARMS[0] = 0, ALARMS[9:3] = 0, ALARMS[11] = 0
+     - -
+   * - 15
+     - Write ALARMS (0x0014)
+     - 0x00000406 (CLIENT_CLOCK_GAP, LANE_LOSS and CELL_ERROR cleared)
+     - -
+   * - 16
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+   * - 17
+     - Read DATA_ROWS 0 (0x0118)
+     - any
+     - -
+   * - 18
+     - Poll DATA_ROWS 0 (0x0118)
+     - rise DATA_ROWS[31:0] >= 1
+     - 28 us
+
+4.5 Client clock loss
+---------------------
+
+With no client clock edge for 1 us the core resets the client domain and
+flushes every channel. The stop counts as a gap as well. When the clock
+returns, the client reset is released after T_cs, the credit lane trains and
+the mapper trains every channel, as at start-up, so the channels are up
+about 230 us later. A client reset returns the client page to its reset
+values, so every LOSS_COUNT and CELL_ERRORS starts again from 0. The host
+waits for the channels and clears the bits. A stop of 2 us is serviced as
+given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Read CLIENT_GAPS (0x0020)
+     - any
+     - -
+   * - 2
+     - Read FLUSH_COUNT 0 (0x0114)
+     - any
+     - -
+   * - 3
+     - Event client clock stops
+     - 2 us
+     - -
+   * - 4
+     - Poll ALARMS (0x0014)
+     - CLIENT_CLOCK_LOSS[0] = 1, CLIENT_CLOCK_GAP[10] = 1
+     - 28 us
+   * - 5
+     - Poll STATUS (0x0010)
+     - CHANNEL_UP[15:12] = 0xF, CLIENT_IN_RESET[4] = 0, CLIENT_CLOCK[8] = 1
+     - 258 us
+   * - 6
+     - Read CLIENT_GAPS (0x0020)
+     - rise CLIENT_GAPS[15:0] = 1
+     - -
+   * - 7
+     - Read FLUSH_COUNT 0 (0x0114)
+     - rise FLUSH_COUNT[15:0] >= 1
+     - -
+   * - 8
+     - Read LANE_STATUS 5 (0x0214)
+     - STATE[1:0] = 2, LOSS_COUNT[31:16] = 0
+     - -
+   * - 9
+     - Read ALARMS (0x0014)
+     - CLIENT_CLOCK_LOSS[0] = 1, CLIENT_CLOCK_GAP[10] = 1, ALARMS[9:3] = 0, ALARMS[11] = 0
+     - -
+   * - 10
+     - Write ALARMS (0x0014)
+     - 0x00000407 (CLIENT_CLOCK_LOSS, CLIENT_CLOCK_GAP, LANE_LOSS and CELL_ERROR cleared)
+     - -
+   * - 11
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+   * - 12
+     - Read DATA_ROWS 0 (0x0118)
+     - any
+     - -
+   * - 13
+     - Poll DATA_ROWS 0 (0x0118)
+     - rise DATA_ROWS[31:0] >= 1
+     - 28 us
+
+4.6 FIFO overflow
+-----------------
+
+A cell with a good start word in the current epoch and the expected sequence
+number but outside the granted credit overflows the FIFO. It cannot occur
+while the mapper keeps its rules, so it marks a mapper fault. The device
+discards the cell and flushes the channel, and counts no cell error. The host
+reports the mapper and clears the bit. An overflow on channel 2 is serviced
+as given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Read FLUSH_COUNT 2 (0x0194)
+     - any
+     - -
+   * - 2
+     - Read CHANNEL_STATUS 2 (0x0248)
+     - any
+     - -
+   * - 3
+     - Event client sends a cell beyond its credit
+     - channel 2
+     - -
+   * - 4
+     - Poll ALARMS (0x0014)
+     - FIFO_OVERFLOW[3] = 1
+     - 26 us
+   * - 5
+     - Read FLUSH_COUNT 2 (0x0194)
+     - rise FLUSH_COUNT[15:0] = 1
+     - -
+   * - 6
+     - Read CHANNEL_STATUS 2 (0x0248)
+     - rise CELL_ERRORS[15:0] = 0
+     - -
+   * - 7
+     - Poll STATUS (0x0010)
+     - CHANNEL_UP[15:12] = 0xF
+     - 26 us
+   * - 8
+     - Read ALARMS (0x0014)
+     - FIFO_OVERFLOW[3] = 1, ALARMS[2:0] = 0, ALARMS[11:4] = 0
+     - -
+   * - 9
+     - Write ALARMS (0x0014)
+     - 0x00000008 (FIFO_OVERFLOW cleared)
+     - -
+   * - 10
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+   * - 11
+     - Read DATA_ROWS 2 (0x0198)
+     - any
+     - -
+   * - 12
+     - Poll DATA_ROWS 2 (0x0198)
+     - rise DATA_ROWS[31:0] >= 1
+     - 28 us
+
+4.7 Interleaver underflow
+-------------------------
+
+The line reader raises an underflow when it reaches a slot that the
+interleaver writer has not passed. The writer keeps at least M slots ahead
+whenever the core runs, so only a design or clock fault can cause it, and
+the testbench forces it. The line goes on and sends the bank contents of
+that slot, which the far end decodes as failed rows. The host reads the
+count in LINE_STATUS and clears the bit. If the count rises again, it
+restarts the line through CONTROL (section 5.3) and reports the device. A
+single underflow is serviced as given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Read LINE_STATUS (0x0300)
+     - any
+     - -
+   * - 2
+     - Event interleaver underflow forced
+     - -
+     - -
+   * - 3
+     - Poll ALARMS (0x0014)
+     - INTERLEAVER_UNDERFLOW[4] = 1
+     - 26 us
+   * - 4
+     - Read LINE_STATUS (0x0300)
+     - STATE[1:0] = 2, rise UNDERFLOWS[31:16] = 1
+     - -
+   * - 5
+     - Read STATUS (0x0010)
+     - LINE_RUNNING[16] = 1, CHANNEL_UP[15:12] = 0xF
+     - -
+   * - 6
+     - Read ALARMS (0x0014)
+     - INTERLEAVER_UNDERFLOW[4] = 1, ALARMS[3:0] = 0, ALARMS[11:5] = 0
+     - -
+   * - 7
+     - Write ALARMS (0x0014)
+     - 0x00000010 (INTERLEAVER_UNDERFLOW cleared)
+     - -
+   * - 8
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+
+4.8 Rate request refused
+------------------------
+
+A REQUEST is refused when another request is held, when a countdown runs, or
+when T_NEXT is outside 2 to 5. The channel keeps its t and any change under
+way, RATE_STATUS shows REFUSED and the next header carries status bit 2, so
+the far end sees the refusal too. The host finds the channel with REFUSED
+set, corrects T_NEXT and requests again once BUSY is clear. REFUSED stays set
+until a request is accepted, so a request for the current t, which runs a
+countdown without a change, clears it. A refused request for t = 6 on
+channel 3 is serviced as given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Write T_NEXT 3 (0x01C0)
+     - 0x00000006 (t = 6, outside 2 to 5)
+     - -
+   * - 2
+     - Write RATE_CONTROL 3 (0x01C4)
+     - 0x00000001 (REQUEST = 1)
+     - -
+   * - 3
+     - Poll RATE_STATUS 3 (0x01C8)
+     - REFUSED[17] = 1, BUSY[16] = 0, T[2:0] = 2, PENDING_T[6:4] = 2
+     - 25 us
+   * - 4
+     - Read ALARMS (0x0014)
+     - RATE_REFUSED[5] = 1, ALARMS[4:0] = 0, ALARMS[11:6] = 0
+     - -
+   * - 5
+     - Read T_NEXT 3 (0x01C0)
+     - T_NEXT[2:0] = 6
+     - -
+   * - 6
+     - Write T_NEXT 3 (0x01C0)
+     - 0x00000002 (t = 2, the current t)
+     - -
+   * - 7
+     - Write ALARMS (0x0014)
+     - 0x00000020 (RATE_REFUSED cleared)
+     - -
+   * - 8
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+   * - 9
+     - Write RATE_CONTROL 3 (0x01C4)
+     - 0x00000001 (REQUEST = 1)
+     - -
+   * - 10
+     - Poll RATE_STATUS 3 (0x01C8)
+     - RATE_STATUS[31:0] = 0x00002022
+     - 174 us
+
+4.9 PLL and restart alarms
+--------------------------
+
+LINE_PLL_UNLOCK, CORE_PLL_UNLOCK, CORE_RESTART, LINE_RESTART and
+MANAGEMENT_PLL_UNLOCK come from a PLL losing lock. They are serviced with the
+restarts in section 5.4 to 5.6.
