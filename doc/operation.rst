@@ -1025,3 +1025,380 @@ channel 3 is serviced as given below.
 LINE_PLL_UNLOCK, CORE_PLL_UNLOCK, CORE_RESTART, LINE_RESTART and
 MANAGEMENT_PLL_UNLOCK come from a PLL losing lock. They are serviced with the
 restarts in section 5.4 to 5.6.
+
+5. Restarts
+===========
+
+5.1 Client restart
+------------------
+
+Each reset bit of CONTROL holds its domain in reset for as long as it is set
+(functional specification, section 8.2). The host restarts the client domain
+to clear a client link that does not come up by itself. The lanes return to
+Calibrate, the credit lane trains, every channel is flushed and the mapper
+trains every channel again, as at start-up. The line keeps running and sends
+idle rows meanwhile, and no alarm is set. While the bit is set, every access
+to the client page returns FE. A restart that CONTROL requests is never
+counted in RESTARTS. The client restart is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Read RESTARTS (0x001C)
+     - any
+     - -
+   * - 2
+     - Write CONTROL (0x000C)
+     - 0x00000001 (CLIENT_RESET = 1)
+     - -
+   * - 3
+     - Poll STATUS (0x0010)
+     - CLIENT_IN_RESET[4] = 1, CHANNEL_UP[15:12] = 0, LINE_RUNNING[16] = 1
+     - 25 us
+   * - 4
+     - Write CONTROL (0x000C)
+     - 0x00000000 (reset released)
+     - -
+   * - 5
+     - Poll STATUS (0x0010)
+     - CHANNEL_UP[15:12] = 0xF, CLIENT_IN_RESET[4] = 0, LINE_RUNNING[16] = 1
+     - 256 us
+   * - 6
+     - Read RESTARTS (0x001C)
+     - rise RESTARTS[31:0] = 0
+     - -
+   * - 7
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+   * - 8
+     - Read DATA_ROWS 0 (0x0118)
+     - any
+     - -
+   * - 9
+     - Poll DATA_ROWS 0 (0x0118)
+     - rise DATA_ROWS[31:0] >= 1
+     - 28 us
+
+5.2 Core restart
+----------------
+
+A core restart starts every channel again from block 0 with B(-1) = 0 and a
+fresh idle sequence, flushes every channel and restarts the line with
+training, so both ends start again from B(-1) = 0. Each channel keeps its t,
+its T_NEXT and any change under way, which is announced again from block 0.
+The far end sees the line train again and acquires it as after start-up.
+The host uses it to return the data path to a known state, for example after
+repeated underflows. The core restart is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Read RESTARTS (0x001C)
+     - any
+     - -
+   * - 2
+     - Write CONTROL (0x000C)
+     - 0x00000002 (CORE_RESET = 1)
+     - -
+   * - 3
+     - Poll STATUS (0x0010)
+     - CORE_IN_RESET[5] = 1, LINE_IN_RESET[6] = 1, LINE_RUNNING[16] = 0
+     - 25 us
+   * - 4
+     - Write CONTROL (0x000C)
+     - 0x00000000 (reset released)
+     - -
+   * - 5
+     - Poll STATUS (0x0010)
+     - LINE_RUNNING[16] = 1, CHANNEL_UP[15:12] = 0xF, CORE_IN_RESET[5] = 0, LINE_IN_RESET[6] = 0
+     - 75 us
+   * - 6
+     - Read BLOCK_COUNT 0 (0x0120)
+     - BLOCK_COUNT[31:0] <= 4
+     - -
+   * - 7
+     - Read RESTARTS (0x001C)
+     - rise RESTARTS[31:0] = 0
+     - -
+   * - 8
+     - Read RATE_STATUS 1 (0x0148)
+     - RATE_STATUS[31:0] = 0x00002022
+     - -
+   * - 9
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+   * - 10
+     - Read DATA_ROWS 0 (0x0118)
+     - any
+     - -
+   * - 11
+     - Poll DATA_ROWS 0 (0x0118)
+     - rise DATA_ROWS[31:0] >= 1
+     - 28 us
+
+5.3 Line restart
+----------------
+
+A line restart trains the line again. The core restarts with it, so that the
+far end's B(-1) = 0 holds. To the host it is the same as a core restart, and
+LINE_IN_RESET shows it. The line restart is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Read RESTARTS (0x001C)
+     - any
+     - -
+   * - 2
+     - Write CONTROL (0x000C)
+     - 0x00000004 (LINE_RESET = 1)
+     - -
+   * - 3
+     - Poll STATUS (0x0010)
+     - CORE_IN_RESET[5] = 1, LINE_IN_RESET[6] = 1, LINE_RUNNING[16] = 0
+     - 25 us
+   * - 4
+     - Write CONTROL (0x000C)
+     - 0x00000000 (reset released)
+     - -
+   * - 5
+     - Poll STATUS (0x0010)
+     - LINE_RUNNING[16] = 1, CHANNEL_UP[15:12] = 0xF, CORE_IN_RESET[5] = 0, LINE_IN_RESET[6] = 0
+     - 75 us
+   * - 6
+     - Read BLOCK_COUNT 0 (0x0120)
+     - BLOCK_COUNT[31:0] <= 4
+     - -
+   * - 7
+     - Read RESTARTS (0x001C)
+     - rise RESTARTS[31:0] = 0
+     - -
+   * - 8
+     - Read RATE_STATUS 1 (0x0148)
+     - RATE_STATUS[31:0] = 0x00002022
+     - -
+   * - 9
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+   * - 10
+     - Read DATA_ROWS 0 (0x0118)
+     - any
+     - -
+   * - 11
+     - Poll DATA_ROWS 0 (0x0118)
+     - rise DATA_ROWS[31:0] >= 1
+     - 28 us
+
+BLOCK_COUNT starts again from 0 at the restart, and the poll for the running
+line ends at most 91.5 us after the reset is released, which leaves time for
+at most four headers 22.76 us apart.
+
+5.4 Line PLL loss
+-----------------
+
+A loss of line lock stops the line and core clocks, resets the core and
+stops the line start sequencer. The line PLL also holds the core PLL in
+reset, so both unlock alarms are set, and both restart alarms with them.
+When both PLLs lock again the core and the line restart as after reset_n,
+with every channel's rate state kept, and RESTARTS counts one in each field.
+The host needs to write nothing. It waits for the line and the channels,
+checks the counts and clears the four bits. While the clocks are stopped,
+STATUS can still show the line and the channels as they were, so the host
+waits for CORE_IN_RESET and LINE_IN_RESET to clear as well. A loss of 10 us
+is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Read RESTARTS (0x001C)
+     - any
+     - -
+   * - 2
+     - Event line PLL loses lock
+     - 10 us
+     - -
+   * - 3
+     - Poll ALARMS (0x0014)
+     - LINE_PLL_UNLOCK[6] = 1, CORE_PLL_UNLOCK[7] = 1, CORE_RESTART[8] = 1, LINE_RESTART[9] = 1
+     - 36 us
+   * - 4
+     - Poll STATUS (0x0010)
+     - LINE_PLL_LOCK[0] = 1, CORE_PLL_LOCK[1] = 1, LINE_RUNNING[16] = 1, CHANNEL_UP[15:12] = 0xF, CORE_IN_RESET[5] = 0, LINE_IN_RESET[6] = 0
+     - 30.085 ms
+   * - 5
+     - Read RESTARTS (0x001C)
+     - rise CORE_RESTARTS[15:0] = 1, rise LINE_RESTARTS[31:16] = 1
+     - -
+   * - 6
+     - Read RATE_STATUS 1 (0x0148)
+     - RATE_STATUS[31:0] = 0x00002022
+     - -
+   * - 7
+     - Read ALARMS (0x0014)
+     - ALARMS[9:6] = 0xF, ALARMS[5:0] = 0, ALARMS[11:10] = 0
+     - -
+   * - 8
+     - Write ALARMS (0x0014)
+     - 0x000003C0 (unlock and restart alarms cleared)
+     - -
+   * - 9
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+   * - 10
+     - Read DATA_ROWS 0 (0x0118)
+     - any
+     - -
+   * - 11
+     - Poll DATA_ROWS 0 (0x0118)
+     - rise DATA_ROWS[31:0] >= 1
+     - 28 us
+
+5.5 Core PLL loss
+-----------------
+
+A loss of core lock alone restarts the core and the line in the same way,
+but sets only CORE_PLL_UNLOCK with the restart alarms. A loss of 10 us is
+given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Read RESTARTS (0x001C)
+     - any
+     - -
+   * - 2
+     - Event core PLL loses lock
+     - 10 us
+     - -
+   * - 3
+     - Poll ALARMS (0x0014)
+     - CORE_PLL_UNLOCK[7] = 1, CORE_RESTART[8] = 1, LINE_RESTART[9] = 1
+     - 36 us
+   * - 4
+     - Poll STATUS (0x0010)
+     - CORE_PLL_LOCK[1] = 1, LINE_RUNNING[16] = 1, CHANNEL_UP[15:12] = 0xF, CORE_IN_RESET[5] = 0, LINE_IN_RESET[6] = 0
+     - 15.085 ms
+   * - 5
+     - Read RESTARTS (0x001C)
+     - rise CORE_RESTARTS[15:0] = 1, rise LINE_RESTARTS[31:16] = 1
+     - -
+   * - 6
+     - Read ALARMS (0x0014)
+     - ALARMS[9:7] = 0x7, ALARMS[6:0] = 0, ALARMS[11:10] = 0
+     - -
+   * - 7
+     - Write ALARMS (0x0014)
+     - 0x00000380 (unlock and restart alarms cleared)
+     - -
+   * - 8
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+   * - 9
+     - Read DATA_ROWS 0 (0x0118)
+     - any
+     - -
+   * - 10
+     - Poll DATA_ROWS 0 (0x0118)
+     - rise DATA_ROWS[31:0] >= 1
+     - 28 us
+
+5.6 Management PLL loss
+-----------------------
+
+A loss of management lock resets the management domain alone. SPI frames are
+ignored until the PLL locks again, SCRATCH returns to 0 and
+MANAGEMENT_PLL_UNLOCK is set when the reset ends. CONTROL, ALARMS,
+ALARM_ENABLE, RESTARTS and CLIENT_GAPS keep their values, and no line bit
+changes. The host polls ALARMS until the bit shows, which also tells it that
+SPI works again, and writes back whatever it keeps in SCRATCH. A loss of
+10 us is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Write SCRATCH (0x0008)
+     - 0x5A5AC3C3 (host value)
+     - -
+   * - 2
+     - Read RESTARTS (0x001C)
+     - any
+     - -
+   * - 3
+     - Event management PLL loses lock
+     - 10 us
+     - -
+   * - 4
+     - Poll ALARMS (0x0014)
+     - MANAGEMENT_PLL_UNLOCK[11] = 1
+     - 15.036 ms
+   * - 5
+     - Read SCRATCH (0x0008)
+     - SCRATCH[31:0] = 0
+     - -
+   * - 6
+     - Read STATUS (0x0010)
+     - MANAGEMENT_PLL_LOCK[2] = 1, LINE_RUNNING[16] = 1, CHANNEL_UP[15:12] = 0xF, CORE_IN_RESET[5] = 0, LINE_IN_RESET[6] = 0
+     - -
+   * - 7
+     - Read RESTARTS (0x001C)
+     - rise RESTARTS[31:0] = 0
+     - -
+   * - 8
+     - Read CONTROL (0x000C)
+     - CONTROL[31:0] = 0
+     - -
+   * - 9
+     - Read ALARM_ENABLE (0x0018)
+     - ALARM_ENABLE[31:0] = 0x00000FFF
+     - -
+   * - 10
+     - Read ALARMS (0x0014)
+     - MANAGEMENT_PLL_UNLOCK[11] = 1, ALARMS[10:0] = 0
+     - -
+   * - 11
+     - Write ALARMS (0x0014)
+     - 0x00000800 (MANAGEMENT_PLL_UNLOCK cleared)
+     - -
+   * - 12
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+   * - 13
+     - Write SCRATCH (0x0008)
+     - 0x5A5AC3C3 (host value)
+     - -
