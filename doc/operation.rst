@@ -1402,3 +1402,384 @@ SPI works again, and writes back whatever it keeps in SCRATCH. A loss of
      - Write SCRATCH (0x0008)
      - 0x5A5AC3C3 (host value)
      - -
+
+6. Test unit
+============
+
+6.1 Client lane test
+--------------------
+
+The lane checker of client lane l is at 0x0400 + 0x10 l (interface
+specification, section 4.5). Setting its ENABLE holds the aligned lane with
+its tap and word boundary and takes the channel into test, which flushes the
+channel and sets Test in its credit words, so the mapper starts no cell. Once
+ACTIVE shows, the host tells the mapper to send the pattern on the lane, and
+the checker locks within 64 bits. Each bit error that the mapper injects
+counts exactly one in ERRORS. To finish, the host tells the mapper to return
+to idle words and then clears ENABLE. The lock ends with the pattern, so
+LOCK_LOST is set and ERRORS takes the errors of that last window, and the
+host clears LOCK_LOST. Leaving the test runs a second flush, so FLUSH_COUNT
+rises by two and CELL_ERRORS not at all. A PRBS-31 test of lane 6 is given
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Read FLUSH_COUNT 1 (0x0154)
+     - any
+     - -
+   * - 2
+     - Read CHANNEL_STATUS 1 (0x0244)
+     - any
+     - -
+   * - 3
+     - Write CONTROL 6 (0x0460)
+     - 0x00000013 (ENABLE = 1, PATTERN = PRBS-31)
+     - -
+   * - 4
+     - Poll STATUS 6 (0x0464)
+     - ACTIVE[0] = 1
+     - 25 us
+   * - 5
+     - Event mapper sends the lane pattern
+     - lane 6, PRBS-31
+     - -
+   * - 6
+     - Poll STATUS 6 (0x0464)
+     - ACTIVE[0] = 1, LOCK[1] = 1, LOCK_LOST[2] = 0
+     - 26 us
+   * - 7
+     - Write CONTROL 6 (0x0460)
+     - 0x00000113 (CLEAR, ENABLE = 1, PATTERN = PRBS-31)
+     - -
+   * - 8
+     - Read ERRORS 6 (0x0468)
+     - ERRORS[31:0] = 0
+     - -
+   * - 9
+     - Event mapper injects a lane error
+     - lane 6
+     - -
+   * - 10
+     - Poll ERRORS 6 (0x0468)
+     - ERRORS[31:0] = 1
+     - 26 us
+   * - 11
+     - Read STATUS 6 (0x0464)
+     - ACTIVE[0] = 1, LOCK[1] = 1, LOCK_LOST[2] = 0
+     - -
+   * - 12
+     - Read CHANNEL_STATUS 1 (0x0244)
+     - rise CELL_ERRORS[15:0] = 0
+     - -
+   * - 13
+     - Event mapper returns the lane to idle words
+     - lane 6
+     - -
+   * - 14
+     - Write CONTROL 6 (0x0460)
+     - 0x00000000 (ENABLE = 0)
+     - -
+   * - 15
+     - Poll STATUS 6 (0x0464)
+     - ACTIVE[0] = 0
+     - 25 us
+   * - 16
+     - Poll STATUS (0x0010)
+     - CHANNEL_UP[15:12] = 0xF
+     - 26 us
+   * - 17
+     - Read FLUSH_COUNT 1 (0x0154)
+     - rise FLUSH_COUNT[15:0] = 2
+     - -
+   * - 18
+     - Write STATUS 6 (0x0464)
+     - 0x00000004 (LOCK_LOST cleared)
+     - -
+   * - 19
+     - Read STATUS 6 (0x0464)
+     - STATUS[2:0] = 0
+     - -
+   * - 20
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+   * - 21
+     - Read DATA_ROWS 1 (0x0158)
+     - any
+     - -
+   * - 22
+     - Poll DATA_ROWS 1 (0x0158)
+     - rise DATA_ROWS[31:0] >= 1
+     - 28 us
+
+6.2 Channel payload test
+------------------------
+
+The payload generator of channel c, at 0x0600 + 0x10 c, fills every row of
+the channel's blocks with the pattern, from the first block whose header is
+built after the begun cell has been read. The header shows the test in
+columns 75 to 78, and the far end checks the pattern after deinterleaving and
+decoding, so the whole coded path is tested. The cells wait in the FIFO
+meanwhile, and the mapper's credit runs out. INJECT inverts one bit, which
+the far end counts as exactly one error. When ENABLE is cleared, the next
+block carries client data again, starting with the waiting cells, and no
+cell is lost. A test of channel 2 with PRBS-23 inverted, as the
+recommendation sends it, is given below. The far end sees test payload
+field 0b1101 in the headers from the first test block to the last and counts
+one error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Write CONTROL 2 (0x0620)
+     - 0x00000016 (ENABLE = 1, INVERT = 1, PATTERN = PRBS-23)
+     - -
+   * - 2
+     - Poll STATUS 2 (0x0624)
+     - ACTIVE[0] = 1
+     - 56 us
+   * - 3
+     - Write CONTROL 2 (0x0620)
+     - 0x00000216 (INJECT, ENABLE = 1, INVERT = 1, PATTERN = PRBS-23)
+     - -
+   * - 4
+     - Read CONTROL 2 (0x0620)
+     - CONTROL[31:0] = 0x00000016
+     - -
+   * - 5
+     - Write CONTROL 2 (0x0620)
+     - 0x00000000 (ENABLE = 0)
+     - -
+   * - 6
+     - Poll STATUS 2 (0x0624)
+     - ACTIVE[0] = 0
+     - 55 us
+   * - 7
+     - Read DATA_ROWS 2 (0x0198)
+     - any
+     - -
+   * - 8
+     - Poll DATA_ROWS 2 (0x0198)
+     - rise DATA_ROWS[31:0] >= 1
+     - 28 us
+
+The payload checker of channel c, at 0x0500 + 0x10 c, checks the data of
+every cell that the channel writes into its FIFO, for a mapper that fills its
+cells with a pattern that runs on from cell to cell. It leaves the traffic
+alone. The host enables it, tells the mapper to send the pattern, waits for
+the lock and clears ERRORS, and then every error that the mapper injects
+counts once. The host clears ENABLE before it tells the mapper to stop, so
+the end of the pattern does not end a lock. A PRBS-15 test of channel 3 is
+given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Write CONTROL 3 (0x0530)
+     - 0x00000011 (ENABLE = 1, PATTERN = PRBS-15)
+     - -
+   * - 2
+     - Read STATUS 3 (0x0534)
+     - ACTIVE[0] = 1, LOCK[1] = 0, LOCK_LOST[2] = 0
+     - -
+   * - 3
+     - Event mapper sends the payload pattern
+     - channel 3, PRBS-15
+     - -
+   * - 4
+     - Poll STATUS 3 (0x0534)
+     - ACTIVE[0] = 1, LOCK[1] = 1
+     - 30 us
+   * - 5
+     - Write CONTROL 3 (0x0530)
+     - 0x00000111 (CLEAR, ENABLE = 1, PATTERN = PRBS-15)
+     - -
+   * - 6
+     - Event mapper injects a payload error
+     - channel 3
+     - -
+   * - 7
+     - Poll ERRORS 3 (0x0538)
+     - ERRORS[31:0] = 1
+     - 30 us
+   * - 8
+     - Read STATUS 3 (0x0534)
+     - ACTIVE[0] = 1, LOCK[1] = 1, LOCK_LOST[2] = 0
+     - -
+   * - 9
+     - Write CONTROL 3 (0x0530)
+     - 0x00000000 (ENABLE = 0)
+     - -
+   * - 10
+     - Event mapper stops the payload pattern
+     - channel 3
+     - -
+   * - 11
+     - Read STATUS 3 (0x0534)
+     - STATUS[2:0] = 0
+     - -
+   * - 12
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+
+6.3 Line lane test
+------------------
+
+The line lane generator of lane l, at 0x0700 + 0x10 l, takes the place of the
+lane's coded data from the next slot boundary and hands back at the slot
+boundary after ENABLE is cleared, with the lane then carrying exactly the
+coded bits it would have carried. The far end's checker on the lane counts
+one error for each INJECT. Every row that carries a segment of the pattern
+fails at the far end, in every channel, so the test interrupts traffic until
+about one superblock after the hand-back, and the line does not restart. A
+test of lane 9 with PRBS-31 inverted is given below. The last wait lets the
+far end decode its last affected row (functional specification, section
+13.7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Write CONTROL 9 (0x0790)
+     - 0x00000017 (ENABLE = 1, INVERT = 1, PATTERN = PRBS-31)
+     - -
+   * - 2
+     - Poll STATUS 9 (0x0794)
+     - ACTIVE[0] = 1
+     - 26 us
+   * - 3
+     - Write CONTROL 9 (0x0790)
+     - 0x00000217 (INJECT, ENABLE = 1, INVERT = 1, PATTERN = PRBS-31)
+     - -
+   * - 4
+     - Write CONTROL 9 (0x0790)
+     - 0x00000000 (ENABLE = 0)
+     - -
+   * - 5
+     - Poll STATUS 9 (0x0794)
+     - ACTIVE[0] = 0
+     - 26 us
+   * - 6
+     - Wait
+     - -
+     - 27.31 us
+   * - 7
+     - Read STATUS (0x0010)
+     - LINE_RUNNING[16] = 1, CHANNEL_UP[15:12] = 0xF
+     - -
+   * - 8
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+
+7. Counters
+===========
+
+7.1 Widths and wrap
+-------------------
+
+Every counter is captured in its own domain in one cycle, so a read returns
+a value the counter held. The counters, their behaviour at the top of their
+range and the restarts that return them to 0 are listed below.
+
+=============================  ======  ==========  ========================  ===============================
+Counter                        Bits    At the top  Full range                Returns to 0 with
+=============================  ======  ==========  ========================  ===============================
+DATA_ROWS, IDLE_ROWS           32      wraps       458 s for their sum       core restart
+BLOCK_COUNT                    32      wraps       32.6 h, bits 15-0 1.79 s  core restart
+FLUSH_COUNT                    16      saturates   65,535 flushes            reset_n
+EPOCH                          8       wraps       256 flushes               reset_n
+CELL_ERRORS                    16      wraps       65,536 cell errors        client restart
+LOSS_COUNT                     16      saturates   65,535 departures         client restart
+UNDERFLOWS                     16      saturates   65,535 underflows         line restart
+RESTARTS fields                16      saturate    65,535 restarts           reset_n
+CLIENT_GAPS                    16      saturates   65,535 gaps               reset_n
+ERRORS of the test pages       32      saturates   2^32 - 1 bit errors       reset_n, CLEAR
+=============================  ======  ==========  ========================  ===============================
+
+The host reads the wrapping counters at least once within their range and
+takes each increase modulo 2^32 (2^16, 2^8). A core restart returns
+DATA_ROWS, IDLE_ROWS and BLOCK_COUNT to 0, so the host reads RESTARTS and
+BLOCK_COUNT with them and starts a new interval after a restart.
+
+7.2 Coherent sets
+-----------------
+
+The fields of one register are captured together, so each of RESTARTS (both
+counts), RATE_STATUS, LANE_STATUS, CHANNEL_STATUS, LINE_STATUS and STATUS is a
+coherent set. Separate registers are read by separate accesses at least one
+frame (8.25 us) apart, so DATA_ROWS, IDLE_ROWS and BLOCK_COUNT of a channel
+never form a coherent set, and neither do the counters of different
+channels. In 8.25 us a channel sends about 77 rows, so the host measures a
+rate over an interval long enough for that skew not to matter. The ERRORS of
+a client test page lags the checker input by up to 167 ns.
+
+7.3 Payload rate
+----------------
+
+A data row carries 255 - 10t client bits, and a row of either kind lasts
+106.67 ns on the line, so a channel's payload rate over an interval is the
+increase of DATA_ROWS times 255 - 10t divided by the interval. With the rise
+of both counters, the share of data rows times the channel's full rate of
+functional specification section 11.2 (2.1945 Gb/s at t = 2) gives the same
+without a clock. A loaded channel sends no idle rows. IDLE_ROWS rises while
+the mapper cannot fill the channel, during a flush and while a channel is
+not up. The readings for a rate of channel 0 over four superblocks are given
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+     - Wait
+   * - 1
+     - Read BLOCK_COUNT 0 (0x0120)
+     - any
+     - -
+   * - 2
+     - Read DATA_ROWS 0 (0x0118)
+     - any
+     - -
+   * - 3
+     - Read IDLE_ROWS 0 (0x011C)
+     - any
+     - -
+   * - 4
+     - Wait
+     - -
+     - 109.23 us
+   * - 5
+     - Read BLOCK_COUNT 0 (0x0120)
+     - rise BLOCK_COUNT[31:0] >= 4
+     - -
+   * - 6
+     - Read DATA_ROWS 0 (0x0118)
+     - rise DATA_ROWS[31:0] >= 1003
+     - -
+   * - 7
+     - Read IDLE_ROWS 0 (0x011C)
+     - any
+     - -
