@@ -1094,7 +1094,9 @@ training, so both ends start again from B(-1) = 0. Each channel keeps its t,
 its T_NEXT and any change under way, which is announced again from block 0.
 The far end sees the line train again and acquires it as after start-up.
 The host uses it to return the data path to a known state, for example after
-repeated underflows. The core restart is given below.
+repeated underflows. While the line is held, its word clock is stopped, so
+LINE_RUNNING in STATUS keeps the value it had and the host watches
+CORE_IN_RESET and LINE_IN_RESET instead. The core restart is given below.
 
 .. list-table::
    :header-rows: 1
@@ -1113,7 +1115,7 @@ repeated underflows. The core restart is given below.
      - -
    * - 3
      - Poll STATUS (0x0010)
-     - CORE_IN_RESET[5] = 1, LINE_IN_RESET[6] = 1, LINE_RUNNING[16] = 0
+     - CORE_IN_RESET[5] = 1, LINE_IN_RESET[6] = 1
      - 25 us
    * - 4
      - Write CONTROL (0x000C)
@@ -1172,7 +1174,7 @@ LINE_IN_RESET shows it. The line restart is given below.
      - -
    * - 3
      - Poll STATUS (0x0010)
-     - CORE_IN_RESET[5] = 1, LINE_IN_RESET[6] = 1, LINE_RUNNING[16] = 0
+     - CORE_IN_RESET[5] = 1, LINE_IN_RESET[6] = 1
      - 25 us
    * - 4
      - Write CONTROL (0x000C)
