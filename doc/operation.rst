@@ -16,7 +16,14 @@ specification (section 4) over SPI and watches alarm_n. It starts the device,
 changes channel rates, services alarms, restarts domains, runs the test unit
 and reads counters, each by a fixed procedure. The procedures are written
 for one device in one sequence, and each of them leaves every channel
-carrying traffic, so the next can follow at once.
+carrying traffic, so the next can follow at once. The procedures of sections
+2, 3 and 5.1 to 5.3 are run as given. The tables of sections 4, 5.4 to 5.6
+and 6 are test examples, in which the event is caused on purpose and its
+channel or lane is known beforehand. A host that reacts to alarm_n uses the
+service routine of section 4.1 instead.
+
+1.1 Step tables
+---------------
 
 Every procedure is given as step tables. Each row is one step, with its
 columns as listed below.
@@ -27,24 +34,103 @@ Column    Contents
 Step      Number of the step within its table
 Access    ``Write``, ``Read`` or ``Poll`` with the register name and address,
           ``Wait``, or ``Event`` with something that happens outside the host
-Value     Written value, or the fields expected with their register bits
-Wait      For a poll, the longest time until the value holds. For a write or
-          read, the time to let pass after it. For an event, the time after
-          its start before the next step
+Value     Written value, the fields expected with their register bits, or for
+          an event its length or its lane or channel (``-`` for none)
+Wait      For a poll, the longest time from the start of the step until the
+          value holds. For a write or read, the time to let pass after its
+          reply. For a ``Wait`` step, the time to let pass. For an event, the
+          time after its start before the next step may begin
 ========  =====================================================================
 
-A poll reads the register back to back until every field holds. A field
-marked ``rise`` compares its increase since the previous read of that address
-in the same procedure, modulo the field width. ``any`` marks a read that is
-taken only for the host's record. Every wait is the bound derived in the
-functional specification (section 13) for SPI frames of 8.25 us at 10 MHz.
-A host with slower frames lengthens the waits as that section gives. A poll
-that does not end within its wait is a device fault, and the host takes the
-device out of service and reports the last value read.
+A poll reads the register back to back until every field holds. Its wait is
+counted from the start of the step. The bound is derived from the event or
+access that starts the awaited interval, which lies at or before the start of
+the poll, so it also holds from the start of the poll. For example, the
+30.025 ms of step 4 in section 2.1 are derived from the release of reset_n,
+and the 36 us of step 3 in section 5.4 from the start of the 10 us loss of
+lock. The next step after an event may begin as soon as the event has begun.
 
-While a poll waits for a domain to leave reset, a read can return an all-zero
-reply (management domain in reset) or FE (page in reset). Both mean that the
-value does not hold yet.
+A field marked ``rise`` compares its increase, modulo the field width, with
+the value returned by the previous Read or Poll step of that address in the
+same procedure (for a Poll, its last read). The reads of a poll all compare
+with that one value, which the poll does not update. ``any`` marks a read
+that is taken only for the host's record and as a baseline for a later rise.
+
+1.2 Access and reply
+--------------------
+
+Every wait is the bound derived in the functional specification (section 13)
+for a frame period F of 8.25 us at 10 MHz: SPI_CS_N is low for 6.65 us
+(200 ns to the first SCLK edge, 64 periods of 100 ns and 50 ns after the last
+edge) and high for 1.6 us. The reply to a frame is shifted out during the
+next frame, so a Read or Write takes two frames. The host either sends an
+all-zero frame (ST = 0) to collect the reply or takes it in the frame of its
+next request, and the last request of a procedure is always followed by an
+all-zero frame. A poll reads once every two frames, and every poll bound
+holds 3 F of SPI time. A host with a longer frame period F' adds 3 (F' - F)
+to every poll bound. Write and Read waits and ``Wait`` steps contain no SPI
+time and stay as given.
+
+Every write is sent with all four byte enables set (BE = 0xF), which writes
+the whole register. Because a W1C bit is cleared only under its byte enable
+(bits 7-0 under byte enable 0, bits 15-8 under byte enable 1), the ALARMS
+and test STATUS writes must not be sent with fewer.
+
+The reply of every access is checked before its value is used. The host acts
+on the reply as listed below. A reply that does not echo the address, RD, WR
+and the write data of its request counts as one with PE set.
+
+====================  =========================================================
+Reply                 Host action
+====================  =========================================================
+Echo, PE = 0, FE = 0  Access done. A read's value is checked against the step.
+PE = 1                No access was made. The request is sent again, at most
+                      three times, and then the device is faulty.
+FE = 1 in a poll      The page's domain is in reset or its clock has stopped,
+                      so the value does not hold yet and the poll goes on.
+FE = 1 on a read      The step fails.
+FE = 1 on a write     The write may still stand where the interface
+                      specification (section 5) says so (T_NEXT, REQUEST,
+                      test pages, a stopped clock). The host reads the
+                      register back (RATE_STATUS for a REQUEST) and writes
+                      again, at most three times, only if the value is not
+                      there.
+All zeros             No access was made: the management domain was in reset
+                      or the frame was not taken. In a poll the value does not
+                      hold yet. Otherwise the host repeats the access every
+                      two frames until the reply is an echo, for at most the
+                      15.036 ms of a management PLL lock, and then services
+                      MANAGEMENT_PLL_UNLOCK (section 5.6) before it goes on.
+====================  =========================================================
+
+1.3 Failed steps
+----------------
+
+A step fails when its poll does not end within its wait, when a read returns
+a value other than the one expected, or when its reply fails as listed
+above. The host then stops the procedure, records the last value read and
+acts as listed below. An alarm that belongs to another event and appears
+during a procedure does not fail it. The host finishes the procedure,
+services that alarm by section 4.1, and then judges the ALARMS reads of the
+procedure without the bits of that event.
+
+====================================  ========================================
+Failed step                           Host action
+====================================  ========================================
+VERSION or ID read in section 2.1     The image is not trusted and the device
+                                      is reloaded (section 2.1)
+STATUS poll for the PLL locks         Clock fault: the board checks the
+                                      oscillator and the line reference
+CHANNEL_UP poll after a client        Client restart (section 5.1), once. A
+event or at start-up                  second failure is a mapper or client
+                                      link fault
+A poll that waits for the mapper      Mapper fault, reported with the lane or
+(DATA_ROWS rise, lane and payload     channel. The framer stays in service
+checker LOCK and ERRORS)
+Any other step                        Device fault. The host takes the device
+                                      out of service and reports the last
+                                      value read
+====================================  ========================================
 
 2. Start-up
 ===========
