@@ -138,12 +138,36 @@ Any other step                        Device fault. The host takes the device
 2.1 Image and clocks
 --------------------
 
-The board holds reset_n low until the oscillator and the line reference run,
-and it releases the client mapper from its own reset before reset_n, so the
-mapper's first training has begun by then. Before the board controller
-releases reset_n it reads the bitstream's USERCODE over JTAG (interface
-specification, section 6). After reset_n it polls VERSION over SPI. Both must
-read 0x00020200, or the image is not trusted and the device is reloaded.
+The board controller prepares the release of reset_n by the steps listed
+below, which use the board's own signals and JTAG rather than SPI.
+
+====  ====================================================================
+Step  Board step
+====  ====================================================================
+1     Hold reset_n low from power-up. reset_n drives the reset of every
+      PLL directly, so it is held low for at least the PLL reset pulse
+      width of the device data sheet, and it is asserted asynchronously
+      everywhere else.
+2     Wait until the oscillator and the line reference run, as the board's
+      power and clock monitors report them after the start-up times of
+      their data sheets. The framer itself cannot check them before the
+      PLLs lock.
+3     Read the bitstream's USERCODE over JTAG (interface specification,
+      section 6). Unless it reads 0x00020200, load the image again through
+      the board's configuration port and repeat this step. A second
+      mismatch takes the device out of service.
+4     Release the client mapper from its own reset, so its first training
+      has begun before reset_n is released.
+5     Release reset_n, which is step 1 of the table below.
+====  ====================================================================
+
+After reset_n the host polls VERSION until a read returns a non-zero echo,
+which shows that the management domain is out of reset, and then compares
+it. A VERSION other than 0x00020200 or an ID other than 0x4D424643 means that
+the image is not trusted, and the device is reloaded as in board step 3
+rather than taken out of service. If the PLL poll of step 5 fails, the
+STATUS bits that stay 0 name the missing clock, the line reference for
+LINE_PLL_LOCK and the oscillator for MANAGEMENT_PLL_LOCK.
 
 The steps from reset_n to running PLLs and a running line are given below.
 
@@ -160,25 +184,29 @@ The steps from reset_n to running PLLs and a running line are given below.
      - -
    * - 2
      - Poll VERSION (0x0004)
-     - VERSION[31:0] = 0x00020200
+     - VERSION[31:0] != 0
      - 15.025 ms
    * - 3
+     - Read VERSION (0x0004)
+     - VERSION[31:0] = 0x00020200
+     - -
+   * - 4
      - Read ID (0x0000)
      - ID[31:0] = 0x4D424643
      - -
-   * - 4
+   * - 5
      - Poll STATUS (0x0010)
      - LINE_PLL_LOCK[0] = 1, CORE_PLL_LOCK[1] = 1, MANAGEMENT_PLL_LOCK[2] = 1
      - 30.025 ms
-   * - 5
+   * - 6
      - Poll STATUS (0x0010)
      - LINE_RUNNING[16] = 1, CORE_IN_RESET[5] = 0, LINE_IN_RESET[6] = 0
      - 75 us
-   * - 6
+   * - 7
      - Read LINE_STATUS (0x0300)
      - STATE[1:0] = 2, UNDERFLOWS[31:16] = 0
      - -
-   * - 7
+   * - 8
      - Read CONTROL (0x000C)
      - CONTROL[31:0] = 0
      - -
@@ -186,8 +214,8 @@ The steps from reset_n to running PLLs and a running line are given below.
 2.2 Client link
 ---------------
 
-The client reset is released 1,024 client cycles after the forwarded client
-clock runs. The credit lane then trains for T_ct, the mapper trains each
+The client reset is released 1,024 client cycles (6.83 us at the 150 MHz
+client word clock) after the forwarded client clock runs. The credit lane then trains for T_ct, the mapper trains each
 channel whose lanes the credit words show as not aligned, and every lane
 calibrates its delay, slips to the idle word and reports Aligned. A channel is
 up once its four lanes are aligned and its first epoch is released. The host
@@ -292,6 +320,10 @@ lane's TAP and SLIP_OFFSET are read for the host's record.
 Once a channel is up, the mapper starts sending cells and the framer fills
 data rows. The host confirms the first data rows of every channel as given
 below. DATA_ROWS is read once for the record and then polled for its rise.
+Every poll for a rise of DATA_ROWS, here and at the end of later procedures,
+needs the mapper to be sending cells on that channel. Without client traffic
+every row is idle, so the host leaves such a poll out, and a time-out of it
+is a mapper fault (section 1.3).
 
 .. list-table::
    :header-rows: 1
