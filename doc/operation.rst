@@ -447,6 +447,12 @@ with t (section 7). The host makes only one change per channel at a time,
 because a REQUEST while BUSY is set is refused (section 4.8), and it requests
 t = 5 only when the far end decodes it.
 
+Each countdown value is shown for at least one block build of 22.76 us, and
+a poll reads once every two frames, so a host sees every value only if its
+frame period is at most 11.3 us. A host with longer frames leaves out steps 4
+to 7 and polls for the new t alone, as in section 3.2, because a poll for one
+countdown value could otherwise miss it and never end.
+
 The change of channel 1 from t = 2 to t = 3 is given below, with the
 countdown followed on every header. Channel 0 is read before and after to
 show that it runs on.
@@ -506,6 +512,14 @@ Without the countdown steps, a change is a write of T_NEXT, a write of
 REQUEST and one poll of RATE_STATUS for the new t. Channel 1 is taken through
 t = 4 and 5 and back to 2, as given below, so that the procedures that
 follow find every channel at t = 2.
+
+Steps 4 to 6 take channel 1 to t = 5 while it carries traffic, so they are
+run only when the far end decodes t = 5 and VERSION bit 0 is clear. The far
+end's decoder is configured by the board controller itself, which therefore
+holds this fact in its own configuration. The device cannot report it. A host
+whose far end does not decode t = 5 leaves out steps 4 to 6 and goes from
+t = 4 straight to step 7. The far end of the top-level testbench decodes
+t = 5.
 
 .. list-table::
    :header-rows: 1
