@@ -587,14 +587,47 @@ t = 5.
 4.1 Servicing alarm_n
 ---------------------
 
-alarm_n is low while any bit of ALARMS that ALARM_ENABLE enables is set. The
-host reads ALARMS, services each bit that is set as given in the table below
-and in the sections that follow, and then clears the bits it has serviced by
-writing 1 to them. A bit is set once per event and is not set again by a
-cause that goes on, so a bit that is set again after the clear means a new
-event. Several bits often come together, because one event has several
-effects (a clock stop also counts as a gap, a broken lane can also cut a
-cell).
+alarm_n is low while any bit of ALARMS that ALARM_ENABLE enables is set. A
+bit is set once per event and is not set again by a cause that goes on, so a
+bit that is set again after a clear means a new event. Several bits often
+come together, because one event has several effects (a clock stop also
+counts as a gap, a broken lane can also cut a cell). The bit says only that
+an event of its kind occurred. The channel or lane and the number of events
+are found from the counters, which the host compares with baselines that it
+keeps at all times.
+
+The baselines are the last values that the host read of the registers listed
+below. They are first taken at the end of start-up (section 2.4) and are
+replaced at every service.
+
+=========================  ==================================================
+Register                   Baseline and its reset
+=========================  ==================================================
+LANE_STATUS 0 to 15        LOSS_COUNT, set to 0 after a client reset
+CHANNEL_STATUS 0 to 3      CELL_ERRORS, set to 0 after a client reset
+FLUSH_COUNT 0 to 3         Flushes, kept until reset_n
+LINE_STATUS                UNDERFLOWS, set to 0 after a line or core restart
+RESTARTS, CLIENT_GAPS      Kept until reset_n
+=========================  ==================================================
+
+On a low alarm_n the host runs the routine below.
+
+1. Read ALARMS.
+2. Write the value read back to ALARMS, which clears exactly the bits seen.
+   An event that comes during the service sets its bit again and is serviced
+   on the next pass, and one that came between the read and the write is
+   still found in the counters.
+3. Service every bit that was set, in the order 11, 6 and 7 (with 8 and 9),
+   0, 10, 1, 2, 3, 4, 5, as given in the table below. A PLL or clock loss
+   comes first, because it flushes channels and restarts domains, and the
+   other bits that come with it are then explained by it.
+4. Store the counters read as the new baselines, and go back to step 1 while
+   alarm_n is low.
+
+A rise is taken modulo the field width. A saturating counter that reads its
+top value (0xFFFF) shows no further rise, so the host records it as saturated
+and services that bit from the other counters alone. FLUSH_COUNT is cleared
+only by reset_n, so it saturates after 65,535 flushes of a channel.
 
 .. list-table::
    :header-rows: 1
@@ -610,30 +643,36 @@ cell).
      - STATUS, CLIENT_GAPS
      - Resets the client domain, flushes every channel, and the client link
        trains again when the clock returns
-     - Waits for CHANNEL_UP (section 4.5)
+     - Waits for CHANNEL_UP and sets the client baselines to 0
+       (section 4.5)
    * - 1
      - LANE_LOSS
-     - LANE_STATUS, FLUSH_COUNT
+     - LANE_STATUS of every lane, FLUSH_COUNT
      - Sends the channel's four lanes to Calibrate and flushes the channel.
        The mapper trains them again
-     - Waits for CHANNEL_UP and records the lane (section 4.3)
+     - Finds the lane whose LOSS_COUNT rose (channel = lane / 4), waits for
+       CHANNEL_UP and records the lane (section 4.3)
    * - 2
      - CELL_ERROR
-     - CHANNEL_STATUS, FLUSH_COUNT
+     - CHANNEL_STATUS of every channel, FLUSH_COUNT
      - Discards the cell and flushes the channel
-     - Records CELL_ERRORS (section 4.2)
+     - Finds the channel whose CELL_ERRORS rose and records the count
+       (section 4.2)
    * - 3
      - FIFO_OVERFLOW
-     - FLUSH_COUNT, CHANNEL_STATUS
+     - FLUSH_COUNT and CHANNEL_STATUS of every channel
      - Discards the cell and flushes the channel
-     - Reports a mapper that sends beyond its credit (section 4.6)
+     - Finds the channel whose FLUSH_COUNT rose by more than its cell errors
+       and lane losses explain, and reports a mapper that sends beyond its
+       credit (section 4.6). When other events flushed the same channel, the
+       host reports the mapper without a channel
    * - 4
      - INTERLEAVER_UNDERFLOW
      - LINE_STATUS
      - Sends the bank contents regardless, so the far end loses the rows
        of that slot
-     - Reports a device fault, and restarts the line if the count goes on
-       rising (section 4.7)
+     - Reports a device fault. At the second underflow since the last
+       restart it restarts the line (section 4.7)
    * - 5
      - RATE_REFUSED
      - RATE_STATUS of every channel
@@ -675,6 +714,14 @@ cell).
 Bits 8 and 9 are set only by a loss of line or core lock, never by a
 restart that CONTROL requests, so they are serviced with the unlock alarm
 that comes with them.
+
+A lane whose LOSS_COUNT rises again within one hour of its last loss, or a
+second INTERLEAVER_UNDERFLOW since the last restart, is a repeated fault.
+These limits are the host's own choice, because no loss or underflow is
+expected in service. The sections that follow are test examples. Each
+causes one known event on a known channel or lane, takes its baselines just
+before it, and clears the alarm bits once the effects of the event have
+ended, so that the final read of ALARMS shows that nothing else was set.
 
 4.2 Cell error
 --------------
@@ -747,13 +794,16 @@ channel 1 is serviced as given below.
 
 A lane that sees four invalid control words in a row leaves Aligned and
 counts one in its LOSS_COUNT. The device sends the other three lanes of the
-channel to Calibrate with it and flushes the channel. The credit words show
+channel to Calibrate with it and flushes the channel. Those three lanes count
+nothing, so the lane whose LOSS_COUNT rose is the failing one, and its
+channel is the lane number divided by four. The credit words show
 the lanes as not aligned, the mapper trains the channel again (functional
 specification, section 3.5, rule 2) and the channel comes up after the
 training. A broken lane can also cut a cell, so CELL_ERROR may come with
-LANE_LOSS. A lane that is lost again and again points to the board or the
-mapper, and the host reports it with its TAP and SLIP_OFFSET. A loss of lane
-5 is serviced as given below.
+LANE_LOSS, and CELL_ERRORS of the channel then rises by one. A repeated loss
+of one lane (section 4.1) points to the board or the mapper, and the host
+reports it with its TAP and SLIP_OFFSET. A loss of lane 5 in channel 1 is
+serviced as given below.
 
 .. list-table::
    :header-rows: 1
@@ -771,42 +821,50 @@ mapper, and the host reports it with its TAP and SLIP_OFFSET. A loss of lane
      - any
      - -
    * - 3
+     - Read CHANNEL_STATUS 1 (0x0244)
+     - any
+     - -
+   * - 4
      - Event client lane breaks
      - lane 5, 2 us
      - -
-   * - 4
+   * - 5
      - Poll ALARMS (0x0014)
      - LANE_LOSS[1] = 1
      - 27 us
-   * - 5
+   * - 6
      - Poll STATUS (0x0010)
      - CHANNEL_UP[15:12] = 0xF
      - 144 us
-   * - 6
+   * - 7
      - Read LANE_STATUS 5 (0x0214)
      - STATE[1:0] = 2, rise LOSS_COUNT[31:16] = 1
      - -
-   * - 7
+   * - 8
      - Read FLUSH_COUNT 1 (0x0154)
      - rise FLUSH_COUNT[15:0] >= 1
      - -
-   * - 8
-     - Read ALARMS (0x0014)
-     - LANE_LOSS[1] = 1, ALARMS[0] = 0, ALARMS[11:3] = 0
-     - -
    * - 9
-     - Write ALARMS (0x0014)
-     - 0x00000006 (LANE_LOSS and CELL_ERROR cleared)
+     - Read CHANNEL_STATUS 1 (0x0244)
+     - UP[24] = 1, rise CELL_ERRORS[15:0] <= 1
      - -
    * - 10
      - Read ALARMS (0x0014)
-     - ALARMS[11:0] = 0
+     - LANE_LOSS[1] = 1, ALARMS[0] = 0, ALARMS[11:3] = 0
      - -
    * - 11
+     - Write ALARMS (0x0014)
+     - 0x00000006 (LANE_LOSS and CELL_ERROR cleared)
+     - -
+   * - 12
+     - Read ALARMS (0x0014)
+     - ALARMS[11:0] = 0
+     - -
+   * - 13
      - Read DATA_ROWS 1 (0x0158)
      - any
      - -
-   * - 12
+   * - 14
      - Poll DATA_ROWS 1 (0x0158)
      - rise DATA_ROWS[31:0] >= 1
      - 28 us
@@ -817,9 +875,14 @@ mapper, and the host reports it with its TAP and SLIP_OFFSET. A loss of lane
 A stop of the forwarded client clock of 43 ns or more, too short to be a
 clock loss, is flagged as a gap. The device flushes every channel, so that no
 cell that holds a word damaged by the stop reaches the line, counts the gap
-in CLIENT_GAPS and keeps the lanes aligned. The host records the count and
-clears the bit. A gap that cuts a cell can also count as a cell error. A
-stop of 500 ns is serviced as given below.
+in CLIENT_GAPS and does not reset the client domain. The words lost in the
+stop can cut a cell, which then counts as a cell error, and can give a lane
+four invalid control words, which counts as a lane loss. LANE_LOSS and
+CELL_ERROR can therefore come with CLIENT_CLOCK_GAP. The host records the
+count, services those two bits from LOSS_COUNT and CELL_ERRORS as in
+sections 4.2 and 4.3 when they are set, and clears the bits. The example
+clears them with the gap, because its gap is their only cause. A stop of
+500 ns is serviced as given below.
 
 .. list-table::
    :header-rows: 1
@@ -909,9 +972,12 @@ flushes every channel. The stop counts as a gap as well. When the clock
 returns, the client reset is released after T_cs, the credit lane trains and
 the mapper trains every channel, as at start-up, so the channels are up
 about 230 us later. A client reset returns the client page to its reset
-values, so every LOSS_COUNT and CELL_ERRORS starts again from 0. The host
-waits for the channels and clears the bits. A stop of 2 us is serviced as
-given below.
+values, so every LOSS_COUNT and CELL_ERRORS starts again from 0. The client
+domain has no clock from the start of the stop until it is reset, and the
+reset itself sets neither LANE_LOSS nor CELL_ERROR (interface specification,
+section 4.4), so only the two clock bits are set. The host waits for the
+channels, sets its client baselines to 0 and clears the bits. A stop of 2 us
+is serviced as given below.
 
 .. list-table::
    :header-rows: 1
@@ -954,11 +1020,11 @@ given below.
      - -
    * - 9
      - Read ALARMS (0x0014)
-     - CLIENT_CLOCK_LOSS[0] = 1, CLIENT_CLOCK_GAP[10] = 1, ALARMS[9:3] = 0, ALARMS[11] = 0
+     - CLIENT_CLOCK_LOSS[0] = 1, CLIENT_CLOCK_GAP[10] = 1, ALARMS[9:1] = 0, ALARMS[11] = 0
      - -
    * - 10
      - Write ALARMS (0x0014)
-     - 0x00000407 (CLIENT_CLOCK_LOSS, CLIENT_CLOCK_GAP, LANE_LOSS and CELL_ERROR cleared)
+     - 0x00000401 (CLIENT_CLOCK_LOSS and CLIENT_CLOCK_GAP cleared)
      - -
    * - 11
      - Read ALARMS (0x0014)
@@ -1047,9 +1113,11 @@ interleaver writer has not passed. The writer keeps at least M slots ahead
 whenever the core runs, so only a design or clock fault can cause it, and
 the testbench forces it. The line goes on and sends the bank contents of
 that slot, which the far end decodes as failed rows. The host reads the
-count in LINE_STATUS and clears the bit. If the count rises again, it
-restarts the line through CONTROL (section 5.3) and reports the device. A
-single underflow is serviced as given below.
+count in LINE_STATUS and clears the bit. At the second underflow since the
+last restart it restarts the line through CONTROL (section 5.3), which
+restarts the core as well, and reports the device. An underflow after that
+restart takes the device out of service. A single underflow is serviced as
+given below.
 
 .. list-table::
    :header-rows: 1
