@@ -1233,7 +1233,12 @@ restarts in section 5.4 to 5.6.
 ------------------
 
 Each reset bit of CONTROL holds its domain in reset for as long as it is set
-(functional specification, section 8.2). The host restarts the client domain
+(functional specification, section 8.2). CONTROL is cleared only by reset_n
+and is read as 0 at the end of start-up. Every procedure below starts by
+reading it as 0 and writes it whole. A host that holds more than one domain
+in reset at a time must instead read CONTROL and write it back with only its
+own bit changed, because a whole write of 0 releases every held reset. The
+host restarts the client domain
 to clear a client link that does not come up by itself. The lanes return to
 Calibrate, the credit lane trains, every channel is flushed and the mapper
 trains every channel again, as at start-up. The line keeps running and sends
@@ -1249,38 +1254,42 @@ counted in RESTARTS. The client restart is given below.
      - Value
      - Wait
    * - 1
+     - Read CONTROL (0x000C)
+     - CONTROL[31:0] = 0
+     - -
+   * - 2
      - Read RESTARTS (0x001C)
      - any
      - -
-   * - 2
+   * - 3
      - Write CONTROL (0x000C)
      - 0x00000001 (CLIENT_RESET = 1)
      - -
-   * - 3
+   * - 4
      - Poll STATUS (0x0010)
      - CLIENT_IN_RESET[4] = 1, CHANNEL_UP[15:12] = 0, LINE_RUNNING[16] = 1
      - 25 us
-   * - 4
+   * - 5
      - Write CONTROL (0x000C)
      - 0x00000000 (reset released)
      - -
-   * - 5
+   * - 6
      - Poll STATUS (0x0010)
      - CHANNEL_UP[15:12] = 0xF, CLIENT_IN_RESET[4] = 0, LINE_RUNNING[16] = 1
      - 256 us
-   * - 6
+   * - 7
      - Read RESTARTS (0x001C)
      - rise RESTARTS[31:0] = 0
      - -
-   * - 7
+   * - 8
      - Read ALARMS (0x0014)
      - ALARMS[11:0] = 0
      - -
-   * - 8
+   * - 9
      - Read DATA_ROWS 0 (0x0118)
      - any
      - -
-   * - 9
+   * - 10
      - Poll DATA_ROWS 0 (0x0118)
      - rise DATA_ROWS[31:0] >= 1
      - 28 us
@@ -1293,10 +1302,10 @@ fresh idle sequence, flushes every channel and restarts the line with
 training, so both ends start again from B(-1) = 0. Each channel keeps its t,
 its T_NEXT and any change under way, which is announced again from block 0.
 The far end sees the line train again and acquires it as after start-up.
-The host uses it to return the data path to a known state, for example after
-repeated underflows. While the line is held, its word clock is stopped, so
-LINE_RUNNING in STATUS keeps the value it had and the host watches
-CORE_IN_RESET and LINE_IN_RESET instead. The core restart is given below.
+The host uses it to return the data path to a known state. For repeated
+underflows it uses the line restart of section 5.3, which has the same
+effect. While the line is held, LINE_RUNNING in STATUS reads 0. The core
+restart is given below.
 
 .. list-table::
    :header-rows: 1
@@ -1306,46 +1315,50 @@ CORE_IN_RESET and LINE_IN_RESET instead. The core restart is given below.
      - Value
      - Wait
    * - 1
+     - Read CONTROL (0x000C)
+     - CONTROL[31:0] = 0
+     - -
+   * - 2
      - Read RESTARTS (0x001C)
      - any
      - -
-   * - 2
+   * - 3
      - Write CONTROL (0x000C)
      - 0x00000002 (CORE_RESET = 1)
      - -
-   * - 3
-     - Poll STATUS (0x0010)
-     - CORE_IN_RESET[5] = 1, LINE_IN_RESET[6] = 1
-     - 25 us
    * - 4
+     - Poll STATUS (0x0010)
+     - CORE_IN_RESET[5] = 1, LINE_IN_RESET[6] = 1, LINE_RUNNING[16] = 0
+     - 25 us
+   * - 5
      - Write CONTROL (0x000C)
      - 0x00000000 (reset released)
      - -
-   * - 5
+   * - 6
      - Poll STATUS (0x0010)
      - LINE_RUNNING[16] = 1, CHANNEL_UP[15:12] = 0xF, CORE_IN_RESET[5] = 0, LINE_IN_RESET[6] = 0
      - 75 us
-   * - 6
+   * - 7
      - Read BLOCK_COUNT 0 (0x0120)
      - BLOCK_COUNT[31:0] <= 4
      - -
-   * - 7
+   * - 8
      - Read RESTARTS (0x001C)
      - rise RESTARTS[31:0] = 0
      - -
-   * - 8
+   * - 9
      - Read RATE_STATUS 1 (0x0148)
      - RATE_STATUS[31:0] = 0x00002022
      - -
-   * - 9
+   * - 10
      - Read ALARMS (0x0014)
      - ALARMS[11:0] = 0
      - -
-   * - 10
+   * - 11
      - Read DATA_ROWS 0 (0x0118)
      - any
      - -
-   * - 11
+   * - 12
      - Poll DATA_ROWS 0 (0x0118)
      - rise DATA_ROWS[31:0] >= 1
      - 28 us
@@ -1365,53 +1378,64 @@ LINE_IN_RESET shows it. The line restart is given below.
      - Value
      - Wait
    * - 1
+     - Read CONTROL (0x000C)
+     - CONTROL[31:0] = 0
+     - -
+   * - 2
      - Read RESTARTS (0x001C)
      - any
      - -
-   * - 2
+   * - 3
      - Write CONTROL (0x000C)
      - 0x00000004 (LINE_RESET = 1)
      - -
-   * - 3
-     - Poll STATUS (0x0010)
-     - CORE_IN_RESET[5] = 1, LINE_IN_RESET[6] = 1
-     - 25 us
    * - 4
+     - Poll STATUS (0x0010)
+     - CORE_IN_RESET[5] = 1, LINE_IN_RESET[6] = 1, LINE_RUNNING[16] = 0
+     - 25 us
+   * - 5
      - Write CONTROL (0x000C)
      - 0x00000000 (reset released)
      - -
-   * - 5
+   * - 6
      - Poll STATUS (0x0010)
      - LINE_RUNNING[16] = 1, CHANNEL_UP[15:12] = 0xF, CORE_IN_RESET[5] = 0, LINE_IN_RESET[6] = 0
      - 75 us
-   * - 6
+   * - 7
      - Read BLOCK_COUNT 0 (0x0120)
      - BLOCK_COUNT[31:0] <= 4
      - -
-   * - 7
+   * - 8
      - Read RESTARTS (0x001C)
      - rise RESTARTS[31:0] = 0
      - -
-   * - 8
+   * - 9
      - Read RATE_STATUS 1 (0x0148)
      - RATE_STATUS[31:0] = 0x00002022
      - -
-   * - 9
+   * - 10
      - Read ALARMS (0x0014)
      - ALARMS[11:0] = 0
      - -
-   * - 10
+   * - 11
      - Read DATA_ROWS 0 (0x0118)
      - any
      - -
-   * - 11
+   * - 12
      - Poll DATA_ROWS 0 (0x0118)
      - rise DATA_ROWS[31:0] >= 1
      - 28 us
 
-BLOCK_COUNT starts again from 0 at the restart, and the poll for the running
-line ends at most 91.5 us after the reset is released, which leaves time for
-at most four headers 22.76 us apart.
+BLOCK_COUNT starts again from 0 when the core leaves reset, which is at least
+22.4 us (560 oscillator cycles of the line start sequencer) after the
+CONTROL write that releases it. The framer then builds a block at most every
+22.76 us, because the line does not yet read and the interleaver writer runs
+ahead. A read of BLOCK_COUNT made T after the release write therefore returns
+at most (T - 22.4 us) / 22.76 us, and the host checks it against that figure
+plus one block, which makes the check independent of its frame period. With
+8.25 us frames the release write's reply frame, the poll bound of 75 us and
+the read's request frame put the read at most 91.5 us after the release,
+which gives at most three blocks and the bound of 4 in step 7.
 
 5.4 Line PLL loss
 -----------------
@@ -1422,9 +1446,10 @@ reset, so both unlock alarms are set, and both restart alarms with them.
 When both PLLs lock again the core and the line restart as after reset_n,
 with every channel's rate state kept, and RESTARTS counts one in each field.
 The host needs to write nothing. It waits for the line and the channels,
-checks the counts and clears the four bits. While the clocks are stopped,
-STATUS can still show the line and the channels as they were, so the host
-waits for CORE_IN_RESET and LINE_IN_RESET to clear as well. A loss of 10 us
+checks the counts and clears the four bits. LINE_RUNNING reads 0 while the
+line domain is in reset, but CHANNEL_UP can still show the channels as they
+were before the flush, so the host waits for CORE_IN_RESET and LINE_IN_RESET
+to clear as well. A loss of 10 us
 is given below.
 
 .. list-table::
