@@ -1646,8 +1646,10 @@ counts exactly one in ERRORS. To finish, the host tells the mapper to return
 to idle words and then clears ENABLE. The lock ends with the pattern, so
 LOCK_LOST is set and ERRORS takes the errors of that last window, and the
 host clears LOCK_LOST. Leaving the test runs a second flush, so FLUSH_COUNT
-rises by two and CELL_ERRORS not at all. A PRBS-31 test of lane 6 is given
-below.
+rises by two and CELL_ERRORS not at all. Step 7 writes CLEAR with the same
+PATTERN and INVERT, which leaves the lock alone, because only a change of
+either returns a checker to searching. A PRBS-31 test of lane 6 in channel 1
+is given below.
 
 .. list-table::
    :header-rows: 1
@@ -1807,7 +1809,9 @@ cells with a pattern that runs on from cell to cell. It leaves the traffic
 alone. The host enables it, tells the mapper to send the pattern, waits for
 the lock and clears ERRORS, and then every error that the mapper injects
 counts once. The host clears ENABLE before it tells the mapper to stop, so
-the end of the pattern does not end a lock. A PRBS-15 test of channel 3 is
+the end of the pattern does not end a lock. Clearing ENABLE ends the lock
+without setting LOCK_LOST, which is set only when a lock ends on errors, so
+STATUS reads 0 afterwards and needs no clear. A PRBS-15 test of channel 3 is
 given below.
 
 .. list-table::
@@ -1933,22 +1937,36 @@ range and the restarts that return them to 0 are listed below.
 =============================  ======  ==========  ========================  ===============================
 Counter                        Bits    At the top  Full range                Returns to 0 with
 =============================  ======  ==========  ========================  ===============================
-DATA_ROWS, IDLE_ROWS           32      wraps       458 s for their sum       core restart
+DATA_ROWS, IDLE_ROWS           32      wraps       460 s for their sum       core restart
 BLOCK_COUNT                    32      wraps       32.6 h, bits 15-0 1.79 s  core restart
 FLUSH_COUNT                    16      saturates   65,535 flushes            reset_n
-EPOCH                          8       wraps       256 flushes               reset_n
+EPOCH of the channel page      8       wraps       256 flushes               reset_n
+EPOCH of CHANNEL_STATUS        8       wraps       256 flushes               client restart
 CELL_ERRORS                    16      wraps       65,536 cell errors        client restart
 LOSS_COUNT                     16      saturates   65,535 departures         client restart
-UNDERFLOWS                     16      saturates   65,535 underflows         line restart
+UNDERFLOWS                     16      saturates   65,535 underflows         line or core restart
 RESTARTS fields                16      saturate    65,535 restarts           reset_n
 CLIENT_GAPS                    16      saturates   65,535 gaps               reset_n
 ERRORS of the test pages       32      saturates   2^32 - 1 bit errors       reset_n, CLEAR
 =============================  ======  ==========  ========================  ===============================
 
+A channel builds one block per superblock of 27.31 us on average, because the
+line reads one block of every channel per superblock, so BLOCK_COUNT rises by
+36,621 a second. The 22.76 us of section 5.3 is only the shortest interval
+between two headers, reached while the interleaver writer runs ahead after
+a restart. Rows 1 to 255 of a block are each a data row or an idle row, and
+row 0, the header, is counted in neither, so DATA_ROWS plus IDLE_ROWS rises
+by 255 rows per 27.31 us, 9.338 million a second.
+
 The host reads the wrapping counters at least once within their range and
-takes each increase modulo 2^32 (2^16, 2^8). A core restart returns
-DATA_ROWS, IDLE_ROWS and BLOCK_COUNT to 0, so the host reads RESTARTS and
-BLOCK_COUNT with them and starts a new interval after a restart.
+takes each increase modulo 2^32 (2^16, 2^8). Every restart in the last
+column returns its counters to 0, and the host then starts a new interval
+and sets its baselines to 0 (section 4.1). A core restart, a line restart
+and a loss of line or core lock return DATA_ROWS, IDLE_ROWS, BLOCK_COUNT and
+UNDERFLOWS to 0. A client restart or a client clock loss returns CELL_ERRORS,
+LOSS_COUNT and the EPOCH of CHANNEL_STATUS to 0. The host reads RESTARTS,
+STATUS and ALARMS with its counters to see such a restart. A saturating
+counter at 0xFFFF gives no rise (section 4.1).
 
 7.2 Coherent sets
 -----------------
@@ -1956,24 +1974,34 @@ BLOCK_COUNT with them and starts a new interval after a restart.
 The fields of one register are captured together, so each of RESTARTS (both
 counts), RATE_STATUS, LANE_STATUS, CHANNEL_STATUS, LINE_STATUS and STATUS is a
 coherent set. Separate registers are read by separate accesses at least one
-frame (8.25 us) apart, so DATA_ROWS, IDLE_ROWS and BLOCK_COUNT of a channel
+frame period apart (8.25 us, section 1.2), so DATA_ROWS, IDLE_ROWS and BLOCK_COUNT of a channel
 never form a coherent set, and neither do the counters of different
 channels. In 8.25 us a channel sends about 77 rows, so the host measures a
 rate over an interval long enough for that skew not to matter. The ERRORS of
-a client test page lags the checker input by up to 167 ns.
+a client test page lags the checker input by up to 25 cycles of the 150 MHz
+client word clock (167 ns).
 
 7.3 Payload rate
 ----------------
 
-A data row carries 255 - 10t client bits, and a row of either kind lasts
-106.67 ns on the line, so a channel's payload rate over an interval is the
-increase of DATA_ROWS times 255 - 10t divided by the interval. With the rise
-of both counters, the share of data rows times the channel's full rate of
-functional specification section 11.2 (2.1945 Gb/s at t = 2) gives the same
-without a clock. A loaded channel sends no idle rows. IDLE_ROWS rises while
-the mapper cannot fill the channel, during a flush and while a channel is
-not up. The readings for a rate of channel 0 over four superblocks are given
-below.
+A data row carries 255 - 10t client bits, and a channel has one row every
+106.67 ns on the line, of which 255 in 256 are data or idle rows and the rest
+headers. A channel's payload rate over an interval is the increase of
+DATA_ROWS times 255 - 10t divided by the interval. With the rise of both
+counters, the share of data rows in their sum times the channel's full rate
+gives the same without a clock. The full rate is 255 - 10t bits times 255
+rows per superblock of 27.307 us, 2.1945 Gb/s at t = 2 (functional
+specification, section 11.2), and both ways count the same rows. A loaded
+channel sends no idle rows. IDLE_ROWS rises while the mapper cannot fill the
+channel, during a flush and while a channel is not up.
+
+The readings for a rate of channel 0 over four superblocks are given below.
+The check of step 6 needs the mapper to keep channel 0 loaded throughout. The
+four superblocks of 109.23 us hold 4 x 255 = 1,020 row decisions of the
+channel, and the writer lead can move by up to 66 slots (17 rows) between
+the two reads, so at least 1,020 - 17 = 1,003 data rows are counted. The
+reads of steps 2 and 6 are further apart than the wait, which only adds
+rows, so 1,003 holds for any frame period.
 
 .. list-table::
    :header-rows: 1
