@@ -338,3 +338,154 @@ with a rule removed is kept as a required failure of the model run.
      - The rate state survives a core restart
    * - Core restart completes a change in progress
      - Block 0 announces a change in progress again with countdown 4
+
+3. Findings of the operating procedures
+=======================================
+
+The operating procedures were followed as a new user would, with only them
+and the interface specification, and the findings of that reading are listed
+below with their fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix
+     - Covered by
+   * - O1
+     - major
+     - No rule for the SPI reply: the one-frame delay of the reply, PE, FE and an all-zero reply on a write or read, retries, and the read-back that the interface requires after some FEs. A write lost to a management reset passes unnoticed.
+     - Operating procedures, section 1.2: reply one frame later with a closing all-zero frame, and a host action for every reply kind with retry limits and the read-back after FE.
+     - document only
+   * - O2
+     - major
+     - The alarm procedures are scripts around a known, injected event. A host that reacts to alarm_n has no baseline and cannot find the channel or lane, and has no order for several bits.
+     - Section 4.1: standing baselines, a service routine that finds the channel or lane from the counters, and a service order. The tables of sections 4, 5.4 to 5.6 and 6 are named test examples.
+     - document only
+   * - O3
+     - major
+     - A Read that returns an unexpected value has no action, and an unrelated alarm during a procedure is not dealt with.
+     - Section 1.3: a mismatched read fails the step like a poll time-out, and an alarm of another event is serviced after the procedure without failing it.
+     - document only
+   * - O4
+     - major
+     - Every poll time-out is a device fault, so a wrong image spins 15 ms on VERSION and is taken out of service instead of reloaded, and mapper time-outs are blamed on the framer.
+     - VERSION is polled until it answers and then compared (section 2.1, steps 2 and 3). Section 1.3 gives the action of each kind of failed step: reload, clock fault, client restart, mapper fault or device fault.
+     - tests/top operation scenario, section 2.1
+   * - O5
+     - major
+     - The mapping of client lanes to channels is given nowhere that the host reads, although the lane loss and lane test procedures depend on it.
+     - Interface specification, section 4.4: channel c takes lanes 4c to 4c + 3.
+     - document only
+   * - O6
+     - minor
+     - The starting point of a poll's wait is not stated, and the figures fit several readings. The Value of an Event row is not defined.
+     - Section 1.1: every wait is counted from the start of its step and is derived from an event at or before it, with two worked examples. The Value of an event is its length or its lane or channel.
+     - document only
+   * - O7
+     - minor
+     - The 8.25 us frame is neither split into its parts nor matched to the interface's frame, and the rule for slower hosts points to a document that the reader does not have.
+     - Section 1.2 gives the SPI_CS_N low and high times and adds 3 (F' - F) to every poll bound. Functional specification, section 13.1, gives the same rule.
+     - document only
+   * - O8
+     - major
+     - A host that reads less often than once per block can miss a countdown value, and its poll then never ends.
+     - Section 3.1 and functional specification, section 13.4: the countdown polls need a frame period of at most 11.3 us, and a slower host polls for the new t alone.
+     - document only
+   * - O9
+     - major
+     - The text after section 5.3 put the end of the poll at 91.5 us and gave four headers with 0.46 us to spare, so a slower host could read BLOCK_COUNT = 5 and fail.
+     - The core leaves reset at least 22.4 us after the release (560 cycles of the line start sequencer), so the read at 91.5 us sees at most three blocks. The check is stated as (T - 22.4 us) / 22.76 us plus one block in the host's own time.
+     - tests/top operation scenario, sections 5.2 and 5.3
+   * - O10
+     - minor
+     - BLOCK_COUNT's range of 32.6 h seems to contradict headers 22.76 us apart.
+     - Section 7.1: the average block period is one superblock, 27.31 us, and 22.76 us is only the shortest interval, reached after a restart. The figures stand.
+     - document only
+   * - O11
+     - major
+     - Section 3.2 takes channel 1 to t = 5 without checking that the far end decodes it.
+     - Steps 4 to 6 of section 3.2 run only when the board controller's own configuration shows a far end that decodes t = 5 and VERSION bit 0 is clear. Otherwise they are left out.
+     - document only
+   * - O12
+     - minor
+     - The DATA_ROWS rise polls need client traffic, and the 1,003 rows of section 7.3 could not be derived.
+     - Sections 2.3 and 7.3 state the traffic and load preconditions, and a time-out is a mapper fault. The 1,003 is 4 x 255 row decisions less 17 rows of lead variation, and holds for any frame period.
+     - document only
+   * - O13
+     - minor
+     - The baseline of a rise inside a poll is ambiguous, since a poll is itself a series of reads.
+     - Section 1.1: the baseline is the value of the previous Read or Poll step of that address, and the reads of a poll do not update it.
+     - document only
+   * - O14
+     - major
+     - No write gives its byte enables, and a W1C clear of ALARMS bits 15-8 without byte enable 1 fails silently.
+     - Section 1.2: every write is sent with all four byte enables, and the W1C rule is stated.
+     - document only
+   * - O15
+     - minor
+     - Clearing after servicing loses an event of the same kind that arrives during the service, and sections 4.4 and 4.5 cleared bits that were never serviced.
+     - The service routine of section 4.1 writes back the value read before servicing and services from the counters. Section 4.3 now reads CELL_ERRORS, section 4.5 expects and clears only the two clock bits, and section 4.4 states when the gap sets bits 1 and 2.
+     - tests/top operation scenario, sections 4.3 and 4.5
+   * - O16
+     - minor
+     - It was not stated whether a client reset or a gap sets LANE_LOSS or CELL_ERROR, and sections 4.4, 4.5 and 5.1 disagreed.
+     - From the RTL, a client reset sets neither, because the counters and their alarm event registers restart from 0 together. Interface specification, section 4.4, says so, section 4.5 checks it, and section 4.4 gives what a gap can set.
+     - tests/top operation scenario, sections 4.5 and 5.1
+   * - O17
+     - minor
+     - The four lanes of a channel all leave Aligned on a lane loss, so the lane that failed seemed unknown.
+     - From the RTL, only the lane that saw four invalid control words counts in LOSS_COUNT. Interface specification, section 4.4, and section 4.3 state it.
+     - tests/top operation scenario, section 4.3
+   * - O18
+     - minor
+     - The clearing reset of FLUSH_COUNT and of both EPOCH fields, and the reset values of the client and line counters, were not given.
+     - Interface specification, sections 4.1 and 4.4: FLUSH_COUNT and the channel page's EPOCH clear only with reset_n, and LOSS_COUNT, CELL_ERRORS and the client EPOCH with the client reset, as in the RTL. Section 7.1 lists both EPOCH fields.
+     - document only
+   * - O19
+     - minor
+     - Writing CLEAR with the full CONTROL value might send a locked checker back to searching.
+     - From the RTL, only a change of PATTERN or INVERT restarts the checker. Interface specification, section 5, and section 6.1 state it.
+     - tests/top operation scenario, section 6.1
+   * - O20
+     - minor
+     - It was not stated whether clearing ENABLE on a locked checker sets LOCK_LOST.
+     - From the RTL, it does not, because LOCK_LOST is set only by a lock that ends on errors. Interface specification, section 5, and section 6.2 state it.
+     - tests/top operation scenario, section 6.2
+   * - O21
+     - minor
+     - Rise checks on saturating counters fail on a long-running device, and baselines were reset only after a core restart.
+     - Sections 4.1 and 7.1: a counter at 0xFFFF gives no rise and is serviced from the other counters, and every restart that clears a counter also resets its baseline.
+     - document only
+   * - O22
+     - minor
+     - Repeated underflows led to a line restart in one section and a core restart in another, with no thresholds for repeated faults.
+     - The line restart is used, which restarts the core as well. Section 4.1 gives the host's limits: a second underflow since the last restart, or a lane lost again within one hour.
+     - document only
+   * - O23
+     - minor
+     - The conditions for releasing reset_n and the USERCODE read with its reload were not procedure steps.
+     - Section 2.1 lists the board steps before reset_n: the PLL reset pulse width, the clock monitors, the USERCODE read with one reload, and the mapper release.
+     - document only
+   * - O24
+     - minor
+     - A whole write of CONTROL releases every reset held at the time.
+     - Sections 5.1 to 5.3 read CONTROL as 0 first, and a host that holds more than one reset writes CONTROL by read-modify-write.
+     - tests/top operation scenario, sections 5.1 to 5.3
+   * - O25
+     - minor
+     - The DATA_ROWS rate and the share of the full rate disagreed by 1 in 256, and the 458 s wrap did not match.
+     - The header row is counted in neither DATA_ROWS nor IDLE_ROWS, so both ways count 255 rows per superblock. The wrap is 460 s (section 7.1 and functional specification, section 13.8).
+     - document only
+   * - O26
+     - minor
+     - Release 2.1 was said to read 0x00010300, which by the stated encoding is release 1.3.
+     - The interface specification (section 4.2) now says that images before release 2.2 gave the register map version there, so 0x00010300 is map 1.3 of release 2.1.
+     - document only
+   * - O27
+     - minor
+     - The client cycle was undefined, because the client clock port runs at 300 MHz.
+     - Interface specification, section 1: the client domain runs on the 150 MHz client word clock, so 1,024 cycles are 6.83 us and 25 cycles 167 ns.
+     - document only
