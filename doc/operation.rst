@@ -629,6 +629,8 @@ top value (0xFFFF) shows no further rise, so the host records it as saturated
 and services that bit from the other counters alone. FLUSH_COUNT is cleared
 only by reset_n, so it saturates after 65,535 flushes of a channel.
 
+The device action and the host's service of each bit are listed below.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 18 18 28 30
