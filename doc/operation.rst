@@ -46,7 +46,7 @@ A poll reads the register back to back until every field holds. Its wait is
 counted from the start of the step. The bound is derived from the event or
 access that starts the awaited interval, which lies at or before the start of
 the poll, so it also holds from the start of the poll. For example, the
-30.025 ms of step 4 in section 2.1 are derived from the release of reset_n,
+30.025 ms of step 5 in section 2.1 are derived from the release of reset_n,
 and the 36 us of step 3 in section 5.4 from the start of the 10 us loss of
 lock. The next step after an event may begin as soon as the event has begun.
 
@@ -95,8 +95,8 @@ FE = 1 on a write     The write may still stand where the interface
                       register back (RATE_STATUS for a REQUEST) and writes
                       again, at most three times, only if the value is not
                       there.
-All zeros             No access was made: the management domain was in reset
-                      or the frame was not taken. In a poll the value does not
+All zeros             No access was made, because the management domain was
+                      in reset or the frame was not taken. In a poll the value does not
                       hold yet. Otherwise the host repeats the access every
                       two frames until the reply is an echo, for at most the
                       15.036 ms of a management PLL lock, and then services
@@ -119,8 +119,8 @@ Failed step                           Host action
 ====================================  ========================================
 VERSION or ID read in section 2.1     The image is not trusted and the device
                                       is reloaded (section 2.1)
-STATUS poll for the PLL locks         Clock fault: the board checks the
-                                      oscillator and the line reference
+STATUS poll for the PLL locks         Clock fault, for which the board checks
+                                      the oscillator and the line reference
 CHANNEL_UP poll after a client        Client restart (section 5.1), once. A
 event or at start-up                  second failure is a mapper or client
                                       link fault
@@ -215,12 +215,13 @@ The steps from reset_n to running PLLs and a running line are given below.
 ---------------
 
 The client reset is released 1,024 client cycles (6.83 us at the 150 MHz
-client word clock) after the forwarded client clock runs. The credit lane then trains for T_ct, the mapper trains each
-channel whose lanes the credit words show as not aligned, and every lane
-calibrates its delay, slips to the idle word and reports Aligned. A channel is
-up once its four lanes are aligned and its first epoch is released. The host
-waits for all four channels and then reads every lane, as given below. The
-lane's TAP and SLIP_OFFSET are read for the host's record.
+client word clock) after the forwarded client clock runs. The credit lane
+then trains for T_ct, the mapper trains each channel whose lanes the credit
+words show as not aligned, and every lane calibrates its delay, slips to the
+idle word and reports Aligned. A channel is up once its four lanes are
+aligned and its first epoch is released. The host waits for all four
+channels and then reads every lane, as given below. The lane's TAP and
+SLIP_OFFSET are read for the host's record.
 
 .. list-table::
    :header-rows: 1
