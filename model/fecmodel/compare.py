@@ -40,16 +40,24 @@ START_ERRORS = 4
 START_CANDIDATES = 8
 NEARBY_CELLS = 64
 
-# The testbench writes a rate request event once the SPI frame and the select
-# gap after it have ended, so the request reached the framer at most
-# REQUEST_ARRIVAL line cycles earlier. The encoder and interleaver hold a
-# header for about two blocks, so in steady running it is built HEADER_LEAD
-# line cycles before its slot leaves on lane 0. The top-level runs show 8,688
-# to 9,290, and the bounds leave about 250 cycles on either side.
+# Rate request timing of the functional specification, section 4.3, in line
+# cycles. The testbench writes a rate request event when the select gap after
+# the REQUEST frame ends, REQUEST_EVENT_DELAY after the chip select rose, and
+# the request reaches the framer REQUEST_ARRIVAL after the select rose. In
+# steady running the header of block k is built HEADER_LEAD before slot 1024k
+# leaves lane 0. After a core start the framer runs ahead of the line until
+# the encoders hold three blocks: header 0 is built START_LEAD before slot 0
+# leaves, block 0 takes FIRST_BLOCK core cycles and each later block
+# NEXT_BLOCK. The capture places events and slots to within CAPTURE_MARGIN.
 REQUEST_EVENT = "rate_request"
-REQUEST_ARRIVAL = 300
-HEADER_LEAD = (8448, 9472)
-
+REQUEST_EVENT_DELAY = 240
+REQUEST_ARRIVAL = (12.3, 21.7)
+HEADER_LEAD = (9163.7, 9170.3)
+START_LEAD = (4107, 4111)
+FIRST_BLOCK = (2049, 2052)
+NEXT_BLOCK = (2093, 2096)
+CORE_CYCLE = 5 / 3
+CAPTURE_MARGIN = 2
 
 # -----------------------------------------------------------------------------
 # Delivered cells
@@ -1056,9 +1064,12 @@ class ChannelWalk:
 
 @dataclass
 class RateRequest:
+    """A request and its arrival window; first and last index the headers that can judge it."""
     cycle: int
     channel: int
     t: int
+    early: float = 0
+    late: float = 0
     first: int = 0
     last: int = 0
 
@@ -1073,11 +1084,12 @@ class HeaderSlot:
     header: object = None
     previous: object = None
     restart: bool = False
+    starting: bool = False
+    cut: bool = False
+    optional: bool = False
 
     def describe(self):
-        if self.block < 0:
-            return f"headers after segment {self.segment}"
-        return f"segment {self.segment} block {self.block}"
+        return f"segment {self.segment} block {self.block}" + (" (cut off)" if self.cut else "")
 
 
 def rate_requests(segments):
@@ -1099,17 +1111,36 @@ def rate_requests(segments):
     return requests, problems
 
 
-def header_slots(results, channel):
-    """Every header of a channel in build order, with one unseen slot after each line start.
+def header_window(slot_cycle, block):
+    """(earliest, latest, starting) of the header of block, in line cycles and alike on all channels.
 
-    The slot after a line start stands for the headers built but cut off by
-    a restart or by the end of the capture. The first blocks after a line
-    start are built while the line trains, so no header is taken as built
-    before the line start that carries it.
+    starting: the header may be built before the encoders hold three blocks.
+    """
+    steady = [slot_cycle + CYCLE_BITS * SLOTS_PER_BLOCK * block - lead for lead in reversed(HEADER_LEAD)]
+    start = [slot_cycle - lead for lead in reversed(START_LEAD)]
+    if block > 0:
+        start = [start[0] + CORE_CYCLE * (FIRST_BLOCK[0] + (block - 1) * NEXT_BLOCK[0]),
+                 start[1] + CORE_CYCLE * (FIRST_BLOCK[1] + (block - 1) * NEXT_BLOCK[1])]
+    return (max(steady[0], start[0]) - CAPTURE_MARGIN, max(steady[1], start[1]) + CAPTURE_MARGIN,
+            start[1] > steady[0])
+
+
+def header_slots(results, channel):
+    """Every header of a channel in build order, those cut off included.
+
+    A header is cut off when a restart or the end of the capture comes before
+    its slot leaves, and optional when the restart may have come before it
+    was built. Time between two line starts that the capture does not
+    hold, the restart and the training, falls on the first cycle of the later
+    one, so a header built then is taken as built there.
     """
     slots = []
     for r in results:
         floor = r.end_cycle - r.cycles
+        if not r.slots:
+            # no slot 0 to time the headers from
+            slots.append(HeaderSlot(r.number, 0, floor, r.end_cycle, starting=True, cut=True))
+            continue
         blocks = -(-(r.slots - channel) // SLOTS_PER_BLOCK) if r.slots > channel else 0
         for k in range(blocks):
             header = r.header_log[channel].get(k)
@@ -1118,13 +1149,31 @@ def header_slots(results, channel):
                 previous = 0 if r.number == 0 else None
             else:
                 previous = before.header.countdown if before and before.header else None
-            sent = r.slot_cycle + CYCLE_BITS * (SLOTS_PER_BLOCK * k + channel)
-            built_after = max(floor, sent - HEADER_LEAD[1])
-            built_by = max(sent - HEADER_LEAD[0], min(sent, r.slot_cycle), built_after)
-            slots.append(HeaderSlot(r.number, k, built_after, built_by, header, previous,
-                                    restart=k == 0 and r.number > 0))
-        slots.append(HeaderSlot(r.number, -1, max(floor, r.end_cycle - HEADER_LEAD[1]), r.end_cycle))
+            early, late, starting = header_window(r.slot_cycle, k)
+            slots.append(HeaderSlot(r.number, k, max(floor, early), max(floor, late), header, previous,
+                                    restart=k == 0 and r.number > 0, starting=starting))
+        k = blocks
+        while max(floor, header_window(r.slot_cycle, k)[0]) < r.end_cycle:
+            early, late, starting = header_window(r.slot_cycle, k)
+            slots.append(HeaderSlot(r.number, k, max(floor, early), min(max(floor, late), r.end_cycle),
+                                    starting=starting, cut=True,
+                                    optional=max(floor, late) > r.end_cycle - CAPTURE_MARGIN))
+            k += 1
     return slots
+
+
+def arrival_window(cycle, breaks):
+    """(earliest, latest) line cycle at which a request whose event is at cycle reaches the framer.
+
+    breaks are the cycles at which the capture skips time. The event is
+    written after the select gap, so with a break in that gap the request can
+    have arrived as late as the event.
+    """
+    early = cycle - REQUEST_EVENT_DELAY + REQUEST_ARRIVAL[0] - CAPTURE_MARGIN
+    late = cycle - REQUEST_EVENT_DELAY + REQUEST_ARRIVAL[1] + CAPTURE_MARGIN
+    if any(early <= b <= cycle for b in breaks):
+        late = cycle
+    return early, late
 
 
 def judged(ts, previous, max_t):
@@ -1161,9 +1210,8 @@ def check_channel_requests(slots, requests, max_t):
     if not slots:
         return [] if not requests else [f"{len(requests)} rate request(s) but no header built"]
     for request in requests:
-        request.first = next((j for j, s in enumerate(slots) if s.built_by > request.cycle - REQUEST_ARRIVAL),
-                             len(slots) - 1)
-        request.last = next((j for j, s in enumerate(slots) if s.built_after > request.cycle),
+        request.first = next((j for j, s in enumerate(slots) if s.built_by >= request.early), len(slots) - 1)
+        request.last = next((j for j, s in enumerate(slots) if s.built_after >= request.late and not s.optional),
                             len(slots) - 1)
         request.last = max(request.last, request.first)
     empty = [header_explained(s, (), max_t) for s in slots]
@@ -1227,8 +1275,13 @@ def check_channel_requests(slots, requests, max_t):
 def check_requests(segments, results, max_t):
     """(problems, summary line) of every channel's headers against the listed rate requests."""
     requests, problems = rate_requests(segments)
+    breaks = [s.first_cycle for s in segments] + [segments[-1].first_cycle + segments[-1].cycles]
+    for r in requests:
+        r.early, r.late = arrival_window(r.cycle, breaks)
     judged_seen = 0
     marked = 0
+    boundary = 0
+    restart = 0
     for c in range(CHANNELS):
         slots = header_slots(results, c)
         own = [r for r in requests if r.channel == c]
@@ -1236,10 +1289,21 @@ def check_requests(segments, results, max_t):
             problems.append(f"channel {c}: {p}")
         judged_seen += sum(all(slots[j].header is not None for j in range(r.first, r.last + 1)) for r in own)
         marked += sum(1 for s in slots if s.header is not None and s.header.status & STATUS_REFUSED)
+        for r in own:
+            if r.first == r.last:
+                continue
+            window = slots[r.first:r.last + 1]
+            if r.late == r.cycle or any(s.cut or s.starting for s in window):
+                restart += 1
+            else:
+                boundary += 1
     if requests and not judged_seen:
         problems.append(f"none of the {len(requests)} rate requests is judged between headers seen on the line")
-    line = (f"rate requests {len(requests)}, {judged_seen} judged between headers seen, "
-            f"status bit 2 in {marked} header(s)")
+    either = boundary + restart
+    share = 100.0 * either / len(requests) if requests else 0.0
+    line = (f"rate requests {len(requests)}, {len(requests) - either} judged at one header, {either} "
+            f"({share:.1f}%) at either of two or more ({boundary} at a block boundary, {restart} at a "
+            f"restart), {judged_seen} judged between headers seen, status bit 2 in {marked} header(s)")
     return problems, line
 
 

@@ -102,9 +102,12 @@ REQUESTS = {(1, 4, 3), (1, 5, 4), (2, 5, 7)}
 
 
 def request_cycle(channel, block):
-    """A line cycle at which the compare takes a request as judged just before the header of block."""
-    slot = SLOTS_PER_BLOCK * block + channel
-    return REQUEST_TRAINING + 8 + 4 * slot - compare.HEADER_LEAD[1] - 100
+    """An event cycle whose request the compare takes as judged by the header of block alone."""
+    slot_cycle = REQUEST_TRAINING + 8
+    before = compare.header_window(slot_cycle, block - 1)[1]
+    after = compare.header_window(slot_cycle, block)[0]
+    arrival = (before + after) / 2
+    return round(arrival + compare.REQUEST_EVENT_DELAY - sum(compare.REQUEST_ARRIVAL) / 2)
 
 
 def request_case(folder, listed):
@@ -133,7 +136,8 @@ def run_request_compare(line, cells):
 def test_listed_requests_pass(tmp_path):
     code, output = run_request_compare(*request_case(tmp_path, REQUESTS))
     assert code == 0, output
-    assert "rate requests 3, 3 judged between headers seen, status bit 2 in 2 header(s)" in output
+    assert ("rate requests 3, 3 judged at one header, 0 (0.0%) at either of two or more (0 at a block "
+            "boundary, 0 at a restart), 3 judged between headers seen, status bit 2 in 2 header(s)") in output
 
 
 @pytest.mark.parametrize("listed, message", [
@@ -143,6 +147,8 @@ def test_listed_requests_pass(tmp_path):
     (REQUESTS | {(3, 5, 6)}, "channel 3: request for t = 6"),
     # the refusal shown one header before its request
     (REQUESTS - {(1, 5, 4)} | {(1, 6, 4)}, "channel 1: segment 0 block 5: status bit 2 set"),
+    # the refusal shown one header after its request
+    (REQUESTS - {(2, 5, 7)} | {(2, 4, 7)}, "channel 2: segment 0 block 5: status bit 2 set"),
 ])
 def test_wrong_status_bit_2_fails(tmp_path, listed, message):
     code, output = run_request_compare(*request_case(tmp_path, listed))
@@ -172,7 +178,7 @@ def header_slot(block, countdown, pending_t, refused, previous, restart=False):
 ])
 def test_request_behind_a_held_one(shown, good):
     slots = [header_slot(0, 0, 2, False, 0), header_slot(1, *shown, previous=0)]
-    requests = [compare.RateRequest(2000, 0, 3), compare.RateRequest(2100, 0, 4)]
+    requests = [compare.RateRequest(2000, 0, 3, 1990, 2000), compare.RateRequest(2100, 0, 4, 2090, 2100)]
     assert (compare.check_channel_requests(slots, requests, 4) == []) == good
 
 
@@ -181,3 +187,19 @@ def test_restart_announcement_needs_no_request(refused, good):
     # block 0 after a restart repeats a change that was counting down
     slots = [header_slot(0, 4, 3, refused, None, restart=True), header_slot(1, 3, 3, False, 4)]
     assert (compare.check_channel_requests(slots, [], 4) == []) == good
+
+
+def test_request_timing_follows_its_parts():
+    # functional specification, section 4.3, in line cycles of 20/3 ns
+    management, core = 3.0, 5 / 3
+    late_resolution = management + core
+    arrival = (3 * management + 2 * core, 4 * management + 3 * core + late_resolution)
+    assert compare.REQUEST_ARRIVAL == pytest.approx(arrival, abs=0.05)
+
+    slots = 4 * SLOTS_PER_BLOCK - (4 * 253 + 3) + 67
+    decided = 4 * slots + 4 + 2
+    late_words = 3 * core
+    built = (1 + 4 * core + 2052 * core, 1 + core + 4 * core + 2052 * core + late_words)
+    lead = (decided - built[1], decided - built[0])
+    assert compare.HEADER_LEAD == pytest.approx(lead, abs=0.05)
+    assert compare.REQUEST_EVENT_DELAY == 1600 * 150 // 1000
