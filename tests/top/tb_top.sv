@@ -690,5 +690,8 @@ module tb_top;
     `include "rate5_steps.svh"
     `include "resets_steps.svh"
     `include "gaps_steps.svh"
+`ifdef HEADER_PROBE
+    `include "header_probe.svh"
+`endif
 
 endmodule
