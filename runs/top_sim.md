@@ -155,3 +155,76 @@ it drop the state. A ci step holds the credit lane low for 2 us and checks
 that no channel flushes. The line compare checks header status bit 2
 against the rate requests that the testbench lists in the capture
 (`--requests-listed`), within the limits given in the README's known issues.
+
+## Rate request timing
+
+The line compare now judges every rate request at the one header that the
+timing of functional specification section 4.3 names. It places the request's
+arrival at the framer from the testbench event, which the host writes when the
+select gap after the REQUEST frame ends (1.6 us, 240 line cycles, after the
+chip select rises), and each header's build from the line cycle at which its
+slot leaves lane 0. Either outcome is accepted only where the arrival window
+and the build windows of two headers overlap, or where a line start falls in
+the arrival window. In steady running the two windows are 13.4 and 10.6 line
+cycles wide, margins included, so about 0.6% of requests placed at random in a
+block would fall there. Requests judged by a header that a restart cut off
+before its slot left are not checked against any header.
+
+The figures of section 4.3 were compared with a testbench build made with
+`TOP_DEFINES=+define+HEADER_PROBE`, which writes header builds, REQUEST
+frame ends, arrivals and framer stalls into the capture, and
+`tests/top/header_latency.py` read them back. These builds are not part of CI.
+The table below gives the probe runs of the ci, rate5, restart and resets
+scenarios on the RTL of 05e2031. The rate5 and resets runs used the probe of
+11fefef, and the ci and restart runs an earlier form of it without the stall
+events. The script also failed, with 85 headers outside their windows, when
+the rate5 capture was read with the steady lead taken as 9,172 to 9,175 line
+cycles. Capture events land at the end of the cycle that makes them and to
+within a line cycle of the pins, so the measured leads read up to about 2.7
+line cycles below the specified ones, and the compare adds a margin of 2.
+
+| Quantity | Specification 4.3 | Probe runs |
+|---|---|---|
+| REQUEST frame end to the start of the framer's arrival cycle | 82 to 113 ns (145 ns with late synchronizers) | 89 to 107 ns over 35 requests |
+| Header build to slot 1024k on lane 0, steady | 9,163.7 to 9,170.3 line cycles | 9,168 to 9,169 (ci, rate5, restart), 9,165 to 9,169 (resets) |
+| Header build to slot 1024k after a core start, blocks 2 to 8 | grows by about 607 a block | 5,392 to 5,396 for block 2, rising by 604 to 608 a block to 9,035 to 9,042 for block 8 |
+| Block time after a core start | 2,049 core cycles for block 0, then 2,093, up to 3 more each | 2,049 to 2,051, then 2,093 to 2,095 |
+| Framer stalls inside a block | up to 3 core cycles | single cycles at word 0 of a data row whose words had not reached the framer, at most 2 in a block (rate5: 6 over 118 headers, resets: 22 over 164) |
+| Header builds inside the compare's windows | | all of them |
+| Header that judged each request inside the compare's window | | all 35 |
+
+The share of requests that the compare may judge at either of two headers was
+measured with the CI testbench of 11fefef (no probe), `tests/top/run.sh BUILD
+rate5` with `TOP_JOBS=4`, and the ci scenario run from the same build with
+the compare that run.sh uses. The restart and resets rows are from the probe
+runs, whose captures the compare reads alike.
+
+| Scenario | Requests | At one header | At either of two | Judged at a header seen |
+|---|---|---|---|---|
+| ci | 8 | 8 | 0 (0.0%) | 8 |
+| rate5 | 18 | 18 | 0 (0.0%) | 15 |
+| restart | 6 | 6 | 0 (0.0%) | 3 |
+| resets | 3 | 3 | 0 (0.0%) | 3 |
+
+The rate5 run passed 145 checks with its compare, and the ci scenario 60
+checks and its compare. The full ci list of run.sh was not run, because it
+starts six simulations at once.
+
+The stricter check was seen to fail twice. A model test lists a refused
+request one header before the header that shows status bit 2, which the old
+window accepted, and the compare fails with "status bit 2 set, and no rate
+request can have been judged before this header". The rate5 capture above,
+compared with the steady header lead made one block shorter (4,096 line
+cycles less, as if the encoders held two blocks), fails with 17 errors, every
+countdown 4 and status bit 2 found one header away from its request.
+
+The old bounds (8,448 to 9,472 line cycles, measured) did not hold for blocks
+2 to 7 after a core start, whose leads run from about 5,392 to 8,434. The old
+check took those headers as built up to about 2,800 line cycles too early, so
+a request that arrived in that time would have been required at the next
+header, a false failure. No request of the runs fell there.
+
+The allowance of three stall cycles a block is taken from these runs, whose
+mapper keeps the FIFOs loaded. A channel that is lightly loaded, with many
+changes between idle and data rows, was not simulated. If it stalls more, the
+compare fails on a request near a header rather than passing it.
