@@ -154,7 +154,8 @@ makes it slip and keep its credit state, and only credit-lane training makes
 it drop the state. A ci step holds the credit lane low for 2 us and checks
 that no channel flushes. The line compare checks header status bit 2
 against the rate requests that the testbench lists in the capture
-(`--requests-listed`), within the limits given in the README's known issues.
+(`--requests-listed`), at the header that its timing names (rate request
+timing, below).
 
 ## Rate request timing
 
