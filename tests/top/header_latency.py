@@ -12,8 +12,6 @@ from fecmodel.interleave import CYCLE_BITS
 from fecmodel.linefile import read_line_file
 from fecmodel.transmit import SLOTS_PER_BLOCK
 
-CORE_NS = 1000 / 90
-
 
 def probe_events(segments):
     """Probe events by name, each (segment, cycle, fields...), the ready bits of a stall read as binary."""
