@@ -693,5 +693,8 @@ module tb_top;
     `include "resets_steps.svh"
     `include "gaps_steps.svh"
     `include "latency_steps.svh"
+`ifdef HEADER_PROBE
+    `include "header_probe.svh"
+`endif
 
 endmodule
