@@ -71,9 +71,7 @@ module global_registers #(
     logic [15:0] line_restarts;
     logic [31:0] status;
 
-    // The line word clock stops while the line is held in reset, so the
-    // line's own flag would keep its last value there.
-    assign status = {15'b0, line_running && !line_in_reset, channel_up, 3'b0, client_clock_present,
+    assign status = {15'b0, line_running, channel_up, 3'b0, client_clock_present,
                      1'b0, line_in_reset, core_in_reset, client_in_reset,
                      1'b0, management_pll_lock, core_pll_lock, line_pll_lock};
 

@@ -309,7 +309,7 @@ module management_testbench;
     endfunction
 
     function automatic logic [31:0] expected_status();
-        return {15'b0, line_running && !model_line_in_reset, channel_up, 3'b0, client_clock_present, 1'b0,
+        return {15'b0, line_running, channel_up, 3'b0, client_clock_present, 1'b0,
                 model_line_in_reset, model_core_in_reset, model_client_in_reset, 1'b0,
                 management_pll_lock, core_pll_lock, line_pll_lock};
     endfunction
