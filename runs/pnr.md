@@ -764,3 +764,40 @@ This netlist is not the release netlist: STATUS LINE_RUNNING was changed
 after it (run 22).
 
 runs/placement_run21_seed6.png shows the committed seed.
+
+## Run 22: STATUS LINE_RUNNING cleared while the line is held (not taken)
+
+Netlist of "STATUS LINE_RUNNING reads 0 while the line domain is in reset
+..." (9b37379), run 21's RTL with one more term in the management STATUS
+word. Seeds 4 to 9 were routed side by side as in run 21.
+
+| Clock (MHz) | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 | Seed 9 | Bar |
+|---|---|---|---|---|---|---|---|
+| client_word | 157.73 | **153.99** | **151.22** | 165.34 | 159.90 | 160.69 | 157.5 |
+| core | 112.79 | 117.16 | 118.39 | 122.04 | 119.67 | 123.75 | 94.5 |
+| line_word | 181.16 | 187.20 | 177.71 | 181.72 | 184.64 | 176.46 | 157.5 |
+| management | 147.38 | 137.02 | 142.84 | 150.99 | 147.67 | 145.77 | 52.5 |
+
+Every clock met its target, but client_word missed the 5% bar on seeds 5
+and 6 and kept only 5.2% on seed 4. The one-gate change moved the placement
+of the whole device:
+
+- seeds 4 and 5: the client command stage was placed next to the register
+  crossing again (x = 76 to 87), and its write flag or address crosses 2.80
+  to 3.22 ns of routing to the test registers' select decode at the left edge;
+- seed 6: a client channel's cell start logic into its FIFO write address
+  enable, six LUTs with 5.32 ns of routing, a path that no earlier run showed
+  among the limits.
+
+```
+Info:   clk-to-q  0.40  0.40 Source client.command_address_TRELLIS_FF_Q_4.Q
+Info:    routing  3.22  3.61 Net client.command_address[8] (87,29) -> (14,30)
+Info:      setup  0.00  6.49 Source client.test_registers.control_write_select_TRELLIS_FF_Q_15.DI
+Info: 1.12 ns logic, 5.38 ns routing
+```
+
+The change was withdrawn (3e8300d), so the release netlist is that of run
+21. LINE_RUNNING keeps its value while the line is held, as the interface
+specification now says, and the host watches LINE_IN_RESET there. Taking
+the change needs the command stage held next to the test registers first,
+which is listed in the README's known issues.
