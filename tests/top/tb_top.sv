@@ -696,5 +696,8 @@ module tb_top;
     `include "gaps_steps.svh"
     `include "latency_steps.svh"
     `include "operation_steps.svh"
+`ifdef HEADER_PROBE
+    `include "header_probe.svh"
+`endif
 
 endmodule

@@ -723,3 +723,81 @@ Info: 1.12 ns logic, 5.16 ns routing
 ```
 
 runs/placement_run20_seed6.png shows the committed seed.
+
+## Run 21: client write selects and the credit reset copy
+
+Netlist of "Release 2.2 RTL: client test write selects without the redundant
+refusal term, a kept copy of the client reset for the credit output's I/O
+logic, VERSION 0x00020200 ..." (05e2031): 33,905 FFs, one more than run 20
+(the reset copy). Seeds 4 to 9 were routed side by side from one netlist
+file, each packed by scripts/pack_bitstream.sh (USERCODE 0x00020200 read
+back from every bitstream) and followed by `scripts/cdc_check.py routed`
+and `scripts/hold_check.py`.
+
+| Clock (MHz) | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 | Seed 9 | Bar |
+|---|---|---|---|---|---|---|---|
+| client_word | 164.64 | 169.46 | 163.77 | 160.15 | 161.66 | 168.72 | 157.5 |
+| core | 116.36 | 114.21 | 115.86 | 115.86 | 118.50 | 116.60 | 94.5 |
+| line_word | 186.25 | 181.69 | 175.96 | 181.49 | 168.61 | 179.24 | 157.5 |
+| management | 147.28 | 148.65 | 143.53 | 149.54 | 143.37 | 147.97 | 52.5 |
+| Run time (s) | 2,258 | 2,314 | 2,058 | 2,109 | 1,634 | 1,545 | |
+
+Every clock keeps its 5% bar on all six seeds. The lowest client_word is
+160.15 MHz (seed 7, 6.8% above 150 MHz) against 159.41 MHz in run 20, and
+seeds 5 and 6, the two thinnest of run 20, rose to 169.46 and 163.77 MHz.
+The credit output's reset no longer shows among the limits. Every routed
+crossing pair is within its bound on all six seeds, and the hold check found
+no violation on any (67,951 checks, worst slack 17 ps on seed 9 and 59 ps on
+the others).
+
+The client_word limits, read from each seed's critical path report:
+
+- seeds 7 and 8: a lane checker's word error count into its lock flag's
+  clock enable (1.62 to 1.67 ns of logic, 4.57 ns of routing);
+- seed 6: the test registers' reset into the command stage's valid and write
+  data decode, 2.58 ns of routing across the client region;
+- seed 4: the command stage's write flag into a LOCK_LOST clear select;
+- seed 5: the client error count visit carry chain;
+- seed 9: a lane receiver's state into the client page read data.
+
+This netlist is not the release netlist: STATUS LINE_RUNNING was changed
+after it (run 22).
+
+runs/placement_run21_seed6.png shows the committed seed.
+
+## Run 22: STATUS LINE_RUNNING cleared while the line is held (not taken)
+
+Netlist of "STATUS LINE_RUNNING reads 0 while the line domain is in reset
+..." (9b37379), run 21's RTL with one more term in the management STATUS
+word. Seeds 4 to 9 were routed side by side as in run 21.
+
+| Clock (MHz) | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 | Seed 9 | Bar |
+|---|---|---|---|---|---|---|---|
+| client_word | 157.73 | **153.99** | **151.22** | 165.34 | 159.90 | 160.69 | 157.5 |
+| core | 112.79 | 117.16 | 118.39 | 122.04 | 119.67 | 123.75 | 94.5 |
+| line_word | 181.16 | 187.20 | 177.71 | 181.72 | 184.64 | 176.46 | 157.5 |
+| management | 147.38 | 137.02 | 142.84 | 150.99 | 147.67 | 145.77 | 52.5 |
+
+Every clock met its target, but client_word missed the 5% bar on seeds 5
+and 6 and kept only 5.2% on seed 4. The one-gate change moved the placement
+of the whole device:
+
+- seeds 4 and 5: the client command stage was placed next to the register
+  crossing again (x = 76 to 87), and its write flag or address crosses 2.80
+  to 3.22 ns of routing to the test registers' select decode at the left edge;
+- seed 6: a client channel's cell start logic into its FIFO write address
+  enable, six LUTs with 5.32 ns of routing, a path that no earlier run showed
+  among the limits.
+
+```
+Info:   clk-to-q  0.40  0.40 Source client.command_address_TRELLIS_FF_Q_4.Q
+Info:    routing  3.22  3.61 Net client.command_address[8] (87,29) -> (14,30)
+Info:      setup  0.00  6.49 Source client.test_registers.control_write_select_TRELLIS_FF_Q_15.DI
+Info: 1.12 ns logic, 5.38 ns routing
+```
+
+The change was withdrawn (3e8300d), so the release netlist is that of run
+21. LINE_RUNNING keeps its value while the line is held, as the interface
+specification now says, and the host watches LINE_IN_RESET there. Taking
+the change needs the command stage held next to the test registers first,
+which is listed in the README's known issues.
