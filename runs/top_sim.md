@@ -293,6 +293,7 @@ The allowance of three stall cycles a block is taken from these runs, whose
 mapper keeps the FIFOs loaded. A channel that is lightly loaded, with many
 changes between idle and data rows, was not simulated. If it stalls more, the
 compare fails on a request near a header rather than passing it.
+
 ## Operating manual scenario
 
 The operation scenario runs the step tables of doc/operation.rst as the
