@@ -13,8 +13,9 @@ lane, every channel's payload and every line lane.
 
 | Document | Contents |
 |---|---|
-| doc/specification.rst | Formats, code, framer, flush, interleaver, clocks, resets, sizes and margins |
-| doc/interface.rst | SPI frame, register map, colliding requests |
+| doc/specification.rst | Formats, code, framer, flush, interleaver, clocks, resets, sizes and margins, host wait bounds |
+| doc/interface.rst | SPI frame, register map, test page write latency, colliding requests, image identification (USERCODE) |
+| doc/operation.rst | Host procedures as step tables: start-up, rate change, alarm servicing, restarts and PLL losses, test unit, counters; every wait bound derived in the specification, section 13 |
 | doc/pin_plan.rst | Pin and bank plan (constraints/mortarboard.lpf) |
 | doc/clocking.rst | Clock and reset plan, generated crossing list with bounds |
 | doc/floorplan.rst | Regions, pinned interleaver RAMs, I/O and clock sites |
@@ -32,7 +33,10 @@ It lints the RTL (Verilator and a Yosys read of every file), runs the model
 and tool tests (pytest), the unit testbenches, the clock-crossing check, the
 self-checking top-level testbench against the reference model, synthesis of
 the whole design with `synth_ecp5`, nextpnr packing onto the device with the
-pin plan, and the planted-fault checks. Each check writes
+pin plan, and the planted-fault checks. The top-level testbench also runs the
+start-up, the first rate change and the first alarm service of
+doc/operation.rst straight from its step tables, and the release set runs
+every procedure of it. Each check writes
 `build/results/NAME.status`, and `scripts/summary.py` prints one line per check
 and `checks: N passed, N failed`. A check that cannot run fails.
 
@@ -41,7 +45,7 @@ Other targets, run outside CI:
 | Target | What it does |
 |---|---|
 | `make model` | Murphi models of the credit/flush protocol and the rate-change pipeline (rumur) |
-| `make pnr` | Full place and route on the committed seed (`syn/seed`), bitstream, figures |
+| `make pnr` | Full place and route on the committed seed (`syn/seed`), bitstream with the image USERCODE checked, figures |
 | `make pnr-seeds` | The committed seed and the next three, side by side |
 | `make xcheck` | Four-state Icarus run of the top level after reset |
 | `make release` | Every release check from a clean clone: CI with its installs, Murphi, release scenario, coverage, gate-level smoke, four-state run, four seeds with crossing delays and hold, verdict |
@@ -123,21 +127,21 @@ strobes).
 
 | Issue | Reason |
 |---|---|
-| client_word keeps only 6.3 and 6.8% above 150 MHz on seeds 5 and 6 of the release 2.1 netlist (159.41 and 160.21 MHz), 1.2 and 1.7% above the bar | Seed 5: the client command stage sits next to the register crossing, and its address crosses 2.9 ns of routing into the test registers' write select decode (runs/pnr.md, run 20). Seed 6: the client reset reaches the credit output's I/O logic over 5.75 ns of routing. A second command stage near the test registers, the redundant refusal term out of the write selects (tried out of context, below) and a kept copy of the client reset for the I/O logic were not done |
-| The release verdict (`scripts/release_verdict.py`) checks each seed against the clock targets, not against the 5% bar | The bar of release 2.1 was read from each seed's figures, outside any script (runs/pnr.md, run 20); no script fails a seed that meets its clock by less than 5% |
 | Synthesis (871 s) is the longest CI check, and early in CI the checks run more than 15 compile processes on the 15 cores | Each Verilator build now gets its own compile jobs (the top level twelve, the others three each, the planted faults four workers of three), so a single-threaded step such as synthesis shares its core; CI from a clean clone of 20e2237 took 15 min 40 s (runs/release.md). No cap on the total was set |
 | A client clock stop shorter than 31 ns is never caught, and one of 31 to 43 ns only at some phases, so such a stop placed mid-cell can still deliver a cell with one wrong bit per lane and its descrambler copy | The core samples a heartbeat that changes every 13.33 ns with its 11.11 ns clock, and a shorter stop cannot be told from the heartbeat's own jitter (specification section 5.4) |
-| Out-of-context client link (release 2.1 RTL: 171.94 and 175.56 MHz; best of the release 2.1 work 189.83 MHz on 56ee20f) and line side (186.12 and 181.16 MHz) miss the 200 MHz that leaves a third of margin; the framer keeps 2.6% and 8.0% above 120 MHz (f61c027) | The client test registers' write select decode, six LUTs with the redundant refusal term, limits the client link; a trial without that term, proven equivalent with Yosys, reached 176.06 and 181.29 MHz and is not in the release. The bank RAMs' clock-to-out without an output register limits the line side (the DP16KD output register is not inferred by Yosys); the idle sequence decode limits the framer (runs/unit_timing.md) |
+| Out-of-context client link (release 2.2 RTL: 176.06 and 181.29 MHz) and line side (186.12 and 181.16 MHz) miss the 200 MHz that leaves a third of margin; the framer keeps 2.6% and 8.0% above 120 MHz (f61c027) | The client link is limited by a channel's synchronized credit epoch into its epoch-valid decode and by the payload checker's queue read (runs/unit_timing.md). The bank RAMs' clock-to-out without an output register limits the line side (the DP16KD output register is not inferred by Yosys); the idle sequence decode limits the framer |
 | The test unit uses about 6,800 LUT sites against the 2,500 estimated | Sixteen lane checkers, four 16-bit payload checkers with eight-word input queues in LUT RAM, 32-bit saturating counts; the estimate was exceeded and not traded against the specification |
 | nextpnr reports no hold slack | Hold is bounded from the routed SDF by scripts/hold_check.py with an assumed 300 ps clock skew; the LUT RAM write addresses of the client error counts, the deskew buffers and the payload queues now pass through a LUT, which removed the 37 ps violations seen on earlier netlists |
 | The HSIO figures of the I/O budget are assumed | The data sheet's External Switching Characteristics table was not found in the documentation available; doc/io_budget.rst marks each figure with its source |
 | Losses of one PLL's lock less than about 200 ns apart count as one loss | The lock supervisor's flag falls three oscillator cycles after the lock returns (interface specification, section 4.2) |
-| The line start sequencer's return from an unknown step after an oscillator glitch is not simulated | The step encoding has three unused values that no testbench reaches without forcing |
-| The header status bit 2 check of the line compare accepts either outcome for about a third of the requests, those near a block boundary or within two blocks of a restart | A request can be judged at either of two headers, and a restart cuts the headers of a request before it; the header latency of 8,448 to 9,472 line cycles is measured, not specified |
 | A lane-test flush asked for while another flush is requested but not retired is merged with it, so FLUSH_COUNT rises by one | Both use the one flush request of the channel |
 | A lane enabled for test while its channel is already in test and not aligned stays in Calibrate until the test ends | Rule 2 is suspended during a channel test, so the mapper sends no training |
 | Exact-cycle register collisions (CLEAR with an error, LOCK_LOST set and cleared, two INJECTs) are tested in the unit testbenches only | The top-level SPI host cannot place an access on a given cycle of the client domain |
-| Twelve of the twenty-seven planted faults drawn are equivalent, and rows 9 and 12 no longer apply because their lines were rewritten | The constant operator often hits declaration widths; row 27 only moves a flush by up to three core cycles, which no rule fixes; each row keeps its reason |
+| Twelve of the thirty planted faults drawn are equivalent, and rows 9 and 12 no longer apply because their lines were rewritten | The constant operator often hit declaration widths, so the draw now leaves declarations out of it; the rows drawn before that stay with their reasons. Row 27 only moves a flush by up to three core cycles, which no rule fixes |
 | The far-end codeword check cannot see a block coded with a larger t than its header names, because g_2 divides g_3, g_3 divides g_4 and g_4 divides g_5; the encoder bench's own codeword check has the same blind spot | Such a block is found only by the bit-exact comparisons (tests/model shows it for a late descriptor at 5 -> 4 and 5 -> 2) |
-| The framer's planted-fault script (tests/framer/planted_faults.py, run outside CI) leaves plant 1 (countdown 4 made 3) to the bench's time-out instead of a failed check | The bench waits for countdown 4 without a limit of its own |
-| The client and line test-page write latencies (four domain cycles from the crossing strobe to a client checker's CONTROL, five to a line lane) are read from the RTL and checked at the registers alone, not end to end | No testbench times a write through the register crossing and the command stage |
+| client_word keeps 6.8% above 150 MHz on seed 7 of the release 2.2 netlist (160.15 MHz), 1.7% above the bar; the client command stage can still be placed next to the register crossing, far from the test registers | Run 22, whose netlist differed by one gate, put the command stage mid-device on seeds 4 and 5 and lost the bar there (runs/pnr.md). Holding the command stage next to the test registers (a second stage, or a decode ahead of the stage) was not done |
+| STATUS LINE_RUNNING keeps its last value while the line domain is held in reset | The line word clock stops in reset, so the line's own flag is not cleared. Clearing it in the STATUS word cost client_word its 5% bar on two seeds through a moved placement (run 22), so the change was withdrawn; the interface specification says so and the procedures watch LINE_IN_RESET |
+| The header status bit 2 check of the line compare accepts either outcome only for a request whose arrival window meets two header windows or a line start (0 of 8 requests in ci and 0 of 18 in rate5), and does not check a request judged at a header that a restart cut off (3 of 18 in rate5) | The windows follow the timing of specification section 4.3. Its allowance of three framer stall cycles per block comes from runs with loaded FIFOs, and a lightly loaded channel was not simulated |
+| The framer bench waits for countdown 1 without a limit of its own | A fault that freezes the countdown there reaches the bench's time-out instead of failing a check |
+| The test page write latency bounds assume ideal synchronizers and leave out the pad and routing delay of SPI_CS_N | Interface specification section 4.6 says so; the latency scenario checks every write against them with the testbench's own delays |
+| Some limits of the operating procedures are host policy or device figures, not design figures: the PLL lock time of 15 ms (assumed), the underflow and lane-loss thresholds of the alarm service, and the reset_n low time (the device data sheet's PLL reset pulse width) | The data sheet's figures were not found in the documentation available; the thresholds are choices of the host, given as such in doc/operation.rst |

@@ -366,10 +366,13 @@ the compare saw a countdown 4 announced before any request. The lock is now
 checked when the loss ends, the window opens before the write, and the
 request is listed right after its frame.
 
-On the release 2.2 RTL before "STATUS LINE_RUNNING reads 0 while the line
-domain is in reset" (9b37379), sections 5.2 and 5.3 failed at step 4,
-because LINE_RUNNING kept 1 while the line was held. That was the RTL, and the
-change on main removes it. No step failed on account of the document.
+On the release 2.2 RTL, sections 5.2 and 5.3 failed at step 4 while the
+document expected LINE_RUNNING to read 0 with the line held: the flag keeps
+1 there, because the line word clock is stopped. An RTL change that cleared
+it (9b37379) cost client_word its 5% bar on two seeds (runs/pnr.md, run 22)
+and was withdrawn (3e8300d). The interface specification now says that
+LINE_RUNNING keeps its value in reset, and the two steps watch the in-reset
+flags. No other step failed on account of the document.
 
 What the scenario does not check: the alarm_n pin (the document reads ALARMS
 instead), a host with frames slower than the testbench's 8.25 us, and the
