@@ -760,8 +760,22 @@ The client_word limits, read from each seed's critical path report:
 - seed 5: the client error count visit carry chain;
 - seed 9: a lane receiver's state into the client page read data.
 
-This netlist is not the release netlist: STATUS LINE_RUNNING was changed
-after it (run 22).
+The limiting path of every clock on every seed, source flop to sink, from
+the critical path reports:
+
+| Seed | client_word | core | line_word | management |
+|---|---|---|---|---|
+| 4 | command stage write flag to a LOCK_LOST clear select (1.12 ns logic, 4.96 ns routing) | channel 2 ingress word index to its window enables (2.27, 6.32) | bank 9 RAM clock-to-out to its read data register (4.26, 1.11) | SPI receive shift register to the request register enable (1.65, 5.14) |
+| 5 | error count visit carry chain of the client test registers | channel 0 ingress cell read to its owed count (3.33, 5.42) | bank 6 RAM clock-to-out (4.26, 1.24) | gap count Gray stage to the global page read (1.84, 4.89) |
+| 6 | test registers' reset copy to a LOCK_LOST clear select (1.12, 4.99) | channel 3 ingress row t to its window enables (2.27, 6.36) | line command stage address to a CONTROL select (1.29, 4.39) | SPI receive to the reply register (1.84, 5.13) |
+| 7 | lane 2 checker word errors to its lock flag enable (1.67, 4.57) | channel 1 ingress cell read to its owed count (3.28, 5.36) | bank 5 RAM clock-to-out (4.26, 1.25) | SPI request to the global page (1.65, 5.03) |
+| 8 | lane 10 checker word errors to its lock flag enable (1.62, 4.57) | channel 0 ingress write pointer to its owed count (3.33, 5.11) | line command stage address to an INJECT select (1.29, 4.64) | gap count Gray stage to the global page read (1.84, 5.14) |
+| 9 | lane 15 receiver state to the client page read data (1.29, 4.63) | channel 1 ingress cell read to its owed count (3.33, 5.24) | line command stage address to the read data register (1.29, 4.28) | SPI request to the client crossing's held address enable (1.29, 5.46) |
+
+The release netlist is this one. A later synthesis of the release tree
+(after run 22's change was withdrawn) gave a netlist file with the same
+SHA-1 as run 21's (4d25fc1e...), so these figures are those of the release
+2.2 netlist.
 
 runs/placement_run21_seed6.png shows the committed seed.
 
