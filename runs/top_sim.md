@@ -309,14 +309,17 @@ writes imply.
 
 The ci list runs sections 2.1 to 2.4, 3.1 and 4.2 (start-up, one rate change
 with its countdown, the cell error alarm). The release list and `run.sh BUILD
-operation` run every procedure. The figures below are from the document of
-wt-opdoc b9b20ed on the tree of "Merge branch 'main' into wt-opscen"
-(3c9626d), with `OPERATION_DOC` naming a copy of that document.
+operation` run every procedure. The ci figures below are from the document as
+of "Operating procedures: step reference of the worked wait example ..."
+(b9b20ed) on 3c9626d. The full form was run with `run.sh BUILD operation` on
+that tree and again on 3e0ca9b, whose document and RTL are those of "STATUS
+LINE_RUNNING left as in release 2.1 ..." (3e8300d). Both full runs gave the
+same checks and line figures, in 609 s and 577 s of simulation.
 
 | Form | Steps | Checks | Device time | Simulation wall time | Line compare |
 |---|---|---|---|---|---|
 | ci (run.sh ci with only this scenario in the list) | 69 | 74, all pass | 1.27 ms | 117 s, then 78 s for the cut wait below | 11,649,536 bits, none mismatched |
-| full (`run.sh BUILD operation`) | 282 | 277, all pass | 6.13 ms | 609 s, and 10 min 58 s for the same run on a more loaded machine | 55,165,248 of 55,436,480 bits over 5 line starts, none mismatched; lane 9 test 1 error, channel 2 payload test 1 error |
+| full (`run.sh BUILD operation`) | 282 | 277, all pass | 6.13 ms | 577 s, and 10 min 58 s for the same steps on a more loaded machine | 55,165,248 of 55,436,480 bits over 5 line starts, none mismatched; lane 9 test 1 error, channel 2 payload test 1 error |
 
 In the ci list the operation scenario and the cut wait run one after the
 other beside the other scenarios, 200 s together against the resets
@@ -352,7 +355,7 @@ one failing step. The countdown to t = 4 needs about 115.5 us there.
 The last value read shows the countdown at 1 with t = 4 pending, so the step
 failed on the RTL's countdown and not on the read time. The check passed in
 both the ci form above and `run.sh BUILD operation-short-wait` (91 s of
-simulation).
+simulation on 3c9626d, and again on 3e0ca9b).
 
 ### Faults found on the way
 
@@ -366,10 +369,12 @@ the compare saw a countdown 4 announced before any request. The lock is now
 checked when the loss ends, the window opens before the write, and the
 request is listed right after its frame.
 
-On the release 2.2 RTL before "STATUS LINE_RUNNING reads 0 while the line
-domain is in reset" (9b37379), sections 5.2 and 5.3 failed at step 4,
-because LINE_RUNNING kept 1 while the line was held. That was the RTL, and the
-change on main removes it. No step failed on account of the document.
+An earlier form of the document asked for LINE_RUNNING = 0 while the core or
+line is held (sections 5.2 and 5.3, step 4). On RTL that keeps LINE_RUNNING
+while the line word clock is stopped, both steps failed there with STATUS
+0x00010167. The RTL change that cleared it (9b37379) was withdrawn in 3e8300d,
+and the document now waits for CORE_IN_RESET and LINE_IN_RESET only. No step
+failed on account of the present document.
 
 What the scenario does not check: the alarm_n pin (the document reads ALARMS
 instead), a host with frames slower than the testbench's 8.25 us, and the
