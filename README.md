@@ -57,52 +57,73 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Release 2.1 is met at f600a91 ("Client test registers: the write is
-decoded into one-hot selects ..."); later commits change only run records,
-this file, the order in which `make test` starts its checks and how many
-compile jobs the checks' builds get (runs/release.md). Every domain reset stays in its own domain (a management
-reset or a management PLL unlock no longer touches the core or the line),
-an access whose domain resets around the answer gets FE, a client clock stop
-of 43 ns or more is caught and every channel is flushed before a corrupted
-cell can reach the line, and every clock keeps 5% above its target on
-seeds 4 to 9. Its release run, made with `scripts/release.sh` from a clean
-clone of f600a91, passed every verdict item (8 of 8): CI 15 of 15,
-the Murphi models, the release scenario set (650 checks), line coverage of
-92.8%, the gate-level smoke test, the four-state run and seeds 6 to 9
-with crossing delays and hold; seeds 4 and 5 of the same netlist were routed
-beside it (runs/release.md, runs/pnr.md run 20).
+Release 2.2 is met at 60ee789 ("Merge branch 'wt-opscen'"); later commits
+change only run records and this file. It adds the host's operating
+procedures as a document whose step tables the top-level testbench runs as
+written (doc/operation.rst, every wait bound derived in specification
+section 13), identifies the image in VERSION (0x00020200) and in the
+bitstream's USERCODE, which the pack step reads back, and closes the test
+gaps that release 2.1 listed. Its release run, made with `scripts/release.sh`
+from a clean clone of 60ee789, passed every verdict item (8 of 8): CI 15 of
+15, the Murphi models, the release scenario set (988 checks, the whole
+operating manual among them), line coverage of 92.9%, the gate-level smoke
+test, the four-state run and seeds 6 to 9 with the 5% bar, crossing delays
+and hold. Seeds 4 and 5 of the same netlist file were routed in run 21
+(runs/release.md, runs/pnr.md runs 21 and 22).
 
-Release 2.0 (t = 5) was met at e46c6a8 and release 1.0 (t = 2 to 4) at
-e9b4503; their release runs are also in runs/release.md. Figures below name
-the run and commit they come from.
+Release 2.1 was met at f600a91, release 2.0 (t = 5) at e46c6a8 and release
+1.0 (t = 2 to 4) at e9b4503; their release runs are also in runs/release.md.
+Figures below name the run and commit they come from.
 
 ### Met
 
 | Target | Figure | Record |
 |---|---|---|
 | Bit-exact reference model and far-end decoder, with the test patterns | 287 model and tool tests pass; D = 130 corrects a 256 UI all-lane burst at t = 2 and 3 and a 512 UI one at t = 4 and 5 | runs/model_ber.md, CI |
-| Full-size RTL of every unit, the test unit included, each with its testbench | 15 CI checks pass in the release run of f600a91 (planted faults 1,018 s, top level 1,284 s, synthesis 892 s, on a machine shared with six place-and-route jobs) | runs/release.md |
-| Top-level testbench against the model | ci, restart, prbs, rate5, resets and gaps scenarios, 605 checks, line compared lane by lane and every word seen whole decoded as a codeword, through rate changes, client clock stops and gaps, every domain reset alone, PLL losses and every test mode | runs/top_sim.md |
+| Full-size RTL of every unit, the test unit included, each with its testbench | 15 CI checks pass in the release run of 60ee789 (top level 1,010 s, planted faults 772 s, synthesis 738 s, on a machine shared with four place-and-route jobs); a clean-clone CI run of 3006e18 took 15 min 37 s | runs/release.md |
+| Top-level testbench against the model | ci, restart, prbs, rate5, resets, gaps, latency and operation scenarios, 741 checks in the clean-clone CI run of 3006e18, line compared lane by lane and every word seen whole decoded as a codeword, through rate changes, client clock stops and gaps, every domain reset alone, PLL losses and every test mode | runs/top_sim.md |
 | Each domain reset alone as specified, with an access in the first cycle after it | resets scenario: a 7.5 us management PLL unlock restarts nothing and changes no line bit, and client, core and line resets each have their effects of specification section 8.2; the crossing bench places a domain reset one domain cycle before, at and after the answer (FE every time) | runs/top_sim.md; tests/management |
 | No corrupted cell on a client clock stop of 43 ns or more | gaps scenario at 43 ns, 500 ns and 950 ns mid-cell: every gap counted and flushed, no mismatched line bit; with the detector forced off the compare fails on the corrupted cells | runs/top_sim.md |
-| Every clock 5% above its target on seeds 4 to 9, hold and crossings clean | run 20 (release 2.1 netlist, f600a91): client_word 159.41 to 177.78 MHz, core 116.28 to 120.98 MHz, line_word 170.47 to 186.05 MHz, management 141.32 to 155.01 MHz; hold clean on all six (67,949 checks, worst slack 17 ps); crossings within bounds; every seed packed | runs/pnr.md, runs/release.md |
+| Every clock 5% above its target on seeds 4 to 9, hold and crossings clean | run 21 (release 2.2 netlist, 05e2031, the same netlist file as the release tree's): client_word 160.15 to 169.46 MHz, core 114.21 to 118.50 MHz, line_word 168.61 to 186.25 MHz, management 143.37 to 149.54 MHz; hold clean on all six (67,951 checks, worst slack 17 ps); crossings within bounds; every seed packed; the limiting path of every clock on every seed listed | runs/pnr.md, runs/release.md |
 | t = 5 in every encoder and in the header | encoder bench through 2->5->3->5->4->5->2; at the top level changes to and from 5 in every direction on different channels at once, each straddle decoded valid at the far end | runs/top_sim.md |
 | t = 5 within a tenth of the encoder and framer | out of context: encoder +3.8% LUTs, +0.8% FFs; framer -1.6% LUTs, FFs unchanged; RAMs unchanged (release 2.0 RTL) | runs/t5_size.md |
 | Rate state kept across restarts, PLL unlock and restart alarms | restart scenario: headers after a 10 us loss of the line reference show each channel's t, and a change in progress is announced again from block 0 | runs/top_sim.md |
+| Host operating procedures tested as written | doc/operation.rst: 23 procedures, 282 steps; the operation scenario runs every step in the document's order with its waits as time-outs and its values as checks, 277 checks pass with the line compared over five line starts and none mismatched; CI runs sections 2.1 to 2.4, 3.1 and 4.2 (74 checks); with the wait of section 3.2 step 3 cut from 174 to 100 us the scenario fails at that step | runs/top_sim.md |
+| The procedures followed by a new user | 27 findings of following doc/operation.rst with only it and the interface specification, each fixed and given a row | doc/design_review.rst, section 3 |
+| Test page write latency end to end | latency scenario: 8 writes a target (client lane checker, payload checker, payload generator, line lane generator and its lane copy), each within the bounds of interface specification section 4.6, and each target within a domain cycle of both ends; 21 checks fail with the bounds one domain cycle tighter | runs/top_sim.md |
+| Header status bit 2 judged at the header its timing names | latency derived in specification section 4.3; 8 of 8 requests in ci and 18 of 18 in rate5 judged at one header; a refusal listed one header late fails the compare's model test | runs/top_sim.md |
+| Release verdict with the 5% bar | scripts/release_verdict.py fails a seed under the bar or with a clock missing and prints every seed's margin (tests/release: one passing and two failing reports) | tests/release |
 | Test unit: exactly N errors for N injections, no lock without a pattern | every checker and generator at the top level; tests/prbs for the lock and loss rules, with the payload checkers fed at the fastest write spacing the deskew allows | runs/top_sim.md; tests/prbs |
-| Release scenario set, gate-level smoke and four-state run | release run of f600a91: 650 checks pass over the six scenarios; 12 gate-level checks pass; the four-state run after reset passes 2,071 checks (5 outputs, 2,066 control signals) | runs/release.md |
-| Line coverage of 90% | release run of f600a91: 92.8% of RTL lines (2,130 of 2,296), ci and release sets merged | runs/release.md |
-| Full-length run at the stated rate | release run of f600a91: 24 superblocks at t = 5, 767 cells a channel in 820.4 us (1.9148 Gb/s against 1.9143 Gb/s), no idle rows | runs/release.md |
+| Release scenario set, gate-level smoke and four-state run | release run of 60ee789: 988 checks pass over the eight scenarios (the operating manual's 277 among them); 12 gate-level checks pass; the four-state run after reset passes 2,073 checks (5 outputs, 2,068 control signals; the eleven primitive models it leaves out are named in the record) | runs/release.md |
+| Line coverage of 90% | release run of 60ee789: 92.9% of RTL lines (2,138 of 2,301), ci and release sets merged | runs/release.md |
+| Full-length run at the stated rate | release run of 60ee789: 24 superblocks at t = 5, 767 cells a channel in 820.4 us (1.9148 Gb/s against 1.9143 Gb/s), no idle rows | runs/release.md |
 | Murphi models of the credit/flush protocol and the rate-change pipeline with restarts, t = 5 legal and 6 refused | no error; every cleared rule gives its counterexample | runs/murphi.md |
 | Every port has its pin and I/O standard | 43 ports checked against the device database | doc/pin_plan.rst |
 | Every clock crossing listed and synchronized | 91 crossing groups over five domains, none unsynchronized | doc/clocking.rst |
 | Interleaver bank RAMs where the floorplan puts them | 24 of 24 on their sites on every routed seed, checked by the place-and-route report | doc/floorplan.rst |
-| Bitstream packs | ecppack on every routed seed | runs/pnr.md |
+| Bitstream packs, with the image identified | ecppack on every routed seed of run 21, each bitstream read back with USERCODE 0x00020200, the VERSION of release 2.2; a bitstream packed without it, or with another value, fails the pack check (tests/pack, in CI) | runs/pnr.md; interface specification, section 6 |
 
 ### Open
 
-No target of release 2.1 is open. The known issues below list what stays
+No target of release 2.2 is open. The known issues below list what stays
 short of a wish or is tested less than fully.
+
+### Retired in release 2.2
+
+These known issues of release 2.1 were removed: the thin client_word margin
+of seeds 5 and 6 (the client test write selects lost their redundant refusal
+term, proven equal with Yosys, and the credit output's I/O logic takes a kept
+copy of the client reset; the lowest client_word of seeds 4 to 9 is now
+160.15 MHz against 159.41 MHz); the release verdict that did not apply the 5%
+bar (it now fails a seed under it and prints every margin); the line start
+sequencer's return from an unknown step, never simulated (tests/line forces
+each unused encoding); the framer's planted fault 1 that only reached the
+bench's time-out (the countdown wait is bounded at the first header); the
+test page write latencies that were checked at the registers only (the
+latency scenario times them end to end); and the header status bit 2 check
+that accepted either outcome for about a third of the requests, with a
+measured latency (the latency is derived in specification section 4.3, and
+the compare judges each request at the header that it names).
 
 ### Retired in release 2.1
 
@@ -127,7 +148,7 @@ strobes).
 
 | Issue | Reason |
 |---|---|
-| Synthesis (871 s) is the longest CI check, and early in CI the checks run more than 15 compile processes on the 15 cores | Each Verilator build now gets its own compile jobs (the top level twelve, the others three each, the planted faults four workers of three), so a single-threaded step such as synthesis shares its core; CI from a clean clone of 20e2237 took 15 min 40 s (runs/release.md). No cap on the total was set |
+| The top-level check (849 s) and synthesis (812 s) are the longest CI checks, and early in CI the checks run more than 15 compile processes on the 15 cores | Each Verilator build gets its own compile jobs (the top level twelve, the others three each, the planted faults four workers of three), and the ci list now starts eight simulations at once; CI from a clean clone of 3006e18 took 15 min 37 s (runs/release.md). No cap on the total was set |
 | A client clock stop shorter than 31 ns is never caught, and one of 31 to 43 ns only at some phases, so such a stop placed mid-cell can still deliver a cell with one wrong bit per lane and its descrambler copy | The core samples a heartbeat that changes every 13.33 ns with its 11.11 ns clock, and a shorter stop cannot be told from the heartbeat's own jitter (specification section 5.4) |
 | Out-of-context client link (release 2.2 RTL: 176.06 and 181.29 MHz) and line side (186.12 and 181.16 MHz) miss the 200 MHz that leaves a third of margin; the framer keeps 2.6% and 8.0% above 120 MHz (f61c027) | The client link is limited by a channel's synchronized credit epoch into its epoch-valid decode and by the payload checker's queue read (runs/unit_timing.md). The bank RAMs' clock-to-out without an output register limits the line side (the DP16KD output register is not inferred by Yosys); the idle sequence decode limits the framer |
 | The test unit uses about 6,800 LUT sites against the 2,500 estimated | Sixteen lane checkers, four 16-bit payload checkers with eight-word input queues in LUT RAM, 32-bit saturating counts; the estimate was exceeded and not traded against the specification |
@@ -143,5 +164,6 @@ strobes).
 | STATUS LINE_RUNNING keeps its last value while the line domain is held in reset | The line word clock stops in reset, so the line's own flag is not cleared. Clearing it in the STATUS word cost client_word its 5% bar on two seeds through a moved placement (run 22), so the change was withdrawn; the interface specification says so and the procedures watch LINE_IN_RESET |
 | The header status bit 2 check of the line compare accepts either outcome only for a request whose arrival window meets two header windows or a line start (0 of 8 requests in ci and 0 of 18 in rate5), and does not check a request judged at a header that a restart cut off (3 of 18 in rate5) | The windows follow the timing of specification section 4.3. Its allowance of three framer stall cycles per block comes from runs with loaded FIFOs, and a lightly loaded channel was not simulated |
 | The framer bench waits for countdown 1 without a limit of its own | A fault that freezes the countdown there reaches the bench's time-out instead of failing a check |
-| The test page write latency bounds assume ideal synchronizers and leave out the pad and routing delay of SPI_CS_N | Interface specification section 4.6 says so; the latency scenario checks every write against them with the testbench's own delays |
+| The test page write latency bounds assume ideal synchronizers and leave out the pad and routing delay of SPI_CS_N, and the scenario's two writes placed near the ends of each bound rely on predicting the client clock edges | Interface specification section 4.6 says so; a change of the mapper's drift profile can make a range check fail, never pass silently |
 | Some limits of the operating procedures are host policy or device figures, not design figures: the PLL lock time of 15 ms (assumed), the underflow and lane-loss thresholds of the alarm service, and the reset_n low time (the device data sheet's PLL reset pulse width) | The data sheet's figures were not found in the documentation available; the thresholds are choices of the host, given as such in doc/operation.rst |
+| The operation scenario tests most documented waits only where the device takes longer than two frames (sections 3.2, 4.3, 4.5, 4.8 and 5.1 to 5.5); it causes a cell beyond the credit and an interleaver underflow by forces, reads ALARMS rather than the alarm_n pin, runs with 8.25 us frames only, and CI runs sections 2.1 to 2.4, 3.1 and 4.2 of it | Most polls hold at their first reply; the mapper cannot place a cell beyond the credit on demand and no outside event causes an underflow; the whole document takes about 600 s of simulation, so it runs in the release set |

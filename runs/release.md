@@ -1,5 +1,53 @@
 # Release checks
 
+## Release 2.2: release run of 60ee789
+
+`scripts/release.sh` was run once end to end from a clean clone of "Merge
+branch 'wt-opscen'" (60ee7890d6b537b7f58737f9e97f4ebea48494db), with an
+empty HOME, the installs of `.ci/run` and the committed seed 6. Its RTL is
+that of run 21 of runs/pnr.md: the synthesized netlist has the same SHA-1
+(4d25fc1e...) as the netlist that run 21 routed on seeds 4 to 9, and seeds 6
+to 9 reproduced run 21's figures to the digit. It took 4,658 s, and every
+verdict item passed.
+
+| Check | Result | Time |
+|---|---|---|
+| CI checks (`make -k -j4 test`) | 15 passed, 0 failed (top level 741 checks, planted faults 16 active rows caught, rows 29 to 31 among them) | synth 738 s, planted faults 772 s, top level 1,010 s, on a machine shared with four place-and-route jobs |
+| Murphi models | both complete with no error (credit_flush 4,887,728 states, rate_change 1,201,770 states); all nine cleared rules give their counterexample | 280 s |
+| Release scenario set (release, restart, prbs, rate5, resets, gaps, latency and the whole operating manual from a random start state) | 988 passed, 0 failed; the eight line compares pass; the operation scenario ran all 282 steps (277 checks) | 846 s |
+| Line coverage, ci and release sets merged | 92.9% of RTL lines (2,138 of 2,301); the ci set passed its 741 checks and the release set its 988 under coverage | 1,757 s |
+| Gate-level smoke on the synthesized netlist | 12 passed, 0 failed (28 headers, 104 cells compared) | 699 s |
+| Four-state run after reset (Icarus) | 2,073 passed, 0 failed (5 outputs, 2,068 control signals; 11 primitive instances skipped, named under release 2.1 below) | 462 s |
+| Place and route, seeds 6 to 9, with pack, USERCODE, crossing delays and hold | every clock met with the 5% bar on all four seeds; every seed packed with its USERCODE read back; the twelve routed crossing pairs within bounds on all four; hold clean on all four | 1,545 to 2,001 s |
+| Verdict (`scripts/release_verdict.py`, with the 5% bar) | 8 of 8 passed: the committed seed 6 and seeds 7 to 9 meet every check and the bar, each margin printed | 4,658 s in all |
+
+The four seeds, in MHz against targets of 150 (client_word and line_word),
+90 (core) and 50 (management); the bar is 157.5, 94.5 and 52.5. Seeds 4 and
+5 of the same netlist (run 21) reach client_word 164.64 and 169.46, core
+116.36 and 114.21, line_word 186.25 and 181.69 MHz, with hold clean (67,951
+checks, worst slack 59 ps) and crossings within bounds.
+
+| Seed | client_word | core | line_word | management | Hold (67,951 checks) |
+|---|---|---|---|---|---|
+| 6 (committed) | 163.77 (+9.2%) | 115.86 (+28.7%) | 175.96 (+17.3%) | 143.53 | clean, worst slack 59 ps |
+| 7 | 160.15 (+6.8%) | 115.86 (+28.7%) | 181.49 (+21.0%) | 149.54 | clean, worst slack 59 ps |
+| 8 | 161.66 (+7.8%) | 118.50 (+31.7%) | 168.61 (+12.4%) | 143.37 | clean, worst slack 59 ps |
+| 9 | 168.72 (+12.5%) | 116.60 (+29.6%) | 179.24 (+19.5%) | 147.97 | clean, worst slack 17 ps |
+
+The rate5 scenario of the release set ran 24 superblocks at t = 5 with the
+mapper loaded: every channel sent 767 cells in 820.4 us (1.9148 Gb/s against
+the 1.9143 Gb/s of the specification) with no idle row, as in release 2.1.
+
+Every bitstream was packed by scripts/pack_bitstream.sh, which read
+USERCODE 0x00020200 back with ecpunpack. The same check fails on a bitstream
+packed without a USERCODE (it reads 0x00000000) and on one packed with
+another value; tests/pack shows both in every CI run.
+
+A clean-clone CI run of 3006e18, the tree before the last run records,
+passed 15 of 15 in 15 min 37 s on an otherwise idle machine (top level 849 s
+with 741 checks, synthesis 812 s, planted faults 540 s, management unit
+430 s, model and tool tests 201 s).
+
 ## Release 2.1: release run of f600a91
 
 `scripts/release.sh` was run once end to end from a clean clone of "Client
