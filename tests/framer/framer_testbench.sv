@@ -575,11 +575,41 @@ module framer_testbench;
         rate_request[c] = 1'b0;
     endtask
 
-    // place a request in the cycle in which a header is captured
-    task automatic request_at_header(input int c, input logic [2:0] t);
-        @(negedge clock);
-        while (!dut.sequencer.header_capture)
+    // The countdown moves once a block, at the header (functional
+    // specification, section 4.3). A block is 2,048 sequencer steps, which
+    // take 2,048 cycles at full speed. With the stalls of this bench every
+    // encoder is ready in 85% of cycles and all four in 52%, so a block takes
+    // about 3,900 cycles. A header that has not come within 8,192 cycles is
+    // missing, and the wait fails instead of running into the time-out.
+    localparam int BLOCK_STEPS       = 2048;
+    localparam int HEADER_WAIT_LIMIT = 4 * BLOCK_STEPS;
+
+    // Called at a negedge, returns at the negedge of the next header capture,
+    // which can be the current cycle
+    task automatic wait_header(input string what);
+        int cycles;
+        cycles = 0;
+        while (!dut.sequencer.header_capture && cycles < HEADER_WAIT_LIMIT) begin
             @(negedge clock);
+            cycles++;
+        end
+        check(CHECK_COUNTDOWN, dut.sequencer.header_capture,
+              $sformatf("%s: no header within %0d cycles", what, HEADER_WAIT_LIMIT));
+    endtask
+
+    // rate status after the next header
+    task automatic expect_next_header(input int c, input logic [2:0] t, input logic [2:0] pending,
+                                      input logic [2:0] countdown, input string what);
+        wait_header(what);
+        @(negedge clock);
+        check(CHECK_COUNTDOWN, rate_t[c] == t && rate_pending_t[c] == pending && rate_countdown[c] == countdown,
+              $sformatf("%s: channel %0d t/pending/countdown %0d/%0d/%0d at the header, expected %0d/%0d/%0d",
+                        what, c, rate_t[c], rate_pending_t[c], rate_countdown[c], t, pending, countdown));
+    endtask
+
+    // place a request in the cycle in which a header is captured
+    task automatic request_at_header(input int c, input logic [2:0] t, input string what);
+        wait_header(what);
         t_next[c]       = t;
         rate_request[c] = 1'b1;
         @(negedge clock);
@@ -700,18 +730,20 @@ module framer_testbench;
         wait_blocks(1);
         for (int c = 0; c < 4; c++)
             expect_status(c, 1'b0, 1'b1, "request for an invalid t");
-        request_at_header(0, 3'd4);            // held for the following header
+        request_at_header(0, 3'd4, "request in the header cycle");
         @(negedge clock);
         check(CHECK_REFUSAL, rate_busy[0] && !rate_refused[0] && rate_countdown[0] == 3'd0,
               "request in the header cycle not held");
-        wait_blocks(2);
+        expect_next_header(0, 3'd3, 3'd4, 3'd4, "held request");
+
+        // one countdown value a header, then a request with the change
+        for (int value = 3; value >= 1; value--)
+            expect_next_header(0, 3'd3, 3'd4, 3'(value), $sformatf("countdown %0d", value));
+        request_at_header(0, 3'd2, "request in the header of the change");
         @(negedge clock);
-        check(CHECK_COUNTDOWN, rate_countdown[0] == 3'd4 && rate_pending_t[0] == 3'd4 && rate_t[0] == 3'd3,
-              "held request did not start at the following header");
-        while (rate_countdown[0] != 3'd1)
-            @(negedge clock);
-        request_at_header(0, 3'd2);            // the header that ends the countdown: refused
-        @(negedge clock);
+        check(CHECK_COUNTDOWN, rate_t[0] == 3'd4 && rate_pending_t[0] == 3'd4 && rate_countdown[0] == 3'd0,
+              $sformatf("channel 0 t/pending/countdown %0d/%0d/%0d at the header of the change, expected 4/4/0",
+                        rate_t[0], rate_pending_t[0], rate_countdown[0]));
         check(CHECK_REFUSAL, rate_refused[0] && !rate_busy[0] && rate_t[0] == 3'd4,
               "request in the header that ends the countdown");
         wait_blocks(1);
@@ -767,17 +799,9 @@ module framer_testbench;
                   $sformatf("header %0d after the restart: t/pending/countdown %0d/%0d/%0d", i,
                             trace[i][8:6], trace[i][5:3], trace[i][2:0]));
 
-        // A restart in the cycle after the header that starts a countdown.
-        // The first header after an accepted request shows countdown 4
-        // (functional specification, section 4.3), so the wait ends at that
-        // header, at most one block after the request.
+        // restart in the cycle after countdown 4
         request(3, 3'd3);
-        while (!dut.sequencer.header_capture)
-            @(negedge clock);
-        @(negedge clock);
-        check(CHECK_COUNTDOWN, rate_countdown[3] == 3'd4 && rate_pending_t[3] == 3'd3,
-              $sformatf("channel 3 countdown/pending %0d/%0d at the first header after the request, expected 4/3",
-                        rate_countdown[3], rate_pending_t[3]));
+        expect_next_header(3, 3'd4, 3'd3, 3'd4, "first header after the request");
         core_reset(1);
         expect_rate(3, 3'd4, 3'd3, 3'd3, 1'b1, 1'b0, "restart right after countdown 4");
         wait_blocks(6);
