@@ -42,6 +42,10 @@ PLANTS = [
      "assign rate_configured = t_pending;", "core restart"),
     ("rtl/framer/framer_channel.sv", "assign row_word_ready = buffer_count != 3'd4;",
      "assign row_word_ready = buffer_count != 3'd5;", "data rows"),
+    ("rtl/framer/framer_channel.sv", "countdown_following = countdown - 3'd1;",
+     "countdown_following = (countdown == 3'd2) ? countdown : countdown - 3'd1;", "countdown sequence"),
+    ("rtl/framer/framer_channel.sv", "countdown_following = countdown - 3'd1;",
+     "countdown_following = (countdown == 3'd1) ? countdown : countdown - 3'd1;", "countdown sequence"),
 ]
 
 
