@@ -1139,7 +1139,8 @@ def header_slots(results, channel):
         floor = r.end_cycle - r.cycles
         if not r.slots:
             # no slot 0 to time the headers from
-            slots.append(HeaderSlot(r.number, 0, floor, r.end_cycle, starting=True, cut=True))
+            slots.append(HeaderSlot(r.number, 0, floor, r.end_cycle, restart=r.number > 0, starting=True,
+                                    cut=True))
             continue
         blocks = -(-(r.slots - channel) // SLOTS_PER_BLOCK) if r.slots > channel else 0
         for k in range(blocks):
@@ -1188,7 +1189,10 @@ def judged(ts, previous, max_t):
 
 
 def header_explained(slot, ts, max_t):
-    """True if the header's status bit 2 and any new countdown follow from requests ts."""
+    """True if the header's status bit 2 and any new countdown follow from requests ts.
+
+    This is the check for a header whose rate state before it is not known.
+    """
     header = slot.header
     if header is None:
         return True
@@ -1205,8 +1209,67 @@ def header_explained(slot, ts, max_t):
     return False
 
 
+def header_shown(state, ts, max_t):
+    """(status bit 2, state) of the header built after requests ts.
+
+    A state is the countdown and pending t of the last header built, the
+    pending t None where it is not known.
+    """
+    countdown, pending = state
+    refused, held = judged(ts, countdown, max_t)
+    if held is not None:
+        return refused, (COUNTDOWN_START, held)
+    return refused, (max(countdown - 1, 0), pending)
+
+
+def restarted(state):
+    """State that block 0 after a core restart follows.
+
+    A change that was held or counting down is announced again with
+    countdown 4, as if a request had been held, so the restart is taken
+    as a countdown one above the start.
+    """
+    countdown, pending = state
+    return (COUNTDOWN_START + 1, pending) if countdown > 0 else state
+
+
+def header_follows(slot, state, ts, max_t):
+    """(explained, state after the slot) for requests ts judged before its header.
+
+    A header that was built but not seen, because a restart cut it off
+    or the capture lost it, passes on the state that it must have shown.
+    Its status bit 2 is lost with it, and a refusal judged after it and
+    before the restart shows in block 0.
+    """
+    header = slot.header
+    if state is None:
+        if header is None:
+            return True, None
+        return header_explained(slot, ts, max_t), (header.countdown, header.pending_t)
+    if slot.restart:
+        state = restarted(state)
+    refused, shown = header_shown(state, ts, max_t)
+    if header is None:
+        return True, shown
+    explained = (bool(header.status & STATUS_REFUSED) == refused and header.countdown == shown[0]
+                 and shown[1] in (None, header.pending_t))
+    return explained, (header.countdown, header.pending_t)
+
+
+def describe_shown(header):
+    return (f"countdown {header.countdown}, pending t {header.pending_t}, status bit 2 "
+            f"{int(bool(header.status & STATUS_REFUSED))}")
+
+
 def check_channel_requests(slots, requests, max_t):
-    """Problems if no order-keeping assignment of requests to headers explains every header."""
+    """Problems if no order-keeping assignment of requests to headers explains every header.
+
+    The search carries the rate state from header to header, through the
+    headers that a restart cut off and into block 0 after the restart. A
+    header that may not have been built before its restart (optional)
+    judges no request if it was not, and neither do the later ones of its
+    line start.
+    """
     if not slots:
         return [] if not requests else [f"{len(requests)} rate request(s) but no header built"]
     for request in requests:
@@ -1214,37 +1277,40 @@ def check_channel_requests(slots, requests, max_t):
         request.last = next((j for j, s in enumerate(slots) if s.built_after >= request.late and not s.optional),
                             len(slots) - 1)
         request.last = max(request.last, request.first)
-    empty = [header_explained(s, (), max_t) for s in slots]
-    bad_before = np.concatenate([[0], np.cumsum(~np.array(empty))])
 
-    def quiet(a, b):
-        return bad_before[b] == bad_before[a]
-
-    memo = {}
-
-    def fits(i, j, k):
-        """Requests k .. i - 1 judged before header j, the rest after it."""
-        key = (i, j, k)
-        if key not in memo:
-            group = tuple(r.t for r in requests[k:i])
-            if i == len(requests):
-                memo[key] = header_explained(slots[j], group, max_t) and quiet(j + 1, len(slots))
-            else:
-                r = requests[i]
-                ok = r.first <= j <= r.last and fits(i + 1, j, k)
-                if not ok and header_explained(slots[j], group, max_t):
-                    for n in range(max(j + 1, r.first), r.last + 1):
-                        if quiet(j + 1, n) and fits(i + 1, n, i):
-                            ok = True
-                            break
-                memo[key] = ok
-        return memo[key]
-
-    if not requests:
-        start_ok = quiet(0, len(slots))
-    else:
-        start_ok = any(quiet(0, j) and fits(1, j, 0) for j in range(requests[0].first, requests[0].last + 1))
-    if start_ok:
+    # (requests judged, state, later cut headers of the line start not built)
+    start = (0, None) if slots[0].previous == 0 else None
+    reachable = {(0, start, False)}
+    dead = None
+    for j, slot in enumerate(slots):
+        following = set()
+        allowed = set()
+        for judged_count, state, stopped in reachable:
+            stopped = stopped and not slot.restart
+            if judged_count < len(requests) and requests[judged_count].last < j:
+                continue
+            if slot.optional or stopped:
+                following.add((judged_count, state, True))
+            if stopped:
+                continue
+            n = judged_count
+            while True:
+                group = tuple(r.t for r in requests[judged_count:n])
+                explained, after = header_follows(slot, state, group, max_t)
+                if explained:
+                    following.add((n, after, False))
+                elif state is not None and slot.header is not None:
+                    start_state = restarted(state) if slot.restart else state
+                    refused, shown = header_shown(start_state, group, max_t)
+                    allowed.add((shown[0], "any" if shown[1] is None else shown[1], int(refused)))
+                if n == len(requests) or requests[n].first > j:
+                    break
+                n += 1
+        if not following:
+            dead = (j, allowed)
+            break
+        reachable = following
+    if dead is None and any(judged_count == len(requests) for judged_count, _, _ in reachable):
         return []
 
     problems = []
@@ -1254,7 +1320,7 @@ def check_channel_requests(slots, requests, max_t):
         if s.header.status & STATUS_REFUSED:
             problems.append(f"{s.describe()}: status bit 2 set, and no rate request can have been judged "
                             f"before this header")
-        elif not empty[j]:
+        elif not header_explained(s, (), max_t):
             problems.append(f"{s.describe()}: countdown {COUNTDOWN_START} announced, and no rate request can "
                             f"have been judged before this header")
     for r in requests:
@@ -1263,12 +1329,20 @@ def check_channel_requests(slots, requests, max_t):
                                          for j in range(r.first, r.last + 1)):
             problems.append(f"request for t = {r.t} at cycle {r.cycle}: no header from "
                             f"{slots[r.first].describe()} to {slots[r.last].describe()} shows status bit 2")
+    if dead is not None and dead[1] and slots[dead[0]].restart:
+        j, allowed = dead
+        expected = "; ".join(f"countdown {c}, pending t {p}, status bit 2 {b}" for c, p, b in sorted(allowed, key=str))
+        problems.append(f"{slots[j].describe()} after a restart: {describe_shown(slots[j].header)}, where the "
+                        f"rate state and requests before it give {expected}")
     if not problems:
         shown = [f"t = {r.t} at cycle {r.cycle} ({slots[r.first].describe()} to {slots[r.last].describe()})"
                  for r in requests]
         marked = [s.describe() for s in slots if s.header is not None and s.header.status & STATUS_REFUSED]
+        where = ""
+        if dead is not None:
+            where = f", the first header left unexplained being {slots[dead[0]].describe()}"
         problems.append(f"no order of the rate requests [{'; '.join(shown)}] explains status bit 2 in "
-                        f"[{', '.join(marked)}] and the countdowns announced")
+                        f"[{', '.join(marked)}] and the countdowns announced{where}")
     return problems
 
 
@@ -1279,15 +1353,23 @@ def check_requests(segments, results, max_t):
     for r in requests:
         r.early, r.late = arrival_window(r.cycle, breaks)
     judged_seen = 0
+    judged_restart = 0
     marked = 0
     boundary = 0
     restart = 0
+    last_segment = results[-1].number if results else 0
     for c in range(CHANNELS):
         slots = header_slots(results, c)
         own = [r for r in requests if r.channel == c]
         for p in check_channel_requests(slots, own, max_t):
             problems.append(f"channel {c}: {p}")
-        judged_seen += sum(all(slots[j].header is not None for j in range(r.first, r.last + 1)) for r in own)
+        for r in own:
+            window = slots[r.first:r.last + 1]
+            unseen = [s for s in window if s.header is None]
+            if not unseen:
+                judged_seen += 1
+            elif all(s.cut and s.segment < last_segment for s in unseen):
+                judged_restart += 1
         marked += sum(1 for s in slots if s.header is not None and s.header.status & STATUS_REFUSED)
         for r in own:
             if r.first == r.last:
@@ -1301,9 +1383,12 @@ def check_requests(segments, results, max_t):
         problems.append(f"none of the {len(requests)} rate requests is judged between headers seen on the line")
     either = boundary + restart
     share = 100.0 * either / len(requests) if requests else 0.0
+    unchecked = len(requests) - judged_seen - judged_restart
     line = (f"rate requests {len(requests)}, {len(requests) - either} judged at one header, {either} "
             f"({share:.1f}%) at either of two or more ({boundary} at a block boundary, {restart} at a "
-            f"restart), {judged_seen} judged between headers seen, status bit 2 in {marked} header(s)")
+            f"restart), {judged_seen} judged between headers seen, {judged_restart} at a header cut off by a "
+            f"restart and checked at block 0 after it, {unchecked} not checked, "
+            f"status bit 2 in {marked} header(s)")
     return problems, line
 
 

@@ -137,7 +137,8 @@ def test_listed_requests_pass(tmp_path):
     code, output = run_request_compare(*request_case(tmp_path, REQUESTS))
     assert code == 0, output
     assert ("rate requests 3, 3 judged at one header, 0 (0.0%) at either of two or more (0 at a block "
-            "boundary, 0 at a restart), 3 judged between headers seen, status bit 2 in 2 header(s)") in output
+            "boundary, 0 at a restart), 3 judged between headers seen, 0 at a header cut off by a restart and "
+            "checked at block 0 after it, 0 not checked, status bit 2 in 2 header(s)") in output
 
 
 @pytest.mark.parametrize("listed, message", [
@@ -152,6 +153,62 @@ def test_listed_requests_pass(tmp_path):
 ])
 def test_wrong_status_bit_2_fails(tmp_path, listed, message):
     code, output = run_request_compare(*request_case(tmp_path, listed))
+    assert code == 1, output
+    assert message in output, output
+
+
+# Two line starts, the first cut off by a restart after the headers of blocks
+# 9 to 11 were built and before their slots left. Channel 1 is granted t = 3
+# and channel 2 refused t = 7 at the cut header of block 10, and channel 3
+# asks for t = 6 after the last header built. After the restart block 0 of
+# channel 1 announces t = 3 again, the refusal of channel 2 is lost with its
+# header, and that of channel 3 shows in block 0.
+CUT_REQUESTS = [(1, 10, 3), (2, 10, 7)]
+LATE_REQUEST = (3, 6)
+RESTART_ANNOUNCED = {1: {0: 3}, 3: {0: 6}}
+
+
+def late_request_cycle():
+    """An event cycle whose request arrives after the last header built before the restart."""
+    slot_cycle = REQUEST_TRAINING + 8
+    end = slot_cycle + REQUEST_BLOCKS * SLOTS_PER_BLOCK * 4
+    built = compare.header_window(slot_cycle, REQUEST_BLOCKS + 2)[1]
+    assert compare.header_window(slot_cycle, REQUEST_BLOCKS + 3)[0] > end
+    return round((built + end) / 2 + compare.REQUEST_EVENT_DELAY - sum(compare.REQUEST_ARRIVAL) / 2)
+
+
+def restart_case(folder, announced):
+    first = scenario.Segment(training=REQUEST_TRAINING, cycles=REQUEST_BLOCKS * SLOTS_PER_BLOCK * 4)
+    second = scenario.Segment(training=REQUEST_TRAINING, cycles=6 * SLOTS_PER_BLOCK * 4, requests=announced)
+    lanes, sent = scenario.make_capture([first, second], t=2, seed=7)
+    events = [[(request_cycle(c, k), f"rate_request {c} {t}") for c, k, t in CUT_REQUESTS]
+              + [(late_request_cycle(), f"rate_request {LATE_REQUEST[0]} {LATE_REQUEST[1]}")], []]
+    line = folder / "restart_line.txt"
+    cells = folder / "restart_cells.txt"
+    linefile.write_line_file(line, lanes, events)
+    linefile.write_cell_file(cells, sent)
+    return line, cells
+
+
+def test_requests_cut_off_by_a_restart_pass(tmp_path):
+    code, output = run_request_compare(*restart_case(tmp_path, RESTART_ANNOUNCED))
+    assert code == 0, output
+    assert ("2 at a header cut off by a restart and checked at block 0 after it, 0 not checked, status bit 2 "
+            "in 1 header(s)") in output, output
+
+
+@pytest.mark.parametrize("announced, message", [
+    # the change granted at the cut header not announced again
+    ({3: {0: 6}}, "channel 1: segment 1 block 0 after a restart: countdown 0, pending t 2"),
+    # announced with another t
+    ({1: {0: 4}, 3: {0: 6}}, "channel 1: segment 1 block 0 after a restart: countdown 4, pending t 4"),
+    # the refusal shown although its header was built and cut off
+    ({1: {0: 3}, 2: {0: 7}, 3: {0: 6}}, "channel 2: segment 1 block 0: status bit 2 set"),
+    # the refusal judged after the last header built not shown at block 0
+    ({1: {0: 3}}, "channel 3: request for t = 6"),
+])
+def test_wrong_header_after_a_restart_fails(tmp_path, announced, message):
+    code, output = run_request_compare(*restart_case(tmp_path, announced))
     assert code == 1, output
     assert message in output, output
 
