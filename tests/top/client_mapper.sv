@@ -85,6 +85,8 @@ module client_mapper #(
     logic [3:0]      lanes_aligned [4];
     int              not_aligned_words [4];
     int              cell_word [4];
+    int              cell_gap [4];
+    int              gap_left [4];
     logic [2047:0]   cell_data [4];
     logic [7:0]      cell_sequence [4];
     logic [7:0]      cell_epoch [4];
@@ -137,6 +139,8 @@ module client_mapper #(
             lanes_aligned[c]     = 4'b0;
             not_aligned_words[c] = 0;
             cell_word[c]         = 0;
+            cell_gap[c]          = 0;
+            gap_left[c]          = 0;
             cell_damage[c]       = 4'b0;
             cells_sent[c]        = 0;
             trainings[c]         = 0;
@@ -331,7 +335,7 @@ module client_mapper #(
                 continue;
             end
 
-            if (cell_word[c] == 0 && may_start_cell(c)) begin
+            if (cell_word[c] == 0 && gap_left[c] == 0 && may_start_cell(c)) begin
                 if (payload_pattern_on[c]) begin
                     // cell bit b is cell_data[2047 - b]
                     for (int b = 0; b < 2048; b++)
@@ -371,11 +375,17 @@ module client_mapper #(
                     plain_training[4*c+q] = 1'b0;
                 end
                 cell_word[c] = (cell_word[c] == 16) ? 0 : cell_word[c] + 1;
+
+                // light load, up to cell_gap idle words after each cell
+                if (cell_word[c] == 0 && cell_gap[c] > 0)
+                    gap_left[c] = int'(next_random() % longint'(cell_gap[c] + 1));
             end else begin
                 for (int q = 0; q < 4; q++) begin
                     plain_word[4*c+q]     = IDLE_WORD;
                     plain_training[4*c+q] = 1'b0;
                 end
+                if (gap_left[c] > 0)
+                    gap_left[c]--;
             end
         end
 

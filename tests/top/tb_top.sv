@@ -604,6 +604,8 @@ module tb_top;
             latency_scenario();
         if (scenario == "operation")
             operation_scenario();
+        if (scenario == "light")
+            light_scenario();
 
         power_up();
         traffic("t2", 3.5, 1'b1);
@@ -696,6 +698,7 @@ module tb_top;
     `include "gaps_steps.svh"
     `include "latency_steps.svh"
     `include "operation_steps.svh"
+    `include "light_steps.svh"
 `ifdef HEADER_PROBE
     `include "header_probe.svh"
 `endif
