@@ -48,15 +48,18 @@ NEARBY_CELLS = 64
 # leaves lane 0. After a core start the framer runs ahead of the line until
 # the encoders hold three blocks: header 0 is built START_LEAD before slot 0
 # leaves, block 0 takes FIRST_BLOCK core cycles and each later block
-# NEXT_BLOCK. The capture places events and slots to within CAPTURE_MARGIN.
+# NEXT_BLOCK. Every block may take up to FRAMER_STALLS core cycles more for
+# data row words that reach the framer late. The capture places events and
+# slots to within CAPTURE_MARGIN.
 REQUEST_EVENT = "rate_request"
 REQUEST_EVENT_DELAY = 240
 REQUEST_ARRIVAL = (12.3, 21.7)
-HEADER_LEAD = (9163.7, 9170.3)
-START_LEAD = (4107, 4111)
-FIRST_BLOCK = (2049, 2052)
-NEXT_BLOCK = (2093, 2096)
 CORE_CYCLE = 5 / 3
+FRAMER_STALLS = 108
+HEADER_LEAD = (9168.7 - FRAMER_STALLS * CORE_CYCLE, 9170.3)
+START_LEAD = (4107, 4111)
+FIRST_BLOCK = (2049, 2049 + FRAMER_STALLS)
+NEXT_BLOCK = (2093, 2093 + FRAMER_STALLS)
 CAPTURE_MARGIN = 2
 
 # -----------------------------------------------------------------------------

@@ -255,7 +255,7 @@ def test_request_timing_follows_its_parts():
 
     slots = 4 * SLOTS_PER_BLOCK - (4 * 253 + 3) + 67
     decided = 4 * slots + 4 + 2
-    late_words = 3 * core
+    late_words = compare.FRAMER_STALLS * core
     built = (1 + 4 * core + 2052 * core, 1 + core + 4 * core + 2052 * core + late_words)
     lead = (decided - built[1], decided - built[0])
     assert compare.HEADER_LEAD == pytest.approx(lead, abs=0.05)

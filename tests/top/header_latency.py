@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import bisect
 import sys
 from collections import Counter
 
@@ -112,6 +113,45 @@ def main(argv=None):
                 causes[(c, "encoder" if not encoders >> c & 1 else "data row words")] += 1
     print(f"framer stalls inside a block: {len(events['probe_stall'])} core cycles"
           + "".join(f"; channel {c} {what}: {n}" for (c, what), n in sorted(causes.items())))
+
+    # Runs of stall cycles of one channel, a core cycle being 11.1 ns
+    runs, last, longest = Counter(), {}, Counter()
+    for _, _, _, _, encoders, channels, time in events["probe_stall"]:
+        for c in range(4):
+            if channels >> c & 1:
+                continue
+            start, length = last.get(c, (None, 0))
+            if start is not None and time - start <= 12:
+                length += 1
+            else:
+                runs[c] += 1
+                length = 1
+            last[c] = (time, length)
+            longest[c] = max(longest[c], length)
+    if runs:
+        print("stall runs by channel: " + ", ".join(f"channel {c} {runs[c]}, longest {longest[c]} cycles"
+                                                    for c in sorted(runs)))
+
+    # stalls of each block against the allowance of the windows
+    by_time = sorted(headers, key=lambda h: h[3])
+    header_times = [h[3] for h in by_time]
+    per_block = Counter()
+    for _, _, _, _, _, _, time in events["probe_stall"]:
+        index = bisect.bisect_right(header_times, time) - 1
+        if index < 0:
+            problems.append(f"framer stall at {time} ns before the first header")
+            continue
+        per_block[index] += 1
+    if per_block:
+        spread = Counter(per_block.values())
+        print(f"stall cycles a block, most {max(per_block.values())} against {compare.FRAMER_STALLS} allowed: "
+              + ", ".join(f"{n} in {spread[n]}" for n in sorted(spread))
+              + f", none in {len(headers) - len(per_block)} of {len(headers)} blocks")
+    for index, count in sorted(per_block.items()):
+        if count > compare.FRAMER_STALLS:
+            _, _, block, time = by_time[index]
+            problems.append(f"block {block} built from {time} ns: {count} stall cycles, "
+                            f"{compare.FRAMER_STALLS} allowed")
 
     for p in problems:
         print(f"error: {p}")
