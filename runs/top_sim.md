@@ -294,6 +294,74 @@ mapper keeps the FIFOs loaded. A channel that is lightly loaded, with many
 changes between idle and data rows, was not simulated. If it stalls more, the
 compare fails on a request near a header rather than passing it.
 
+## Requests cut off by a restart and the stall allowance
+
+The line compare did not judge a rate request whose header a restart cut off
+before its slot left, 3 of the 18 requests of the rate5 scenario (the t = 5
+requests of channels 2 and 3 before the core reset through CONTROL, and the
+t = 2 request of channel 3 before the line reference stop). Block 0 after a
+restart could show any countdown without a request. Functional specification
+section 4.3 now says where status bit 2 of such a request shows, and the
+compare carries the rate state of the channel through the cut headers into
+block 0. A change granted at a cut header must be announced again there with
+its t, a refusal lost with a built header must not show, and a refusal judged
+after the last header built must show in block 0.
+
+The allowance of three framer stall cycles a block was taken from runs with
+loaded FIFOs. It is now derived in section 4.3: one cycle for a cell committed
+to a nearly empty channel whose data row is decided in the cycle in which the
+cell's first bits reach the gearbox, at most 27 cells a channel in a block and
+four channels, 108 core cycles. `FRAMER_STALLS` in the compare holds the
+figure, and the header windows and the timing test follow it. The steady
+window widens from 6.6 to 181.6 line cycles, and after a core start each block
+adds 180 line cycles to the start window until the steady one is reached.
+
+The new light scenario (`tests/top/run.sh BUILD light`, not in the ci or
+release lists) feeds channel 1 at about half its drain rate, channel 2 with
+about one cell a block and channel 3 just below its drain rate, through random
+idle gaps after each cell in the mapper, at t = 2, 4 and 5. It was run with
+`TOP_DEFINES=+define+HEADER_PROBE TOP_JOBS=4` on a checkout of ef196a0 (41
+passed, 147 s of simulation), and the rate5 scenario from the same build for
+the loaded case. `tests/top/header_latency.py` of c4a0ae0 read both captures.
+It now counts the stall cycles of each block and fails a block over the
+allowance.
+
+| Run | Data rows at t = 2 (channels 0 to 3) | Stall cycles | Blocks with 1 and 2 | Longest run |
+|---|---|---|---|---|
+| light, probe build | 1,768, 967, 52 and 1,490 of about 1,800 | 16 over 53 blocks | 12 and 2 | 1 cycle |
+| rate5, probe build | FIFOs loaded | 6 over 118 blocks | 2 and 2 | 1 cycle |
+
+Every stall was a single cycle for data row words, and none came from an
+encoder. Both captures passed `header_latency.py` with every header build and
+every judging header inside the compare's windows. The bound of 108 was not
+approached, and the worst case (every cell of every channel at a nearly empty
+channel on the cycle of a row decision) was not simulated.
+
+The ci and rate5 scenarios were run on the CI testbench build of ef196a0
+(`TOP_JOBS=4 tests/top/run.sh BUILD rate5`, 145 passed, build 450 s; the ci
+scenario from the same binary with the plusargs of run.sh, 60 checks in
+252 s), and their captures compared again with the compare of c4a0ae0. Both
+passed with no mismatched bit. The full ci list of run.sh was not run,
+because it starts eight simulations at once.
+
+| Scenario | Requests | At one header, 3 cycles | At one header, 108 cycles | At headers seen | Cut off, checked at block 0 |
+|---|---|---|---|---|---|
+| ci | 8 | 8 | 7 | 8 | 0 |
+| rate5 | 18 | 18 | 16 | 15 | 3 (0 before) |
+| light | 8 | 8 | 8 | 8 | 0 |
+
+The new check was seen to fail three ways. Model tests build a capture of two
+line starts with requests at a header cut off by the restart. With block 0
+not announcing the granted change, or announcing it with t = 4, the compare
+fails with "segment 1 block 0 after a restart: countdown 0, pending t 2" (or
+"countdown 4, pending t 4") while the compare of 42d2615 passes both. The
+rate5 capture with the event of the cut-off t = 5 request of channel 2
+deleted fails with "channel 2: segment 1 block 0 after a restart: countdown
+4, pending t 5, status bit 2 0, where the rate state and requests before it
+give countdown 0, pending t 4, status bit 2 0", and the compare of 42d2615
+passes it. `header_latency.py` run on the light capture with the allowance
+set to 1 fails on blocks 4 and 10 with two stall cycles each.
+
 ## Operating manual scenario
 
 The operation scenario runs the step tables of doc/operation.rst as the
