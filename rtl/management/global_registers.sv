@@ -71,7 +71,9 @@ module global_registers #(
     logic [15:0] line_restarts;
     logic [31:0] status;
 
-    assign status = {15'b0, line_running, channel_up, 3'b0, client_clock_present,
+    // The line word clock stops while the line is held, so its own flag keeps
+    // the last value there. The synchronized reset flag masks it instead.
+    assign status = {15'b0, line_running && !line_in_reset, channel_up, 3'b0, client_clock_present,
                      1'b0, line_in_reset, core_in_reset, client_in_reset,
                      1'b0, management_pll_lock, core_pll_lock, line_pll_lock};
 

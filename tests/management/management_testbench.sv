@@ -309,7 +309,7 @@ module management_testbench;
     endfunction
 
     function automatic logic [31:0] expected_status();
-        return {15'b0, line_running, channel_up, 3'b0, client_clock_present, 1'b0,
+        return {15'b0, line_running && !model_line_in_reset, channel_up, 3'b0, client_clock_present, 1'b0,
                 model_line_in_reset, model_core_in_reset, model_client_in_reset, 1'b0,
                 management_pll_lock, core_pll_lock, line_pll_lock};
     endfunction
@@ -1425,6 +1425,7 @@ module management_testbench;
 
         // domains in reset through CONTROL: FE at once, nothing changes
         reply_mark = failures[CHECK_REPLY_BITS];
+        line_running = 1'b1;
         transact(write_frame(16'h0100, 32'h3));
         transact(write_frame(16'h000C, 32'h7));
         settle(500.0);
@@ -1450,6 +1451,8 @@ module management_testbench;
                   "an access changed a domain in reset");
         end
         transact(write_frame(16'h000C, 32'h0));
+        check(CHECK_FIELDS, last_reply[1 + 16] == 1'b0 && last_reply[1 + 6] == 1'b1,
+              $sformatf("STATUS %h with the line held and its own flag still 1", last_reply[32:1]));
         reply_mark = failures[CHECK_REPLY_BITS];
         settle(500.0);
         model_core_in_reset = 1'b0;
@@ -1458,6 +1461,8 @@ module management_testbench;
         transact(read_frame(16'h0100));
         transact(read_frame(16'h0010));
         transact(read_frame(16'h0004));
+        check(CHECK_FIELDS, last_reply[1 + 16] == 1'b1 && last_reply[1 + 6] == 1'b0,
+              $sformatf("STATUS %h after the line left reset", last_reply[32:1]));
         check(CHECK_RESET_FE, failures[CHECK_REPLY_BITS] == reply_mark, "registers after the domain resets");
 
         // each reset alone, released around the access
