@@ -1307,9 +1307,8 @@ its T_NEXT and any change under way, which is announced again from block 0.
 The far end sees the line train again and acquires it as after start-up.
 The host uses it to return the data path to a known state. For repeated
 underflows it uses the line restart of section 5.3, which has the same
-effect. While the line is held its word clock is stopped, so LINE_RUNNING in
-STATUS keeps the value it had and the host watches CORE_IN_RESET and
-LINE_IN_RESET instead. The core restart is given below.
+effect. While the line is held, LINE_RUNNING in STATUS reads 0. The core
+restart is given below.
 
 .. list-table::
    :header-rows: 1
@@ -1332,7 +1331,7 @@ LINE_IN_RESET instead. The core restart is given below.
      - -
    * - 4
      - Poll STATUS (0x0010)
-     - CORE_IN_RESET[5] = 1, LINE_IN_RESET[6] = 1
+     - CORE_IN_RESET[5] = 1, LINE_IN_RESET[6] = 1, LINE_RUNNING[16] = 0
      - 25 us
    * - 5
      - Write CONTROL (0x000C)
@@ -1395,7 +1394,7 @@ LINE_IN_RESET shows it. The line restart is given below.
      - -
    * - 4
      - Poll STATUS (0x0010)
-     - CORE_IN_RESET[5] = 1, LINE_IN_RESET[6] = 1
+     - CORE_IN_RESET[5] = 1, LINE_IN_RESET[6] = 1, LINE_RUNNING[16] = 0
      - 25 us
    * - 5
      - Write CONTROL (0x000C)
@@ -1450,11 +1449,10 @@ reset, so both unlock alarms are set, and both restart alarms with them.
 When both PLLs lock again the core and the line restart as after reset_n,
 with every channel's rate state kept, and RESTARTS counts one in each field.
 The host needs to write nothing. It waits for the line and the channels,
-checks the counts and clears the four bits. LINE_RUNNING keeps its value
-while the line domain is in reset, and CHANNEL_UP can still show the channels
-as they were before the flush, so the host waits for CORE_IN_RESET and
-LINE_IN_RESET to clear as well. A loss of 10 us
-is given below.
+checks the counts and clears the four bits. LINE_RUNNING reads 0 while the
+line domain is in reset, so the poll of step 4 ends only once the line runs
+again. CHANNEL_UP alone is not enough, because it can still show the
+channels as they were before the flush. A loss of 10 us is given below.
 
 .. list-table::
    :header-rows: 1
