@@ -679,9 +679,42 @@
     // Core and line resets
     // ------------------------------------------------------------------------
 
+    realtime line_started_at = 0.0;
+
+    always @(posedge dut.line_running)
+        line_started_at = $realtime;
+
+    // STATUS is polled from the release until LINE_RUNNING reads 1. A read
+    // that returns 0 began before the line ran, and the read that returns 1
+    // ended after it ran, so the bit follows the line and not a held flag.
+    task automatic line_running_again(input string name);
+        logic [31:0] value;
+        realtime     released;
+        realtime     start;
+        int          zeros;
+        logic        agrees;
+        released = released_at[LINE_DOMAIN];
+        value    = '0;
+        zeros    = 0;
+        agrees   = 1'b1;
+        while (!value[STATUS_LINE_RUNNING] && $realtime - released < 75.0e6) begin
+            start = $realtime;
+            register_read(STATUS, value);
+            if (!value[STATUS_LINE_RUNNING])
+                zeros++;
+            if (value[STATUS_LINE_RUNNING] ? line_started_at < released || dut.line_reset
+                                           : line_started_at > released && line_started_at <= start)
+                agrees = 1'b0;
+        end
+        check({name, "_line_running_again"}, value[STATUS_LINE_RUNNING] && agrees,
+              $sformatf("STATUS %08h after %0d reads of 0, line running %0.2f us after the release%0s", value, zeros,
+                        (line_started_at - released) / 1.0e6, agrees ? "" : ", a read disagrees with the line"));
+    endtask
+
     // A CONTROL reset of the core (bit 1) or the line (bit 2). The first of
     // each measures the release, the second reads the domain's own page in
-    // the first management cycle that shows it out of reset.
+    // the first management cycle that shows it out of reset. Both hold the
+    // line, whose own running flag keeps its value there.
     task automatic datapath_reset_step(input string name, input int domain, input logic predict);
         snapshot_t   earlier;
         logic [31:0] value;
@@ -704,6 +737,9 @@
 
         // a domain in reset answers FE and takes no write
         if (!predict) begin
+            register_read(STATUS, value);
+            check({name, "_line_running_held"}, !value[STATUS_LINE_RUNNING] && value[STATUS_LINE_IN_RESET] && dut.line_reset,
+                  $sformatf("STATUS %08h, the line's own flag %0d", value, dut.line_running));
             register_read(domain == CORE_DOMAIN ? channel_address(RATE_STATUS, 0) : LINE_STATUS, value, 1'b1);
             register_write(test_address, changed, 1'b1);
         end
@@ -712,6 +748,7 @@
             check({name, "_first_cycle_data"}, value == expected,
                   $sformatf("read %08h, expected %08h", value, expected));
 
+        line_running_again(name);
         wait_link({name, "_recovered"}, 500.0, up);
         check({name, "_line_restart"}, receiver.segments == earlier.segments + 1,
               $sformatf("line starts %0d then %0d", earlier.segments, receiver.segments));
