@@ -106,6 +106,21 @@
         end
     endfunction
 
+    // A step that names LINE_RUNNING in STATUS is also held against the line
+    // itself when it ends, because the line's own flag keeps its value while
+    // the line is held.
+    function automatic void line_running_agrees(input logic [15:0] address, input logic [31:0] value);
+        logic named;
+        named = 1'b0;
+        for (int k = 0; k < word(14).atoi(); k++)
+            if (word(TERM_FIRST + TERM_WORDS * k) == "LINE_RUNNING[16]")
+                named = 1'b1;
+        if (address == 16'h0010 && named)
+            step_check(value[16] ? dut.line_running && !dut.line_reset : dut.line_reset || !dut.line_running,
+                       $sformatf("LINE_RUNNING %0d, line reset %0d, the line's own flag %0d", value[16], dut.line_reset,
+                                 dut.line_running), {step_label, "_line"});
+    endfunction
+
     // +operation_stop ends the run after the first failed step, so that a
     // fault shows alone and not with what it leads to.
     task automatic stop_if_failed();
@@ -223,6 +238,8 @@
         step_check(!host.last_silent && !host.last_fe && held,
                    $sformatf("read 0x%04h = %08h%0s%0s%0s", address, value, seen != "" ? ", " : "", seen,
                              host.last_silent ? ", no reply" : host.last_fe ? ", reply FE" : ""));
+        if (held && !host.last_silent && !host.last_fe)
+            line_running_agrees(address, value);
         step_memory[int'(address)] = value;
     endtask
 
@@ -264,6 +281,8 @@
         step_check(held, $sformatf("poll 0x%04h %0s after %0.1f us of %0.1f us, %0d reads (%0d FE or no answer), last %08h%0s%0s",
                                    address, held ? "held" : "did not hold", (answered - start) / 1.0e6,
                                    real'(limit_ps) / 1.0e6, reads, unanswered, value, seen != "" ? ", " : "", seen));
+        if (held)
+            line_running_agrees(address, value);
         step_memory[int'(address)] = value;
     endtask
 
