@@ -218,10 +218,10 @@ line_word     management   control.line_crossing.response_tag                   
 management    client_word  control.alarm[*].crossing.acknowledge                       synchronizer        control.alarm[*].crossing.acknowledge_stage                     3
 management    client_word  control.client_crossing.request_level                       synchronizer        control.client_crossing.request_stage                           1
 management    client_word  control.global_page.control                                 reset synchronizer  resets.client_sync                                              4
-management    client_word  control.client_crossing.held_address                        handshake           control.client_crossing.request_stage                           373
-management    client_word  control.client_crossing.held_byte_enable                    handshake           control.client_crossing.request_stage                           4
-management    client_word  control.client_crossing.held_write                          handshake           control.client_crossing.request_stage                           34
-management    client_word  control.client_crossing.held_write_data                     handshake           control.client_crossing.request_stage                           32
+management    client_word  control.client_crossing.held_address                        handshake           control.client_crossing.request_stage                           542
+management    client_word  control.client_crossing.held_byte_enable                    handshake           control.client_crossing.request_stage                           3
+management    client_word  control.client_crossing.held_write                          handshake           control.client_crossing.request_stage                           5
+management    client_word  control.client_crossing.held_write_data                     handshake           control.client_crossing.request_stage                           6
 management    client_word  control.client_crossing.request_tag                         handshake           control.client_crossing.request_stage                           1
 management    core         control.alarm[*].crossing.acknowledge                       synchronizer        control.alarm[*].crossing.acknowledge_stage                     3
 management    core         control.core_crossing.request_level                         synchronizer        control.core_crossing.request_stage                             1

@@ -422,59 +422,28 @@ module client_link #(
     // Test registers
     // ------------------------------------------------------------------------
 
-    // The access is registered next to the test registers in both
-    // directions, because the crossing sits mid-device and its strobe fans
-    // out to every lane's controls. The test registers add a decode stage
-    // and a read stage. The crossing holds address and data for the whole
-    // access and takes the response three cycles after the strobe, so the
-    // registered read data answers the same request. A write lands four
-    // cycles after the strobe.
-    logic        command_valid;
-    logic        command_write;
-    logic [8:0]  command_address;
-    logic [31:0] command_write_data;
-    logic [3:0]  command_byte_enable;
-
-    logic [31:0] command_read_data;
-    logic        command_error;
+    // The test registers decode the access as it enters their command
+    // stage, and the link registers the answer on the way back. A write
+    // lands four cycles after the strobe, and the crossing takes the
+    // response three cycles after it.
+    logic [31:0] registers_read_data;
+    logic        registers_error;
 
     always_ff @(posedge client_clock) begin
-        if (client_device_reset)
-            command_valid <= 1'b0;
-        else
-            command_valid <= test_access_valid;
-        command_write       <= test_access_write;
-        command_address     <= test_access_address;
-        command_write_data  <= test_access_write_data;
-        command_byte_enable <= test_access_byte_enable;
-        test_access_read_data <= command_read_data;
-        test_access_error     <= command_error;
+        test_access_read_data <= registers_read_data;
+        test_access_error     <= registers_error;
     end
-
-    // Cleared by the device reset only, so that a client reset keeps the
-    // test settings and counts. The registers take a copy of the device
-    // reset, kept apart, so the reset net is placed with them. The copy is
-    // released on the edge at which command_valid, cleared by the device
-    // reset itself, can first rise, so no command reaches the registers while
-    // they are in reset (checked in simulation below).
-    /* verilator lint_off PROCASSINIT */
-    logic registers_reset = 1'b1;
-    /* verilator lint_on PROCASSINIT */
-
-    (* keep *)
-    always_ff @(posedge client_clock)
-        registers_reset <= client_device_reset;
 
     client_test_registers test_registers (
         .clock              (client_clock),
-        .reset              (registers_reset),
-        .access_valid       (command_valid),
-        .access_write       (command_write),
-        .access_address     (command_address),
-        .access_write_data  (command_write_data),
-        .access_byte_enable (command_byte_enable),
-        .access_read_data   (command_read_data),
-        .access_error       (command_error),
+        .reset              (client_device_reset),
+        .access_valid       (test_access_valid),
+        .access_write       (test_access_write),
+        .access_address     (test_access_address),
+        .access_write_data  (test_access_write_data),
+        .access_byte_enable (test_access_byte_enable),
+        .access_read_data   (registers_read_data),
+        .access_error       (registers_error),
         .lane_pattern       (lane_test_pattern),
         .lane_invert        (lane_test_invert),
         .lane_enable        (lane_test_enable),
@@ -491,12 +460,5 @@ module client_link #(
         .payload_lock_lost  (payload_lock_lost),
         .payload_errors     (payload_errors)
     );
-
-`ifndef SYNTHESIS
-    always @(posedge client_clock) begin
-        if (command_valid && registers_reset)
-            $error("client_link: test register command while the registers are in reset");
-    end
-`endif
 
 endmodule

@@ -27,36 +27,60 @@ module client_registers (
     input  logic [3:0]       channel_up
 );
 
-    logic [3:0] lane;
+    logic [1:0] group;
+    logic [1:0] member;
     logic [1:0] channel;
 
-    assign lane    = access_address[5:2];
+    assign group   = access_address[5:4];
+    assign member  = access_address[3:2];
     assign channel = access_address[3:2];
 
-    logic [31:0] read_data;
-    logic        read_error;
+    logic lane_page;
+    logic channel_page;
+    logic read_error;
 
     // every register here is read-only
-    always_comb begin
-        read_data  = '0;
-        read_error = access_write;
-        if (access_address[7:6] == 2'b00)
-            read_data = {lane_loss_count[lane], 2'b0, lane_slip_offset[lane], lane_tap[lane], lane_state[lane]};
-        else if (access_address[7:4] == 4'h4)
-            read_data = {7'b0, channel_up[channel], epoch[channel], cell_errors[channel]};
-        else
-            read_error = 1'b1;
-        if (access_address[1:0] != 2'b00)
-            read_error = 1'b1;
-        if (read_error)
-            read_data = '0;
+    assign lane_page    = access_address[7:6] == 2'b00;
+    assign channel_page = access_address[7:4] == 4'h4;
+    assign read_error   = access_write || !(lane_page || channel_page) || access_address[1:0] != 2'b00;
+
+    // ------------------------------------------------------------------------
+    // Read mux
+    // ------------------------------------------------------------------------
+
+    // The lanes are gathered in two registered stages, four lanes a group
+    // next to the lanes and then the group, because the lane status sits
+    // along the whole client edge. The address is held for the whole access
+    // and the crossing takes the answer three cycles after the strobe, so
+    // the second stage still answers the same request.
+    logic [3:0][31:0] group_data;
+    logic [31:0]      channel_data;
+    logic [1:0]       read_group;
+    logic             read_lane_page;
+    logic             read_channel_page;
+    logic             read_refused;
+
+    always_ff @(posedge clock) begin
+        for (int g = 0; g < 4; g++)
+            group_data[g] <= {lane_loss_count[4*g + int'(member)], 2'b0, lane_slip_offset[4*g + int'(member)],
+                              lane_tap[4*g + int'(member)], lane_state[4*g + int'(member)]};
+        channel_data      <= {7'b0, channel_up[channel], epoch[channel], cell_errors[channel]};
+        read_group        <= group;
+        read_lane_page    <= lane_page;
+        read_channel_page <= channel_page;
+        read_refused      <= read_error;
     end
 
-    // The answer is registered, since the crossing takes it three cycles
-    // after the strobe and the lane mux would otherwise reach its capture flops.
     always_ff @(posedge clock) begin
-        access_read_data <= read_data;
-        access_error     <= read_error;
+        if (read_refused)
+            access_read_data <= '0;
+        else if (read_lane_page)
+            access_read_data <= group_data[read_group];
+        else if (read_channel_page)
+            access_read_data <= channel_data;
+        else
+            access_read_data <= '0;
+        access_error <= read_refused;
     end
 
     // nothing here is writable, so the strobe and write fields go unused

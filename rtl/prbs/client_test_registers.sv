@@ -61,6 +61,7 @@ module client_test_registers (
     logic [BLOCKS-1:0]      active;
     logic [BLOCKS-1:0]      locked;
     logic [BLOCKS-1:0]      lock_lost;
+    logic [BLOCKS-1:0]      lock_lost_taken;
     logic [BLOCKS-1:0]      lock_lost_early;
     logic [BLOCKS-1:0]      lock_lost_event;
     logic [BLOCKS-1:0]      zeroed;
@@ -69,7 +70,6 @@ module client_test_registers (
     logic [3:0]        offset;
     logic              mapped;
     logic              refused;
-    logic              write_access;
     logic [BLOCKS-1:0] selected;
 
     assign block   = {access_address[8], access_address[7:4]};
@@ -78,23 +78,85 @@ module client_test_registers (
                   && (offset == OFFSET_CONTROL || offset == OFFSET_STATUS || offset == OFFSET_ERRORS);
     assign refused = !mapped || (access_write && offset == OFFSET_ERRORS);
 
-    // A block's CONTROL and STATUS addresses are always mapped (a selected
-    // payload block has address bits 7:6 at zero), so the selects below need
-    // no refusal term and stay a shallow decode of the address.
-    assign write_access = !reset && access_valid && access_write;
-
     always_comb begin
         for (int b = 0; b < BLOCKS; b++)
             selected[b] = int'(block) == b;
     end
 
-    assign active = {payload_enable, lane_active};
-    assign locked = {payload_locked, lane_locked};
-
     // fields sit in bytes 0 and 1, and INJECT belongs to the generators
     logic unused;
     assign unused = &{1'b0, access_write_data[31:9], access_write_data[7:5], access_write_data[3],
                       access_byte_enable[3:2]};
+
+    // ------------------------------------------------------------------------
+    // Reset copies
+    // ------------------------------------------------------------------------
+
+    // One registered copy of the device reset drives the error count and
+    // one drives the blocks of each channel (its four lanes and its payload
+    // checker). The copies are kept apart so that each is placed with its
+    // own loads. They are released on the edge at which command_valid,
+    // cleared by the device reset itself, can first rise, so no command
+    // reaches a block in reset (checked in simulation below).
+    localparam int GROUPS = 4;
+
+    /* verilator lint_off PROCASSINIT */
+    (* keep *) logic              reset_count = 1'b1;
+    (* keep *) logic [GROUPS-1:0] reset_group = '1;
+    /* verilator lint_on PROCASSINIT */
+
+    logic [BLOCKS-1:0] block_reset;
+
+    always_ff @(posedge clock) begin
+        reset_count <= reset;
+        reset_group <= {GROUPS{reset}};
+    end
+
+    always_comb begin
+        for (int b = 0; b < BLOCKS; b++)
+            block_reset[b] = reset_group[b < 16 ? b / 4 : b - 16];
+    end
+
+    // ------------------------------------------------------------------------
+    // Command and decode
+    // ------------------------------------------------------------------------
+
+    // The address is decoded on its way in from the crossing, whose fields
+    // are held for the whole access and reach here within the bound of the
+    // crossing. The command stage therefore holds one-hot selects, and each
+    // later stage adds at most one gate, so a route across the client region
+    // never carries the decode. Writes land four cycles after the strobe and
+    // the read data follows the address three cycles later.
+    logic              command_valid;
+    logic [BLOCKS-1:0] command_selected;
+    logic [4:0]        command_block;
+    logic              command_control;
+    logic              command_status;
+    logic              command_errors;
+    logic              command_refused;
+    logic              command_control_write;
+    logic              command_clear;
+    logic              command_lock_lost_clear;
+    logic [3:0]        command_value;
+
+    always_ff @(posedge clock) begin
+        if (reset)
+            command_valid <= 1'b0;
+        else
+            command_valid <= access_valid;
+        command_selected        <= selected;
+        command_block           <= block;
+        command_control         <= offset == OFFSET_CONTROL;
+        command_status          <= offset == OFFSET_STATUS;
+        command_errors          <= offset == OFFSET_ERRORS;
+        command_refused         <= refused;
+        command_control_write   <= access_write && offset == OFFSET_CONTROL && access_byte_enable[0];
+        command_clear           <= access_write && offset == OFFSET_CONTROL && access_byte_enable[1]
+                                && access_write_data[8];
+        command_lock_lost_clear <= access_write && offset == OFFSET_STATUS && access_byte_enable[0]
+                                && access_write_data[2];
+        command_value           <= {access_write_data[4], access_write_data[2:0]};
+    end
 
     // decode stage
     logic [4:0]        read_block;
@@ -113,35 +175,38 @@ module client_test_registers (
     logic [3:0]        control_value;
 
     always_ff @(posedge clock) begin
-        read_block     <= block;
-        read_select    <= selected;
-        control_select <= selected & {BLOCKS{offset == OFFSET_CONTROL}};
-        status_select  <= selected & {BLOCKS{offset == OFFSET_STATUS}};
-        read_errors    <= offset == OFFSET_ERRORS;
-        read_refused   <= refused;
-        select_value   <= {access_write_data[4], access_write_data[2:0]};
-        for (int b = 0; b < BLOCKS; b++) begin
-            control_write_select[b]   <= write_access && selected[b] && offset == OFFSET_CONTROL
-                                      && access_byte_enable[0];
-            clear_select[b]           <= write_access && selected[b] && offset == OFFSET_CONTROL
-                                      && access_byte_enable[1] && access_write_data[8];
-            lock_lost_clear_select[b] <= write_access && selected[b] && offset == OFFSET_STATUS
-                                      && access_byte_enable[0] && access_write_data[2];
-        end
+        read_block     <= command_block;
+        read_select    <= command_selected;
+        control_select <= command_selected & {BLOCKS{command_control}};
+        status_select  <= command_selected & {BLOCKS{command_status}};
+        read_errors    <= command_errors;
+        read_refused   <= command_refused;
+        select_value   <= command_value;
+        for (int b = 0; b < BLOCKS; b++)
+            if (block_reset[b]) begin
+                control_write_select[b]   <= 1'b0;
+                clear_select[b]           <= 1'b0;
+                lock_lost_clear_select[b] <= 1'b0;
+            end else begin
+                control_write_select[b]   <= command_valid && command_selected[b] && command_control_write;
+                clear_select[b]           <= command_valid && command_selected[b] && command_clear;
+                lock_lost_clear_select[b] <= command_valid && command_selected[b] && command_lock_lost_clear;
+            end
     end
 
     // strobe stage: a select taken just before a reset is dropped too
     always_ff @(posedge clock) begin
         control_value <= select_value;
-        if (reset) begin
-            control_write   <= '0;
-            clear           <= '0;
-            lock_lost_clear <= '0;
-        end else begin
-            control_write   <= control_write_select;
-            clear           <= clear_select;
-            lock_lost_clear <= lock_lost_clear_select;
-        end
+        for (int b = 0; b < BLOCKS; b++)
+            if (block_reset[b]) begin
+                control_write[b]   <= 1'b0;
+                clear[b]           <= 1'b0;
+                lock_lost_clear[b] <= 1'b0;
+            end else begin
+                control_write[b]   <= control_write_select[b];
+                clear[b]           <= clear_select[b];
+                lock_lost_clear[b] <= lock_lost_clear_select[b];
+            end
     end
 
     // ------------------------------------------------------------------------
@@ -155,24 +220,25 @@ module client_test_registers (
     logic [BLOCKS-1:0]      lock_lost_next;
 
     // A lock that ends in the cycle of a W1C write stays recorded. The lock
-    // loss inputs are delayed by the decode and strobe stages, so that rule
-    // still holds against the access.
+    // loss inputs are delayed by the command, decode and strobe stages, so
+    // that rule still holds against the access.
     always_comb begin
         pattern_next   = pattern;
         invert_next    = invert;
         enable_next    = enable;
         lock_lost_next = (lock_lost & ~lock_lost_clear) | lock_lost_event;
-        for (int b = 0; b < BLOCKS; b++)
+        for (int b = 0; b < BLOCKS; b++) begin
             if (control_write[b]) begin
                 pattern_next[b] = control_value[1:0];
                 invert_next[b]  = control_value[2];
                 enable_next[b]  = control_value[3];
             end
-        if (reset) begin
-            pattern_next   = '0;
-            invert_next    = '0;
-            enable_next    = '0;
-            lock_lost_next = '0;
+            if (block_reset[b]) begin
+                pattern_next[b]   = '0;
+                invert_next[b]    = 1'b0;
+                enable_next[b]    = 1'b0;
+                lock_lost_next[b] = 1'b0;
+            end
         end
     end
 
@@ -181,16 +247,25 @@ module client_test_registers (
         invert    <= invert_next;
         enable    <= enable_next;
         lock_lost <= lock_lost_next;
-        if (reset) begin
-            restart         <= '0;
-            lock_lost_early <= '0;
-            lock_lost_event <= '0;
-        end else begin
-            for (int b = 0; b < BLOCKS; b++)
-                restart[b] <= control_write[b] && control_value[2:0] != {invert[b], pattern[b]};
-            lock_lost_early <= {payload_lock_lost, lane_lock_lost};
-            lock_lost_event <= lock_lost_early;
-        end
+        for (int b = 0; b < BLOCKS; b++)
+            if (block_reset[b]) begin
+                restart[b]         <= 1'b0;
+                lock_lost_taken[b] <= 1'b0;
+                lock_lost_early[b] <= 1'b0;
+                lock_lost_event[b] <= 1'b0;
+            end else begin
+                restart[b]         <= control_write[b] && control_value[2:0] != {invert[b], pattern[b]};
+                lock_lost_taken[b] <= b < 16 ? lane_lock_lost[b % 16] : payload_lock_lost[b % 4];
+                lock_lost_early[b] <= lock_lost_taken[b];
+                lock_lost_event[b] <= lock_lost_early[b];
+            end
+    end
+
+    // The read mux takes the checker flags from a copy here, so that a
+    // checker's own lock flag is not drawn towards the read mux.
+    always_ff @(posedge clock) begin
+        active <= {payload_enable, lane_active};
+        locked <= {payload_locked, lane_locked};
     end
 
     assign lane_pattern    = pattern[15:0];
@@ -210,16 +285,19 @@ module client_test_registers (
     // one block a cycle. A block's errors since its last visit wait in a
     // small counter, which the visit restarts from the errors arriving with
     // it, so the visit takes a bare register. CLEAR empties the counter. The
-    // error inputs are delayed one cycle more than the CLEAR decode and
-    // strobe stages, so the
-    // errors that arrive with a CLEAR reach the counter just after it is
-    // emptied and count. A zeroed block reads as 0 and its RAM word is
-    // ignored until a visit rewrites it, which covers both CLEAR and the
-    // device reset. A CLEAR in the visit cycle keeps the block zeroed
-    // through the write that follows, so the next visit starts again.
+    // error inputs are delayed one cycle more than the command, decode and
+    // strobe stages of CLEAR, so the errors that arrive with a CLEAR reach
+    // the counter just after it is emptied and count. A zeroed block reads as 0
+    // and its RAM word is ignored until a visit rewrites it, which covers
+    // both CLEAR and the device reset. A CLEAR from the visit cycle to the
+    // write keeps the block zeroed through the write, so the next visit
+    // starts again. The sum is registered before the write, so the carry
+    // chain and the route to the RAM are timed apart.
     localparam int LANE_PENDING    = 7;
     localparam int PAYLOAD_PENDING = 9;
 
+    logic [15:0][2:0]                lane_entered;
+    logic [3:0][4:0]                 payload_entered;
     logic [15:0][2:0]                lane_delayed;
     logic [3:0][4:0]                 payload_delayed;
     logic [15:0][2:0]                lane_waiting;
@@ -233,12 +311,16 @@ module client_test_registers (
     logic [BLOCKS-1:0]               visiting;
     logic [BLOCKS-1:0]               visited;
     logic [BLOCKS-1:0]               visit_cleared;
-    logic [4:0]                      visit_block;
+    logic [BLOCKS-1:0]               written;
+    logic [BLOCKS-1:0]               write_cleared;
+    logic [4:0]                      write_block;
     logic                            visit_valid;
+    logic                            write_valid;
     logic [31:0]                     visit_count;
     logic [PAYLOAD_PENDING-1:0]      visit_pending;
     logic [PAYLOAD_PENDING-1:0]      taken_pending;
     logic [32:0]                     visit_sum;
+    logic [31:0]                     write_count;
     logic [4:0]                      visit_next;
     logic                            next_zeroed;
 
@@ -252,68 +334,79 @@ module client_test_registers (
     end
 
     always_ff @(posedge clock) begin
-        lane_delayed    <= reset ? '0 : lane_errors;
-        payload_delayed <= reset ? '0 : payload_errors;
-        lane_waiting    <= reset ? '0 : lane_delayed;
-        payload_waiting <= reset ? '0 : payload_delayed;
-        lane_arrived    <= reset ? '0 : lane_waiting;
-        payload_arrived <= reset ? '0 : payload_waiting;
-        for (int b = 0; b < 16; b++)
-            if (reset || clear[b])
+        for (int b = 0; b < 16; b++) begin
+            lane_entered[b] <= block_reset[b] ? '0 : lane_errors[b];
+            lane_delayed[b] <= block_reset[b] ? '0 : lane_entered[b];
+            lane_waiting[b] <= block_reset[b] ? '0 : lane_delayed[b];
+            lane_arrived[b] <= block_reset[b] ? '0 : lane_waiting[b];
+            if (block_reset[b] || clear[b])
                 lane_pending[b] <= '0;
             else if (visiting[b])
                 lane_pending[b] <= LANE_PENDING'(lane_arrived[b]);
             else
                 lane_pending[b] <= lane_pending[b] + LANE_PENDING'(lane_arrived[b]);
-        for (int c = 0; c < 4; c++)
-            if (reset || clear[16+c])
+        end
+        for (int c = 0; c < 4; c++) begin
+            payload_entered[c] <= block_reset[16+c] ? '0 : payload_errors[c];
+            payload_delayed[c] <= block_reset[16+c] ? '0 : payload_entered[c];
+            payload_waiting[c] <= block_reset[16+c] ? '0 : payload_delayed[c];
+            payload_arrived[c] <= block_reset[16+c] ? '0 : payload_waiting[c];
+            if (block_reset[16+c] || clear[16+c])
                 payload_pending[c] <= '0;
             else if (visiting[16+c])
                 payload_pending[c] <= PAYLOAD_PENDING'(payload_arrived[c]);
             else
                 payload_pending[c] <= payload_pending[c] + PAYLOAD_PENDING'(payload_arrived[c]);
+        end
     end
 
-    // visit: read the count and take the pending errors, then write the sum
+    // visit: read the count and take the pending errors, add, then write
     // The zeroed flag of the next block is looked up a cycle ahead.
     assign visit_next = visiting[BLOCKS-1] ? '0 : visit + 5'd1;
     assign visit_sum  = {1'b0, visit_count} + 33'(visit_pending);
 
     always_ff @(posedge clock) begin
-        if (reset) begin
+        if (reset_count) begin
             next_zeroed   <= 1'b1;
             visit         <= '0;
             visiting      <= BLOCKS'(1);
             visited       <= '0;
             visit_cleared <= '0;
+            written       <= '0;
+            write_cleared <= '0;
             visit_valid   <= 1'b0;
+            write_valid   <= 1'b0;
             zeroed        <= '1;
         end else begin
             visit         <= visit_next;
             visiting      <= {visiting[BLOCKS-2:0], visiting[BLOCKS-1]};
             visited       <= visiting;
             visit_cleared <= visiting & clear;
+            written       <= visited;
+            write_cleared <= visit_cleared | (visited & clear);
             visit_valid   <= 1'b1;
-            zeroed        <= (zeroed & ~(visited & ~visit_cleared)) | clear;
+            write_valid   <= visit_valid;
+            zeroed        <= (zeroed & ~(written & ~write_cleared)) | clear;
             next_zeroed   <= |((zeroed | clear) & {visiting[BLOCKS-2:0], visiting[BLOCKS-1]});
         end
         visit_count   <= next_zeroed ? 32'd0 : errors_memory[visit];
         visit_pending <= taken_pending;
+        write_count   <= visit_sum[32] ? 32'hFFFFFFFF : visit_sum[31:0];
     end
 
-    // The write address is encoded from the one-hot visited flags and not
+    // The write address is encoded from the one-hot written flags and not
     // taken from a flop. The write address inputs of a LUT RAM need about
     // 40 ps more hold than a flop input, and a flop in the next slice left
     // too little, so the encoding LUT is kept in every address path.
     always_comb begin
-        visit_block = '0;
+        write_block = '0;
         for (int b = 0; b < BLOCKS; b++)
-            visit_block = visit_block | ({5{visited[b]}} & 5'(b));
+            write_block = write_block | ({5{written[b]}} & 5'(b));
     end
 
     always_ff @(posedge clock) begin
-        if (visit_valid)
-            errors_memory[visit_block] <= visit_sum[32] ? 32'hFFFFFFFF : visit_sum[31:0];
+        if (write_valid)
+            errors_memory[write_block] <= write_count;
     end
 
     // ------------------------------------------------------------------------
@@ -323,8 +416,7 @@ module client_test_registers (
     // The decode stage gives one select per block and register, and the
     // read stage gathers the fields of each channel (its four lanes and its
     // payload checker) into a group. The groups and the count are ORed on
-    // the way out, and the command stage of the link registers the result.
-    localparam int GROUPS = 4;
+    // the way out, and the link registers the result.
 
     logic [GROUPS-1:0][4:0] group_next;
     logic [GROUPS-1:0][4:0] group_field;
@@ -356,5 +448,12 @@ module client_test_registers (
 
     assign access_error     = read_error;
     assign access_read_data = errors_part | {27'b0, field};
+
+`ifndef SYNTHESIS
+    always @(posedge clock) begin
+        if (command_valid && (reset_count || |reset_group))
+            $error("client_test_registers: command while the registers are in reset");
+    end
+`endif
 
 endmodule

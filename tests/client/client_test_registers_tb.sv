@@ -91,9 +91,9 @@ module client_test_registers_tb;
             clearing[b] = 1'b0;
         access_valid = 1'b0;
 
-        // decode and read stages, with the address held, sampled ahead of
-        // the edge that ends the read stage's cycle
-        repeat (2) @(posedge clock);
+        // decode and read stages behind the command stage, with the address
+        // held, sampled ahead of the edge that ends the read stage's cycle
+        repeat (3) @(posedge clock);
         read_value   <= access_read_data;
         error        <= access_error;
         #1;

@@ -155,9 +155,16 @@ module prbs_checker_register_bench #(
                access_byte_enable[1] && access_write_data[8];
     endfunction
 
+    // The registers take the reset through a copy register of their own, so
+    // the errors of the first cycle after it are dropped too.
+    logic reset_copy = 1'b1;
+
+    always @(posedge clock)
+        reset_copy <= reset;
+
     always @(posedge clock) begin
         for (int b = 0; b < BLOCKS; b++) begin
-            if (reset)
+            if (reset || reset_copy)
                 expected_errors[b] = '0;
             else if (clear_at_edge(b))
                 expected_errors[b] = 32'(errors[b]);
@@ -189,8 +196,8 @@ module prbs_checker_register_bench #(
         access_write_data  = data;
         access_byte_enable = byte_enable;
 
-        // the decode and read stages see the address ahead of the strobe
-        repeat (2) next_edge();
+        // the command, decode and read stages see the address ahead of the strobe
+        repeat (3) next_edge();
         access_valid       = 1'b1;
         @(negedge clock);
         read_data = access_read_data;
@@ -288,8 +295,8 @@ module prbs_checker_register_bench #(
             earlier = restart_pulses;
             write_register(block_address(block, 0), value, byte_enable, error);
             check(CHECK_CONTROL, !error, $sformatf("write of CONTROL %0d gave error", block));
-            // the write lands two cycles after its strobe, and the restart a cycle later
-            repeat (3) next_edge();
+            // the write lands three cycles after its strobe, and the restart a cycle later
+            repeat (4) next_edge();
             for (int b = 0; b < BLOCKS; b++)
                 check(CHECK_STROBE, restart_pulses[b] - earlier[b] ==
                       int'(b == block && updated[2:0] != control_model[block][2:0]),
@@ -489,7 +496,7 @@ module prbs_checker_register_bench #(
         foreach (blocks[i]) begin
             int b = blocks[i];
             quiet();
-            wait (registers.visit_block == 5'(b));
+            wait (registers.write_block == 5'(b));
             next_edge();
             registers.errors_memory[b] = SATURATE - 32'd40;
             expected_errors[b]         = SATURATE - 32'd40;
