@@ -21,7 +21,7 @@ DEVICE       := --85k --package CABGA756 --speed 8
 SEED         := $(shell cat syn/seed)
 UNITS        := encoder client framer management interleaver line prbs ecp5
 
-.PHONY: test lint unit $(addprefix unit-,$(UNITS)) model-test cdc xcheck top-sim synth pack mutants model pnr pnr-seeds release clean
+.PHONY: test lint unit $(addprefix unit-,$(UNITS)) model-test cdc xcheck top-sim synth pack mutants model pnr pnr-seeds variant-synth closure release clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -127,6 +127,17 @@ pnr-seeds: synth
 	    scripts/pnr.sh $(BUILD)/pnr/seed$$seed $$seed $(BUILD)/synth/$(TOP).json $(LPF) & \
 	done; \
 	wait
+
+# Seeds 4 to 9 of the release netlist and of a copy with one more term in a
+# management register, which shows whether closure survives a small change
+variant-synth: $(BUILD)/variant/$(TOP).json
+
+$(BUILD)/variant/$(TOP).json: $(RTL_FILES) syn/synth.tcl syn/variant.patch
+	scripts/variant_synth.sh $(BUILD)/variant $(YOSYS_CELLS) $(RTL_FILES)
+
+closure: synth variant-synth cdc
+	scripts/closure.sh $(BUILD)/closure $(BUILD)/synth/$(TOP).json $(BUILD)/variant/$(TOP).json \
+	    $(BUILD)/cdc/crossings.json
 
 release:
 	scripts/release.sh $(BUILD)/release

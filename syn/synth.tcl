@@ -17,3 +17,6 @@ synth_ecp5 -nowidelut -top $top -json $build/$top.json
 
 # report
 tee -o $build/utilization.txt stat
+
+# the client test registers' reset copies are still five flops
+select -assert-count 5 c:client.test_registers.reset_* t:TRELLIS_FF %i

@@ -94,22 +94,28 @@ module client_test_registers (
 
     // One registered copy of the device reset drives the error count and
     // one drives the blocks of each channel (its four lanes and its payload
-    // checker). The copies are kept apart so that each is placed with its
-    // own loads. They are released on the edge at which command_valid,
-    // cleared by the device reset itself, can first rise, so no command
-    // reaches a block in reset (checked in simulation below).
+    // checker), so that each is placed with its own loads. The keep goes on
+    // each flop, because Yosys merges equal flops. The copies are released
+    // on the edge at which command_valid, cleared by the device reset
+    // itself, can first rise, so no command reaches a block in reset
+    // (checked in simulation below).
     localparam int GROUPS = 4;
 
     /* verilator lint_off PROCASSINIT */
-    (* keep *) logic              reset_count = 1'b1;
-    (* keep *) logic [GROUPS-1:0] reset_group = '1;
+    logic              reset_count = 1'b1;
+    logic [GROUPS-1:0] reset_group = '1;
     /* verilator lint_on PROCASSINIT */
 
     logic [BLOCKS-1:0] block_reset;
 
-    always_ff @(posedge clock) begin
+    (* keep *)
+    always_ff @(posedge clock)
         reset_count <= reset;
-        reset_group <= {GROUPS{reset}};
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_reset
+        (* keep *)
+        always_ff @(posedge clock)
+            reset_group[g] <= reset;
     end
 
     always_comb begin

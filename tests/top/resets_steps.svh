@@ -7,7 +7,7 @@
     localparam logic [15:0] CLIENT_GAPS = 16'h0020;
     localparam logic [15:0] LINE_STATUS = 16'h0300;
 
-    localparam logic [31:0] VERSION_VALUE          = 32'h0002_0200;
+    localparam logic [31:0] VERSION_VALUE          = 32'h0002_0300;
     localparam int          STATUS_CLIENT_IN_RESET = 4;
 
     localparam logic [11:0] ALARM_LOSS_OF_CLIENT   = 12'h007;
@@ -763,7 +763,7 @@
         power_up();
         register_write(ALARM_ENABLE, 32'(ALARMS_EVERY));
         register_read(VERSION, value);
-        check("version_2_2", value == VERSION_VALUE, $sformatf("VERSION %08h", value));
+        check("version", value == VERSION_VALUE, $sformatf("VERSION %08h", value));
         rates = '{0, 3, 4, 5};
         request_rates(rates);
         rates = MIXED_RATES;
