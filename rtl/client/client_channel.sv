@@ -425,11 +425,8 @@ module client_channel #(
                             cell_state <= CELL_HUNT;
                         end else begin
                             data_index <= data_index + 4'd1;
-                            if (cell_state == CELL_WRITE) begin
-                                write_enable  <= 1'b1;
-                                write_address <= {write_pointer[4:0], data_index};
-                                write_data    <= {popped_word[0], popped_word[1], popped_word[2], popped_word[3]};
-                            end
+                            if (cell_state == CELL_WRITE)
+                                write_enable <= 1'b1;
                             if (data_index == 4'd15 && cell_state == CELL_WRITE)
                                 cell_state <= CELL_CLOSE;
                             else if (data_index == 4'd15)
@@ -492,6 +489,23 @@ module client_channel #(
             end
         end
     end
+
+    // The FIFO address and word are taken on every popped set, whatever the
+    // cell state, so their 137 flops see a single-flop enable instead of the
+    // cell decision. Sets are popped at least three cycles apart, so the word
+    // never changes at the edge that writes it.
+    always_ff @(posedge clock) begin
+        if (popped) begin
+            write_address <= {write_pointer[4:0], data_index};
+            write_data    <= {popped_word[0], popped_word[1], popped_word[2], popped_word[3]};
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (!reset && write_enable && popped)
+            $error("client_channel: set popped while its FIFO word is written");
+`endif
 
     // ------------------------------------------------------------------------
     // Lane test
