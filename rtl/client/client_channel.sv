@@ -307,24 +307,39 @@ module client_channel #(
     // Cell state
     // ------------------------------------------------------------------------
 
-    // credit values are held for a cycle with their epoch comparison
+    // The credit pair is taken into local flops as it arrives and its epoch
+    // is compared a cycle later, because the crossing that delivers it is
+    // placed by the ingress FIFO. A pair therefore acts two cycles after its
+    // update. Updates come at least two cycles apart, so the held pair is
+    // still the same one when it acts.
     logic       counting;
     logic       new_epoch;
     logic       update_held;
+    logic       update_taken;
     logic [7:0] epoch_held;
     logic [7:0] granted_held;
 
     always_ff @(posedge clock) begin
         if (reset) begin
-            update_held <= 1'b0;
-            new_epoch   <= 1'b0;
+            update_held  <= 1'b0;
+            update_taken <= 1'b0;
+            new_epoch    <= 1'b0;
         end else begin
-            update_held <= credit_update;
-            new_epoch   <= credit_update && (!epoch_valid || credit_epoch != epoch);
+            update_held  <= credit_update;
+            update_taken <= update_held;
+            new_epoch    <= update_held && (!epoch_valid || epoch_held != epoch);
         end
-        epoch_held   <= credit_epoch;
-        granted_held <= credit_granted;
+        if (credit_update) begin
+            epoch_held   <= credit_epoch;
+            granted_held <= credit_granted;
+        end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (!reset && credit_update && update_held)
+            $error("client_channel: credit updates in consecutive cycles");
+`endif
 
     assign counting = released && !flush_pending;
 
@@ -463,7 +478,7 @@ module client_channel #(
                 flush_pending <= 1'b1;
 
             // credit and release
-            if (update_held && !new_epoch)
+            if (update_taken && !new_epoch)
                 granted <= granted_held;
 
             if (new_epoch) begin
