@@ -64,11 +64,9 @@ module payload_checker #(
     logic [127:0] head_word;
     logic [2:0]   chunk;
     logic         chunk_valid;
-    logic [15:0]  chunk_data;
 
     assign head_word    = queue[read_index];
     assign chunk_valid  = held != 4'd0;
-    assign chunk_data   = head_word[127 - 16 * int'(chunk) -: 16];
     assign release_word = chunk_valid && chunk == 3'd7;
 
     always_ff @(posedge clock) begin
@@ -98,12 +96,25 @@ module payload_checker #(
     // Checker
     // ------------------------------------------------------------------------
 
+    // The queue read is registered as the half word that holds the chunk,
+    // because the read index fans out to every LUT RAM of the queue. Each
+    // chunk reaches the checker a cycle later for it, and the queue's held
+    // words are unchanged.
+    logic [63:0] half_word;
+    logic [1:0]  half_chunk;
+    logic        half_valid;
     logic        data_valid;
     logic [15:0] data;
 
     always_ff @(posedge clock) begin
-        data_valid <= chunk_valid && !reset;
-        data       <= chunk_data;
+        half_valid <= chunk_valid && !reset;
+        half_chunk <= chunk[1:0];
+        half_word  <= chunk[2] ? head_word[63:0] : head_word[127:64];
+    end
+
+    always_ff @(posedge clock) begin
+        data_valid <= half_valid && !reset;
+        data       <= half_word[63 - 16 * int'(half_chunk) -: 16];
     end
 
     prbs_checker #(
