@@ -308,10 +308,10 @@ module client_channel #(
     // ------------------------------------------------------------------------
 
     // The credit pair is taken into local flops as it arrives and its epoch
-    // is compared a cycle later, because the crossing that delivers it is
-    // placed by the ingress FIFO. A pair therefore acts two cycles after its
-    // update. Updates come at least two cycles apart, so the held pair is
-    // still the same one when it acts.
+    // is compared a cycle later, because the crossing's destination flops
+    // belong to the ingress and can be placed far from the cell logic. A pair
+    // therefore acts two cycles after its update. Updates come at least two
+    // cycles apart, so the held pair is still the same one when it acts.
     logic       counting;
     logic       new_epoch;
     logic       update_held;
