@@ -71,6 +71,7 @@ module client_channel #(
     // A lane held for its test passes no words, so cells stop while any
     // lane is held and the deskew buffers stay empty.
     logic all_aligned;
+    logic cell_abort;
     logic lanes_aligned;
     logic lanes_aligned_previous;
     logic lane_departure;
@@ -109,6 +110,16 @@ module client_channel #(
             deskew_overflow <= 1'b0;
         else
             deskew_overflow <= |lane_overflow;
+    end
+
+    // The cell logic drops a cell while the lanes are not all aligned or a
+    // deskew buffer has overflowed. Both terms are taken into one flop a
+    // cycle ahead, so the cell state sees a single abort input.
+    always_ff @(posedge clock) begin
+        if (reset)
+            cell_abort <= 1'b1;
+        else
+            cell_abort <= !(&lane_aligned && lane_held == 4'b0000) || deskew_overflow;
     end
 
     // The write slot is kept one-hot and encoded in front of the LUT RAM,
@@ -224,6 +235,7 @@ module client_channel #(
     // two cycles apart.
     cell_state_t cell_state;
     logic [3:0]  data_index;
+    logic        data_last;
     logic [7:0]  expected_sequence;
     logic        epoch_valid;
     logic        released;
@@ -234,6 +246,7 @@ module client_channel #(
 
     logic             popped;
     logic             popped_alone;
+    logic             popped_start;
     logic             popped_overflow;
     logic [3:0][31:0] popped_word;
     logic             all_start;
@@ -246,6 +259,7 @@ module client_channel #(
     logic             start_valid;
     logic             sequence_match;
     logic             epoch_match;
+    logic             start_fit;
 
     // The verdict on a popped set is registered for each state that can
     // take it, which keeps the head roles out of the cell state and error
@@ -263,6 +277,7 @@ module client_channel #(
         if (reset) begin
             popped          <= 1'b0;
             popped_alone    <= 1'b0;
+            popped_start    <= 1'b0;
             popped_overflow <= 1'b0;
             all_start       <= 1'b0;
             closing_good    <= 1'b0;
@@ -274,6 +289,7 @@ module client_channel #(
         end else begin
             popped          <= heads_ready && !heads_mixed;
             popped_alone    <= heads_ready && heads_mixed;
+            popped_start    <= heads_ready && !heads_mixed && heads_start;
             popped_overflow <= deskew_overflow;
             all_start       <= heads_start;
             closing_good    <= heads_closing;
@@ -296,10 +312,13 @@ module client_channel #(
             start_valid    <= 1'b0;
             sequence_match <= 1'b0;
             epoch_match    <= 1'b0;
+            start_fit      <= 1'b0;
         end else begin
             start_valid    <= &start_good && &fields_agree;
             sequence_match <= popped_word[0][23:16] == expected_sequence;
             epoch_match    <= popped_word[0][15:8] == epoch;
+            start_fit      <= &start_good && &fields_agree && popped_word[0][23:16] == expected_sequence
+                           && popped_word[0][15:8] == epoch;
         end
     end
 
@@ -352,6 +371,13 @@ module client_channel #(
     } start_outcome_t;
 
     start_outcome_t start_outcome;
+    logic           start_accept;
+    logic           start_silent;
+
+    // The cell state takes the outcome from two flags built from registered
+    // checks, so it does not wait for the full outcome decode.
+    assign start_accept = start_fit && counting && credit_ok;
+    assign start_silent = start_valid && !(counting && epoch_match);
 
     always_comb begin
         if (!start_valid)
@@ -391,6 +417,42 @@ module client_channel #(
         end
     end
 
+    // Next cell state. Each verdict flag is set only on a popped set, and a
+    // mixed set in CELL_CLOSE raises close_error, so no state needs popped
+    // beside its flags. A new epoch overrides an abort.
+    cell_state_t cell_next;
+
+    always_comb begin
+        cell_next = cell_state;
+        case (cell_state)
+            CELL_WRITE:
+                if (new_epoch)                      cell_next = CELL_DISCARD;
+                else if (cell_abort || data_error)  cell_next = CELL_HUNT;
+                else if (popped && data_last)       cell_next = CELL_CLOSE;
+            CELL_DISCARD:
+                if (cell_abort || data_error)       cell_next = CELL_HUNT;
+                else if (popped && data_last)       cell_next = CELL_GAP;
+            CELL_START:
+                if (new_epoch)                      cell_next = CELL_DISCARD;
+                else if (cell_abort)                cell_next = CELL_HUNT;
+                else if (start_accept)              cell_next = CELL_WRITE;
+                else if (start_silent)              cell_next = CELL_DISCARD;
+                else                                cell_next = CELL_HUNT;
+            CELL_CLOSE:
+                if (new_epoch)                      cell_next = CELL_GAP;
+                else if (cell_abort || close_error) cell_next = CELL_HUNT;
+                else if (popped_start)              cell_next = CELL_START;
+                else if (popped)                    cell_next = CELL_GAP;
+            CELL_HUNT:
+                if (cell_abort || gap_error)        cell_next = CELL_HUNT;
+                else if (popped_start)              cell_next = CELL_START;
+            default:
+                if (cell_abort || gap_error)        cell_next = CELL_HUNT;
+                else if (popped_start)              cell_next = CELL_START;
+                else if (popped)                    cell_next = CELL_GAP;
+        endcase
+    end
+
     // Flush causes of a released channel. A failed start set while a flush
     // is already pending changes nothing, so the start term needs no counting.
     assign flush_event = popped_overflow || lane_departure
@@ -403,6 +465,7 @@ module client_channel #(
         if (reset) begin
             cell_state        <= CELL_HUNT;
             data_index        <= '0;
+            data_last         <= 1'b0;
             expected_sequence <= '0;
             epoch_valid       <= 1'b0;
             epoch             <= '0;
@@ -421,49 +484,23 @@ module client_channel #(
             write_enable <= 1'b0;
 
             // cells
-            if (!all_aligned || popped_overflow || (popped_alone && cell_state == CELL_CLOSE)) begin
-                cell_state <= CELL_HUNT;
-            end else if (cell_state == CELL_START) begin
+            cell_state <= cell_next;
+            if (!cell_abort && cell_state == CELL_START) begin
                 data_index <= '0;
-                case (start_outcome)
-                    START_ACCEPT: begin
-                        cell_state        <= CELL_WRITE;
-                        expected_sequence <= expected_sequence + 8'd1;
-                    end
-                    START_SILENT: cell_state <= CELL_DISCARD;
-                    default:      cell_state <= CELL_HUNT;
-                endcase
-            end else if (popped) begin
-                case (cell_state)
-                    CELL_WRITE, CELL_DISCARD: begin
-                        if (data_error) begin
-                            cell_state <= CELL_HUNT;
-                        end else begin
-                            data_index <= data_index + 4'd1;
-                            if (cell_state == CELL_WRITE)
-                                write_enable <= 1'b1;
-                            if (data_index == 4'd15 && cell_state == CELL_WRITE)
-                                cell_state <= CELL_CLOSE;
-                            else if (data_index == 4'd15)
-                                cell_state <= CELL_GAP;
-                        end
-                    end
-                    default: begin
-                        if (cell_state == CELL_CLOSE ? close_error : gap_error) begin
-                            cell_state <= CELL_HUNT;
-                        end else if (all_start) begin
-                            cell_state <= CELL_START;
-                        end else if (cell_state != CELL_HUNT) begin
-                            cell_state <= CELL_GAP;
-                        end
-                    end
-                endcase
+                data_last  <= 1'b0;
+                if (start_accept)
+                    expected_sequence <= expected_sequence + 8'd1;
+            end
+            if (!cell_abort && popped && !data_error && (cell_state == CELL_WRITE || cell_state == CELL_DISCARD)) begin
+                data_index   <= data_index + 4'd1;
+                data_last    <= data_index == 4'd14;
+                write_enable <= cell_state == CELL_WRITE;
             end
 
             // A cell counts only once every lane shows a control word behind it,
             // so a clock gap or slip inside the cell discards it. A start word
             // with a bit error still closes the cell before it.
-            if (all_aligned && popped && !popped_overflow && cell_state == CELL_CLOSE && closing_good)
+            if (!cell_abort && popped && cell_state == CELL_CLOSE && closing_good)
                 write_pointer <= write_pointer + 6'd1;
 
             // Errors are counted a cycle late, because the counters sit by
@@ -489,10 +526,6 @@ module client_channel #(
                 release_count     <= 3'(RELEASE_CYCLES);
                 write_pointer     <= '0;
                 expected_sequence <= '0;
-                if (cell_state == CELL_WRITE || cell_state == CELL_START)
-                    cell_state <= CELL_DISCARD;
-                else if (cell_state == CELL_CLOSE)
-                    cell_state <= CELL_GAP;
             end else if (epoch_valid && !released) begin
                 release_count <= release_count - 3'd1;
                 if (release_count == 3'd1) begin
@@ -517,6 +550,17 @@ module client_channel #(
     end
 
 `ifndef SYNTHESIS
+    always @(posedge clock) begin
+        if (!reset && cell_abort != (!all_aligned || popped_overflow))
+            $error("client_channel: cell_abort %0d against the aligned and overflow flags", cell_abort);
+        if (!reset && data_last != (data_index == 4'd15))
+            $error("client_channel: data_last %0d against data_index %0d", data_last, data_index);
+        if (!reset && start_fit != (start_valid && epoch_match && sequence_match))
+            $error("client_channel: start_fit %0d against the start checks", start_fit);
+        if (!reset && popped_start != (popped && all_start))
+            $error("client_channel: popped_start %0d against popped and all_start", popped_start);
+    end
+
     always @(posedge clock)
         if (!reset && write_enable && popped)
             $error("client_channel: set popped while its FIFO word is written");
