@@ -125,6 +125,7 @@ module lane_channel_tb;
     int          cells_started;
     int          skip_at_cell  = -1;
     int          damage_at_cell = -1;
+    int          stale_at_cell  = -1;
     int          bad_id = -1;
     logic        no_idle = 1'b0;
 
@@ -162,17 +163,24 @@ module lane_channel_tb;
             if (credit_valid && &lane_aligned && mapper_epoch_valid
                 && 8'(granted - mapper_sent) >= 8'd1 && 8'(granted - mapper_sent) <= 8'd32) begin
                 logic [7:0] sequence_number;
+                logic [7:0] epoch_sent;
                 sequence_number = mapper_sent;
+                epoch_sent      = mapper_epoch;
+                if (cells_started == stale_at_cell)
+                    epoch_sent = mapper_epoch + 8'd128;
                 if (cells_started == skip_at_cell)
                     sequence_number = sequence_number + 8'd1;
                 cell_id++;
                 cells_started++;
-                if (cells_started - 1 == skip_at_cell || cells_started - 1 == damage_at_cell)
+                if (cells_started - 1 == skip_at_cell || cells_started - 1 == damage_at_cell
+                    || cells_started - 1 == stale_at_cell)
                     bad_id = cell_id;
                 for (int lane = 0; lane < 4; lane++)
-                    send_word(lane, start_word(sequence_number, mapper_epoch, lane),
+                    send_word(lane, start_word(sequence_number, epoch_sent, lane),
                               (cells_started - 1 == damage_at_cell && lane == 2) ? 3 : -1);
-                mapper_sent     = mapper_sent + 8'd1;
+                // a cell of another epoch takes no credit
+                if (cells_started - 1 != stale_at_cell)
+                    mapper_sent = mapper_sent + 8'd1;
                 cell_word_index = 1;
             end else begin
                 for (int lane = 0; lane < 4; lane++)
@@ -369,6 +377,7 @@ module lane_channel_tb;
             "sequence": skip_at_cell = 12;
             "damage":   damage_at_cell = 9;
             "no_idle":  no_idle = 1'b1;
+            "stale":    stale_at_cell = 15;
             default:    $fatal(1, "unknown scenario %s", scenario);
         endcase
 
@@ -415,6 +424,15 @@ module lane_channel_tb;
             "cells": begin
                 if (cell_errors != 16'd0 || flushes != 0 || gaps != 0) begin
                     $display("ERROR: %0d cell errors, %0d flushes", cell_errors, flushes);
+                    errors++;
+                end
+            end
+            // A cell of another epoch whose sequence is the expected one is
+            // dropped without an error, and the next cell takes its number.
+            "stale": begin
+                if (cell_errors != 16'd0 || flushes != 0 || gaps != 1) begin
+                    $display("ERROR: %0d cell errors, %0d flushes, %0d gaps, expected 0, 0 and 1", cell_errors,
+                             flushes, gaps);
                     errors++;
                 end
             end
