@@ -245,7 +245,6 @@ module client_channel #(
     logic        credit_ok;
 
     logic             popped;
-    logic             popped_alone;
     logic             popped_start;
     logic             popped_overflow;
     logic [3:0][31:0] popped_word;
@@ -276,7 +275,6 @@ module client_channel #(
     always_ff @(posedge clock) begin
         if (reset) begin
             popped          <= 1'b0;
-            popped_alone    <= 1'b0;
             popped_start    <= 1'b0;
             popped_overflow <= 1'b0;
             all_start       <= 1'b0;
@@ -288,7 +286,6 @@ module client_channel #(
             credit_ok       <= 1'b0;
         end else begin
             popped          <= heads_ready && !heads_mixed;
-            popped_alone    <= heads_ready && heads_mixed;
             popped_start    <= heads_ready && !heads_mixed && heads_start;
             popped_overflow <= deskew_overflow;
             all_start       <= heads_start;
