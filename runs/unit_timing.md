@@ -179,3 +179,109 @@ and seed 2 by the payload checker's queue read index. The write select
 decode no longer shows among the limits. The kept copy of the client reset
 for the credit output's I/O logic is outside the client link, so it does
 not show here; runs/pnr.md (run 21) gives its effect on the full device.
+
+## Client link after the channel and payload checker stages
+
+Three limits of the release 2.2 client link were taken apart, each at the
+register that its path passes.
+
+- A channel's cell start logic into its FIFO write address enable (run 22,
+  seed 6, six LUTs and 5.32 ns of routing). The FIFO address and word are now
+  taken on every popped set, so their 137 flops have the popped flag as
+  enable. Pops are at least three cycles apart, so the word never changes at
+  the edge that writes it, and the LUT RAM of the payload checker keeps the
+  hold margin it had.
+- The synchronized credit epoch through the epoch compare into the new epoch
+  flag (seed 1). The delivered pair is taken into local flops and compared a
+  cycle later, so a new epoch acts two client cycles after its delivery, one
+  more than before. Specification sections 5.3 and 13.5 say so. Updates come
+  at least two cycles apart (a simulation check asserts it), so the held pair
+  is the one that acts. The credit/flush model needs no change, because it
+  already lets the client side take a delivered pair at any later time, and
+  the next pair cannot arrive before the take.
+- The payload checker's read index through the queue LUT RAM and the chunk
+  select (seed 2). The half word that holds the chunk is registered after the
+  queue read, and the chunk is selected from it, so a chunk reaches the
+  sequence checker a cycle later. The queue's held words, and with them the
+  figures of specification section 12.6, are unchanged.
+
+The first out-of-context run of these stages (6503463) moved both seeds onto
+the channel's cell state decision, seven LUTs from the cell state back into
+itself:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_channel[1].unit.cell_state_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  5.87 Source g_channel[1].unit.cell_state_TRELLIS_FF_Q.DI
+Info: 1.65 ns logic, 4.22 ns routing
+```
+
+The cell state now takes the abort term (lanes not all aligned, or a deskew
+overflow), the last data word, the popped start set and the start checks from
+flags registered a cycle ahead, and its next state is written as one case per
+state. Each flag has a simulation check against its definition. With the
+flags replaced by their definitions, `yosys equiv_make`, `equiv_simple -seq 2`
+and `equiv_induct` proved the module equal to that of 31cf456 (1,352
+equivalence cells, all proven); with the CLOSE state's new-epoch exit changed
+to CELL_HUNT the same script leaves two unproven. Counted in the synthesized
+netlist, the deepest cone into the cell state fell from seven LUTs to six.
+
+The client link was run out of context (syn/client_ooc.sh, seeds 1 and 2 side
+by side, beside other place-and-route runs) on three trees. ad44b81 only
+removes the popped_alone flop, which nothing read any more, but its netlist
+differs from that of e29a364 by six LUTs, so both are given.
+
+| Tree | Seed 1 client_word | Seed 1 core | Seed 2 client_word | Seed 2 core | Target |
+|---|---|---|---|---|---|
+| 05e2031 (release 2.2) | 176.06 | 131.10 | 181.29 | 128.83 | 200 / 120 |
+| 6503463 (three stages) | 178.03 | 130.62 | 170.27 | 126.33 | 200 / 120 |
+| e29a364 (cell state flags) | 181.29 | 127.50 | 176.40 | 123.05 | 200 / 120 |
+| ad44b81 (popped_alone removed) | 181.09 | 132.73 | 183.72 | 130.51 | 200 / 120 |
+
+None of the three paths limits any seed of e29a364 or ad44b81. Their limits
+are listed below.
+
+| Tree, seed | Limiting client_word path | Logic, routing (ns) |
+|---|---|---|
+| e29a364, 1 | payload checker's sequence checker, search miss count to its lock flag | 1.29, 4.22 |
+| e29a364, 2 | test registers' read select to an error count part register (LSR) | 1.40, 4.27 |
+| ad44b81, 1 | test registers' clear to their next_zeroed flag, seven LUTs | 1.48, 4.05 |
+| ad44b81, 2 | channel 3 cell state through the flush causes to flush_pending, six LUTs | 1.48, 3.97 |
+
+```
+Info:   clk-to-q  0.40  0.40 Source test_registers.clear_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  5.52 Source test_registers.next_zeroed_TRELLIS_FF_Q.DI
+Info: 1.48 ns logic, 4.05 ns routing
+Info:   clk-to-q  0.40  0.40 Source g_channel[3].unit.cell_state_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  5.44 Source g_channel[3].unit.flush_pending_TRELLIS_FF_Q.DI
+Info: 1.48 ns logic, 3.97 ns routing
+```
+
+The best figure of ad44b81 is 183.72 MHz, above both release 2.2 figures and
+still short of 200 MHz. The flush cause decode of seed 2 lies within one
+channel, but it still has six LUT levels, and registering its per-state terms
+was not done. Full-device place and route was not run on these trees, so the
+effect on the run 22 seed 6 path is inferred from the removed enable, not
+measured. Nextpnr reports only the worst path of each clock, so the margin
+left on the changed paths was not read.
+
+The checks run on these trees are listed below.
+
+| Check | Tree | Result |
+|---|---|---|
+| tests/client/run_tests.sh (make unit-client) | ad44b81 | 25 of 25 pass, lane_stale among them |
+| make unit-prbs | ad44b81 | pass, the rule-break run stops at the queue assertion |
+| make lint | ad44b81 | 50 files clean (it failed on 6a32f4b, unused popped_alone) |
+| tests/top/run.sh gaps | e29a364 | 70 pass, line compare 0 mismatched bits |
+| tests/top/run.sh prbs | 6503463 | 100 pass, line compare 0 mismatched bits |
+| tests/top/run.sh latency | ad44b81 | 64 pass |
+| ci scenario, simulation and model compare | e29a364 and ad44b81 | 60 checks pass on each, 21,805,040 line bits compared, 0 mismatched |
+
+Each new simulation check was seen to fire once on a planted fault in a copy:
+the write capture check with the default clear of write_enable removed, the
+credit update check with a testbench core sending updates in two consecutive
+cycles, the abort flag with its reset value 0, the last word flag set at data
+index 13, the popped start flag taken from heads_closing, and the start_fit
+flag without its epoch compare (lane_stale). A copy of the payload checker
+with its two half words swapped fails 24 checks of the payload bench (lock on
+64 predictions, errors against injections and clean traffic, each on all
+eight pattern settings).
