@@ -301,6 +301,8 @@ module client_test_registers (
     // chain and the route to the RAM are timed apart.
     localparam int LANE_PENDING    = 7;
     localparam int PAYLOAD_PENDING = 9;
+    localparam int PARTS           = 4;
+    localparam int PART_BLOCKS     = 'h1F;
 
     logic [15:0][2:0]                lane_entered;
     logic [3:0][4:0]                 payload_entered;
@@ -329,6 +331,9 @@ module client_test_registers (
     logic [31:0]                     write_count;
     logic [4:0]                      visit_next;
     logic                            next_zeroed;
+    logic [BLOCKS-1:0]               visit_ahead;
+    logic [PARTS-1:0]                zeroed_ahead;
+    logic                            clear_ahead;
 
     // the visited block's pending count, one-hot select
     always_comb begin
@@ -367,12 +372,18 @@ module client_test_registers (
     end
 
     // visit: read the count and take the pending errors, add, then write
-    // The zeroed flag of the next block is looked up a cycle ahead.
-    assign visit_next = visiting[BLOCKS-1] ? '0 : visit + 5'd1;
+    // The zeroed flag of the next block is looked up two cycles ahead in
+    // four parts, with the CLEAR of the cycle between taken from its select.
+    // No write reaches that block in those cycles, so the flag can only be
+    // set there.
+    assign visit_next  = visiting[BLOCKS-1] ? '0 : visit + 5'd1;
+    assign visit_ahead = {visiting[BLOCKS-3:0], visiting[BLOCKS-1:BLOCKS-2]};
     assign visit_sum  = {1'b0, visit_count} + 33'(visit_pending);
 
     always_ff @(posedge clock) begin
         if (reset_count) begin
+            zeroed_ahead  <= '1;
+            clear_ahead   <= 1'b1;
             next_zeroed   <= 1'b1;
             visit         <= '0;
             visiting      <= BLOCKS'(1);
@@ -393,7 +404,10 @@ module client_test_registers (
             visit_valid   <= 1'b1;
             write_valid   <= visit_valid;
             zeroed        <= (zeroed & ~(written & ~write_cleared)) | clear;
-            next_zeroed   <= |((zeroed | clear) & {visiting[BLOCKS-2:0], visiting[BLOCKS-1]});
+            for (int p = 0; p < PARTS; p++)
+                zeroed_ahead[p] <= |((zeroed | clear) & visit_ahead & BLOCKS'(PART_BLOCKS << (p * 5)));
+            clear_ahead   <= |(clear_select & visit_ahead);
+            next_zeroed   <= |zeroed_ahead || clear_ahead;
         end
         visit_count   <= next_zeroed ? 32'd0 : errors_memory[visit];
         visit_pending <= taken_pending;
