@@ -1,0 +1,55 @@
+# Planted faults
+
+## Framer bench, countdown waits bounded
+
+`tests/framer/planted_faults.py` (run by hand, outside CI) on the tree of
+"Framer planted faults 14 and 15 stop the countdown at 2 and at 1" (9c39aa2).
+The bench now ends every countdown wait at the next header, at most 8,192
+core cycles (one block of 2,048 sequencer steps is about 3,900 cycles with the
+bench's encoder stalls, functional specification section 4.3). All sixteen
+plants were caught in 11 min 11 s. Simulated time is when the named check
+first failed.
+
+| Plant | Fault | Caught by | First failure |
+|---|---|---|---|
+| 0 | CRC polynomial | crc known answer | 1 ns |
+| 1 | countdown starts at 3 | countdown sequence | 88.06 us |
+| 2 | busy without countdown | refusal | 88.06 us |
+| 3 | encoder t = pending | rate straddle | 88.06 us |
+| 4 | idle PRBS advances on data rows | idle prbs continuity | 0.34 us |
+| 5 | fill word | header fields and crc | 0.16 us |
+| 6 | data word bit flipped | data rows | 0.25 us |
+| 7 | row take without row_decide | row sequence and lockstep | 0.07 us |
+| 8 | idle count +2 | row counters | 0.17 us |
+| 9 | launch after every header | throughput | 22.62 us |
+| 10 | core reset clears rate state | core restart | 750.8 us |
+| 11 | countdown not held over restart | core restart | 1,145.5 us |
+| 12 | configured t ignores held request | core restart | 52.07 us |
+| 13 | word buffer overfills | data rows | 45.28 us |
+| 14 | countdown stops at 2 | countdown sequence | 217.87 us |
+| 15 | countdown stops at 1 | countdown sequence | 261.06 us |
+
+With the bench before the bound, plant 14 hung in the countdown-1 wait and
+reached the bench's time-out after 144 s of wall time without a summary.
+
+## Release 2.3 rows of the planted-fault table
+
+`scripts/mutants.py --build` on a copy of ac43a9c whose table held only the
+rows below and the constraints row that the runner requires. Rows 29 and 30
+are the release 2.2 rows on the CLEAR and LOCK_LOST clear decode, moved with
+that decode into the command stage. Rows 32 to 35 were drawn with
+`mutants.py --draw 4 --seed 2303 --match` on this release's identifiers.
+
+| Row | Line | Fault | Result |
+|---|---|---|---|
+| 1 | constraints/mortarboard.lpf:25 | constant | caught |
+| 29 | client_test_registers.sv:162, command stage | LOCK_LOST clear decode on `!= OFFSET_STATUS` | caught |
+| 30 | client_test_registers.sv:160, command stage | CLEAR decode on `!= OFFSET_CONTROL` | caught |
+| 32 | client_test_registers.sv:155, command stage | CONTROL read decode on `!=` | caught |
+| 33 | client_test_registers.sv:380, zeroed lookahead | rotation one bit short | caught |
+| 34 | client_test_registers.sv:159, command stage | CONTROL write decode on `!=` | caught |
+| 35 | client_channel.sv:428, cell state | close on `popped \|\| data_last` | caught |
+
+Row 33 builds (Verilator warns of the width only) and is caught by the CLEAR
+count checks of tests/prbs (`after traffic with CLEARs: ERRORS 19 reads
+00013dbd ... expected 0000071d`). The whole table runs in CI.
