@@ -28,6 +28,9 @@ UNITS        := encoder client framer management interleaver line prbs ecp5
 # ----------------------------------------------------------------------------
 
 # The longest checks are listed first, so that make -j starts them first.
+# Under make -jN every compile and simulation of every check takes one of the
+# N slots. The checks marked + are jobserver clients (Verilator's generated
+# makefiles, the scenario and planted-fault runners), so make -n runs them.
 test: top-sim synth mutants unit-management lint model-test unit cdc pack
 	@$(PYTHON) scripts/summary.py $(BUILD)/results
 
@@ -37,41 +40,41 @@ lint:
 
 model-test:
 	mkdir -p $(BUILD)/results
-	scripts/run_check.sh $(BUILD)/results/model -- $(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/pins tests/io_budget tests/xcheck tests/pack tests/release tests/operation
+	scripts/run_check.sh $(BUILD)/results/model -- $(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/pins tests/io_budget tests/xcheck tests/pack tests/release tests/operation tests/jobs
 
 unit: $(addprefix unit-,$(UNITS))
 
 unit-encoder:
 	mkdir -p $(BUILD)/results
-	scripts/run_check.sh $(BUILD)/results/encoder -- tests/encoder/run.sh $(BUILD)/encoder
+	+scripts/run_check.sh $(BUILD)/results/encoder -- tests/encoder/run.sh $(BUILD)/encoder
 
 unit-client:
 	mkdir -p $(BUILD)/results
-	scripts/run_check.sh $(BUILD)/results/client -- tests/client/run_tests.sh $(BUILD)/client
+	+scripts/run_check.sh $(BUILD)/results/client -- tests/client/run_tests.sh $(BUILD)/client
 
 unit-framer:
 	mkdir -p $(BUILD)/results
-	scripts/run_check.sh $(BUILD)/results/framer -- tests/framer/run.sh $(BUILD)/framer
+	+scripts/run_check.sh $(BUILD)/results/framer -- tests/framer/run.sh $(BUILD)/framer
 
 unit-management:
 	mkdir -p $(BUILD)/results
-	scripts/run_check.sh $(BUILD)/results/management -- tests/management/run.sh $(BUILD)/management
+	+scripts/run_check.sh $(BUILD)/results/management -- tests/management/run.sh $(BUILD)/management
 
 unit-interleaver:
 	mkdir -p $(BUILD)/results
-	scripts/run_check.sh $(BUILD)/results/interleaver -- env BUILD=$(BUILD)/interleaver tests/interleaver/run_tests.sh
+	+scripts/run_check.sh $(BUILD)/results/interleaver -- env BUILD=$(BUILD)/interleaver tests/interleaver/run_tests.sh
 
 unit-line:
 	mkdir -p $(BUILD)/results
-	scripts/run_check.sh $(BUILD)/results/line -- env BUILD=$(BUILD)/line tests/line/run_tests.sh
+	+scripts/run_check.sh $(BUILD)/results/line -- env BUILD=$(BUILD)/line tests/line/run_tests.sh
 
 unit-prbs:
 	mkdir -p $(BUILD)/results
-	scripts/run_check.sh $(BUILD)/results/prbs -- tests/prbs/run.sh $(BUILD)/prbs
+	+scripts/run_check.sh $(BUILD)/results/prbs -- tests/prbs/run.sh $(BUILD)/prbs
 
 unit-ecp5:
 	mkdir -p $(BUILD)/results
-	scripts/run_check.sh $(BUILD)/results/ecp5 -- tests/ecp5/run.sh $(BUILD)/ecp5
+	+scripts/run_check.sh $(BUILD)/results/ecp5 -- tests/ecp5/run.sh $(BUILD)/ecp5
 
 cdc:
 	mkdir -p $(BUILD)/cdc $(BUILD)/results
@@ -83,7 +86,7 @@ xcheck:
 
 top-sim:
 	mkdir -p $(BUILD)/results
-	scripts/run_check.sh $(BUILD)/results/top -- tests/top/run.sh $(BUILD)/top
+	+scripts/run_check.sh $(BUILD)/results/top -- tests/top/run.sh $(BUILD)/top
 
 # ----------------------------------------------------------------------------
 # Synthesis and packing
@@ -110,7 +113,7 @@ pack: synth
 
 mutants:
 	mkdir -p $(BUILD)/results
-	scripts/run_check.sh $(BUILD)/results/mutants -- $(PYTHON) scripts/mutants.py --build $(BUILD)/mutants
+	+scripts/run_check.sh $(BUILD)/results/mutants -- $(PYTHON) scripts/mutants.py --build $(BUILD)/mutants
 
 # ----------------------------------------------------------------------------
 # Outside CI

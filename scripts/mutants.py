@@ -16,12 +16,15 @@ the unmutated tree (a check that cannot fail proves nothing).
 """
 import argparse
 import concurrent.futures
+import contextlib
+import os
 import pathlib
 import random
 import re
 import shutil
 import subprocess
 import sys
+import threading
 
 TABLE = pathlib.Path("tests/mutants.tsv")
 HEADER = "id\tfile\tline\toperator\toriginal\tmutated\tcheck\tnote\n"
@@ -60,6 +63,35 @@ CHECKS = {
     "constraints": "scripts/check_constraints.sh",
     "scripts/pack_bitstream.sh": "tests/pack/run.sh",
 }
+
+
+class JobSlots:
+    """Slots of make's jobserver fifo (GNU make 4.4), the first being the one
+    that make gave this process. Without a jobserver every slot is free."""
+
+    def __init__(self, makeflags):
+        match = re.search(r"--jobserver-auth=fifo:(\S+)", makeflags or "")
+        self.fifo = os.open(match.group(1), os.O_RDWR) if match else None
+        self.own = threading.Lock()
+
+    @contextlib.contextmanager
+    def slot(self):
+        if self.fifo is None:
+            yield
+        elif self.own.acquire(blocking=False):
+            try:
+                yield
+            finally:
+                self.own.release()
+        else:
+            token = os.read(self.fifo, 1)
+            try:
+                yield
+            finally:
+                os.write(self.fifo, token)
+
+
+SLOTS = None
 
 
 def mutate(line, operator, rng):
@@ -145,7 +177,8 @@ def run_check(tree, check, build):
         command = ["env", f"BUILD={build}", "bash", check]
     else:
         command = ["bash", check, str(build)]
-    result = subprocess.run(command, cwd=tree, capture_output=True, text=True, timeout=1200)
+    with SLOTS.slot():
+        result = subprocess.run(command, cwd=tree, capture_output=True, text=True, timeout=1200)
     return result.returncode, (result.stdout + result.stderr)[-2000:]
 
 
@@ -180,6 +213,8 @@ def mutate_and_check(row, build):
 
 
 def run(build, workers=4):
+    global SLOTS
+    SLOTS = JobSlots(os.environ.get("MAKEFLAGS"))
     build = pathlib.Path(build).resolve()
     rows = [line.split("\t") for line in TABLE.read_text().splitlines()[1:] if line.strip()]
     if len(rows) < 3:

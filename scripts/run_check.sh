@@ -17,11 +17,13 @@ mkdir -p "$(dirname "$result")"
 name=$(basename "$result")
 start=$(date +%s)
 echo "== $name: $*"
-# A check sets its own build parallelism (Verilator -j). GNU make 4.4 puts a
-# named jobserver in MAKEFLAGS, and Verilator then leaves -j off the make that
-# it runs, so every C++ compile of every check shared the four slots of
-# `make -j4 test`: the top-level build ran one compile at a time.
+# Only make's jobserver is passed on, so that every compile and simulation
+# of every check shares the job limit of `make -jN test`. Verilator leaves -j
+# off the make that it runs when MAKEFLAGS names a jobserver. Make's other
+# flags and variables (-k, BUILD=) must not reach the generated makefiles.
+jobserver=$(sed -nE 's/.*(-j[0-9]+ --jobserver-auth=fifo:[^ ]+).*/\1/p' <<< "${MAKEFLAGS:-}")
 unset MAKEFLAGS MFLAGS MAKELEVEL
+[ -n "$jobserver" ] && export MAKEFLAGS=" $jobserver"
 timeout --kill-after=30 "$limit" "$@" > "$result.log" 2>&1
 status=$?
 elapsed=$(( $(date +%s) - start ))

@@ -21,7 +21,7 @@ for tool in verilator python3 timeout; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
 for file in model/fecmodel/vectors.py tests/encoder/tb_staircase_encoder.sv \
-            tests/model/spec_arithmetic.py; do
+            tests/model/spec_arithmetic.py scripts/job_slots.sh; do
     [ -f "$root/$file" ] || fail "$file missing"
 done
 [ -f "$encoder/staircase_encoder.sv" ] || fail "$encoder/staircase_encoder.sv missing"
@@ -46,16 +46,22 @@ for set in t4 t5; do
     echo "$set vectors: ${blocks[$set]} blocks"
 done
 
-# builds without and with t = 5
-declare -A enable=([t4]=0 [t5]=1) builder
+# builds without and with t = 5, the second in a job slot of its own under make
+source "$root/scripts/job_slots.sh"
+declare -A enable=([t4]=0 [t5]=1) builder=()
 for image in t4 t5; do
-    verilator --binary --timing --assert -Wno-fatal -j 3 \
-        --top-module tb_staircase_encoder -GENABLE_T5="${enable[$image]}" \
-        -Mdir "$build/$image/obj" -o simulation \
-        -I"$encoder" -y "$root/rtl/common" \
-        "$here/tb_staircase_encoder.sv" "$encoder"/*.sv \
-        > "$build/$image/verilator.log" 2>&1 &
+    [ ${#builder[@]} -eq 0 ] || job_slot_take || true
+    (
+        trap job_slot_give EXIT
+        verilator --binary --timing --assert -Wno-fatal -j 3 \
+            --top-module tb_staircase_encoder -GENABLE_T5="${enable[$image]}" \
+            -Mdir "$build/$image/obj" -o simulation \
+            -I"$encoder" -y "$root/rtl/common" \
+            "$here/tb_staircase_encoder.sv" "$encoder"/*.sv \
+            > "$build/$image/verilator.log" 2>&1
+    ) &
     builder[$image]=$!
+    job_slot_token=""
 done
 
 # Both builds are waited for before failing, so that none is left running.

@@ -49,12 +49,13 @@ done
 for file in rtl/top/mortarboard_top.sv model/fecmodel/compare.py tests/top/tb_top.sv \
             tests/top/restart_steps.svh tests/top/prbs_steps.svh tests/top/rate5_steps.svh \
             tests/top/resets_steps.svh tests/top/gaps_steps.svh tests/top/latency_steps.svh \
-            tests/top/operation_steps.svh scripts/operation_steps.py \
+            tests/top/operation_steps.svh scripts/operation_steps.py scripts/job_slots.sh \
             tests/top/client_mapper.sv tests/top/line_receiver.sv tests/top/spi_host.sv \
             tests/top/components_tb.sv tests/cases/model_compare_line.txt tests/cases/model_compare_cells.txt; do
     [ -f "$root/$file" ] || { result sources fail "$file missing"; finish; }
 done
 ls "$root"/sim/ecp5/*.sv > /dev/null 2>&1 || { result sources fail "sim/ecp5 models missing"; finish; }
+source "$root/scripts/job_slots.sh"
 
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
@@ -174,7 +175,8 @@ fi
 # Each scenario is one large C++ function. Without output groups every file
 # compiles on its own, so the jobs share them evenly. The C++ compile is about
 # 850 CPU seconds; with twelve jobs it took 114 s on an idle machine. TOP_JOBS
-# overrides the count; the time-out only guards against a hang.
+# overrides the count; the time-out only guards against a hang. Under make's
+# jobserver Verilator ignores the count and takes whatever slots are free.
 mapfile -t rtl < <(find "$root/rtl" -name '*.sv' | sort)
 jobs=${TOP_JOBS:-12}
 began=$(date +%s)
@@ -333,22 +335,32 @@ short_wait_run() {
     fi
 }
 
-# Every scenario runs at once. The planted run follows the restart one, and
-# the cut wait the operation one, which end well before the main one.
+# Every scenario runs at once, or under make as job slots come free, so the
+# longest start first. The planted run follows the restart one, and the cut
+# wait the operation one, which end well before the main one. The first
+# scenario runs in the slot that make gave this script.
+longest_first=(release resets rate5 ci prbs operation restart gaps latency)
+launch_order=()
+for run in "${longest_first[@]}" "${runs[@]}"; do
+    [[ " ${runs[*]} " == *" $run "* && " ${launch_order[*]} " != *" $run "* ]] && launch_order+=("$run")
+done
+
 began=$(date +%s)
 jobs_started=()
-for run in "${runs[@]}"; do
+for run in "${launch_order[@]}"; do
     rm -f "$build/$run.results" "$build/$run.progress"
+    [ ${#jobs_started[@]} -eq 0 ] || job_slot_take
     if [ "$run" = restart ] && [ ${#runs[@]} -gt 1 ]; then
         rm -f "$build/planted.results"
-        (scenario_run "$run"; run=planted; planted_run) > "$build/$run.progress" 2>&1 &
+        (trap job_slot_give EXIT; scenario_run "$run"; run=planted; planted_run) > "$build/$run.progress" 2>&1 &
     elif [ "$run" = operation ] && [ $short_wait_ready = 1 ]; then
         rm -f "$build/short_wait.results"
-        (scenario_run "$run"; run=short_wait; short_wait_run) > "$build/$run.progress" 2>&1 &
+        (trap job_slot_give EXIT; scenario_run "$run"; run=short_wait; short_wait_run) > "$build/$run.progress" 2>&1 &
     else
-        (scenario_run "$run") > "$build/$run.progress" 2>&1 &
+        (trap job_slot_give EXIT; scenario_run "$run") > "$build/$run.progress" 2>&1 &
     fi
     jobs_started+=($!)
+    job_slot_token=""
 done
 if [ "$scenario" = operation-short-wait ] && [ $short_wait_ready = 1 ]; then
     rm -f "$build/short_wait.results"
