@@ -37,8 +37,11 @@ for offset in 0 1 2 3; do
     pnr_jobs+=($!)
 done
 
-# continuous-integration checks, with the installs of .ci/run
-make -k -j4 test BUILD="$build/ci"
+# continuous-integration checks, with the installs of .ci/run, in the cores
+# that the four place-and-route runs leave
+slots=$(( $(nproc) - 4 ))
+[ "$slots" -ge 4 ] || slots=4
+make -k -j"$slots" test BUILD="$build/ci"
 python3 scripts/summary.py "$build/ci/results" > "$results/ci.txt" 2>&1
 echo "ci $?" >> "$results/verdicts"
 
