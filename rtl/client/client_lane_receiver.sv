@@ -155,6 +155,7 @@ module client_lane_receiver #(
     // state logic, so it is kept as a plain register with a reset.
     (* fsm_encoding = "none" *)
     phase_t                calibrate_phase;
+    logic [1:0]            current_state;
     logic [DWELL_BITS-1:0] dwell;
     logic                  tap_good;
     logic                  training_sample;
@@ -176,6 +177,15 @@ module client_lane_receiver #(
     logic [6:0]            judged_tap;
 
     assign training_sample = sample_register == 4'b1010 || sample_register == 4'b0101;
+
+    // The state leaves through a copy, so that its loads in the channels and
+    // the status page do not draw the state logic away from the lane.
+    always_ff @(posedge clock) begin
+        if (reset)
+            state <= STATE_CALIBRATE;
+        else
+            state <= current_state;
+    end
 
     // Run bookkeeping works on the verdict of the tap judged a cycle earlier,
     // which keeps the dwell counter out of the run arithmetic.
@@ -249,7 +259,7 @@ module client_lane_receiver #(
         if (reset || retrain || calibrate_request) begin
             calibrate_request <= 1'b0;
             loss_request      <= 1'b0;
-            state             <= STATE_CALIBRATE;
+            current_state     <= STATE_CALIBRATE;
             calibrate_phase   <= PHASE_SEARCH;
             tap               <= '0;
             dwell             <= '0;
@@ -281,10 +291,10 @@ module client_lane_receiver #(
             word_valid <= 1'b0;
             judged     <= 1'b0;
             sweep_done <= 1'b0;
-            held       <= hold && state == STATE_ALIGNED;
+            held       <= hold && current_state == STATE_ALIGNED;
             dwell_last <= 1'b0;
 
-            case (state)
+            case (current_state)
                 // delay sweep
                 STATE_CALIBRATE: begin
                     dwell      <= dwell_end ? '0 : dwell + 1'b1;
@@ -354,11 +364,11 @@ module client_lane_receiver #(
                                 centre_tap <= best_start + 7'((best_length - 8'd1) >> 1);
                             if (dwell_started && !delay_move) begin
                                 if (at_centre) begin
-                                    state       <= STATE_SLIP;
-                                    idle_run    <= '0;
-                                    skip_next   <= 1'b1;
-                                    dwell       <= '0;
-                                    dwell_last  <= 1'b0;
+                                    current_state <= STATE_SLIP;
+                                    idle_run      <= '0;
+                                    skip_next     <= 1'b1;
+                                    dwell         <= '0;
+                                    dwell_last    <= 1'b0;
                                 end else begin
                                     tap        <= tap + 7'd1;
                                     delay_move <= 1'b1;
@@ -379,7 +389,7 @@ module client_lane_receiver #(
                         end else if (is_idle) begin
                             idle_run <= idle_run + 2'd1;
                             if (idle_run == 2'd3) begin
-                                state          <= STATE_ALIGNED;
+                                current_state  <= STATE_ALIGNED;
                                 invalid_run    <= '0;
                                 data_remaining <= '0;
                             end
@@ -440,9 +450,9 @@ module client_lane_receiver #(
 `ifndef SYNTHESIS
     // the register taken for the end of the dwell must match the compare
     always @(posedge clock) begin
-        if (!reset && state == STATE_CALIBRATE && dwell_last != dwell_end)
+        if (!reset && current_state == STATE_CALIBRATE && dwell_last != dwell_end)
             $error("client_lane_receiver: dwell_last %0b against dwell %0d", dwell_last, dwell);
-        if (!reset && !retrain && !calibrate_request && state == STATE_SLIP && classified && !skip_next
+        if (!reset && !retrain && !calibrate_request && current_state == STATE_SLIP && classified && !skip_next
                 && (slip_wrap != (slip_offset == 5'd31)
                     || slip_give_up != (slip_offset == 5'd31 && dwell[4:0] == 5'd31)))
             $error("client_lane_receiver: slip compare stale at offset %0d, turn %0d", slip_offset, dwell[4:0]);
