@@ -39,6 +39,10 @@ module client_test_registers (
     // blocks 0 to 15 are the lanes, 16 to 19 the payload checkers
     localparam int BLOCKS = 20;
 
+    // zeroed flags are gathered in four parts of five blocks
+    localparam int PARTS       = 4;
+    localparam int PART_BLOCKS = 'h1F;
+
     localparam logic [3:0] OFFSET_CONTROL = 4'h0;
     localparam logic [3:0] OFFSET_STATUS  = 4'h4;
     localparam logic [3:0] OFFSET_ERRORS  = 4'h8;
@@ -166,7 +170,7 @@ module client_test_registers (
 
     // decode stage
     logic [4:0]        read_block;
-    logic [BLOCKS-1:0] read_select;
+    logic [PARTS-1:0]  read_zeroed;
     logic [BLOCKS-1:0] control_select;
     logic [BLOCKS-1:0] status_select;
     logic              read_errors;
@@ -182,7 +186,8 @@ module client_test_registers (
 
     always_ff @(posedge clock) begin
         read_block     <= command_block;
-        read_select    <= command_selected;
+        for (int p = 0; p < PARTS; p++)
+            read_zeroed[p] <= |(zeroed & command_selected & BLOCKS'(PART_BLOCKS << (p * 5)));
         control_select <= command_selected & {BLOCKS{command_control}};
         status_select  <= command_selected & {BLOCKS{command_status}};
         read_errors    <= command_errors;
@@ -301,8 +306,6 @@ module client_test_registers (
     // chain and the route to the RAM are timed apart.
     localparam int LANE_PENDING    = 7;
     localparam int PAYLOAD_PENDING = 9;
-    localparam int PARTS           = 4;
-    localparam int PART_BLOCKS     = 'h1F;
 
     logic [15:0][2:0]                lane_entered;
     logic [3:0][4:0]                 payload_entered;
@@ -437,6 +440,9 @@ module client_test_registers (
     // read stage gathers the fields of each channel (its four lanes and its
     // payload checker) into a group. The groups and the count are ORed on
     // the way out, and the link registers the result.
+    // The zeroed flag of the read block is taken a cycle before its RAM
+    // word, so a write or CLEAR in between gives the count before it, which
+    // the count still held during the access.
 
     logic [GROUPS-1:0][4:0] group_next;
     logic [GROUPS-1:0][4:0] group_field;
@@ -453,7 +459,7 @@ module client_test_registers (
 
     always_ff @(posedge clock) begin
         group_field <= group_next;
-        if (read_errors && !read_refused && !(|(zeroed & read_select)))
+        if (read_errors && !read_refused && !(|read_zeroed))
             errors_part <= errors_memory[read_block];
         else
             errors_part <= '0;
