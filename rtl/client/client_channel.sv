@@ -233,7 +233,7 @@ module client_channel #(
     // Roles of a popped set are registered with it. Start words are checked
     // one stage later, in CELL_START, which is safe because pops are at least
     // two cycles apart.
-    cell_state_t cell_state;
+    logic [5:0]  cell_in;
     logic [3:0]  data_index;
     logic        data_last;
     logic [7:0]  expected_sequence;
@@ -401,66 +401,65 @@ module client_channel #(
         overflow   = 1'b0;
         if (popped_overflow) begin
             cell_error = 1'b1;
-        end else if (cell_state == CELL_START) begin
+        end else if (cell_in[CELL_START]) begin
             cell_error = start_outcome == START_ERROR;
             overflow   = start_outcome == START_OVERFLOW;
         end else begin
-            case (cell_state)
-                CELL_GAP:                 cell_error = gap_error;
-                CELL_CLOSE:               cell_error = close_error;
-                CELL_WRITE, CELL_DISCARD: cell_error = data_error;
-                default:                  cell_error = 1'b0;
-            endcase
+            cell_error = (cell_in[CELL_GAP] && gap_error) || (cell_in[CELL_CLOSE] && close_error)
+                      || ((cell_in[CELL_WRITE] || cell_in[CELL_DISCARD]) && data_error);
         end
     end
 
     // Next cell state. Each verdict flag is set only on a popped set, and a
     // mixed set in CELL_CLOSE raises close_error, so no state needs popped
-    // beside its flags. A new epoch overrides an abort.
-    cell_state_t cell_next;
+    // beside its flags. A new epoch overrides an abort. The state is held
+    // one-hot and each state is entered by a sum of terms of the flags,
+    // because the binary decode put six gates behind the flags.
+    logic [5:0] cell_enter;
+    logic       data_abort;
+    logic       close_abort;
+    logic       gap_abort;
+
+    assign data_abort  = cell_abort || data_error;
+    assign close_abort = cell_abort || close_error;
+    assign gap_abort   = cell_abort || gap_error;
 
     always_comb begin
-        cell_next = cell_state;
-        case (cell_state)
-            CELL_WRITE:
-                if (new_epoch)                      cell_next = CELL_DISCARD;
-                else if (cell_abort || data_error)  cell_next = CELL_HUNT;
-                else if (popped && data_last)       cell_next = CELL_CLOSE;
-            CELL_DISCARD:
-                if (cell_abort || data_error)       cell_next = CELL_HUNT;
-                else if (popped && data_last)       cell_next = CELL_GAP;
-            CELL_START:
-                if (new_epoch)                      cell_next = CELL_DISCARD;
-                else if (cell_abort)                cell_next = CELL_HUNT;
-                else if (start_accept)              cell_next = CELL_WRITE;
-                else if (start_silent)              cell_next = CELL_DISCARD;
-                else                                cell_next = CELL_HUNT;
-            CELL_CLOSE:
-                if (new_epoch)                      cell_next = CELL_GAP;
-                else if (cell_abort || close_error) cell_next = CELL_HUNT;
-                else if (popped_start)              cell_next = CELL_START;
-                else if (popped)                    cell_next = CELL_GAP;
-            CELL_HUNT:
-                if (cell_abort || gap_error)        cell_next = CELL_HUNT;
-                else if (popped_start)              cell_next = CELL_START;
-            default:
-                if (cell_abort || gap_error)        cell_next = CELL_HUNT;
-                else if (popped_start)              cell_next = CELL_START;
-                else if (popped)                    cell_next = CELL_GAP;
-        endcase
+        cell_enter[CELL_WRITE]   = (cell_in[CELL_WRITE] && !new_epoch && !data_abort && !(popped && data_last))
+                                || (cell_in[CELL_START] && !new_epoch && !cell_abort && start_accept);
+        cell_enter[CELL_DISCARD] = (cell_in[CELL_WRITE] && new_epoch)
+                                || (cell_in[CELL_DISCARD] && !data_abort && !(popped && data_last))
+                                || (cell_in[CELL_START] && (new_epoch
+                                                            || (!cell_abort && !start_accept && start_silent)));
+        cell_enter[CELL_CLOSE]   = (cell_in[CELL_WRITE] && !new_epoch && !data_abort && popped && data_last)
+                                || (cell_in[CELL_CLOSE] && !new_epoch && !close_abort
+                                    && !popped_start && !popped);
+        cell_enter[CELL_START]   = (cell_in[CELL_CLOSE] && !new_epoch && !close_abort && popped_start)
+                                || ((cell_in[CELL_HUNT] || cell_in[CELL_GAP]) && !gap_abort && popped_start);
+        cell_enter[CELL_GAP]     = (cell_in[CELL_DISCARD] && !data_abort && popped && data_last)
+                                || (cell_in[CELL_CLOSE] && (new_epoch
+                                                            || (!close_abort && !popped_start && popped)))
+                                || (cell_in[CELL_GAP] && !gap_abort && !popped_start);
+        cell_enter[CELL_HUNT]    = (cell_in[CELL_WRITE] && !new_epoch && data_abort)
+                                || (cell_in[CELL_DISCARD] && data_abort)
+                                || (cell_in[CELL_START] && !new_epoch && (cell_abort
+                                                                          || (!start_accept && !start_silent)))
+                                || (cell_in[CELL_CLOSE] && !new_epoch && close_abort)
+                                || (cell_in[CELL_HUNT] && (gap_abort || !popped_start))
+                                || (cell_in[CELL_GAP] && gap_abort);
     end
 
     // Flush causes of a released channel. A failed start set while a flush
     // is already pending changes nothing, so the start term needs no counting.
     assign flush_event = popped_overflow || lane_departure
-                      || (cell_state == CELL_START && (!start_valid || (epoch_match && !(sequence_match && credit_ok))))
-                      || (cell_state == CELL_GAP && gap_error)
-                      || (cell_state == CELL_CLOSE && close_error)
-                      || ((cell_state == CELL_WRITE || cell_state == CELL_DISCARD) && data_error);
+                      || (cell_in[CELL_START] && (!start_valid || (epoch_match && !(sequence_match && credit_ok))))
+                      || (cell_in[CELL_GAP] && gap_error)
+                      || (cell_in[CELL_CLOSE] && close_error)
+                      || ((cell_in[CELL_WRITE] || cell_in[CELL_DISCARD]) && data_error);
 
     always_ff @(posedge clock) begin
         if (reset) begin
-            cell_state        <= CELL_HUNT;
+            cell_in           <= 6'(1) << CELL_HUNT;
             data_index        <= '0;
             data_last         <= 1'b0;
             expected_sequence <= '0;
@@ -481,23 +480,23 @@ module client_channel #(
             write_enable <= 1'b0;
 
             // cells
-            cell_state <= cell_next;
-            if (!cell_abort && cell_state == CELL_START) begin
+            cell_in <= cell_enter;
+            if (!cell_abort && cell_in[CELL_START]) begin
                 data_index <= '0;
                 data_last  <= 1'b0;
                 if (start_accept)
                     expected_sequence <= expected_sequence + 8'd1;
             end
-            if (!cell_abort && popped && !data_error && (cell_state == CELL_WRITE || cell_state == CELL_DISCARD)) begin
+            if (!cell_abort && popped && !data_error && (cell_in[CELL_WRITE] || cell_in[CELL_DISCARD])) begin
                 data_index   <= data_index + 4'd1;
                 data_last    <= data_index == 4'd14;
-                write_enable <= cell_state == CELL_WRITE;
+                write_enable <= cell_in[CELL_WRITE];
             end
 
             // A cell counts only once every lane shows a control word behind it,
             // so a clock gap or slip inside the cell discards it. A start word
             // with a bit error still closes the cell before it.
-            if (!cell_abort && popped && cell_state == CELL_CLOSE && closing_good)
+            if (!cell_abort && popped && cell_in[CELL_CLOSE] && closing_good)
                 write_pointer <= write_pointer + 6'd1;
 
             // Errors are counted a cycle late, because the counters sit by
@@ -622,5 +621,52 @@ module client_channel #(
 
     assign flush_request = flush_pending;
     assign credit_valid  = released;
+
+`ifndef SYNTHESIS
+    // The binary next-state decision of release 2.2 runs beside the one-hot
+    // state as a reference.
+    cell_state_t cell_state;
+    cell_state_t cell_next;
+
+    always_comb begin
+        cell_next = cell_state;
+        case (cell_state)
+            CELL_WRITE:
+                if (new_epoch)                      cell_next = CELL_DISCARD;
+                else if (cell_abort || data_error)  cell_next = CELL_HUNT;
+                else if (popped && data_last)       cell_next = CELL_CLOSE;
+            CELL_DISCARD:
+                if (cell_abort || data_error)       cell_next = CELL_HUNT;
+                else if (popped && data_last)       cell_next = CELL_GAP;
+            CELL_START:
+                if (new_epoch)                      cell_next = CELL_DISCARD;
+                else if (cell_abort)                cell_next = CELL_HUNT;
+                else if (start_accept)              cell_next = CELL_WRITE;
+                else if (start_silent)              cell_next = CELL_DISCARD;
+                else                                cell_next = CELL_HUNT;
+            CELL_CLOSE:
+                if (new_epoch)                      cell_next = CELL_GAP;
+                else if (cell_abort || close_error) cell_next = CELL_HUNT;
+                else if (popped_start)              cell_next = CELL_START;
+                else if (popped)                    cell_next = CELL_GAP;
+            CELL_HUNT:
+                if (cell_abort || gap_error)        cell_next = CELL_HUNT;
+                else if (popped_start)              cell_next = CELL_START;
+            default:
+                if (cell_abort || gap_error)        cell_next = CELL_HUNT;
+                else if (popped_start)              cell_next = CELL_START;
+                else if (popped)                    cell_next = CELL_GAP;
+        endcase
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset)
+            cell_state <= CELL_HUNT;
+        else
+            cell_state <= cell_next;
+        if (!reset && cell_in != 6'(1) << cell_state)
+            $error("client_channel: one-hot state %b against the reference state %0d", cell_in, cell_state);
+    end
+`endif
 
 endmodule
