@@ -48,8 +48,11 @@ that decode into the command stage. Rows 32 to 35 were drawn with
 | 32 | client_test_registers.sv:155, command stage | CONTROL read decode on `!=` | caught |
 | 33 | client_test_registers.sv:380, zeroed lookahead | rotation one bit short | caught |
 | 34 | client_test_registers.sv:159, command stage | CONTROL write decode on `!=` | caught |
-| 35 | client_channel.sv:428, cell state | close on `popped \|\| data_last` | caught |
+| 35 | client_channel.sv:434, one-hot cell state | CLOSE entered on `... && popped \|\| data_last` | caught |
 
+Row 35 was drawn on the binary cell-state decision and follows the CLOSE
+term into the one-hot decision that replaced it (92f4964); the table above is
+the run of that row on 92f4964 (mutants.py on a copy, seven rows, all caught).
 Row 33 builds (Verilator warns of the width only) and is caught by the CLEAR
 count checks of tests/prbs (`after traffic with CLEARs: ERRORS 19 reads
 00013dbd ... expected 0000071d`). The whole table runs in CI.
