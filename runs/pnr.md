@@ -815,3 +815,55 @@ The change was withdrawn (3e8300d), so the release netlist is that of run
 specification now says, and the host watches LINE_IN_RESET there. Taking
 the change needs the command stage held next to the test registers first,
 which is listed in the README's known issues.
+
+## Run 23: structural client fixes, first pass (not taken)
+
+Netlists of 5e47837 ("the zeroed flag of the next visited block is looked up
+two cycles ahead ..."), made by `make -j3 closure` in a clean clone: the
+release netlist (SHA-1 ab609c51...) and the variant of syn/variant.patch, one
+more term in the STATUS word (57f3a56a...). The client changes of this
+release were all in: the test registers decode the access on its way in
+from the crossing and hold one-hot selects, kept reset copies for each
+channel group and the error count, the lock flags copied before the read
+mux, the count sum registered before its RAM write, the client page read in
+two stages, the FIFO write enable taken from the popped flag, the credit
+epoch compared a cycle after delivery, the payload queue read registered,
+and the cell state taking flags registered a cycle ahead. Seeds 4 to 9 of
+both netlists were routed side by side (34,543 TRELLIS_FF, 44,148
+TRELLIS_COMB).
+
+| Clock (MHz) | R4 | R5 | R6 | R7 | R8 | R9 | V4 | V5 | V6 | V7 | V8 | V9 | Bar |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| client_word | **152.44** | 167.14 | 166.28 | 165.04 | **151.40** | **153.75** | 162.84 | 173.76 | 171.20 | 168.46 | 171.56 | 173.88 | 157.5 |
+| core | 105.04 | 114.61 | 119.43 | 118.67 | 118.78 | 116.09 | 119.01 | 119.25 | 118.64 | 116.84 | 113.75 | 121.67 | 94.5 |
+| line_word | 178.57 | 180.77 | 174.40 | 183.65 | 181.98 | 179.86 | 178.51 | 172.00 | 175.13 | 179.34 | 177.71 | 177.53 | 157.5 |
+| management | 140.02 | 124.36 | 154.44 | 149.59 | 156.67 | 140.41 | 153.30 | 138.77 | 146.56 | 133.26 | 146.56 | 135.24 | 52.5 |
+
+The variant met the bar on all six seeds, and the release netlist missed it
+on three. No test-register command path was among the limits any more, on
+any of the twelve seeds. The client_word limits:
+
+| Seed | Release netlist | Variant |
+|---|---|---|
+| 4 | channel 3 cell_abort to the cell state (1.48 ns logic, 5.09 ns routing) | test registers' zeroed flags to the ERRORS read data clear (1.58, 4.43) |
+| 5 | lane 4 receiver slip offset to its capture enable (1.44, 4.55) | client reset copy to the credit output's I/O logic (0.50, 5.26) |
+| 6 | zeroed flags to the ERRORS read data clear (1.40, 4.74) | payload checker search miss to its lock (1.29, 4.55) |
+| 7 | payload checker history to its own-copy prediction (1.48, 4.58) | payload word to the checker's stuck test (1.48, 4.46) |
+| 8 | lane 5 receiver state to its own clock enable (1.29, 5.31) | channel 3 overflow to its flush flag (1.29, 4.53) |
+| 9 | channel 3 popped to the cell state (1.48, 5.03) | test reset copy to a lane checker's error count (1.04, 4.71) |
+
+Three causes remained. The cell state's binary next-state decision put six
+gates behind its flags, and their routes crossed the channel (seeds 4 and
+9). The lane receiver's state flops were drawn towards their loads in the
+channels and the status page, about 20 columns from the receiver's own logic
+(seed 8). The ERRORS read took the zeroed flag through a 20-way OR of the
+read select (seed 6 here, and the limit of the out-of-context seed 2).
+Hold was clean on all twelve (68,887 checks, worst slack 17 ps), the routed
+crossings were within their bounds and every bitstream was read back with
+USERCODE 0x00020300. The fixes went into run 24.
+
+A first look at the test-register changes alone (4939d0d, before the channel
+and payload checker changes, release netlist only, seeds 4 to 9) gave
+client_word 172.00, 167.95, 159.85, 160.05, 175.25 and 166.20 MHz, limited by
+a channel's cell logic, the lane receiver state (seeds 5 and 7) and the
+payload checker's prediction (seed 6).
