@@ -285,3 +285,31 @@ flag without its epoch compare (lane_stale). A copy of the payload checker
 with its two half words swapped fails 24 checks of the payload bench (lock on
 64 predictions, errors against injections and clean traffic, each on all
 eight pattern settings).
+
+## Client link out of context, release 2.3 tree
+
+`syn/client_ooc.sh` seeds 1 and 2 side by side on the tree of 92f4964, with
+the test register, lane receiver and one-hot cell state changes of this
+release on top of the channel and payload checker stages above.
+
+| Tree | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|
+| 05e2031 (release 2.2) | 176.06 | 181.29 |
+| ad44b81 (channel and payload checker stages) | 181.09 | 183.72 |
+| 92f4964 (release 2.3 RTL) | 185.01 | 197.28 |
+
+Both seeds are still short of 200 MHz. Each is now limited inside a payload
+checker's sequence checker (rtl/prbs/prbs_checker.sv):
+
+```
+seed 1: word_checker.word_errors -> window_sum carry -> window_full -> unlock -> locked CE
+        1.67 ns logic, 3.73 ns routing
+seed 2: word_checker.code_held -> six LUTs of the own-copy prediction -> word_miss_own
+        1.48 ns logic, 3.59 ns routing
+```
+
+The window and prediction logic of the sequence checker is shared by the 16
+lane checkers and the four payload checkers, and the lock rules and error
+counts of the interface specification depend on its exact cycle, so it was
+left. On the full device these paths reached 159.85 to 160.05 MHz on two
+seeds of run 23's first look and were not the limit of any seed of run 23.
