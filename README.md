@@ -27,7 +27,7 @@ lane, every channel's payload and every line lane.
 
 The test command that CI runs (`.ci/run`) is
 
-    make -k -j4 test
+    make -k -j"$(nproc)" test
 
 It lints the RTL (Verilator and a Yosys read of every file), runs the model
 and tool tests (pytest), the unit testbenches, the clock-crossing check, the
@@ -38,7 +38,10 @@ start-up, the first rate change and the first alarm service of
 doc/operation.rst straight from its step tables, and the release set runs
 every procedure of it. Each check writes
 `build/results/NAME.status`, and `scripts/summary.py` prints one line per check
-and `checks: N passed, N failed`. A check that cannot run fails.
+and `checks: N passed, N failed`. A check that cannot run fails. Every compile
+and simulation of every check takes a slot of make's jobserver
+(scripts/job_slots.sh), so the checks together run at most as many processes
+as make has jobs.
 
 Other targets, run outside CI:
 
@@ -47,6 +50,7 @@ Other targets, run outside CI:
 | `make model` | Murphi models of the credit/flush protocol and the rate-change pipeline (rumur) |
 | `make pnr` | Full place and route on the committed seed (`syn/seed`), bitstream with the image USERCODE checked, figures |
 | `make pnr-seeds` | The committed seed and the next three, side by side |
+| `make closure` | Seeds 4 to 9 of the release netlist and of a copy with one more STATUS term (syn/variant.patch), with hold, crossings, USERCODE and the limiting path of every clock, side by side |
 | `make xcheck` | Four-state Icarus run of the top level after reset |
 | `make release` | Every release check from a clean clone: CI with its installs, Murphi, release scenario, coverage, gate-level smoke, four-state run, four seeds with crossing delays and hold, verdict |
 

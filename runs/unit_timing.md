@@ -311,5 +311,6 @@ seed 2: word_checker.code_held -> six LUTs of the own-copy prediction -> word_mi
 The window and prediction logic of the sequence checker is shared by the 16
 lane checkers and the four payload checkers, and the lock rules and error
 counts of the interface specification depend on its exact cycle, so it was
-left. On the full device these paths reached 159.85 to 160.05 MHz on two
-seeds of run 23's first look and were not the limit of any seed of run 23.
+left. On the full device the sequence checker limited three seeds of run 23,
+all above the bar (165.04 to 171.20 MHz), and one seed of its first look at
+159.85 MHz.
