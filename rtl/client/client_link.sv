@@ -88,7 +88,6 @@ module client_link #(
     logic [3:0]        channel_in_test;
 
     // test checkers and their registers
-    logic              test_reset;
     logic [15:0][1:0]  lane_test_pattern;
     logic [15:0]       lane_test_invert;
     logic [15:0]       lane_test_enable;
@@ -104,18 +103,6 @@ module client_link #(
     logic [3:0]        payload_lock_lost;
     logic [3:0][4:0]   payload_errors;
 
-    // One reset copy for all of the test logic, off the lane reset nets. It
-    // powers up set, as the lane copies do.
-    /* verilator lint_off PROCASSINIT */
-    logic test_reset_copy = 1'b1;
-    /* verilator lint_on PROCASSINIT */
-
-    (* keep *)
-    always_ff @(posedge client_clock)
-        test_reset_copy <= client_reset;
-
-    assign test_reset = test_reset_copy;
-
     for (genvar lane = 0; lane < 16; lane++) begin : g_lane
         // A reset copy per lane keeps the reset net off the critical path.
         // The keep goes on the flop, because Yosys merges equal flops that
@@ -128,13 +115,31 @@ module client_link #(
         always_ff @(posedge client_clock)
             lane_reset <= client_reset;
 
+        // The lane checker takes a reset copy of its own, so that a single
+        // copy is not routed to checkers along the whole edge.
+        /* verilator lint_off PROCASSINIT */
+        logic checker_reset = 1'b1;
+        /* verilator lint_on PROCASSINIT */
+
+        (* keep *)
+        always_ff @(posedge client_clock)
+            checker_reset <= client_reset;
+
+        // The retrain request is registered, so that the receiver's clear
+        // is one gate of local flops. A lane that follows its channel into
+        // Calibrate starts a cycle later.
+        logic retrain_register;
+
+        always_ff @(posedge client_clock)
+            retrain_register <= lane_retrain[lane];
+
         client_lane_receiver #(
             .TAP_CYCLES (TAP_CYCLES)
         ) receiver (
             .clock           (client_clock),
             .reset           (lane_reset),
             .sample          (sample[lane]),
-            .retrain         (lane_retrain[lane]),
+            .retrain         (retrain_register),
             .hold            (lane_test_enable[lane]),
             .delay_load      (delay_load[lane]),
             .delay_move      (delay_move[lane]),
@@ -166,7 +171,7 @@ module client_link #(
             .WIDTH (4)
         ) test_checker (
             .clock       (client_clock),
-            .reset       (test_reset),
+            .reset       (checker_reset),
             .pattern     (lane_test_pattern[lane]),
             .invert      (lane_test_invert[lane]),
             .enable      (lane_held[lane]),
@@ -386,9 +391,17 @@ module client_link #(
             .client_up             (client_up[channel])
         );
 
+        /* verilator lint_off PROCASSINIT */
+        logic payload_reset = 1'b1;
+        /* verilator lint_on PROCASSINIT */
+
+        (* keep *)
+        always_ff @(posedge client_clock)
+            payload_reset <= client_reset;
+
         payload_checker payload (
             .clock        (client_clock),
-            .reset        (test_reset),
+            .reset        (payload_reset),
             .pattern      (payload_pattern[channel]),
             .invert       (payload_invert[channel]),
             .enable       (payload_enable[channel]),
