@@ -121,3 +121,36 @@ takes a smaller share of the cores, because it runs fewer processes.
 `make -n test` runs the checks marked `+` in the Makefile, because make
 treats them as recursive. The release run with `nproc - 4` slots was not
 run.
+
+## 5. Clean-clone CI with the shared limit on a lightly loaded machine
+
+`.ci/run` from a clean clone of 661f89a with an empty HOME and CI=true
+(`env -i HOME=... PATH=$PATH CI=true bash -c 'time bash .ci/run'`), on a
+machine whose only other work was the two synthesis runs of `make -j3
+closure` (one Yosys each) for the first nine minutes. It passed 15 of 15 in
+10 min 20 s wall, including the tool installs (106 min of user time).
+
+| Check | Seconds |
+|---|---|
+| top | 616 |
+| synth | 592 |
+| mutants | 566 |
+| management | 336 |
+| client | 233 |
+| model | 145 |
+| encoder | 142 |
+| framer | 105 |
+| interleaver | 94 |
+| prbs | 85 |
+| lint | 80 |
+| cdc | 71 |
+| ecp5 | 58 |
+| line | 21 |
+| pack | 16 |
+
+The top-level check built its testbench in 203 s and ran its ten
+simulations in 356 s (748 checks, none failed; the resets scenario the
+longest at 345 s). Synthesis and the top-level check end within half a
+minute of each other, so the wall time is set by both; the 15 min 37 s of
+the present split on 3006e18 was measured on another tree and day, so the
+two are not compared here as figures of the same work.

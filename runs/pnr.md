@@ -867,3 +867,38 @@ and payload checker changes, release netlist only, seeds 4 to 9) gave
 client_word 172.00, 167.95, 159.85, 160.05, 175.25 and 166.20 MHz, limited by
 a channel's cell logic, the lane receiver state (seeds 5 and 7) and the
 payload checker's prediction (seed 6).
+
+## Run 24: one-hot cell state, registered lane state (not taken)
+
+Netlists of 92f4964 ("the cell state is held one-hot ..."), made by
+`make -j3 closure` in a clean clone, which added to run 23 the three fixes
+that its limits called for: the lane receiver state leaves through a
+registered copy (7e8f54e), the zeroed flag of the read block is gathered in
+four parts at the decode stage (9abf75b), and the cell state is held one-hot
+with each state entered by a sum of terms of registered flags (92f4964).
+The machine stopped while seed 4 of the release netlist was still routing,
+before scripts/closure_report.py had written its report, so the figures
+below are the client_word figures read from the nextpnr logs of the eleven
+seeds that had ended. On those eleven, core, line_word and management met
+the bar; their figures, hold and the crossing checks were not kept.
+
+| Clock (MHz) | R4 | R5 | R6 | R7 | R8 | R9 | V4 | V5 | V6 | V7 | V8 | V9 | Bar |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| client_word | not ended | 168.18 | 176.65 | 167.39 | 176.68 | **156.23** | 180.80 | **152.37** | 173.97 | 170.24 | 169.87 | 171.64 | 157.5 |
+
+The cell state, lane state and ERRORS paths of run 23 were gone from the
+limits. Two seeds missed the bar, both on a reset into a lane's flops:
+
+- release seed 9: lane 11's lane reset into its receiver's clear (LSR),
+  through three gates with 1.40 ns of logic and 5.00 ns of routing; the
+  receiver's clear was the OR of the lane reset, the channel's retrain and
+  the calibration request;
+- variant seed 5: the one test reset copy into lane 4's checker error count
+  (LSR), 4.03 ns of routing from a copy placed near the middle of the left
+  edge, with 1.04 ns of logic.
+
+Both have the same form: one driver whose loads lie along the whole client
+edge. 661f89a gives each lane checker and each payload checker a kept reset
+copy of its own, and each lane receiver a registered retrain request, so the
+receiver's clear is one gate of flops of its own lane; those went into run
+25.

@@ -449,3 +449,46 @@ What the scenario does not check: the alarm_n pin (the document reads ALARMS
 instead), a host with frames slower than the testbench's 8.25 us, and the
 order of two events in one step. A Write or Read wait is counted from the
 reply frame, one frame after the access.
+
+## STATUS LINE_RUNNING during a line reset, and the CI list on 661f89a
+
+STATUS LINE_RUNNING now reads 0 whenever LINE_IN_RESET reads 1 (interface
+specification, section 4.2). The resets scenario reads STATUS in the first
+core reset and the first line reset, while the line's own running flag is
+still 1 behind its stopped clock, and checks LINE_RUNNING 0 with
+LINE_IN_RESET 1 (`*_line_running_held`). After every core and line reset it
+polls STATUS until LINE_RUNNING reads 1 and holds each read against the time
+the line started (`*_line_running_again`). The operation scenario holds
+every STATUS step that names LINE_RUNNING against the line itself when the
+step ends (`op_*_line`); sections 5.2 and 5.3 poll LINE_RUNNING 0 with the
+in-reset flags in step 4 again.
+
+The ci list of the top-level check, from the clean-clone CI run of 661f89a
+(runs/ci_time.md, section 5): build 203 s, ten simulations in 356 s, 748
+checks passed and none failed.
+
+| Scenario | Checks | Simulation | Line bits compared, mismatched |
+|---|---|---|---|
+| ci | 60 | 169 s | 21,805,040, 0 |
+| restart | 62 | 152 s | 16,999,376, 0 |
+| prbs | 92 | 154 s | 21,769,984, 0 |
+| rate5 | 137 | 228 s | 28,656,336, 0 |
+| resets | 179 (173 before) | 345 s | 39,514,800, 0 |
+| gaps | 62 | 130 s | 17,580,800, 0 |
+| latency | 56 | 40 s | 4,264,704, 0 |
+| operation, ci form | 75 (74 before) | 90 s | 11,649,536, 0 |
+| short_wait | 1 check, failing at 3.2 step 3 as required | 74 s | |
+| planted | compare fails on the planted bit, as required | 11 s | 1 mismatched |
+
+The resets checks read, for the core reset: `STATUS 00000167, the line's
+own flag 1` in reset, then `STATUS 0001f107 after 2 reads of 0, line running
+27.30 us after the release`. The test page write latencies of the latency
+scenario stayed within the same bounds as before (client lane checker
+195.72 to 218.69 ns against 193.34 to 220.01 ns), since the client test
+registers decode a write beside the crossing's strobe and add no cycle.
+
+On the RTL before the change (3e8300d), the `*_line_running_held` checks and
+the sections 5.2 and 5.3 step 4 polls fail, because STATUS reads 1 there.
+The `*_line_running_again` checks pass on that RTL as well, since the bit
+was 1 throughout; they check the return to 1 but cannot tell the two RTLs
+apart.
