@@ -902,3 +902,60 @@ edge. 661f89a gives each lane checker and each payload checker a kept reset
 copy of its own, and each lane receiver a registered retrain request, so the
 receiver's clear is one gate of flops of its own lane; those went into run
 25.
+
+## Run 25: a reset copy per checker, registered retrain (release 2.3 netlist)
+
+Netlists of 661f89a, made by `make -j3 closure` in a clean clone (33 min 29 s
+wall, on a machine that ran a clean-clone CI beside it for the first ten
+minutes): the release netlist (SHA-1 cd19fbb0...) and the variant of
+syn/variant.patch, one more term in the STATUS word (b573d181...). Run 24's
+two limits had been fixed: each lane checker and each payload checker takes a
+kept reset copy of its own, and each lane receiver takes its retrain request
+from a register, so its clear is one gate of flops of its own lane. Seeds 4
+to 9 of both netlists were routed side by side (34,594 TRELLIS_FF, 44,098 and
+44,116 TRELLIS_COMB, 136 DP16KD).
+
+| Clock (MHz) | R4 | R5 | R6 | R7 | R8 | R9 | V4 | V5 | V6 | V7 | V8 | V9 | Bar |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| client_word | 175.13 | 179.66 | 179.05 | 179.53 | 174.76 | 174.86 | 163.61 | 172.86 | 167.56 | 170.97 | 166.20 | 169.49 | 157.5 |
+| core | 111.21 | 117.62 | 114.55 | 118.55 | 108.19 | 119.65 | 117.51 | 106.53 | 120.26 | 119.79 | 112.73 | 111.59 | 94.5 |
+| line_word | 181.23 | 184.47 | 181.75 | 181.00 | 182.25 | 181.29 | 186.39 | 174.34 | 178.41 | 186.64 | 184.33 | 183.35 | 157.5 |
+| management | 158.00 | 144.36 | 144.15 | 142.57 | 145.62 | 140.90 | 142.17 | 139.06 | 134.10 | 147.99 | 146.33 | 125.30 | 52.5 |
+
+All twelve seed runs meet every clock with the 5% bar. The lowest
+client_word is 174.76 MHz on seed 8 of the release netlist (16.5% above
+150 MHz) and 163.61 MHz on seed 4 of the variant (9.1%). Hold was clean on
+all twelve by scripts/hold_check.py (68,994 checks each, worst slack 59 ps,
+17 ps on variant seeds 5, 7 and 8), the routed crossings were within their
+bounds (12 pairs, none failing), the 24 bank RAMs were on their sites, and
+every bitstream was read back with USERCODE 0x00020300.
+
+The limiting path of each clock, from scripts/closure_report.py:
+
+| Seed | client_word | core | line_word | management |
+|---|---|---|---|---|
+| R4 | client I/O reset copy to the credit output's IOL LSR (0.50 ns logic, 5.22 ns routing) | channel 3 ingress read_cell to owed (3.22, 5.77) | bank 14 RAM DOB to read_data (4.26, 1.25) | SPI receive to reply CE (1.65, 4.67) |
+| R5 | lane 7 receiver state to calibrate_request CE (1.29, 4.27) | channel 0 read_cell to owed (3.35, 5.15) | bank 9 RAM to read_data (4.26, 1.16) | SPI request to the client crossing's held address CE (1.48, 5.45) |
+| R6 | client I/O reset copy to the credit IOL LSR (0.50, 5.09) | channel 3 write pointer to owed (3.28, 5.45) | bank 9 RAM to read_data (4.26, 1.24) | SPI receive to reply CE (1.84, 5.10) |
+| R7 | lane 7 receiver state to calibrate_request CE (1.29, 4.28) | channel 1 read_cell to owed (3.33, 5.10) | bank 9 RAM to read_data (4.26, 1.26) | SPI request to held address CE (1.48, 5.54) |
+| R8 | client I/O reset copy to the credit IOL LSR (0.50, 5.23) | channel 3 encoder readable to a row-copy RAM's RSTB (1.74, 7.50) | bank 8 RAM to read_data (4.26, 1.22) | SPI receive to reply CE (1.84, 5.03) |
+| R9 | client I/O reset copy to the credit IOL LSR (0.50, 5.22) | channel 0 read_cell to owed (3.18, 5.17) | bank 6 RAM to read_data (4.26, 1.25) | SPI request to held address CE (1.48, 5.62) |
+| V4 | client I/O reset copy to the credit IOL LSR (0.50, 5.62) | channel 2 ingress RAM DOB to window (4.80, 3.71) | bank 7 RAM to read_data (4.26, 1.10) | SPI request to ALARM_ENABLE (1.84, 5.20) |
+| V5 | credit lane nibble index to credit_bits (0.94, 4.85) | channel 3 read_cell to owed (3.33, 6.05) | bank 14 RAM to read_data (4.26, 1.47) | SPI receive to reply CE (1.84, 5.36) |
+| V6 | lane 6 receiver state to its own CE (1.29, 4.67) | channel 0 read_cell to owed (3.35, 4.96) | bank 10 RAM to read_data (4.26, 1.34) | SPI request to the crossing's request level CE (1.65, 5.80) |
+| V7 | client I/O reset copy to the credit IOL LSR (0.50, 5.35) | channel 3 ingress RAM to window (4.80, 3.55) | bank 6 RAM to read_data (4.26, 1.10) | SPI request to request level CE (1.65, 5.10) |
+| V8 | lane 10 checker word_errors to locked CE (1.62, 4.40) | channel 3 write pointer to owed (3.35, 5.52) | bank 6 RAM to read_data (4.26, 1.16) | SPI request to the client reset request (1.84, 5.00) |
+| V9 | lane 10 receiver calibrate_phase to dwell (1.48, 4.43) | channel 2 read_cell to owed (3.28, 5.68) | bank 9 RAM to read_data (4.26, 1.19) | SPI receive to request CE (1.84, 6.15) |
+
+No register-access, test-register command or cell-state path is among the
+client_word limits any more. On four release seeds and two variant seeds the
+limit is one gate: the kept client reset copy of the credit output into its
+I/O register's LSR, 5.1 to 5.6 ns of routing from a copy that the placer
+keeps beside its other loads. It sets the floor of client_word near 175 MHz
+on the release netlist and 164 MHz on the variant, and was left: it is above
+the bar on every seed, and a copy placed at the pad would need a location
+constraint. The line_word limit is the bank RAM's clock-to-out without an
+output register on every seed (4.26 ns), as in every run since run 5.
+
+runs/placement_run25_seed8.png shows seed 8 of the release netlist, the seed
+with the lowest client_word.
