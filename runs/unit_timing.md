@@ -296,7 +296,8 @@ release on top of the channel and payload checker stages above.
 |---|---|---|
 | 05e2031 (release 2.2) | 176.06 | 181.29 |
 | ad44b81 (channel and payload checker stages) | 181.09 | 183.72 |
-| 92f4964 (release 2.3 RTL) | 185.01 | 197.28 |
+| 92f4964 (release 2.3 RTL before the reset copies) | 185.01 | 197.28 |
+| 661f89a (release 2.3 RTL) | 191.53 | 176.68 |
 
 Both seeds are still short of 200 MHz. Each is now limited inside a payload
 checker's sequence checker (rtl/prbs/prbs_checker.sv):
@@ -314,3 +315,15 @@ counts of the interface specification depend on its exact cycle, so it was
 left. On the full device the sequence checker limited three seeds of run 23,
 all above the bar (165.04 to 171.20 MHz), and one seed of its first look at
 159.85 MHz.
+
+On 661f89a, the release 2.3 RTL with a reset copy per checker and the
+registered retrain, the same script gave 191.53 and 176.68 MHz. Seed 2 is
+limited by the sequence checker's window path of lane 12 (word_errors ->
+window_sum carry -> window_full -> unlock -> locked CE, 1.67 ns logic, 3.99 ns
+routing), the path of seed 1 on 92f4964, here with longer routes; seed 1 by
+channel 3's deskew buffer read into the cell head data (LUT RAM read and two
+LUTs, 1.29 ns logic, 3.93 ns routing). The seed-to-seed spread of the client
+link alone (176.68 to 197.28 MHz over four runs of two trees) is larger than
+the change between the trees. The sequence checker was left for the reason
+above; on the full device the client_word limits of run 25 lie elsewhere
+(runs/pnr.md), at 163.61 MHz and above.
