@@ -476,9 +476,19 @@ module client_test_registers (
     assign access_read_data = errors_part | {27'b0, field};
 
 `ifndef SYNTHESIS
+    // command_valid holds its power-up value until the first edge that sees
+    // the device reset: zero after configuration, any value in a simulation
+    // started from a random state, where the reset copies start at 1. The
+    // check therefore starts on the edge after that one.
+    /* verilator lint_off PROCASSINIT */
+    logic reset_seen = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
     always @(posedge clock) begin
-        if (command_valid && (reset_count || |reset_group))
+        if (reset_seen && command_valid && (reset_count || |reset_group))
             $error("client_test_registers: command while the registers are in reset");
+        if (reset)
+            reset_seen <= 1'b1;
     end
 `endif
 
