@@ -56,3 +56,24 @@ the run of that row on 92f4964 (mutants.py on a copy, seven rows, all caught).
 Row 33 builds (Verilator warns of the width only) and is caught by the CLEAR
 count checks of tests/prbs (`after traffic with CLEARs: ERRORS 19 reads
 00013dbd ... expected 0000071d`). The whole table runs in CI.
+
+## Client test registers: the check for a command in reset
+
+The release run of 24d09a1, whose scenarios start from a random state, fired
+the simulation check "command while the registers are in reset" of
+rtl/prbs/client_test_registers.sv at the first client edge (2.9 ns) of every
+release scenario: command_valid came up 1 from the random start while the
+reset copies start at 1, before any edge had seen the device reset. After
+configuration the flop is 0. The check now starts on the edge after the
+first one that sees the reset (da86160).
+
+To see that the check still fires on a command that reaches the registers
+in reset, a copy of da86160 released the reset copies late, through a
+shift register on the device reset, and ran `tests/prbs/run.sh` on it:
+
+| Plant | Result |
+|---|---|
+| copies released 1 cycle late | not caught: the bench passes (its accesses strobe three cycles after their address, so none lands in the extra cycle) |
+| copies released 4 cycles late | caught: `Assertion failed in prbs_testbench.client_bench.registers: client_test_registers: command while the registers are in reset` at the write in the first cycle after a device reset, and the bench fails |
+
+The one-cycle plant is listed in the README's known issues.
