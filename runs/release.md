@@ -1,5 +1,29 @@
 # Release checks
 
+## Release 2.3, first attempt: release run of 24d09a1 (stopped)
+
+`make release` from a clean clone of "Records: run 24 ..." (24d09a1), with
+an empty HOME. The netlist had the SHA-1 of run 25's release netlist
+(cd19fbb0...), and seeds 6 to 9 reproduced run 25's figures to the digit.
+The release scenario set failed, so the run was stopped during the crossing
+and hold checks of seed 8, before the verdict, after 47 min.
+
+| Check | Result |
+|---|---|
+| CI checks | 15 passed, 0 failed (planted faults 556 s, top level 549 s, synthesis 469 s) |
+| Murphi models | pass (236 s) |
+| Release scenario set | 998 passed, 8 failed: the assertion check of each of the eight scenarios, all on one simulation error at 2.9 ns, `client_test_registers: command while the registers are in reset`; every line compare passed |
+| Line coverage | 93.2% (2,233 of 2,397 lines); the release set under coverage failed for the same reason |
+| Gate-level smoke | 12 passed, 0 failed (466 s) |
+| Four-state run | 2,131 passed, 0 failed (210 s) |
+| Place and route, seeds 6 to 9 | all four routed and packed; crossings and hold of seeds 6 and 7 passed before the stop |
+
+The release scenarios start from a random state, and the check's
+command_valid came up 1 while the reset copies start at 1, before any edge
+had seen the device reset. The check now starts after that edge (da86160,
+simulation only; runs/planted_faults.md shows it still firing on reset
+copies released late). The run below was made on the tree with that change.
+
 ## Release 2.2: release run of 60ee789
 
 `scripts/release.sh` was run once end to end from a clean clone of "Merge
