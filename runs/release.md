@@ -1,5 +1,47 @@
 # Release checks
 
+## Release 2.3: release run of da86160
+
+`make release` (scripts/release.sh) was run once end to end from a clean
+clone of "Client test registers: the check that no command reaches them in
+reset starts ..." (da86160e), with an empty HOME, the installs of `.ci/run`
+and the committed seed 6. Its netlist has the SHA-1 of run 25's release
+netlist (cd19fbb0...), the change from 661f89a being a simulation check, and
+seeds 6 to 9 reproduced run 25's figures to the digit. It took 2,874 s
+(47 min 54 s), and every verdict item passed.
+
+| Check | Result | Time |
+|---|---|---|
+| CI checks (`make -k -j11 test`, the cores that four place-and-route jobs leave) | 15 passed, 0 failed (top level 748 checks, planted faults 20 rows caught, rows 29, 30 and 32 to 35 among them) | planted faults 570 s, top level 550 s, synthesis 443 s, management unit 323 s |
+| Murphi models | both complete with no error (credit_flush 4,887,728 states, rate_change 1,201,770 states); all nine cleared rules give their counterexample | 232 s |
+| Release scenario set (release, restart, prbs, rate5, resets, gaps, latency and the whole operating manual, from a random start state) | 1,006 passed, 0 failed (release 97, restart 62, prbs 92, rate5 145, resets 179, gaps 62, latency 56, operation 289 with all 282 steps); the eight line compares pass with no mismatched bit, and the planted bit is caught | 550 s |
+| Line coverage, ci and release sets merged | 93.2% of RTL lines (2,236 of 2,400); the ci set passed its 748 checks and the release set its 1,006 under coverage | 1,148 s |
+| Gate-level smoke on the synthesized netlist | 12 passed, 0 failed (28 headers, 104 cells compared) | 448 s |
+| Four-state run after reset (Icarus) | 2,132 passed, 0 failed (5 outputs, 2,127 control signals; 11 primitive instances skipped, named under release 2.1 below) | 232 s |
+| Place and route, seeds 6 to 9, with pack, USERCODE, crossing delays and hold | every clock met with the 5% bar on all four seeds; every bitstream read back with USERCODE 0x00020300; the twelve routed crossing pairs within bounds on all four; hold clean on all four (68,994 checks, worst slack 59 ps) | 811 to 1,241 s |
+| Verdict (`scripts/release_verdict.py`, with the 5% bar) | 8 of 8 passed | 2,874 s in all |
+
+The four seeds, in MHz against targets of 150 (client_word and line_word),
+90 (core) and 50 (management); the bar is 157.5, 94.5 and 52.5. Seeds 4 and
+5 of the same netlist (run 25) reach client_word 175.13 and 179.66, core
+111.21 and 117.62, line_word 181.23 and 184.47 MHz, hold clean and crossings
+within bounds, and the variant netlist meets the bar on all six seeds
+(runs/pnr.md, run 25).
+
+| Seed | client_word | core | line_word | management |
+|---|---|---|---|---|
+| 6 (committed) | 179.05 (+19.4%) | 114.55 (+27.3%) | 181.75 (+21.2%) | 144.15 |
+| 7 | 179.53 (+19.7%) | 118.55 (+31.7%) | 181.00 (+20.7%) | 142.57 |
+| 8 | 174.76 (+16.5%) | 108.19 (+20.2%) | 182.25 (+21.5%) | 145.62 |
+| 9 | 174.86 (+16.6%) | 119.65 (+32.9%) | 181.29 (+20.9%) | 140.90 |
+
+The rate5 scenario of the release set ran 24 superblocks at t = 5 with the
+mapper loaded: every channel sent 767 cells in 820.4 us (1.9148 Gb/s against
+the 1.9143 Gb/s of the specification) with no idle row. Against release 2.2,
+the release set has 18 more checks (the LINE_RUNNING checks of the resets
+and operation scenarios and the header status bit 2 judgements of requests
+cut off by a restart) and the four-state run 59 more control signals.
+
 ## Release 2.3, first attempt: release run of 24d09a1 (stopped)
 
 `make release` from a clean clone of "Records: run 24 ..." (24d09a1), with
