@@ -38,9 +38,9 @@ within bounds, and the variant netlist meets the bar on all six seeds
 The rate5 scenario of the release set ran 24 superblocks at t = 5 with the
 mapper loaded: every channel sent 767 cells in 820.4 us (1.9148 Gb/s against
 the 1.9143 Gb/s of the specification) with no idle row. Against release 2.2,
-the release set has 18 more checks (the LINE_RUNNING checks of the resets
-and operation scenarios and the header status bit 2 judgements of requests
-cut off by a restart) and the four-state run 59 more control signals.
+the release set has 18 more checks (the LINE_RUNNING checks, 6 in the
+resets scenario and 12 in the operation scenario) and the four-state run 59
+more control signals, from the flops that this release added.
 
 ## Release 2.3, first attempt: release run of 24d09a1 (stopped)
 
