@@ -61,56 +61,96 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Release 2.2 is met at 60ee789 ("Merge branch 'wt-opscen'"); later commits
-change only run records and this file. It adds the host's operating
-procedures as a document whose step tables the top-level testbench runs as
-written (doc/operation.rst, every wait bound derived in specification
-section 13), identifies the image in VERSION (0x00020200) and in the
-bitstream's USERCODE, which the pack step reads back, and closes the test
-gaps that release 2.1 listed. Its release run, made with `scripts/release.sh`
-from a clean clone of 60ee789, passed every verdict item (8 of 8): CI 15 of
-15, the Murphi models, the release scenario set (988 checks, the whole
-operating manual among them), line coverage of 92.9%, the gate-level smoke
-test, the four-state run and seeds 6 to 9 with the 5% bar, crossing delays
-and hold. Seeds 4 and 5 of the same netlist file were routed in run 21
-(runs/release.md, runs/pnr.md runs 21 and 22).
+Release 2.3 is met at da86160 ("Client test registers: the check that no
+command reaches them in reset starts ..."), whose netlist is that of 661f89a
+(the change is a simulation check); later commits change only run records
+and this file. It holds the client_word margin by the design's structure rather than by its placement:
+the client test registers decode an access on its way in from the register
+crossing and hold one-hot selects with kept reset copies for each group of
+loads, each lane checker and payload checker takes a reset copy of its own,
+and the lane receiver state, the cell state decision, the client error count
+sum, the client page read and the channel FIFO write enable are registered
+where their routes were long. Seeds 4 to 9 of the release netlist and of a
+variant with one more STATUS term (syn/variant.patch, the kind of change that
+cost release 2.2 its margin) all meet every clock with the 5% bar (run 25).
+STATUS LINE_RUNNING now reads 0 while the line domain is held in reset. The
+framer bench bounds its countdown waits, the line compare judges the rate
+requests whose header a restart cut off, the framer stall allowance is
+derived in the specification, every check takes its processes from one job
+limit, and VERSION and USERCODE read 0x00020300.
 
-Release 2.1 was met at f600a91, release 2.0 (t = 5) at e46c6a8 and release
-1.0 (t = 2 to 4) at e9b4503; their release runs are also in runs/release.md.
-Figures below name the run and commit they come from.
+Its release run, made with `make release` (scripts/release.sh) from a clean
+clone of da86160, passed every verdict item (8 of 8): CI 15 of 15, the
+Murphi models, the release scenario set (1,006 checks, the whole operating
+manual among them), line coverage of 93.2%, the gate-level smoke test, the
+four-state run and seeds 6 to 9 with the 5% bar, crossing delays and hold,
+each bitstream read back with USERCODE 0x00020300. Its netlist has the SHA-1
+of run 25's release netlist (cd19fbb0...), and seeds 6 to 9 reproduced run
+25's figures to the digit (runs/release.md, runs/pnr.md run 25). A first
+release run, of 24d09a1, was stopped after its release scenarios, started
+from a random state, fired the command-in-reset check of the client test
+registers at the first client edge; that check now starts after the first
+edge that sees the reset (runs/release.md, runs/planted_faults.md).
+
+Release 2.2 was met at 60ee789, release 2.1 at f600a91, release 2.0 (t = 5)
+at e46c6a8 and release 1.0 (t = 2 to 4) at e9b4503; their release runs are
+also in runs/release.md. Figures below name the run and commit they come
+from.
 
 ### Met
 
 | Target | Figure | Record |
 |---|---|---|
-| Bit-exact reference model and far-end decoder, with the test patterns | 287 model and tool tests pass; D = 130 corrects a 256 UI all-lane burst at t = 2 and 3 and a 512 UI one at t = 4 and 5 | runs/model_ber.md, CI |
-| Full-size RTL of every unit, the test unit included, each with its testbench | 15 CI checks pass in the release run of 60ee789 (top level 1,010 s, planted faults 772 s, synthesis 738 s, on a machine shared with four place-and-route jobs); a clean-clone CI run of 3006e18 took 15 min 37 s | runs/release.md |
-| Top-level testbench against the model | ci, restart, prbs, rate5, resets, gaps, latency and operation scenarios, 741 checks in the clean-clone CI run of 3006e18, line compared lane by lane and every word seen whole decoded as a codeword, through rate changes, client clock stops and gaps, every domain reset alone, PLL losses and every test mode | runs/top_sim.md |
-| Each domain reset alone as specified, with an access in the first cycle after it | resets scenario: a 7.5 us management PLL unlock restarts nothing and changes no line bit, and client, core and line resets each have their effects of specification section 8.2; the crossing bench places a domain reset one domain cycle before, at and after the answer (FE every time) | runs/top_sim.md; tests/management |
+| Bit-exact reference model and far-end decoder, with the test patterns | 334 model and tool tests pass (clean-clone CI of 661f89a); D = 130 corrects a 256 UI all-lane burst at t = 2 and 3 and a 512 UI one at t = 4 and 5 | runs/model_ber.md, CI |
+| Full-size RTL of every unit, the test unit included, each with its testbench | 15 CI checks pass in the release run of da86160 (planted faults 570 s, top level 550 s, synthesis 443 s, on a machine shared with four place-and-route jobs); a clean-clone CI run of 661f89a took 10 min 20 s | runs/release.md, runs/ci_time.md |
+| Top-level testbench against the model | ci, restart, prbs, rate5, resets, gaps, latency and operation scenarios, 748 checks in the clean-clone CI run of 661f89a, line compared lane by lane and every word seen whole decoded as a codeword, through rate changes, client clock stops and gaps, every domain reset alone, PLL losses and every test mode | runs/top_sim.md |
+| Each domain reset alone as specified, with an access in the first cycle after it | resets scenario (179 checks on 661f89a): a 7.5 us management PLL unlock restarts nothing and changes no line bit, and client, core and line resets each have their effects of specification section 8.2; the crossing bench places a domain reset one domain cycle before, at and after the answer (FE every time) | runs/top_sim.md; tests/management |
+| STATUS LINE_RUNNING reads 0 while the line domain is held in reset | resets scenario: STATUS reads 0x00000167 (LINE_RUNNING 0, LINE_IN_RESET 1) in the first core and line reset while the line's own flag is still 1, and LINE_RUNNING 1 again once the line runs after every core and line reset; procedures 5.2 and 5.3 poll it in step 4 | runs/top_sim.md; interface specification, section 4.2 |
 | No corrupted cell on a client clock stop of 43 ns or more | gaps scenario at 43 ns, 500 ns and 950 ns mid-cell: every gap counted and flushed, no mismatched line bit; with the detector forced off the compare fails on the corrupted cells | runs/top_sim.md |
-| Every clock 5% above its target on seeds 4 to 9, hold and crossings clean | run 21 (release 2.2 netlist, 05e2031, the same netlist file as the release tree's): client_word 160.15 to 169.46 MHz, core 114.21 to 118.50 MHz, line_word 168.61 to 186.25 MHz, management 143.37 to 149.54 MHz; hold clean on all six (67,951 checks, worst slack 17 ps); crossings within bounds; every seed packed; the limiting path of every clock on every seed listed | runs/pnr.md, runs/release.md |
+| Every clock 5% above its target on seeds 4 to 9, hold and crossings clean | run 25 (release 2.3 netlist of 661f89a, the same netlist file as the release run's): client_word 174.76 to 179.66 MHz, core 108.19 to 119.65 MHz, line_word 181.00 to 184.47 MHz, management 140.90 to 158.00 MHz; hold clean on all six (68,994 checks, worst slack 59 ps); crossings within bounds; every seed packed; the limiting path of every clock on every seed listed | runs/pnr.md, runs/release.md |
+| Closure that survives a one-term change of a management register | run 25: the variant of syn/variant.patch (STATUS CLIENT_CLOCK gated by the client reset, one more term) meets every clock with the bar on seeds 4 to 9, client_word 163.61 to 172.86 MHz, hold clean, crossings within bounds; `make closure` routes both netlists and reports them side by side | runs/pnr.md |
 | t = 5 in every encoder and in the header | encoder bench through 2->5->3->5->4->5->2; at the top level changes to and from 5 in every direction on different channels at once, each straddle decoded valid at the far end | runs/top_sim.md |
 | t = 5 within a tenth of the encoder and framer | out of context: encoder +3.8% LUTs, +0.8% FFs; framer -1.6% LUTs, FFs unchanged; RAMs unchanged (release 2.0 RTL) | runs/t5_size.md |
 | Rate state kept across restarts, PLL unlock and restart alarms | restart scenario: headers after a 10 us loss of the line reference show each channel's t, and a change in progress is announced again from block 0 | runs/top_sim.md |
-| Host operating procedures tested as written | doc/operation.rst: 23 procedures, 282 steps; the operation scenario runs every step in the document's order with its waits as time-outs and its values as checks, 277 checks pass with the line compared over five line starts and none mismatched; CI runs sections 2.1 to 2.4, 3.1 and 4.2 (74 checks); with the wait of section 3.2 step 3 cut from 174 to 100 us the scenario fails at that step | runs/top_sim.md |
+| Host operating procedures tested as written | doc/operation.rst: 23 procedures, 282 steps; the operation scenario runs every step in the document's order with its waits as time-outs and its values as checks, 289 checks pass in the release run of da86160 with the line compared over five line starts and none mismatched; CI runs sections 2.1 to 2.4, 3.1 and 4.2 (75 checks); with the wait of section 3.2 step 3 cut from 174 to 100 us the scenario fails at that step | runs/top_sim.md, runs/release.md |
 | The procedures followed by a new user | 27 findings of following doc/operation.rst with only it and the interface specification, each fixed and given a row | doc/design_review.rst, section 3 |
-| Test page write latency end to end | latency scenario: 8 writes a target (client lane checker, payload checker, payload generator, line lane generator and its lane copy), each within the bounds of interface specification section 4.6, and each target within a domain cycle of both ends; 21 checks fail with the bounds one domain cycle tighter | runs/top_sim.md |
-| Header status bit 2 judged at the header its timing names | latency derived in specification section 4.3; 8 of 8 requests in ci and 18 of 18 in rate5 judged at one header; a refusal listed one header late fails the compare's model test | runs/top_sim.md |
-| Release verdict with the 5% bar | scripts/release_verdict.py fails a seed under the bar or with a clock missing and prints every seed's margin (tests/release: one passing and two failing reports) | tests/release |
+| Test page write latency end to end | latency scenario: 8 writes a target (client lane checker, payload checker, payload generator, line lane generator and its lane copy), each within the bounds of interface specification section 4.6, and each target within a domain cycle of both ends (56 checks in the clean-clone CI of 661f89a); 21 checks fail with the bounds one domain cycle tighter (e83d844) | runs/top_sim.md |
+| Header status bit 2 judged at the header its timing names | latency and the framer stall allowance (108 core cycles a block) derived in specification section 4.3; at one header: 7 of 8 requests in ci, 16 of 18 in rate5 and 8 of 8 in the lightly loaded light scenario; the 3 rate5 requests whose header a restart cut off are judged at block 0 after it; a refusal listed one header late, and a block 0 that drops or changes a granted change, fail the compare's model tests | runs/top_sim.md |
+| Framer countdown waits bounded | the framer bench ends every countdown wait at the next header; plants that freeze the countdown at 2 and at 1 fail the countdown sequence check at 217.87 and 261.06 us, and all 16 framer plants are caught | runs/planted_faults.md |
+| One job limit for every check | every compile and simulation of every check takes a slot of make's jobserver; tests/jobs checks the limit kept and fails without it (peaks of 6 on 3 slots); clean-clone CI of 661f89a 15 of 15 in 10 min 20 s | runs/ci_time.md |
+| Planted faults in CI | 34 rows: 20 caught, 12 listed as equivalent with their reasons, 2 whose lines were rewritten kept as not applicable; the release 2.3 rows 29, 30 and 32 to 34 (the client command stage and its decodes, the zeroed lookahead) and 35 (the one-hot cell state) all caught | runs/planted_faults.md, CI |
+| Release verdict with the 5% bar | scripts/release_verdict.py fails a seed under the bar or with a clock missing and prints every seed's margin (tests/release: one passing and two failing reports); scripts/closure_report.py fails a seed run under the bar or missing a report section (tests/release) | tests/release |
 | Test unit: exactly N errors for N injections, no lock without a pattern | every checker and generator at the top level; tests/prbs for the lock and loss rules, with the payload checkers fed at the fastest write spacing the deskew allows | runs/top_sim.md; tests/prbs |
-| Release scenario set, gate-level smoke and four-state run | release run of 60ee789: 988 checks pass over the eight scenarios (the operating manual's 277 among them); 12 gate-level checks pass; the four-state run after reset passes 2,073 checks (5 outputs, 2,068 control signals; the eleven primitive models it leaves out are named in the record) | runs/release.md |
-| Line coverage of 90% | release run of 60ee789: 92.9% of RTL lines (2,138 of 2,301), ci and release sets merged | runs/release.md |
-| Full-length run at the stated rate | release run of 60ee789: 24 superblocks at t = 5, 767 cells a channel in 820.4 us (1.9148 Gb/s against 1.9143 Gb/s), no idle rows | runs/release.md |
-| Murphi models of the credit/flush protocol and the rate-change pipeline with restarts, t = 5 legal and 6 refused | no error; every cleared rule gives its counterexample | runs/murphi.md |
+| Release scenario set, gate-level smoke and four-state run | release run of da86160: 1,006 checks pass over the eight scenarios (the operating manual's 289 among them); 12 gate-level checks pass; the four-state run after reset passes 2,132 checks (5 outputs, 2,127 control signals; the eleven primitive models it leaves out are named in the record) | runs/release.md |
+| Line coverage of 90% | release run of da86160: 93.2% of RTL lines (2,236 of 2,400), ci and release sets merged | runs/release.md |
+| Full-length run at the stated rate | release run of da86160: 24 superblocks at t = 5, 767 cells a channel in 820.4 us (1.9148 Gb/s against 1.9143 Gb/s), no idle rows | runs/release.md |
+| Murphi models of the credit/flush protocol and the rate-change pipeline with restarts, t = 5 legal and 6 refused | no error; every cleared rule gives its counterexample (release run of da86160) | runs/murphi.md, runs/release.md |
 | Every port has its pin and I/O standard | 43 ports checked against the device database | doc/pin_plan.rst |
 | Every clock crossing listed and synchronized | 91 crossing groups over five domains, none unsynchronized | doc/clocking.rst |
-| Interleaver bank RAMs where the floorplan puts them | 24 of 24 on their sites on every routed seed, checked by the place-and-route report | doc/floorplan.rst |
-| Bitstream packs, with the image identified | ecppack on every routed seed of run 21, each bitstream read back with USERCODE 0x00020200, the VERSION of release 2.2; a bitstream packed without it, or with another value, fails the pack check (tests/pack, in CI) | runs/pnr.md; interface specification, section 6 |
+| Interleaver bank RAMs where the floorplan puts them | 24 of 24 on their sites on every routed seed of run 25, checked by the place-and-route report | doc/floorplan.rst |
+| Bitstream packs, with the image identified | ecppack on every routed seed of run 25 and of the release run, each bitstream read back with USERCODE 0x00020300, the VERSION of release 2.3; a bitstream packed without it, or with another value, fails the pack check (tests/pack, in CI) | runs/pnr.md; interface specification, section 6 |
 
 ### Open
 
-No target of release 2.2 is open. The known issues below list what stays
-short of a wish or is tested less than fully.
+No target of release 2.3 is open. The known issues below list what stays
+short of a wish or is tested less than fully, the out-of-context client
+link's 200 MHz among them.
+
+### Retired in release 2.3
+
+These known issues of release 2.2 were removed: the thin client_word margin
+and the command stage that could be placed far from the test registers (the
+test registers now decode the access beside the crossing, and the release
+and one-term variant netlists both keep the bar on seeds 4 to 9, run 25);
+STATUS LINE_RUNNING that kept its value while the line was held in reset
+(it reads 0 there, and the resets and operation scenarios check it); the
+header status bit 2 check that did not judge a request whose header a
+restart cut off (now judged at block 0 after the restart), and the stall
+allowance taken from loaded runs only (derived in specification section 4.3
+and measured on the light scenario); the framer bench's unbounded wait for
+countdown 1 (bounded at the next header, with a plant that freezes the
+countdown there); and the checks that started more than 15 compile
+processes on 15 cores early in CI (one jobserver limit for all of them).
 
 ### Retired in release 2.2
 
@@ -152,22 +192,24 @@ strobes).
 
 | Issue | Reason |
 |---|---|
-| The top-level check (849 s) and synthesis (812 s) are the longest CI checks, and early in CI the checks run more than 15 compile processes on the 15 cores | Each Verilator build gets its own compile jobs (the top level twelve, the others three each, the planted faults four workers of three), and the ci list now starts eight simulations at once; CI from a clean clone of 3006e18 took 15 min 37 s (runs/release.md). No cap on the total was set |
+| CI takes about 10 to 11 minutes on an idle machine and more than 22 minutes on a loaded one; synthesis and the top-level check end within half a minute of each other and set it | Yosys synthesizes on one core (592 s in the clean-clone CI of 661f89a, 1,303 to 1,327 s beside other work); the job limit bounds the processes but cannot shorten synthesis (runs/ci_time.md). `make -n test` runs the checks marked `+` in the Makefile, because make treats them as recursive. The jobserver hand-over uses make's fifo form, which needs GNU make 4.4 or later (the machine has 4.4.1) |
 | A client clock stop shorter than 31 ns is never caught, and one of 31 to 43 ns only at some phases, so such a stop placed mid-cell can still deliver a cell with one wrong bit per lane and its descrambler copy | The core samples a heartbeat that changes every 13.33 ns with its 11.11 ns clock, and a shorter stop cannot be told from the heartbeat's own jitter (specification section 5.4) |
-| Out-of-context client link (release 2.2 RTL: 176.06 and 181.29 MHz) and line side (186.12 and 181.16 MHz) miss the 200 MHz that leaves a third of margin; the framer keeps 2.6% and 8.0% above 120 MHz (f61c027) | The client link is limited by a channel's synchronized credit epoch into its epoch-valid decode and by the payload checker's queue read (runs/unit_timing.md). The bank RAMs' clock-to-out without an output register limits the line side (the DP16KD output register is not inferred by Yosys); the idle sequence decode limits the framer |
-| The test unit uses about 6,800 LUT sites against the 2,500 estimated | Sixteen lane checkers, four 16-bit payload checkers with eight-word input queues in LUT RAM, 32-bit saturating counts; the estimate was exceeded and not traded against the specification |
-| nextpnr reports no hold slack | Hold is bounded from the routed SDF by scripts/hold_check.py with an assumed 300 ps clock skew; the LUT RAM write addresses of the client error counts, the deskew buffers and the payload queues now pass through a LUT, which removed the 37 ps violations seen on earlier netlists |
+| Out-of-context client link (release 2.3 RTL of 661f89a: 191.53 and 176.68 MHz) and line side (186.12 and 181.16 MHz) miss the 200 MHz that leaves a third of margin; the framer keeps 2.6% and 8.0% above 120 MHz (f61c027) | The client link is limited by a payload or lane checker's sequence-checker window path (word errors, window sum, window full, unlock, lock enable) and by a deskew buffer read into the cell head data; the window logic is shared by all twenty checkers and its exact cycle sets the lock rules and error counts of the interface specification, so it was left, and its spread between seeds (176.68 to 197.28 MHz over four runs) is larger than the last changes (runs/unit_timing.md). On the full device the client_word limits lie elsewhere, above the bar (run 25). The bank RAMs' clock-to-out without an output register limits the line side (the DP16KD output register is not inferred by Yosys); the idle sequence decode limits the framer |
+| client_word on the full device is set on four of six release seeds by one route: the kept client reset copy into the credit output's I/O register (0.50 ns of logic, 5.1 to 5.6 ns of routing), 174.76 MHz at the lowest and 163.61 MHz on the variant (run 25) | The copy sits beside its other loads in the client logic; placing it at the pad needs a location constraint, which was not added since every seed keeps the bar |
+| A client test register reset copy released one cycle late is not caught by tests/prbs; one released four cycles late is (runs/planted_faults.md) | The bench's accesses strobe three cycles after their address, so no command lands in the extra cycle; the check itself would fire on one, and the top-level first-cycle accesses were not run with such a plant |
+| The test unit uses about 6,800 LUT sites against the 2,500 estimated | Sixteen lane checkers, four 16-bit payload checkers with eight-word input queues in LUT RAM, 32-bit saturating counts, and since release 2.3 a kept reset copy per checker; the estimate was exceeded and not traded against the specification |
+| nextpnr reports no hold slack | Hold is bounded from the routed SDF by scripts/hold_check.py with an assumed 300 ps clock skew; the LUT RAM write addresses of the client error counts, the deskew buffers and the payload queues pass through a LUT, which removed the 37 ps violations seen on earlier netlists |
 | The HSIO figures of the I/O budget are assumed | The data sheet's External Switching Characteristics table was not found in the documentation available; doc/io_budget.rst marks each figure with its source |
 | Losses of one PLL's lock less than about 200 ns apart count as one loss | The lock supervisor's flag falls three oscillator cycles after the lock returns (interface specification, section 4.2) |
 | A lane-test flush asked for while another flush is requested but not retired is merged with it, so FLUSH_COUNT rises by one | Both use the one flush request of the channel |
 | A lane enabled for test while its channel is already in test and not aligned stays in Calibrate until the test ends | Rule 2 is suspended during a channel test, so the mapper sends no training |
 | Exact-cycle register collisions (CLEAR with an error, LOCK_LOST set and cleared, two INJECTs) are tested in the unit testbenches only | The top-level SPI host cannot place an access on a given cycle of the client domain |
-| Twelve of the thirty planted faults drawn are equivalent, and rows 9 and 12 no longer apply because their lines were rewritten | The constant operator often hit declaration widths, so the draw now leaves declarations out of it; the rows drawn before that stay with their reasons. Row 27 only moves a flush by up to three core cycles, which no rule fixes |
+| Twelve of the thirty-four planted-fault rows are equivalent, and rows 9 and 12 no longer apply because their lines were rewritten | The constant operator often hit declaration widths, so the draw now leaves declarations out of it; the rows drawn before that stay with their reasons. Row 27 only moves a flush by up to three core cycles, which no rule fixes |
 | The far-end codeword check cannot see a block coded with a larger t than its header names, because g_2 divides g_3, g_3 divides g_4 and g_4 divides g_5; the encoder bench's own codeword check has the same blind spot | Such a block is found only by the bit-exact comparisons (tests/model shows it for a late descriptor at 5 -> 4 and 5 -> 2) |
-| client_word keeps 6.8% above 150 MHz on seed 7 of the release 2.2 netlist (160.15 MHz), 1.7% above the bar; the client command stage can still be placed next to the register crossing, far from the test registers | Run 22, whose netlist differed by one gate, put the command stage mid-device on seeds 4 and 5 and lost the bar there (runs/pnr.md). Holding the command stage next to the test registers (a second stage, or a decode ahead of the stage) was not done |
-| STATUS LINE_RUNNING keeps its last value while the line domain is held in reset | The line word clock stops in reset, so the line's own flag is not cleared. Clearing it in the STATUS word cost client_word its 5% bar on two seeds through a moved placement (run 22), so the change was withdrawn; the interface specification says so and the procedures watch LINE_IN_RESET |
-| The header status bit 2 check of the line compare accepts either outcome only for a request whose arrival window meets two header windows or a line start (0 of 8 requests in ci and 0 of 18 in rate5), and does not check a request judged at a header that a restart cut off (3 of 18 in rate5) | The windows follow the timing of specification section 4.3. Its allowance of three framer stall cycles per block comes from runs with loaded FIFOs, and a lightly loaded channel was not simulated |
-| The framer bench waits for countdown 1 without a limit of its own | A fault that freezes the countdown there reaches the bench's time-out instead of failing a check |
+| The header status bit 2 check accepts either outcome for a request whose arrival window meets two header windows or a line start: 1 of 8 requests in ci and 2 of 18 in rate5, against none with the earlier allowance of 3 stall cycles | The windows follow the derived allowance of 108 framer stall cycles a block (specification section 4.3), which no run approached: at most 2 stall cycles were seen in a block, on loaded and lightly loaded channels, and the worst case (every cell of every channel at a nearly empty channel in the cycle of a row decision) was not simulated |
+| The framer bench's waits for a number of blocks or rows have no limit of their own | A fault that stops the headers or the rows reaches the bench's time-out, which fails the bench without naming a check; the countdown waits are bounded |
+| The `*_line_running_again` checks of the resets scenario also pass on the RTL before LINE_RUNNING was gated | They check the return to 1 after a reset, which both RTLs give; the `*_line_running_held` checks and the step 4 polls of procedures 5.2 and 5.3 are the ones that fail on the old RTL |
+| The management bench's reset-release sweeps pass only if each domain's sweep lands an FE answer, a completed access and a first-cycle access; a release is placed at a fixed offset from its frame, so the phase against the drifting management and domain clocks follows the simulated time at which the sweep starts | A change of the bench's earlier steps moves that phase and can make a sweep miss a case; it then fails with "the sweep missed the release", never passes silently |
 | The test page write latency bounds assume ideal synchronizers and leave out the pad and routing delay of SPI_CS_N, and the scenario's two writes placed near the ends of each bound rely on predicting the client clock edges | Interface specification section 4.6 says so; a change of the mapper's drift profile can make a range check fail, never pass silently |
 | Some limits of the operating procedures are host policy or device figures, not design figures: the PLL lock time of 15 ms (assumed), the underflow and lane-loss thresholds of the alarm service, and the reset_n low time (the device data sheet's PLL reset pulse width) | The data sheet's figures were not found in the documentation available; the thresholds are choices of the host, given as such in doc/operation.rst |
 | The operation scenario tests most documented waits only where the device takes longer than two frames (sections 3.2, 4.3, 4.5, 4.8 and 5.1 to 5.5); it causes a cell beyond the credit and an interleaver underflow by forces, reads ALARMS rather than the alarm_n pin, runs with 8.25 us frames only, and CI runs sections 2.1 to 2.4, 3.1 and 4.2 of it | Most polls hold at their first reply; the mapper cannot place a cell beyond the credit on demand and no outside event causes an underflow; the whole document takes about 600 s of simulation, so it runs in the release set |
