@@ -154,3 +154,6 @@ longest at 345 s). Synthesis and the top-level check end within half a
 minute of each other, so the wall time is set by both; the 15 min 37 s of
 the present split on 3006e18 was measured on another tree and day, so the
 two are not compared here as figures of the same work.
+
+The same command on a clean clone of 42a9f6a (the release 2.3 tree with its
+records), on an otherwise idle machine, passed 15 of 15 in 8 min 2 s wall.
