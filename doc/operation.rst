@@ -1304,6 +1304,8 @@ A core restart starts every channel again from block 0 with B(-1) = 0 and a
 fresh idle sequence, flushes every channel and restarts the line with
 training, so both ends start again from B(-1) = 0. Each channel keeps its t,
 its T_NEXT and any change under way, which is announced again from block 0.
+A change that took effect too late to reach the far end is undone and
+announced again (functional specification, section 4.3).
 The far end sees the line train again and acquires it as after start-up.
 The host uses it to return the data path to a known state. For repeated
 underflows it uses the line restart of section 5.3, which has the same
