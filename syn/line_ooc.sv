@@ -102,6 +102,7 @@ module line_ooc #(
         .line_reset          (line_reset),
         .line_slot           (line_slot),
         .writer_count        (writer_count),
+        .line_slot_seen      (),
         .read_enable         (bank_read_enable),
         .read_address        (bank_read_address),
         .read_data           (bank_read_data)

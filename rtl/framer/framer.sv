@@ -10,6 +10,9 @@ module framer #(
     input  logic             reset,
     input  logic             device_reset,
 
+    // line slots decided, as the core sees them
+    input  logic [15:0]      line_slot,
+
     // ingress
     output logic [3:0][2:0]  t_block,
     input  logic [3:0]       row_available,
@@ -112,6 +115,13 @@ module framer #(
         assign row_start[c] = row_decide && !test_active[c];
     end
 
+    // registered once here, so the count crosses from the interleaver writer
+    // in a cycle of its own
+    logic [15:0] line_slot_held;
+
+    always_ff @(posedge clock)
+        line_slot_held <= line_slot;
+
     for (genvar c = 0; c < 4; c++) begin : channel
         framer_channel #(
             .CHANNEL   (2'(c)),
@@ -126,6 +136,7 @@ module framer #(
             .header_capture      (header_capture),
             .row_decide          (row_decide),
             .header_block_number (header_block_number),
+            .line_slot           (line_slot_held),
             .channel_ready       (channel_ready[c]),
             .t_block             (t_block[c]),
             .row_available       (row_available[c]),

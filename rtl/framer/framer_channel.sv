@@ -20,6 +20,9 @@ module framer_channel #(
     input  logic [15:0] header_block_number,
     output logic        channel_ready,
 
+    // line slots decided since the line start, as the core sees them
+    input  logic [15:0] line_slot,
+
     // ingress
     output logic [2:0]  t_block,
     input  logic        row_available,
@@ -128,6 +131,11 @@ module framer_channel #(
     logic [2:0] request_t;
     logic       refused;
     logic       refused_since_header;
+    logic [2:0] t_before;
+    logic       change_recent;
+    logic [15:0] change_slot;
+    logic       change_left;
+    logic [2:0] restart_target;
 
     logic       t_allowed;
     logic       busy;
@@ -157,11 +165,42 @@ module framer_channel #(
         end
     end
 
+    // A change stays recent from the build of its countdown 0 header of
+    // block k until the line has decided slot 1024k + c + 990, 64 slots after
+    // the row of the countdown 1 header has left lane 15 (functional
+    // specification, section 4.3). The count lags the line, which only keeps
+    // a change recent longer. change_left is cleared in the cycle that sets
+    // change_slot, so it is never judged against the slot of an older change.
+    // Only the sign of the difference is used.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] change_difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign change_difference = line_slot - change_slot;
+
+    always_ff @(posedge clock) begin
+        if (device_reset || reset || (header_capture && countdown == 3'd1))
+            change_left <= 1'b0;
+        else
+            change_left <= !change_difference[15];
+    end
+
+    // block 0 after a restart that undoes the last change announces the
+    // latest t asked for
+    always_comb begin
+        if (request_held)
+            restart_target = request_t;
+        else if (countdown != 3'd0)
+            restart_target = t_pending;
+        else
+            restart_target = t_current;
+    end
+
     // A request that arrives with the header is held for the next header,
     // because accept needs request_held low and the two never overlap. The
-    // rate state is on the device reset. A core restart turns a countdown
-    // into a held request, so block 0 announces the change again with
-    // countdown 4, and a header captured in the reset is dropped.
+    // rate state is on the device reset. A core restart turns a recent change
+    // back into a held request at the t before it, and a countdown into a held
+    // request, so block 0 announces the change again with countdown 4, and a
+    // header captured in the reset is dropped.
     always_ff @(posedge clock) begin
         if (device_reset) begin
             t_current            <= T_RESET;
@@ -172,6 +211,9 @@ module framer_channel #(
             refused              <= 1'b0;
             refused_since_header <= 1'b0;
             rate_refusal         <= 1'b0;
+            t_before             <= T_RESET;
+            change_recent        <= 1'b0;
+            change_slot          <= '0;
         end else begin
             if (header_capture && !reset) begin
                 t_current    <= t_following;
@@ -179,7 +221,21 @@ module framer_channel #(
                 countdown    <= countdown_following;
                 request_held <= 1'b0;
             end
-            if (reset && countdown != 3'd0) begin
+            // the header being built shows countdown 0
+            if (header_capture && !reset && countdown == 3'd1) begin
+                t_before      <= t_current;
+                change_recent <= 1'b1;
+                change_slot   <= {header_block_number[5:0], 10'd0} + 16'(CHANNEL) + 16'd990;
+            end else if (!reset && change_left) begin
+                change_recent <= 1'b0;
+            end
+            if (reset && change_recent) begin
+                t_current     <= t_before;
+                countdown     <= '0;
+                request_held  <= 1'b1;
+                request_t     <= restart_target;
+                change_recent <= 1'b0;
+            end else if (reset && countdown != 3'd0) begin
                 countdown    <= '0;
                 request_held <= 1'b1;
                 request_t    <= t_pending;

@@ -25,6 +25,7 @@ module diagonal_interleaver #(
     input  logic                                line_reset,
     input  logic [SLOT_WIDTH-1:0]               line_slot,
     output logic [SLOT_WIDTH-1:0]               writer_count,
+    output logic [SLOT_WIDTH-1:0]               line_slot_seen,
     input  logic                                read_enable,
     input  logic [$clog2(BANK_DEPTH_HIGH)-1:0]  read_address,
     output logic [15:0]                         read_data [16]
@@ -71,6 +72,7 @@ module diagonal_interleaver #(
         .bus_beat      (bus_beat),
         .bus_data      (bus_data),
         .slot_limit    (slot_limit),
+        .line_slot_seen(line_slot_seen),
         .write_enable  (write_enable),
         .write_address (write_address),
         .write_data    (write_data),

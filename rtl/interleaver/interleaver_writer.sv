@@ -20,6 +20,7 @@ module interleaver_writer #(
     input  logic                                bus_beat,
     input  logic [127:0]                        bus_data,
     output logic [SLOT_WIDTH-1:0]               slot_limit,
+    output logic [SLOT_WIDTH-1:0]               line_slot_seen,
 
     output logic [15:0]                         write_enable,
     output logic [$clog2(BANK_DEPTH_HIGH)-1:0]  write_address [16],
@@ -111,8 +112,7 @@ module interleaver_writer #(
     // Crossings
     // ------------------------------------------------------------------------
 
-    logic [SLOT_WIDTH-1:0] line_slot_seen;
-
+    // line_slot_seen also tells the framer how far the line has gone
     gray_pointer_sync #(.WIDTH(SLOT_WIDTH)) line_slot_crossing (
         .source_clock      (line_clock),
         .source_reset      (line_reset),

@@ -302,12 +302,17 @@ module mortarboard_top #(
     logic [3:0]       encoder_ready_taken;
     logic [3:0]       encoder_ready_held;
 
+    // line slots decided, as the core sees them through the interleaver
+    // writer's Gray crossing
+    logic [15:0] core_line_slot;
+
     framer #(
         .ENABLE_T5 (ENABLE_T5)
     ) channel_framer (
         .clock                   (core_clock),
         .reset                   (core_reset),
         .device_reset            (core_device_reset),
+        .line_slot               (core_line_slot),
         .t_block                 (t_block),
         .row_available           (row_available),
         .row_take                (row_take),
@@ -409,6 +414,7 @@ module mortarboard_top #(
         .line_reset          (line_reset),
         .line_slot           (line_slot),
         .writer_count        (writer_count),
+        .line_slot_seen      (core_line_slot),
         .read_enable         (bank_read_enable),
         .read_address        (bank_read_address),
         .read_data           (bank_read_data)

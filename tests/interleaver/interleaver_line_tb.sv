@@ -127,6 +127,7 @@ module interleaver_line_tb #(
         .line_reset          (line_reset),
         .line_slot           (line_slot),
         .writer_count        (writer_count),
+        .line_slot_seen      (),
         .read_enable         (read_enable),
         .read_address        (read_address),
         .read_data           (read_data)
