@@ -28,7 +28,7 @@ def seed_run(folder, figures, hold="hold: 100 checks, 0 violations, worst slack 
     fmax = {f"$glbnet${clock}": {"achieved": value, "constraint": TARGETS[clock]} for clock, value in figures.items()}
     (folder / "report.json").write_text(json.dumps({"fmax": fmax}))
     (folder / "summary.json").write_text(json.dumps({"problems": []}))
-    (folder / "pack.txt").write_text("usercode: pass mortarboard.bit: USERCODE 0x00020300\n")
+    (folder / "pack.txt").write_text("usercode: pass mortarboard.bit: USERCODE 0x00020400\n")
     (folder / "hold.txt").write_text(f"{hold}\nhold rc 0\n")
     (folder / "crossing.txt").write_text("cdc routed: 12 pairs, 0 failures\ncrossing rc 0\n")
     (folder / "nextpnr.log").write_text("".join(critical_path(clock) for clock in figures))
