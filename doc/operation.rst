@@ -802,11 +802,21 @@ nothing, so the lane whose LOSS_COUNT rose is the failing one, and its
 channel is the lane number divided by four. The credit words show
 the lanes as not aligned, the mapper trains the channel again (functional
 specification, section 3.5, rule 2) and the channel comes up after the
-training. A broken lane can also cut a cell, so CELL_ERROR may come with
-LANE_LOSS, and CELL_ERRORS of the channel then rises by one. A repeated loss
-of one lane (section 4.1) points to the board or the mapper, and the host
-reports it with its TAP and SLIP_OFFSET. A loss of lane 5 in channel 1 is
-serviced as given below.
+training. A repeated loss of one lane (section 4.1) points to the board or
+the mapper, and the host reports it with its TAP and SLIP_OFFSET.
+
+A broken lane can also cut a cell, so CELL_ERROR may come with LANE_LOSS.
+The break of this example inverts every bit that the lane carries for 2 us,
+and the lane descrambles each word to its complement. The complement of an
+idle or start word is an invalid control word that frames no cell. While the
+lane is in step with the mapper's cells it therefore fails at every control
+word of the break and costs only the cell that the break cut, if any. Once a
+complemented start word has left it out of step, a complemented data word
+can fall where the lane expects a control word and frame a cell, as the
+words of a lane that carries noise can (functional specification,
+section 3.3). The lane then stays Aligned longer and can cost more cells, so
+CELL_ERRORS and FLUSH_COUNT of the channel can rise by more than one. A loss
+of lane 5 in channel 1 is serviced as given below.
 
 .. list-table::
    :header-rows: 1
@@ -849,7 +859,7 @@ serviced as given below.
      - -
    * - 9
      - Read CHANNEL_STATUS 1 (0x0244)
-     - UP[24] = 1, rise CELL_ERRORS[15:0] <= 1
+     - UP[24] = 1
      - -
    * - 10
      - Read ALARMS (0x0014)
