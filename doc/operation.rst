@@ -730,11 +730,12 @@ ended, so that the final read of ALARMS shows that nothing else was set.
 --------------
 
 A cell error is a cell that the client side cannot accept: a bad start word,
-lanes that disagree, a sequence gap or a control word where data was
-expected. The device discards the cell and flushes the channel, because the
-lost cell also lost its credit, and the channel is up again once the new epoch
-is released. The host records the count and clears the bit. A cell error on
-channel 1 is serviced as given below.
+lanes that disagree, a sequence gap or a lane that is not in a cell while
+the others are (functional specification, section 3.3). The device discards
+the cell and flushes the channel, because the lost cell also lost its credit,
+and the channel is up again once the new epoch is released. The host records
+the count and clears the bit. A cell error on channel 1 is serviced as given
+below.
 
 .. list-table::
    :header-rows: 1
