@@ -652,9 +652,14 @@ The device action and the host's service of each bit are listed below.
      - LANE_LOSS
      - LANE_STATUS of every lane, FLUSH_COUNT
      - Sends the channel's four lanes to Calibrate and flushes the channel.
-       The mapper trains them again
+       The mapper trains them again. The loss of all 16 lanes also resets
+       the client domain
      - Finds the lane whose LOSS_COUNT rose (channel = lane / 4), waits for
-       CHANNEL_UP and records the lane (section 4.3)
+       CHANNEL_UP and records the lane (section 4.3). A LOSS_COUNT below its
+       baseline, or no rise while every LOSS_COUNT baseline is 0, means that
+       the loss of all 16 lanes has reset the client domain (functional
+       specification, section 5.3). The host then waits for CHANNEL_UP and
+       sets the client baselines to 0, as for bit 0 (section 4.5)
    * - 2
      - CELL_ERROR
      - CHANNEL_STATUS of every channel, FLUSH_COUNT
