@@ -652,9 +652,14 @@ The device action and the host's service of each bit are listed below.
      - LANE_LOSS
      - LANE_STATUS of every lane, FLUSH_COUNT
      - Sends the channel's four lanes to Calibrate and flushes the channel.
-       The mapper trains them again
+       The mapper trains them again. The loss of all 16 lanes also resets
+       the client domain
      - Finds the lane whose LOSS_COUNT rose (channel = lane / 4), waits for
-       CHANNEL_UP and records the lane (section 4.3)
+       CHANNEL_UP and records the lane (section 4.3). A LOSS_COUNT below its
+       baseline, or no rise while every LOSS_COUNT baseline is 0, means that
+       the loss of all 16 lanes has reset the client domain (functional
+       specification, section 5.3). The host then waits for CHANNEL_UP and
+       sets the client baselines to 0, as for bit 0 (section 4.5)
    * - 2
      - CELL_ERROR
      - CHANNEL_STATUS of every channel, FLUSH_COUNT
@@ -730,11 +735,12 @@ ended, so that the final read of ALARMS shows that nothing else was set.
 --------------
 
 A cell error is a cell that the client side cannot accept: a bad start word,
-lanes that disagree, a sequence gap or a control word where data was
-expected. The device discards the cell and flushes the channel, because the
-lost cell also lost its credit, and the channel is up again once the new epoch
-is released. The host records the count and clears the bit. A cell error on
-channel 1 is serviced as given below.
+lanes that disagree, a sequence gap or a lane that is not in a cell while
+the others are (functional specification, section 3.3). The device discards
+the cell and flushes the channel, because the lost cell also lost its credit,
+and the channel is up again once the new epoch is released. The host records
+the count and clears the bit. A cell error on channel 1 is serviced as given
+below.
 
 .. list-table::
    :header-rows: 1
@@ -802,11 +808,21 @@ nothing, so the lane whose LOSS_COUNT rose is the failing one, and its
 channel is the lane number divided by four. The credit words show
 the lanes as not aligned, the mapper trains the channel again (functional
 specification, section 3.5, rule 2) and the channel comes up after the
-training. A broken lane can also cut a cell, so CELL_ERROR may come with
-LANE_LOSS, and CELL_ERRORS of the channel then rises by one. A repeated loss
-of one lane (section 4.1) points to the board or the mapper, and the host
-reports it with its TAP and SLIP_OFFSET. A loss of lane 5 in channel 1 is
-serviced as given below.
+training. A repeated loss of one lane (section 4.1) points to the board or
+the mapper, and the host reports it with its TAP and SLIP_OFFSET.
+
+A broken lane can also cut a cell, so CELL_ERROR may come with LANE_LOSS.
+The break of this example inverts every bit that the lane carries for 2 us,
+and the lane descrambles each word to its complement. The complement of an
+idle or start word is an invalid control word that frames no cell. While the
+lane is in step with the mapper's cells it therefore fails at every control
+word of the break and costs only the cell that the break cut, if any. Once a
+complemented start word has left it out of step, a complemented data word
+can fall where the lane expects a control word and frame a cell, as the
+words of a lane that carries noise can (functional specification,
+section 3.3). The lane then stays Aligned longer and can cost more cells, so
+CELL_ERRORS and FLUSH_COUNT of the channel can rise by more than one. A loss
+of lane 5 in channel 1 is serviced as given below.
 
 .. list-table::
    :header-rows: 1
@@ -849,7 +865,7 @@ serviced as given below.
      - -
    * - 9
      - Read CHANNEL_STATUS 1 (0x0244)
-     - UP[24] = 1, rise CELL_ERRORS[15:0] <= 1
+     - UP[24] = 1
      - -
    * - 10
      - Read ALARMS (0x0014)
