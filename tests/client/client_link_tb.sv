@@ -11,6 +11,10 @@ module client_link_tb;
     localparam int          CROSSING_TAPS = 6;
     // mapper waits this long after its training before retraining a channel
     localparam int          HOLDOFF_CYCLES = 1024;
+    // client reset source to the flush of every channel, functional
+    // specification, section 5.3
+    localparam time         CONTROL_FLUSH_BOUND    = 44_500;
+    localparam time         LANES_LOST_FLUSH_BOUND = 1_391_200;
 
     // ------------------------------------------------------------------------
     // Clocks and resets
@@ -24,8 +28,11 @@ module client_link_tb;
     logic power_on     = 1'b1;
     logic client_reset;
     logic client_reset_request;
+    logic management_clock = 1'b0;
+    logic control_client_reset = 1'b0;
 
     always #5555 core_clock = ~core_clock;
+    always #10000 management_clock = ~management_clock;
 
     always begin
         #3333;
@@ -119,7 +126,7 @@ module client_link_tb;
         .client_gap_count        (client_gap_count),
         .client_clock_lost       (client_clock_lost),
         .retrain                 (16'd0),
-        .management_client_reset (1'b0),
+        .management_client_reset (control_client_reset),
         .client_reset_request    (client_reset_request),
         .test_access_valid       (test_access_valid),
         .test_access_write       (test_access_write),
@@ -266,7 +273,19 @@ module client_link_tb;
             send_word(lane, plain);
     endtask
 
+    // Words that start inside the silent window descramble to zero, which
+    // is neither idle nor near the start code. The mapper's own state waits.
+    longint silent_start = -1;
+    longint silent_end   = -1;
+
     task automatic next_slot(input int channel);
+        longint position;
+        position = line_base[4*channel] + line_bits[4*channel].size();
+        if (position >= silent_start && position < silent_end) begin
+            for (int q = 0; q < 4; q++)
+                send_word(4 * channel + q, 32'h0);
+            return;
+        end
         if (training_left[channel] > 0) begin
             for (int q = 0; q < 4; q++)
                 send_training(4 * channel + q);
@@ -394,7 +413,11 @@ module client_link_tb;
     longint cycle;
     int     tap_model [16];
 
+    time silence_source;
+
     always @(negedge client_clock) begin
+        if (silent_start >= 0 && 4 * cycle == silent_start)
+            silence_source = $time;
         for (int c = 0; c < 4; c++) begin
             while (line_base[4*c] + line_bits[4*c].size() < 4 * cycle + 300)
                 next_slot(c);
@@ -593,6 +616,7 @@ module client_link_tb;
     // ------------------------------------------------------------------------
 
     string scenario;
+    bit    reset_decides;
     int    delivered_before [4];
     int    flushes_before [4];
     int    retrains_before;
@@ -604,9 +628,14 @@ module client_link_tb;
             lost_seen = 1'b1;
     end
 
+    time all_lost_time;
+
     always @(posedge client_clock) begin
-        if (all_lanes_lost)
+        if (all_lanes_lost) begin
             all_lost_seen = 1'b1;
+            if (silence_source != 0 && all_lost_time == 0)
+                all_lost_time = $time;
+        end
     end
 
     // gap flags and CLIENT_GAPS
@@ -636,6 +665,70 @@ module client_link_tb;
             end
         end
     end
+
+    // first flush start of every channel, and the client reset in the core
+    bit  flush_armed;
+    time flush_start [4];
+    time reset_seen_time;
+
+    for (genvar c = 0; c < 4; c++) begin : g_flush_start
+        always @(posedge flush_active[c])
+            if (flush_armed && flush_start[c] == 0)
+                flush_start[c] = $time;
+    end
+
+    always @(posedge dut.client_reset_seen)
+        if (flush_armed && reset_seen_time == 0)
+            reset_seen_time = $time;
+
+    task automatic arm_flush_times();
+        reset_seen_time = 0;
+        for (int c = 0; c < 4; c++) begin
+            flush_start[c] = 0;
+            if (flush_active[c]) begin
+                $display("ERROR: channel %0d already flushing before the client reset", c);
+                errors++;
+            end
+        end
+        flush_armed = 1'b1;
+    endtask
+
+    // A late flush is still timed, for up to 30 us.
+    task automatic check_flush_times(input string what, input time source, input time bound);
+        int after_reset;
+        for (int k = 0; k < 2700; k++) begin
+            if (flush_start[0] != 0 && flush_start[1] != 0 && flush_start[2] != 0 && flush_start[3] != 0)
+                break;
+            core_cycles(1);
+        end
+        flush_armed = 1'b0;
+        for (int c = 0; c < 4; c++) begin
+            if (flush_start[c] == 0) begin
+                $display("ERROR: %s: channel %0d started no flush within 30 us", what, c);
+                errors++;
+            end else if (flush_start[c] < source || flush_start[c] - source > bound) begin
+                $display("ERROR: %s: channel %0d flush started %0d ps after the source, bound %0d ps", what, c,
+                         flush_start[c] - source, bound);
+                errors++;
+            end
+        end
+        after_reset = 0;
+        for (int c = 0; c < 4; c++)
+            if (reset_seen_time != 0 && flush_start[c] > reset_seen_time)
+                after_reset++;
+        $display("%s: flush start after the source %0d %0d %0d %0d ps, bound %0d ps", what,
+                 flush_start[0] - source, flush_start[1] - source, flush_start[2] - source, flush_start[3] - source,
+                 bound);
+        if (reset_seen_time == 0)
+            $display("%s: every channel flushed before the core saw the client reset", what);
+        else
+            $display("%s: core sees the client reset %0d ps after the source, %0d channels flushed after it", what,
+                     reset_seen_time - source, after_reset);
+        if (reset_decides && after_reset == 0) begin
+            $display("ERROR: %s: every channel flushed before the core saw the client reset", what);
+            errors++;
+        end
+    endtask
 
     // test pattern pages: lane l at {0, 0x10 l}, payload c at {1, 0x10 c}
     task automatic test_write(input logic [8:0] address, input logic [31:0] value, input logic [3:0] enables);
@@ -789,6 +882,7 @@ module client_link_tb;
         int expected [4];
         if (!$value$plusargs("scenario=%s", scenario))
             scenario = "traffic";
+        reset_decides = $test$plusargs("reset_decides");
         errors          = 0;
         cycle           = 0;
         credit_locked   = 1'b0;
@@ -800,6 +894,7 @@ module client_link_tb;
         gap_pulses      = 0;
         gaps_expected   = 0;
         gap_window      = 1'b0;
+        flush_armed     = 1'b0;
         for (int i = 0; i < 43; i++)
             credit_history.push_back(1'b0);
         for (int lane = 0; lane < 16; lane++) begin
@@ -870,6 +965,57 @@ module client_link_tb;
                     expected[c] = 2;
                 wait_traffic(30, 150000);
                 check_counters(expected, 0);
+            end
+
+            // CONTROL client reset held for 2 us
+            "control_reset": begin
+                time source;
+                core_cycles(3000);
+                @(posedge management_clock);
+                arm_flush_times();
+                control_client_reset = 1'b1;
+                source = $time;
+                repeat (100) @(posedge management_clock);
+                control_client_reset = 1'b0;
+                check_flush_times("CONTROL client reset", source, CONTROL_FLUSH_BOUND);
+                if (lost_seen || all_lost_seen) begin
+                    $display("ERROR: clock loss %0d, all lanes lost %0d after a CONTROL reset", lost_seen,
+                             all_lost_seen);
+                    errors++;
+                end
+                for (int c = 0; c < 4; c++)
+                    expected[c] = 2;
+                wait_traffic(30, 150000);
+                check_counters(expected, 0);
+            end
+
+            // The mapper sends no valid word on any lane for 2.13 us, from a
+            // word boundary, so every lane leaves Aligned. A lane departure
+            // flushes its own channel, and that flush can come first.
+            "lanes_lost": begin
+                int stop_word;
+                if (!$value$plusargs("stop_word=%d", stop_word))
+                    stop_word = 0;
+                core_cycles(3000);
+                @(negedge client_clock);
+                arm_flush_times();
+                silence_source = 0;
+                silent_start   = (4 * cycle + 400 + 31) / 32 * 32 + 32 * stop_word;
+                silent_end     = silent_start + 32 * 40;
+                wait (silence_source != 0);
+                check_flush_times("all lanes lost", silence_source, LANES_LOST_FLUSH_BOUND);
+                wait (4 * cycle >= silent_end);
+                if (all_lost_time != 0)
+                    $display("all lanes lost: all-lanes flag %0d ps after the source", all_lost_time - silence_source);
+                if (lost_seen || !all_lost_seen) begin
+                    $display("ERROR: clock loss %0d, all lanes lost %0d after the mapper went silent", lost_seen,
+                             all_lost_seen);
+                    errors++;
+                end
+                for (int c = 0; c < 4; c++)
+                    expected[c] = 2;
+                wait_traffic(30, 150000);
+                check_counters(expected, 1);
             end
 
             // 20 ns and 60 ns stops, then a 500 ns gap, under the loss

@@ -62,9 +62,11 @@ run clock_monitor "$build/clock_monitor_tb/simulation"
 run prbs_checker_4 "$build/prbs_checker_4/simulation"
 run prbs_checker_16 "$build/prbs_checker_16/simulation"
 run client_test_registers "$build/client_test_registers_tb/simulation"
-for scenario in traffic clock_stop clock_gap core_reset lane_test lane_test_reset payload; do
+for scenario in traffic clock_stop control_reset lanes_lost clock_gap core_reset lane_test lane_test_reset payload; do
     run "link_$scenario" "$build/client_link_tb/simulation" "+scenario=$scenario"
 done
+# a later stop, where the client reset alone flushes channel 0
+run link_lanes_lost_reset "$build/client_link_tb/simulation" +scenario=lanes_lost +stop_word=4 +reset_decides
 
 echo "client tests: $failures failed"
 [ "$failures" -eq 0 ]
