@@ -118,7 +118,7 @@ from.
 | Header status bit 2 judged at the header its timing names | latency and the framer stall allowance (108 core cycles a block) derived in specification section 4.3; at one header: 7 of 8 requests in ci, 16 of 18 in rate5 and 8 of 8 in the lightly loaded light scenario; the 3 rate5 requests whose header a restart cut off are judged at block 0 after it; a refusal listed one header late, and a block 0 that drops or changes a granted change, fail the compare's model tests | runs/top_sim.md |
 | Framer countdown waits bounded | the framer bench ends every countdown wait at the next header; plants that freeze the countdown at 2 and at 1 fail the countdown sequence check at 217.87 and 261.06 us, and all 16 framer plants are caught | runs/planted_faults.md |
 | One job limit for every check | every compile and simulation of every check takes a slot of make's jobserver; tests/jobs checks the limit kept and fails without it (peaks of 6 on 3 slots); clean-clone CI of 661f89a 15 of 15 in 10 min 20 s | runs/ci_time.md |
-| Planted faults in CI | 34 rows: 20 caught, 12 listed as equivalent with their reasons, 2 whose lines were rewritten kept as not applicable; the release 2.3 rows 29, 30 and 32 to 34 (the client command stage and its decodes, the zeroed lookahead) and 35 (the one-hot cell state) all caught | runs/planted_faults.md, CI |
+| Planted faults in CI | 34 rows: 21 caught, 11 listed as equivalent with their reasons, 2 whose lines were rewritten kept as not applicable; row 27 (the client reset term of the core flush request) caught by the CONTROL and all-lanes client resets of tests/client; the release 2.3 rows 29, 30 and 32 to 34 (the client command stage and its decodes, the zeroed lookahead) and 35 (the one-hot cell state) all caught | runs/planted_faults.md, CI |
 | Release verdict with the 5% bar | scripts/release_verdict.py fails a seed under the bar or with a clock missing and prints every seed's margin (tests/release: one passing and two failing reports); scripts/closure_report.py fails a seed run under the bar or missing a report section (tests/release) | tests/release |
 | Test unit: exactly N errors for N injections, no lock without a pattern | every checker and generator at the top level; tests/prbs for the lock and loss rules, with the payload checkers fed at the fastest write spacing the deskew allows | runs/top_sim.md; tests/prbs |
 | Release scenario set, gate-level smoke and four-state run | release run of da86160: 1,006 checks pass over the eight scenarios (the operating manual's 289 among them); 12 gate-level checks pass; the four-state run after reset passes 2,132 checks (5 outputs, 2,127 control signals; the eleven primitive models it leaves out are named in the record) | runs/release.md |
@@ -204,7 +204,7 @@ strobes).
 | A lane-test flush asked for while another flush is requested but not retired is merged with it, so FLUSH_COUNT rises by one | Both use the one flush request of the channel |
 | A lane enabled for test while its channel is already in test and not aligned stays in Calibrate until the test ends | Rule 2 is suspended during a channel test, so the mapper sends no training |
 | Exact-cycle register collisions (CLEAR with an error, LOCK_LOST set and cleared, two INJECTs) are tested in the unit testbenches only | The top-level SPI host cannot place an access on a given cycle of the client domain |
-| Twelve of the thirty-four planted-fault rows are equivalent, and rows 9 and 12 no longer apply because their lines were rewritten | The constant operator often hit declaration widths, so the draw now leaves declarations out of it; the rows drawn before that stay with their reasons. Row 27 only moves a flush by up to three core cycles, which no rule fixes |
+| Eleven of the thirty-four planted-fault rows are equivalent, and rows 9 and 12 no longer apply because their lines were rewritten | The constant operator often hit declaration widths, so the draw now leaves declarations out of it; the rows drawn before that stay with their reasons |
 | The far-end codeword check cannot see a block coded with a larger t than its header names, because g_2 divides g_3, g_3 divides g_4 and g_4 divides g_5; the encoder bench's own codeword check has the same blind spot | Such a block is found only by the bit-exact comparisons (tests/model shows it for a late descriptor at 5 -> 4 and 5 -> 2) |
 | The header status bit 2 check accepts either outcome for a request whose arrival window meets two header windows or a line start: 1 of 8 requests in ci and 2 of 18 in rate5, against none with the earlier allowance of 3 stall cycles | The windows follow the derived allowance of 108 framer stall cycles a block (specification section 4.3), which no run approached: at most 2 stall cycles were seen in a block, on loaded and lightly loaded channels, and the worst case (every cell of every channel at a nearly empty channel in the cycle of a row decision) was not simulated |
 | The framer bench's waits for a number of blocks or rows have no limit of their own | A fault that stops the headers or the rows reaches the bench's time-out, which fails the bench without naming a check; the countdown waits are bounded |

@@ -77,3 +77,52 @@ shift register on the device reset, and ran `tests/prbs/run.sh` on it:
 | copies released 4 cycles late | caught: `Assertion failed in prbs_testbench.client_bench.registers: client_test_registers: command while the registers are in reset` at the write in the first cycle after a device reset, and the bench fails |
 
 The one-cycle plant is listed in the README's known issues.
+
+## Row 27, the client reset term of the core flush request
+
+Row 27 turns `client_clock_lost || client_reset_seen || client_clock_gap`
+in rtl/client/client_link.sv into `client_clock_lost && client_reset_seen ||
+client_clock_gap`. It was listed as equivalent on the reasoning that the
+acknowledgement crossing starts the same flush at most three core cycles
+later. A client reset from CONTROL bit 0 or from
+all 16 lanes leaving Aligned has no clock loss, so the plant removes the
+flush request. The acknowledgement crossing is held in the client reset, so
+the core flushes only after the reset ends. The client testbench made its
+client resets by stopping the clock alone, and on the tree before this
+change it passes with the plant in (client tests: 0 failed, 85 s).
+
+The testbench now has a CONTROL reset held for 2 us (`link_control_reset`)
+and a mapper that sends no valid word on any lane, once from the first word
+boundary (`link_lanes_lost`) and once four words later
+(`link_lanes_lost_reset`), each checked against the bounds of specification
+section 5.3. The row's line moved from 278 to 294 with the rest of the
+file. The row was run by hand on a copy outside the worktree, and with
+`scripts/mutants.py --build` on a copy whose table held rows 1, 27 and 28:
+
+```
+mutant 1 constraints/mortarboard.lpf:25 constant: caught
+mutant 27 rtl/client/client_link.sv:294 logical-or: caught
+mutant 28 rtl/client/client_link.sv:289 inequality: caught
+mutants: 3 passed, 0 failed
+```
+
+The first flush start of every channel after the source event is given
+below, on the unmutated tree and with row 27 planted.
+
+| Case | Bound | Unmutated | Row 27 planted |
+|---|---|---|---|
+| CONTROL bit 0, held 2 us | 44.5 ns | 33.0 ns on all four channels | 8,898.8 ns on all four, at the end of the client reset |
+| All lanes lost, first word | 1,391.2 ns | 461.1, 549.9, 549.9, 638.8 ns | the same, passes |
+| All lanes lost, four words later | 1,391.2 ns | 1,203.2, 336.6, 336.6, 425.5 ns | channel 0 at 8,091.4 ns, the others as unmutated |
+
+At the first stop position every channel is flushed by its own lane
+departure, which reaches the core through the acknowledgement crossing
+before the all-lanes flag (643.3 ns), so that run cannot see the plant. Four
+words later channel 0 leaves Aligned last, the client reset drops its
+request from the crossing, and the core flush of the reset alone starts it
+(the core sees the reset at 1,192.1 ns). That run requires at least one
+channel to be flushed after the core sees the reset, and it fails with the
+check pointed at the first stop position. The plant fails
+`link_control_reset` and `link_lanes_lost_reset` (client tests: 2 failed,
+88 s). Only the client testbench was run on the plant; the top-level
+testbench was not.
