@@ -6,13 +6,15 @@
 -- A rule is one clock edge of one domain, so the management and core edges
 -- interleave freely. Inside an edge every register takes its next value from
 -- the values before the edge. A row takes one core edge and a block has two
--- rows, the header row and one data row.
+-- rows, the header row and one data row. Headers wait on the line in order
+-- and reach the far end in a rule of their own.
 
 const
-  ROWS      : 2;
-  COUNTDOWN : 4;
-  T_LOW     : 2;
-  T_HIGH    : 5;
+  ROWS       : 2;
+  COUNTDOWN  : 4;
+  T_LOW      : 2;
+  T_HIGH     : 5;
+  LINE_DEPTH : 3;
 
   -- Design choices, each true in the design. run.sh clears one at a time and
   -- expects the checker to fail.
@@ -20,6 +22,7 @@ const
   REQUEST_CAPTURES_T_NEXT  : true;
   RESTART_KEEPS_RATE       : true;
   RESTART_ANNOUNCES_AGAIN  : true;
+  RESTART_UNDOES_CHANGE    : true;
 
 type
   -- 6 stands for every t that the image refuses
@@ -27,20 +30,19 @@ type
   count_t   : 0 .. COUNTDOWN;
   row_t     : 0 .. ROWS - 1;
   outcome_t : enum { ACCEPTED, REFUSED };
-  action_t  : enum { IDLE_CYCLE, WRITE_T_NEXT, WRITE_REQUEST, CLEAR_REFUSED };
+  action_t  : enum { IDLE_CYCLE, WRITE_T_NEXT, WRITE_REQUEST };
 
   header_t : record
     t         : t_value;
     pending   : t_value;
     countdown : count_t;
-    refused   : boolean;
   end;
 
   row_word_t : record
     valid      : boolean;
     row        : row_t;
     descriptor : t_value;
-    header     : header_t;
+    shown_t    : t_value;
   end;
 
 var
@@ -49,7 +51,6 @@ var
   request_busy  : boolean;
   request_level : boolean;
   request_t     : t_value;
-  refused       : boolean;
   ack_sync      : array [1 .. 2] of boolean;
   reset_sync    : array [1 .. 2] of boolean;
 
@@ -63,13 +64,21 @@ var
   t_current     : t_value;
   t_pending     : t_value;
   countdown     : count_t;
-  refused_since : boolean;
 
   -- core domain, row pipeline
   row           : row_t;
   framer_out    : row_word_t;
   encoder_t     : t_value;
   encoder_block : t_value;
+
+  -- core domain, change settlement
+  t_before      : t_value;
+  unseen_ahead  : 0 .. LINE_DEPTH;
+
+  -- line, between the framer and the far end
+  line_queue       : array [0 .. LINE_DEPTH - 1] of header_t;
+  line_count       : 0 .. LINE_DEPTH;
+  departure_unseen : boolean;
 
   -- checker only
   faults_over   : boolean;
@@ -79,6 +88,7 @@ var
   asked_t       : t_value;
   accepted_t    : t_value;
   watch_restart : boolean;
+  watch_change  : boolean;
   watch_resume  : t_value;
   watch_count   : count_t;
   watch_pending : t_value;
@@ -93,19 +103,28 @@ begin
   return t >= T_LOW & t <= T_HIGH;
 end;
 
--- Far-end view of the header sequence. The far end restarts with the line,
--- so after a core restart it expects the t in use and a change that was in
--- progress announced again from countdown 4.
+-- Far-end view of the headers that leave the line. The far end restarts
+-- with the line and keeps the last header it received. Block 0 may take the
+-- pending t of that header only where it showed countdown 1.
 procedure watch_header(h : header_t);
 begin
   if watch_restart then
-    assert "restart changes the t in use" h.t = watch_t;
-    if !isundefined(watch_resume) then
+    cover "block 0 at the t announced by countdown 1"
+      watch_count = 1 & h.t = watch_pending & h.t != watch_t;
+    cover "block 0 drops the t announced by countdown 1"
+      watch_count = 1 & h.t = watch_t & watch_pending != watch_t;
+    assert "restart changes t unannounced"
+      h.t = watch_t | (watch_count = 1 & h.t = watch_pending);
+    if watch_change | h.t != watch_resume then
       assert "change in progress not announced again after a restart"
         h.countdown = COUNTDOWN & h.pending = watch_resume;
     end;
     watch_restart := false;
+    watch_change  := false;
     undefine watch_resume;
+    watch_count   := 0;
+    undefine watch_pending;
+    watch_t       := h.t;
   end;
   if watch_count = 0 then
     if h.countdown = COUNTDOWN then
@@ -141,7 +160,6 @@ begin
   request_busy  := false;
   request_level := false;
   undefine request_t;
-  refused       := false;
   for i : 1 .. 2 do
     ack_sync[i]     := false;
     reset_sync[i]   := false;
@@ -156,13 +174,18 @@ begin
   t_current     := T_LOW;
   t_pending     := T_LOW;
   countdown     := 0;
-  refused_since := false;
 
   row := 0;
   undefine framer_out;
   framer_out.valid := false;
   undefine encoder_t;
   undefine encoder_block;
+
+  undefine t_before;
+  unseen_ahead     := 0;
+  undefine line_queue;
+  line_count       := 0;
+  departure_unseen := false;
 
   faults_over   := false;
   written_t     := T_LOW;
@@ -171,6 +194,7 @@ begin
   undefine asked_t;
   accepted_t    := T_LOW;
   watch_restart := false;
+  watch_change  := false;
   undefine watch_resume;
   watch_count   := 0;
   undefine watch_pending;
@@ -199,9 +223,6 @@ begin
     else
       assert "outcome read before the core decided" !isundefined(decided);
       assert "outcome differs from the decision" outcome = decided;
-      if outcome = REFUSED then
-        refused := true;
-      end;
     end;
     request_level := false;
   elsif request_busy & request_level & reset_sync[2] then
@@ -226,7 +247,6 @@ begin
   case WRITE_REQUEST:
     if busy_before then
       cover "refused while busy" true;
-      refused := true;
     elsif !reset_sync[2] then
       request_busy  := true;
       request_level := true;
@@ -234,8 +254,6 @@ begin
       awaiting      := true;
       asked_t       := t_next;
     end;
-  case CLEAR_REFUSED:
-    refused := false;
   else
   end;
 
@@ -256,8 +274,8 @@ rule "core edge"
 ==>
 var
   header      : header_t;
+  hold        : boolean;
   busy        : boolean;
-  refuse_now  : boolean;
   held_before : boolean;
   coded_with  : t_value;
   next_out    : row_word_t;
@@ -268,7 +286,6 @@ begin
   held_before := held;
   new_held    := held;
   new_ack     := ack_level;
-  refuse_now  := false;
 
   -- Request judged on arrival against the last header. An accepted request
   -- needs held clear, so held_t is never written and read in one edge.
@@ -277,7 +294,6 @@ begin
     if busy | !in_range(request_t) then
       cover "refused while a change is under way" busy;
       cover "refused for a t out of range" !busy;
-      refuse_now := true;
       outcome    := REFUSED;
     else
       cover "change to the current t accepted" request_t = t_current;
@@ -295,7 +311,11 @@ begin
     undefine outcome;
   end;
 
-  if !stall then
+  -- A full line holds the framer at a header, as the encoders' three
+  -- blocks hold it back on the device.
+  hold := stall | (row = 0 & line_count = LINE_DEPTH);
+
+  if !hold then
     -- framer
     undefine next_out;
     next_out.valid := true;
@@ -316,20 +336,29 @@ begin
         if countdown = 0 then
           cover "t changed" t_current != t_pending;
           cover "t changed to the highest t" t_pending = T_HIGH;
+          assert "change ends before the last one settled" unseen_ahead = 0;
+          t_before := t_current;
           t_current := t_pending;
+
+          -- headers ahead of countdown 0 not yet seen to leave
+          unseen_ahead := line_count;
+          if departure_unseen then
+            unseen_ahead := unseen_ahead + 1;
+          end;
+          if unseen_ahead = 0 then
+            undefine t_before;
+          end;
         end;
       end;
 
       header.t         := t_current;
       header.pending   := t_pending;
       header.countdown := countdown;
-      header.refused   := refused_since | refuse_now;
-      watch_header(header);
-      next_out.header     := header;
+      line_queue[line_count] := header;
+      line_count := line_count + 1;
+
+      next_out.shown_t    := t_current;
       next_out.descriptor := t_current;
-      refused_since       := false;
-    elsif refuse_now then
-      refused_since := true;
     end;
 
     -- encoder, one row behind the framer. A live register is sampled after
@@ -337,7 +366,7 @@ begin
     -- has moved on to the next header.
     if framer_out.valid then
       if framer_out.row = 0 then
-        encoder_block := framer_out.header.t;
+        encoder_block := framer_out.shown_t;
         if ENCODER_TAKES_DESCRIPTOR then
           encoder_t := framer_out.descriptor;
         end;
@@ -353,8 +382,6 @@ begin
 
     framer_out := next_out;
     row := (row + 1) % ROWS;
-  elsif refuse_now then
-    refused_since := true;
   end;
 
   held      := new_held;
@@ -362,6 +389,42 @@ begin
   request_sync[2] := request_sync[1];
   request_sync[1] := request_level;
 end;
+end;
+
+-- -----------------------------------------------------------------------------
+-- Line
+-- -----------------------------------------------------------------------------
+
+-- The next header leaves only after the framer has seen the last one leave.
+-- On the device the core counts a header as left 64 to 74 slots after it
+-- leaves, and the next one leaves 1,024 slots later.
+rule "header leaves the line"
+  line_count > 0 & !departure_unseen
+==>
+var
+  departed : header_t;
+begin
+  departed := line_queue[0];
+  for i : 0 .. LINE_DEPTH - 2 do
+    line_queue[i] := line_queue[i + 1];
+  end;
+  undefine line_queue[LINE_DEPTH - 1];
+  line_count := line_count - 1;
+  departure_unseen := true;
+  watch_header(departed);
+end;
+
+rule "departure seen by the framer"
+  departure_unseen
+==>
+begin
+  departure_unseen := false;
+  if unseen_ahead > 0 then
+    unseen_ahead := unseen_ahead - 1;
+    if unseen_ahead = 0 then
+      undefine t_before;
+    end;
+  end;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -376,28 +439,36 @@ begin
 end;
 
 -- The framer restarts at a header and the encoder with B(-1) = 0. The rate
--- registers and T_NEXT are on the device reset, and a countdown becomes a
--- held request, so block 0 announces the change again. The core half of the
--- handshake is on the core reset.
+-- registers and T_NEXT are on the device reset. A change whose countdown 1
+-- header the framer has not seen leave is undone, and a countdown becomes a
+-- held request, so block 0 announces the change again. Headers on the line
+-- are lost. The core half of the handshake is on the core reset.
 rule "core restart"
   !faults_over & !core_in_reset
 ==>
+var
+  target : t_value;
 begin
   cover "core restart during a countdown" countdown > 0;
   cover "core restart with a request held" held;
   cover "core restart with a decision not yet read" ack_level;
+  cover "core restart before a change settled" unseen_ahead > 0;
+  cover "core restart with the countdown 1 header left but not seen"
+    unseen_ahead = 1 & departure_unseen;
+  cover "core restart before a change settled, another held"
+    unseen_ahead > 0 & held;
+  cover "core restart before a change settled, another counting down"
+    unseen_ahead > 0 & countdown > 0;
   core_in_reset := true;
 
   if held then
-    watch_resume := held_t;
-  elsif countdown > 0 then
-    watch_resume := t_pending;
+    target := held_t;
   else
-    undefine watch_resume;
+    target := t_pending;
   end;
+  watch_resume  := target;
+  watch_change  := held | countdown > 0;
   watch_restart := true;
-  watch_count   := 0;
-  undefine watch_pending;
 
   row := 0;
   undefine framer_out;
@@ -405,13 +476,22 @@ begin
   undefine encoder_t;
   undefine encoder_block;
 
+  undefine line_queue;
+  line_count       := 0;
+  departure_unseen := false;
+
   if !RESTART_KEEPS_RATE then
     t_current     := T_LOW;
     t_pending     := T_LOW;
     countdown     := 0;
     held          := false;
     undefine held_t;
-    refused_since := false;
+  elsif RESTART_UNDOES_CHANGE & unseen_ahead > 0 then
+    t_current := t_before;
+    t_pending := t_before;
+    countdown := 0;
+    held      := true;
+    held_t    := target;
   elsif !RESTART_ANNOUNCES_AGAIN then
     if held then
       t_pending := held_t;
@@ -425,6 +505,8 @@ begin
     held_t    := t_pending;
     countdown := 0;
   end;
+  unseen_ahead := 0;
+  undefine t_before;
 
   for i : 1 .. 2 do
     request_sync[i] := false;

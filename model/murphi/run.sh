@@ -104,5 +104,6 @@ plant rate_change RESTART_KEEPS_RATE 1 \
   "change in progress not announced again after a restart"
 plant rate_change RESTART_ANNOUNCES_AGAIN 1 \
   "change in progress not announced again after a restart"
+plant rate_change RESTART_UNDOES_CHANGE 1 "restart changes t unannounced"
 
 exit "$failed"
