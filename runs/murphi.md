@@ -2,25 +2,26 @@
 
 ## 1. Result
 
-The two protocol models were checked with rumur v2025.02.02 by `model/murphi/run.sh`, which `make model` calls. The script takes the build folder as its only argument (build/murphi in the checkout by default), generates each checker, compiles it with `cc -O2 -mcx16 -std=c11` and runs it with a limit of 300 s. A run passes only with "No error found". After the two models it clears one design switch at a time and requires the checker to report the named failure. The last complete run, after t = 5 became an accepted value in rate_change, took 4 min 11 s on three threads with a machine load of 10 to 13, and every one of the eleven checks passed.
+The two protocol models were checked with rumur v2025.02.02 by `model/murphi/run.sh`, which `make model` calls. The script takes the build folder as its only argument (build/murphi in the checkout by default), generates each checker, compiles it with `cc -O2 -mcx16 -std=c11` and runs it with a limit of 300 s. A run passes only with "No error found". After the two models it clears one design switch at a time and requires the checker to report the named failure. The last complete run, of the models at ef60dbb, took 4 min 42 s on three threads with a machine load of 13 to 23, and every one of the twelve checks passed.
 
 The results are listed below.
 
 | Check | States | Rules fired | Time | Result |
 |---|---|---|---|---|
-| credit_flush | 4,887,728 | 33,334,076 | 102 s | no error |
-| rate_change | 1,201,770 | 12,982,270 | 11 s | no error |
-| credit_flush, mapper keeps credit across an FPGA reset | 917,833 | 5,365,590 | 7 s | "credit count of the mapper's epoch went backward" |
-| credit_flush, missed alignment word discards credit | 4,956,792 | 33,839,348 | 99 s | liveness violated |
+| credit_flush | 4,887,728 | 33,334,076 | 87 s | no error |
+| rate_change | 6,686,860 | 71,228,210 | 72 s | no error |
+| credit_flush, mapper keeps credit across an FPGA reset | 917,833 | 5,365,590 | 8 s | "credit count of the mapper's epoch went backward" |
+| credit_flush, missed alignment word discards credit | 4,956,792 | 33,839,348 | 83 s | liveness violated |
 | credit_flush, acknowledgement without the wait | 67,568 | 358,300 | 1 s | "cell read twice or never written" |
 | credit_flush, client side resets itself | 8,206 | 35,424 | 0 s | "acknowledgement while not waiting" |
 | credit_flush, client reset keeps the awaited epoch | 3,084 | 12,384 | 0 s | deadlock |
-| rate_change, encoder reads the live t register | 15,492 | 137,580 | 0 s | "row coded with another t than its header shows" |
-| rate_change, framer reads T_NEXT at the header | 1,590 | 8,621 | 0 s | "accepted t is not the requested t" |
-| rate_change, core restart clears the rate state | 7,482 | 62,467 | 0 s | "change in progress not announced again after a restart" |
-| rate_change, core restart completes the change | 7,682 | 63,703 | 0 s | "change in progress not announced again after a restart" |
+| rate_change, encoder reads the live t register | 51,484 | 437,691 | 0 s | "row coded with another t than its header shows" |
+| rate_change, framer reads T_NEXT at the header | 1,437 | 7,249 | 0 s | "accepted t is not the requested t" |
+| rate_change, core restart clears the rate state | 14,197 | 111,497 | 0 s | "change in progress not announced again after a restart" |
+| rate_change, core restart completes the change | 14,197 | 111,497 | 0 s | "change in progress not announced again after a restart" |
+| rate_change, core restart keeps a change whose countdown 1 header has not left | 233,577 | 2,141,761 | 2 s | "restart changes t unannounced" |
 
-Most of the time of credit_flush is rumur's liveness proof, which runs on one thread over 2.27 million open constraints (20 s of search and 54 s of proof at a load of 8, 102 s in all at a load of 10 to 13). Every cover point in both models is reached, so none of the checked branches is vacuous. In rate_change this includes a change to t = 5 (11,520 hits) and a refusal for a t out of range (3,920 hits). The script was also seen to fail on a model with an error in it, on a limit of 20 s (credit_flush gave no result in time), and with rumur missing from the path.
+Most of the time of both models is rumur's liveness proof, which runs on one thread. In the last run credit_flush searched for 18 s and then proved 2.29 million open constraints, and rate_change searched for 30 s and proved 5.01 million. Every cover point in both models is reached, so none of the checked branches is vacuous. In rate_change this includes a change to t = 5 (19,920 hits), a refusal for a t out of range (12,440 hits), a restart that undoes a change (746,720 hits), one that does so after the countdown 1 header has left but before the framer has seen it leave (308,640 hits), one that undoes a change while a later one is held (403,200 hits) or counting down (224,000 hits), and a block 0 coded at the t that a countdown 1 header announced (845,280 hits). The script was also seen to fail on a model with an error in it, on a limit of 20 s (credit_flush gave no result in time), and with rumur missing from the path.
 
 ## 2. Models
 
@@ -28,11 +29,11 @@ credit_flush.m holds one channel between the mapper and its ingress FIFO, as def
 
 The model checks that the FIFO never overflows, that no slot is read twice or read without a cell in it, that every cell read carries the core's epoch and the expected sequence number, that the core never sees more cells than the FIFO holds, and that no counter in a handshake goes backward. An acknowledgement that arrives while the core is not waiting is an error. A rule-free state is reported as a deadlock.
 
-rate_change.m is the rate-change path of section 4.3, one clock edge per rule. A management edge carries one host access (a write of T_NEXT, of REQUEST or of a clear of REFUSED) and runs the management half of a four-phase request handshake through two-flop synchronizers. A core edge judges a request in the edge in which it arrives, against the held request and the countdown of the last header, builds a row and passes the previous row to the encoder, or stalls the whole row pipeline as the row sequencer does. An accepted request is held for the next header. A block has a header row and one data row, and a row takes one core edge.
+rate_change.m is the rate-change path of section 4.3, one clock edge per rule. A management edge carries one host access (a write of T_NEXT or of REQUEST) and runs the management half of a four-phase request handshake through two-flop synchronizers. A core edge judges a request in the edge in which it arrives, against the held request and the countdown of the last header, builds a row and passes the previous row to the encoder, or stalls the whole row pipeline as the row sequencer does. An accepted request is held for the next header. A block has a header row and one data row, and a row takes one core edge. Every header built enters a line queue of three headers, from which it leaves in order to the far end in a rule of its own. A full queue holds the framer at the header, as the encoders hold it on the device. The framer learns of each departure through a flag that may lag it, but that is set before the next header leaves, which stands for the 64 to 74 slots by which the core's slot count trails a departure against the 1,024 slots of a block.
 
-A core restart can occur in any state, including during a countdown, with a request held and with a decision that the management side has not yet read. It returns the row pipeline to a header and keeps t, pending t, a held request and the refusal flag of the next header. A countdown becomes a held request for the pending t, so block 0 announces the change again. The core half of the handshake is cleared. The core stays in reset until the management side has seen the reset through its own two-flop synchronizer. The management side answers FE to an access while it sees the core in reset and ends a request that the restart cut off with FE, whether or not the core had decided it. The far end restarts with the line, so the model's view of the header sequence starts again at the restart.
+A core restart can occur in any state, including during a countdown, with a request held and with a decision that the management side has not yet read. It returns the row pipeline to a header, empties the line queue and keeps t, the t before the last change, pending t and a held request. If the countdown 0 header of the last change was built and the framer has not seen its countdown 1 header leave, the change is undone. t goes back to the t before it and the change is held again, or the later change is held if one was held or counting down. Otherwise a countdown becomes a held request for the pending t. Either way block 0 announces the change again with countdown 4. The core half of the handshake is cleared. The core stays in reset until the management side has seen the reset through its own two-flop synchronizer. The management side answers FE to an access while it sees the core in reset and ends a request that the restart cut off with FE, whether or not the core had decided it. The far end restarts with the line and keeps the last header it received.
 
-The model checks every row's t against its block's header, the header sequence 4, 3, 2, 1, 0 with the change at 0 and no second countdown during the first, that the first header after a restart shows the t in use before it and, if a change was held or counting down, that change with countdown 4, the requested t against the accepted t, that every request is decided at most once and that T_NEXT keeps the value written. Liveness requires that every request completes and every countdown ends once restarts stop.
+The model checks every row's t against its block's header, and at the far end the header sequence 4, 3, 2, 1, 0 with the change at 0 and no second countdown during the first. Block 0 after a restart must be coded at the t of the last header received, or at its pending t where that header showed countdown 1. If a change was held or counting down at the restart, or block 0 is coded at another t than the framer had reached, block 0 must show countdown 4 and the t the framer was heading for. The model also checks the requested t against the accepted t, that every request is decided at most once and that T_NEXT keeps the value written. Liveness requires that every request completes and every countdown ends once restarts stop.
 
 ## 3. Counterexamples
 
@@ -48,9 +49,11 @@ The client reset trace (11 steps) lets the client side reset itself, as the spec
 
 The deadlock trace (9 steps) starts with the core waiting for the acknowledgement of epoch 1 that the client side has already sent. A client reset follows, the acknowledgement arrives and the core runs, but the client reset is released only while the core waits, so it is never released. The test asserts a client reset in the cycles between the client's acknowledgement and its arrival at the core.
 
-The encoder trace (14 steps) changes t from 2 to 3. At the header with countdown 0 the framer switches t, and the data row of the previous block, whose header shows t = 2 and countdown 1, is coded with t = 3 by an encoder that reads the live register. The test checks every codeword of the two blocks around a change.
+The encoder trace (17 steps) changes t from 2 to 3. At the header with countdown 0 the framer switches t, and the data row of the previous block, whose header shows t = 2 and countdown 1, is coded with t = 3 by an encoder that reads the live register. The test checks every codeword of the two blocks around a change.
 
-The restart traces (10 steps each) write REQUEST for the current t. The core accepts and holds it, and a core restart comes before the next header. A design that clears the rate state at a restart, as the first design did, drops the change, and one that completes the change at the restart would, with another t, switch t at a block boundary that no header announced. In both the first header after the restart shows countdown 0 where the held change should be announced. The framer testbench restarts the core during a countdown, with a request held, after an accepted and a refused request and in the cycle after countdown 4, and checks RATE_STATUS after each restart and the five headers that follow.
+The restart traces (11 steps each) write REQUEST for the current t. The core accepts and holds it, and a core restart comes before the next header. A design that clears the rate state at a restart, as the first design did, drops the change, and one that completes the change at the restart would, with another t, switch t at a block boundary that no header announced. In both block 0 reaches the far end with countdown 0 where the held change should be announced. The framer testbench restarts the core during a countdown, with a request held, after an accepted and a refused request and in the cycle after countdown 4, and checks RATE_STATUS after each restart and the five headers that follow.
+
+The undone change trace (24 steps) changes t from 2 to 3. The headers with countdown 4 and 3 leave the line, and the framer builds the countdown 0 header while countdown 2 and 1 are still on the line. A core restart then cuts off all three. A design that keeps the change codes block 0 at t = 3, while the last header at the far end showed t = 2 with countdown 3, so t changes at a boundary that no header announced. No directed test runs this trace yet, and the framer RTL does not yet undo a change at a restart.
 
 The T_NEXT trace (6 steps) writes REQUEST with T_NEXT = 2 and then T_NEXT = 3 before the request reaches the framer. A framer that reads T_NEXT at the header starts a countdown to 3. The test writes T_NEXT while BUSY is set.
 
@@ -83,11 +86,23 @@ rate_change still refused t = 5 after the second release began to accept it, bec
 
 The state count grows by a factor of 2.8 because every t register of the model takes one more value. The whole run stays under the limit of five minutes, so nothing was cut.
 
+rate_change then took the line between the framer and the far end, with the restart rule of section 4.3 that undoes a change whose countdown 1 header the framer has not seen leave. Before, the far end saw each header as it was built, so a restart that cut off the headers of a change in flight could not be seen. The first run with a queue of three took 30.1 million states and 388 s, over the limit. Two cuts removed state that no property read. The row word passed to the encoder now keeps only the t of its header, and REFUSED, the status bit 2 flag and the clear of REFUSED were dropped. The runs are listed below (three threads, machine load 3 to 23).
+
+| Configuration | States | Time | Result |
+|---|---|---|---|
+| Queue of 3, whole header in the row word, REFUSED kept | 30,131,180 | 388 s | no error, over the limit |
+| Queue of 2, as above | 17,065,980 | 203 s | no error |
+| Queue of 3, t only in the row word | 22,008,210 | 257 s | no error |
+| Queue of 2, REFUSED and status bit 2 dropped | 3,898,900 | 34 s | no error |
+| Queue of 3, REFUSED and status bit 2 dropped (ef60dbb) | 6,686,860 | 68 s | no error |
+
+The last configuration was kept. Five edits of the model's framer were each seen to fail, none of them kept: a flag that may lag past the next departure and a framer that never settles a change (both "restart changes t unannounced"), settling one header early (the same), an undo that does not hold the change again ("change in progress not announced again after a restart") and an undo that holds the undone t in place of a later held one ("accepted t is not the requested t").
+
 ## 5. What the models leave out
 
 credit_flush covers one channel with a FIFO of 2 cells instead of 32. Credit windows of 3 to 32 cells behave in the same way, but effects of a deep FIFO (many cells abandoned in one flush, a credit window reopening in steps) are not seen. Epochs are modulo 4 instead of 256, and states in which a held epoch is three or more flushes behind the core's, or an epoch in flight two or more, are discarded. This leaves out a message that outlives two flushes, which cannot happen when messages take well under a microsecond and two flushes are at least one SPI frame or one client reset hold apart. Sequence numbers are modulo 4, which keeps the two cells that a window of 2 allows apart from the two before them. Granted counts are modulo 8, so a count that goes back by up to five is still seen as going back. At most one cell and one credit word are in flight. The four lanes of a channel act as one, so deskew and the loss of a single lane are not modelled apart from a whole lane group. The other channels' credit words and the alignment word are not modelled, except that a missed alignment word loses one credit word. Rule 2 of section 3.5 reacts to one report of an unaligned lane instead of two. No clock runs, so the four-cycle wait, T_cs and T_ct appear only as the rule guards described above. A cell is read in two steps without its data, partial rows and the row buffer are not modelled, and the client side's own overflow alarm is not modelled because the overflow assertion never fires.
 
-rate_change covers one channel with two rows per block and one core edge per row, so the eight cycles of a row and the t selection that is made a cycle ahead are not modelled. Row data, the header CRC, the far end and the other three channels are left out. The device reset appears only as the start state, with t = 2. t takes the values 2 to 6. The values 2 to 5 are accepted, as in an image built with t = 5, and 6 stands for every value that the image refuses (0, 1, 6 and 7). An image built without t = 5 is not checked separately. It differs only in the bound of the range check, which the earlier runs with T_HIGH at 4 covered. No property names the range itself, so a range check that accepted 6 would not be reported. The range is seen only in the cover point of a refusal, and an accepted value of any size passes the same header checks. A header built before a core restart and lost in the pipeline is not rebuilt, so the model checks the header sequence as built and not as received at the far end. A core restart is one step, so a request that reaches the framer in the first cycle of the reset is not modelled. T_NEXT and REFUSED are held on the management side, and REFUSED is not checked.
+rate_change covers one channel with two rows per block and one core edge per row, so the eight cycles of a row and the t selection that is made a cycle ahead are not modelled. Row data, the header CRC, the status bits, the far end's decoding and the other three channels are left out. The far end reads only t, pending t and countdown of each header. The device reset appears only as the start state, with t = 2. t takes the values 2 to 6. The values 2 to 5 are accepted, as in an image built with t = 5, and 6 stands for every value that the image refuses (0, 1, 6 and 7). An image built without t = 5 is not checked separately. It differs only in the bound of the range check, which the earlier runs with T_HIGH at 4 covered. No property names the range itself, so a range check that accepted 6 would not be reported. The range is seen only in the cover point of a refusal, and an accepted value of any size passes the same header checks. On the device a header is built 2,247 to 2,293 slots before it leaves lane 0 and leaves lane 15 1,950 slots later, so 4 or 5 headers are between the framer and the far end in steady running. The model's queue holds 3, and one more may have left unseen. This reaches every case that the restart rule and the far-end check tell apart, for example the far end at countdown 2 with countdown 1, countdown 0 and a later change's countdown 4 on the line, or countdown 1 left unseen with a later change at countdown 3 behind countdown 0. Left out are a later change at countdown 3 or below while countdown 1 is still on the line, which the restart treats as any other countdown, and a second change that ends before the first has settled, which needs six headers in flight and would fire an assertion. The queue can also run shorter than on the device, down to empty, which adds orders of events that the device does not have. The slot count and its 64-slot margin appear only as the departure flag. A core restart is one step, so a request that reaches the framer in the first cycle of the reset is not modelled. T_NEXT is held on the management side. REFUSED, status bit 2 and the clear of REFUSED are not modelled.
 
 ## 6. Rules the passes depend on
 
@@ -103,7 +118,8 @@ Both models pass only under the rules below, which the specification has to carr
 | Epoch after an FPGA reset | The register is cleared and the reset flush increments it, so the first epoch is 1. |
 | Valid | Set while the client side holds an epoch, clear from a client reset until the first pair arrives. |
 | Older pair | After a client reset the handshake can deliver one pair of an older epoch. Cells taken against it are abandoned at the next release. |
-| Rate request | REQUEST captures T_NEXT. A REQUEST written while BUSY is refused at once. A request is judged when it reaches the framer and is refused while another is held, while the last header showed a countdown above 0, or when it names t outside 2 to 5 (2 to 4 on an image built without t = 5). A request in the cycle of the header that shows 0 is therefore refused. Status bit 2 is set in the next header, which is that same header when the request arrives with it. |
-| Core restart and rate | t, pending t, a held request, REFUSED and T_NEXT are cleared only by the device reset. A core restart turns a countdown into a held request, so block 0 announces the change again with countdown 4, and clears the core half of the handshake. |
+| Rate request | REQUEST captures T_NEXT. A REQUEST written while BUSY is refused at once. A request is judged when it reaches the framer and is refused while another is held, while the last header showed a countdown above 0, or when it names t outside 2 to 5 (2 to 4 on an image built without t = 5). A request in the cycle of the header that shows 0 is therefore refused. |
+| Core restart and rate | t, the t before the last change, pending t, a held request and T_NEXT are cleared only by the device reset. A core restart undoes a change whose countdown 0 header was built while its countdown 1 header had not been seen to leave, and holds that change again unless a later one was held or counting down. It turns a countdown into a held request, so block 0 announces the change again with countdown 4, and clears the core half of the handshake. |
+| Departure seen | The core sees a header leave before the next header leaves. |
 | Core restart and access | The core reset lasts until the management side has seen it, so a request in flight ends with FE and never reaches the framer twice. |
 | Encoder | t is taken from the block descriptor of row 0 and held for the block. |
