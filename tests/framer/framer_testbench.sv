@@ -54,6 +54,7 @@ module framer_testbench;
     logic [3:0]       encoder_ready;
     logic [3:0]       encoder_ready_taken;
     logic [3:0]       encoder_ready_held;
+    logic [15:0]      line_slot;
 
     // payload test registers left idle
     logic [3:0]       payload_test;
@@ -153,17 +154,48 @@ module framer_testbench;
     bit flush_events          = 1'b1;
 
     // ------------------------------------------------------------------------
+    // Line slot count
+    // ------------------------------------------------------------------------
+
+    // The line has decided 1024 slots for each block and 4 for each row that
+    // the framer has reached, plus line_lead. LEAD_PAST puts the line past a change as soon
+    // as its countdown 0 header is built, which the restarts of the first
+    // part of the scenario assume. LEAD_STEADY is the steady running figure:
+    // header k is built 3,427.7 to 3,609.3 line cycles (857 to 902 slots)
+    // after the line decides slot 1024(k - 4) + 948, and the core count lags
+    // by up to 2.4 slots more (functional specification, section 4.3).
+    localparam int LEAD_PAST   = 1024;
+    localparam int LEAD_STEADY = -2270;
+
+    int          line_lead   = LEAD_PAST;
+    bit          line_pinned = 1'b0;
+    logic [15:0] line_pin    = '0;
+
+    // The framer registers the count, compares it in a registered stage, and
+    // the compare clears the change's recent flag on the next edge, so a
+    // count reaches the restart decision three edges after it is presented.
+    // A pinned count is held for those three edges before the reset, and the
+    // model judges a restart by the count presented three edges earlier.
+    localparam int LINE_LAG = 3;
+
+    logic [15:0] line_history [LINE_LAG - 1];
+
+    // ------------------------------------------------------------------------
     // Reference models
     // ------------------------------------------------------------------------
 
     typedef struct {
-        logic [2:0] t;
-        logic [2:0] pending;
-        logic [2:0] countdown;
-        logic       held;
-        logic [2:0] held_t;
-        logic       refused;
-        logic       refused_since;
+        logic [2:0]  t;
+        logic [2:0]  pending;
+        logic [2:0]  countdown;
+        logic        held;
+        logic [2:0]  held_t;
+        logic        refused;
+        logic        refused_since;
+        logic [2:0]  t_before;
+        logic        recent;
+        logic [15:0] recent_slot;
+        longint      recent_cycle;
     } rate_model_t;
 
     typedef struct {
@@ -248,18 +280,34 @@ module framer_testbench;
     task automatic reset_rates();
         for (int c = 0; c < 4; c++)
             rate[c] = '{t: 3'd2, pending: 3'd2, countdown: 3'd0, held: 1'b0, held_t: 3'd2, refused: 1'b0,
-                        refused_since: 1'b0};
+                        refused_since: 1'b0, t_before: 3'd2, recent: 1'b0, recent_slot: '0, recent_cycle: 0};
     endtask
 
-    // A core restart keeps the rate state and turns a countdown into a held
-    // request, which block 0 announces again.
+    // slot reached by the count, judged over the 16-bit wrap
+    function automatic bit slot_reached(input logic [15:0] count, input logic [15:0] slot);
+        logic [15:0] difference;
+        difference = count - slot;
+        return !difference[15];
+    endfunction
+
+    // A core restart keeps the rate state. A change whose countdown 0 header
+    // was built while the line had not reached its slot is undone, and block
+    // 0 announces the latest t asked for. Otherwise a countdown becomes a
+    // held request, which block 0 announces again.
     task automatic reset_models();
         for (int c = 0; c < 4; c++) begin
-            if (rate[c].countdown != 3'd0) begin
+            if (rate[c].recent) begin
+                if (!rate[c].held)
+                    rate[c].held_t = rate[c].countdown != 3'd0 ? rate[c].pending : rate[c].t;
+                rate[c].t         = rate[c].t_before;
+                rate[c].held      = 1'b1;
+                rate[c].countdown = 3'd0;
+            end else if (rate[c].countdown != 3'd0) begin
                 rate[c].held      = 1'b1;
                 rate[c].held_t    = rate[c].pending;
                 rate[c].countdown = 3'd0;
             end
+            rate[c].recent = 1'b0;
             prbs_history[c]      = '0;
             prbs_count[c]        = 0;
             row_kind_expected[c] = 0;
@@ -383,6 +431,7 @@ module framer_testbench;
         end else begin
             logic header_now;
             logic row_end;
+            logic [15:0] line_seen;
             header_now = launch_pending || (encoder_valid[0] && encoder_row[0] == 8'd255 && encoder_word_index[0] == 3'd7);
             row_end    = encoder_valid[0] && encoder_word_index[0] == 3'd7;
 
@@ -451,10 +500,18 @@ module framer_testbench;
                 if (row_expected == 0) headers_seen++;
             end
 
+            // line count as the restart decision sees it
+            line_seen       = line_history[1];
+            line_history[1] = line_history[0];
+            line_history[0] = line_slot;
+
             // rate model and header capture, with the values of this cycle
             for (int c = 0; c < 4; c++) begin
                 bit refuse_now;
                 refuse_now = 1'b0;
+                if (rate[c].recent && cycle - rate[c].recent_cycle >= longint'(LINE_LAG) - 1
+                    && slot_reached(line_seen, rate[c].recent_slot))
+                    rate[c].recent = 1'b0;
                 if (rate_request[c]) begin
                     if (!rate[c].held && rate[c].countdown == 0 && t_valid(t_next[c])) begin
                         rate[c].held_t  = t_next[c];
@@ -471,8 +528,14 @@ module framer_testbench;
                         rate[c].held      = 1'b0;
                     end else if (rate[c].countdown != 0) begin
                         rate[c].countdown--;
-                        if (rate[c].countdown == 0)
-                            rate[c].t = rate[c].pending;
+                        if (rate[c].countdown == 0) begin
+                            rate[c].t_before     = rate[c].t;
+                            rate[c].t            = rate[c].pending;
+                            rate[c].recent       = 1'b1;
+                            rate[c].recent_slot  = 16'(1024 * (launch_pending ? 0 : int'(block_expected) + 1)
+                                                       + c + 990);
+                            rate[c].recent_cycle = cycle;
+                        end
                     end
                     expected_header[c] = '{block: launch_pending ? 16'd0 : block_expected + 16'd1, t: rate[c].t, pending: rate[c].pending,
                                            countdown: rate[c].countdown, epoch: epoch[c],
@@ -546,6 +609,11 @@ module framer_testbench;
             end
 
         end
+
+        if (line_pinned)
+            line_slot <= line_pin;
+        else
+            line_slot <= 16'(1024 * int'(block_expected) + 4 * int'(row_expected) + line_lead);
     end
 
     // ------------------------------------------------------------------------
