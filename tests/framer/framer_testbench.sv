@@ -84,12 +84,14 @@ module framer_testbench;
         CHECK_COUNTERS,
         CHECK_THROUGHPUT,
         CHECK_RESTART,
+        CHECK_LINE_RULE,
         CHECK_COUNT
     } check_t;
 
     string check_name [CHECK_COUNT] = '{"crc known answer", "header fields and crc",
         "countdown sequence", "refusal", "rate straddle", "idle prbs continuity",
-        "data rows", "row sequence and lockstep", "row counters", "throughput", "core restart"};
+        "data rows", "row sequence and lockstep", "row counters", "throughput", "core restart",
+        "restart by line slot"};
 
     int passes   [CHECK_COUNT];
     int failures [CHECK_COUNT];
@@ -211,6 +213,18 @@ module framer_testbench;
     header_model_t expected_header [4];
     logic [15:0]   block_expected;
 
+    // headers of blocks 0 to 4 since the last restart, as sent
+    typedef struct {
+        bit         seen;
+        logic [2:0] t;
+        logic [2:0] pending;
+        logic [2:0] countdown;
+        logic [2:0] descriptor_t;
+        logic       refused;
+    } header_record_t;
+
+    header_record_t header_log [4][5];
+
     // idle sequence history, bit 0 the newest
     logic [30:0]   prbs_history [4];
     longint        prbs_count   [4];
@@ -308,6 +322,8 @@ module framer_testbench;
                 rate[c].countdown = 3'd0;
             end
             rate[c].recent = 1'b0;
+            for (int block = 0; block < 5; block++)
+                header_log[c][block].seen = 1'b0;
             prbs_history[c]      = '0;
             prbs_count[c]        = 0;
             row_kind_expected[c] = 0;
@@ -353,6 +369,10 @@ module framer_testbench;
             check(CHECK_HEADER, sent_words[c][w] == (32'hAAAAAAAA & mask_of(t_field, w)),
                   $sformatf("channel %0d fill word %0d %h", c, w, sent_words[c][w]));
         last_refused_bit[c] = fields[23];
+        if (fields[61:46] < 16'd5)
+            header_log[c][3'(fields[61:46])] = '{seen: 1'b1, t: t_field, pending: fields[42:40],
+                                             countdown: fields[39:37], descriptor_t: block_t_from_descriptor[c],
+                                             refused: fields[23]};
         if (c == 0 && trace_active && trace_length < 8) begin
             trace[trace_length] = {t_field, fields[42:40], fields[39:37]};
             trace_length++;
@@ -720,6 +740,188 @@ module framer_testbench;
                         rate_busy[c], rate_refused[c], t, pending, configured, busy, refused));
     endtask
 
+    // ------------------------------------------------------------------------
+    // Restarts judged by the line slot count
+    // ------------------------------------------------------------------------
+
+    task automatic request_all(input logic [2:0] t);
+        @(negedge clock);
+        t_next       = {4{t}};
+        rate_request = '1;
+        @(negedge clock);
+        rate_request = '0;
+    endtask
+
+    // rate status of every channel after the next header
+    task automatic expect_header_all(input logic [2:0] t, input logic [2:0] pending, input logic [2:0] countdown,
+                                     input string what);
+        wait_header(what);
+        @(negedge clock);
+        for (int c = 0; c < 4; c++)
+            check(CHECK_LINE_RULE, rate_t[c] == t && rate_pending_t[c] == pending && rate_countdown[c] == countdown
+                  && rate_busy[c] == (countdown != 3'd0),
+                  $sformatf("%s: channel %0d t/pending/countdown/busy %0d/%0d/%0d/%b, expected %0d/%0d/%0d/%b",
+                            what, c, rate_t[c], rate_pending_t[c], rate_countdown[c], rate_busy[c], t, pending,
+                            countdown, countdown != 3'd0));
+    endtask
+
+    // Device reset, then every channel from 2 to t_new. Returns after the
+    // header of block 5, the first coded at t_new.
+    task automatic fresh_change(input logic [2:0] t_new, input string what);
+        device_reset_pulse(3);
+        wait_rows(10);
+        request_all(t_new);
+        for (int value = 4; value >= 1; value--)
+            expect_header_all(3'd2, t_new, 3'(value), $sformatf("%s, countdown %0d", what, value));
+        expect_header_all(t_new, t_new, 3'd0, $sformatf("%s, countdown 0", what));
+    endtask
+
+    // Core restart. With with_request set, every channel asks for t_request in
+    // the first cycle after the reset, which is the cycle that builds header
+    // 0. Returns after that cycle.
+    task automatic restart(input bit with_request, input logic [2:0] t_request);
+        @(negedge clock);
+        reset = 1'b1;
+        repeat (2) @(negedge clock);
+        reset_models();
+        reset = 1'b0;
+        if (with_request) begin
+            t_next       = {4{t_request}};
+            rate_request = '1;
+        end
+        @(negedge clock);
+        rate_request = '0;
+    endtask
+
+    task automatic restart_at_count(input logic [15:0] count);
+        @(negedge clock);
+        line_pin    = count;
+        line_pinned = 1'b1;
+        repeat (LINE_LAG) @(negedge clock);
+        restart(1'b0, 3'd0);
+        line_pinned = 1'b0;
+    endtask
+
+    // Blocks 0 to 4 after a restart, from the cycle after header 0. A channel
+    // whose block 0 is coded at first_t and announces another t takes it at
+    // block 4. Block 0 shows status bit 2 where a request was refused.
+    task automatic expect_restart(input logic [3:0][2:0] first_t, input logic [3:0][2:0] announced,
+                                  input bit refusal, input string what);
+        logic [2:0] t;
+        logic [2:0] countdown;
+        bit         changing;
+
+        // status after block 0
+        for (int c = 0; c < 4; c++) begin
+            changing = first_t[c] != announced[c];
+            check(CHECK_LINE_RULE, rate_t[c] == first_t[c] && rate_pending_t[c] == announced[c]
+                  && rate_countdown[c] == (changing ? 3'd4 : 3'd0) && rate_busy[c] == changing
+                  && (!refusal || rate_refused[c]),
+                  $sformatf("%s: channel %0d after block 0 t/pending/countdown/busy/refused %0d/%0d/%0d/%b/%b, expected %0d/%0d/%0d/%b/%s",
+                            what, c, rate_t[c], rate_pending_t[c], rate_countdown[c], rate_busy[c], rate_refused[c],
+                            first_t[c], announced[c], changing ? 4 : 0, changing, refusal ? "1" : "-"));
+        end
+
+        // status after blocks 1 to 4
+        for (int block = 1; block < 5; block++) begin
+            wait_header(what);
+            @(negedge clock);
+            for (int c = 0; c < 4; c++) begin
+                changing  = first_t[c] != announced[c];
+                t         = changing && block < 4 ? first_t[c] : announced[c];
+                countdown = changing ? 3'(4 - block) : 3'd0;
+                check(CHECK_LINE_RULE, rate_t[c] == t && rate_pending_t[c] == announced[c]
+                      && rate_countdown[c] == countdown && rate_busy[c] == (countdown != 3'd0),
+                      $sformatf("%s: channel %0d after block %0d t/pending/countdown/busy %0d/%0d/%0d/%b, expected %0d/%0d/%0d/%b",
+                                what, c, block, rate_t[c], rate_pending_t[c], rate_countdown[c], rate_busy[c],
+                                t, announced[c], countdown, countdown != 3'd0));
+            end
+        end
+
+        // headers as sent, once row 0 of block 4 is out
+        wait_rows(1);
+        @(negedge clock);
+        for (int c = 0; c < 4; c++) begin
+            changing = first_t[c] != announced[c];
+            for (int block = 0; block < 5; block++) begin
+                header_record_t header;
+                header    = header_log[c][block];
+                t         = changing && block < 4 ? first_t[c] : announced[c];
+                countdown = changing ? 3'(4 - block) : 3'd0;
+                check(CHECK_LINE_RULE, header.seen && header.t == t && header.descriptor_t == t
+                      && header.pending == announced[c] && header.countdown == countdown
+                      && (block != 0 || header.refused == refusal),
+                      $sformatf("%s: channel %0d header %0d seen %b t/descriptor/pending/countdown/refused %0d/%0d/%0d/%0d/%b, expected %0d/%0d/%0d/%0d/%b",
+                                what, c, block, header.seen, header.t, header.descriptor_t, header.pending,
+                                header.countdown, header.refused, t, t, announced[c], countdown,
+                                block == 0 ? refusal : header.refused));
+            end
+        end
+    endtask
+
+    // Every channel from 2 to t_new and a restart at each point of the rule.
+    // The second request of the last two asks for t = 3.
+    task automatic line_rule_restarts(input logic [2:0] t_new);
+        string      tag;
+        logic [2:0] second;
+        tag    = $sformatf("2 to %0d", t_new);
+        second = 3'd3;
+
+        // counting down, with a request in the build cycle of block 0
+        device_reset_pulse(3);
+        wait_rows(10);
+        request_all(t_new);
+        for (int value = 4; value >= 2; value--)
+            expect_header_all(3'd2, t_new, 3'(value), $sformatf("%s, countdown %0d", tag, value));
+        wait_rows(60);
+        restart(1'b1, second);
+        expect_restart({4{3'd2}}, {4{t_new}}, 1'b1, $sformatf("%s, restart while counting down", tag));
+
+        // Block 4 showed countdown 0. At row 100 the count is about 2,860
+        // slots below the slot of the change.
+        wait_rows(100);
+        restart(1'b1, second);
+        expect_restart({4{3'd2}}, {4{t_new}}, 1'b1, $sformatf("%s, restart below the slot", tag));
+
+        // The slot of channel c is 4096 + c + 990, so count 4096 + 990 + j
+        // is at the slot of channel j and one below that of channel j + 1.
+        for (int j = -1; j < 4; j++) begin
+            logic [3:0][2:0] first_t;
+            for (int c = 0; c < 4; c++)
+                first_t[c] = c > j ? 3'd2 : t_new;
+            wait_rows(20);
+            restart_at_count(16'(4096 + 990 + j));
+            expect_restart(first_t, {4{t_new}}, 1'b0, $sformatf("%s, restart at count %0d", tag, 4096 + 990 + j));
+        end
+
+        // well past, about 1,030 slots at block 9 row 50
+        fresh_change(t_new, $sformatf("%s, change before a late restart", tag));
+        for (int block = 6; block < 10; block++)
+            expect_header_all(t_new, t_new, 3'd0, $sformatf("%s, block %0d before a late restart", tag, block));
+        wait_rows(50);
+        restart(1'b0, 3'd0);
+        expect_restart({4{t_new}}, {4{t_new}}, 1'b0, $sformatf("%s, restart well past the slot", tag));
+
+        // below the slot with a second request held
+        fresh_change(t_new, $sformatf("%s, change before a second request", tag));
+        request_all(second);
+        for (int c = 0; c < 4; c++)
+            check(CHECK_LINE_RULE, rate_busy[c] && !rate_refused[c] && rate_configured[c] == second,
+                  $sformatf("%s: channel %0d second request not held", tag, c));
+        wait_rows(30);
+        restart(1'b0, 3'd0);
+        expect_restart({4{3'd2}}, {4{second}}, 1'b0, $sformatf("%s, restart with a second request held", tag));
+
+        // below the slot with a second change counting down, block 7 row 50
+        fresh_change(t_new, $sformatf("%s, change before a second countdown", tag));
+        request_all(second);
+        expect_header_all(t_new, second, 3'd4, $sformatf("%s, second countdown 4", tag));
+        expect_header_all(t_new, second, 3'd3, $sformatf("%s, second countdown 3", tag));
+        wait_rows(50);
+        restart(1'b0, 3'd0);
+        expect_restart({4{3'd2}}, {4{second}}, 1'b0, $sformatf("%s, restart with a second change counting down", tag));
+    endtask
+
     int    total_failures;
     logic [8:0] trace_expected [5] = '{{3'd2, 3'd3, 3'd4}, {3'd2, 3'd3, 3'd3}, {3'd2, 3'd3, 3'd2},
                                        {3'd2, 3'd3, 3'd1}, {3'd3, 3'd3, 3'd0}};
@@ -888,6 +1090,13 @@ module framer_testbench;
         request(1, 3'd2);
         wait_blocks(6);
         wait_rows(10);
+
+        // restarts against the line slot count, at the steady lead
+        available_percent = '{70, 100, 0, 45};
+        line_lead         = LEAD_STEADY;
+        line_rule_restarts(3'd4);
+        if (ENABLE_T5)
+            line_rule_restarts(3'd5);
 
         check(CHECK_STRADDLE, seen_t5 == ENABLE_T5, $sformatf("blocks coded with t = 5: %b", seen_t5));
 
