@@ -922,6 +922,43 @@ module framer_testbench;
         expect_restart({4{3'd2}}, {4{second}}, 1'b0, $sformatf("%s, restart with a second change counting down", tag));
     endtask
 
+    // The 16-bit count wraps every 64 blocks. Channels 0 and 1 take t_new at
+    // block 63, channels 2 and 3 at block 64, whose slot 66,526 + c reads
+    // 990 + c after the wrap. At block 66 row 100 the line has decided 65,714
+    // slots and the count reads 178, past the slots of block 63 and short of
+    // those of block 64.
+    task automatic line_rule_wrap(input logic [2:0] t_new);
+        logic [3:0][2:0] first_t;
+        device_reset_pulse(3);
+        ready_percent = 100;
+        valid_percent = 100;
+        block_cycles  = 0;
+        for (int block = 58; block < 60; block++) begin
+            while (block_expected != 16'(block))
+                @(negedge clock);
+            wait_rows(10);
+            @(negedge clock);
+            for (int c = 2 * (block - 58); c < 2 * (block - 57); c++) begin
+                t_next[c]       = t_new;
+                rate_request[c] = 1'b1;
+            end
+            @(negedge clock);
+            rate_request = '0;
+        end
+        while (block_expected != 16'd66)
+            @(negedge clock);
+        wait_rows(100);
+        ready_percent = 85;
+        valid_percent = 80;
+        for (int c = 0; c < 4; c++)
+            check(CHECK_LINE_RULE, rate_t[c] == t_new && rate_countdown[c] == 3'd0,
+                  $sformatf("channel %0d not at t = %0d before the restart across the wrap", c, t_new));
+        restart(1'b0, 3'd0);
+        for (int c = 0; c < 4; c++)
+            first_t[c] = c < 2 ? t_new : 3'd2;
+        expect_restart(first_t, {4{t_new}}, 1'b0, $sformatf("2 to %0d, restart across the count wrap", t_new));
+    endtask
+
     int    total_failures;
     logic [8:0] trace_expected [5] = '{{3'd2, 3'd3, 3'd4}, {3'd2, 3'd3, 3'd3}, {3'd2, 3'd3, 3'd2},
                                        {3'd2, 3'd3, 3'd1}, {3'd3, 3'd3, 3'd0}};
@@ -1095,6 +1132,7 @@ module framer_testbench;
         available_percent = '{70, 100, 0, 45};
         line_lead         = LEAD_STEADY;
         line_rule_restarts(3'd4);
+        line_rule_wrap(3'd4);
         if (ENABLE_T5)
             line_rule_restarts(3'd5);
 
