@@ -793,6 +793,7 @@ module framer_testbench;
         rate_request = '0;
     endtask
 
+    // count pinned for LINE_LAG edges before the reset
     task automatic restart_at_count(input logic [15:0] count);
         @(negedge clock);
         line_pin    = count;
@@ -930,9 +931,13 @@ module framer_testbench;
     task automatic line_rule_wrap(input logic [2:0] t_new);
         logic [3:0][2:0] first_t;
         device_reset_pulse(3);
+        // Full speed to block 66. The block cut by the device reset is not
+        // timed.
         ready_percent = 100;
         valid_percent = 100;
         block_cycles  = 0;
+
+        // channels 0 and 1 ask in block 58, channels 2 and 3 in block 59
         for (int block = 58; block < 60; block++) begin
             while (block_expected != 16'(block))
                 @(negedge clock);

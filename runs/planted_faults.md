@@ -77,3 +77,41 @@ shift register on the device reset, and ran `tests/prbs/run.sh` on it:
 | copies released 4 cycles late | caught: `Assertion failed in prbs_testbench.client_bench.registers: client_test_registers: command while the registers are in reset` at the write in the first cycle after a device reset, and the bench fails |
 
 The one-cycle plant is listed in the README's known issues.
+
+## Framer restart rule rows
+
+Rows 36 to 39 were drawn with `scripts/mutants.py --draw 4 --folder
+rtl/framer --match` on the rate-state lines that the restart rule added to
+framer_channel.sv (the recent flag, its slot and compare, the t before the
+change and the restart target), seed 1. mutants.py runs the whole table, so
+each row was run in two ways on be8bbbd: `tests/framer/run.sh` by hand on a
+copy of rtl/ and tests/framer with the row applied, and `mutants.py --build`
+on a copy whose table held only these rows and the constraints row that the
+runner requires (5 of 5 caught, the unmutated framer bench passing). Each run
+ended at the first failing build (t = 5 off) in about 29 s.
+
+| Row | Line | Fault | First failure | First restart by line slot failure |
+|---|---|---|---|---|
+| 36 | 225 | recent flag set at every header except countdown 0 | countdown sequence, 2,448.29 us | restart at count 5085, block 0 at t = 4, expected 2 |
+| 37 | 229 | recent flag cleared in every cycle outside reset | countdown sequence, 2,270.69 us | restart below the slot, block 0 at t = 4, expected 2 |
+| 38 | 184 | compare reads bit 16 of the 16-bit difference | countdown sequence, 750.83 us | restart below the slot, block 0 at t = 4, expected 2 |
+| 39 | 232 | undo taken outside reset | countdown sequence, 261.07 us | restart below the slot, header 4 descriptor t 2 under header t 4 |
+
+Row 36 passes the restarts while counting down and below the slot, because a
+flag set at the countdown 1 header gives the same block 0 there, and fails at
+the first pinned count. Row 38 builds with a range warning, and Verilator gives
+the missing bit no fixed value. The run undoes a change that the line had
+passed (channel 1 at 750.83 us, in the older scenario) and keeps one that it
+had not (channel 0 at 2,270.70 us). Row 39 undoes every change a cycle after its
+countdown 0 header.
+
+No row was found equivalent. The only operator on the slot line (228) raises
+header_block_number[5:0] to [6:0], which is equivalent because the 17-bit sum
+is cut to 16 bits again. It was not drawn.
+
+A hand plant, not a table row, compared the count unsigned
+(`line_slot >= change_slot`). It passed every restart that keeps the count
+below the wrap and failed only the restart across it (first failure at
+6,289.32 us, block 0 of channels 2 and 3 at t = 4, expected 2). Their slot
+reads 990 + c, so the unsigned compare clears the flag at once while the count
+still reads above 63,000 before the wrap.
