@@ -54,6 +54,7 @@ module framer_testbench;
     logic [3:0]       encoder_ready;
     logic [3:0]       encoder_ready_taken;
     logic [3:0]       encoder_ready_held;
+    logic [15:0]      line_slot;
 
     // payload test registers left idle
     logic [3:0]       payload_test;
@@ -83,12 +84,14 @@ module framer_testbench;
         CHECK_COUNTERS,
         CHECK_THROUGHPUT,
         CHECK_RESTART,
+        CHECK_LINE_RULE,
         CHECK_COUNT
     } check_t;
 
     string check_name [CHECK_COUNT] = '{"crc known answer", "header fields and crc",
         "countdown sequence", "refusal", "rate straddle", "idle prbs continuity",
-        "data rows", "row sequence and lockstep", "row counters", "throughput", "core restart"};
+        "data rows", "row sequence and lockstep", "row counters", "throughput", "core restart",
+        "restart by line slot"};
 
     int passes   [CHECK_COUNT];
     int failures [CHECK_COUNT];
@@ -153,17 +156,48 @@ module framer_testbench;
     bit flush_events          = 1'b1;
 
     // ------------------------------------------------------------------------
+    // Line slot count
+    // ------------------------------------------------------------------------
+
+    // The line has decided 1024 slots for each block and 4 for each row that
+    // the framer has reached, plus line_lead. LEAD_PAST puts the line past a change as soon
+    // as its countdown 0 header is built, which the restarts of the first
+    // part of the scenario assume. LEAD_STEADY is the steady running figure:
+    // header k is built 3,427.7 to 3,609.3 line cycles (857 to 902 slots)
+    // after the line decides slot 1024(k - 4) + 948, and the core count lags
+    // by up to 2.4 slots more (functional specification, section 4.3).
+    localparam int LEAD_PAST   = 1024;
+    localparam int LEAD_STEADY = -2270;
+
+    int          line_lead   = LEAD_PAST;
+    bit          line_pinned = 1'b0;
+    logic [15:0] line_pin    = '0;
+
+    // The framer registers the count, compares it in a registered stage, and
+    // the compare clears the change's recent flag on the next edge, so a
+    // count reaches the restart decision three edges after it is presented.
+    // A pinned count is held for those three edges before the reset, and the
+    // model judges a restart by the count presented three edges earlier.
+    localparam int LINE_LAG = 3;
+
+    logic [15:0] line_history [LINE_LAG - 1];
+
+    // ------------------------------------------------------------------------
     // Reference models
     // ------------------------------------------------------------------------
 
     typedef struct {
-        logic [2:0] t;
-        logic [2:0] pending;
-        logic [2:0] countdown;
-        logic       held;
-        logic [2:0] held_t;
-        logic       refused;
-        logic       refused_since;
+        logic [2:0]  t;
+        logic [2:0]  pending;
+        logic [2:0]  countdown;
+        logic        held;
+        logic [2:0]  held_t;
+        logic        refused;
+        logic        refused_since;
+        logic [2:0]  t_before;
+        logic        recent;
+        logic [15:0] recent_slot;
+        longint      recent_cycle;
     } rate_model_t;
 
     typedef struct {
@@ -178,6 +212,18 @@ module framer_testbench;
     rate_model_t   rate      [4];
     header_model_t expected_header [4];
     logic [15:0]   block_expected;
+
+    // headers of blocks 0 to 4 since the last restart, as sent
+    typedef struct {
+        bit         seen;
+        logic [2:0] t;
+        logic [2:0] pending;
+        logic [2:0] countdown;
+        logic [2:0] descriptor_t;
+        logic       refused;
+    } header_record_t;
+
+    header_record_t header_log [4][5];
 
     // idle sequence history, bit 0 the newest
     logic [30:0]   prbs_history [4];
@@ -248,18 +294,36 @@ module framer_testbench;
     task automatic reset_rates();
         for (int c = 0; c < 4; c++)
             rate[c] = '{t: 3'd2, pending: 3'd2, countdown: 3'd0, held: 1'b0, held_t: 3'd2, refused: 1'b0,
-                        refused_since: 1'b0};
+                        refused_since: 1'b0, t_before: 3'd2, recent: 1'b0, recent_slot: '0, recent_cycle: 0};
     endtask
 
-    // A core restart keeps the rate state and turns a countdown into a held
-    // request, which block 0 announces again.
+    // slot reached by the count, judged over the 16-bit wrap
+    function automatic bit slot_reached(input logic [15:0] count, input logic [15:0] slot);
+        logic [15:0] difference;
+        difference = count - slot;
+        return !difference[15];
+    endfunction
+
+    // A core restart keeps the rate state. A change whose countdown 0 header
+    // was built while the line had not reached its slot is undone, and block
+    // 0 announces the latest t asked for. Otherwise a countdown becomes a
+    // held request, which block 0 announces again.
     task automatic reset_models();
         for (int c = 0; c < 4; c++) begin
-            if (rate[c].countdown != 3'd0) begin
+            if (rate[c].recent) begin
+                if (!rate[c].held)
+                    rate[c].held_t = rate[c].countdown != 3'd0 ? rate[c].pending : rate[c].t;
+                rate[c].t         = rate[c].t_before;
+                rate[c].held      = 1'b1;
+                rate[c].countdown = 3'd0;
+            end else if (rate[c].countdown != 3'd0) begin
                 rate[c].held      = 1'b1;
                 rate[c].held_t    = rate[c].pending;
                 rate[c].countdown = 3'd0;
             end
+            rate[c].recent = 1'b0;
+            for (int block = 0; block < 5; block++)
+                header_log[c][block].seen = 1'b0;
             prbs_history[c]      = '0;
             prbs_count[c]        = 0;
             row_kind_expected[c] = 0;
@@ -305,6 +369,10 @@ module framer_testbench;
             check(CHECK_HEADER, sent_words[c][w] == (32'hAAAAAAAA & mask_of(t_field, w)),
                   $sformatf("channel %0d fill word %0d %h", c, w, sent_words[c][w]));
         last_refused_bit[c] = fields[23];
+        if (fields[61:46] < 16'd5)
+            header_log[c][3'(fields[61:46])] = '{seen: 1'b1, t: t_field, pending: fields[42:40],
+                                             countdown: fields[39:37], descriptor_t: block_t_from_descriptor[c],
+                                             refused: fields[23]};
         if (c == 0 && trace_active && trace_length < 8) begin
             trace[trace_length] = {t_field, fields[42:40], fields[39:37]};
             trace_length++;
@@ -383,6 +451,7 @@ module framer_testbench;
         end else begin
             logic header_now;
             logic row_end;
+            logic [15:0] line_seen;
             header_now = launch_pending || (encoder_valid[0] && encoder_row[0] == 8'd255 && encoder_word_index[0] == 3'd7);
             row_end    = encoder_valid[0] && encoder_word_index[0] == 3'd7;
 
@@ -451,10 +520,18 @@ module framer_testbench;
                 if (row_expected == 0) headers_seen++;
             end
 
+            // line count as the restart decision sees it
+            line_seen       = line_history[1];
+            line_history[1] = line_history[0];
+            line_history[0] = line_slot;
+
             // rate model and header capture, with the values of this cycle
             for (int c = 0; c < 4; c++) begin
                 bit refuse_now;
                 refuse_now = 1'b0;
+                if (rate[c].recent && cycle - rate[c].recent_cycle >= longint'(LINE_LAG) - 1
+                    && slot_reached(line_seen, rate[c].recent_slot))
+                    rate[c].recent = 1'b0;
                 if (rate_request[c]) begin
                     if (!rate[c].held && rate[c].countdown == 0 && t_valid(t_next[c])) begin
                         rate[c].held_t  = t_next[c];
@@ -471,8 +548,14 @@ module framer_testbench;
                         rate[c].held      = 1'b0;
                     end else if (rate[c].countdown != 0) begin
                         rate[c].countdown--;
-                        if (rate[c].countdown == 0)
-                            rate[c].t = rate[c].pending;
+                        if (rate[c].countdown == 0) begin
+                            rate[c].t_before     = rate[c].t;
+                            rate[c].t            = rate[c].pending;
+                            rate[c].recent       = 1'b1;
+                            rate[c].recent_slot  = 16'(1024 * (launch_pending ? 0 : int'(block_expected) + 1)
+                                                       + c + 990);
+                            rate[c].recent_cycle = cycle;
+                        end
                     end
                     expected_header[c] = '{block: launch_pending ? 16'd0 : block_expected + 16'd1, t: rate[c].t, pending: rate[c].pending,
                                            countdown: rate[c].countdown, epoch: epoch[c],
@@ -546,6 +629,11 @@ module framer_testbench;
             end
 
         end
+
+        if (line_pinned)
+            line_slot <= line_pin;
+        else
+            line_slot <= 16'(1024 * int'(block_expected) + 4 * int'(row_expected) + line_lead);
     end
 
     // ------------------------------------------------------------------------
@@ -650,6 +738,230 @@ module framer_testbench;
               $sformatf("%s: channel %0d t/pending/countdown/configured %0d/%0d/%0d/%0d busy/refused %b%b, expected %0d/%0d/0/%0d %b%b",
                         what, c, rate_t[c], rate_pending_t[c], rate_countdown[c], rate_configured[c],
                         rate_busy[c], rate_refused[c], t, pending, configured, busy, refused));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Restarts judged by the line slot count
+    // ------------------------------------------------------------------------
+
+    task automatic request_all(input logic [2:0] t);
+        @(negedge clock);
+        t_next       = {4{t}};
+        rate_request = '1;
+        @(negedge clock);
+        rate_request = '0;
+    endtask
+
+    // rate status of every channel after the next header
+    task automatic expect_header_all(input logic [2:0] t, input logic [2:0] pending, input logic [2:0] countdown,
+                                     input string what);
+        wait_header(what);
+        @(negedge clock);
+        for (int c = 0; c < 4; c++)
+            check(CHECK_LINE_RULE, rate_t[c] == t && rate_pending_t[c] == pending && rate_countdown[c] == countdown
+                  && rate_busy[c] == (countdown != 3'd0),
+                  $sformatf("%s: channel %0d t/pending/countdown/busy %0d/%0d/%0d/%b, expected %0d/%0d/%0d/%b",
+                            what, c, rate_t[c], rate_pending_t[c], rate_countdown[c], rate_busy[c], t, pending,
+                            countdown, countdown != 3'd0));
+    endtask
+
+    // Device reset, then every channel from 2 to t_new. Returns after the
+    // header of block 5, the first coded at t_new.
+    task automatic fresh_change(input logic [2:0] t_new, input string what);
+        device_reset_pulse(3);
+        wait_rows(10);
+        request_all(t_new);
+        for (int value = 4; value >= 1; value--)
+            expect_header_all(3'd2, t_new, 3'(value), $sformatf("%s, countdown %0d", what, value));
+        expect_header_all(t_new, t_new, 3'd0, $sformatf("%s, countdown 0", what));
+    endtask
+
+    // Core restart. With with_request set, every channel asks for t_request in
+    // the first cycle after the reset, which is the cycle that builds header
+    // 0. Returns after that cycle.
+    task automatic restart(input bit with_request, input logic [2:0] t_request);
+        @(negedge clock);
+        reset = 1'b1;
+        repeat (2) @(negedge clock);
+        reset_models();
+        reset = 1'b0;
+        if (with_request) begin
+            t_next       = {4{t_request}};
+            rate_request = '1;
+        end
+        @(negedge clock);
+        rate_request = '0;
+    endtask
+
+    // count pinned for LINE_LAG edges before the reset
+    task automatic restart_at_count(input logic [15:0] count);
+        @(negedge clock);
+        line_pin    = count;
+        line_pinned = 1'b1;
+        repeat (LINE_LAG) @(negedge clock);
+        restart(1'b0, 3'd0);
+        line_pinned = 1'b0;
+    endtask
+
+    // Blocks 0 to 4 after a restart, from the cycle after header 0. A channel
+    // whose block 0 is coded at first_t and announces another t takes it at
+    // block 4. Block 0 shows status bit 2 where a request was refused.
+    task automatic expect_restart(input logic [3:0][2:0] first_t, input logic [3:0][2:0] announced,
+                                  input bit refusal, input string what);
+        logic [2:0] t;
+        logic [2:0] countdown;
+        bit         changing;
+
+        // status after block 0
+        for (int c = 0; c < 4; c++) begin
+            changing = first_t[c] != announced[c];
+            check(CHECK_LINE_RULE, rate_t[c] == first_t[c] && rate_pending_t[c] == announced[c]
+                  && rate_countdown[c] == (changing ? 3'd4 : 3'd0) && rate_busy[c] == changing
+                  && (!refusal || rate_refused[c]),
+                  $sformatf("%s: channel %0d after block 0 t/pending/countdown/busy/refused %0d/%0d/%0d/%b/%b, expected %0d/%0d/%0d/%b/%s",
+                            what, c, rate_t[c], rate_pending_t[c], rate_countdown[c], rate_busy[c], rate_refused[c],
+                            first_t[c], announced[c], changing ? 4 : 0, changing, refusal ? "1" : "-"));
+        end
+
+        // status after blocks 1 to 4
+        for (int block = 1; block < 5; block++) begin
+            wait_header(what);
+            @(negedge clock);
+            for (int c = 0; c < 4; c++) begin
+                changing  = first_t[c] != announced[c];
+                t         = changing && block < 4 ? first_t[c] : announced[c];
+                countdown = changing ? 3'(4 - block) : 3'd0;
+                check(CHECK_LINE_RULE, rate_t[c] == t && rate_pending_t[c] == announced[c]
+                      && rate_countdown[c] == countdown && rate_busy[c] == (countdown != 3'd0),
+                      $sformatf("%s: channel %0d after block %0d t/pending/countdown/busy %0d/%0d/%0d/%b, expected %0d/%0d/%0d/%b",
+                                what, c, block, rate_t[c], rate_pending_t[c], rate_countdown[c], rate_busy[c],
+                                t, announced[c], countdown, countdown != 3'd0));
+            end
+        end
+
+        // headers as sent, once row 0 of block 4 is out
+        wait_rows(1);
+        @(negedge clock);
+        for (int c = 0; c < 4; c++) begin
+            changing = first_t[c] != announced[c];
+            for (int block = 0; block < 5; block++) begin
+                header_record_t header;
+                header    = header_log[c][block];
+                t         = changing && block < 4 ? first_t[c] : announced[c];
+                countdown = changing ? 3'(4 - block) : 3'd0;
+                check(CHECK_LINE_RULE, header.seen && header.t == t && header.descriptor_t == t
+                      && header.pending == announced[c] && header.countdown == countdown
+                      && (block != 0 || header.refused == refusal),
+                      $sformatf("%s: channel %0d header %0d seen %b t/descriptor/pending/countdown/refused %0d/%0d/%0d/%0d/%b, expected %0d/%0d/%0d/%0d/%b",
+                                what, c, block, header.seen, header.t, header.descriptor_t, header.pending,
+                                header.countdown, header.refused, t, t, announced[c], countdown,
+                                block == 0 ? refusal : header.refused));
+            end
+        end
+    endtask
+
+    // Every channel from 2 to t_new and a restart at each point of the rule.
+    // The second request of the last two asks for t = 3.
+    task automatic line_rule_restarts(input logic [2:0] t_new);
+        string      tag;
+        logic [2:0] second;
+        tag    = $sformatf("2 to %0d", t_new);
+        second = 3'd3;
+
+        // counting down, with a request in the build cycle of block 0
+        device_reset_pulse(3);
+        wait_rows(10);
+        request_all(t_new);
+        for (int value = 4; value >= 2; value--)
+            expect_header_all(3'd2, t_new, 3'(value), $sformatf("%s, countdown %0d", tag, value));
+        wait_rows(60);
+        restart(1'b1, second);
+        expect_restart({4{3'd2}}, {4{t_new}}, 1'b1, $sformatf("%s, restart while counting down", tag));
+
+        // Block 4 showed countdown 0. At row 100 the count is about 2,860
+        // slots below the slot of the change.
+        wait_rows(100);
+        restart(1'b1, second);
+        expect_restart({4{3'd2}}, {4{t_new}}, 1'b1, $sformatf("%s, restart below the slot", tag));
+
+        // The slot of channel c is 4096 + c + 990, so count 4096 + 990 + j
+        // is at the slot of channel j and one below that of channel j + 1.
+        for (int j = -1; j < 4; j++) begin
+            logic [3:0][2:0] first_t;
+            for (int c = 0; c < 4; c++)
+                first_t[c] = c > j ? 3'd2 : t_new;
+            wait_rows(20);
+            restart_at_count(16'(4096 + 990 + j));
+            expect_restart(first_t, {4{t_new}}, 1'b0, $sformatf("%s, restart at count %0d", tag, 4096 + 990 + j));
+        end
+
+        // well past, about 1,030 slots at block 9 row 50
+        fresh_change(t_new, $sformatf("%s, change before a late restart", tag));
+        for (int block = 6; block < 10; block++)
+            expect_header_all(t_new, t_new, 3'd0, $sformatf("%s, block %0d before a late restart", tag, block));
+        wait_rows(50);
+        restart(1'b0, 3'd0);
+        expect_restart({4{t_new}}, {4{t_new}}, 1'b0, $sformatf("%s, restart well past the slot", tag));
+
+        // below the slot with a second request held
+        fresh_change(t_new, $sformatf("%s, change before a second request", tag));
+        request_all(second);
+        for (int c = 0; c < 4; c++)
+            check(CHECK_LINE_RULE, rate_busy[c] && !rate_refused[c] && rate_configured[c] == second,
+                  $sformatf("%s: channel %0d second request not held", tag, c));
+        wait_rows(30);
+        restart(1'b0, 3'd0);
+        expect_restart({4{3'd2}}, {4{second}}, 1'b0, $sformatf("%s, restart with a second request held", tag));
+
+        // below the slot with a second change counting down, block 7 row 50
+        fresh_change(t_new, $sformatf("%s, change before a second countdown", tag));
+        request_all(second);
+        expect_header_all(t_new, second, 3'd4, $sformatf("%s, second countdown 4", tag));
+        expect_header_all(t_new, second, 3'd3, $sformatf("%s, second countdown 3", tag));
+        wait_rows(50);
+        restart(1'b0, 3'd0);
+        expect_restart({4{3'd2}}, {4{second}}, 1'b0, $sformatf("%s, restart with a second change counting down", tag));
+    endtask
+
+    // The 16-bit count wraps every 64 blocks. Channels 0 and 1 take t_new at
+    // block 63, channels 2 and 3 at block 64, whose slot 66,526 + c reads
+    // 990 + c after the wrap. At block 66 row 100 the line has decided 65,714
+    // slots and the count reads 178, past the slots of block 63 and short of
+    // those of block 64.
+    task automatic line_rule_wrap(input logic [2:0] t_new);
+        logic [3:0][2:0] first_t;
+        device_reset_pulse(3);
+        // Full speed to block 66. The block cut by the device reset is not
+        // timed.
+        ready_percent = 100;
+        valid_percent = 100;
+        block_cycles  = 0;
+
+        // channels 0 and 1 ask in block 58, channels 2 and 3 in block 59
+        for (int block = 58; block < 60; block++) begin
+            while (block_expected != 16'(block))
+                @(negedge clock);
+            wait_rows(10);
+            @(negedge clock);
+            for (int c = 2 * (block - 58); c < 2 * (block - 57); c++) begin
+                t_next[c]       = t_new;
+                rate_request[c] = 1'b1;
+            end
+            @(negedge clock);
+            rate_request = '0;
+        end
+        while (block_expected != 16'd66)
+            @(negedge clock);
+        wait_rows(100);
+        ready_percent = 85;
+        valid_percent = 80;
+        for (int c = 0; c < 4; c++)
+            check(CHECK_LINE_RULE, rate_t[c] == t_new && rate_countdown[c] == 3'd0,
+                  $sformatf("channel %0d not at t = %0d before the restart across the wrap", c, t_new));
+        restart(1'b0, 3'd0);
+        for (int c = 0; c < 4; c++)
+            first_t[c] = c < 2 ? t_new : 3'd2;
+        expect_restart(first_t, {4{t_new}}, 1'b0, $sformatf("2 to %0d, restart across the count wrap", t_new));
     endtask
 
     int    total_failures;
@@ -820,6 +1132,14 @@ module framer_testbench;
         request(1, 3'd2);
         wait_blocks(6);
         wait_rows(10);
+
+        // restarts against the line slot count, at the steady lead
+        available_percent = '{70, 100, 0, 45};
+        line_lead         = LEAD_STEADY;
+        line_rule_restarts(3'd4);
+        line_rule_wrap(3'd4);
+        if (ENABLE_T5)
+            line_rule_restarts(3'd5);
 
         check(CHECK_STRADDLE, seen_t5 == ENABLE_T5, $sformatf("blocks coded with t = 5: %b", seen_t5));
 
