@@ -959,3 +959,63 @@ output register on every seed (4.26 ns), as in every run since run 5.
 
 runs/placement_run25_seed8.png shows seed 8 of the release netlist, the seed
 with the lowest client_word.
+
+## Run 26: restart rule in the framer (release 2.4 netlist)
+
+Netlists of 632cd36, made by `make -j3 closure` (35 min 41 s wall, beside
+five testbench builds that loaded the machine to 42): the release netlist
+(SHA-1 eb126361...) and the variant of syn/variant.patch (38c40d83...). The
+change is in the core domain only. Each framer channel keeps the t before its
+last change, a recent flag and the slot at which the change is safe, and
+compares that slot with the line slot count, which the interleaver writer's
+Gray crossing already held and which framer.sv registers once more. Seeds 4 to
+9 of both netlists were routed side by side (34,658 TRELLIS_FF, 44,316 and
+44,260 TRELLIS_COMB, 136 DP16KD).
+
+| Clock (MHz) | R4 | R5 | R6 | R7 | R8 | R9 | V4 | V5 | V6 | V7 | V8 | V9 | Bar |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| client_word | 172.50 | 174.79 | 171.56 | 173.67 | 168.12 | 173.76 | 166.03 | 167.03 | 170.65 | 167.14 | 171.47 | 163.83 | 157.5 |
+| core | 118.39 | 118.55 | 117.76 | 117.91 | 108.64 | 113.29 | 115.22 | 119.86 | 114.94 | 121.80 | 106.16 | 109.59 | 94.5 |
+| line_word | 182.08 | 180.73 | 183.65 | 186.36 | 179.28 | 175.04 | 183.22 | 180.83 | 187.09 | 179.08 | 173.67 | 180.93 | 157.5 |
+| management | 150.56 | 154.58 | 148.88 | 148.30 | 138.68 | 135.01 | 154.49 | 157.38 | 154.54 | 149.86 | 151.68 | 148.92 | 52.5 |
+
+All twelve seed runs meet every clock with the 5% bar. The lowest
+client_word is 168.12 MHz on seed 8 of the release netlist (12.1% above
+150 MHz) and 163.83 MHz on seed 9 of the variant (9.2%). The lowest core is
+108.64 MHz (R8) and 106.16 MHz (V8), against 111.21 and 106.53 MHz in run 25.
+Hold was clean on all twelve (69,146 checks each, worst slack 59 ps, 17 ps on
+R6 and V9), the routed crossings were within their bounds (12 pairs, none
+failing), and every bitstream was read back with USERCODE 0x00020400.
+
+No limiting path runs through the new rate-state logic. The limits are those
+of run 25: the client I/O reset copies to the IOL LSR of the credit output or
+a client data input (0.50 ns logic, 5.23 to 5.53 ns routing on R5, R8, R9 and
+V4), lane receiver state and checker enables, the ingress read_cell and RAM
+output to owed and window (core), the bank RAM clock-to-out (line_word, 4.26
+ns on every seed) and SPI request fan-out (management). One core limit is new
+in kind: V6 runs from the row sequencer's word_index to a framer channel's
+idle sequence state (1.84 ns logic, 6.86 ns routing), at 114.94 MHz.
+
+| Seed | client_word | core | line_word | management |
+|---|---|---|---|---|
+| R4 | lane 6 checker word_errors to locked CE (1.67, 4.12) | channel 3 ingress RAM DOB to window (4.80, 3.64) | bank 5 RAM to read_data (4.26, 1.23) | SPI request to line crossing held address CE (1.29, 5.35) |
+| R5 | client reset to client_data[15] IOL LSR (0.50, 5.23) | channel 2 read_cell to owed (3.33, 5.10) | bank 6 RAM to read_data (4.26, 1.27) | SPI request to line reset request (1.65, 4.81) |
+| R6 | lane 3 receiver state to its own CE (1.29, 4.53) | channel 3 write pointer to owed (3.28, 5.22) | bank 10 RAM to read_data (4.26, 1.18) | SPI receive to reply CE (1.65, 5.06) |
+| R7 | lane 10 judged_tap to best_length CE (1.29, 4.46) | channel 3 read_cell to owed (3.35, 5.13) | bank 6 RAM to read_data (4.26, 1.10) | SPI request to client crossing held address CE (1.48, 5.27) |
+| R8 | client reset to client_data[15] IOL LSR (0.50, 5.45) | channel 1 read_cell to owed (3.28, 5.93) | bank 5 RAM to read_data (4.26, 1.32) | SPI request to client crossing held address CE (1.48, 5.74) |
+| R9 | client I/O reset copy to the credit IOL LSR (0.50, 5.26) | channel 2 ingress RAM DOB to window (4.80, 4.02) | bank 13 RAM to read_data (4.26, 1.45) | SPI request to client crossing held address CE (1.48, 5.93) |
+| V4 | client I/O reset copy to the credit IOL LSR (0.50, 5.53) | channel 1 read_cell to owed (3.33, 5.35) | bank 14 RAM to read_data (4.26, 1.20) | SPI request to the client reset request (1.65, 4.82) |
+| V5 | lane 4 receiver state to its own CE (1.29, 4.69) | channel 2 ingress RAM DOB to window (4.80, 3.54) | bank 5 RAM to read_data (4.26, 1.27) | SPI receive to request CE (1.65, 4.70) |
+| V6 | lane 6 receiver state to its own CE (1.29, 4.57) | sequencer word_index to channel 2 idle sequence state (1.84, 6.86) | bank 5 RAM to read_data (4.26, 1.08) | SPI request to the client reset request (1.65, 4.82) |
+| V7 | channel 3 payload data to word_unstuck (1.48, 4.51) | channel 2 ingress RAM DOA to window (4.64, 3.57) | bank 15 RAM to read_data (4.26, 1.32) | SPI request to ALARM_ENABLE (1.65, 5.02) |
+| V8 | lane 11 slip_offset to captured CE (1.46, 4.37) | channel 3 read_cell to owed (3.22, 6.20) | bank 14 RAM to read_data (4.26, 1.50) | core crossing timer to request level CE (1.65, 4.94) |
+| V9 | lane 4 slip_offset to captured CE (1.44, 4.67) | channel 3 read_cell to owed (3.22, 5.91) | bank 6 RAM to read_data (4.26, 1.26) | SPI receive to reply CE (1.65, 5.06) |
+
+The release client_word floor fell from 174.76 to 168.12 MHz. The change adds
+no client logic, so the difference is the placer's: on R8 the client reset
+flop lands 5.45 ns of routing from the IOL of client_data[15], where run 25
+had the credit output's copy at 5.23 ns. The out-of-context framer with t = 5
+(syn/framer_ooc.sh, seed 1) reached 130.70 MHz at its 120 MHz target.
+
+runs/placement_run26_seed8.png shows seed 8 of the release netlist, the seed
+with the lowest client_word.

@@ -327,3 +327,9 @@ link alone (176.68 to 197.28 MHz over four runs of two trees) is larger than
 the change between the trees. The sequence checker was left for the reason
 above; on the full device the client_word limits of run 25 lie elsewhere
 (runs/pnr.md), at 163.61 MHz and above.
+
+On 632cd36, the release 2.4 RTL with the restart rule in each framer channel,
+syn/framer_ooc.sh with t = 5 gave 130.70 MHz on seed 1 at its 120 MHz target
+(123.17 MHz on f61c027). The limit is the row sequencer's word_index into a
+channel's idle sequence state (prbs_state), as on the full device's V6 of run
+26; the new slot compare is not on it. Seed 2 was not run.
