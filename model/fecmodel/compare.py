@@ -62,6 +62,16 @@ FIRST_BLOCK = (2049, 2049 + FRAMER_STALLS)
 NEXT_BLOCK = (2093, 2093 + FRAMER_STALLS)
 CAPTURE_MARGIN = 2
 
+# A core restart undoes the last change of a channel while the line has not
+# passed slot 1024k + c + UNDO_SLOT, k being the block of the change's
+# countdown 0 header. The core's count lags the line, which stops up to 10
+# slots past it, and the capture ends within a slot of the stop, so a stop
+# from UNDO_EARLY slots before the limit to UNDO_LATE slots after it may go
+# either way.
+UNDO_SLOT = 990
+UNDO_EARLY = 2
+UNDO_LATE = 12
+
 # -----------------------------------------------------------------------------
 # Delivered cells
 # -----------------------------------------------------------------------------
@@ -527,6 +537,9 @@ class SegmentResult:
     slot_cycle: int = 0
     end_cycle: int = 0
     header_log: list = field(default_factory=lambda: [{} for _ in range(CHANNELS)])
+    block_zero: list = field(default_factory=lambda: [None] * CHANNELS)
+    block_zero_rows: list = field(default_factory=lambda: [0] * CHANNELS)
+    last_whole: list = field(default_factory=lambda: [None] * CHANNELS)
 
 
 @dataclass
@@ -704,6 +717,9 @@ class SegmentCheck:
         self.result.rows_determined = int(determined.sum())
         if self.codewords:
             self._check_codewords(rows, seen, on_all_lanes)
+        self._far_end_headers(rows, seen, on_all_lanes)
+        for c in range(CHANNELS):
+            self.result.block_zero_rows[c] = int(determined[c:SLOTS_PER_BLOCK:CHANNELS].sum())
 
         slot_expected = interleave(coded, slots)
         lanes = np.arange(LANES)[:, None]
@@ -724,19 +740,20 @@ class SegmentCheck:
 
     def _block_rate(self, rows, seen, on_all_lanes, channel, k):
         """t from the header of block k, or None if the header cannot be read."""
-        n0 = SLOTS_PER_BLOCK * k + channel
-        if seen[n0, :HEADER_SEGMENTS].all():
-            header = parse_header(rows[n0])
-            if not header.crc_ok:
-                return None
-        elif on_all_lanes[n0]:
-            bits = recover_header(rows[n0], seen[n0], channel, k)
-            if bits is None:
-                return None
-            header = parse_header(bits)
-        else:
+        header = read_header(rows, seen, on_all_lanes, channel, k)
+        if header is None:
             return None
         return header.t if header.t in T_VALUES else None
+
+    def _far_end_headers(self, rows, seen, on_all_lanes):
+        """Per channel, the header of block 0 and the last header whose row left the line whole."""
+        for c in range(min(CHANNELS, len(rows))):
+            self.result.block_zero[c] = read_header(rows, seen, on_all_lanes, c, 0)
+            for k in np.flatnonzero(on_all_lanes[c::SLOTS_PER_BLOCK])[::-1]:
+                header = read_header(rows, seen, on_all_lanes, c, int(k))
+                if header is not None and header.channel == c and header.block == int(k) & 0xFFFF:
+                    self.result.last_whole[c] = (int(k), header)
+                    break
 
     def _list_mismatches(self, expected, wrong):
         lane_bits = self.segment.lane_bits
@@ -751,6 +768,20 @@ class SegmentCheck:
                 int(lane), int(self.segment.first_cycle + cycle),
                 int(self.segment.file_lines[cycle]) if len(self.segment.file_lines) > cycle else 0,
                 int(expected[lane, span] @ weights), int(lane_bits[lane, span] @ weights)))
+
+
+def read_header(rows, seen, on_all_lanes, channel, k):
+    """Header of block k with a good CRC, or None if it cannot be read."""
+    n0 = SLOTS_PER_BLOCK * k + channel
+    if n0 >= len(rows):
+        return None
+    if seen[n0, :HEADER_SEGMENTS].all():
+        header = parse_header(rows[n0])
+        return header if header.crc_ok else None
+    if on_all_lanes[n0]:
+        bits = recover_header(rows[n0], seen[n0], channel, k)
+        return None if bits is None else parse_header(bits)
+    return None
 
 
 # -----------------------------------------------------------------------------
@@ -1079,7 +1110,11 @@ class RateRequest:
 
 @dataclass
 class HeaderSlot:
-    """A header the framer built between line cycles built_after and built_by, seen or not (header None)."""
+    """A header the framer built between line cycles built_after and built_by, seen or not (header None).
+
+    line_end: for block 0 after a restart, the line slots that the line
+    start before it sent, None where not known.
+    """
     segment: int
     block: int
     built_after: int
@@ -1090,6 +1125,8 @@ class HeaderSlot:
     starting: bool = False
     cut: bool = False
     optional: bool = False
+    channel: int = 0
+    line_end: object = None
 
     def describe(self):
         return f"segment {self.segment} block {self.block}" + (" (cut off)" if self.cut else "")
@@ -1138,12 +1175,14 @@ def header_slots(results, channel):
     one, so a header built then is taken as built there.
     """
     slots = []
+    line_end = None
     for r in results:
         floor = r.end_cycle - r.cycles
         if not r.slots:
             # no slot 0 to time the headers from
             slots.append(HeaderSlot(r.number, 0, floor, r.end_cycle, restart=r.number > 0, starting=True,
-                                    cut=True))
+                                    cut=True, channel=channel, line_end=line_end))
+            line_end = 0
             continue
         blocks = -(-(r.slots - channel) // SLOTS_PER_BLOCK) if r.slots > channel else 0
         for k in range(blocks):
@@ -1155,14 +1194,18 @@ def header_slots(results, channel):
                 previous = before.header.countdown if before and before.header else None
             early, late, starting = header_window(r.slot_cycle, k)
             slots.append(HeaderSlot(r.number, k, max(floor, early), max(floor, late), header, previous,
-                                    restart=k == 0 and r.number > 0, starting=starting))
+                                    restart=k == 0 and r.number > 0, starting=starting, channel=channel,
+                                    line_end=line_end if k == 0 else None))
         k = blocks
         while max(floor, header_window(r.slot_cycle, k)[0]) < r.end_cycle:
             early, late, starting = header_window(r.slot_cycle, k)
             slots.append(HeaderSlot(r.number, k, max(floor, early), min(max(floor, late), r.end_cycle),
                                     starting=starting, cut=True,
-                                    optional=max(floor, late) > r.end_cycle - CAPTURE_MARGIN))
+                                    optional=max(floor, late) > r.end_cycle - CAPTURE_MARGIN,
+                                    restart=k == 0 and r.number > 0, channel=channel,
+                                    line_end=line_end if k == 0 else None))
             k += 1
+        line_end = r.slots
     return slots
 
 
@@ -1212,32 +1255,70 @@ def header_explained(slot, ts, max_t):
     return False
 
 
-def header_shown(state, ts, max_t):
-    """(status bit 2, state) of the header built after requests ts.
+def header_shown(state, ts, max_t, block=None):
+    """(status bit 2, state) of the header of block built after requests ts.
 
-    A state is the countdown and pending t of the last header built, the
-    pending t None where it is not known.
+    A state is the countdown, pending t and t of the last header built, the
+    t used before the last change, and the block of the countdown 0 header
+    that ended that change in the current line start. Any but the countdown
+    is None where it is not known.
     """
-    countdown, pending = state
+    countdown, pending, t, before, ended = state
     refused, held = judged(ts, countdown, max_t)
     if held is not None:
-        return refused, (COUNTDOWN_START, held)
-    return refused, (max(countdown - 1, 0), pending)
+        return refused, (COUNTDOWN_START, held, t, before, ended)
+    if countdown == 1:
+        return refused, (0, pending, pending, t, block)
+    return refused, (max(countdown - 1, 0), pending, t, before, ended)
 
 
-def restarted(state):
-    """State that block 0 after a core restart follows.
+def undo_choices(state, slot):
+    """The outcomes allowed for the restart before block 0 (slot): True undoes the last change."""
+    ended = state[4]
+    if ended is None:
+        return (False,)
+    limit = SLOTS_PER_BLOCK * ended + slot.channel + UNDO_SLOT
+    if slot.line_end is None or limit - UNDO_EARLY <= slot.line_end <= limit + UNDO_LATE:
+        return (True, False)
+    return (slot.line_end < limit,)
 
-    A change that was held or counting down is announced again with
-    countdown 4, as if a request had been held, so the restart is taken
-    as a countdown one above the start.
+
+def restarted(state, slot, ts, max_t):
+    """Every (status bit 2, state) that block 0 after a core restart may show.
+
+    A change held or counting down is announced again with countdown 4 at
+    the t in use, and every request judged before block 0 is refused. A
+    change whose countdown 0 header was built while the line had not yet
+    passed slot 1024k + c + UNDO_SLOT is undone: block 0 is coded at the t
+    before it and announces it again, or the later t of a change under way.
+    A request held at the restart then takes the place of the undone t, and
+    one judged after the restart is refused, so every split of ts between
+    the two is allowed.
     """
-    countdown, pending = state
-    return (COUNTDOWN_START + 1, pending) if countdown > 0 else state
+    countdown, pending, t, before, ended = state
+    outcomes = set()
+    for undo in undo_choices(state, slot):
+        coded = before if undo else t
+        if countdown > 0:
+            outcomes.add((bool(ts), (COUNTDOWN_START, pending, coded, before, None)))
+        elif undo:
+            for split in range(len(ts) + 1):
+                refused, held = judged(ts[:split], 0, max_t)
+                announced = pending if held is None else held
+                outcomes.add((refused or split < len(ts), (COUNTDOWN_START, announced, coded, before, None)))
+        else:
+            outcomes.add(header_shown((0, pending, t, before, None), ts, max_t))
+    return sorted(outcomes, key=str)
+
+
+def header_outcomes(slot, state, ts, max_t):
+    if slot.restart:
+        return restarted(state, slot, ts, max_t)
+    return [header_shown(state, ts, max_t, slot.block)]
 
 
 def header_follows(slot, state, ts, max_t):
-    """(explained, state after the slot) for requests ts judged before its header.
+    """(explained, states after the slot) for requests ts judged before its header.
 
     A header that was built but not seen, because a restart cut it off
     or the capture lost it, passes on the state that it must have shown.
@@ -1247,21 +1328,21 @@ def header_follows(slot, state, ts, max_t):
     header = slot.header
     if state is None:
         if header is None:
-            return True, None
-        return header_explained(slot, ts, max_t), (header.countdown, header.pending_t)
-    if slot.restart:
-        state = restarted(state)
-    refused, shown = header_shown(state, ts, max_t)
+            return True, [None]
+        return header_explained(slot, ts, max_t), [(header.countdown, header.pending_t, header.t, None, None)]
+    outcomes = header_outcomes(slot, state, ts, max_t)
     if header is None:
-        return True, shown
-    explained = (bool(header.status & STATUS_REFUSED) == refused and header.countdown == shown[0]
-                 and shown[1] in (None, header.pending_t))
-    return explained, (header.countdown, header.pending_t)
+        return True, [shown for _, shown in outcomes]
+    after = [(header.countdown, header.pending_t, header.t, shown[3], shown[4])
+             for refused, shown in outcomes
+             if bool(header.status & STATUS_REFUSED) == refused and header.countdown == shown[0]
+             and shown[1] in (None, header.pending_t) and shown[2] in (None, header.t)]
+    return bool(after), after
 
 
 def describe_shown(header):
     return (f"countdown {header.countdown}, pending t {header.pending_t}, status bit 2 "
-            f"{int(bool(header.status & STATUS_REFUSED))}")
+            f"{int(bool(header.status & STATUS_REFUSED))}, t {header.t}")
 
 
 def check_channel_requests(slots, requests, max_t):
@@ -1282,7 +1363,7 @@ def check_channel_requests(slots, requests, max_t):
         request.last = max(request.last, request.first)
 
     # (requests judged, state, later cut headers of the line start not built)
-    start = (0, None) if slots[0].previous == 0 else None
+    start = (0, None, None, None, None) if slots[0].previous == 0 else None
     reachable = {(0, start, False)}
     dead = None
     for j, slot in enumerate(slots):
@@ -1301,11 +1382,11 @@ def check_channel_requests(slots, requests, max_t):
                 group = tuple(r.t for r in requests[judged_count:n])
                 explained, after = header_follows(slot, state, group, max_t)
                 if explained:
-                    following.add((n, after, False))
+                    following.update((n, state_after, False) for state_after in after)
                 elif state is not None and slot.header is not None:
-                    start_state = restarted(state) if slot.restart else state
-                    refused, shown = header_shown(start_state, group, max_t)
-                    allowed.add((shown[0], "any" if shown[1] is None else shown[1], int(refused)))
+                    for refused, shown in header_outcomes(slot, state, group, max_t):
+                        allowed.add((shown[0], "any" if shown[1] is None else shown[1], int(refused),
+                                     "any" if shown[2] is None else shown[2]))
                 if n == len(requests) or requests[n].first > j:
                     break
                 n += 1
@@ -1334,7 +1415,8 @@ def check_channel_requests(slots, requests, max_t):
                             f"{slots[r.first].describe()} to {slots[r.last].describe()} shows status bit 2")
     if dead is not None and dead[1] and slots[dead[0]].restart:
         j, allowed = dead
-        expected = "; ".join(f"countdown {c}, pending t {p}, status bit 2 {b}" for c, p, b in sorted(allowed, key=str))
+        expected = "; ".join(f"countdown {c}, pending t {p}, status bit 2 {b}, t {t}"
+                             for c, p, b, t in sorted(allowed, key=str))
         problems.append(f"{slots[j].describe()} after a restart: {describe_shown(slots[j].header)}, where the "
                         f"rate state and requests before it give {expected}")
     if not problems:
@@ -1393,6 +1475,67 @@ def check_requests(segments, results, max_t):
             f"restart and checked at block 0 after it, {unchecked} not checked, "
             f"status bit 2 in {marked} header(s)")
     return problems, line
+
+
+# -----------------------------------------------------------------------------
+# Block 0 after a restart at the far end
+# -----------------------------------------------------------------------------
+
+def far_end_rates(header):
+    """t at which the block after a header may be coded, as the far end knows it.
+
+    A header that shows countdown 1 announced the pending t for the next
+    block, and a restart that cuts that block off may also undo the change.
+    """
+    return {header.t, header.pending_t} if header.countdown == 1 else {header.t}
+
+
+def check_restarts(results):
+    """(problems, summary lines) of block 0 after every restart against the headers that left the line whole.
+
+    Block 0 of each later line start must be coded at a t that the last
+    header whose row left the line whole before the restart allows. Its t is
+    the t field of its header. The lane compare rebuilds the block's rows at
+    that t bit for bit, and the codeword check decodes them at it.
+    """
+    problems = []
+    judged_count = [0] * CHANNELS
+    unjudged = [[] for _ in range(CHANNELS)]
+    fewest_rows = ROWS
+    for r in results[1:]:
+        for c in range(CHANNELS):
+            zero = r.block_zero[c]
+            before = next(((p.number,) + p.last_whole[c] for p in reversed(results[:r.number])
+                           if p.last_whole[c] is not None), None)
+            if before is None:
+                unjudged[c].append(f"segment {r.number} (no whole header before it)")
+                continue
+            if zero is None:
+                unjudged[c].append(f"segment {r.number} (block 0 header not read)")
+                continue
+            judged_count[c] += 1
+            fewest_rows = min(fewest_rows, r.block_zero_rows[c])
+            segment, k, header = before
+            allowed = far_end_rates(header)
+            if zero.t not in allowed:
+                problems.append(
+                    f"channel {c}: segment {r.number} block 0 after a restart is coded at t = {zero.t}, "
+                    f"but the last header that left the line whole before it (segment {segment} block {k}) "
+                    f"shows t {header.t}, pending t {header.pending_t}, countdown {header.countdown}, which "
+                    f"allows t = {' or '.join(map(str, sorted(allowed)))}")
+    restarts = len(results) - 1
+    if restarts > 0:
+        for c in range(CHANNELS):
+            if not judged_count[c]:
+                problems.append(f"channel {c}: none of the {restarts} restart(s) has a whole header before it "
+                                f"and a block 0 header to judge")
+    line = (f"restarts {restarts}, block 0 judged against the last whole header on channels 0 to 3: "
+            f"{', '.join(map(str, judged_count))}; not judged: "
+            f"{', '.join(str(len(u)) for u in unjudged)}")
+    if any(judged_count):
+        line += f"; rows of a judged block 0 compared at its t: at least {fewest_rows} of {ROWS}"
+    notes = [f"channel {c}: restart not judged at {where}" for c in range(CHANNELS) for where in unjudged[c]]
+    return problems, [line] + notes
 
 
 # -----------------------------------------------------------------------------
@@ -1468,6 +1611,9 @@ def compare(line_path, cell_path, max_t=4, min_training=0, lane_tests=(),
             checks.append(f"no word straddling the change from t = {old} to t = {new} was seen whole "
                           f"and checked on any channel")
     notes = []
+    problems, lines = check_restarts(results)
+    checks.extend(problems)
+    notes.extend(lines)
     if requests_listed:
         problems, line = check_requests(segments, results, max_t)
         checks.extend(problems)

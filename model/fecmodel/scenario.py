@@ -20,13 +20,15 @@ class Segment:
     """One line start.
 
     training and cycles are line word cycles before and after the marker.
-    requests maps a channel to {block: t}. flushes lists
+    requests maps a channel to {block: t}. rates maps a channel to the t of
+    its block 0 where it is not the capture's. flushes lists
     (channel, block, row, cells lost) events.
     """
     training: int = 64
     cycles: int = 4 * 4096
     requests: dict = field(default_factory=dict)
     flushes: list = field(default_factory=list)
+    rates: dict = field(default_factory=dict)
 
 
 class ChannelSource:
@@ -79,6 +81,7 @@ class ChannelSource:
 
 def _channel_plan(source, segment, blocks, t, rng, data_fraction, first):
     source.begin_segment(first)
+    t = segment.rates.get(source.channel, t)
     schedule = rate_schedule(blocks, t, segment.requests.get(source.channel, {}))
     flushes = {(k, r): lost for c, k, r, lost in segment.flushes if c == source.channel}
     flags = np.zeros((blocks, ROWS - 1), dtype=np.uint8)

@@ -222,8 +222,8 @@ def test_unlisted_announcement_fails():
     assert "segment 0 block 1: countdown 4 announced" in result.stdout
 
 
-def header_slot(block, countdown, pending_t, refused, previous, restart=False):
-    header = SimpleNamespace(countdown=countdown, pending_t=pending_t,
+def header_slot(block, countdown, pending_t, refused, previous, restart=False, t=2):
+    header = SimpleNamespace(t=t, countdown=countdown, pending_t=pending_t,
                              status=frame.STATUS_REFUSED if refused else 0)
     return compare.HeaderSlot(0, block, 4096 * block, 4096 * block + 1000, header, previous, restart)
 
@@ -260,3 +260,108 @@ def test_request_timing_follows_its_parts():
     lead = (decided - built[1], decided - built[0])
     assert compare.HEADER_LEAD == pytest.approx(lead, abs=0.05)
     assert compare.REQUEST_EVENT_DELAY == 1600 * 150 // 1000
+
+
+# Two line starts, channel 1 granted t = 4 at block CHANGE_BLOCK of the
+# first, so its countdown 0 header is that of block CHANGE_BLOCK + 4. The
+# first line start stops after END_SLOT slots, and block 0 of the second
+# shows the t, pending t and countdown given.
+CHANGE_BLOCK = 8
+UNDONE = {"rates": {1: 2}, "requests": {1: {0: 4}}}
+KEPT = {"rates": {1: 4}}
+
+
+def countdown_slots(change_block):
+    """Line slots at which the countdown 0 header is built at the latest and the rows of headers leave whole."""
+    slot_cycle = REQUEST_TRAINING + 8
+    built = (compare.header_window(slot_cycle, change_block + 4)[1] - slot_cycle) / 4
+    whole = {k: SLOTS_PER_BLOCK * k + 1 + 15 * 130 + 1 for k in range(change_block, change_block + 5)}
+    limit = SLOTS_PER_BLOCK * (change_block + 4) + 1 + compare.UNDO_SLOT
+    return built, whole, limit
+
+
+def cut_change_case(folder, change_block, end_slot, block_zero, listed=True):
+    first = scenario.Segment(training=REQUEST_TRAINING, cycles=4 * end_slot, requests={1: {change_block: 4}})
+    second = scenario.Segment(training=REQUEST_TRAINING, cycles=3 * SLOTS_PER_BLOCK * 4, **block_zero)
+    lanes, sent = scenario.make_capture([first, second], t=2, seed=11)
+    events = [[(request_cycle(1, change_block), "rate_request 1 4")] if listed else [], []]
+    line = folder / "cut_change_line.txt"
+    cells = folder / "cut_change_cells.txt"
+    linefile.write_line_file(line, lanes, events)
+    linefile.write_cell_file(cells, sent)
+    return line, cells
+
+
+def test_countdown_windows_follow_the_slots():
+    built, whole, limit = countdown_slots(CHANGE_BLOCK)
+    # the countdown 0 header is built before the row of the countdown 4 header leaves
+    assert built < whole[CHANGE_BLOCK] - 50
+    # the limit lies 64 slots after the countdown 1 header leaves, 960 before the countdown 0 one
+    assert limit == whole[CHANGE_BLOCK + 3] + 64 - 1
+    assert limit == whole[CHANGE_BLOCK + 4] - 960 - 1
+
+
+RESTART_LINE = "restarts 1, block 0 judged against the last whole header on channels 0 to 3: 1, 1, 1, 1"
+
+
+@pytest.mark.parametrize("where, block_zero, messages", [
+    # stopped after the countdown 0 header was built, before the countdown 4 header left
+    ("before the countdown 4 header", UNDONE, []),
+    ("before the countdown 4 header", KEPT, [
+        "channel 1: segment 1 block 0 after a restart is coded at t = 4, but the last header that left the "
+        "line whole before it (segment 0 block 7) shows t 2, pending t 2, countdown 0, which allows t = 2",
+        "channel 1: segment 1 block 0 after a restart: countdown 0, pending t 4, status bit 2 0, t 4, where "
+        "the rate state and requests before it give countdown 4, pending t 4, status bit 2 0, t 2"]),
+    # stopped well past the limit, before the countdown 0 header left
+    ("past the limit", KEPT, []),
+    ("past the limit", UNDONE, [
+        "channel 1: segment 1 block 0 after a restart: countdown 4, pending t 4, status bit 2 0, t 2, where "
+        "the rate state and requests before it give countdown 0, pending t 4, status bit 2 0, t 4"]),
+    # stopped just before the limit
+    ("before the limit", UNDONE, []),
+    ("before the limit", KEPT, ["channel 1: segment 1 block 0 after a restart: countdown 0, pending t 4"]),
+    # stopped at the limit, where either is allowed
+    ("at the limit", UNDONE, []),
+    ("at the limit", KEPT, []),
+    # stopped after the countdown 0 header left
+    ("after the countdown 0 header", KEPT, []),
+    ("after the countdown 0 header", UNDONE, [
+        "channel 1: segment 1 block 0 after a restart is coded at t = 2, but the last header that left the "
+        "line whole before it (segment 0 block 12) shows t 4, pending t 4, countdown 0, which allows t = 4"]),
+])
+def test_block_zero_after_a_cut_change(tmp_path, where, block_zero, messages):
+    built, whole, limit = countdown_slots(CHANGE_BLOCK)
+    end = {"before the countdown 4 header": round((built + whole[CHANGE_BLOCK]) / 2),
+           "past the limit": limit + 300,
+           "before the limit": limit - 20,
+           "at the limit": limit + 5,
+           "after the countdown 0 header": whole[CHANGE_BLOCK + 4] + 200}[where]
+    code, output = run_request_compare(*cut_change_case(tmp_path, CHANGE_BLOCK, end, block_zero))
+    assert RESTART_LINE in output, output
+    if messages:
+        assert code == 1, output
+        for message in messages:
+            assert message in output, output
+    else:
+        assert code == 0, output
+
+
+def test_far_end_judge_without_listed_requests(tmp_path):
+    built, whole, limit = countdown_slots(CHANGE_BLOCK)
+    line, cells = cut_change_case(tmp_path, CHANGE_BLOCK, round((built + whole[CHANGE_BLOCK]) / 2), KEPT,
+                                  listed=False)
+    code, output = run_compare(line, cells)
+    assert code == 1, output
+    assert "channel 1: segment 1 block 0 after a restart is coded at t = 4" in output, output
+    assert "rate requests" not in output
+
+
+def test_restart_without_a_whole_header_is_reported(tmp_path):
+    # the first line start stops before any header row has reached lane 15
+    line, cells = cut_change_case(tmp_path, 0, 1500, {}, listed=False)
+    code, output = run_compare(line, cells)
+    assert code == 1, output
+    assert ("restarts 1, block 0 judged against the last whole header on channels 0 to 3: 0, 0, 0, 0; "
+            "not judged: 1, 1, 1, 1") in output, output
+    assert "channel 1: restart not judged at segment 1 (no whole header before it)" in output, output
+    assert "channel 2: none of the 1 restart(s) has a whole header before it" in output, output
