@@ -606,6 +606,8 @@ module tb_top;
             operation_scenario();
         if (scenario == "light")
             light_scenario();
+        if (scenario == "cutoff")
+            cutoff_scenario();
 
         power_up();
         traffic("t2", 3.5, 1'b1);
@@ -699,6 +701,7 @@ module tb_top;
     `include "latency_steps.svh"
     `include "operation_steps.svh"
     `include "light_steps.svh"
+    `include "cutoff_steps.svh"
 `ifdef HEADER_PROBE
     `include "header_probe.svh"
 `endif
