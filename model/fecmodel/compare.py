@@ -64,12 +64,13 @@ CAPTURE_MARGIN = 2
 
 # A core restart undoes the last change of a channel while the line has not
 # passed slot 1024k + c + UNDO_SLOT, k being the block of the change's
-# countdown 0 header. The core's count lags the line, which stops up to 10
-# slots past it, and the capture ends within a slot of the stop, so a stop
-# from UNDO_EARLY slots before the limit to UNDO_LATE slots after it may go
+# countdown 0 header. The capture holds the slots that reached the pins,
+# three fewer than the line had decided in the top-level runs, and the line
+# stops up to 10 slots past the count that the core saw, so a stop from
+# UNDO_EARLY slots before the limit to UNDO_LATE slots after it may go
 # either way.
 UNDO_SLOT = 990
-UNDO_EARLY = 2
+UNDO_EARLY = 5
 UNDO_LATE = 12
 
 # -----------------------------------------------------------------------------

@@ -320,9 +320,11 @@ RESTART_LINE = "restarts 1, block 0 judged against the last whole header on chan
     # stopped just before the limit
     ("before the limit", UNDONE, []),
     ("before the limit", KEPT, ["channel 1: segment 1 block 0 after a restart: countdown 0, pending t 4"]),
-    # stopped at the limit, where either is allowed
-    ("at the limit", UNDONE, []),
-    ("at the limit", KEPT, []),
+    # stopped near the limit, where either is allowed
+    ("just before the limit", UNDONE, []),
+    ("just before the limit", KEPT, []),
+    ("just past the limit", UNDONE, []),
+    ("just past the limit", KEPT, []),
     # stopped after the countdown 0 header left
     ("after the countdown 0 header", KEPT, []),
     ("after the countdown 0 header", UNDONE, [
@@ -334,7 +336,8 @@ def test_block_zero_after_a_cut_change(tmp_path, where, block_zero, messages):
     end = {"before the countdown 4 header": round((built + whole[CHANGE_BLOCK]) / 2),
            "past the limit": limit + 300,
            "before the limit": limit - 20,
-           "at the limit": limit + 5,
+           "just before the limit": limit - 3,
+           "just past the limit": limit + 10,
            "after the countdown 0 header": whole[CHANGE_BLOCK + 4] + 200}[where]
     code, output = run_request_compare(*cut_change_case(tmp_path, CHANGE_BLOCK, end, block_zero))
     assert RESTART_LINE in output, output
