@@ -10,7 +10,7 @@
     localparam int CUTOFF_KEPT_MARGIN = 100;
 
     // The CONTROL write leaves the select low until the line nears the
-    // target. Its release reaches the core reset in about ten slots.
+    // target. Its release reaches the core reset in about eight slots.
     localparam int CUTOFF_RELEASE_LEAD = 10;
     localparam int CUTOFF_SHIFT_SLOTS  = 400;
 
