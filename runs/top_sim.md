@@ -492,3 +492,46 @@ the sections 5.2 and 5.3 step 4 polls fail, because STATUS reads 1 there.
 The `*_line_running_again` checks pass on that RTL as well, since the bit
 was 1 throughout; they check the return to 1 but cannot tell the two RTLs
 apart.
+
+## Restarts that cut off the headers of a rate change
+
+The cutoff scenario (tests/top/cutoff_steps.svh, in the ci and release lists)
+places two restarts by the line slot count: a CONTROL core reset and a CONTROL
+line reset, each written with the select held low until the line nears the
+target slot. At each restart one channel has just built its countdown 0
+header while its countdown 4 row has not left lane 15 (the change must be
+undone), one has its countdown 1 row out of lane 15 about 950 slots before the
+stop and its countdown 0 row not (kept), and one has its countdown 0 row out
+(kept). The testbench measures where the line stopped at the receiver and
+fails a case that misses its window. The line compare judges block 0 after
+every restart against the last header whose row left the line whole: block 0
+must be coded at that header's t, or at its pending t where it shows countdown
+1. Its rate-state model also follows the rule of specification section 4.3 and
+accepts either outcome only from 5 slots before slot 1024k + c + 990 to 12
+after it.
+
+On the RTL before the restart rule (4ca160d) the undone channel fails at both
+restarts, in the testbench and in the compare:
+
+```
+cutoff: CHECK core_cut_stop_undone   PASS  line stopped after 16212 slots; channel 1 countdown 0 header of block 18 built at line slot 16142, countdown 4 row leaves lane 15 in slot 16287
+cutoff: CHECK core_cut_rate_status   FAIL  RATE_STATUS 1 00004044, expected T 2, PENDING_T 4, countdown 1 to 4
+cutoff: CHECK core_cut_headers_1     FAIL  line start 2 blocks 0-5 t/pending/countdown 4/4/0 4/4/0 4/4/0 4/4/0 4/4/0 4/4/0, expected t 2 pending 4
+error: channel 1: segment 1 block 0 after a restart is coded at t = 4, but the last header that left the line whole before it (segment 0 block 13) shows t 2, pending t 2, countdown 0, which allows t = 2
+error: channel 0: segment 2 block 0 after a restart is coded at t = 4, but the last header that left the line whole before it (segment 1 block 10) shows t 2, pending t 2, countdown 0, which allows t = 2
+top: 39 passed, 6 failed
+```
+
+With the rule (the RTL of 632cd36, tests of b4a47e1) the scenario passes 45
+checks in 74 s of simulation. Block 0 of the undone channel shows t 2,
+pending t 4, countdown 4, and the change takes effect again at block 4
+(`2/4/4 2/4/3 2/4/2 2/4/1 4/4/0`); the kept channels start at the new t.
+The compare judged two restarts on every channel and compared every row of
+each block 0 at its t. The whole ci list passed 787 checks with none failing;
+the compares judged 1, 2, 2, 2 and 4 restarts a channel in ci, restart,
+cutoff, rate5 and resets. With the restarts placed 170 slots late in a
+scratch copy, the window checks failed at both restarts.
+
+Only CONTROL resets are placed in the windows; a PLL losing lock is not, and
+no restart lands within the compare's either-outcome window, which only the
+model tests (tests/model/test_compare.py) reach.
