@@ -1,5 +1,42 @@
 # Release checks
 
+## Release 2.4: release run of 3c67fbd
+
+`make release` (scripts/release.sh) was run once end to end from a clean
+clone of "Merge branch 'wt-toptest'" (3c67fbd9), with an empty HOME, the
+installs of `.ci/run` and the committed seed 6. Its RTL is that of 632cd36:
+the netlist has the SHA-1 of run 26's release netlist (eb126361...), and
+seeds 6 to 9 reproduced run 26's figures to the digit. It took 2,593 s
+(43 min 13 s), and every verdict item passed.
+
+| Check | Result | Time |
+|---|---|---|
+| CI checks (`make -k -j11 test`) | 15 passed, 0 failed (349 model and tool tests; top level 787 checks with the cutoff scenario; planted faults 25 rows caught, rows 27 and 36 to 39 among them) | planted faults 558 s, top level 540 s, synthesis 400 s, management unit 306 s |
+| Murphi models | both complete with no error (credit_flush 4,887,728 states, rate_change 6,686,860 states with the line queue); all ten cleared rules give their counterexample, RESTART_UNDOES_CHANGE with "restart changes t unannounced" | 248 s |
+| Release scenario set (release, restart, cutoff, prbs, rate5, resets, gaps, latency and the whole operating manual, from a random start state) | 1,045 passed, 0 failed (CHECK lines: release 97, restart 62, cutoff 37, prbs 92, rate5 145, resets 179, gaps 62, latency 56, operation 289); the nine line compares pass with no mismatched bit, and the planted bit is caught | 462 s |
+| Line coverage, ci and release sets merged | 93.2% of RTL lines (2,263 of 2,427) | 1,036 s |
+| Gate-level smoke on the synthesized netlist | 12 passed, 0 failed (28 headers, 104 cells compared) | 401 s |
+| Four-state run after reset (Icarus) | 2,132 passed, 0 failed (5 outputs, 2,127 control signals, 11 primitive instances skipped) | 212 s |
+| Place and route, seeds 6 to 9, with pack, USERCODE, crossing delays and hold | every clock met with the 5% bar on all four seeds; every bitstream read back with USERCODE 0x00020400; the twelve routed crossing pairs within bounds; hold clean (69,146 checks, worst slack 59 ps, 17 ps on seed 6) | 737 to 954 s |
+| Verdict (`scripts/release_verdict.py`, with the 5% bar) | 8 of 8 passed | 2,593 s in all |
+
+The four seeds, in MHz against targets of 150 (client_word and line_word),
+90 (core) and 50 (management); the bar is 157.5, 94.5 and 52.5. Seeds 4 and
+5 of the same netlist and the variant's six seeds are in runs/pnr.md, run 26.
+
+| Seed | client_word | core | line_word | management |
+|---|---|---|---|---|
+| 6 (committed) | 171.56 (+14.4%) | 117.76 (+30.8%) | 183.65 (+22.4%) | 148.88 |
+| 7 | 173.67 (+15.8%) | 117.91 (+31.0%) | 186.36 (+24.2%) | 148.30 |
+| 8 | 168.12 (+12.1%) | 108.64 (+20.7%) | 179.28 (+19.5%) | 138.68 |
+| 9 | 173.76 (+15.8%) | 113.29 (+25.9%) | 175.04 (+16.7%) | 135.01 |
+
+The rate5 scenario of the release set again ran 24 superblocks at t = 5: 767
+cells a channel in 820.4 us (1.9148 Gb/s against 1.9143 Gb/s), no idle row.
+Against release 2.3 the release set gains the cutoff scenario (37 CHECK
+lines, its compare and simulation verdicts), and coverage counts 27 more RTL
+lines, those of the restart rule among them.
+
 ## Release 2.3: release run of da86160
 
 `make release` (scripts/release.sh) was run once end to end from a clean
