@@ -157,3 +157,9 @@ two are not compared here as figures of the same work.
 
 The same command on a clean clone of 42a9f6a (the release 2.3 tree with its
 records), on an otherwise idle machine, passed 15 of 15 in 8 min 2 s wall.
+
+On a clean clone of 30d29e3 (the release 2.4 tree with its records), on an
+otherwise idle machine, the same command passed 15 of 15 in 7 min 4 s wall
+(91 min of user time). The top-level check passed 787 checks with the cutoff
+scenario added (422 s), mutants took 424 s with rows 36 to 39 added, and
+synthesis 378 s; the framer check took 100 s.
