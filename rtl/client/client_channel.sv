@@ -46,7 +46,9 @@ module client_channel #(
 
     // status
     output logic [15:0]  cell_errors,
-    output logic [7:0]   overflow_count
+    output logic [7:0]   overflow_count,
+    output logic         cell_error_step,
+    output logic         overflow_step
 );
 
     localparam logic [1:0] ROLE_DATA    = 2'd0;
@@ -396,6 +398,9 @@ module client_channel #(
     logic overflow_counted;
     logic flush_event;
 
+    assign cell_error_step = error_counted && cell_errors != 16'hFFFF;
+    assign overflow_step   = overflow_counted && overflow_count != 8'hFF;
+
     always_comb begin
         cell_error = 1'b0;
         overflow   = 1'b0;
@@ -503,9 +508,9 @@ module client_channel #(
             // the management crossing that reads them, away from the cell logic.
             error_counted    <= cell_error && counting;
             overflow_counted <= overflow && counting;
-            if (error_counted && cell_errors != 16'hFFFF)
+            if (cell_error_step)
                 cell_errors <= cell_errors + 16'd1;
-            if (overflow_counted && overflow_count != 8'hFF)
+            if (overflow_step)
                 overflow_count <= overflow_count + 8'd1;
             if ((flush_event || test_flush) && released)
                 flush_pending <= 1'b1;

@@ -27,7 +27,8 @@ module client_lane_receiver #(
     output logic        held,
     output logic [6:0]  tap,
     output logic [4:0]  slip_offset,
-    output logic [15:0] loss_count
+    output logic [15:0] loss_count,
+    output logic        loss_step
 );
 
     localparam logic [31:0] IDLE_WORD  = 32'h6193BD41;
@@ -246,10 +247,12 @@ module client_lane_receiver #(
 
     // Loss is counted apart from the lane clear. A loss request is only
     // ever raised with a calibrate request, so it always falls in a clear.
+    assign loss_step = loss_request && loss_count != 16'hFFFF;
+
     always_ff @(posedge clock) begin
         if (reset)
             loss_count <= '0;
-        else if (loss_request && loss_count != 16'hFFFF)
+        else if (loss_step)
             loss_count <= loss_count + 16'd1;
     end
 

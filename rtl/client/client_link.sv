@@ -47,6 +47,9 @@ module client_link #(
     output logic [15:0][15:0] lane_loss_count,
     output logic [3:0][15:0]  cell_errors,
     output logic [3:0][7:0]   overflow_count,
+    output logic [15:0]       lane_loss_step,
+    output logic [3:0]        cell_error_step,
+    output logic [3:0]        overflow_step,
     output logic [3:0][7:0]   client_epoch,
     output logic              all_lanes_lost,
 
@@ -152,7 +155,8 @@ module client_link #(
             .held            (lane_held[lane]),
             .tap             (lane_tap[lane]),
             .slip_offset     (lane_slip_offset[lane]),
-            .loss_count      (lane_loss_count[lane])
+            .loss_count      (lane_loss_count[lane]),
+            .loss_step       (lane_loss_step[lane])
         );
 
         assign lane_aligned[lane] = lane_state[lane] == STATE_ALIGNED;
@@ -352,7 +356,9 @@ module client_link #(
             .granted         (granted[channel]),
             .credit_valid    (credit_valid[channel]),
             .cell_errors     (cell_errors[channel]),
-            .overflow_count  (overflow_count[channel])
+            .overflow_count  (overflow_count[channel]),
+            .cell_error_step (cell_error_step[channel]),
+            .overflow_step   (overflow_step[channel])
         );
 
         ingress_channel ingress (

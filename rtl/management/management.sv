@@ -17,6 +17,7 @@ module management #(
     input  logic              core_device_reset,
     input  logic              client_clock,
     input  logic              client_reset,
+    input  logic              client_device_reset,
     input  logic              line_clock,
     input  logic              line_reset,
 
@@ -254,6 +255,7 @@ module management #(
 
     // The oscillator events wait in their crossings through a management
     // reset, so a loss of lock that caused or met the reset is still set.
+    // The client events wait through a client reset in the same way.
     logic [10:0] alarm_source_event;
     logic [10:0] alarm_source_clock;
     logic [10:0] alarm_source_reset;
@@ -265,8 +267,8 @@ module management #(
                                  oscillator_clock, core_clock, line_clock, client_clock, client_clock,
                                  client_clock, core_clock};
     assign alarm_source_reset = {oscillator_reset, core_reset, oscillator_reset, oscillator_reset,
-                                 oscillator_reset, core_reset, line_reset, client_reset, client_reset,
-                                 client_reset, core_reset};
+                                 oscillator_reset, core_reset, line_reset, client_device_reset,
+                                 client_device_reset, client_device_reset, core_reset};
 
     for (genvar a = 0; a < 11; a++) begin : alarm
         event_crossing crossing (

@@ -205,7 +205,13 @@ module mortarboard_top #(
     logic [15:0][4:0]  lane_slip_offset;
     logic [15:0][15:0] lane_loss_count;
     logic [3:0][15:0]  cell_errors;
+    // the overflow count is read by the client link bench only
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [3:0][7:0]   overflow_count;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [15:0]       lane_loss_step;
+    logic [3:0]        cell_error_step;
+    logic [3:0]        overflow_step;
     logic [3:0][7:0]   client_epoch;
     logic              client_clock_gap;
     logic [15:0]       client_gap_count;
@@ -258,6 +264,9 @@ module mortarboard_top #(
         .lane_loss_count         (lane_loss_count),
         .cell_errors             (cell_errors),
         .overflow_count          (overflow_count),
+        .lane_loss_step          (lane_loss_step),
+        .cell_error_step         (cell_error_step),
+        .overflow_step           (overflow_step),
         .client_epoch            (client_epoch),
         .all_lanes_lost          (all_lanes_lost),
         .client_clock_gap        (client_clock_gap),
@@ -458,43 +467,27 @@ module mortarboard_top #(
     // Alarm events
     // ------------------------------------------------------------------------
 
-    logic [15:0][15:0] lane_loss_previous;
-    logic [3:0]        cell_errors_lowest;
-    logic [3:0]        overflow_lowest;
-    logic [3:0]        cell_errors_previous;
-    logic [3:0]        overflow_previous;
-    logic [15:0]       lane_loss_changed;
-    logic              lane_loss_event;
-    logic              cell_error_event;
-    logic              overflow_event;
-    logic              clock_lost_previous;
-    logic              clock_loss_event;
+    logic [15:0] lane_loss_stepped;
+    logic        lane_loss_event;
+    logic        cell_error_event;
+    logic        overflow_event;
+    logic        clock_lost_previous;
+    logic        clock_loss_event;
 
-    for (genvar channel = 0; channel < 4; channel++) begin : g_count_lowest
-        assign cell_errors_lowest[channel] = cell_errors[channel][0];
-        assign overflow_lowest[channel]    = overflow_count[channel][0];
-    end
-
-    // The error and overflow counts step by at most one a cycle, so a change
-    // of their lowest bit is a change of the count.
+    // The events follow the counter steps and are cleared by reset_n alone,
+    // because an all-lanes loss resets the client domain a few cycles after
+    // its last step, and that reset must not clear the event.
     always_ff @(posedge client_word_clock) begin
-        if (client_reset) begin
-            lane_loss_previous   <= '0;
-            lane_loss_changed    <= '0;
-            cell_errors_previous <= '0;
-            overflow_previous    <= '0;
-            lane_loss_event      <= 1'b0;
-            cell_error_event     <= 1'b0;
-            overflow_event       <= 1'b0;
+        if (client_device_reset) begin
+            lane_loss_stepped <= '0;
+            lane_loss_event   <= 1'b0;
+            cell_error_event  <= 1'b0;
+            overflow_event    <= 1'b0;
         end else begin
-            lane_loss_previous   <= lane_loss_count;
-            cell_errors_previous <= cell_errors_lowest;
-            overflow_previous    <= overflow_lowest;
-            for (int lane = 0; lane < 16; lane++)
-                lane_loss_changed[lane] <= lane_loss_count[lane] != lane_loss_previous[lane];
-            lane_loss_event      <= |lane_loss_changed;
-            cell_error_event     <= cell_errors_lowest != cell_errors_previous;
-            overflow_event       <= overflow_lowest != overflow_previous;
+            lane_loss_stepped <= lane_loss_step;
+            lane_loss_event   <= |lane_loss_stepped;
+            cell_error_event  <= |cell_error_step;
+            overflow_event    <= |overflow_step;
         end
     end
 
@@ -543,6 +536,7 @@ module mortarboard_top #(
         .core_device_reset              (core_device_reset),
         .client_clock                   (client_word_clock),
         .client_reset                   (client_reset),
+        .client_device_reset            (client_device_reset),
         .line_clock                     (line_word_clock),
         .line_reset                     (line_reset),
         .spi_sclk                       (spi_clock),

@@ -63,6 +63,7 @@ module management_testbench;
     logic core_reset;
     logic core_device_reset;
     logic client_reset;
+    logic client_device_reset;
     logic line_reset;
     logic client_reset_request;
     logic core_reset_request;
@@ -99,6 +100,8 @@ module management_testbench;
                                   .reset_out(core_reset));
     reset_sync client_reset_unit (.clock(client_clock), .async_reset_in(power_on | device_hold | client_hold | client_reset_request),
                                   .reset_out(client_reset));
+    reset_sync client_device_unit (.clock(client_clock), .async_reset_in(power_on | device_hold),
+                                   .reset_out(client_device_reset));
     reset_sync line_reset_unit   (.clock(line_clock),
                                   .async_reset_in(power_on | device_hold | line_hold | line_request_stages[1]
                                                   | !line_pll | !core_pll),
@@ -348,7 +351,7 @@ module management_testbench;
             case (address[15:8])
                 8'h00: case (offset)
                     8'h00: begin value = 32'h4D424643; error = write; end
-                    8'h04: begin value = ENABLE_T5 ? 32'h00020400 : 32'h00020401; error = write; end
+                    8'h04: begin value = ENABLE_T5 ? 32'h00020500 : 32'h00020501; error = write; end
                     8'h08: begin value = model_scratch; if (write) model_scratch = merge(value, data, byte_enable); end
                     8'h0C: begin value = {29'b0, model_control};
                                  if (write) model_control = merge(value, data, byte_enable) & 32'h7; end

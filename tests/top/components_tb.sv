@@ -400,6 +400,7 @@ module components_tb;
         .core_reset            (core_reset),
         .client_clock          (core_clock),
         .client_reset          (core_reset),
+        .client_device_reset   (core_reset),
         .line_clock            (core_clock),
         .line_reset            (core_reset),
         .spi_sclk              (spi_clock),
