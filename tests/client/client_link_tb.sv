@@ -75,6 +75,9 @@ module client_link_tb;
     logic [15:0][15:0] lane_loss_count;
     logic [3:0][15:0]  cell_errors;
     logic [3:0][7:0]   overflow_count;
+    logic [15:0]       lane_loss_step;
+    logic [3:0]        cell_error_step;
+    logic [3:0]        overflow_step;
     logic [3:0][7:0]   client_epoch;
     logic              all_lanes_lost;
     logic              client_clock_gap;
@@ -120,6 +123,9 @@ module client_link_tb;
         .lane_loss_count         (lane_loss_count),
         .cell_errors             (cell_errors),
         .overflow_count          (overflow_count),
+        .lane_loss_step          (lane_loss_step),
+        .cell_error_step         (cell_error_step),
+        .overflow_step           (overflow_step),
         .client_epoch            (client_epoch),
         .all_lanes_lost          (all_lanes_lost),
         .client_clock_gap        (client_clock_gap),
@@ -136,6 +142,67 @@ module client_link_tb;
         .test_access_read_data   (test_access_read_data),
         .test_access_error       (test_access_error)
     );
+
+    // ------------------------------------------------------------------------
+    // Counter steps
+    // ------------------------------------------------------------------------
+
+    int loss_monitor_errors [16];
+    int cell_monitor_errors [4];
+    int overflow_monitor_errors [4];
+
+    for (genvar lane = 0; lane < 16; lane++) begin : g_loss_monitor
+        count_step_monitor #(
+            .WIDTH (16),
+            .OWNER ("lane"),
+            .INDEX (lane),
+            .NAME  ("LOSS_COUNT")
+        ) monitor (
+            .clock  (client_clock),
+            .reset  (client_reset),
+            .count  (lane_loss_count[lane]),
+            .step   (lane_loss_step[lane]),
+            .errors (loss_monitor_errors[lane])
+        );
+    end
+
+    for (genvar c = 0; c < 4; c++) begin : g_channel_monitor
+        count_step_monitor #(
+            .WIDTH (16),
+            .OWNER ("channel"),
+            .INDEX (c),
+            .NAME  ("CELL_ERRORS")
+        ) cell_monitor (
+            .clock  (client_clock),
+            .reset  (client_reset),
+            .count  (cell_errors[c]),
+            .step   (cell_error_step[c]),
+            .errors (cell_monitor_errors[c])
+        );
+
+        count_step_monitor #(
+            .WIDTH (8),
+            .OWNER ("channel"),
+            .INDEX (c),
+            .NAME  ("overflow count")
+        ) overflow_monitor (
+            .clock  (client_clock),
+            .reset  (client_reset),
+            .count  (overflow_count[c]),
+            .step   (overflow_step[c]),
+            .errors (overflow_monitor_errors[c])
+        );
+    end
+
+    function automatic int monitor_errors();
+        int total;
+        total = 0;
+        for (int lane = 0; lane < 16; lane++)
+            total += loss_monitor_errors[lane];
+        for (int c = 0; c < 4; c++)
+            total += cell_monitor_errors[c] + overflow_monitor_errors[c];
+        return total;
+    endfunction
 
     // ------------------------------------------------------------------------
     // Mapper lanes
@@ -1257,6 +1324,7 @@ module client_link_tb;
         $display("credit lane retrains %0d, clock lost %0d, all lanes lost %0d", credit_retrains, lost_seen,
                  all_lost_seen);
         $display("gap flags %0d, CLIENT_GAPS %0d, gaps expected %0d", gap_pulses, client_gap_count, gaps_expected);
+        errors += monitor_errors();
         if (gap_pulses != gaps_expected || client_gap_count !== 16'(gaps_expected)) begin
             $display("ERROR: %0d gap flags and CLIENT_GAPS %0d for %0d gaps", gap_pulses, client_gap_count,
                      gaps_expected);

@@ -35,6 +35,7 @@ module lane_channel_tb;
     logic [3:0][6:0]  lane_tap;
     logic [3:0][4:0]  lane_slip_offset;
     logic [3:0][15:0] lane_loss_count;
+    logic [3:0]       lane_loss_step;
     logic [3:0]       lane_aligned;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -55,7 +56,8 @@ module lane_channel_tb;
             .held            (),
             .tap             (lane_tap[lane]),
             .slip_offset     (lane_slip_offset[lane]),
-            .loss_count      (lane_loss_count[lane])
+            .loss_count      (lane_loss_count[lane]),
+            .loss_step       (lane_loss_step[lane])
         );
         assign lane_aligned[lane] = lane_state[lane] == 2'd2;
     end
@@ -76,6 +78,8 @@ module lane_channel_tb;
     logic         credit_valid;
     logic [15:0]  cell_errors;
     logic [7:0]   overflow_count;
+    logic         cell_error_step;
+    logic         overflow_step;
 
     client_channel channel (
         .clock           (clock),
@@ -104,8 +108,67 @@ module lane_channel_tb;
         .granted         (granted),
         .credit_valid    (credit_valid),
         .cell_errors     (cell_errors),
-        .overflow_count  (overflow_count)
+        .overflow_count  (overflow_count),
+        .cell_error_step (cell_error_step),
+        .overflow_step   (overflow_step)
     );
+
+    // ------------------------------------------------------------------------
+    // Counter steps
+    // ------------------------------------------------------------------------
+
+    int loss_monitor_errors [4];
+    int cell_monitor_errors;
+    int overflow_monitor_errors;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_loss_monitor
+        count_step_monitor #(
+            .WIDTH (16),
+            .OWNER ("lane"),
+            .INDEX (lane),
+            .NAME  ("LOSS_COUNT")
+        ) monitor (
+            .clock  (clock),
+            .reset  (reset),
+            .count  (lane_loss_count[lane]),
+            .step   (lane_loss_step[lane]),
+            .errors (loss_monitor_errors[lane])
+        );
+    end
+
+    count_step_monitor #(
+        .WIDTH (16),
+        .OWNER ("channel"),
+        .INDEX (0),
+        .NAME  ("CELL_ERRORS")
+    ) cell_monitor (
+        .clock  (clock),
+        .reset  (reset),
+        .count  (cell_errors),
+        .step   (cell_error_step),
+        .errors (cell_monitor_errors)
+    );
+
+    count_step_monitor #(
+        .WIDTH (8),
+        .OWNER ("channel"),
+        .INDEX (0),
+        .NAME  ("overflow count")
+    ) overflow_monitor (
+        .clock  (clock),
+        .reset  (reset),
+        .count  (overflow_count),
+        .step   (overflow_step),
+        .errors (overflow_monitor_errors)
+    );
+
+    function automatic int monitor_errors();
+        int total;
+        total = cell_monitor_errors + overflow_monitor_errors;
+        for (int lane = 0; lane < 4; lane++)
+            total += loss_monitor_errors[lane];
+        return total;
+    endfunction
 
     // ------------------------------------------------------------------------
     // Mapper model
@@ -396,6 +459,7 @@ module lane_channel_tb;
                 $display("ERROR: lanes in states %b after 17,600 cycles of Slip", lane_state);
                 errors++;
             end
+            errors += monitor_errors();
             if (errors != 0)
                 $fatal(1, "FAIL %s: %0d errors", scenario, errors);
             $display("PASS %s", scenario);
@@ -458,6 +522,7 @@ module lane_channel_tb;
                 errors++;
             end
         end
+        errors += monitor_errors();
 
         $display("%s: %0d cells started, %0d written, %0d cell errors, %0d flushes, epoch %0d",
                  scenario, cells_started, cells_written, cell_errors, flushes, channel_epoch);

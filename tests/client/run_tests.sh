@@ -18,7 +18,7 @@ verilate() {
 }
 
 verilate lane_channel_tb rtl/common/*.sv rtl/client/client_lane_receiver.sv rtl/client/client_channel.sv \
-    tests/client/lane_channel_tb.sv
+    tests/client/count_step_monitor.sv tests/client/lane_channel_tb.sv
 verilate ingress_channel_tb rtl/common/*.sv rtl/ingress/ingress_channel.sv tests/client/ingress_channel_tb.sv
 verilate clock_monitor_tb rtl/common/synchronizer.sv rtl/ingress/client_clock_monitor.sv \
     tests/client/client_reset_generator.sv tests/client/clock_monitor_tb.sv
@@ -34,7 +34,7 @@ verilate_width 4 0
 verilate_width 16 8
 verilate client_test_registers_tb rtl/prbs/client_test_registers.sv tests/client/client_test_registers_tb.sv
 verilate client_link_tb rtl/common/*.sv rtl/client/*.sv rtl/ingress/*.sv rtl/prbs/*.sv tests/client/client_reset_generator.sv \
-    tests/client/client_link_tb.sv
+    tests/client/count_step_monitor.sv tests/client/client_link_tb.sv
 
 failures=0
 run() {
