@@ -37,13 +37,14 @@ module lane_channel_tb;
     logic [3:0][15:0] lane_loss_count;
     logic [3:0]       lane_loss_step;
     logic [3:0]       lane_aligned;
+    logic [3:0]       lane_retrain;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         client_lane_receiver receiver (
             .clock           (clock),
             .reset           (reset),
             .sample          (sample[lane]),
-            .retrain         (1'b0),
+            .retrain         (lane_retrain[lane]),
             .hold            (1'b0),
             .delay_load      (delay_load[lane]),
             .delay_move      (delay_move[lane]),
@@ -113,6 +114,30 @@ module lane_channel_tb;
         .overflow_step   (overflow_step)
     );
 
+    // The client link sends the other lanes of a channel to Calibrate when
+    // one lane leaves Aligned. Its rule is repeated here with the same
+    // register stages, because the lanes of this testbench have no link.
+    logic [3:0] aligned_register;
+    logic [3:0] aligned_previous;
+    logic       channel_force;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            aligned_register <= '0;
+            aligned_previous <= '0;
+            channel_force    <= 1'b0;
+        end else begin
+            aligned_register <= lane_aligned;
+            aligned_previous <= aligned_register;
+            channel_force    <= |(aligned_previous & ~aligned_register);
+        end
+    end
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_follow
+        always_ff @(posedge clock)
+            lane_retrain[lane] <= channel_force && lane_state[lane] != 2'd0;
+    end
+
     // ------------------------------------------------------------------------
     // Counter steps
     // ------------------------------------------------------------------------
@@ -162,6 +187,29 @@ module lane_channel_tb;
         .errors (overflow_monitor_errors)
     );
 
+    // Step pulses, Calibrate visits and the channel's cell state when the
+    // first lane leaves Aligned, for the loss scenario. Bits 0 and 5 of the
+    // one-hot cell state are the gap and the hunt.
+    int         loss_steps [4];
+    int         cell_error_steps;
+    logic [3:0] calibrate_seen;
+    logic [5:0] cell_state_at_loss;
+
+    always @(posedge clock) begin
+        if (!reset) begin
+            if (&aligned_register && !(&lane_aligned))
+                cell_state_at_loss = channel.cell_in;
+            for (int lane = 0; lane < 4; lane++) begin
+                if (lane_loss_step[lane])
+                    loss_steps[lane]++;
+                if (lane_state[lane] == 2'd0)
+                    calibrate_seen[lane] = 1'b1;
+            end
+            if (cell_error_step)
+                cell_error_steps++;
+        end
+    end
+
     function automatic int monitor_errors();
         int total;
         total = cell_monitor_errors + overflow_monitor_errors;
@@ -192,6 +240,16 @@ module lane_channel_tb;
     int          bad_id = -1;
     logic        no_idle = 1'b0;
 
+    // lane fault: zero words in place of the mapper's on one lane
+    int          fault_lane = -1;
+    int          fault_start = -1;
+    int          fault_end = -1;
+    int          fault_lane_next = -1;
+    logic        fault_at_next_cell = 1'b0;
+    logic        mapper_pause = 1'b0;
+    int          training_slots = 0;
+    int          trainings = 0;
+
     function automatic logic [31:0] data_word(input int id, input int index, input int lane);
         logic [31:0] value;
         value = 32'(id) * 32'h2545F491 ^ 32'(index) * 32'h9E3779B9 ^ 32'(lane) * 32'h7F4A7C15;
@@ -220,10 +278,31 @@ module lane_channel_tb;
         end
     endtask
 
+    // A faulty lane carries plain zero words, which descramble to zero and
+    // are neither idle nor start words.
+    task automatic send_lane_word(input int lane, input logic [31:0] plain, input int flip_bit);
+        if (lane == fault_lane && slot_count >= fault_start && slot_count < fault_end)
+            send_word(lane, 32'h0, -1);
+        else
+            send_word(lane, plain, flip_bit);
+    endtask
+
+    task automatic send_training(input int lane);
+        for (int i = 0; i < 32; i++) begin
+            line_bits[lane].push_back(1'(i % 2 == 0));
+            history[lane].push_back(1'(i % 2 == 0));
+            void'(history[lane].pop_front());
+        end
+    endtask
+
     // one lane-word slot on all four lanes of the channel
     task automatic next_slot();
-        if (cell_word_index == 0) begin
-            if (credit_valid && &lane_aligned && mapper_epoch_valid
+        if (training_slots > 0) begin
+            for (int lane = 0; lane < 4; lane++)
+                send_training(lane);
+            training_slots--;
+        end else if (cell_word_index == 0) begin
+            if (!mapper_pause && credit_valid && &lane_aligned && mapper_epoch_valid
                 && 8'(granted - mapper_sent) >= 8'd1 && 8'(granted - mapper_sent) <= 8'd32) begin
                 logic [7:0] sequence_number;
                 logic [7:0] epoch_sent;
@@ -235,23 +314,29 @@ module lane_channel_tb;
                     sequence_number = sequence_number + 8'd1;
                 cell_id++;
                 cells_started++;
+                if (fault_at_next_cell) begin
+                    fault_lane         = fault_lane_next;
+                    fault_start        = slot_count;
+                    fault_end          = slot_count + 8;
+                    fault_at_next_cell = 1'b0;
+                end
                 if (cells_started - 1 == skip_at_cell || cells_started - 1 == damage_at_cell
                     || cells_started - 1 == stale_at_cell)
                     bad_id = cell_id;
                 for (int lane = 0; lane < 4; lane++)
-                    send_word(lane, start_word(sequence_number, epoch_sent, lane),
-                              (cells_started - 1 == damage_at_cell && lane == 2) ? 3 : -1);
+                    send_lane_word(lane, start_word(sequence_number, epoch_sent, lane),
+                                   (cells_started - 1 == damage_at_cell && lane == 2) ? 3 : -1);
                 // a cell of another epoch takes no credit
                 if (cells_started - 1 != stale_at_cell)
                     mapper_sent = mapper_sent + 8'd1;
                 cell_word_index = 1;
             end else begin
                 for (int lane = 0; lane < 4; lane++)
-                    send_word(lane, no_idle ? $urandom() : IDLE_WORD, -1);
+                    send_lane_word(lane, no_idle ? $urandom() : IDLE_WORD, -1);
             end
         end else begin
             for (int lane = 0; lane < 4; lane++)
-                send_word(lane, data_word(cell_id, cell_word_index - 1, lane), -1);
+                send_lane_word(lane, data_word(cell_id, cell_word_index - 1, lane), -1);
             cell_word_index = (cell_word_index == 16) ? 0 : cell_word_index + 1;
         end
         slot_count++;
@@ -263,6 +348,8 @@ module lane_channel_tb;
 
     int  tap_model [4];
     int  cycle;
+    bit  aligned_since_training;
+    int  unaligned_cycles;
 
     always @(negedge clock) begin
         // mapper follows new epochs through its credit view
@@ -270,6 +357,21 @@ module lane_channel_tb;
             mapper_epoch       = channel_epoch;
             mapper_epoch_valid = 1'b1;
             mapper_sent        = '0;
+        end
+
+        // Mapper rule 2, with the lane states for the credit words: two
+        // credit cycles (80 cycles) not aligned start a training.
+        if (&lane_aligned) begin
+            aligned_since_training = 1'b1;
+            unaligned_cycles       = 0;
+        end else if (aligned_since_training) begin
+            unaligned_cycles++;
+            if (unaligned_cycles == 80) begin
+                training_slots         = TRAINING_BITS / 32;
+                cell_word_index        = 0;
+                aligned_since_training = 1'b0;
+                trainings++;
+            end
         end
 
         while (line_bits[0].size() < 4 * cycle + 200 + skew_bits[3])
@@ -399,6 +501,108 @@ module lane_channel_tb;
 
     string scenario;
     int    late_cycles;
+    int    expected_losses [4];
+
+    // One lane carries zero words until it leaves Aligned. The channel
+    // follows it to Calibrate and trains again under mapper rule 2.
+    task automatic lose_lane(input int lane, input bit in_cell);
+        string            where;
+        logic [3:0][15:0] counts_before;
+        int               steps_before [4];
+        logic [15:0]      cell_errors_before;
+        int               cell_steps_before;
+        int               flushes_before;
+        int               written_before;
+        int               lost_cycle;
+        int               realigned_cycles;
+
+        if (in_cell)
+            where = $sformatf("lane %0d lost in a cell", lane);
+        else
+            where = $sformatf("lane %0d lost in idle", lane);
+        counts_before      = lane_loss_count;
+        steps_before       = loss_steps;
+        cell_errors_before = cell_errors;
+        cell_steps_before  = cell_error_steps;
+        flushes_before     = flushes;
+        calibrate_seen     = '0;
+        cell_state_at_loss = '0;
+
+        // place the zero words
+        if (in_cell) begin
+            fault_lane_next    = lane;
+            fault_at_next_cell = 1'b1;
+        end else begin
+            mapper_pause = 1'b1;
+            wait (cell_word_index == 0);
+            repeat (400) @(posedge clock);
+            fault_lane  = lane;
+            fault_start = slot_count + 1;
+            fault_end   = slot_count + 9;
+        end
+        for (int k = 0; k < 2000 && lane_aligned[lane]; k++)
+            @(posedge clock);
+        lost_cycle = cycle;
+        if (lane_aligned[lane]) begin
+            $display("ERROR: %s: the lane stayed Aligned", where);
+            errors++;
+        end
+
+        // training, realignment and traffic
+        for (int k = 0; k < 40000 && !(&lane_aligned && calibrate_seen == 4'b1111); k++)
+            @(posedge clock);
+        realigned_cycles = cycle - lost_cycle;
+        mapper_pause     = 1'b0;
+        written_before   = cells_written;
+        for (int k = 0; k < 8000 && cells_written < written_before + 20; k++)
+            @(posedge clock);
+        repeat (100) @(posedge clock);
+
+        $display("%s: LOSS_COUNT %0d %0d %0d %0d, steps %0d %0d %0d %0d, cell state %b at the loss",
+                 where, lane_loss_count[0], lane_loss_count[1], lane_loss_count[2], lane_loss_count[3],
+                 loss_steps[0] - steps_before[0], loss_steps[1] - steps_before[1], loss_steps[2] - steps_before[2],
+                 loss_steps[3] - steps_before[3], cell_state_at_loss);
+        $display("%s: CELL_ERRORS %0d to %0d with %0d steps, %0d flushes, aligned again after %0d cycles", where,
+                 cell_errors_before, cell_errors, cell_error_steps - cell_steps_before, flushes - flushes_before,
+                 realigned_cycles);
+        if (in_cell ? (cell_state_at_loss[0] || cell_state_at_loss[5]) : !cell_state_at_loss[0]) begin
+            $display("ERROR: %s: the channel was in cell state %b when the lane left", where, cell_state_at_loss);
+            errors++;
+        end
+        for (int other = 0; other < 4; other++) begin
+            int rise;
+            rise = other == lane ? 1 : 0;
+            if (lane_loss_count[other] !== counts_before[other] + 16'(rise)
+                || loss_steps[other] - steps_before[other] != rise) begin
+                $display("ERROR: %s: lane %0d LOSS_COUNT %0d to %0d with %0d steps, expected a rise of %0d", where,
+                         other, counts_before[other], lane_loss_count[other], loss_steps[other] - steps_before[other],
+                         rise);
+                errors++;
+            end
+            if (!calibrate_seen[other]) begin
+                $display("ERROR: %s: lane %0d never entered Calibrate", where, other);
+                errors++;
+            end
+        end
+        if (cell_errors - cell_errors_before > 16'd1 || cell_errors < cell_errors_before
+            || int'(cell_errors - cell_errors_before) != cell_error_steps - cell_steps_before) begin
+            $display("ERROR: %s: CELL_ERRORS %0d to %0d with %0d steps", where, cell_errors_before, cell_errors,
+                     cell_error_steps - cell_steps_before);
+            errors++;
+        end
+        // a cell error whose flush is released before the loss is seen
+        // leaves the loss a flush of its own
+        if (flushes < flushes_before + 1 || flushes > flushes_before + 1 + int'(cell_errors - cell_errors_before)) begin
+            $display("ERROR: %s: %0d flushes", where, flushes - flushes_before);
+            errors++;
+        end
+        if (!(&lane_aligned) || cells_written < written_before + 20) begin
+            $display("ERROR: %s: lanes %b aligned and %0d cells written after the loss", where, lane_aligned,
+                     cells_written - written_before);
+            errors++;
+        end
+        expected_losses[lane]++;
+    endtask
 
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
@@ -441,6 +645,7 @@ module lane_channel_tb;
             "damage":   damage_at_cell = 9;
             "no_idle":  no_idle = 1'b1;
             "stale":    stale_at_cell = 15;
+            "loss":     ;
             default:    $fatal(1, "unknown scenario %s", scenario);
         endcase
 
@@ -484,10 +689,24 @@ module lane_channel_tb;
 
         repeat (12000) @(posedge clock);
 
+        if (scenario == "loss") begin
+            lose_lane(2, 1'b0);
+            lose_lane(0, 1'b1);
+        end
+
         case (scenario)
             "cells": begin
                 if (cell_errors != 16'd0 || flushes != 0 || gaps != 0) begin
                     $display("ERROR: %0d cell errors, %0d flushes", cell_errors, flushes);
+                    errors++;
+                end
+            end
+            // The cell that a loss cuts and the one before it, whose closing
+            // set is mixed, are lost together, so the ids jump once.
+            "loss": begin
+                if (cell_errors > 16'd1 || gaps != 1 || trainings != 2 || channel_epoch != 8'(1 + flushes)) begin
+                    $display("ERROR: %0d cell errors, %0d gaps, %0d trainings, epoch %0d after %0d flushes", cell_errors,
+                             gaps, trainings, channel_epoch, flushes);
                     errors++;
                 end
             end
@@ -517,8 +736,9 @@ module lane_channel_tb;
             errors++;
         end
         for (int lane = 0; lane < 4; lane++) begin
-            if (lane_loss_count[lane] != 16'd0 || !lane_aligned[lane]) begin
-                $display("ERROR: lane %0d lost alignment", lane);
+            if (lane_loss_count[lane] != 16'(expected_losses[lane]) || !lane_aligned[lane]) begin
+                $display("ERROR: lane %0d LOSS_COUNT %0d, expected %0d, aligned %0d", lane, lane_loss_count[lane],
+                         expected_losses[lane], lane_aligned[lane]);
                 errors++;
             end
         end

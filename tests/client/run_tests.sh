@@ -48,7 +48,7 @@ run() {
     fi
 }
 
-for scenario in cells sequence damage no_idle stale; do
+for scenario in cells sequence damage no_idle stale loss; do
     run "lane_$scenario" "$build/lane_channel_tb/simulation" "+scenario=$scenario"
 done
 run lane_late_training "$build/lane_channel_tb/simulation" +scenario=cells +late=3000
