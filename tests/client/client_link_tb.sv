@@ -15,6 +15,7 @@ module client_link_tb;
     // specification, section 5.3
     localparam time         CONTROL_FLUSH_BOUND    = 44_500;
     localparam time         LANES_LOST_FLUSH_BOUND = 1_391_200;
+    localparam time         CLIENT_PERIOD          = 6666;
 
     // ------------------------------------------------------------------------
     // Clocks and resets
@@ -697,6 +698,35 @@ module client_link_tb;
 
     time all_lost_time;
 
+    // Loss steps from the silent mapper to the client reset that the
+    // all-lanes event starts. A step in the time step of the reset's rise
+    // is taken by the clock block first, so it counts as a step before
+    // the reset, zero cycles ahead of it.
+    bit  step_watch;
+    int  silent_steps [16];
+    int  late_steps;
+    time last_step_time;
+    time reset_rise_time;
+
+    always @(posedge client_clock) begin
+        if (step_watch && silence_source != 0) begin
+            for (int lane = 0; lane < 16; lane++) begin
+                if (lane_loss_step[lane] === 1'b1) begin
+                    if (reset_rise_time != 0) begin
+                        late_steps++;
+                    end else begin
+                        silent_steps[lane]++;
+                        last_step_time = $time;
+                    end
+                end
+            end
+        end
+    end
+
+    always @(posedge client_reset)
+        if (step_watch && silence_source != 0 && reset_rise_time == 0)
+            reset_rise_time = $time;
+
     always @(posedge client_clock) begin
         if (all_lanes_lost) begin
             all_lost_seen = 1'b1;
@@ -860,6 +890,53 @@ module client_link_tb;
         end
         $display("ERROR: 0x%03h never read 0x%08h under mask 0x%08h", address, expected, mask);
         errors++;
+    endtask
+
+    // The first lane of every channel leaves Aligned on its own words and
+    // the others follow it without a count, though a lane whose own fourth
+    // invalid word comes before the follow counts as well. Every step must
+    // be taken at least a client cycle before client_reset rises, so that
+    // the reset cannot clear a step still pending.
+    task automatic check_loss_steps();
+        string list;
+        int    channel_steps;
+        list = "";
+        for (int lane = 0; lane < 16; lane++)
+            list = {list, $sformatf(" %0d", silent_steps[lane])};
+        $display("all lanes lost: loss steps per lane%s", list);
+        if (reset_rise_time == 0) begin
+            $display("ERROR: all lanes lost: client_reset did not rise");
+            errors++;
+        end else if (last_step_time == 0) begin
+            $display("ERROR: all lanes lost: no loss step before client_reset rose");
+            errors++;
+        end else begin
+            $display("all lanes lost: last loss step %0d client cycles (%0d ps) before client_reset rose",
+                     (reset_rise_time - last_step_time) / CLIENT_PERIOD, reset_rise_time - last_step_time);
+            if (reset_rise_time - last_step_time < CLIENT_PERIOD) begin
+                $display("ERROR: all lanes lost: a loss step %0d ps before client_reset rose",
+                         reset_rise_time - last_step_time);
+                errors++;
+            end
+        end
+        if (late_steps != 0) begin
+            $display("ERROR: all lanes lost: %0d loss steps after client_reset rose", late_steps);
+            errors++;
+        end
+        for (int c = 0; c < 4; c++) begin
+            channel_steps = 0;
+            for (int q = 0; q < 4; q++) begin
+                channel_steps += silent_steps[4 * c + q];
+                if (silent_steps[4 * c + q] > 1) begin
+                    $display("ERROR: all lanes lost: %0d loss steps on lane %0d", silent_steps[4 * c + q], 4 * c + q);
+                    errors++;
+                end
+            end
+            if (channel_steps == 0) begin
+                $display("ERROR: all lanes lost: no loss step on channel %0d", c);
+                errors++;
+            end
+        end
     endtask
 
     task automatic core_cycles(input int count);
@@ -1066,14 +1143,22 @@ module client_link_tb;
                 core_cycles(3000);
                 @(negedge client_clock);
                 arm_flush_times();
-                silence_source = 0;
-                silent_start   = (4 * cycle + 400 + 31) / 32 * 32 + 32 * stop_word;
-                silent_end     = silent_start + 32 * 40;
+                silence_source  = 0;
+                reset_rise_time = 0;
+                last_step_time  = 0;
+                late_steps      = 0;
+                for (int lane = 0; lane < 16; lane++)
+                    silent_steps[lane] = 0;
+                step_watch      = 1'b1;
+                silent_start    = (4 * cycle + 400 + 31) / 32 * 32 + 32 * stop_word;
+                silent_end      = silent_start + 32 * 40;
                 wait (silence_source != 0);
                 check_flush_times("all lanes lost", silence_source, LANES_LOST_FLUSH_BOUND);
                 wait (4 * cycle >= silent_end);
                 if (all_lost_time != 0)
                     $display("all lanes lost: all-lanes flag %0d ps after the source", all_lost_time - silence_source);
+                step_watch = 1'b0;
+                check_loss_steps();
                 if (lost_seen || !all_lost_seen) begin
                     $display("ERROR: clock loss %0d, all lanes lost %0d after the mapper went silent", lost_seen,
                              all_lost_seen);
