@@ -164,3 +164,61 @@ below the wrap and failed only the restart across it (first failure at
 6,289.32 us, block 0 of channels 2 and 3 at t = 4, expected 2). Their slot
 reads 990 + c, so the unsigned compare clears the flag at once while the count
 still reads above 63,000 before the wrap.
+
+## Counter step rows 40 to 42
+
+Rows 40 to 42 were drawn on the step outputs from which the top level raises
+LANE_LOSS and CELL_ERROR. On the tree of fbd728e, row 41 (the loss step
+raised only at 0xFFFF, so LOSS_COUNT never rises) passed every run of
+`tests/client/run_tests.sh` (client tests: 0 failed), because no client
+bench let a lane leave Aligned and then read its count. Three checks were
+added to the benches. A monitor compares every LOSS_COUNT, CELL_ERRORS and
+overflow count with its step in every client cycle, once the bench's reset
+has been low for three samples. The `loss` scenario of the lane channel bench
+puts eight zero words on lane 2 in idle and on lane 0 from the start word of
+a cell. The `lanes_lost` runs of the link bench count the loss steps of each
+lane from the silent mapper to the rise of client_reset.
+
+The mutated copies were run with `tests/client/run_tests.sh` on the tree
+before the checks (fbd728e) and with them (b9851a5). The hand plants are not
+table rows.
+
+| Copy | Fault | fbd728e | b9851a5 |
+|---|---|---|---|
+| Row 40 | cell_error_step only at 0xFFFF | lane_sequence, lane_damage fail | lane_sequence, lane_damage fail |
+| Row 41 | loss_step only at 0xFFFF | 0 failed | lane_loss, link_lanes_lost, link_lanes_lost_reset fail |
+| Wrong steps | loss_step held low while LOSS_COUNT rises, cell_error_step a cycle late, overflow_step raised on cell errors | not run | 6 failed, monitor in each |
+| Saturated | LOSS_COUNT reset to 0xFFFF, loss_step without its guard | not run | 9 failed, monitor in the three link runs with a loss |
+| Step 4 cycles late | loss_step and its count through four flops | not run | link_lanes_lost fails, 0 ps before client_reset |
+| Step 5 cycles late | as above, five flops | not run | link_lanes_lost fails, a step after client_reset |
+| Double step | loss_step also a cycle after the request | not run | lane_loss, link_lanes_lost, link_lanes_lost_reset fail |
+
+Some of the failing lines are shown below.
+
+```
+ERROR: lane 2 lost in idle: lane 2 LOSS_COUNT 0 to 0 with 0 steps, expected a rise of 1
+ERROR: all lanes lost: no loss step on channel 0
+ERROR: lane 0 LOSS_COUNT moved from 0 to 1 with its step at 0 at 182445087
+ERROR: channel 0 overflow count moved from 0 to 0 with its step at 1 at 182438421
+ERROR: lane 0 LOSS_COUNT stepped at its top value 65535 at 182445087
+ERROR: all lanes lost: a loss step 0 ps before client_reset rose
+ERROR: all lanes lost: 1 loss steps after client_reset rose
+ERROR: all lanes lost: 2 loss steps on lane 0
+```
+
+`scripts/mutants.py --build` on a copy of b9851a5 whose table held rows 1,
+40, 41 and 42 caught 4 of 4 in 1 min 55 s, the unmutated client tests
+passing. Row 42 (the count taken on every cycle without a step) is caught by
+the monitor.
+
+Row 40 is not caught by the new scenario, whose lane loss in a cell may cost
+one cell error or none. In the run the closing set of the cell before the cut
+one is mixed and costs one. The overflow count never steps in either bench,
+so its monitor has only been seen to fail on a step without a rise.
+
+The unmutated `lanes_lost` runs show one loss step on lanes 0, 5, 7, 8, 10,
+12 and 15 and none on the others. The last step is taken 4 client cycles
+(26.66 ns) before client_reset rises at the first stop word and 9 cycles
+(60.00 ns) at stop word 4. Four cycles is the least that the link allows,
+since the state copy, the aligned register, the departure mark and the
+all-lanes flag lie between a lane's last step and the request of the reset.
