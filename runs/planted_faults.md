@@ -208,8 +208,10 @@ ERROR: all lanes lost: 2 loss steps on lane 0
 
 `scripts/mutants.py --build` on a copy of b9851a5 whose table held rows 1,
 40, 41 and 42 caught 4 of 4 in 1 min 55 s, the unmutated client tests
-passing. Row 42 (the count taken on every cycle without a step) is caught by
-the monitor.
+passing. Row 42 (the count taken in every cycle without a step) fails 17
+client runs through the monitor, which now shows only the first four
+mismatches of each count. Before that limit the row's logs reached 84 MB a
+run.
 
 Row 40 is not caught by the new scenario, whose lane loss in a cell may cost
 one cell error or none. In the run the closing set of the cell before the cut
