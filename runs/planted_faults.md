@@ -188,7 +188,7 @@ table rows.
 | Row 40 | cell_error_step only at 0xFFFF | lane_sequence, lane_damage fail | lane_sequence, lane_damage fail |
 | Row 41 | loss_step only at 0xFFFF | 0 failed | lane_loss, link_lanes_lost, link_lanes_lost_reset fail |
 | Wrong steps | loss_step held low while LOSS_COUNT rises, cell_error_step a cycle late, overflow_step raised on cell errors | not run | 6 failed, monitor in each |
-| Saturated | LOSS_COUNT reset to 0xFFFF, loss_step without its guard | not run | 9 failed, monitor in the three link runs with a loss |
+| Saturated | LOSS_COUNT reset to 0xFFFF, loss_step without its guard | not run | 9 failed, monitor in lane_loss and the three link runs with a loss |
 | Step 4 cycles late | loss_step and its count through four flops | not run | link_lanes_lost fails, 0 ps before client_reset |
 | Step 5 cycles late | as above, five flops | not run | link_lanes_lost fails, a step after client_reset |
 | Double step | loss_step also a cycle after the request | not run | lane_loss, link_lanes_lost, link_lanes_lost_reset fail |
