@@ -78,6 +78,7 @@ module tb_gate;
         .drift_ppm          (150.0),
         .clock_hold         (1'b0),
         .lane_break         (16'd0),
+        .lane_noise         (16'd0),
         .cell_error_request (4'd0),
         .pause_cells        (1'b0),
         .credit             (credit),

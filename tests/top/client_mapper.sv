@@ -16,6 +16,7 @@ module client_mapper #(
     input  real         drift_ppm,
     input  logic        clock_hold,
     input  logic [15:0] lane_break,
+    input  logic [15:0] lane_noise,
     input  logic [3:0]  cell_error_request,
     input  logic        pause_cells,
     input  logic        credit_stuck,
@@ -48,6 +49,19 @@ module client_mapper #(
         random_state = random_state ^ (random_state >> 7);
         random_state = random_state ^ (random_state << 17);
         return random_state;
+    endfunction
+
+    // A noise word's top byte holds only bits 5, 3 and 1, so it lies at least
+    // five bits from the start code and is never the idle word's. The words
+    // come from a generator of their own, so noise leaves the cell data as it
+    // would be without it.
+    longint unsigned noise_state = SEED ^ 64'h9E37_79B9_7F4A_7C15;
+
+    function automatic logic [31:0] noise_word();
+        noise_state = noise_state ^ (noise_state << 13);
+        noise_state = noise_state ^ (noise_state >> 7);
+        noise_state = noise_state ^ (noise_state << 17);
+        return {noise_state[63:56] & 8'h2A, noise_state[23:0]};
     endfunction
 
     // ------------------------------------------------------------------------
@@ -299,10 +313,14 @@ module client_mapper #(
     logic        held_training;
     logic [42:0] scrambler [16];
     logic [31:0] line_word [16];
+    int          noise_words;
+    realtime     noise_started_at;
 
     initial begin
-        held_word     = TRAINING_WORD;
-        held_training = 1'b1;
+        held_word        = TRAINING_WORD;
+        held_training    = 1'b1;
+        noise_words      = 0;
+        noise_started_at = 0.0;
         for (int l = 0; l < 16; l++)
             scrambler[l] = '0;
     end
@@ -407,16 +425,30 @@ module client_mapper #(
             if (lane_pattern_on[l])
                 pattern_word[l] = lane_pattern_word(l);
 
-        // scrambler, history taken over every line bit including training
+        // Noise is put in after the whole-word skew, so that it starts at the
+        // same boundary on every lane. A broken lane is held low, and the
+        // scrambler history takes the zeros, so the lane descrambles again
+        // once the break ends.
         for (int l = 0; l < 16; l++) begin
             logic [31:0] word;
-            word = plain_training[l] ? TRAINING_WORD : plain_word[l] ^ scrambler[l][42:11];
+            logic [31:0] plain;
+            plain = lane_noise[l] && !plain_training[l] ? noise_word() : plain_word[l];
+            word  = plain_training[l] ? TRAINING_WORD : plain ^ scrambler[l][42:11];
             if (lane_pattern_on[l])
                 word = pattern_word[l];
             if (lane_break[l])
-                word = ~word;
+                word = '0;
             scrambler[l] = {scrambler[l][10:0], word};
             line_word[l] = word;
+        end
+
+        // noise start and length, for the testbench
+        if (lane_noise != '0) begin
+            if (noise_words == 0)
+                noise_started_at = $realtime;
+            noise_words++;
+        end else begin
+            noise_words = 0;
         end
     endtask
 

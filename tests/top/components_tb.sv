@@ -42,6 +42,7 @@ module components_tb;
         .drift_ppm          (drift_ppm),
         .clock_hold         (clock_hold),
         .lane_break         (lane_break),
+        .lane_noise         (16'd0),
         .cell_error_request (cell_error_request),
         .pause_cells        (1'b0),
         .credit_stuck       (1'b0),

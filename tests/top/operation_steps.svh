@@ -350,13 +350,29 @@
         clock_hold = 1'b0;
     end
 
+    // The lane's departure and the cell errors of its channel go to the log
+    // for the run records.
     initial forever begin
-        int l;
+        int          l;
+        realtime     began;
+        realtime     left;
+        logic [15:0] errors;
         @(lane_break_begin);
         l             = lane_broken;
+        began         = $realtime;
+        left          = 0.0;
+        errors        = dut.client.cell_errors[l / 4];
         lane_break[l] = 1'b1;
-        #(lane_break_ps);
+        while ($realtime < began + real'(lane_break_ps)) begin
+            #10000;
+            if (left == 0.0 && dut.client.lane_state[l] != 2'd2)
+                left = $realtime;
+        end
         lane_break[l] = 1'b0;
+        $display("operation: lane %0d %0s, channel %0d CELL_ERRORS rose by %0d during the break", l,
+                 left > 0.0 ? $sformatf("left Aligned %0.0f ns into the break", (left - began) / 1000.0)
+                            : "still Aligned when the break ended",
+                 l / 4, dut.client.cell_errors[l / 4] - errors);
     end
 
     // A mapper sees the device's credit one credit word late, and at t = 2

@@ -109,6 +109,7 @@ module tb_top;
     logic        mapper_reset = 1'b1;
     logic        clock_hold   = 1'b0;
     logic [15:0] lane_break   = '0;
+    logic [15:0] lane_noise   = '0;
     logic [3:0]  cell_error_request = '0;
     logic        pause_cells  = 1'b0;
     logic        credit_stuck = 1'b0;
@@ -128,6 +129,7 @@ module tb_top;
         .drift_ppm          (drift_ppm),
         .clock_hold         (clock_hold),
         .lane_break         (lane_break),
+        .lane_noise         (lane_noise),
         .cell_error_request (cell_error_request),
         .pause_cells        (pause_cells),
         .credit_stuck       (credit_stuck),
@@ -660,7 +662,7 @@ module tb_top;
         wait_cells("after_gap");
         traffic("after_gap", 2.0);
 
-        phase("lane 9 sends inverted words for 3 us");
+        phase("lane 9 held low for 3 us");
         lane_break[9] = 1'b1;
         #3000000;
         lane_break[9] = 1'b0;
