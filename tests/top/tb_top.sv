@@ -610,6 +610,8 @@ module tb_top;
             light_scenario();
         if (scenario == "cutoff")
             cutoff_scenario();
+        if (scenario == "lanes")
+            lanes_scenario();
 
         power_up();
         traffic("t2", 3.5, 1'b1);
@@ -704,6 +706,7 @@ module tb_top;
     `include "operation_steps.svh"
     `include "light_steps.svh"
     `include "cutoff_steps.svh"
+    `include "lanes_steps.svh"
 `ifdef HEADER_PROBE
     `include "header_probe.svh"
 `endif
