@@ -535,3 +535,107 @@ scratch copy, the window checks failed at both restarts.
 Only CONTROL resets are placed in the windows; a PLL losing lock is not, and
 no restart lands within the compare's either-outcome window, which only the
 model tests (tests/model/test_compare.py) reach.
+
+## All-lanes loss
+
+The lanes scenario (tests/top/lanes_steps.svh, in the ci and release lists)
+takes all sixteen client lanes out of Aligned at once. The mapper's
+`lane_noise` input replaces the plain word of a lane, after the whole-word
+skew and before the scrambler, with random words that are never a valid
+control word and never frame a cell. Each loss carries 38 lane words (2 us)
+of noise on every lane. Eight losses come between cells, 2 us after the
+mapper paused its cells, each with its first noise word in its own 2.5 ns
+window of the 20 ns management period (measured at the mapper from the last
+rising edge of `dut.management_clock`, within 1.25 ns). Two more come while
+every channel is inside the data words of a cell. After each loss the
+scenario reads every LOSS_COUNT, CELL_ERRORS and FLUSH_COUNT while the
+channels train, polls STATUS until the channels are up and the line runs
+(300 us from the noise), and reads and clears ALARMS.
+
+Between cells every lane meets its fourth noise word at the same line time.
+Every lane also centres its DELAYF in the same eye (taps 78 to 94 for skews
+of 160 to 580 ps, about 2.5 ns of delay in all), so all lanes have one slip
+offset (18 after power-up, 6 after the first loss) and capture their words
+in the same client_word cycle. In every loss between cells all sixteen lanes
+left Aligned on their own invalid words in one cycle, and the client reset
+followed three cycles later. Inside cells the departures spread over 112 and
+24 cycles, and lane 6, a word behind its channel, was sent to Calibrate by
+its channel before its own fourth invalid word.
+
+On the RTL of release 2.4 (632cd36) with the tests of 94c4736, the ci list
+(`make -j4 top-sim`) gave 916 passed and 7 failed, all in the lanes
+scenario: LANE_LOSS and the alarm_n fall were lost in three of the eight
+losses between cells.
+
+```
+lanes: CHECK idle_loss_0_alarms FAIL at 541404 ns ALARMS 000, expected 002, noise 2.830 ns after a management edge, spread 0 client cycles
+lanes: CHECK idle_loss_5_alarms FAIL at 1919922 ns ALARMS 000, expected 002, noise 1.004 ns after a management edge, spread 0 client cycles
+lanes: CHECK idle_loss_6_alarms FAIL at 2197287 ns ALARMS 000, expected 002, noise 6.007 ns after a management edge, spread 0 client cycles
+```
+
+The losses are listed below in the order run. The windows are taken in the
+order in which the drifting mapper clock reaches them.
+
+| Loss | Window | Noise after the management edge | ALARMS | LANE_LOSS |
+|---|---|---|---|---|
+| idle_loss_0 | 2.5 ns | 2.830 ns | 0x000 | lost |
+| idle_loss_1 | 10.0 ns | 9.171 ns | 0x002 | set |
+| idle_loss_2 | 7.5 ns | 8.305 ns | 0x002 | set |
+| idle_loss_3 | 12.5 ns | 12.480 ns | 0x002 | set |
+| idle_loss_4 | 15.0 ns | 15.992 ns | 0x002 | set |
+| idle_loss_5 | 0.0 ns | 1.004 ns | 0x000 | lost |
+| idle_loss_6 | 5.0 ns | 6.007 ns | 0x000 | lost |
+| idle_loss_7 | 17.5 ns | 18.482 ns | 0x002 | set |
+| cell_loss_0 | | 14.190 ns | 0x006 | set, with CELL_ERROR |
+| cell_loss_1 | | 7.974 ns | 0x006 | set, with CELL_ERROR |
+
+A first run of the scenario, on the same RTL with a wrong CHANNEL_STATUS
+address since corrected, lost LANE_LOSS at 2.8 and 4.8 ns and set it at 8.2,
+9.8, 13.1, 14.8, 16.5 and 19.5 ns. LANE_LOSS is therefore lost for noise from
+about 1 to 6 ns after a management edge, which fits the crossing flag that
+the client reset clears about 13 ns after it rises. Every other check of
+every loss passed: sixteen own departures in one cycle, LOSS_COUNT and
+CELL_ERRORS at 0, FLUSH_COUNT one higher on every channel, the channels up
+247.4 to 248.2 us after the noise began, and the line compared with none of
+29,265,664 bits mismatched. The scenario took 3.10 ms of device time and
+182 s of simulation. The ci list took 611 s with four job slots (build 182 s,
+scenarios 414 s).
+
+In a scratch copy of the tests, three plants each failed their check: no
+noise on lane 15 (`idle_loss_0_departures`, 15 of 16 own departures), the
+placement judged against the next window (`idle_loss_1_placed`) and lane 3's
+LOSS_COUNT forced to 1 while the counters were read
+(`idle_loss_2_client_counts_cleared`). With lane 15 following its channel,
+the client reset came eight cycles after the first departure, and LANE_LOSS
+was set at 2.830 ns, where it is lost with all lanes in one cycle.
+
+Not checked: LOSS_COUNT and CELL_ERRORS are read while the channels train
+rather than after they are up, and FLUSH_COUNT is held to a rise of at least
+one, because the specification gives no exact count. Departures spread by one
+to seven cycles between cells, and losses spread up to the 768-cycle window,
+were not made, since the testbench's lanes all sample in one eye.
+
+### Lane break held low
+
+The mapper's lane break now holds the lane low instead of inverting it, and
+its scrambler history takes the zeros. The operation scenario
+(`run.sh BUILD operation`, all procedures) passed 298 checks and its line
+compare with both breaks, in 325 s (inverted, on 1b7d7a0) and 334 s (held
+low, on 94c4736) of simulation. The inverted break's departure time comes
+from a copy of 1b7d7a0 with the operation log line of 94c4736, run to the
+end of section 4.3. The break of section 4.3 falls in the data words of a
+cell of channel 1 in both, and its outcomes did not change.
+
+| Section 4.3 outcome | Inverted | Held low |
+|---|---|---|
+| Lane 5 left Aligned after the break began | 360 ns | 360 ns |
+| LOSS_COUNT of lane 5 | rise 1 | rise 1 |
+| FLUSH_COUNT of channel 1 | rise 1 | rise 1 |
+| CELL_ERRORS of channel 1 | rise 1 | rise 1 |
+| ALARMS at the step 5 poll | 0x006 at the first read, 16.5 us | 0x006 at the first read, 16.5 us |
+| Channels up (step 6) | 99.0 us | 99.0 us |
+
+A lane held low descrambles to its own last 43 line bits before the zeros
+begin, so the first two words of a break can still frame a cell, where their
+top byte lies within one bit of 0xD5 (9 of 256 values). This did not occur
+in these runs.
