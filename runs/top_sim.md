@@ -601,6 +601,22 @@ CELL_ERRORS at 0, FLUSH_COUNT one higher on every channel, the channels up
 182 s of simulation. The ci list took 611 s with four job slots (build 182 s,
 scenarios 414 s).
 
+On the mended RTL (fbd728e, "Alarm events: LANE_LOSS, CELL_ERROR and
+FIFO_OVERFLOW follow the counter steps ...", merged as 6834d6e), whose alarm
+events and their crossings are cleared by reset_n alone, the same losses at
+the same phases all set LANE_LOSS (0x002 between cells, 0x006 inside cells).
+`run.sh BUILD lanes` passed 142 checks (3.10 ms of device time, 191 s of
+simulation), the ci list passed 923 checks with none failing in 615 s
+(build 159 s, scenarios 441 s, lanes 209 s), and `run.sh BUILD operation`
+passed 298 checks in 376 s of simulation. Section 4.3 gave the held-low
+outcomes of the table under "Lane break held low".
+
+| Run on 6834d6e | Checks | Failed | Simulation |
+|---|---|---|---|
+| lanes | 142 | 0 | 191 s |
+| ci list (`make -j4 top-sim`) | 923 | 0 | 441 s for the scenarios, 615 s in all |
+| operation, all procedures | 298 | 0 | 376 s |
+
 In a scratch copy of the tests, three plants each failed their check: no
 noise on lane 15 (`idle_loss_0_departures`, 15 of 16 own departures), the
 placement judged against the next window (`idle_loss_1_placed`) and lane 3's
