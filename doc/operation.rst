@@ -812,17 +812,13 @@ training. A repeated loss of one lane (section 4.1) points to the board or
 the mapper, and the host reports it with its TAP and SLIP_OFFSET.
 
 A broken lane can also cut a cell, so CELL_ERROR may come with LANE_LOSS.
-The break of this example inverts every bit that the lane carries for 2 us,
-and the lane descrambles each word to its complement. The complement of an
-idle or start word is an invalid control word that frames no cell. While the
-lane is in step with the mapper's cells it therefore fails at every control
-word of the break and costs only the cell that the break cut, if any. Once a
-complemented start word has left it out of step, a complemented data word
-can fall where the lane expects a control word and frame a cell, as the
-words of a lane that carries noise can (functional specification,
-section 3.3). The lane then stays Aligned longer and can cost more cells, so
-CELL_ERRORS and FLUSH_COUNT of the channel can rise by more than one. A loss
-of lane 5 in channel 1 is serviced as given below.
+The break of this example holds the lane at one level for 2 us. Once the 43
+bits of scrambler history have passed, the lane descrambles to all-zero
+words, which frame no cell, so the lane leaves Aligned within the break
+(functional specification, section 13.5). A lane that carries noise instead
+can frame cells (section 3.3 of that specification), stay Aligned longer and
+cost more cells, so CELL_ERRORS and FLUSH_COUNT of its channel can then rise
+by more than one. A loss of lane 5 in channel 1 is serviced as given below.
 
 .. list-table::
    :header-rows: 1
