@@ -1019,3 +1019,68 @@ had the credit output's copy at 5.23 ns. The out-of-context framer with t = 5
 
 runs/placement_run26_seed8.png shows seed 8 of the release netlist, the seed
 with the lowest client_word.
+
+## Run 27: alarm events from the counter steps (release 2.5 netlist)
+
+Netlists of fbd728e, made by `make -j3 closure` (31 min 20 s wall, beside a
+CI run and two testbench builds): the release netlist (SHA-1 42441ad4...) and
+the variant of syn/variant.patch (8cf17b1a...). The change is in the client
+domain and the alarm crossings. The lane receivers and client channels bring
+out the step that raises each count, the top registers those steps into the
+three client alarm events under the reset_n copy of the client domain, and
+the source sides of their event crossings take the same reset. The 16
+16-bit previous-count registers and their compares are gone, so the design
+has 264 fewer TRELLIS_FF (34,394) and 233 fewer TRELLIS_COMB (44,083 and
+44,077) than run 26, with 136 DP16KD as before.
+
+| Clock (MHz) | R4 | R5 | R6 | R7 | R8 | R9 | V4 | V5 | V6 | V7 | V8 | V9 | Bar |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| client_word | 167.14 | 159.54 | 166.03 | 180.57 | 173.76 | 172.21 | 164.93 | 163.93 | 168.63 | **154.46** | 174.31 | 164.42 | 157.5 |
+| core | 120.02 | 119.85 | 115.89 | 110.40 | 116.85 | 118.96 | 117.43 | 117.87 | 113.11 | 120.96 | 115.29 | 117.54 | 94.5 |
+| line_word | 174.61 | 180.77 | 184.54 | 188.89 | 173.16 | 184.84 | 175.69 | 179.34 | 179.31 | 179.86 | 185.67 | 180.73 | 157.5 |
+| management | 137.89 | 140.02 | 145.35 | 142.11 | 146.37 | 143.23 | 155.96 | 147.93 | 149.12 | 146.76 | 154.82 | 144.43 | 52.5 |
+
+Eleven of the twelve seed runs meet every clock with the 5% bar. Every seed
+of the release netlist does, the lowest client_word being 159.54 MHz on
+seed 5 (6.4% above 150 MHz). Seed 7 of the variant meets 150 MHz but not the
+bar, at 154.46 MHz (3.0%):
+
+    FAIL  variant seed 7: client_word_clock: 154.46 MHz is +3.0% on 150.0 MHz, under the bar of 157.5 MHz
+    closure: 11 of 12 seed runs meet every clock with the bar, hold and crossings
+
+Hold was clean on all twelve (68,618 checks each, worst slack 59 ps, 17 ps
+on V4), the routed crossings were within their bounds (12 pairs, none
+failing), and every bitstream was read back with USERCODE 0x00020500.
+
+No limiting path runs through the new step or event logic. The client_word
+limits are the known ones, placed worse: on V7 lane 4's sequence checker
+runs from word_errors to the CE of locked (1.67 ns logic, 4.80 ns routing),
+the path that limited R4 of run 26 at 4.12 ns of routing, and on R5 channel
+1's payload checker runs from word_miss_search to latest_locked (1.29 ns,
+4.97 ns). The window logic sets the lock rules and error counts of the
+interface specification to the cycle, so it was not changed for this run
+(README known issues).
+
+| Seed | client_word | core | line_word | management |
+|---|---|---|---|---|
+| R4 | channel 3 payload checker history to word_miss_own (1.48, 4.51) | channel 2 ingress RAM DOB to window (4.80, 3.53) | line command address to test read data (1.29, 4.43) | SPI receive to reply CE (1.65, 5.60) |
+| R5 | channel 1 payload checker word_miss_search to latest_locked (1.29, 4.97) | channel 3 ingress RAM DOA to window (4.64, 3.70) | bank 14 RAM to read_data (4.26, 1.27) | SPI receive to request CE (1.65, 5.49) |
+| R6 | lane 8 receiver data_remaining to calibrate_request CE (1.48, 4.55) | channel 3 read_cell to owed (3.22, 5.41) | bank 14 RAM to read_data (4.26, 1.16) | SPI request to client crossing held address CE (1.48, 5.41) |
+| R7 | lane 6 checker history to word_miss_own (1.48, 4.06) | channel 3 read_cell to owed (3.30, 5.76) | bank 14 RAM to read_data (4.26, 1.03) | SPI receive to request CE (1.65, 5.38) |
+| R8 | client reset to client_data[15] IOL LSR (0.50, 5.26) | channel 2 ingress RAM DOB to window (4.80, 3.76) | line command address to test read data (1.29, 4.48) | SPI request to core reset request (1.65, 5.18) |
+| R9 | lane 4 checker word_errors to locked CE (1.67, 4.13) | channel 3 read_cell to owed (3.28, 5.13) | bank 9 RAM to read_data (4.26, 1.15) | SPI receive to request CE (1.65, 5.33) |
+| V4 | client I/O reset copy to the credit IOL LSR (0.50, 5.57) | channel 3 word_next to window CE (2.27, 6.25) | bank 15 RAM to read_data (4.26, 1.43) | SPI receive to request CE (1.48, 4.94) |
+| V5 | lane 4 checker word_errors to locked CE (1.67, 4.43) | channel 3 ingress RAM DOB to window (4.80, 3.68) | bank 15 RAM to read_data (4.26, 1.31) | SPI receive to request CE (1.65, 5.11) |
+| V6 | lane 6 receiver slip_offset to captured CE (1.46, 4.47) | channel 3 ingress RAM DOB to window (4.80, 4.04) | bank 10 RAM to read_data (4.26, 1.31) | client gap count Gray stage to ALARM_ENABLE (1.84, 4.87) |
+| V7 | lane 4 checker word_errors to locked CE (1.67, 4.80) | channel 2 ingress RAM DOB to window (4.80, 3.46) | bank 6 RAM to read_data (4.26, 1.30) | SPI receive to reply CE (1.65, 5.16) |
+| V8 | lane 10 checker word_errors to locked CE (1.67, 4.06) | channel 1 write pointer to owed (3.10, 5.58) | bank 6 RAM to read_data (4.26, 1.12) | SPI receive to reply CE (1.65, 4.80) |
+| V9 | lane 0 receiver data_remaining to calibrate_request CE (1.29, 4.79) | channel 3 read_cell to owed (3.17, 5.34) | bank 8 RAM to read_data (4.26, 1.27) | SPI request to ALARM_ENABLE (1.84, 5.09) |
+
+Against run 26 the lowest client_word of the release netlist fell from 168.12
+to 159.54 MHz and that of the variant from 163.83 to 154.46 MHz, while the
+limiting paths stayed in the same units. The change removes client logic
+rather than adding it, so the spread is the placer's, as in run 26, where a
+change in the core domain alone moved the release floor by 6.6 MHz.
+
+runs/placement_run27_variant_seed7.png shows seed 7 of the variant, the seed
+under the bar.
