@@ -61,80 +61,94 @@ redone when the content of its inputs changes.
 
 ## Status
 
-Release 2.4 is met at 3c67fbd ("Merge branch 'wt-toptest'"), whose netlist
-is that of 632cd36; later commits change only run records and this file. A
-core restart now chooses the t of block 0 by what has left the line rather
-than by what the framer has built. Each framer channel keeps the t before its
-last change and, from the build of that change's countdown 0 header of block
-k, compares the line slot count that the interleaver writer's Gray crossing
-already holds with slot 1024k + c + 990. A restart before the line passes it
-undoes the change, so block 0 is coded at the old t and announces the new one
-with countdown 4 (specification section 4.3). The cutoff scenario places a
-CONTROL core reset and a line reset after a countdown 0 header is built and
-before the countdown 4 row has left lane 15, and the line compare judges
-block 0 after every restart against the last header that left the line
-whole; both fail on the RTL before the change. The client link testbench now
-makes client resets from CONTROL and from all 16 lanes leaving Aligned, with
-the bound to the flush of every channel derived in specification section
-5.3, so planted-fault row 27 is no longer listed as equivalent. Seeds 4 to 9
-of the release netlist and of the one-term variant meet every clock with the
-5% bar (run 26), and VERSION and USERCODE read 0x00020400.
+Release 2.5 is met at 128b2f3 ("Records: closure run 27 of fbd728e ..."),
+whose netlist is that of fbd728e; later commits change only run records and
+this file. The client alarm events (LANE_LOSS, CELL_ERROR and FIFO_OVERFLOW)
+now follow the steps that raise LOSS_COUNT, CELL_ERRORS and the overflow
+count, and their event logic and crossings are cleared by reset_n alone. A
+loss of all 16 lanes resets the client domain at least four client cycles
+after its last step, so that reset can no longer clear the alarm that it
+follows, and a client reset by itself still sets none (specification
+sections 5.3 and 8.2, interface specification section 4.4). The lanes
+scenario makes eight all-lanes losses between cells, with all 16 lanes
+leaving Aligned in one client cycle and the noise placed in each 2.5 ns
+window of the management period, and two inside cells. On the RTL before the
+change three of the eight set no LANE_LOSS (noise 1.0, 2.8 and 6.0 ns after a
+management edge). The lane break of the testbench, and the example of
+procedures 4.3, now hold the lane at one level. Seeds 4 to 9 of the release
+netlist meet every clock with the 5% bar, and the one-term variant does on
+five of six (run 27). VERSION and USERCODE read 0x00020500.
 
 Its release run, made with `make release` (scripts/release.sh) from a clean
-clone of 3c67fbd, passed every verdict item (8 of 8): CI 15 of 15, the
-Murphi models, the release scenario set (1,045 checks, the whole operating
-manual and the cutoff scenario among them), line coverage of 93.2%, the
-gate-level smoke test, the four-state run and seeds 6 to 9 with the 5% bar,
-crossing delays and hold, each bitstream read back with USERCODE 0x00020400.
-Its netlist has the SHA-1 of run 26's release netlist (eb126361...), and
-seeds 6 to 9 reproduced run 26's figures to the digit (runs/release.md,
-runs/pnr.md run 26).
+clone of 128b2f3, passed every verdict item (8 of 8): CI 15 of 15, the
+Murphi models, the release scenario set (1,181 checks, the whole operating
+manual and the lanes scenario among them), line coverage of 93.3%, the
+gate-level smoke test, the four-state run, and the committed seed 6 with
+seeds 8 and 9 meeting every clock with the 5% bar, crossing delays and
+hold, each bitstream read back with USERCODE 0x00020500. Its netlist has the
+SHA-1 of run 27's release netlist (42441ad4...), and seeds 6, 8 and 9
+reproduced run 27 to the digit. Seed 7 reached client_word 130.31 MHz,
+against 180.57 MHz in run 27 and in a repeat of the same command, because
+nextpnr's static placer took another first step (runs/release.md).
 
-Release 2.3 was met at da86160, release 2.2 at 60ee789, release 2.1 at
-f600a91, release 2.0 (t = 5) at e46c6a8 and release 1.0 (t = 2 to 4) at
-e9b4503; their release runs are also in runs/release.md. Figures below name the run and commit they come
-from.
+Release 2.4 was met at 3c67fbd, release 2.3 at da86160, release 2.2 at
+60ee789, release 2.1 at f600a91, release 2.0 (t = 5) at e46c6a8 and release
+1.0 (t = 2 to 4) at e9b4503; their release runs are also in runs/release.md.
+Figures below name the run and commit they come from.
 
 ### Met
 
 | Target | Figure | Record |
 |---|---|---|
-| Bit-exact reference model and far-end decoder, with the test patterns | 349 model and tool tests pass (release run of 3c67fbd); D = 130 corrects a 256 UI all-lane burst at t = 2 and 3 and a 512 UI one at t = 4 and 5 | runs/model_ber.md, CI |
-| Full-size RTL of every unit, the test unit included, each with its testbench | 15 CI checks pass in the release run of 3c67fbd (planted faults 558 s, top level 540 s, synthesis 400 s, on a machine shared with four place-and-route jobs) | runs/release.md, runs/ci_time.md |
-| Top-level testbench against the model | ci, restart, cutoff, prbs, rate5, resets, gaps, latency and operation scenarios, 787 checks in the CI of the release run of 3c67fbd, line compared lane by lane and every word seen whole decoded as a codeword, through rate changes, client clock stops and gaps, every domain reset alone, PLL losses and every test mode | runs/top_sim.md |
+| Bit-exact reference model and far-end decoder, with the test patterns | 349 model and tool tests pass (release run of 128b2f3); D = 130 corrects a 256 UI all-lane burst at t = 2 and 3 and a 512 UI one at t = 4 and 5 | runs/model_ber.md, CI |
+| Full-size RTL of every unit, the test unit included, each with its testbench | 15 CI checks pass in the release run of 128b2f3 (planted faults 822 s, top level 643 s, synthesis 459 s, on a machine shared with four place-and-route jobs) | runs/release.md, runs/ci_time.md |
+| Top-level testbench against the model | ci, restart, cutoff, prbs, rate5, resets, gaps, lanes, latency and operation scenarios, 923 checks in the CI of the release run of 128b2f3, line compared lane by lane and every word seen whole decoded as a codeword, through rate changes, client clock stops and gaps, every domain reset alone, PLL losses and every test mode | runs/top_sim.md |
 | Each domain reset alone as specified, with an access in the first cycle after it | resets scenario (179 checks on 661f89a): a 7.5 us management PLL unlock restarts nothing and changes no line bit, and client, core and line resets each have their effects of specification section 8.2; the crossing bench places a domain reset one domain cycle before, at and after the answer (FE every time) | runs/top_sim.md; tests/management |
 | STATUS LINE_RUNNING reads 0 while the line domain is held in reset | resets scenario: STATUS reads 0x00000167 (LINE_RUNNING 0, LINE_IN_RESET 1) in the first core and line reset while the line's own flag is still 1, and LINE_RUNNING 1 again once the line runs after every core and line reset; procedures 5.2 and 5.3 poll it in step 4 | runs/top_sim.md; interface specification, section 4.2 |
 | No corrupted cell on a client clock stop of 43 ns or more | gaps scenario at 43 ns, 500 ns and 950 ns mid-cell: every gap counted and flushed, no mismatched line bit; with the detector forced off the compare fails on the corrupted cells | runs/top_sim.md |
+| A loss of all 16 client lanes always sets LANE_LOSS, and CELL_ERROR where it cuts a cell; a client reset by itself sets neither | lanes scenario (134 CHECK lines in the release run of 128b2f3): eight losses between cells with every lane leaving Aligned in one client cycle and the noise 0 to 17.5 ns after a management edge in 2.5 ns steps, each with ALARMS 0x002, alarm_n low, every LOSS_COUNT and CELL_ERRORS cleared and every channel flushed and up again; two losses inside cells with 0x006; on the RTL before the change three losses set nothing (7 checks fail). tests/client checks every count against its step each cycle and every loss step at least one client cycle ahead of the all-lanes client reset (4 and 9 cycles measured); CONTROL client resets in the resets and operation scenarios set no alarm | runs/top_sim.md, runs/planted_faults.md |
 | Every channel flushed within a bound of a client reset that is not a clock loss | tests/client: a CONTROL client reset flushes every channel in 33.0 ns against the 44.5 ns derived in specification section 5.3, and all 16 lanes leaving Aligned in 336.6 to 1,203.2 ns against 1,391.2 ns; planted-fault row 27 (the client reset term of the flush request) fails the CONTROL case and the all-lanes case with the later stop | runs/planted_faults.md |
-| Every clock 5% above its target on seeds 4 to 9, hold and crossings clean | run 26 (release 2.4 netlist of 632cd36, the same netlist file as the release run's): client_word 168.12 to 174.79 MHz, core 108.64 to 118.55 MHz, line_word 175.04 to 186.36 MHz, management 135.01 to 154.58 MHz; hold clean on all six (69,146 checks, worst slack 17 ps); crossings within bounds; every seed packed; the limiting path of every clock on every seed listed | runs/pnr.md, runs/release.md |
-| Closure that survives a one-term change of a management register | run 26: the variant of syn/variant.patch (STATUS CLIENT_CLOCK gated by the client reset, one more term) meets every clock with the bar on seeds 4 to 9, client_word 163.83 to 171.47 MHz, hold clean, crossings within bounds; `make closure` routes both netlists and reports them side by side | runs/pnr.md |
+| Every clock 5% above its target on seeds 4 to 9, hold and crossings clean | run 27 (release 2.5 netlist of fbd728e, the same netlist file as the release run's): client_word 159.54 to 180.57 MHz, core 110.40 to 120.02 MHz, line_word 173.16 to 188.89 MHz, management 137.89 to 146.37 MHz; hold clean on all six (68,618 checks, worst slack 59 ps); crossings within bounds; every seed packed; the limiting path of every clock on every seed listed. The release run's seed 7 fell to 130.31 MHz on another placer start (known issues) | runs/pnr.md, runs/release.md |
 | t = 5 in every encoder and in the header | encoder bench through 2->5->3->5->4->5->2; at the top level changes to and from 5 in every direction on different channels at once, each straddle decoded valid at the far end | runs/top_sim.md |
 | t = 5 within a tenth of the encoder and framer | out of context: encoder +3.8% LUTs, +0.8% FFs; framer -1.6% LUTs, FFs unchanged; RAMs unchanged (release 2.0 RTL) | runs/t5_size.md |
 | Rate state kept across restarts, PLL unlock and restart alarms | restart scenario: headers after a 10 us loss of the line reference show each channel's t, and a change in progress is announced again from block 0 | runs/top_sim.md |
 | No restart changes t at a boundary that no header on the line announced | cutoff scenario: a CONTROL core reset and a line reset each cut one channel's change after its countdown 0 header was built and before its countdown 4 row left lane 15 (block 0 at the old t with countdown 4, the change again at block 4), one after its countdown 1 row left and one after its countdown 0 row left (both kept), 45 checks; the compare judges block 0 after every restart against the last header that left the line whole; on the RTL before the rule 6 checks and the compare fail; the framer bench judges restarts at and around the slot of the rule, across the count wrap; Murphi model with headers in flight | runs/top_sim.md, runs/murphi.md |
-| Host operating procedures tested as written | doc/operation.rst: 23 procedures, 282 steps; the operation scenario runs every step in the document's order with its waits as time-outs and its values as checks, 289 checks pass in the release run of 3c67fbd with the line compared over five line starts and none mismatched; CI runs sections 2.1 to 2.4, 3.1 and 4.2 (75 checks); with the wait of section 3.2 step 3 cut from 174 to 100 us the scenario fails at that step | runs/top_sim.md, runs/release.md |
+| Host operating procedures tested as written | doc/operation.rst: 23 procedures, 282 steps; the operation scenario runs every step in the document's order with its waits as time-outs and its values as checks, 289 checks pass in the release run of 128b2f3 with the line compared over five line starts and none mismatched, procedures 4.3 with the lane held low; CI runs sections 2.1 to 2.4, 3.1 and 4.2 (75 checks); with the wait of section 3.2 step 3 cut from 174 to 100 us the scenario fails at that step | runs/top_sim.md, runs/release.md |
 | The procedures followed by a new user | 27 findings of following doc/operation.rst with only it and the interface specification, each fixed and given a row | doc/design_review.rst, section 3 |
 | Test page write latency end to end | latency scenario: 8 writes a target (client lane checker, payload checker, payload generator, line lane generator and its lane copy), each within the bounds of interface specification section 4.6, and each target within a domain cycle of both ends (56 checks in the clean-clone CI of 661f89a); 21 checks fail with the bounds one domain cycle tighter (e83d844) | runs/top_sim.md |
 | Header status bit 2 judged at the header its timing names | latency and the framer stall allowance (108 core cycles a block) derived in specification section 4.3; at one header: 7 of 8 requests in ci, 16 of 18 in rate5 and 8 of 8 in the lightly loaded light scenario; the 3 rate5 requests whose header a restart cut off are judged at block 0 after it; a refusal listed one header late, and a block 0 that drops or changes a granted change, fail the compare's model tests | runs/top_sim.md |
 | Framer countdown waits bounded | the framer bench ends every countdown wait at the next header; plants that freeze the countdown at 2 and at 1 fail the countdown sequence check at 217.87 and 261.06 us, and all 16 framer plants are caught | runs/planted_faults.md |
 | One job limit for every check | every compile and simulation of every check takes a slot of make's jobserver; tests/jobs checks the limit kept and fails without it (peaks of 6 on 3 slots); clean-clone CI of 661f89a 15 of 15 in 10 min 20 s | runs/ci_time.md |
-| Planted faults in CI | 38 rows: 25 caught, 11 listed as equivalent with their reasons, 2 whose lines were rewritten kept as not applicable; rows 36 to 39 (the restart rule of the framer) caught by the framer bench; row 27 (the client reset term of the core flush request) caught by the CONTROL and all-lanes client resets of tests/client; the release 2.3 rows 29, 30 and 32 to 34 (the client command stage and its decodes, the zeroed lookahead) and 35 (the one-hot cell state) all caught | runs/planted_faults.md, CI |
+| Planted faults in CI | 41 rows: 28 caught, 11 listed as equivalent with their reasons, 2 whose lines were rewritten kept as not applicable; rows 40 to 42 (the counter steps of the alarm events) caught by tests/client, row 41 through the new single-lane loss and the loss steps of the all-lanes case; rows 36 to 39 (the restart rule of the framer) caught by the framer bench; row 27 (the client reset term of the core flush request) caught by the CONTROL and all-lanes client resets of tests/client; the release 2.3 rows 29, 30 and 32 to 34 (the client command stage and its decodes, the zeroed lookahead) and 35 (the one-hot cell state) all caught | runs/planted_faults.md, CI |
 | Release verdict with the 5% bar | scripts/release_verdict.py fails a seed under the bar or with a clock missing and prints every seed's margin (tests/release: one passing and two failing reports); scripts/closure_report.py fails a seed run under the bar or missing a report section (tests/release) | tests/release |
 | Test unit: exactly N errors for N injections, no lock without a pattern | every checker and generator at the top level; tests/prbs for the lock and loss rules, with the payload checkers fed at the fastest write spacing the deskew allows | runs/top_sim.md; tests/prbs |
-| Release scenario set, gate-level smoke and four-state run | release run of 3c67fbd: 1,045 checks pass over the nine scenarios (the operating manual's 289 and the cutoff scenario among them); 12 gate-level checks pass; the four-state run after reset passes 2,132 checks (5 outputs, 2,127 control signals; the eleven primitive models it leaves out are named in the record) | runs/release.md |
-| Line coverage of 90% | release run of 3c67fbd: 93.2% of RTL lines (2,263 of 2,427), ci and release sets merged | runs/release.md |
-| Full-length run at the stated rate | release run of 3c67fbd: 24 superblocks at t = 5, 767 cells a channel in 820.4 us (1.9148 Gb/s against 1.9143 Gb/s), no idle rows | runs/release.md |
-| Murphi models of the credit/flush protocol and the rate-change pipeline with restarts, t = 5 legal and 6 refused | no error; the rate model carries headers through a three-deep line queue that a restart cuts, and its far end judges block 0 against the last header received; every cleared rule gives its counterexample, the undo of a change with "restart changes t unannounced" (release run of 3c67fbd) | runs/murphi.md, runs/release.md |
+| Release scenario set, gate-level smoke and four-state run | release run of 128b2f3: 1,181 checks pass over the ten scenarios (the operating manual's 289 and the lanes scenario among them); 12 gate-level checks pass; the four-state run after reset passes 2,133 checks (5 outputs, 2,128 control signals; the eleven primitive models it leaves out are named in the record) | runs/release.md |
+| Line coverage of 90% | release run of 128b2f3: 93.3% of RTL lines (2,258 of 2,420), ci and release sets merged | runs/release.md |
+| Full-length run at the stated rate | release run of 128b2f3: 24 superblocks at t = 5, 767 cells a channel in 820.4 us (1.9148 Gb/s against 1.9143 Gb/s), no idle rows | runs/release.md |
+| Murphi models of the credit/flush protocol and the rate-change pipeline with restarts, t = 5 legal and 6 refused | no error; the rate model carries headers through a three-deep line queue that a restart cuts, and its far end judges block 0 against the last header received; every cleared rule gives its counterexample, the undo of a change with "restart changes t unannounced" (release run of 128b2f3) | runs/murphi.md, runs/release.md |
 | Every port has its pin and I/O standard | 43 ports checked against the device database | doc/pin_plan.rst |
 | Every clock crossing listed and synchronized | 91 crossing groups over five domains, none unsynchronized | doc/clocking.rst |
-| Interleaver bank RAMs where the floorplan puts them | 24 of 24 on their sites on every routed seed of run 26, checked by the place-and-route report | doc/floorplan.rst |
-| Bitstream packs, with the image identified | ecppack on every routed seed of run 26 and of the release run, each bitstream read back with USERCODE 0x00020400, the VERSION of release 2.4; a bitstream packed without it, or with another value, fails the pack check (tests/pack, in CI) | runs/pnr.md; interface specification, section 6 |
+| Interleaver bank RAMs where the floorplan puts them | 24 of 24 on their sites on every routed seed of run 27, checked by the place-and-route report | doc/floorplan.rst |
+| Bitstream packs, with the image identified | ecppack on every routed seed of run 27 and of the release run, each bitstream read back with USERCODE 0x00020500, the VERSION of release 2.5; a bitstream packed without it, or with another value, fails the pack check (tests/pack, in CI) | runs/pnr.md; interface specification, section 6 |
 
 ### Open
 
-No target of release 2.4 is open. The known issues below list what stays
-short of a wish or is tested less than fully, the out-of-context client
-link's 200 MHz among them.
+| Target | Figure | Record |
+|---|---|---|
+| Closure that survives a one-term change of a management register, every clock with the 5% bar on seeds 4 to 9 of the variant of syn/variant.patch | run 27: five of six seeds meet the bar; seed 7 reaches client_word 154.46 MHz (3.0% above 150 MHz, under the 157.5 MHz bar) on lane 4's sequence checker path from word_errors to the CE of locked (1.67 ns logic, 4.80 ns routing); hold clean and crossings within bounds on all six. Met on all six in runs 25 and 26, and the release netlist meets the bar on all six in run 27; the checker's window logic was not restructured (known issues) | runs/pnr.md run 27 |
+
+The known issues below list what stays short of a wish or is tested less
+than fully, the out-of-context client link's 200 MHz among them.
+
+### Retired in release 2.5
+
+These known issues of release 2.4 were removed: LANE_LOSS lost when all 16
+lanes leave Aligned within a client cycle of the last (the alarm events now
+follow the counter steps and are cleared by reset_n alone, and the lanes
+scenario shows the loss on the RTL before the change and none after it);
+and the lane break that inverted the lane, so that a complemented data word
+could frame a cell and keep the lane Aligned (the testbench and the example
+of procedures 4.3 now hold the lane at one level).
 
 ### Retired in release 2.4
 
@@ -202,7 +216,7 @@ strobes).
 | CI takes 7 min 4 s on an idle machine (clean clone of 30d29e3), 10 min 20 s beside a synthesis run (661f89a) and more than 22 minutes on a loaded one; synthesis and the top-level check end within half a minute of each other and set it | Yosys synthesizes on one core (592 s in the clean-clone CI of 661f89a, 1,303 to 1,327 s beside other work); the job limit bounds the processes but cannot shorten synthesis (runs/ci_time.md). `make -n test` runs the checks marked `+` in the Makefile, because make treats them as recursive. The jobserver hand-over uses make's fifo form, which needs GNU make 4.4 or later (the machine has 4.4.1) |
 | A client clock stop shorter than 31 ns is never caught, and one of 31 to 43 ns only at some phases, so such a stop placed mid-cell can still deliver a cell with one wrong bit per lane and its descrambler copy | The core samples a heartbeat that changes every 13.33 ns with its 11.11 ns clock, and a shorter stop cannot be told from the heartbeat's own jitter (specification section 5.4) |
 | Out-of-context client link (release 2.3 RTL of 661f89a: 191.53 and 176.68 MHz) and line side (186.12 and 181.16 MHz) miss the 200 MHz that leaves a third of margin; the framer reaches 130.70 MHz on seed 1 at 120 MHz (632cd36) | The client link is limited by a payload or lane checker's sequence-checker window path (word errors, window sum, window full, unlock, lock enable) and by a deskew buffer read into the cell head data; the window logic is shared by all twenty checkers and its exact cycle sets the lock rules and error counts of the interface specification, so it was left, and its spread between seeds (176.68 to 197.28 MHz over four runs) is larger than the last changes (runs/unit_timing.md). On the full device the client_word limits lie elsewhere, above the bar (run 25). The bank RAMs' clock-to-out without an output register limits the line side (the DP16KD output register is not inferred by Yosys); the idle sequence decode limits the framer |
-| client_word on the full device is set on three of six release seeds by the routes of the client reset flops into I/O registers: the kept copy into the credit output's IOL and the client reset into client_data[15]'s (0.50 ns of logic, 5.23 to 5.53 ns of routing), 168.12 MHz at the lowest and 163.83 MHz on the variant (run 26) | The flops sit beside their other loads in the client logic; placing a copy at each pad needs a location constraint, which was not added since every seed keeps the bar |
+| client_word on the full device is set by long routes inside the sequence checkers (word_errors to the CE of locked, word_miss_search to latest_locked, 4.06 to 4.97 ns of routing) and by the client reset flops' routes into I/O registers (0.50 ns of logic, 5.26 to 5.57 ns of routing); the release netlist's lowest is 159.54 MHz on seed 5, 1.3% above the bar (run 27) | The checkers' window logic sets the lock rules and error counts of the interface specification to the cycle, so it was not restructured, and the reset flops sit beside their other loads; the placer moves these floors by several MHz between runs with no change in the client logic (168.12 MHz in run 26) |
 | A client test register reset copy released one cycle late is not caught by tests/prbs; one released four cycles late is (runs/planted_faults.md) | The bench's accesses strobe three cycles after their address, so no command lands in the extra cycle; the check itself would fire on one, and the top-level first-cycle accesses were not run with such a plant |
 | The test unit uses about 6,800 LUT sites against the 2,500 estimated | Sixteen lane checkers, four 16-bit payload checkers with eight-word input queues in LUT RAM, 32-bit saturating counts, and since release 2.3 a kept reset copy per checker; the estimate was exceeded and not traded against the specification |
 | nextpnr reports no hold slack | Hold is bounded from the routed SDF by scripts/hold_check.py with an assumed 300 ps clock skew; the LUT RAM write addresses of the client error counts, the deskew buffers and the payload queues pass through a LUT, which removed the 37 ps violations seen on earlier netlists |
@@ -211,7 +225,7 @@ strobes).
 | A lane-test flush asked for while another flush is requested but not retired is merged with it, so FLUSH_COUNT rises by one | Both use the one flush request of the channel |
 | A lane enabled for test while its channel is already in test and not aligned stays in Calibrate until the test ends | Rule 2 is suspended during a channel test, so the mapper sends no training |
 | Exact-cycle register collisions (CLEAR with an error, LOCK_LOST set and cleared, two INJECTs) are tested in the unit testbenches only | The top-level SPI host cannot place an access on a given cycle of the client domain |
-| Eleven of the thirty-eight planted-fault rows are equivalent, and rows 9 and 12 no longer apply because their lines were rewritten; the line numbers of rows 5 to 7, 10, 11, 14 to 16, 18 and 28 to 34 are stale, and the runner finds each line by its text | The constant operator often hit declaration widths, so the draw now leaves declarations out of it; the rows drawn before that stay with their reasons |
+| Eleven of the forty-one planted-fault rows are equivalent, and rows 9 and 12 no longer apply because their lines were rewritten; the line numbers of rows 5 to 7, 10, 11, 14 to 16, 18 and 28 to 34 are stale, and the runner finds each line by its text | The constant operator often hit declaration widths, so the draw now leaves declarations out of it; the rows drawn before that stay with their reasons |
 | The far-end codeword check cannot see a block coded with a larger t than its header names, because g_2 divides g_3, g_3 divides g_4 and g_4 divides g_5; the encoder bench's own codeword check has the same blind spot | Such a block is found only by the bit-exact comparisons (tests/model shows it for a late descriptor at 5 -> 4 and 5 -> 2) |
 | The header status bit 2 check accepts either outcome for a request whose arrival window meets two header windows or a line start: 1 of 8 requests in ci and 2 of 18 in rate5, against none with the earlier allowance of 3 stall cycles | The windows follow the derived allowance of 108 framer stall cycles a block (specification section 4.3), which no run approached: at most 2 stall cycles were seen in a block, on loaded and lightly loaded channels, and the worst case (every cell of every channel at a nearly empty channel in the cycle of a row decision) was not simulated |
 | The framer bench's waits for a number of blocks or rows have no limit of their own | A fault that stops the headers or the rows reaches the bench's time-out, which fails the bench without naming a check; the countdown waits are bounded |
@@ -220,10 +234,15 @@ strobes).
 | The test page write latency bounds assume ideal synchronizers and leave out the pad and routing delay of SPI_CS_N, and the scenario's two writes placed near the ends of each bound rely on predicting the client clock edges | Interface specification section 4.6 says so; a change of the mapper's drift profile can make a range check fail, never pass silently |
 | Some limits of the operating procedures are host policy or device figures, not design figures: the PLL lock time of 15 ms (assumed), the underflow and lane-loss thresholds of the alarm service, and the reset_n low time (the device data sheet's PLL reset pulse width) | The data sheet's figures were not found in the documentation available; the thresholds are choices of the host, given as such in doc/operation.rst |
 | The operation scenario tests most documented waits only where the device takes longer than two frames (sections 3.2, 4.3, 4.5, 4.8 and 5.1 to 5.5); it causes a cell beyond the credit and an interleaver underflow by forces, reads ALARMS rather than the alarm_n pin, runs with 8.25 us frames only, and CI runs sections 2.1 to 2.4, 3.1 and 4.2 of it | Most polls hold at their first reply; the mapper cannot place a cell beyond the credit on demand and no outside event causes an underflow; the whole document takes about 600 s of simulation, so it runs in the release set |
-| LANE_LOSS is not set when all 16 lanes leave Aligned within a client cycle of the last, each on its own invalid control words | The lane-loss alarm crossing is cleared by the client reset that the all-lanes event starts, so its flag is high for only 13 to 20 ns and the management side can miss it (specification section 5.3); the host finds the event by LOSS_COUNT below its baseline or the CHANNEL_UP poll (procedures 4.1). Found by reading the RTL, not simulated, no RTL change made |
-| The lane break of procedures 4.3 inverts the lane, and once a complemented start word has put the lane out of step, a complemented data word can frame a cell, so the break can cost more than one cell, and in rare cases (estimated well under 1%, not simulated) the lane is still Aligned when the break ends and LANE_LOSS comes late or not at all | This is the testbench mapper's break; a lane held at one level would frame no cell. Step 9 no longer bounds CELL_ERRORS, and specification section 13.5 states the break its bounds assume |
 | The all-lanes client reset case of tests/client catches planted-fault row 27 only with the stop placed four words after the first word boundary; the bound of specification section 5.3 counts from the lane samples (the IDDRX2F gearing is not counted) and assumes all 16 lanes within the three-word deskew range | At the first stop every channel's own lane departure flushes it first; the later stop lets the reset cut channel 0's own request, and `+reset_decides` makes the run fail if it stops doing so |
 | Planted-fault row 38 (the slot compare reading bit 16 of a 16-bit difference) is caught because Verilator gives the out-of-range bit no fixed value | Another simulator could give the row a different outcome; the other three restart-rule rows are caught by named checks |
 | The restart rule is placed in its windows at the top level by CONTROL core and line resets only; a PLL losing lock is not placed there, and no top-level restart lands within the compare's either-outcome window (5 slots before to 12 after slot 1024k + c + 990), which only the compare's model tests reach; the framer bench models the line with a fixed lead | The loss-of-lock stop (up to 7.5 slots after the core reset) is derived in specification section 4.3, not simulated; placing a restart within a few slots of the limit needs the SPI select timed to a line cycle |
 | The Murphi rate model holds three headers in flight, against four or five on the device, and no longer models REFUSED and status bit 2; a change dropped by a first restart escapes its announce-again check if a second restart comes before block 0 reaches the far end | With the queue and every field of the old model it took 30.1 M states and 388 s, over the 300 s limit of a check; the t check still applies to every block 0 (runs/murphi.md) |
 | A request for the current t whose countdown 0 header is built within the rule's window is announced again after a restart, so the channel shows BUSY and refuses requests for four more blocks | The rule undoes the last change whatever its t; such a change runs the countdown and changes nothing (specification section 4.3) |
+| FIFO_OVERFLOW is no longer raised after 255 overflows of one channel since its last client reset | The alarm follows the step of the channel's 8-bit overflow count, which saturates; with correct credits no overflow occurs (functional specification, section 5.3) |
+| A lane that leaves Aligned in the client cycle in which a client reset from CONTROL or a clock loss asserts is neither counted nor alarmed | The reset clears the count in that cycle, and the alarm follows the count's step; a reset started by the all-lanes event comes four or more client cycles after the last step, through the lane state copy, the aligned register, the departure mark and the all-lanes flag (tests/client checks it and measures 4 and 9) |
+| The lanes scenario makes every all-lanes loss between cells with all 16 lanes leaving in one client cycle (spread 0); spreads of 1 to 7 cycles, and losses spread over the 768-cycle window, are not made at the top level. Its two losses inside cells spread over 112 and 24 client cycles | Every testbench lane centres its taps in the same eye and takes the same slip offset; other spreads would need lanes sampled in different eyes or staggered noise starts. tests/client makes the all-lanes loss with the link's own lane timing and checks that every loss step comes before the client reset |
+| The held-low lane break can still frame a cell in its first two words, about 3.5% of the time each, which none of the runs met | For its first 43 bits the lane descrambles to its own earlier line bits (specification section 13.5 says so); the lane then still leaves Aligned within the break |
+| Planted-fault row 40 (CELL_ERRORS never rising) is caught only by the older sequence and damage runs of tests/client; no client bench makes a channel overflow, so the overflow step's monitor has been seen to fail only on a step without a rise | The single-lane loss of the lane bench allows 0 or 1 cell errors, and an overflow needs a mapper beyond its credit |
+| The lane bench's single-lane loss uses a copy of the client link's rule that sends a channel's other lanes to Calibrate, and the client link bench has no single-lane loss | The rule itself is exercised by the top-level lane breaks (release and operation scenarios) |
+| nextpnr's static placer does not always take the same first step for the same netlist, seed and command: seed 7 of the release run started with an initial density penalty of 0.053095 and reached client_word 130.31 MHz, where run 27 and six repeats of the same command started with 0.000045, and the one repeat run to the end reached 180.57 MHz as run 27 did | The cause inside the placer was not found; the release run, which needs the committed seed and one other, passed with seeds 6, 8 and 9 and was not repeated, and a single seed's figure can therefore differ from its record on a rerun (runs/release.md) |

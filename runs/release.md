@@ -1,5 +1,59 @@
 # Release checks
 
+## Release 2.5: release run of 128b2f3
+
+`make release` (scripts/release.sh) was run once end to end from a clean
+clone of "Records: closure run 27 of fbd728e ..." (128b2f3b), with an empty
+HOME, the installs of `.ci/run` and the committed seed 6. Its RTL is that of
+fbd728e: the netlist has the SHA-1 of run 27's release netlist
+(42441ad4...). It took 2,938 s (48 min 58 s), and every verdict item passed.
+Seeds 6, 8 and 9 reproduced run 27's figures to the digit. Seed 7 did not.
+
+| Check | Result | Time |
+|---|---|---|
+| CI checks (`make -k -j11 test`) | 15 passed, 0 failed (349 model and tool tests; top level 923 checks with the lanes scenario; planted faults 28 rows caught, rows 40 to 42 among them) | planted faults 822 s, top level 643 s, synthesis 459 s, management unit 378 s |
+| Murphi models | both complete with no error (credit_flush 4,887,728 states, rate_change 6,686,860 states); all ten cleared rules give their counterexample | 276 s |
+| Release scenario set (release, restart, cutoff, prbs, rate5, resets, gaps, lanes, latency and the whole operating manual, from a random start state) | 1,181 passed, 0 failed (CHECK lines: release 97, restart 62, cutoff 37, prbs 92, rate5 145, resets 179, gaps 62, lanes 134, latency 56, operation 289); the ten line compares pass with no mismatched bit, and the planted bit is caught | 491 s |
+| Line coverage, ci and release sets merged | 93.3% of RTL lines (2,258 of 2,420) | 1,023 s |
+| Gate-level smoke on the synthesized netlist | 12 passed, 0 failed (28 headers, 104 cells compared) | 395 s |
+| Four-state run after reset (Icarus) | 2,133 passed, 0 failed (5 outputs, 2,128 control signals, 11 primitive instances skipped) | 218 s |
+| Place and route, seeds 6 to 9, with pack, USERCODE, crossing delays and hold | seeds 6, 8 and 9 meet every clock with the 5% bar; seed 7 fails client_word at 130.31 MHz (below); every bitstream read back with USERCODE 0x00020500; the twelve routed crossing pairs within bounds on all four; hold clean on all four (68,618 checks, worst slack 59 ps) | 869 to 1,011 s |
+| Verdict (`scripts/release_verdict.py`, with the 5% bar) | 8 of 8 passed: the committed seed 6 and at least one of seeds 7 to 9 meet every clock, and all four are reported | 2,938 s in all |
+
+The four seeds, in MHz against targets of 150 (client_word and line_word),
+90 (core) and 50 (management); the bar is 157.5, 94.5 and 52.5.
+
+| Seed | client_word | core | line_word | management |
+|---|---|---|---|---|
+| 6 (committed) | 166.03 (+10.7%) | 115.89 (+28.8%) | 184.54 (+23.0%) | 145.35 |
+| 7 | **130.31 (-13.1%)** | 114.43 (+27.1%) | 173.01 (+15.3%) | 145.62 |
+| 8 | 173.76 (+15.8%) | 116.85 (+29.8%) | 173.16 (+15.4%) | 146.37 |
+| 9 | 172.21 (+14.8%) | 118.96 (+32.2%) | 184.84 (+23.2%) | 143.23 |
+
+Seed 7 of the same netlist reached 180.57 MHz in run 27. The two nextpnr
+logs are the same up to line 175, where the static placer's first step
+differs:
+
+    release run:  Info: initial density penalty: 0.053095
+    run 27:       Info: initial density penalty: 0.000045
+
+The release run's placement then converged early with 20% more wire (HPWL
+after legalisation 438,215 against 366,336), and client_word fell to 130.31
+MHz. The same command run six times more on the release run's netlist, three
+times under `env -i` with the release run's empty HOME and three times
+under the full environment, all beside other work, gave 0.000045 each time,
+and the one run left to finish reached 180.57 MHz again, to the digit. The
+placer's start is therefore not a function of its inputs alone, and the
+release run met one such start in eight runs of the seed. The release run
+was not repeated (README known issues).
+
+The rate5 scenario of the release set again ran 24 superblocks at t = 5: 767
+cells a channel in 820.4 us (1.9148 Gb/s against 1.9143 Gb/s), no idle row.
+Against release 2.4 the release set gains the lanes scenario (134 CHECK
+lines, its compare and simulation verdicts), and coverage counts 7 fewer RTL
+lines, because the count compares of the alarm events gave way to the
+counter steps.
+
 ## Release 2.4: release run of 3c67fbd
 
 `make release` (scripts/release.sh) was run once end to end from a clean
