@@ -163,3 +163,10 @@ otherwise idle machine, the same command passed 15 of 15 in 7 min 4 s wall
 (91 min of user time). The top-level check passed 787 checks with the cutoff
 scenario added (422 s), mutants took 424 s with rows 36 to 39 added, and
 synthesis 378 s; the framer check took 100 s.
+
+On a clean clone of 9aad61c (the release 2.5 tree with its records), beside
+one client testbench build of other work, the same command passed 15 of 15
+in 9 min 25 s wall (106 min of user time). The top-level check passed 923
+checks with the lanes scenario added (494 s), synthesis took 448 s and the
+planted faults 564 s with rows 40 to 42 added; the client check took 178 s
+with its count step monitor and single-lane loss.
