@@ -223,6 +223,8 @@ module client_link_tb;
     logic [7:0]  sent [4];
     int          cells_started [4];
     int          trainings [4];
+    bit          event_watch;
+    time         training_time [4];
 
     // lane test pattern and payload fill, both from a Fibonacci register
     // a[n] = a[n - long] ^ a[n - short] started from all ones
@@ -304,7 +306,20 @@ module client_link_tb;
         return {fields, ~^fields};
     endfunction
 
+    // One lane can carry zero words in a window of line bits, while the
+    // mapper goes on as if it sent its own words, like a lane held low.
+    int          zero_lane  = -1;
+    longint      zero_start = -1;
+    longint      zero_end   = -1;
+    logic [31:0] zero_first_word;
+
     task automatic send_word(input int lane, input logic [31:0] plain);
+        longint position;
+        position = line_base[lane] + line_bits[lane].size();
+        if (lane == zero_lane && position == zero_start)
+            zero_first_word = plain;
+        if (lane == zero_lane && position >= zero_start && position < zero_end)
+            plain = '0;
         for (int i = 31; i >= 0; i--) begin
             bit line;
             line = plain[i] ^ history[lane][0];
@@ -346,6 +361,12 @@ module client_link_tb;
     longint silent_start = -1;
     longint silent_end   = -1;
 
+    // A mapper told to overrun starts its next cell whatever its credit.
+    bit          overrun [4];
+    int          overruns_sent [4];
+    logic [7:0]  overrun_credit [4];
+    longint      overrun_position [4];
+
     task automatic next_slot(input int channel);
         longint position;
         position = line_base[4*channel] + line_bits[4*channel].size();
@@ -361,9 +382,17 @@ module client_link_tb;
             if (training_left[channel] <= 0)
                 holdoff[channel] = HOLDOFF_CYCLES;
         end else if (cell_word_index[channel] == 0) begin
+            bit credit_fits;
+            credit_fits = 8'(view_granted[channel] - sent[channel]) >= 8'd1
+                       && 8'(view_granted[channel] - sent[channel]) <= 8'd32;
             if (view_held[channel] && view_valid[channel] && &view_aligned[channel] && !view_test[channel]
-                && 8'(view_granted[channel] - sent[channel]) >= 8'd1
-                && 8'(view_granted[channel] - sent[channel]) <= 8'd32) begin
+                && (credit_fits || overrun[channel])) begin
+                if (!credit_fits) begin
+                    overrun[channel]          = 1'b0;
+                    overrun_credit[channel]   = 8'(view_granted[channel] - sent[channel]);
+                    overrun_position[channel] = position;
+                    overruns_sent[channel]++;
+                end
                 cell_id[channel]++;
                 cells_started[channel]++;
                 for (int q = 0; q < 4; q++)
@@ -387,6 +416,8 @@ module client_link_tb;
     endtask
 
     task automatic start_training(input int channel);
+        if (event_watch && training_time[channel] == 0)
+            training_time[channel] = $time;
         training_left[channel]   = TRAINING_BITS;
         cell_word_index[channel] = 0;
         trainings[channel]++;
@@ -480,6 +511,8 @@ module client_link_tb;
 
     longint cycle;
     int     tap_model [16];
+    int     lane_lag [16];
+    time    overrun_line_time [4];
 
     time silence_source;
 
@@ -498,6 +531,7 @@ module client_link_tb;
             int lag;
             position = (phase[lane] + tap_model[lane]) % TAPS_PER_UI;
             lag      = (phase[lane] + tap_model[lane]) / TAPS_PER_UI + skew_bits[lane];
+            lane_lag[lane] = lag;
             for (int i = 0; i < 4; i++) begin
                 longint index;
                 index = 4 * cycle + i - lag;
@@ -515,6 +549,17 @@ module client_link_tb;
                 void'(line_bits[lane].pop_front());
                 line_base[lane]++;
             end
+        end
+
+        // last bit of an overrun start word sampled on every lane
+        for (int c = 0; c < 4; c++) begin
+            bit sampled;
+            sampled = overrun_position[c] >= 0 && overrun_line_time[c] == 0;
+            for (int q = 0; q < 4; q++)
+                if (4 * cycle + 3 - lane_lag[4 * c + q] < overrun_position[c] + 31)
+                    sampled = 1'b0;
+            if (sampled)
+                overrun_line_time[c] = $time;
         end
         cycle++;
     end
@@ -683,13 +728,16 @@ module client_link_tb;
     // Scenario
     // ------------------------------------------------------------------------
 
-    string scenario;
-    bit    reset_decides;
-    int    delivered_before [4];
-    int    flushes_before [4];
-    int    retrains_before;
-    logic  lost_seen;
-    logic  all_lost_seen;
+    string             scenario;
+    bit                reset_decides;
+    int                delivered_before [4];
+    int                flushes_before [4];
+    int                trainings_before [4];
+    int                cell_errors_before [4];
+    int                overflows_before [4];
+    logic [15:0][15:0] loss_counts_before;
+    logic              lost_seen;
+    logic              all_lost_seen;
 
     always @(posedge core_clock) begin
         if (client_clock_lost)
@@ -734,6 +782,81 @@ module client_link_tb;
                 all_lost_time = $time;
         end
     end
+
+    // Steps, lane departures and reset requests while a single-lane loss
+    // or an overflow is watched
+    int  watched_loss_steps [16];
+    int  watched_overflow_steps [4];
+    int  watched_cell_steps [4];
+    bit  left_aligned [16];
+    time calibrate_time [16];
+    time departure_time;
+    time overflow_step_time [4];
+    int  reset_cycles;
+    int  fifo_level_peak [4];
+
+    always @(posedge client_clock) begin
+        if (event_watch) begin
+            for (int lane = 0; lane < 16; lane++) begin
+                if (lane_loss_step[lane] === 1'b1)
+                    watched_loss_steps[lane]++;
+                if (lane_state[lane] !== 2'd2)
+                    left_aligned[lane] = 1'b1;
+                if (lane_state[lane] === 2'd0 && calibrate_time[lane] == 0)
+                    calibrate_time[lane] = $time;
+                if (lane == zero_lane && lane_state[lane] !== 2'd2 && departure_time == 0)
+                    departure_time = $time;
+            end
+            for (int c = 0; c < 4; c++) begin
+                if (overflow_step[c] === 1'b1) begin
+                    watched_overflow_steps[c]++;
+                    if (overflow_step_time[c] == 0)
+                        overflow_step_time[c] = $time;
+                end
+                if (cell_error_step[c] === 1'b1)
+                    watched_cell_steps[c]++;
+            end
+            if (client_reset_request !== 1'b0 || all_lanes_lost !== 1'b0 || client_reset !== 1'b0)
+                reset_cycles++;
+        end
+    end
+
+    always @(posedge core_clock)
+        if (event_watch)
+            for (int c = 0; c < 4; c++)
+                if (int'(fifo_level[c]) > fifo_level_peak[c])
+                    fifo_level_peak[c] = int'(fifo_level[c]);
+
+    task automatic start_watch();
+        for (int lane = 0; lane < 16; lane++) begin
+            watched_loss_steps[lane] = 0;
+            left_aligned[lane]       = 1'b0;
+            calibrate_time[lane]     = 0;
+        end
+        for (int c = 0; c < 4; c++) begin
+            watched_overflow_steps[c] = 0;
+            watched_cell_steps[c]     = 0;
+            training_time[c]          = 0;
+            overflow_step_time[c]     = 0;
+            fifo_level_peak[c]        = 0;
+            delivered_before[c]       = cells_delivered[c];
+            flushes_before[c]         = flush_count[c];
+            trainings_before[c]       = trainings[c];
+            cell_errors_before[c]     = cell_errors[c];
+            overflows_before[c]       = overflow_count[c];
+        end
+        loss_counts_before = lane_loss_count;
+        departure_time     = 0;
+        reset_cycles       = 0;
+        event_watch        = 1'b1;
+    endtask
+
+    task automatic check(input bit good, input string text);
+        if (!good) begin
+            $display("ERROR: %s at %0t", text, $time);
+            errors++;
+        end
+    endtask
 
     // gap flags and CLIENT_GAPS
     int          gap_pulses;
@@ -1060,6 +1183,8 @@ module client_link_tb;
             cell_word_index[c] = 0;
             holdoff[c]         = 0;
             last_id[c]         = 0;
+            overrun[c]          = 1'b0;
+            overrun_position[c] = -1;
             start_training(c);
         end
 
@@ -1397,6 +1522,192 @@ module client_link_tb;
                     errors++;
                 end
                 check_counters(expected, 0);
+            end
+
+            // One lane carries zero words for 40 lane words while every
+            // channel carries cells. The lane leaves Aligned on its own, the
+            // rest of its channel follows, and the mapper retrains the channel.
+            "lane_loss": begin
+                int  lost_lane;
+                int  zero_word;
+                int  channel;
+                int  delivered_at_loss [4];
+                int  delivered_in_loss [4];
+                time realigned_time;
+
+                if (!$value$plusargs("lost_lane=%d", lost_lane))
+                    lost_lane = 6;
+                if (!$value$plusargs("zero_word=%d", zero_word))
+                    zero_word = 0;
+                channel = lost_lane / 4;
+                core_cycles(3000);
+                @(negedge client_clock);
+                start_watch();
+                zero_lane  = lost_lane;
+                zero_start = line_base[lost_lane] + line_bits[lost_lane].size() + 32 * zero_word;
+                zero_end   = zero_start + 32 * 40;
+
+                // departure and follow
+                for (int k = 0; k < 2000 && departure_time == 0; k++)
+                    @(posedge client_clock);
+                check(departure_time != 0, $sformatf("lane %0d stayed Aligned through its zero words", lost_lane));
+                for (int c = 0; c < 4; c++)
+                    delivered_at_loss[c] = cells_delivered[c];
+
+                // retraining and realignment of the channel
+                realigned_time = 0;
+                for (int k = 0; k < 2000 && realigned_time == 0; k++) begin
+                    core_cycles(100);
+                    if (training_time[channel] != 0 && lane_state[4 * channel +: 4] == {4{2'd2}})
+                        realigned_time = $time;
+                end
+                check(realigned_time != 0, $sformatf("channel %0d lanes not Aligned again within 1.1 ms", channel));
+                for (int c = 0; c < 4; c++)
+                    delivered_in_loss[c] = cells_delivered[c] - delivered_at_loss[c];
+                wait_traffic(30, 150000);
+                event_watch = 1'b0;
+
+                $display("lane loss: lane %0d left Aligned at %0t, channel %0d trained at %0t, Aligned again at %0t",
+                         lost_lane, departure_time, channel, training_time[channel], realigned_time);
+                for (int q = 0; q < 4; q++) begin
+                    int lane;
+                    lane = 4 * channel + q;
+                    $display("lane loss: lane %0d LOSS_COUNT %0d to %0d with %0d steps, Calibrate %0d client cycles after the departure",
+                             lane, loss_counts_before[lane], lane_loss_count[lane], watched_loss_steps[lane],
+                             calibrate_time[lane] == 0 ? -1 : int'((calibrate_time[lane] - departure_time) / CLIENT_PERIOD));
+                end
+                $display("lane loss: zero words from %s, channel %0d flushes %0d to %0d, CELL_ERRORS %0d to %0d with %0d steps",
+                         zero_first_word == IDLE_WORD ? "an idle word" : "inside a cell", channel,
+                         flushes_before[channel], flush_count[channel], cell_errors_before[channel],
+                         cell_errors[channel], watched_cell_steps[channel]);
+                $display("lane loss: cells delivered while channel %0d was down %0d %0d %0d %0d", channel,
+                         delivered_in_loss[0], delivered_in_loss[1], delivered_in_loss[2], delivered_in_loss[3]);
+
+                // only the lost lane counts, once
+                for (int lane = 0; lane < 16; lane++) begin
+                    int rise;
+                    rise = lane == lost_lane ? 1 : 0;
+                    check(lane_loss_count[lane] === loss_counts_before[lane] + 16'(rise)
+                          && watched_loss_steps[lane] == rise,
+                          $sformatf("lane %0d LOSS_COUNT %0d to %0d with %0d steps, expected a rise of %0d", lane,
+                                    loss_counts_before[lane], lane_loss_count[lane], watched_loss_steps[lane], rise));
+                end
+
+                // The other lanes of the channel must reach Calibrate by the
+                // link's own rule, before the mapper's training could move them.
+                for (int q = 0; q < 4; q++) begin
+                    int lane;
+                    lane = 4 * channel + q;
+                    if (lane == lost_lane)
+                        continue;
+                    check(calibrate_time[lane] != 0 && training_time[channel] != 0
+                          && calibrate_time[lane] < training_time[channel],
+                          $sformatf("lane %0d did not follow lane %0d to Calibrate before the mapper trained", lane,
+                                    lost_lane));
+                end
+
+                // the other channels
+                for (int c = 0; c < 4; c++) begin
+                    if (c == channel)
+                        continue;
+                    for (int q = 0; q < 4; q++)
+                        check(!left_aligned[4 * c + q], $sformatf("lane %0d of channel %0d left Aligned", 4 * c + q, c));
+                    check(int'(flush_count[c]) == flushes_before[c] && trainings[c] == trainings_before[c]
+                          && int'(cell_errors[c]) == cell_errors_before[c],
+                          $sformatf("channel %0d flushes %0d to %0d, trainings %0d to %0d, CELL_ERRORS %0d to %0d", c,
+                                    flushes_before[c], flush_count[c], trainings_before[c], trainings[c],
+                                    cell_errors_before[c], cell_errors[c]));
+                    check(delivered_in_loss[c] >= 20,
+                          $sformatf("channel %0d delivered %0d cells while channel %0d was down", c,
+                                    delivered_in_loss[c], channel));
+                end
+
+                // A cut cell is one cell error, and the flush it starts stops the
+                // count before the lane has left.
+                if (zero_first_word != IDLE_WORD)
+                    check(int'(cell_errors[channel]) == cell_errors_before[channel] + 1
+                          && watched_cell_steps[channel] == 1,
+                          $sformatf("channel %0d CELL_ERRORS %0d to %0d with %0d steps for the cut cell", channel,
+                                    cell_errors_before[channel], cell_errors[channel], watched_cell_steps[channel]));
+
+                // the channel itself
+                check(int'(flush_count[channel]) >= flushes_before[channel] + 1,
+                      $sformatf("channel %0d did not flush", channel));
+                check(trainings[channel] == trainings_before[channel] + 1,
+                      $sformatf("channel %0d trained %0d times", channel, trainings[channel] - trainings_before[channel]));
+                check(client_up[channel] === 1'b1, $sformatf("channel %0d not up at the end", channel));
+                check(reset_cycles == 0 && !all_lost_seen && !lost_seen,
+                      $sformatf("client reset requested in %0d cycles, all lanes lost %0d, clock lost %0d", reset_cycles,
+                                all_lost_seen, lost_seen));
+                for (int c = 0; c < 4; c++)
+                    check(overflow_count[c] == 8'd0 && rows_taken_late[c] == 0,
+                          $sformatf("channel %0d overflows %0d, late rows %0d", c, overflow_count[c],
+                                    rows_taken_late[c]));
+            end
+
+            // The framer holds its rows until every FIFO is full and the
+            // mapper has used its credit, then the mapper starts one more
+            // cell on one channel.
+            "overflow": begin
+                int channel;
+                if (!$value$plusargs("overflow_channel=%d", channel))
+                    channel = 2;
+                core_cycles(1000);
+                hold_rows = 1'b1;
+                for (int k = 0; k < 100 && !(fifo_level[channel] == 6'd32
+                                               && 8'(view_granted[channel] - sent[channel]) == 8'd0); k++)
+                    core_cycles(100);
+                check(fifo_level[channel] == 6'd32 && 8'(view_granted[channel] - sent[channel]) == 8'd0,
+                      $sformatf("channel %0d FIFO level %0d, mapper credit %0d with the rows held", channel,
+                                fifo_level[channel], 8'(view_granted[channel] - sent[channel])));
+                core_cycles(200);
+                start_watch();
+                overrun[channel] = 1'b1;
+
+                for (int k = 0; k < 4000 && overflow_step_time[channel] == 0; k++)
+                    @(posedge client_clock);
+                core_cycles(100);
+                hold_rows = 1'b0;
+                for (int k = 0; k < 100 && int'(flush_count[channel]) == flushes_before[channel]; k++)
+                    core_cycles(100);
+                wait_traffic(30, 150000);
+                event_watch = 1'b0;
+
+                $display("overflow: channel %0d start word beyond a credit of %0d sampled at %0t, overflow step at %0t",
+                         channel, overrun_credit[channel], overrun_line_time[channel], overflow_step_time[channel]);
+                $display("overflow: overflow count %0d to %0d with %0d steps, flushes %0d to %0d, FIFO level at most %0d",
+                         overflows_before[channel], overflow_count[channel], watched_overflow_steps[channel],
+                         flushes_before[channel], flush_count[channel], fifo_level_peak[channel]);
+                check(overruns_sent[channel] == 1 && overrun_credit[channel] == 8'd0,
+                      $sformatf("mapper sent %0d cells beyond its credit, the last with %0d left",
+                                overruns_sent[channel], overrun_credit[channel]));
+
+                // one count, one step, one flush
+                for (int c = 0; c < 4; c++) begin
+                    int rise;
+                    rise = c == channel ? 1 : 0;
+                    check(int'(overflow_count[c]) == overflows_before[c] + rise && watched_overflow_steps[c] == rise,
+                          $sformatf("channel %0d overflow count %0d to %0d with %0d steps, expected a rise of %0d", c,
+                                    overflows_before[c], overflow_count[c], watched_overflow_steps[c], rise));
+                    check(int'(flush_count[c]) == flushes_before[c] + rise,
+                          $sformatf("channel %0d flushes %0d to %0d, expected %0d more", c, flushes_before[c],
+                                    flush_count[c], rise));
+                    check(int'(cell_errors[c]) == cell_errors_before[c] && watched_cell_steps[c] == 0,
+                          $sformatf("channel %0d CELL_ERRORS %0d to %0d", c, cell_errors_before[c], cell_errors[c]));
+                    check(fifo_level_peak[c] <= 32,
+                          $sformatf("channel %0d FIFO level reached %0d cells", c, fifo_level_peak[c]));
+                    check(rows_taken_late[c] == 0, $sformatf("channel %0d took %0d late rows", c, rows_taken_late[c]));
+                end
+
+                // the step within the cell time of the budget, 0.91 us
+                check(overrun_line_time[channel] != 0 && overflow_step_time[channel] > overrun_line_time[channel]
+                      && overflow_step_time[channel] - overrun_line_time[channel] <= 910_000,
+                      $sformatf("overflow step at %0t, start word beyond credit sampled at %0t",
+                                overflow_step_time[channel], overrun_line_time[channel]));
+                for (int lane = 0; lane < 16; lane++)
+                    check(!left_aligned[lane] && watched_loss_steps[lane] == 0,
+                          $sformatf("lane %0d left Aligned in the overflow", lane));
+                check(reset_cycles == 0, $sformatf("client reset requested in %0d cycles", reset_cycles));
             end
 
             default: $fatal(1, "unknown scenario %s", scenario);

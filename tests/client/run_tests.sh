@@ -62,11 +62,16 @@ run clock_monitor "$build/clock_monitor_tb/simulation"
 run prbs_checker_4 "$build/prbs_checker_4/simulation"
 run prbs_checker_16 "$build/prbs_checker_16/simulation"
 run client_test_registers "$build/client_test_registers_tb/simulation"
-for scenario in traffic clock_stop control_reset lanes_lost clock_gap core_reset lane_test lane_test_reset payload; do
+for scenario in traffic clock_stop control_reset lanes_lost clock_gap core_reset lane_test lane_test_reset payload \
+    lane_loss overflow; do
     run "link_$scenario" "$build/client_link_tb/simulation" "+scenario=$scenario"
 done
 # a later stop, where the client reset alone flushes channel 0
 run link_lanes_lost_reset "$build/client_link_tb/simulation" +scenario=lanes_lost +stop_word=4 +reset_decides
+# lane 0 of channel 3 with its zero words nine lane words later
+run link_lane_loss_late "$build/client_link_tb/simulation" +scenario=lane_loss +lost_lane=12 +zero_word=9
+# the channel at t = 2, whose FIFO drains fastest
+run link_overflow_t2 "$build/client_link_tb/simulation" +scenario=overflow +overflow_channel=0
 
 echo "client tests: $failures failed"
 [ "$failures" -eq 0 ]
