@@ -243,6 +243,6 @@ strobes).
 | A lane that leaves Aligned in the client cycle in which a client reset from CONTROL or a clock loss asserts is neither counted nor alarmed | The reset clears the count in that cycle, and the alarm follows the count's step; a reset started by the all-lanes event comes four or more client cycles after the last step, through the lane state copy, the aligned register, the departure mark and the all-lanes flag (tests/client checks it and measures 4 and 9) |
 | The lanes scenario makes every all-lanes loss between cells with all 16 lanes leaving in one client cycle (spread 0); spreads of 1 to 7 cycles, and losses spread over the 768-cycle window, are not made at the top level. Its two losses inside cells spread over 112 and 24 client cycles | Every testbench lane centres its taps in the same eye and takes the same slip offset; other spreads would need lanes sampled in different eyes or staggered noise starts. tests/client makes the all-lanes loss with the link's own lane timing and checks that every loss step comes before the client reset |
 | The held-low lane break can still frame a cell in its first two words, about 3.5% of the time each, which none of the runs met | For its first 43 bits the lane descrambles to its own earlier line bits (specification section 13.5 says so); the lane then still leaves Aligned within the break |
-| Planted-fault row 40 (CELL_ERRORS never rising) is caught only by the older sequence and damage runs of tests/client; no client bench makes a channel overflow, so the overflow step's monitor has been seen to fail only on a step without a rise | The single-lane loss of the lane bench allows 0 or 1 cell errors, and an overflow needs a mapper beyond its credit |
-| The lane bench's single-lane loss uses a copy of the client link's rule that sends a channel's other lanes to Calibrate, and the client link bench has no single-lane loss | The rule itself is exercised by the top-level lane breaks (release and operation scenarios) |
+| The lane bench's single-lane loss uses a copy of the client link's rule that sends a channel's other lanes to Calibrate | The lane bench holds one channel without the client link; the rule itself is exercised by the lane_loss runs of the client link bench and by the top-level lane breaks |
+| The overflow runs of the client link bench tell the overflow's flush from another only through CELL_ERRORS staying unchanged, and they make one overflow from a full FIFO on a held framer | An overflow that no longer flushes is still caught, because the cut cell that follows is a cell error; an overflow while the FIFO drains was not made |
 | nextpnr's static placer does not always take the same first step for the same netlist, seed and command: seed 7 of the release run started with an initial density penalty of 0.053095 and reached client_word 130.31 MHz, where run 27 and six repeats of the same command started with 0.000045, and the one repeat run to the end reached 180.57 MHz as run 27 did | The cause inside the placer was not found; the release run, which needs the committed seed and one other, passed with seeds 6, 8 and 9 and was not repeated, and a single seed's figure can therefore differ from its record on a rerun (runs/release.md) |
