@@ -62,8 +62,9 @@ redone when the content of its inputs changes.
 ## Status
 
 Release 2.5 is met at 128b2f3 ("Records: closure run 27 of fbd728e ..."),
-whose netlist is that of fbd728e; later commits change only run records and
-this file. The client alarm events (LANE_LOSS, CELL_ERROR and FIFO_OVERFLOW)
+whose netlist is that of fbd728e; later commits change run records, this
+file, the client link bench (a single-lane loss and a FIFO overflow) and one
+sentence of specification section 3.3, and no RTL. The client alarm events (LANE_LOSS, CELL_ERROR and FIFO_OVERFLOW)
 now follow the steps that raise LOSS_COUNT, CELL_ERRORS and the overflow
 count, and their event logic and crossings are cleared by reset_n alone. A
 loss of all 16 lanes resets the client domain at least four client cycles
