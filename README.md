@@ -214,7 +214,7 @@ strobes).
 
 | Issue | Reason |
 |---|---|
-| CI takes 9 min 25 s beside one testbench build (clean clone of 9aad61c), 7 min 4 s on an idle machine (clean clone of 30d29e3), 10 min 20 s beside a synthesis run (661f89a) and more than 22 minutes on a loaded one; synthesis and the top-level check end within half a minute of each other and set it | Yosys synthesizes on one core (592 s in the clean-clone CI of 661f89a, 1,303 to 1,327 s beside other work); the job limit bounds the processes but cannot shorten synthesis (runs/ci_time.md). `make -n test` runs the checks marked `+` in the Makefile, because make treats them as recursive. The jobserver hand-over uses make's fifo form, which needs GNU make 4.4 or later (the machine has 4.4.1) |
+| CI takes 7 min 41 s on an idle machine (clean clone of f6348d4), 9 min 25 s beside one testbench build (9aad61c), 10 min 20 s beside a synthesis run (661f89a) and more than 22 minutes on a loaded one; synthesis and the top-level check end within half a minute of each other and set it | Yosys synthesizes on one core (592 s in the clean-clone CI of 661f89a, 1,303 to 1,327 s beside other work); the job limit bounds the processes but cannot shorten synthesis (runs/ci_time.md). `make -n test` runs the checks marked `+` in the Makefile, because make treats them as recursive. The jobserver hand-over uses make's fifo form, which needs GNU make 4.4 or later (the machine has 4.4.1) |
 | A client clock stop shorter than 31 ns is never caught, and one of 31 to 43 ns only at some phases, so such a stop placed mid-cell can still deliver a cell with one wrong bit per lane and its descrambler copy | The core samples a heartbeat that changes every 13.33 ns with its 11.11 ns clock, and a shorter stop cannot be told from the heartbeat's own jitter (specification section 5.4) |
 | Out-of-context client link (release 2.3 RTL of 661f89a: 191.53 and 176.68 MHz) and line side (186.12 and 181.16 MHz) miss the 200 MHz that leaves a third of margin; the framer reaches 130.70 MHz on seed 1 at 120 MHz (632cd36) | The client link is limited by a payload or lane checker's sequence-checker window path (word errors, window sum, window full, unlock, lock enable) and by a deskew buffer read into the cell head data; the window logic is shared by all twenty checkers and its exact cycle sets the lock rules and error counts of the interface specification, so it was left, and its spread between seeds (176.68 to 197.28 MHz over four runs) is larger than the last changes (runs/unit_timing.md). On the full device the client_word limits lie elsewhere, above the bar (run 25). The bank RAMs' clock-to-out without an output register limits the line side (the DP16KD output register is not inferred by Yosys); the idle sequence decode limits the framer |
 | client_word on the full device is set by long routes inside the sequence checkers (word_errors to the CE of locked, word_miss_search to latest_locked, 4.06 to 4.97 ns of routing) and by the client reset flops' routes into I/O registers (0.50 ns of logic, 5.26 to 5.57 ns of routing); the release netlist's lowest is 159.54 MHz on seed 5, 1.3% above the bar (run 27) | The checkers' window logic sets the lock rules and error counts of the interface specification to the cycle, so it was not restructured, and the reset flops sit beside their other loads; the placer moves these floors by several MHz between runs with no change in the client logic (168.12 MHz in run 26) |

@@ -170,3 +170,7 @@ in 9 min 25 s wall (106 min of user time). The top-level check passed 923
 checks with the lanes scenario added (494 s), synthesis took 448 s and the
 planted faults 564 s with rows 40 to 42 added; the client check took 178 s
 with its count step monitor and single-lane loss.
+
+On a clean clone of f6348d4 (the release 2.5 tree with the client link
+bench's single-lane loss and overflow runs), on an otherwise idle machine,
+the same command passed 15 of 15 in 7 min 41 s wall (96 min of user time).
