@@ -47,8 +47,8 @@ module client_channel #(
     // status
     output logic [15:0]  cell_errors,
     output logic [7:0]   overflow_count,
-    output logic         cell_error_step,
-    output logic         overflow_step
+    output logic         cell_error_counted,
+    output logic         overflow_counted
 );
 
     localparam logic [1:0] ROLE_DATA    = 2'd0;
@@ -394,11 +394,13 @@ module client_channel #(
     // error events
     logic cell_error;
     logic overflow;
-    logic error_counted;
-    logic overflow_counted;
+    logic cell_error_step;
+    logic overflow_step;
     logic flush_event;
 
-    assign cell_error_step = error_counted && cell_errors != 16'hFFFF;
+    // The counts saturate. Every counted cell error and overflow leaves as
+    // cell_error_counted and overflow_counted, also at a saturated count.
+    assign cell_error_step = cell_error_counted && cell_errors != 16'hFFFF;
     assign overflow_step   = overflow_counted && overflow_count != 8'hFF;
 
     always_comb begin
@@ -478,8 +480,8 @@ module client_channel #(
             flush_pending     <= 1'b0;
             cell_errors       <= '0;
             overflow_count    <= '0;
-            error_counted     <= 1'b0;
-            overflow_counted  <= 1'b0;
+            cell_error_counted <= 1'b0;
+            overflow_counted   <= 1'b0;
             write_enable      <= 1'b0;
         end else begin
             write_enable <= 1'b0;
@@ -506,8 +508,8 @@ module client_channel #(
 
             // Errors are counted a cycle late, because the counters sit by
             // the management crossing that reads them, away from the cell logic.
-            error_counted    <= cell_error && counting;
-            overflow_counted <= overflow && counting;
+            cell_error_counted <= cell_error && counting;
+            overflow_counted   <= overflow && counting;
             if (cell_error_step)
                 cell_errors <= cell_errors + 16'd1;
             if (overflow_step)

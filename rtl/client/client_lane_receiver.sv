@@ -28,7 +28,7 @@ module client_lane_receiver #(
     output logic [6:0]  tap,
     output logic [4:0]  slip_offset,
     output logic [15:0] loss_count,
-    output logic        loss_step
+    output logic        loss_counted
 );
 
     localparam logic [31:0] IDLE_WORD  = 32'h6193BD41;
@@ -247,7 +247,12 @@ module client_lane_receiver #(
 
     // Loss is counted apart from the lane clear. A loss request is only
     // ever raised with a calibrate request, so it always falls in a clear.
-    assign loss_step = loss_request && loss_count != 16'hFFFF;
+    // The count saturates, and every loss leaves as loss_counted, also
+    // once the count has reached its top value.
+    logic loss_step;
+
+    assign loss_step    = loss_request && loss_count != 16'hFFFF;
+    assign loss_counted = loss_request;
 
     always_ff @(posedge clock) begin
         if (reset)

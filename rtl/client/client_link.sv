@@ -47,9 +47,9 @@ module client_link #(
     output logic [15:0][15:0] lane_loss_count,
     output logic [3:0][15:0]  cell_errors,
     output logic [3:0][7:0]   overflow_count,
-    output logic [15:0]       lane_loss_step,
-    output logic [3:0]        cell_error_step,
-    output logic [3:0]        overflow_step,
+    output logic [15:0]       lane_loss_counted,
+    output logic [3:0]        cell_error_counted,
+    output logic [3:0]        overflow_counted,
     output logic [3:0][7:0]   client_epoch,
     output logic              all_lanes_lost,
 
@@ -156,7 +156,7 @@ module client_link #(
             .tap             (lane_tap[lane]),
             .slip_offset     (lane_slip_offset[lane]),
             .loss_count      (lane_loss_count[lane]),
-            .loss_step       (lane_loss_step[lane])
+            .loss_counted    (lane_loss_counted[lane])
         );
 
         assign lane_aligned[lane] = lane_state[lane] == STATE_ALIGNED;
@@ -357,8 +357,8 @@ module client_link #(
             .credit_valid    (credit_valid[channel]),
             .cell_errors     (cell_errors[channel]),
             .overflow_count  (overflow_count[channel]),
-            .cell_error_step (cell_error_step[channel]),
-            .overflow_step   (overflow_step[channel])
+            .cell_error_counted (cell_error_counted[channel]),
+            .overflow_counted   (overflow_counted[channel])
         );
 
         ingress_channel ingress (

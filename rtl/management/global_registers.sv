@@ -44,7 +44,7 @@ module global_registers #(
 
     localparam logic [31:0] IDENTITY = 32'h4D424643;
     // image release 2.3, bit 0 marks an image that refuses t = 5
-    localparam logic [31:0] VERSION  = ENABLE_T5 ? 32'h00020500 : 32'h00020501;
+    localparam logic [31:0] VERSION  = ENABLE_T5 ? 32'h00020600 : 32'h00020601;
 
     localparam logic [7:0] ADDRESS_ID           = 8'h00;
     localparam logic [7:0] ADDRESS_VERSION      = 8'h04;

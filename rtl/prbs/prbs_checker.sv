@@ -199,7 +199,7 @@ module prbs_checker #(
     // requiring one bit other than the stuck value among the run's 64 bits.
     logic                   word_valid;
     logic                   word_locked;
-    logic [WIDTH-1:0]       word_miss_search;
+    logic [NIBBLES-1:0]     word_hit_search;
     logic [WIDTH-1:0]       word_miss_own;
     logic                   word_unstuck;
     logic                   searched;
@@ -210,14 +210,13 @@ module prbs_checker #(
     logic                   counted;
     logic [ERROR_BITS-1:0]  word_errors;
     logic [3:0]             window_errors;
-    logic                   window_full;
     logic [4:0]             window_sum;
     logic                   window_end;
     logic                   unlock;
 
     assign searched   = word_valid && !(word_locked && !lock_lost) && !locked;
     assign run_last   = int'(count) == RUN_WORDS - 1;
-    assign lock_taken = searched && word_miss_search == '0 && run_last && (run_unstuck || word_unstuck);
+    assign lock_taken = searched && &word_hit_search && run_last && (run_unstuck || word_unstuck);
     assign locked_now = locked || lock_taken;
 
     always_ff @(posedge clock) begin
@@ -228,8 +227,11 @@ module prbs_checker #(
             word_locked  <= locked_now;
             word_unstuck <= data != {WIDTH{invert_held}};
         end
-        word_miss_search <= data ^ predicted_search;
-        word_miss_own    <= data ^ predicted_own;
+        // The search misses are kept as one hit flag a nibble, so the lock
+        // decision sees a few flags instead of a reduction of every bit.
+        for (int n = 0; n < NIBBLES; n++)
+            word_hit_search[n] <= nibble_ones(data ^ predicted_search, n) == 3'd0;
+        word_miss_own <= data ^ predicted_own;
     end
 
     // The run that takes the lock leaves count and run_unstuck at zero, and
@@ -240,7 +242,7 @@ module prbs_checker #(
             count       <= '0;
             run_unstuck <= 1'b0;
         end else if (searched) begin
-            if (word_miss_search != '0 || run_last) begin
+            if (!(&word_hit_search) || run_last) begin
                 count       <= '0;
                 run_unstuck <= 1'b0;
             end else begin
@@ -277,9 +279,65 @@ module prbs_checker #(
     logic                    counted_locked;
     logic [WINDOW_BITS-1:0]  window_count;
 
-    assign window_sum = 5'(window_errors) + 5'(word_errors);
-    assign window_end = counted && counted_locked && int'(window_count) == WINDOW_WORDS - 1;
-    assign unlock     = window_end && (window_full || window_sum[4]);
+    // The window's end and its loss are decided on flags registered a cycle
+    // ahead, so that the lock's clock enable sees no adder. window_last is
+    // window_count == WINDOW_WORDS - 1, and window_reach[k] is set when k
+    // more errors would fill the window: window_reach[0] is the full flag
+    // and window_reach[k] is full || window_errors >= 16 - k. The loss is
+    // then the flag that word_errors selects, the same test as full ||
+    // window_errors + word_errors >= 16 in the same cycle.
+    logic                    window_last;
+    logic [WIDTH:0]          window_reach;
+    logic [3:0]              next_errors;
+    logic                    next_full;
+    logic [WINDOW_BITS-1:0]  next_count;
+    logic                    window_over;
+
+    // A word_errors above WIDTH cannot occur; the top flag stands in for it.
+    function automatic logic reach_of(input logic [WIDTH:0] reach, input logic [ERROR_BITS-1:0] errors);
+        return int'(errors) > WIDTH ? reach[WIDTH] : reach[errors];
+    endfunction
+
+    function automatic logic [WIDTH:0] reach_flags(input logic full, input logic [3:0] errors);
+        logic [WIDTH:0] reach;
+        for (int k = 0; k <= WIDTH; k++)
+            reach[k] = full || int'(errors) >= 16 - k;
+        return reach;
+    endfunction
+
+    // Word errors of a locked word are also kept in a copy of their own for
+    // the error count, so the window's copy is pulled only by the window.
+    // The keep goes on the flop, because Yosys merges equal flops.
+    logic [ERROR_BITS-1:0] count_errors;
+
+    (* keep *)
+    always_ff @(posedge clock)
+        if (reset)
+            count_errors <= '0;
+        else
+            count_errors <= sum_nibbles(nibble_errors);
+
+    assign window_sum  = 5'(window_errors) + 5'(word_errors);
+    assign window_end  = counted && counted_locked && window_last;
+    assign window_over = reach_of(window_reach, word_errors);
+    assign unlock      = window_end && window_over;
+
+    always_comb begin
+        next_count  = window_count;
+        next_errors = window_errors;
+        next_full   = window_reach[0];
+        if (!counted_locked)
+            next_count = '0;
+        else if (counted)
+            next_count = window_count + 1'b1;
+        if (!counted_locked || window_end) begin
+            next_errors = '0;
+            next_full   = 1'b0;
+        end else if (counted) begin
+            next_errors = window_sum[3:0];
+            next_full   = window_reach[0] || window_sum[4];
+        end
+    end
 
     always_ff @(posedge clock) begin
         if (reset) begin
@@ -288,10 +346,11 @@ module prbs_checker #(
             counted        <= 1'b0;
             counted_locked <= 1'b0;
             window_count   <= '0;
+            window_last    <= 1'b0;
             word_errors    <= '0;
             error_count    <= '0;
             window_errors  <= '0;
-            window_full    <= 1'b0;
+            window_reach   <= reach_flags(1'b0, 4'd0);
             lock_lost      <= 1'b0;
         end else begin
             nibbles_valid  <= word_valid && word_locked;
@@ -300,19 +359,12 @@ module prbs_checker #(
             counted        <= nibbles_valid;
             counted_locked <= locked && !unlock;
             word_errors    <= sum_nibbles(nibble_errors);
-            error_count    <= counted && counted_locked ? word_errors : '0;
+            error_count    <= counted && counted_locked ? count_errors : '0;
             lock_lost      <= unlock;
-            if (!counted_locked)
-                window_count <= '0;
-            else if (counted)
-                window_count <= window_count + 1'b1;
-            if (!counted_locked || window_end) begin
-                window_errors <= '0;
-                window_full   <= 1'b0;
-            end else if (counted) begin
-                window_errors <= window_sum[3:0];
-                window_full   <= window_full || window_sum[4];
-            end
+            window_count   <= next_count;
+            window_last    <= int'(next_count) == WINDOW_WORDS - 1;
+            window_errors  <= next_errors;
+            window_reach   <= reach_flags(next_full, next_errors);
         end
     end
 

@@ -209,9 +209,9 @@ module mortarboard_top #(
     /* verilator lint_off UNUSEDSIGNAL */
     logic [3:0][7:0]   overflow_count;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [15:0]       lane_loss_step;
-    logic [3:0]        cell_error_step;
-    logic [3:0]        overflow_step;
+    logic [15:0]       lane_loss_counted;
+    logic [3:0]        cell_error_counted;
+    logic [3:0]        overflow_counted;
     logic [3:0][7:0]   client_epoch;
     logic              client_clock_gap;
     logic [15:0]       client_gap_count;
@@ -264,9 +264,9 @@ module mortarboard_top #(
         .lane_loss_count         (lane_loss_count),
         .cell_errors             (cell_errors),
         .overflow_count          (overflow_count),
-        .lane_loss_step          (lane_loss_step),
-        .cell_error_step         (cell_error_step),
-        .overflow_step           (overflow_step),
+        .lane_loss_counted       (lane_loss_counted),
+        .cell_error_counted      (cell_error_counted),
+        .overflow_counted        (overflow_counted),
         .client_epoch            (client_epoch),
         .all_lanes_lost          (all_lanes_lost),
         .client_clock_gap        (client_clock_gap),
@@ -467,27 +467,29 @@ module mortarboard_top #(
     // Alarm events
     // ------------------------------------------------------------------------
 
-    logic [15:0] lane_loss_stepped;
+    logic [15:0] lane_loss_seen;
     logic        lane_loss_event;
     logic        cell_error_event;
     logic        overflow_event;
     logic        clock_lost_previous;
     logic        clock_loss_event;
 
-    // The events follow the counter steps and are cleared by reset_n alone,
-    // because an all-lanes loss resets the client domain a few cycles after
-    // its last step, and that reset must not clear the event.
+    // The events follow every counted departure, cell error and overflow,
+    // not the steps of their counts, which saturate. They are cleared by
+    // reset_n alone, because an all-lanes loss resets the client domain a
+    // few cycles after its last departure, and that reset must not clear
+    // the event.
     always_ff @(posedge client_word_clock) begin
         if (client_device_reset) begin
-            lane_loss_stepped <= '0;
+            lane_loss_seen    <= '0;
             lane_loss_event   <= 1'b0;
             cell_error_event  <= 1'b0;
             overflow_event    <= 1'b0;
         end else begin
-            lane_loss_stepped <= lane_loss_step;
-            lane_loss_event   <= |lane_loss_stepped;
-            cell_error_event  <= |cell_error_step;
-            overflow_event    <= |overflow_step;
+            lane_loss_seen    <= lane_loss_counted;
+            lane_loss_event   <= |lane_loss_seen;
+            cell_error_event  <= |cell_error_counted;
+            overflow_event    <= |overflow_counted;
         end
     end
 
