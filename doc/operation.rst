@@ -153,7 +153,7 @@ Step  Board step
       their data sheets. The framer itself cannot check them before the
       PLLs lock.
 3     Read the bitstream's USERCODE over JTAG (interface specification,
-      section 6). Unless it reads 0x00020500, load the image again through
+      section 6). Unless it reads 0x00020600, load the image again through
       the board's configuration port and repeat this step. A second
       mismatch takes the device out of service.
 4     Release the client mapper from its own reset, so its first training
@@ -163,7 +163,7 @@ Step  Board step
 
 After reset_n the host polls VERSION until a read returns a non-zero echo,
 which shows that the management domain is out of reset, and then compares
-it. A VERSION other than 0x00020500 or an ID other than 0x4D424643 means that
+it. A VERSION other than 0x00020600 or an ID other than 0x4D424643 means that
 the image is not trusted, and the device is reloaded as in board step 3
 rather than taken out of service. If the PLL poll of step 5 fails, the
 STATUS bits that stay 0 name the missing clock, the line reference for
@@ -188,7 +188,7 @@ The steps from reset_n to running PLLs and a running line are given below.
      - 15.025 ms
    * - 3
      - Read VERSION (0x0004)
-     - VERSION[31:0] = 0x00020500
+     - VERSION[31:0] = 0x00020600
      - -
    * - 4
      - Read ID (0x0000)

@@ -351,7 +351,7 @@ module management_testbench;
             case (address[15:8])
                 8'h00: case (offset)
                     8'h00: begin value = 32'h4D424643; error = write; end
-                    8'h04: begin value = ENABLE_T5 ? 32'h00020500 : 32'h00020501; error = write; end
+                    8'h04: begin value = ENABLE_T5 ? 32'h00020600 : 32'h00020601; error = write; end
                     8'h08: begin value = model_scratch; if (write) model_scratch = merge(value, data, byte_enable); end
                     8'h0C: begin value = {29'b0, model_control};
                                  if (write) model_control = merge(value, data, byte_enable) & 32'h7; end

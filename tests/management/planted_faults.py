@@ -64,7 +64,7 @@ PLANTS = [
      "client gaps"),
     ("rtl/management/channel_registers.sv", "        if (device_reset)\n            t_next <= {4{3'd2}};",
      "        if (device_reset || reset)\n            t_next <= {4{3'd2}};", "t_next kept"),
-    ("rtl/management/global_registers.sv", "localparam logic [31:0] VERSION  = ENABLE_T5 ? 32'h00020500",
+    ("rtl/management/global_registers.sv", "localparam logic [31:0] VERSION  = ENABLE_T5 ? 32'h00020600",
      "localparam logic [31:0] VERSION  = ENABLE_T5 ? 32'h00020100", "reply bits"),
     ("rtl/management/global_registers.sv", "        if (device_reset)\n            control <= '0;",
      "        if (device_reset || reset)\n            control <= '0;", "kept by management reset"),

@@ -39,13 +39,13 @@ def image_version():
 
 def test_version_matches_interface():
     # the interface specification gives the release 2.2 value
-    assert image_version() == "0x00020500"
+    assert image_version() == "0x00020600"
 
 
 def test_pack_step_sets_usercode(routed):
     result = run([str(SCRIPTS / "pack_bitstream.sh"), "design.config", "design.bit"], routed)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "USERCODE 0x00020500" in result.stdout
+    assert "USERCODE 0x00020600" in result.stdout
 
 
 def test_bitstream_without_usercode_fails(routed):
@@ -53,7 +53,7 @@ def test_bitstream_without_usercode_fails(routed):
     assert packed.returncode == 0, packed.stderr
     check = run(["python3", str(SCRIPTS / "check_usercode.py"), "bare.bit", image_version()], routed)
     assert check.returncode == 1
-    assert "USERCODE 0x00000000, expected 0x00020500" in check.stdout
+    assert "USERCODE 0x00000000, expected 0x00020600" in check.stdout
 
 
 def test_other_usercode_fails(routed):

@@ -240,7 +240,6 @@ strobes).
 | The restart rule is placed in its windows at the top level by CONTROL core and line resets only; a PLL losing lock is not placed there, and no top-level restart lands within the compare's either-outcome window (5 slots before to 12 after slot 1024k + c + 990), which only the compare's model tests reach; the framer bench models the line with a fixed lead | The loss-of-lock stop (up to 7.5 slots after the core reset) is derived in specification section 4.3, not simulated; placing a restart within a few slots of the limit needs the SPI select timed to a line cycle |
 | The Murphi rate model holds three headers in flight, against four or five on the device, and no longer models REFUSED and status bit 2; a change dropped by a first restart escapes its announce-again check if a second restart comes before block 0 reaches the far end | With the queue and every field of the old model it took 30.1 M states and 388 s, over the 300 s limit of a check; the t check still applies to every block 0 (runs/murphi.md) |
 | A request for the current t whose countdown 0 header is built within the rule's window is announced again after a restart, so the channel shows BUSY and refuses requests for four more blocks | The rule undoes the last change whatever its t; such a change runs the countdown and changes nothing (specification section 4.3) |
-| FIFO_OVERFLOW is no longer raised after 255 overflows of one channel since its last client reset | The alarm follows the step of the channel's 8-bit overflow count, which saturates; with correct credits no overflow occurs (functional specification, section 5.3) |
 | A lane that leaves Aligned in the client cycle in which a client reset from CONTROL or a clock loss asserts is neither counted nor alarmed | The reset clears the count in that cycle, and the alarm follows the count's step; a reset started by the all-lanes event comes four or more client cycles after the last step, through the lane state copy, the aligned register, the departure mark and the all-lanes flag (tests/client checks it and measures 4 and 9) |
 | The lanes scenario makes every all-lanes loss between cells with all 16 lanes leaving in one client cycle (spread 0); spreads of 1 to 7 cycles, and losses spread over the 768-cycle window, are not made at the top level. Its two losses inside cells spread over 112 and 24 client cycles | Every testbench lane centres its taps in the same eye and takes the same slip offset; other spreads would need lanes sampled in different eyes or staggered noise starts. tests/client makes the all-lanes loss with the link's own lane timing and checks that every loss step comes before the client reset |
 | The held-low lane break can still frame a cell in its first two words, about 3.5% of the time each, which none of the runs met | For its first 43 bits the lane descrambles to its own earlier line bits (specification section 13.5 says so); the lane then still leaves Aligned within the break |
