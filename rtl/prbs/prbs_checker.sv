@@ -209,8 +209,8 @@ module prbs_checker #(
     logic                   run_unstuck;
     logic                   counted;
     logic [ERROR_BITS-1:0]  word_errors;
-    logic [3:0]             window_errors;
     logic [4:0]             window_sum;
+    logic                   window_full;
     logic                   window_end;
     logic                   unlock;
 
@@ -259,8 +259,8 @@ module prbs_checker #(
     // Errors
     // ------------------------------------------------------------------------
 
-    // The misses of a locked word are counted in nibbles, summed a cycle
-    // later and added to the window a cycle after that. The window stage
+    // The misses of a locked word are counted in nibbles, and a cycle later
+    // summed for the error count and added to the window. The window stage
     // therefore runs on counted_locked, the lock of the cycle before with an
     // ending lock already cleared, and keeps its own word count, so that a
     // restart in the cycle after a full window cannot hide its loss. Words
@@ -279,64 +279,24 @@ module prbs_checker #(
     logic                    counted_locked;
     logic [WINDOW_BITS-1:0]  window_count;
 
-    // The window's end and its loss are decided on flags registered a cycle
-    // ahead, so that the lock's clock enable sees no adder. window_last is
-    // window_count == WINDOW_WORDS - 1, and window_reach[k] is set when k
-    // more errors would fill the window: window_reach[0] is the full flag
-    // and window_reach[k] is full || window_errors >= 16 - k. The loss is
-    // then the flag that word_errors selects, the same test as full ||
-    // window_errors + word_errors >= 16 in the same cycle.
+    // The window sum (the window's errors with those of the counted word)
+    // and the window's last word are registered a cycle ahead, from the
+    // nibble counts, so the lock's clock enable sees only flags. The word
+    // errors are kept for the error count alone.
     logic                    window_last;
-    logic [WIDTH:0]          window_reach;
-    logic [3:0]              next_errors;
-    logic                    next_full;
+    logic                    window_clear;
     logic [WINDOW_BITS-1:0]  next_count;
-    logic                    window_over;
 
-    // A word_errors above WIDTH cannot occur; the top flag stands in for it.
-    function automatic logic reach_of(input logic [WIDTH:0] reach, input logic [ERROR_BITS-1:0] errors);
-        return int'(errors) > WIDTH ? reach[WIDTH] : reach[errors];
-    endfunction
-
-    function automatic logic [WIDTH:0] reach_flags(input logic full, input logic [3:0] errors);
-        logic [WIDTH:0] reach;
-        for (int k = 0; k <= WIDTH; k++)
-            reach[k] = full || int'(errors) >= 16 - k;
-        return reach;
-    endfunction
-
-    // Word errors of a locked word are also kept in a copy of their own for
-    // the error count, so the window's copy is pulled only by the window.
-    // The keep goes on the flop, because Yosys merges equal flops.
-    logic [ERROR_BITS-1:0] count_errors;
-
-    (* keep *)
-    always_ff @(posedge clock)
-        if (reset)
-            count_errors <= '0;
-        else
-            count_errors <= sum_nibbles(nibble_errors);
-
-    assign window_sum  = 5'(window_errors) + 5'(word_errors);
-    assign window_end  = counted && counted_locked && window_last;
-    assign window_over = reach_of(window_reach, word_errors);
-    assign unlock      = window_end && window_over;
+    assign window_end   = counted && counted_locked && window_last;
+    assign unlock       = window_end && (window_full || window_sum[4]);
+    assign window_clear = !counted_locked || window_end;
 
     always_comb begin
-        next_count  = window_count;
-        next_errors = window_errors;
-        next_full   = window_reach[0];
+        next_count = window_count;
         if (!counted_locked)
             next_count = '0;
         else if (counted)
             next_count = window_count + 1'b1;
-        if (!counted_locked || window_end) begin
-            next_errors = '0;
-            next_full   = 1'b0;
-        end else if (counted) begin
-            next_errors = window_sum[3:0];
-            next_full   = window_reach[0] || window_sum[4];
-        end
     end
 
     always_ff @(posedge clock) begin
@@ -349,8 +309,8 @@ module prbs_checker #(
             window_last    <= 1'b0;
             word_errors    <= '0;
             error_count    <= '0;
-            window_errors  <= '0;
-            window_reach   <= reach_flags(1'b0, 4'd0);
+            window_sum     <= '0;
+            window_full    <= 1'b0;
             lock_lost      <= 1'b0;
         end else begin
             nibbles_valid  <= word_valid && word_locked;
@@ -359,12 +319,12 @@ module prbs_checker #(
             counted        <= nibbles_valid;
             counted_locked <= locked && !unlock;
             word_errors    <= sum_nibbles(nibble_errors);
-            error_count    <= counted && counted_locked ? count_errors : '0;
+            error_count    <= counted && counted_locked ? word_errors : '0;
             lock_lost      <= unlock;
             window_count   <= next_count;
             window_last    <= int'(next_count) == WINDOW_WORDS - 1;
-            window_errors  <= next_errors;
-            window_reach   <= reach_flags(next_full, next_errors);
+            window_sum     <= 5'(window_clear ? 4'd0 : window_sum[3:0]) + 5'(sum_nibbles(nibble_errors));
+            window_full    <= !window_clear && (window_full || window_sum[4]);
         end
     end
 
