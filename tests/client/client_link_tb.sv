@@ -76,9 +76,9 @@ module client_link_tb;
     logic [15:0][15:0] lane_loss_count;
     logic [3:0][15:0]  cell_errors;
     logic [3:0][7:0]   overflow_count;
-    logic [15:0]       lane_loss_step;
-    logic [3:0]        cell_error_step;
-    logic [3:0]        overflow_step;
+    logic [15:0]       lane_loss_counted;
+    logic [3:0]        cell_error_counted;
+    logic [3:0]        overflow_counted;
     logic [3:0][7:0]   client_epoch;
     logic              all_lanes_lost;
     logic              client_clock_gap;
@@ -124,9 +124,9 @@ module client_link_tb;
         .lane_loss_count         (lane_loss_count),
         .cell_errors             (cell_errors),
         .overflow_count          (overflow_count),
-        .lane_loss_step          (lane_loss_step),
-        .cell_error_step         (cell_error_step),
-        .overflow_step           (overflow_step),
+        .lane_loss_counted       (lane_loss_counted),
+        .cell_error_counted      (cell_error_counted),
+        .overflow_counted        (overflow_counted),
         .client_epoch            (client_epoch),
         .all_lanes_lost          (all_lanes_lost),
         .client_clock_gap        (client_clock_gap),
@@ -145,54 +145,67 @@ module client_link_tb;
     );
 
     // ------------------------------------------------------------------------
-    // Counter steps
+    // Counters against their events
     // ------------------------------------------------------------------------
 
-    int loss_monitor_errors [16];
-    int cell_monitor_errors [4];
-    int overflow_monitor_errors [4];
+    int         loss_monitor_errors [16];
+    int         cell_monitor_errors [4];
+    int         overflow_monitor_errors [4];
+    logic [3:0] overflow_deposit = '0;
 
     for (genvar lane = 0; lane < 16; lane++) begin : g_loss_monitor
-        count_step_monitor #(
+        count_event_monitor #(
             .WIDTH (16),
             .OWNER ("lane"),
             .INDEX (lane),
             .NAME  ("LOSS_COUNT")
         ) monitor (
-            .clock  (client_clock),
-            .reset  (client_reset),
-            .count  (lane_loss_count[lane]),
-            .step   (lane_loss_step[lane]),
-            .errors (loss_monitor_errors[lane])
+            .clock   (client_clock),
+            .reset   (client_reset),
+            .count   (lane_loss_count[lane]),
+            .counted (lane_loss_counted[lane]),
+            .deposit (1'b0),
+            .errors  (loss_monitor_errors[lane])
         );
     end
 
     for (genvar c = 0; c < 4; c++) begin : g_channel_monitor
-        count_step_monitor #(
+        count_event_monitor #(
             .WIDTH (16),
             .OWNER ("channel"),
             .INDEX (c),
             .NAME  ("CELL_ERRORS")
         ) cell_monitor (
-            .clock  (client_clock),
-            .reset  (client_reset),
-            .count  (cell_errors[c]),
-            .step   (cell_error_step[c]),
-            .errors (cell_monitor_errors[c])
+            .clock   (client_clock),
+            .reset   (client_reset),
+            .count   (cell_errors[c]),
+            .counted (cell_error_counted[c]),
+            .deposit (1'b0),
+            .errors  (cell_monitor_errors[c])
         );
 
-        count_step_monitor #(
+        count_event_monitor #(
             .WIDTH (8),
             .OWNER ("channel"),
             .INDEX (c),
             .NAME  ("overflow count")
         ) overflow_monitor (
-            .clock  (client_clock),
-            .reset  (client_reset),
-            .count  (overflow_count[c]),
-            .step   (overflow_step[c]),
-            .errors (overflow_monitor_errors[c])
+            .clock   (client_clock),
+            .reset   (client_reset),
+            .count   (overflow_count[c]),
+            .counted (overflow_counted[c]),
+            .deposit (overflow_deposit[c]),
+            .errors  (overflow_monitor_errors[c])
         );
+
+        // Saturation takes 255 overflows, far more than the bench can
+        // make, so the count is written one below its top value. The
+        // monitor takes the written value at the next edge.
+        always @(posedge overflow_deposit[c]) begin
+            force dut.g_channel[c].unit.overflow_count = 8'hFE;
+            #1;
+            release dut.g_channel[c].unit.overflow_count;
+        end
     end
 
     function automatic int monitor_errors();
@@ -746,25 +759,25 @@ module client_link_tb;
 
     time all_lost_time;
 
-    // Loss steps from the silent mapper to the client reset that the
-    // all-lanes event starts. A step in the time step of the reset's rise
-    // is taken by the clock block first, so it counts as a step before
+    // Counted losses from the silent mapper to the client reset that the
+    // all-lanes event starts. A loss in the time step of the reset's rise
+    // is taken by the clock block first, so it counts as a loss before
     // the reset, zero cycles ahead of it.
-    bit  step_watch;
-    int  silent_steps [16];
-    int  late_steps;
-    time last_step_time;
+    bit  loss_watch;
+    int  silent_losses [16];
+    int  late_losses;
+    time last_loss_time;
     time reset_rise_time;
 
     always @(posedge client_clock) begin
-        if (step_watch && silence_source != 0) begin
+        if (loss_watch && silence_source != 0) begin
             for (int lane = 0; lane < 16; lane++) begin
-                if (lane_loss_step[lane] === 1'b1) begin
+                if (lane_loss_counted[lane] === 1'b1) begin
                     if (reset_rise_time != 0) begin
-                        late_steps++;
+                        late_losses++;
                     end else begin
-                        silent_steps[lane]++;
-                        last_step_time = $time;
+                        silent_losses[lane]++;
+                        last_loss_time = $time;
                     end
                 end
             end
@@ -772,7 +785,7 @@ module client_link_tb;
     end
 
     always @(posedge client_reset)
-        if (step_watch && silence_source != 0 && reset_rise_time == 0)
+        if (loss_watch && silence_source != 0 && reset_rise_time == 0)
             reset_rise_time = $time;
 
     always @(posedge client_clock) begin
@@ -783,23 +796,23 @@ module client_link_tb;
         end
     end
 
-    // Steps, lane departures and reset requests while a single-lane loss
-    // or an overflow is watched
-    int  watched_loss_steps [16];
-    int  watched_overflow_steps [4];
-    int  watched_cell_steps [4];
+    // Counted events, lane departures and reset requests while a
+    // single-lane loss or an overflow is watched
+    int  watched_losses [16];
+    int  watched_overflows [4];
+    int  watched_cell_errors [4];
     bit  left_aligned [16];
     time calibrate_time [16];
     time departure_time;
-    time overflow_step_time [4];
+    time overflow_event_time [4];
     int  reset_cycles;
     int  fifo_level_peak [4];
 
     always @(posedge client_clock) begin
         if (event_watch) begin
             for (int lane = 0; lane < 16; lane++) begin
-                if (lane_loss_step[lane] === 1'b1)
-                    watched_loss_steps[lane]++;
+                if (lane_loss_counted[lane] === 1'b1)
+                    watched_losses[lane]++;
                 if (lane_state[lane] !== 2'd2)
                     left_aligned[lane] = 1'b1;
                 if (lane_state[lane] === 2'd0 && calibrate_time[lane] == 0)
@@ -808,13 +821,13 @@ module client_link_tb;
                     departure_time = $time;
             end
             for (int c = 0; c < 4; c++) begin
-                if (overflow_step[c] === 1'b1) begin
-                    watched_overflow_steps[c]++;
-                    if (overflow_step_time[c] == 0)
-                        overflow_step_time[c] = $time;
+                if (overflow_counted[c] === 1'b1) begin
+                    watched_overflows[c]++;
+                    if (overflow_event_time[c] == 0)
+                        overflow_event_time[c] = $time;
                 end
-                if (cell_error_step[c] === 1'b1)
-                    watched_cell_steps[c]++;
+                if (cell_error_counted[c] === 1'b1)
+                    watched_cell_errors[c]++;
             end
             if (client_reset_request !== 1'b0 || all_lanes_lost !== 1'b0 || client_reset !== 1'b0)
                 reset_cycles++;
@@ -829,15 +842,15 @@ module client_link_tb;
 
     task automatic start_watch();
         for (int lane = 0; lane < 16; lane++) begin
-            watched_loss_steps[lane] = 0;
+            watched_losses[lane] = 0;
             left_aligned[lane]       = 1'b0;
             calibrate_time[lane]     = 0;
         end
         for (int c = 0; c < 4; c++) begin
-            watched_overflow_steps[c] = 0;
-            watched_cell_steps[c]     = 0;
+            watched_overflows[c] = 0;
+            watched_cell_errors[c]     = 0;
             training_time[c]          = 0;
-            overflow_step_time[c]     = 0;
+            overflow_event_time[c]     = 0;
             fifo_level_peak[c]        = 0;
             delivered_before[c]       = cells_delivered[c];
             flushes_before[c]         = flush_count[c];
@@ -1017,46 +1030,46 @@ module client_link_tb;
 
     // The first lane of every channel leaves Aligned on its own words and
     // the others follow it without a count, though a lane whose own fourth
-    // invalid word comes before the follow counts as well. Every step must
-    // be taken at least a client cycle before client_reset rises, so that
-    // the reset cannot clear a step still pending.
-    task automatic check_loss_steps();
+    // invalid word comes before the follow counts as well. Every loss must
+    // be counted at least a client cycle before client_reset rises, so that
+    // the reset cannot clear a loss still pending.
+    task automatic check_silent_losses();
         string list;
-        int    channel_steps;
+        int    channel_losses;
         list = "";
         for (int lane = 0; lane < 16; lane++)
-            list = {list, $sformatf(" %0d", silent_steps[lane])};
-        $display("all lanes lost: loss steps per lane%s", list);
+            list = {list, $sformatf(" %0d", silent_losses[lane])};
+        $display("all lanes lost: counted losses per lane%s", list);
         if (reset_rise_time == 0) begin
             $display("ERROR: all lanes lost: client_reset did not rise");
             errors++;
-        end else if (last_step_time == 0) begin
-            $display("ERROR: all lanes lost: no loss step before client_reset rose");
+        end else if (last_loss_time == 0) begin
+            $display("ERROR: all lanes lost: no counted loss before client_reset rose");
             errors++;
         end else begin
-            $display("all lanes lost: last loss step %0d client cycles (%0d ps) before client_reset rose",
-                     (reset_rise_time - last_step_time) / CLIENT_PERIOD, reset_rise_time - last_step_time);
-            if (reset_rise_time - last_step_time < CLIENT_PERIOD) begin
-                $display("ERROR: all lanes lost: a loss step %0d ps before client_reset rose",
-                         reset_rise_time - last_step_time);
+            $display("all lanes lost: last counted loss %0d client cycles (%0d ps) before client_reset rose",
+                     (reset_rise_time - last_loss_time) / CLIENT_PERIOD, reset_rise_time - last_loss_time);
+            if (reset_rise_time - last_loss_time < CLIENT_PERIOD) begin
+                $display("ERROR: all lanes lost: a counted loss %0d ps before client_reset rose",
+                         reset_rise_time - last_loss_time);
                 errors++;
             end
         end
-        if (late_steps != 0) begin
-            $display("ERROR: all lanes lost: %0d loss steps after client_reset rose", late_steps);
+        if (late_losses != 0) begin
+            $display("ERROR: all lanes lost: %0d counted losses after client_reset rose", late_losses);
             errors++;
         end
         for (int c = 0; c < 4; c++) begin
-            channel_steps = 0;
+            channel_losses = 0;
             for (int q = 0; q < 4; q++) begin
-                channel_steps += silent_steps[4 * c + q];
-                if (silent_steps[4 * c + q] > 1) begin
-                    $display("ERROR: all lanes lost: %0d loss steps on lane %0d", silent_steps[4 * c + q], 4 * c + q);
+                channel_losses += silent_losses[4 * c + q];
+                if (silent_losses[4 * c + q] > 1) begin
+                    $display("ERROR: all lanes lost: %0d counted losses on lane %0d", silent_losses[4 * c + q], 4 * c + q);
                     errors++;
                 end
             end
-            if (channel_steps == 0) begin
-                $display("ERROR: all lanes lost: no loss step on channel %0d", c);
+            if (channel_losses == 0) begin
+                $display("ERROR: all lanes lost: no counted loss on channel %0d", c);
                 errors++;
             end
         end
@@ -1143,6 +1156,79 @@ module client_link_tb;
                 errors++;
             end
         end
+    endtask
+
+    // The framer holds its rows until every FIFO is full and the mapper
+    // has used its credit, then the mapper starts one more cell on one
+    // channel.
+    task automatic overflow_once(input int channel, input int number);
+        string what;
+        int    overruns_before;
+
+        what = $sformatf("overflow %0d", number);
+        core_cycles(1000);
+        hold_rows = 1'b1;
+        for (int k = 0; k < 100 && !(fifo_level[channel] == 6'd32
+                                       && 8'(view_granted[channel] - sent[channel]) == 8'd0); k++)
+            core_cycles(100);
+        check(fifo_level[channel] == 6'd32 && 8'(view_granted[channel] - sent[channel]) == 8'd0,
+              $sformatf("%s: channel %0d FIFO level %0d, mapper credit %0d with the rows held", what, channel,
+                        fifo_level[channel], 8'(view_granted[channel] - sent[channel])));
+        core_cycles(200);
+        start_watch();
+        overruns_before            = overruns_sent[channel];
+        overrun_position[channel]  = -1;
+        overrun_line_time[channel] = 0;
+        overrun[channel]           = 1'b1;
+
+        for (int k = 0; k < 4000 && overflow_event_time[channel] == 0; k++)
+            @(posedge client_clock);
+        core_cycles(100);
+        hold_rows = 1'b0;
+        for (int k = 0; k < 100 && int'(flush_count[channel]) == flushes_before[channel]; k++)
+            core_cycles(100);
+        wait_traffic(30, 150000);
+        event_watch = 1'b0;
+
+        $display("%s: channel %0d start word beyond a credit of %0d sampled at %0t, overflow counted at %0t", what,
+                 channel, overrun_credit[channel], overrun_line_time[channel], overflow_event_time[channel]);
+        $display("%s: overflow count %0d to %0d with %0d events, flushes %0d to %0d, FIFO level at most %0d", what,
+                 overflows_before[channel], overflow_count[channel], watched_overflows[channel],
+                 flushes_before[channel], flush_count[channel], fifo_level_peak[channel]);
+        check(overruns_sent[channel] == overruns_before + 1 && overrun_credit[channel] == 8'd0,
+              $sformatf("%s: mapper sent %0d cells beyond its credit, the last with %0d left", what,
+                        overruns_sent[channel] - overruns_before, overrun_credit[channel]));
+
+        // one count below 0xFF, one event, one flush
+        for (int c = 0; c < 4; c++) begin
+            int rise;
+            int expected;
+            rise     = c == channel ? 1 : 0;
+            expected = overflows_before[c] + rise > 255 ? 255 : overflows_before[c] + rise;
+            check(int'(overflow_count[c]) == expected && watched_overflows[c] == rise,
+                  $sformatf("%s: channel %0d overflow count %0d to %0d with %0d events, expected %0d and %0d", what,
+                            c, overflows_before[c], overflow_count[c], watched_overflows[c], expected, rise));
+            check(int'(flush_count[c]) == flushes_before[c] + rise,
+                  $sformatf("%s: channel %0d flushes %0d to %0d, expected %0d more", what, c, flushes_before[c],
+                            flush_count[c], rise));
+            check(int'(cell_errors[c]) == cell_errors_before[c] && watched_cell_errors[c] == 0,
+                  $sformatf("%s: channel %0d CELL_ERRORS %0d to %0d", what, c, cell_errors_before[c],
+                            cell_errors[c]));
+            check(fifo_level_peak[c] <= 32,
+                  $sformatf("%s: channel %0d FIFO level reached %0d cells", what, c, fifo_level_peak[c]));
+            check(rows_taken_late[c] == 0,
+                  $sformatf("%s: channel %0d took %0d late rows", what, c, rows_taken_late[c]));
+        end
+
+        // the event within the cell time of the budget, 0.91 us
+        check(overrun_line_time[channel] != 0 && overflow_event_time[channel] > overrun_line_time[channel]
+              && overflow_event_time[channel] - overrun_line_time[channel] <= 910_000,
+              $sformatf("%s: overflow counted at %0t, start word beyond credit sampled at %0t", what,
+                        overflow_event_time[channel], overrun_line_time[channel]));
+        for (int lane = 0; lane < 16; lane++)
+            check(!left_aligned[lane] && watched_losses[lane] == 0,
+                  $sformatf("%s: lane %0d left Aligned", what, lane));
+        check(reset_cycles == 0, $sformatf("%s: client reset requested in %0d cycles", what, reset_cycles));
     endtask
 
     initial begin
@@ -1270,11 +1356,11 @@ module client_link_tb;
                 arm_flush_times();
                 silence_source  = 0;
                 reset_rise_time = 0;
-                last_step_time  = 0;
-                late_steps      = 0;
+                last_loss_time  = 0;
+                late_losses      = 0;
                 for (int lane = 0; lane < 16; lane++)
-                    silent_steps[lane] = 0;
-                step_watch      = 1'b1;
+                    silent_losses[lane] = 0;
+                loss_watch      = 1'b1;
                 silent_start    = (4 * cycle + 400 + 31) / 32 * 32 + 32 * stop_word;
                 silent_end      = silent_start + 32 * 40;
                 wait (silence_source != 0);
@@ -1282,8 +1368,8 @@ module client_link_tb;
                 wait (4 * cycle >= silent_end);
                 if (all_lost_time != 0)
                     $display("all lanes lost: all-lanes flag %0d ps after the source", all_lost_time - silence_source);
-                step_watch = 1'b0;
-                check_loss_steps();
+                loss_watch = 1'b0;
+                check_silent_losses();
                 if (lost_seen || !all_lost_seen) begin
                     $display("ERROR: clock loss %0d, all lanes lost %0d after the mapper went silent", lost_seen,
                              all_lost_seen);
@@ -1572,14 +1658,14 @@ module client_link_tb;
                 for (int q = 0; q < 4; q++) begin
                     int lane;
                     lane = 4 * channel + q;
-                    $display("lane loss: lane %0d LOSS_COUNT %0d to %0d with %0d steps, Calibrate %0d client cycles after the departure",
-                             lane, loss_counts_before[lane], lane_loss_count[lane], watched_loss_steps[lane],
+                    $display("lane loss: lane %0d LOSS_COUNT %0d to %0d with %0d events, Calibrate %0d client cycles after the departure",
+                             lane, loss_counts_before[lane], lane_loss_count[lane], watched_losses[lane],
                              calibrate_time[lane] == 0 ? -1 : int'((calibrate_time[lane] - departure_time) / CLIENT_PERIOD));
                 end
-                $display("lane loss: zero words from %s, channel %0d flushes %0d to %0d, CELL_ERRORS %0d to %0d with %0d steps",
+                $display("lane loss: zero words from %s, channel %0d flushes %0d to %0d, CELL_ERRORS %0d to %0d with %0d events",
                          zero_first_word == IDLE_WORD ? "an idle word" : "inside a cell", channel,
                          flushes_before[channel], flush_count[channel], cell_errors_before[channel],
-                         cell_errors[channel], watched_cell_steps[channel]);
+                         cell_errors[channel], watched_cell_errors[channel]);
                 $display("lane loss: cells delivered while channel %0d was down %0d %0d %0d %0d", channel,
                          delivered_in_loss[0], delivered_in_loss[1], delivered_in_loss[2], delivered_in_loss[3]);
 
@@ -1588,9 +1674,9 @@ module client_link_tb;
                     int rise;
                     rise = lane == lost_lane ? 1 : 0;
                     check(lane_loss_count[lane] === loss_counts_before[lane] + 16'(rise)
-                          && watched_loss_steps[lane] == rise,
-                          $sformatf("lane %0d LOSS_COUNT %0d to %0d with %0d steps, expected a rise of %0d", lane,
-                                    loss_counts_before[lane], lane_loss_count[lane], watched_loss_steps[lane], rise));
+                          && watched_losses[lane] == rise,
+                          $sformatf("lane %0d LOSS_COUNT %0d to %0d with %0d events, expected %0d", lane,
+                                    loss_counts_before[lane], lane_loss_count[lane], watched_losses[lane], rise));
                 end
 
                 // The other lanes of the channel must reach Calibrate by the
@@ -1626,9 +1712,9 @@ module client_link_tb;
                 // count before the lane has left.
                 if (zero_first_word != IDLE_WORD)
                     check(int'(cell_errors[channel]) == cell_errors_before[channel] + 1
-                          && watched_cell_steps[channel] == 1,
-                          $sformatf("channel %0d CELL_ERRORS %0d to %0d with %0d steps for the cut cell", channel,
-                                    cell_errors_before[channel], cell_errors[channel], watched_cell_steps[channel]));
+                          && watched_cell_errors[channel] == 1,
+                          $sformatf("channel %0d CELL_ERRORS %0d to %0d with %0d events for the cut cell", channel,
+                                    cell_errors_before[channel], cell_errors[channel], watched_cell_errors[channel]));
 
                 // the channel itself
                 check(int'(flush_count[channel]) >= flushes_before[channel] + 1,
@@ -1645,69 +1731,30 @@ module client_link_tb;
                                     rows_taken_late[c]));
             end
 
-            // The framer holds its rows until every FIFO is full and the
-            // mapper has used its credit, then the mapper starts one more
-            // cell on one channel.
+            // One overflow, or with +saturate the count written to 0xFE and
+            // then +overflows=N overflows
             "overflow": begin
-                int channel;
+                int          channel;
+                int          overflows;
+                logic [7:0]  count_start;
                 if (!$value$plusargs("overflow_channel=%d", channel))
                     channel = 2;
-                core_cycles(1000);
-                hold_rows = 1'b1;
-                for (int k = 0; k < 100 && !(fifo_level[channel] == 6'd32
-                                               && 8'(view_granted[channel] - sent[channel]) == 8'd0); k++)
-                    core_cycles(100);
-                check(fifo_level[channel] == 6'd32 && 8'(view_granted[channel] - sent[channel]) == 8'd0,
-                      $sformatf("channel %0d FIFO level %0d, mapper credit %0d with the rows held", channel,
-                                fifo_level[channel], 8'(view_granted[channel] - sent[channel])));
-                core_cycles(200);
-                start_watch();
-                overrun[channel] = 1'b1;
-
-                for (int k = 0; k < 4000 && overflow_step_time[channel] == 0; k++)
-                    @(posedge client_clock);
-                core_cycles(100);
-                hold_rows = 1'b0;
-                for (int k = 0; k < 100 && int'(flush_count[channel]) == flushes_before[channel]; k++)
-                    core_cycles(100);
-                wait_traffic(30, 150000);
-                event_watch = 1'b0;
-
-                $display("overflow: channel %0d start word beyond a credit of %0d sampled at %0t, overflow step at %0t",
-                         channel, overrun_credit[channel], overrun_line_time[channel], overflow_step_time[channel]);
-                $display("overflow: overflow count %0d to %0d with %0d steps, flushes %0d to %0d, FIFO level at most %0d",
-                         overflows_before[channel], overflow_count[channel], watched_overflow_steps[channel],
-                         flushes_before[channel], flush_count[channel], fifo_level_peak[channel]);
-                check(overruns_sent[channel] == 1 && overrun_credit[channel] == 8'd0,
-                      $sformatf("mapper sent %0d cells beyond its credit, the last with %0d left",
-                                overruns_sent[channel], overrun_credit[channel]));
-
-                // one count, one step, one flush
-                for (int c = 0; c < 4; c++) begin
-                    int rise;
-                    rise = c == channel ? 1 : 0;
-                    check(int'(overflow_count[c]) == overflows_before[c] + rise && watched_overflow_steps[c] == rise,
-                          $sformatf("channel %0d overflow count %0d to %0d with %0d steps, expected a rise of %0d", c,
-                                    overflows_before[c], overflow_count[c], watched_overflow_steps[c], rise));
-                    check(int'(flush_count[c]) == flushes_before[c] + rise,
-                          $sformatf("channel %0d flushes %0d to %0d, expected %0d more", c, flushes_before[c],
-                                    flush_count[c], rise));
-                    check(int'(cell_errors[c]) == cell_errors_before[c] && watched_cell_steps[c] == 0,
-                          $sformatf("channel %0d CELL_ERRORS %0d to %0d", c, cell_errors_before[c], cell_errors[c]));
-                    check(fifo_level_peak[c] <= 32,
-                          $sformatf("channel %0d FIFO level reached %0d cells", c, fifo_level_peak[c]));
-                    check(rows_taken_late[c] == 0, $sformatf("channel %0d took %0d late rows", c, rows_taken_late[c]));
+                if (!$value$plusargs("overflows=%d", overflows))
+                    overflows = 1;
+                if ($test$plusargs("saturate")) begin
+                    @(negedge client_clock);
+                    overflow_deposit[channel] = 1'b1;
+                    @(negedge client_clock);
+                    overflow_deposit[channel] = 1'b0;
+                    check(overflow_count[channel] == 8'hFE,
+                          $sformatf("channel %0d overflow count %0d after the deposit", channel,
+                                    overflow_count[channel]));
                 end
-
-                // the step within the cell time of the budget, 0.91 us
-                check(overrun_line_time[channel] != 0 && overflow_step_time[channel] > overrun_line_time[channel]
-                      && overflow_step_time[channel] - overrun_line_time[channel] <= 910_000,
-                      $sformatf("overflow step at %0t, start word beyond credit sampled at %0t",
-                                overflow_step_time[channel], overrun_line_time[channel]));
-                for (int lane = 0; lane < 16; lane++)
-                    check(!left_aligned[lane] && watched_loss_steps[lane] == 0,
-                          $sformatf("lane %0d left Aligned in the overflow", lane));
-                check(reset_cycles == 0, $sformatf("client reset requested in %0d cycles", reset_cycles));
+                count_start = overflow_count[channel];
+                for (int number = 1; number <= overflows; number++)
+                    overflow_once(channel, number);
+                $display("overflow: channel %0d overflow count %0d to %0d over %0d overflows", channel, count_start,
+                         overflow_count[channel], overflows);
             end
 
             default: $fatal(1, "unknown scenario %s", scenario);

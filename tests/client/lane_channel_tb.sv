@@ -35,7 +35,7 @@ module lane_channel_tb;
     logic [3:0][6:0]  lane_tap;
     logic [3:0][4:0]  lane_slip_offset;
     logic [3:0][15:0] lane_loss_count;
-    logic [3:0]       lane_loss_step;
+    logic [3:0]       lane_loss_counted;
     logic [3:0]       lane_aligned;
     logic [3:0]       lane_retrain;
 
@@ -58,7 +58,7 @@ module lane_channel_tb;
             .tap             (lane_tap[lane]),
             .slip_offset     (lane_slip_offset[lane]),
             .loss_count      (lane_loss_count[lane]),
-            .loss_step       (lane_loss_step[lane])
+            .loss_counted    (lane_loss_counted[lane])
         );
         assign lane_aligned[lane] = lane_state[lane] == 2'd2;
     end
@@ -79,8 +79,8 @@ module lane_channel_tb;
     logic         credit_valid;
     logic [15:0]  cell_errors;
     logic [7:0]   overflow_count;
-    logic         cell_error_step;
-    logic         overflow_step;
+    logic         cell_error_counted;
+    logic         overflow_counted;
 
     client_channel channel (
         .clock           (clock),
@@ -110,8 +110,8 @@ module lane_channel_tb;
         .credit_valid    (credit_valid),
         .cell_errors     (cell_errors),
         .overflow_count  (overflow_count),
-        .cell_error_step (cell_error_step),
-        .overflow_step   (overflow_step)
+        .cell_error_counted (cell_error_counted),
+        .overflow_counted   (overflow_counted)
     );
 
     // The client link sends the other lanes of a channel to Calibrate when
@@ -139,59 +139,64 @@ module lane_channel_tb;
     end
 
     // ------------------------------------------------------------------------
-    // Counter steps
+    // Counters against their events
     // ------------------------------------------------------------------------
 
-    int loss_monitor_errors [4];
-    int cell_monitor_errors;
-    int overflow_monitor_errors;
+    int         loss_monitor_errors [4];
+    int         cell_monitor_errors;
+    int         overflow_monitor_errors;
+    logic [3:0] loss_deposit = '0;
+    logic       cell_deposit = 1'b0;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_loss_monitor
-        count_step_monitor #(
+        count_event_monitor #(
             .WIDTH (16),
             .OWNER ("lane"),
             .INDEX (lane),
             .NAME  ("LOSS_COUNT")
         ) monitor (
-            .clock  (clock),
-            .reset  (reset),
-            .count  (lane_loss_count[lane]),
-            .step   (lane_loss_step[lane]),
-            .errors (loss_monitor_errors[lane])
+            .clock   (clock),
+            .reset   (reset),
+            .count   (lane_loss_count[lane]),
+            .counted (lane_loss_counted[lane]),
+            .deposit (loss_deposit[lane]),
+            .errors  (loss_monitor_errors[lane])
         );
     end
 
-    count_step_monitor #(
+    count_event_monitor #(
         .WIDTH (16),
         .OWNER ("channel"),
         .INDEX (0),
         .NAME  ("CELL_ERRORS")
     ) cell_monitor (
-        .clock  (clock),
-        .reset  (reset),
-        .count  (cell_errors),
-        .step   (cell_error_step),
-        .errors (cell_monitor_errors)
+        .clock   (clock),
+        .reset   (reset),
+        .count   (cell_errors),
+        .counted (cell_error_counted),
+        .deposit (cell_deposit),
+        .errors  (cell_monitor_errors)
     );
 
-    count_step_monitor #(
+    count_event_monitor #(
         .WIDTH (8),
         .OWNER ("channel"),
         .INDEX (0),
         .NAME  ("overflow count")
     ) overflow_monitor (
-        .clock  (clock),
-        .reset  (reset),
-        .count  (overflow_count),
-        .step   (overflow_step),
-        .errors (overflow_monitor_errors)
+        .clock   (clock),
+        .reset   (reset),
+        .count   (overflow_count),
+        .counted (overflow_counted),
+        .deposit (1'b0),
+        .errors  (overflow_monitor_errors)
     );
 
-    // Step pulses, Calibrate visits and the channel's cell state when the
-    // first lane leaves Aligned, for the loss scenario. Bits 0 and 5 of the
+    // Event pulses, Calibrate visits and the channel's cell state when the
+    // first lane leaves Aligned, for the loss scenarios. Bits 0 and 5 of the
     // one-hot cell state are the gap and the hunt.
-    int         loss_steps [4];
-    int         cell_error_steps;
+    int         loss_events [4];
+    int         cell_error_events;
     logic [3:0] calibrate_seen;
     logic [5:0] cell_state_at_loss;
 
@@ -200,13 +205,13 @@ module lane_channel_tb;
             if (&aligned_register && !(&lane_aligned))
                 cell_state_at_loss = channel.cell_in;
             for (int lane = 0; lane < 4; lane++) begin
-                if (lane_loss_step[lane])
-                    loss_steps[lane]++;
+                if (lane_loss_counted[lane])
+                    loss_events[lane]++;
                 if (lane_state[lane] == 2'd0)
                     calibrate_seen[lane] = 1'b1;
             end
-            if (cell_error_step)
-                cell_error_steps++;
+            if (cell_error_counted)
+                cell_error_events++;
         end
     end
 
@@ -499,18 +504,84 @@ module lane_channel_tb;
         return best_start + (best_length - 1) / 2;
     endfunction
 
-    string scenario;
-    int    late_cycles;
-    int    expected_losses [4];
+    // status count after a number of events, saturating at 0xFFFF
+    function automatic logic [15:0] count_after(input logic [15:0] start, input int events);
+        return int'(start) + events > 32'hFFFF ? 16'hFFFF : 16'(int'(start) + events);
+    endfunction
+
+    localparam int SATURATED_LANE = 1;
+
+    string       scenario;
+    int          late_cycles;
+    int          expected_losses [4];
+    logic [15:0] loss_base [4] = '{default: '0};
+
+    // Saturation takes 65,535 events, far more than can be simulated, so
+    // CELL_ERRORS and one lane's LOSS_COUNT are written to 0xFFFE and the
+    // events after that are real. The monitors take the written values.
+    task automatic deposit_counts();
+        @(negedge clock);
+        force channel.cell_errors = 16'hFFFE;
+        force g_lane[SATURATED_LANE].receiver.loss_count = 16'hFFFE;
+        cell_deposit                 = 1'b1;
+        loss_deposit[SATURATED_LANE] = 1'b1;
+        #1;
+        release channel.cell_errors;
+        release g_lane[SATURATED_LANE].receiver.loss_count;
+        @(negedge clock);
+        cell_deposit = 1'b0;
+        loss_deposit = '0;
+        loss_base[SATURATED_LANE] = 16'hFFFE;
+        $display("deposit: CELL_ERRORS %0d, lane %0d LOSS_COUNT %0d at %0t", cell_errors, SATURATED_LANE,
+                 lane_loss_count[SATURATED_LANE], $time);
+        if (cell_errors !== 16'hFFFE || lane_loss_count[SATURATED_LANE] !== 16'hFFFE) begin
+            $display("ERROR: deposit: CELL_ERRORS %0d, lane %0d LOSS_COUNT %0d", cell_errors, SATURATED_LANE,
+                     lane_loss_count[SATURATED_LANE]);
+            errors++;
+        end
+    endtask
+
+    // The mapper skips one sequence number: one cell error and one flush.
+    task automatic skip_sequence();
+        logic [15:0] cell_errors_before;
+        int          events_before;
+        int          flushes_before;
+        int          written_before;
+
+        cell_errors_before = cell_errors;
+        events_before      = cell_error_events;
+        flushes_before     = flushes;
+        skip_at_cell       = cells_started + 2;
+        for (int k = 0; k < 4000 && cell_error_events == events_before; k++)
+            @(posedge clock);
+        written_before = cells_written;
+        for (int k = 0; k < 8000 && cells_written < written_before + 20; k++)
+            @(posedge clock);
+        repeat (100) @(posedge clock);
+
+        $display("sequence skip: CELL_ERRORS %0d to %0d with %0d events, %0d flushes", cell_errors_before,
+                 cell_errors, cell_error_events - events_before, flushes - flushes_before);
+        if (cell_error_events - events_before != 1 || cell_errors !== count_after(cell_errors_before, 1)) begin
+            $display("ERROR: sequence skip: CELL_ERRORS %0d to %0d with %0d events, expected 1", cell_errors_before,
+                     cell_errors, cell_error_events - events_before);
+            errors++;
+        end
+        if (flushes != flushes_before + 1 || cells_written < written_before + 20) begin
+            $display("ERROR: sequence skip: %0d flushes, %0d cells written after it", flushes - flushes_before,
+                     cells_written - written_before);
+            errors++;
+        end
+    endtask
 
     // One lane carries zero words until it leaves Aligned. The channel
     // follows it to Calibrate and trains again under mapper rule 2.
     task automatic lose_lane(input int lane, input bit in_cell);
         string            where;
         logic [3:0][15:0] counts_before;
-        int               steps_before [4];
+        int               events_before [4];
         logic [15:0]      cell_errors_before;
-        int               cell_steps_before;
+        int               cell_events_before;
+        int               cell_events;
         int               flushes_before;
         int               written_before;
         int               lost_cycle;
@@ -521,9 +592,9 @@ module lane_channel_tb;
         else
             where = $sformatf("lane %0d lost in idle", lane);
         counts_before      = lane_loss_count;
-        steps_before       = loss_steps;
+        events_before      = loss_events;
         cell_errors_before = cell_errors;
-        cell_steps_before  = cell_error_steps;
+        cell_events_before = cell_error_events;
         flushes_before     = flushes;
         calibrate_seen     = '0;
         cell_state_at_loss = '0;
@@ -557,14 +628,14 @@ module lane_channel_tb;
         for (int k = 0; k < 8000 && cells_written < written_before + 20; k++)
             @(posedge clock);
         repeat (100) @(posedge clock);
+        cell_events = cell_error_events - cell_events_before;
 
-        $display("%s: LOSS_COUNT %0d %0d %0d %0d, steps %0d %0d %0d %0d, cell state %b at the loss",
+        $display("%s: LOSS_COUNT %0d %0d %0d %0d, events %0d %0d %0d %0d, cell state %b at the loss",
                  where, lane_loss_count[0], lane_loss_count[1], lane_loss_count[2], lane_loss_count[3],
-                 loss_steps[0] - steps_before[0], loss_steps[1] - steps_before[1], loss_steps[2] - steps_before[2],
-                 loss_steps[3] - steps_before[3], cell_state_at_loss);
-        $display("%s: CELL_ERRORS %0d to %0d with %0d steps, %0d flushes, aligned again after %0d cycles", where,
-                 cell_errors_before, cell_errors, cell_error_steps - cell_steps_before, flushes - flushes_before,
-                 realigned_cycles);
+                 loss_events[0] - events_before[0], loss_events[1] - events_before[1],
+                 loss_events[2] - events_before[2], loss_events[3] - events_before[3], cell_state_at_loss);
+        $display("%s: CELL_ERRORS %0d to %0d with %0d events, %0d flushes, aligned again after %0d cycles", where,
+                 cell_errors_before, cell_errors, cell_events, flushes - flushes_before, realigned_cycles);
         if (in_cell ? (cell_state_at_loss[0] || cell_state_at_loss[5]) : !cell_state_at_loss[0]) begin
             $display("ERROR: %s: the channel was in cell state %b when the lane left", where, cell_state_at_loss);
             errors++;
@@ -572,11 +643,11 @@ module lane_channel_tb;
         for (int other = 0; other < 4; other++) begin
             int rise;
             rise = other == lane ? 1 : 0;
-            if (lane_loss_count[other] !== counts_before[other] + 16'(rise)
-                || loss_steps[other] - steps_before[other] != rise) begin
-                $display("ERROR: %s: lane %0d LOSS_COUNT %0d to %0d with %0d steps, expected a rise of %0d", where,
-                         other, counts_before[other], lane_loss_count[other], loss_steps[other] - steps_before[other],
-                         rise);
+            if (lane_loss_count[other] !== count_after(counts_before[other], rise)
+                || loss_events[other] - events_before[other] != rise) begin
+                $display("ERROR: %s: lane %0d LOSS_COUNT %0d to %0d with %0d events, expected %0d", where,
+                         other, counts_before[other], lane_loss_count[other],
+                         loss_events[other] - events_before[other], rise);
                 errors++;
             end
             if (!calibrate_seen[other]) begin
@@ -584,15 +655,14 @@ module lane_channel_tb;
                 errors++;
             end
         end
-        if (cell_errors - cell_errors_before > 16'd1 || cell_errors < cell_errors_before
-            || int'(cell_errors - cell_errors_before) != cell_error_steps - cell_steps_before) begin
-            $display("ERROR: %s: CELL_ERRORS %0d to %0d with %0d steps", where, cell_errors_before, cell_errors,
-                     cell_error_steps - cell_steps_before);
+        if (cell_events > 1 || cell_errors !== count_after(cell_errors_before, cell_events)) begin
+            $display("ERROR: %s: CELL_ERRORS %0d to %0d with %0d events", where, cell_errors_before, cell_errors,
+                     cell_events);
             errors++;
         end
         // a cell error whose flush is released before the loss is seen
         // leaves the loss a flush of its own
-        if (flushes < flushes_before + 1 || flushes > flushes_before + 1 + int'(cell_errors - cell_errors_before)) begin
+        if (flushes < flushes_before + 1 || flushes > flushes_before + 1 + cell_events) begin
             $display("ERROR: %s: %0d flushes", where, flushes - flushes_before);
             errors++;
         end
@@ -646,6 +716,7 @@ module lane_channel_tb;
             "no_idle":  no_idle = 1'b1;
             "stale":    stale_at_cell = 15;
             "loss":     ;
+            "saturated": ;
             default:    $fatal(1, "unknown scenario %s", scenario);
         endcase
 
@@ -694,6 +765,15 @@ module lane_channel_tb;
             lose_lane(0, 1'b1);
         end
 
+        // events at and one below the top value
+        if (scenario == "saturated") begin
+            deposit_counts();
+            skip_sequence();
+            skip_sequence();
+            lose_lane(SATURATED_LANE, 1'b0);
+            lose_lane(SATURATED_LANE, 1'b0);
+        end
+
         case (scenario)
             "cells": begin
                 if (cell_errors != 16'd0 || flushes != 0 || gaps != 0) begin
@@ -707,6 +787,14 @@ module lane_channel_tb;
                 if (cell_errors > 16'd1 || gaps != 1 || trainings != 2 || channel_epoch != 8'(1 + flushes)) begin
                     $display("ERROR: %0d cell errors, %0d gaps, %0d trainings, epoch %0d after %0d flushes", cell_errors,
                              gaps, trainings, channel_epoch, flushes);
+                    errors++;
+                end
+            end
+            "saturated": begin
+                if (cell_errors !== 16'hFFFF || cell_error_events != 2 || gaps != 2
+                    || channel_epoch != 8'(1 + flushes)) begin
+                    $display("ERROR: CELL_ERRORS %0d with %0d events, %0d gaps, epoch %0d after %0d flushes",
+                             cell_errors, cell_error_events, gaps, channel_epoch, flushes);
                     errors++;
                 end
             end
@@ -736,9 +824,10 @@ module lane_channel_tb;
             errors++;
         end
         for (int lane = 0; lane < 4; lane++) begin
-            if (lane_loss_count[lane] != 16'(expected_losses[lane]) || !lane_aligned[lane]) begin
-                $display("ERROR: lane %0d LOSS_COUNT %0d, expected %0d, aligned %0d", lane, lane_loss_count[lane],
-                         expected_losses[lane], lane_aligned[lane]);
+            if (lane_loss_count[lane] !== count_after(loss_base[lane], expected_losses[lane])
+                || loss_events[lane] != expected_losses[lane] || !lane_aligned[lane]) begin
+                $display("ERROR: lane %0d LOSS_COUNT %0d with %0d events, expected %0d, aligned %0d", lane,
+                         lane_loss_count[lane], loss_events[lane], expected_losses[lane], lane_aligned[lane]);
                 errors++;
             end
         end

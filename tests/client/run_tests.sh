@@ -18,7 +18,7 @@ verilate() {
 }
 
 verilate lane_channel_tb rtl/common/*.sv rtl/client/client_lane_receiver.sv rtl/client/client_channel.sv \
-    tests/client/count_step_monitor.sv tests/client/lane_channel_tb.sv
+    tests/client/count_event_monitor.sv tests/client/lane_channel_tb.sv
 verilate ingress_channel_tb rtl/common/*.sv rtl/ingress/ingress_channel.sv tests/client/ingress_channel_tb.sv
 verilate clock_monitor_tb rtl/common/synchronizer.sv rtl/ingress/client_clock_monitor.sv \
     tests/client/client_reset_generator.sv tests/client/clock_monitor_tb.sv
@@ -34,7 +34,7 @@ verilate_width 4 0
 verilate_width 16 8
 verilate client_test_registers_tb rtl/prbs/client_test_registers.sv tests/client/client_test_registers_tb.sv
 verilate client_link_tb rtl/common/*.sv rtl/client/*.sv rtl/ingress/*.sv rtl/prbs/*.sv tests/client/client_reset_generator.sv \
-    tests/client/count_step_monitor.sv tests/client/client_link_tb.sv
+    tests/client/count_event_monitor.sv tests/client/client_link_tb.sv
 
 failures=0
 run() {
@@ -48,7 +48,7 @@ run() {
     fi
 }
 
-for scenario in cells sequence damage no_idle stale loss; do
+for scenario in cells sequence damage no_idle stale loss saturated; do
     run "lane_$scenario" "$build/lane_channel_tb/simulation" "+scenario=$scenario"
 done
 run lane_late_training "$build/lane_channel_tb/simulation" +scenario=cells +late=3000
@@ -72,6 +72,8 @@ run link_lanes_lost_reset "$build/client_link_tb/simulation" +scenario=lanes_los
 run link_lane_loss_late "$build/client_link_tb/simulation" +scenario=lane_loss +lost_lane=12 +zero_word=9
 # the channel at t = 2, whose FIFO drains fastest
 run link_overflow_t2 "$build/client_link_tb/simulation" +scenario=overflow +overflow_channel=0
+# overflow count written to 0xFE, then three overflows, the last two at the top value
+run link_overflow_saturated "$build/client_link_tb/simulation" +scenario=overflow +saturate +overflows=3
 
 echo "client tests: $failures failed"
 [ "$failures" -eq 0 ]

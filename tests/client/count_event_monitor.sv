@@ -1,9 +1,9 @@
 // ============================================================================
-// count_step_monitor.sv
-// Status counter against its step output
+// count_event_monitor.sv
+// Saturating status counter against its event
 // ============================================================================
 
-module count_step_monitor #(
+module count_event_monitor #(
     parameter int    WIDTH = 16,
     parameter string OWNER = "lane",
     parameter int    INDEX = 0,
@@ -12,7 +12,8 @@ module count_step_monitor #(
     input  logic             clock,
     input  logic             reset,
     input  logic [WIDTH-1:0] count,
-    input  logic             step,
+    input  logic             counted,
+    input  logic             deposit,
     output int               errors
 );
 
@@ -25,7 +26,8 @@ module count_step_monitor #(
 
     logic [2:0]       reset_history = '1;
     logic [WIDTH-1:0] count_previous;
-    logic             step_previous;
+    logic             counted_previous;
+    logic [WIDTH-1:0] expected;
 
     initial errors = 0;
 
@@ -37,16 +39,24 @@ module count_step_monitor #(
         errors++;
     endtask
 
+    // A count written by the testbench (deposit high at this edge) is
+    // taken as it stands.
     always @(posedge clock) begin
         reset_history = {reset_history[1:0], reset !== 1'b0};
-        if (reset_history == 3'b000) begin
-            if (step_previous === 1'b1 && count_previous === '1)
-                report($sformatf("stepped at its top value %0d", count_previous));
-            else if (count !== count_previous + WIDTH'(step_previous))
-                report($sformatf("moved from %0d to %0d with its step at %b", count_previous, count, step_previous));
+        if (reset_history == 3'b000 && deposit !== 1'b1) begin
+            expected = count_previous;
+            if (counted_previous === 1'b1 && count_previous !== '1)
+                expected = count_previous + WIDTH'(1);
+            if (count !== expected) begin
+                if (counted_previous === 1'b1 && count_previous === '1)
+                    report($sformatf("moved from %0d to %0d on an event at its top value", count_previous, count));
+                else
+                    report($sformatf("moved from %0d to %0d with its event at %b", count_previous, count,
+                                     counted_previous));
+            end
         end
-        count_previous = count;
-        step_previous  = step;
+        count_previous   = count;
+        counted_previous = counted;
     end
 
 endmodule
