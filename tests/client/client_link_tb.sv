@@ -198,9 +198,9 @@ module client_link_tb;
             .errors  (overflow_monitor_errors[c])
         );
 
-        // Saturation takes 255 overflows, far more than the bench can
-        // make, so the count is written one below its top value. The
-        // monitor takes the written value at the next edge.
+        // The count is forced one below its top value, which saves 254
+        // overflows of about 73 us each. The monitor takes the written
+        // value at the next edge.
         always @(posedge overflow_deposit[c]) begin
             force dut.g_channel[c].unit.overflow_count = 8'hFE;
             #1;

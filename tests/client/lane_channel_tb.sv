@@ -516,9 +516,10 @@ module lane_channel_tb;
     int          expected_losses [4];
     logic [15:0] loss_base [4] = '{default: '0};
 
-    // Saturation takes 65,535 events, far more than can be simulated, so
-    // CELL_ERRORS and one lane's LOSS_COUNT are written to 0xFFFE and the
-    // events after that are real. The monitors take the written values.
+    // Saturation takes 65,535 events, and one lane loss with its training
+    // lasts about 114 us, so CELL_ERRORS and one lane's LOSS_COUNT are
+    // forced to 0xFFFE and only the events after that are real. The
+    // monitors take the written values.
     task automatic deposit_counts();
         @(negedge clock);
         force channel.cell_errors = 16'hFFFE;

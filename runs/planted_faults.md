@@ -224,3 +224,60 @@ The unmutated `lanes_lost` runs show one loss step on lanes 0, 5, 7, 8, 10,
 (60.00 ns) at stop word 4. Four cycles is the least that the link allows,
 since the state copy, the aligned register, the departure mark and the
 all-lanes flag lie between a lane's last step and the request of the reset.
+
+## Counts judged against their events, events at saturated counts
+
+The lane receivers and client channels bring out every counted departure,
+cell error and overflow (loss_counted, cell_error_counted, overflow_counted),
+also once the count has saturated. The monitor of tests/client
+(count_event_monitor.sv) judges each count against its event in every
+client cycle. The count must rise by one on an event below its top value and
+stay unchanged on an event at the top value or without an event. Two runs
+make events at saturated counts. `lane_saturated` forces CELL_ERRORS and
+lane 1's LOSS_COUNT to 0xFFFE, then makes two sequence skips and two losses
+of lane 1 in idle. `link_overflow_saturated` forces the overflow count of
+channel 2 to 0xFE and makes three overflows beyond the credit. Each event
+must give exactly one pulse of its output and leave the count at its
+saturated value.
+
+On 35721c1 the client tests pass (35 runs, 0 failed). Each plant below was
+run with `tests/client/run_tests.sh` on a mutated copy of that tree outside
+the worktree. Rows 40 to 42 are the table rows on their moved lines, and the
+others are hand plants.
+
+| Copy | Fault | Failing runs |
+|---|---|---|
+| Row 40 | cell_error_step only at 0xFFFF | lane_sequence, lane_damage, lane_loss, lane_saturated, link_lanes_lost, link_clock_gap, link_lane_loss, link_lanes_lost_reset, link_lane_loss_late |
+| Row 41 | loss_step only at 0xFFFF | lane_loss, lane_saturated, link_lanes_lost, link_clock_gap, link_lane_loss, link_lanes_lost_reset, link_lane_loss_late |
+| Row 42 | LOSS_COUNT taken in every cycle without loss_step | 23 runs, every lane and link run |
+| Loss gated | loss_counted = loss_step | lane_saturated |
+| Cell error gated | cell_error_counted gated by CELL_ERRORS != 0xFFFF | lane_saturated |
+| Overflow gated | overflow_counted gated by the overflow count != 0xFF | link_overflow_saturated |
+| Loss count wraps | loss_step without its guard | lane_saturated |
+| Cell error count wraps | cell_error_step without its guard | lane_saturated |
+| Overflow count wraps | overflow_step without its guard | link_overflow_saturated |
+
+Some of the failing lines are shown below.
+
+```
+ERROR: channel 0 CELL_ERRORS moved from 0 to 0 with its event at 1 at 182438421
+ERROR: lane 1 lost in idle: lane 1 LOSS_COUNT 65535 to 65535 with 0 events, expected 1
+ERROR: sequence skip: CELL_ERRORS 65535 to 65535 with 0 events, expected 1
+ERROR: overflow 2: channel 2 overflow count 255 to 255 with 0 events, expected 255 and 1 at 319851345
+ERROR: lane 1 LOSS_COUNT moved from 65535 to 0 on an event at its top value at 380878575
+ERROR: channel 2 overflow count moved from 255 to 0 on an event at its top value at 261723825
+```
+
+`scripts/mutants.py --build` on a copy of 35721c1 whose table held rows 1,
+40, 41 and 42 caught 4 of 4 in 1 min 56 s, the unmutated checks passing.
+Row 40 now fails nine runs instead of two, because the monitor sees every
+cell error that leaves the count where it was. The three gated plants leave
+the count and its event in agreement, so the monitor passes them. Only the
+pulse counts of the two saturated runs catch them.
+
+The counts reach 0xFFFE and 0xFE by a forced write. Real events would take
+65,535 losses or cell errors (a lane loss with its training lasts about
+114 us) and 254 overflows (about 73 us each), so the count path from zero to
+the written value is not run. A lane loss inside a cell at a saturated
+count, and the ALARMS bits that the top level raises from these outputs,
+were not run in this record.
