@@ -93,7 +93,7 @@ module prbs_checker #(
         $error("prbs_checker: own tap %0d reaches past the lock run", OWN_LONGEST);
     end
 
-    // misses are counted in nibbles, then the nibble counts are added
+    // search misses are judged in nibbles
     localparam int NIBBLES = (WIDTH + 3) / 4;
 
     function automatic logic [2:0] nibble_ones(input logic [WIDTH-1:0] value, input int nibble);
@@ -104,10 +104,21 @@ module prbs_checker #(
         return count;
     endfunction
 
-    function automatic logic [ERROR_BITS-1:0] sum_nibbles(input logic [NIBBLES-1:0][2:0] counts);
+    // the misses of a locked word are counted in bytes
+    localparam int BYTES = (WIDTH + 7) / 8;
+
+    function automatic logic [3:0] byte_ones(input logic [WIDTH-1:0] value, input int index);
+        logic [3:0] count;
+        count = '0;
+        for (int i = 8 * index; i < 8 * index + 8 && i < WIDTH; i++)
+            count = count + {3'b0, value[i]};
+        return count;
+    endfunction
+
+    function automatic logic [ERROR_BITS-1:0] sum_bytes(input logic [BYTES-1:0][3:0] counts);
         logic [ERROR_BITS-1:0] sum;
         sum = '0;
-        for (int n = 0; n < NIBBLES; n++)
+        for (int n = 0; n < BYTES; n++)
             sum = sum + ERROR_BITS'(counts[n]);
         return sum;
     endfunction
@@ -259,7 +270,7 @@ module prbs_checker #(
     // Errors
     // ------------------------------------------------------------------------
 
-    // The misses of a locked word are counted in nibbles, and a cycle later
+    // The misses of a locked word are counted in bytes, and a cycle later
     // summed for the error count and added to the window. The window stage
     // therefore runs on counted_locked, the lock of the cycle before with an
     // ending lock already cleared, and keeps its own word count, so that a
@@ -274,14 +285,14 @@ module prbs_checker #(
     // locked_now keeps the window sum off the history path. Older history
     // entries may also turn to received bits, which is harmless because the
     // next lock's taps reach only into its own run.
-    logic                    nibbles_valid;
-    logic [NIBBLES-1:0][2:0] nibble_errors;
+    logic                    bytes_valid;
+    logic [BYTES-1:0][3:0]   byte_errors;
     logic                    counted_locked;
     logic [WINDOW_BITS-1:0]  window_count;
 
     // The window sum (the window's errors with those of the counted word)
     // and the window's last word are registered a cycle ahead, from the
-    // nibble counts, so the lock's clock enable sees only flags. The word
+    // byte counts, so the lock's clock enable sees only flags. The word
     // errors are kept for the error count alone.
     logic                    window_last;
     logic                    window_clear;
@@ -301,8 +312,8 @@ module prbs_checker #(
 
     always_ff @(posedge clock) begin
         if (reset) begin
-            nibbles_valid  <= 1'b0;
-            nibble_errors  <= '0;
+            bytes_valid    <= 1'b0;
+            byte_errors    <= '0;
             counted        <= 1'b0;
             counted_locked <= 1'b0;
             window_count   <= '0;
@@ -313,17 +324,17 @@ module prbs_checker #(
             window_full    <= 1'b0;
             lock_lost      <= 1'b0;
         end else begin
-            nibbles_valid  <= word_valid && word_locked;
-            for (int n = 0; n < NIBBLES; n++)
-                nibble_errors[n] <= word_valid && word_locked ? nibble_ones(word_miss_own, n) : 3'd0;
-            counted        <= nibbles_valid;
+            bytes_valid    <= word_valid && word_locked;
+            for (int n = 0; n < BYTES; n++)
+                byte_errors[n] <= word_valid && word_locked ? byte_ones(word_miss_own, n) : 4'd0;
+            counted        <= bytes_valid;
             counted_locked <= locked && !unlock;
-            word_errors    <= sum_nibbles(nibble_errors);
+            word_errors    <= sum_bytes(byte_errors);
             error_count    <= counted && counted_locked ? word_errors : '0;
             lock_lost      <= unlock;
             window_count   <= next_count;
             window_last    <= int'(next_count) == WINDOW_WORDS - 1;
-            window_sum     <= 5'(window_clear ? 4'd0 : window_sum[3:0]) + 5'(sum_nibbles(nibble_errors));
+            window_sum     <= 5'(window_clear ? 4'd0 : window_sum[3:0]) + 5'(sum_bytes(byte_errors));
             window_full    <= !window_clear && (window_full || window_sum[4]);
         end
     end
