@@ -18,7 +18,7 @@ if [ "${1:-}" = release ] && ! command -v rumur >/dev/null; then
 fi
 
 # tools that come with the machine
-tools="yosys nextpnr-ecp5 ecppack ecpunpack verilator iverilog git"
+tools="yosys yosys-abc sby nextpnr-ecp5 ecppack ecpunpack verilator iverilog git"
 [ "${1:-}" = release ] && tools="$tools rumur verilator_coverage gcc"
 for tool in $tools; do
     command -v "$tool" >/dev/null || { echo "missing tool: $tool"; exit 1; }

@@ -41,3 +41,6 @@ if [ "$status" -eq 0 ] || ! echo "$fired" | grep -q 'assertion expected$'; then
     exit 1
 fi
 echo "PASS prbs rule-break run stopped by the payload checker assertion, as expected"
+
+# Sequence checker equal to its release 2.5 reference at both widths
+sh "$source_root/tests/prbs/proof/prove.sh" "$build/proof" "$source_root/rtl/prbs/prbs_checker.sv"
