@@ -47,15 +47,15 @@ prove() {
 # Equivalence of the checker with the release 2.5 reference
 if [ "$checker" != planted ]; then
     [ -f "$checker" ] || { echo "FAIL prbs proof: $checker missing"; exit 1; }
-    status=0
+    # A checker that differs may give no counterexample at WIDTH 16
+    # within the time-out, so the proof stops at the first task not proved.
     for task in lane payload; do
         prove "$checker" "$task" "$build/$task"
-        [ "$(cat "$build/$task.outcome")" = "PASS rc 0" ] || status=1
+        if [ "$(cat "$build/$task.outcome")" != "PASS rc 0" ]; then
+            echo "FAIL prbs proof: the checker differs from the release 2.5 reference or was not proved"
+            exit 1
+        fi
     done
-    if [ "$status" -ne 0 ]; then
-        echo "FAIL prbs proof: the checker differs from the release 2.5 reference or was not proved"
-        exit 1
-    fi
     echo "PASS prbs proof: locked, lock_lost and error_count equal to the release 2.5 reference at WIDTH 4 and 16"
     exit 0
 fi
