@@ -224,3 +224,45 @@ The unmutated `lanes_lost` runs show one loss step on lanes 0, 5, 7, 8, 10,
 (60.00 ns) at stop word 4. Four cycles is the least that the link allows,
 since the state copy, the aligned register, the departure mark and the
 all-lanes flag lie between a lane's last step and the request of the reset.
+
+## Sequence checker equivalence proof
+
+`tests/prbs/proof/prove.sh` proves rtl/prbs/prbs_checker.sv of 64ab8fb equal
+in locked, lock_lost and error_count to the release 2.5 checker, with `abc
+pdr` and every input free after a reset in the first cycle. Its planted mode
+(`prove.sh BUILD planted`) edits two copies of the checker. loss_early loses
+a window with 15 errors (`>= 15 - k` in the reach flags), and window_short
+ends each window a word early (window_last set at WINDOW_WORDS - 2). The
+results are listed below, each run alone on a shared machine.
+
+| Checker | Task | Engine | Result | Time |
+|---|---|---|---|---|
+| 64ab8fb | lane, WIDTH 4 | abc pdr | PASS | 15 to 19 s |
+| 64ab8fb | payload, WIDTH 16 | abc pdr | PASS | 33 to 53 s |
+| loss_early | lane | abc pdr | FAIL, step 91 | 13 s |
+| loss_early | payload | abc pdr | time-out | 900 s |
+| loss_early | payload_search | abc bmc3, controls fixed | FAIL, step 24 | 74 s |
+| window_short | lane | abc pdr | FAIL, step 92 | 10 s |
+| window_short | payload | abc pdr | time-out | 900 s |
+| window_short | payload | abc pdr, controls fixed | no result | 300 s, stopped |
+| window_short | payload_search | abc bmc3, controls free | no result at step 13 | 600 s, stopped |
+| window_short | payload_search | abc bmc3, controls fixed | FAIL, step 23 | 40 s |
+| row 16 | lane | abc pdr | FAIL, step 23 | 1 s |
+
+```
+prbs proof lane on loss_early.sv: FAIL rc 2, 13 s
+      failed assertion prbs_checker_miter._witness_.check_485 at prbs_checker_miter.sv:75.13-75.59 step 91
+prbs proof payload_search on window_short.sv: FAIL rc 2, 40 s
+      failed assertion prbs_checker_miter._witness_.check_1198 at prbs_checker_miter.sv:73.13-73.49 step 23
+```
+
+At WIDTH 16 neither fault gave a counterexample to the proof, so a checker
+that differs only at that width fails the unit check by the 900 s time-out
+and without a trace. The planted mode therefore searches WIDTH 16 with
+`abc bmc3` to depth 32, PATTERN 0, INVERT and RESTART clear, ENABLE set and
+a word every cycle. The proof stops at the first width not proved, so row 16
+of the planted-fault table (word_unstuck inverted) fails it in 1 s.
+
+The proof covers the checker alone at the two widths that the design uses,
+with free start values for flops without a reset. The payload checker
+around it and the test pages are left to the testbenches.
