@@ -233,12 +233,13 @@ pdr` and every input free after a reset in the first cycle. Its planted mode
 (`prove.sh BUILD planted`) edits two copies of the checker. loss_early loses
 a window with 15 errors (`>= 15 - k` in the reach flags), and window_short
 ends each window a word early (window_last set at WINDOW_WORDS - 2). The
-results are listed below, each run alone on a shared machine.
+results are listed below, from runs on a shared machine with at most two
+at a time.
 
 | Checker | Task | Engine | Result | Time |
 |---|---|---|---|---|
 | 64ab8fb | lane, WIDTH 4 | abc pdr | PASS | 15 to 19 s |
-| 64ab8fb | payload, WIDTH 16 | abc pdr | PASS | 33 to 53 s |
+| 64ab8fb | payload, WIDTH 16 | abc pdr | PASS | 33 to 52 s |
 | loss_early | lane | abc pdr | FAIL, step 91 | 13 s |
 | loss_early | payload | abc pdr | time-out | 900 s |
 | loss_early | payload_search | abc bmc3, controls fixed | FAIL, step 24 | 74 s |
