@@ -238,8 +238,8 @@ at a time.
 
 | Checker | Task | Engine | Result | Time |
 |---|---|---|---|---|
-| 64ab8fb | lane, WIDTH 4 | abc pdr | PASS | 15 to 19 s |
-| 64ab8fb | payload, WIDTH 16 | abc pdr | PASS | 33 to 52 s |
+| 64ab8fb | lane, WIDTH 4 | abc pdr | PASS | 15 to 30 s |
+| 64ab8fb | payload, WIDTH 16 | abc pdr | PASS | 33 to 54 s |
 | loss_early | lane | abc pdr | FAIL, step 91 | 13 s |
 | loss_early | payload | abc pdr | time-out | 900 s |
 | loss_early | payload_search | abc bmc3, controls fixed | FAIL, step 24 | 74 s |
