@@ -1084,3 +1084,76 @@ change in the core domain alone moved the release floor by 6.6 MHz.
 
 runs/placement_run27_variant_seed7.png shows seed 7 of the variant, the seed
 under the bar.
+
+## Run 28: sequence checker window sum registered ahead (release 2.6 netlist)
+
+Before the change, `scripts/pnr.sh` on run 27's variant netlist (SHA-1
+8cf17b1a..., the netlist of the release 2.5 tree) with seed 7 gave client_word
+154.46 MHz again, the figure of run 27 to the digit:
+
+    Info: Max frequency for clock        '$glbnet$client_word_clock': 154.46 MHz (PASS at 150.01 MHz)
+
+The limiting path ran from lane 4's word_errors flop, placed 24 columns from
+the rest of its checker, through the 5-bit window adder, window_full and
+unlock to the CE of locked. word_errors fed both the window and the error
+count output, which the placer pulls toward the client test registers.
+
+The checker now registers the window sum (the window's errors plus those of
+the word being counted) a cycle ahead, straight from the miss counts, so the
+loss is `window_end && (window_full || window_sum[4])` on flops only and
+window_end is three flops (window_last is also registered ahead). word_errors
+now feeds only the error count. The search misses are registered as one hit
+flag per nibble, and the misses of a locked word are counted in bytes, so
+the 16-bit payload checker's window sum adds two counts. The outputs are
+unchanged to the cycle: the abc pdr proof in the prbs check
+(tests/prbs/proof) proves locked, lock_lost and error_count equal to the
+release 2.5 checker at WIDTH 4 and 16. A first form with registered
+threshold flags put an add, a clear and four compares in series and gave
+154.73 MHz for the client link out of context (against 200.92 MHz for the
+release 2.5 link, seed 1), so it was replaced before this run. The final
+form gave 189.39 MHz out of context, limited by the payload checker's
+unchanged predicted_own path.
+
+Netlists of 4796954 (`make -j3 closure`, 32 min 55 s wall): release
+12d4948b..., variant d57079a7.... The design has 34,290 TRELLIS_FF (104 fewer
+than run 27), 44,133 and 44,128 TRELLIS_COMB and 136 DP16KD.
+
+| Clock (MHz) | R4 | R5 | R6 | R7 | R8 | R9 | V4 | V5 | V6 | V7 | V8 | V9 | Bar |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| client_word | 173.52 | 178.54 | 173.70 | 175.65 | 173.79 | 171.61 | 172.06 | 176.40 | 181.85 | 171.88 | 175.93 | 165.89 | 157.5 |
+| core | 119.65 | 119.52 | 111.68 | 120.53 | 119.40 | 121.97 | 114.73 | 117.61 | 113.70 | 114.12 | 117.16 | 113.91 | 94.5 |
+| line_word | 188.29 | 186.22 | 174.79 | 181.52 | 179.37 | 171.09 | 177.87 | 188.54 | 180.15 | 180.70 | 181.59 | 186.60 | 157.5 |
+| management | 153.16 | 150.83 | 156.25 | 143.97 | 145.43 | 139.06 | 154.44 | 151.10 | 138.08 | 135.59 | 148.19 | 155.28 | 52.5 |
+
+    closure: 12 of 12 seed runs meet every clock with the bar, hold and crossings
+
+Every seed of both netlists meets every clock with the 5% bar. The lowest
+client_word is 171.61 MHz on R9 and 165.89 MHz on V9 (run 27: 159.54 and
+154.46). Hold was clean on all twelve (68,262 checks each, worst slack
+17 ps on R4, 59 ps elsewhere), the routed crossings were within their
+bounds (12 pairs, none failing), and every bitstream was read back with
+USERCODE 0x00020600.
+
+No client_word limit runs through a sequence checker. The limits are the
+client I/O reset copy's route to the credit output's IOL (R4, R5, R7, V4,
+V7, V8, 5.11 to 5.32 ns of routing), lane receiver state and calibration
+flops (R6, V5, V6, V9), a lane tap read into the client page (R8) and a
+channel's gap_error into flush_pending (R9).
+
+| Seed | client_word | core | line_word | management |
+|---|---|---|---|---|
+| R4 | client I/O reset copy to the credit IOL LSR (0.50, 5.27) | channel 0 read_cell to owed (3.17, 5.18) | bank 10 RAM to read_data (4.26, 1.05) | SPI request to ALARM_ENABLE (1.65, 4.87) |
+| R5 | client I/O reset copy to the credit IOL LSR (0.50, 5.11) | channel 3 word_next to window CE (2.34, 6.03) | bank 10 RAM to read_data (4.26, 1.11) | SPI receive to request CE (1.65, 4.97) |
+| R6 | lane 14 receiver calibrate_phase to dwell (1.48, 4.28) | channel 2 encoder readable to row copy RAM RSTB (1.74, 7.21) | line_slot to lead_reached (2.22, 3.50) | SPI request to core reset request (1.65, 4.74) |
+| R7 | client I/O reset copy to the credit IOL LSR (0.50, 5.20) | channel 2 ingress RAM DOB to window (4.80, 3.49) | bank 15 RAM to read_data (4.26, 1.25) | SPI request to ALARM_ENABLE (1.84, 5.11) |
+| R8 | lane 11 receiver tap to client page group_data (0.75, 5.00) | framer 0 reset to channel 2 encoder columns_ready LSR (1.40, 6.97) | bank 15 RAM to read_data (4.26, 1.31) | SPI receive to reply (1.84, 5.04) |
+| R9 | channel 0 gap_error to flush_pending (1.48, 4.35) | channel 2 word_next to window CE (2.45, 5.75) | bank 10 RAM to read_data (4.26, 1.58) | SPI receive to request CE (1.84, 5.36) |
+| V4 | client I/O reset copy to the credit IOL LSR (0.50, 5.32) | channel 1 read_cell to owed (3.28, 5.44) | bank 15 RAM to read_data (4.26, 1.36) | SPI request to management client reset (1.84, 4.64) |
+| V5 | lane 10 receiver current_state to its CE (1.29, 4.37) | channel 2 read_cell to owed (3.33, 5.17) | bank 14 RAM to read_data (4.26, 1.04) | SPI request to bus read data (1.84, 4.78) |
+| V6 | lane 9 receiver judged to dwell (1.29, 4.20) | channel 3 word_next to window CE (2.45, 6.34) | bank 7 RAM to read_data (4.26, 1.29) | SPI request to ALARM_ENABLE (1.65, 5.59) |
+| V7 | client I/O reset copy to the credit IOL LSR (0.50, 5.32) | framer 0 reset to channel 1 encoder word_t_code (1.12, 7.65) | bank 7 RAM to read_data (4.26, 1.27) | SPI request to ALARM_ENABLE (1.84, 5.54) |
+| V8 | client I/O reset copy to the credit IOL LSR (0.50, 5.19) | channel 2 read_cell to owed (3.30, 5.24) | bank 9 RAM to read_data (4.26, 1.24) | SPI receive to request CE (1.65, 5.09) |
+| V9 | lane 12 receiver current_state to its CE (1.29, 4.73) | channel 3 read_cell to owed (3.28, 5.50) | bank 6 RAM to read_data (4.26, 1.10) | SPI request to management client reset (1.84, 4.61) |
+
+runs/placement_run28_variant_seed7.png shows seed 7 of the variant, the seed
+under the bar in run 27.
