@@ -68,7 +68,7 @@ status=0
 for fault in loss_early window_short; do
     copy=$build/planted/$fault.sv
     case $fault in
-        loss_early)   edit='s/>= 16 - k;/>= 15 - k;/' ;;
+        loss_early)   edit='s/(window_full \|\| window_sum\[4\])\);/\1 || \&window_sum[3:0]);/' ;;
         window_short) edit='s/(window_last +<= .*) == WINDOW_WORDS - 1;/\1 == WINDOW_WORDS - 2;/' ;;
     esac
     sed -E "$edit" "$root/rtl/prbs/prbs_checker.sv" > "$copy"

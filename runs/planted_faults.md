@@ -324,3 +324,17 @@ of the planted-fault table (word_unstuck inverted) fails it in 1 s.
 The proof covers the checker alone at the two widths that the design uses,
 with free start values for flops without a reset. The payload checker
 around it and the test pages are left to the testbenches.
+
+The final checker of 4796954 (window sum registered ahead, byte counts) was
+proved again, and the loss_early plant now adds 15 errors as a loss
+(`|| &window_sum[3:0]`), since the reach flags are gone.
+
+```
+prbs proof lane on prbs_checker.sv: PASS rc 0, 11 s
+prbs proof payload on prbs_checker.sv: PASS rc 0, 57 s
+prbs proof lane on loss_early.sv: FAIL rc 2, 18 s
+prbs proof payload_search on loss_early.sv: FAIL rc 2, 64 s
+prbs proof lane on window_short.sv: FAIL rc 2, 10 s
+prbs proof payload_search on window_short.sv: FAIL rc 2, 53 s
+PASS prbs proof: every planted fault gives a counterexample
+```
