@@ -80,6 +80,7 @@ module tb_gate;
         .lane_break         (16'd0),
         .lane_noise         (16'd0),
         .cell_error_request (4'd0),
+        .overrun_request    (4'd0),
         .pause_cells        (1'b0),
         .credit             (credit),
         .client_clock       (client_clock),

@@ -18,6 +18,7 @@ module client_mapper #(
     input  logic [15:0] lane_break,
     input  logic [15:0] lane_noise,
     input  logic [3:0]  cell_error_request,
+    input  logic [3:0]  overrun_request,
     input  logic        pause_cells,
     input  logic        credit_stuck,
     input  logic        credit,
@@ -112,8 +113,10 @@ module client_mapper #(
     int              credit_retrains;
     int              alignment_slips;
     int              epochs_started [4];
+    int              overruns_sent [4];
 
     logic [3:0]      error_pending;
+    logic [3:0]      overrun_pending;
 
     task automatic start_training(input int c, input string reason);
         channel_state[c] = TRAINING;
@@ -159,10 +162,12 @@ module client_mapper #(
             cells_sent[c]        = 0;
             trainings[c]         = 0;
             epochs_started[c]    = 0;
+            overruns_sent[c]     = 0;
         end
         credit_retrains = 0;
         alignment_slips = 0;
         error_pending   = 4'b0;
+        overrun_pending = 4'b0;
     end
 
     // rule 5
@@ -171,6 +176,13 @@ module client_mapper #(
         outstanding = granted[c] - sent[c];
         return !pause_cells && channel_state[c] == RUNNING && credit_known[c] && credit_valid[c]
             && !credit_test[c] && lanes_aligned[c] == 4'hF && outstanding >= 8'd1 && outstanding <= 8'd32;
+    endfunction
+
+    // A requested overrun breaks rule 5 once, with the credit used up and
+    // every other condition of the rule met.
+    function automatic logic may_overrun(input int c);
+        return overrun_pending[c] && !pause_cells && channel_state[c] == RUNNING && credit_known[c]
+            && credit_valid[c] && !credit_test[c] && lanes_aligned[c] == 4'hF && granted[c] == sent[c];
     endfunction
 
     function automatic logic [31:0] start_word(input logic [7:0] sequence_number, input logic [7:0] cell_epoch_value,
@@ -353,7 +365,7 @@ module client_mapper #(
                 continue;
             end
 
-            if (cell_word[c] == 0 && gap_left[c] == 0 && may_start_cell(c)) begin
+            if (cell_word[c] == 0 && gap_left[c] == 0 && (may_start_cell(c) || may_overrun(c))) begin
                 if (payload_pattern_on[c]) begin
                     // cell bit b is cell_data[2047 - b]
                     for (int b = 0; b < 2048; b++)
@@ -377,6 +389,11 @@ module client_mapper #(
                     error_pending[c]                       = 1'b0;
                     cell_damage[c][next_random() % 4] = 1'b1;
                     note($sformatf("channel %0d cell %0d gets a bad start word parity", c, sent[c]));
+                end
+                if (may_overrun(c)) begin
+                    overrun_pending[c] = 1'b0;
+                    overruns_sent[c]++;
+                    note($sformatf("channel %0d cell %0d sent beyond the credit of %0d", c, sent[c], granted[c]));
                 end
                 sent[c]++;
                 cells_sent[c]++;
@@ -695,12 +712,19 @@ module client_mapper #(
         discard_credit_state("mapper reset");
     end
 
-    // cell error requests from the testbench
+    // cell error and overrun requests from the testbench
     initial forever begin
         @(cell_error_request);
         for (int c = 0; c < 4; c++)
             if (cell_error_request[c])
                 error_pending[c] = 1'b1;
+    end
+
+    initial forever begin
+        @(overrun_request);
+        for (int c = 0; c < 4; c++)
+            if (overrun_request[c])
+                overrun_pending[c] = 1'b1;
     end
 
     final begin

@@ -44,6 +44,7 @@ module components_tb;
         .lane_break         (lane_break),
         .lane_noise         (16'd0),
         .cell_error_request (cell_error_request),
+        .overrun_request    (4'd0),
         .pause_cells        (1'b0),
         .credit_stuck       (1'b0),
         .credit             (credit),

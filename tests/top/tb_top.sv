@@ -111,6 +111,7 @@ module tb_top;
     logic [15:0] lane_break   = '0;
     logic [15:0] lane_noise   = '0;
     logic [3:0]  cell_error_request = '0;
+    logic [3:0]  overrun_request    = '0;
     logic        pause_cells  = 1'b0;
     logic        credit_stuck = 1'b0;
     logic        client_clock;
@@ -131,6 +132,7 @@ module tb_top;
         .lane_break         (lane_break),
         .lane_noise         (lane_noise),
         .cell_error_request (cell_error_request),
+        .overrun_request    (overrun_request),
         .pause_cells        (pause_cells),
         .credit_stuck       (credit_stuck),
         .credit             (credit),
