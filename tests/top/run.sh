@@ -6,7 +6,7 @@
 
 set -u
 
-build=${1:?usage: run.sh BUILD_FOLDER [ci|release|restart|cutoff|prbs|rate5|resets|gaps|lanes|latency|operation|operation-short-wait|light]}
+build=${1:?usage: run.sh BUILD_FOLDER [ci|release|restart|cutoff|prbs|rate5|resets|gaps|lanes|overflows|latency|operation|operation-short-wait|light]}
 scenario=${2:-ci}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/top
@@ -31,13 +31,15 @@ finish() {
 
 # The restart, header cut-off, test pattern, t = 5, domain reset, clock gap,
 # all-lanes loss, write latency and operating manual scenarios run beside the
-# main one.
+# main one. The repeated overflow scenario makes 260 overflows of one channel
+# in 12 ms of device time, about 10 minutes of simulation, so it runs in the
+# release list only.
 case $scenario in
-    ci)                                                                   runs=(ci restart cutoff prbs rate5 resets gaps lanes latency operation) ;;
-    release)                                                              runs=(release restart cutoff prbs rate5 resets gaps lanes latency operation) ;;
-    restart|cutoff|prbs|rate5|resets|gaps|lanes|latency|operation|light)  runs=("$scenario") ;;
-    operation-short-wait)                                                 runs=() ;;
-    *)                                                                    result arguments fail "scenario $scenario is not ci, release, restart, cutoff, prbs, rate5, resets, gaps, lanes, latency, operation, operation-short-wait or light"; finish ;;
+    ci)                                                                             runs=(ci restart cutoff prbs rate5 resets gaps lanes latency operation) ;;
+    release)                                                                        runs=(release restart cutoff prbs rate5 resets gaps lanes overflows latency operation) ;;
+    restart|cutoff|prbs|rate5|resets|gaps|lanes|overflows|latency|operation|light)  runs=("$scenario") ;;
+    operation-short-wait)                                                           runs=() ;;
+    *)                                                                              result arguments fail "scenario $scenario is not ci, release, restart, cutoff, prbs, rate5, resets, gaps, lanes, overflows, latency, operation, operation-short-wait or light"; finish ;;
 esac
 
 # ----------------------------------------------------------------------------
@@ -49,7 +51,8 @@ for tool in verilator python3 timeout; do
 done
 for file in rtl/top/mortarboard_top.sv model/fecmodel/compare.py tests/top/tb_top.sv \
             tests/top/restart_steps.svh tests/top/prbs_steps.svh tests/top/rate5_steps.svh \
-            tests/top/resets_steps.svh tests/top/gaps_steps.svh tests/top/lanes_steps.svh tests/top/latency_steps.svh \
+            tests/top/resets_steps.svh tests/top/gaps_steps.svh tests/top/lanes_steps.svh tests/top/overflows_steps.svh \
+            tests/top/latency_steps.svh \
             tests/top/operation_steps.svh tests/top/light_steps.svh tests/top/cutoff_steps.svh scripts/operation_steps.py scripts/job_slots.sh \
             tests/top/client_mapper.sv tests/top/line_receiver.sv tests/top/spi_host.sv \
             tests/top/components_tb.sv tests/cases/model_compare_line.txt tests/cases/model_compare_cells.txt; do
@@ -255,7 +258,9 @@ scenario_run() {
     local run=$1
     local limit=1200
     local length=()
-    [ "$run" = release ] && limit=3600
+    case $run in
+        release|overflows) limit=3600 ;;
+    esac
     if [ "$run" = rate5 ] && [ "$scenario" = release ]; then
         limit=1200
         length=(+full_length)
@@ -340,7 +345,7 @@ short_wait_run() {
 # longest start first. The planted run follows the restart one, and the cut
 # wait the operation one, which end well before the main one. The first
 # scenario runs in the slot that make gave this script.
-longest_first=(release resets rate5 lanes ci prbs operation restart cutoff gaps latency)
+longest_first=(overflows release resets rate5 lanes ci prbs operation restart cutoff gaps latency)
 launch_order=()
 for run in "${longest_first[@]}" "${runs[@]}"; do
     [[ " ${runs[*]} " == *" $run "* && " ${launch_order[*]} " != *" $run "* ]] && launch_order+=("$run")

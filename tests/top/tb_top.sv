@@ -614,6 +614,8 @@ module tb_top;
             cutoff_scenario();
         if (scenario == "lanes")
             lanes_scenario();
+        if (scenario == "overflows")
+            overflows_scenario();
 
         power_up();
         traffic("t2", 3.5, 1'b1);
@@ -709,6 +711,7 @@ module tb_top;
     `include "light_steps.svh"
     `include "cutoff_steps.svh"
     `include "lanes_steps.svh"
+    `include "overflows_steps.svh"
 `ifdef HEADER_PROBE
     `include "header_probe.svh"
 `endif
