@@ -7,7 +7,7 @@
     localparam logic [15:0] CLIENT_GAPS = 16'h0020;
     localparam logic [15:0] LINE_STATUS = 16'h0300;
 
-    localparam logic [31:0] VERSION_VALUE          = 32'h0002_0500;
+    localparam logic [31:0] VERSION_VALUE          = 32'h0002_0600;
     localparam int          STATUS_CLIENT_IN_RESET = 4;
 
     localparam logic [11:0] ALARM_LOSS_OF_CLIENT   = 12'h007;
