@@ -655,3 +655,78 @@ A lane held low descrambles to its own last 43 line bits before the zeros
 begin, so the first two words of a break can still frame a cell, where their
 top byte lies within one bit of 0xD5 (9 of 256 values). This did not occur
 in these runs.
+
+## Repeated FIFO overflows and saturated counts
+
+On the RTL before 64ab8fb the top took FIFO_OVERFLOW from the step of each
+channel's 8-bit overflow count, and LANE_LOSS and CELL_ERROR from the steps
+of LOSS_COUNT and CELL_ERRORS. The counts saturate, so the 256th overflow of
+a channel since its last client reset, and a departure or cell error at a
+count of 0xFFFF, set no alarm. Since 64ab8fb the lane receivers and client
+channels bring out every counted departure, cell error and overflow, and the
+top takes the alarm events from those while the counts still saturate.
+
+The overflows scenario (tests/top/overflows_steps.svh, in the release list
+and run alone as `run.sh BUILD overflows`) starts a payload test on channel
+2, so that the core reads nothing from its FIFO. The mapper's overrun request
+then sends one good cell with the current epoch and the expected sequence
+number once its credit of 32 cells is used, 260 times with no client reset
+between. After every overrun the host polls ALARMS within the 26 us of
+procedures 4.6, reads FLUSH_COUNT 2 and CHANNEL_STATUS 2 and clears the bit.
+Each overflow is held to ALARMS 0x008, alarm_n low with only FIFO_OVERFLOW
+enabled and high after the clear, FLUSH_COUNT one higher, CELL_ERRORS
+unchanged, no FIFO write between the cell and the new epoch, and the next
+epoch one higher with a credit of 32. The test then ends and every channel
+runs at full rate. CELL_ERRORS of channel 1 and LOSS_COUNT of lane 13 are
+then forced to 0xFFFF for two client cycles and read back over SPI before a
+cell error and a 2 us break of lane 13 are made.
+
+Every overrun cell left the mapper 11.4 us after its credit ran out (24.8 us
+for the first), because the host's five frames take longer than the mapper's
+refill, against the 2 us of the reported case. Every FIFO_OVERFLOW that was
+set was seen at the first reply, 16.5 us after the cell.
+
+On the RTL of 369566b with the tests of 55d839e, overflows 1 to 255 passed
+and every later one failed, as did both saturated cases.
+
+```
+overflows: CHECK overflow_255_alarm  PASS at 10810116 ns cell sent 11.4 us after the credit ran out, ALARMS 008 16.5 us after the cell, poll of 26 us held
+overflows: CHECK overflow_256_alarm  FAIL at 10867888 ns cell sent 11.4 us after the credit ran out, ALARMS 000 33.0 us after the cell, poll of 26 us did not hold
+overflows: CHECK overflow_256_pin    FAIL at 10867888 ns alarm_n high while the bit was set, high after the clear
+overflows: CHECK saturated_cell_error_alarm  FAIL at 11532260 ns ALARMS 000 33.1 us after the request, poll of 29 us did not hold
+overflows: CHECK saturated_lane_loss_alarm   FAIL at 11643473 ns ALARMS 004 35.0 us after the break began, poll of 27 us did not hold
+```
+
+The runs are listed below. Both took 12 ms of device time, and the line
+compare passed in both with no bit mismatched.
+
+| RTL | Checks passed | Failed | Simulation |
+|---|---|---|---|
+| 369566b | 814 | 15: the alarm and pin checks of overflows 256 to 260, both of each saturated case, and the run's clean end | 611 s |
+| 6fdf5af | 829 | 0 | 605 s |
+
+In a scratch copy with six overruns, plants each failed their checks: a bad
+start word parity on the second overrun cell (its alarm, pin and counts
+checks, CELL_ERRORS 0 then 1, and the alarm checks of the next three, whose
+polls still found that CELL_ERROR), the device's credit check forced to
+accept the sixth (alarm, pin and counts, no new epoch, and the line compare
+on the cells that the accepted one overwrote), no force on CELL_ERRORS
+(`cell_errors_saturated` and `saturated_cell_errors_kept`) and the force put
+on lane 12 instead of 13 (`loss_count_saturated` and
+`saturated_loss_count_kept`).
+
+The ci list (`TOP_JOBS=6 run.sh BUILD ci`, with the document copy described
+below) ran its scenarios in 256 s, the resets scenario the longest at 250 s.
+With the overflows scenario added it took 659 s, the overflows scenario
+alone 643 s, so the scenario stays out of the ci list. On 6fdf5af the ci list
+passes 920 of 923 checks with doc/operation.rst as it is, because section 2.1
+step 3 still expects VERSION 0x00020500 while the RTL reads 0x00020600
+(`op_2.1_step_3`, the operation run's clean end and the cut wait, which
+stops at that step). With OPERATION_DOC naming a copy that expects
+0x00020600 it passed 923 of 923.
+
+Not checked: a FIFO_OVERFLOW set later than the first reply would be seen
+only by the second read, 24.7 us after the cell, and no run set it that
+late. The FLUSH_COUNT term of the counts check was seen failing only
+together with other terms. The overflow count itself is not readable, so its
+saturation at 255 is seen only through the alarm of the RTL before 64ab8fb.
