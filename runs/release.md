@@ -1,5 +1,46 @@
 # Release checks
 
+## Release 2.6: release run of 54c6445
+
+`make release` (scripts/release.sh) was run once end to end from a clean
+clone of "Merge branch 'wt-alarmtop' ..." (54c6445e), with an empty HOME,
+the installs of `.ci/run` and the committed seed 6. Its RTL is that of
+4796954: the netlist has the SHA-1 of run 28's release netlist
+(12d4948b...), and seeds 6 to 9 reproduced run 28's figures to the digit,
+every seed starting from the same initial density penalty (0.000045). It
+took 3,743 s (62 min 23 s), and every verdict item passed.
+
+| Check | Result | Time |
+|---|---|---|
+| CI checks (`make -k -j11 test`) | 15 passed, 0 failed (349 model and tool tests; top level 923 checks; planted faults 28 rows caught; the prbs check with the checker proof) | planted faults 776 s, top level 615 s, synthesis 350 s, management unit 331 s, client unit 224 s, prbs 110 s |
+| Murphi models | both complete with no error (credit_flush 4,887,728 states, rate_change 6,686,860 states); all ten cleared rules give their counterexample | 271 s |
+| Release scenario set (release, restart, cutoff, prbs, rate5, resets, gaps, lanes, overflows, latency and the whole operating manual, from a random start state) | 2,004 passed, 0 failed (CHECK lines: release 97, restart 62, cutoff 37, prbs 92, rate5 145, resets 179, gaps 62, lanes 134, overflows 821, latency 56, operation 289); the eleven line compares pass with no mismatched bit, and the planted bit is caught | 859 s (scenarios 711 s) |
+| Line coverage, ci and release sets merged | 93.3% of RTL lines (2,266 of 2,428) | 1,620 s |
+| Gate-level smoke on the synthesized netlist | 12 passed, 0 failed (28 headers, 104 cells compared) | 410 s |
+| Four-state run after reset (Icarus) | 2,133 passed, 0 failed (5 outputs, 2,128 control signals, 11 primitive instances skipped) | 246 s |
+| Place and route, seeds 6 to 9, with pack, USERCODE, crossing delays and hold | all four meet every clock with the 5% bar; every bitstream read back with USERCODE 0x00020600; the twelve routed crossing pairs within bounds on all four; hold clean on all four (68,262 checks, worst slack 59 ps) | 714 to 1,108 s |
+| Verdict (`scripts/release_verdict.py`, with the 5% bar) | 8 of 8 passed: the committed seed 6 and at least one of seeds 7 to 9 meet every clock, and all four are reported | 3,743 s in all |
+
+The four seeds, in MHz against targets of 150 (client_word and line_word),
+90 (core) and 50 (management); the bar is 157.5, 94.5 and 52.5.
+
+| Seed | client_word | core | line_word | management |
+|---|---|---|---|---|
+| 6 (committed) | 173.70 (+15.8%) | 111.68 (+24.1%) | 174.79 (+16.5%) | 156.25 |
+| 7 | 175.65 (+17.1%) | 120.53 (+33.9%) | 181.52 (+21.0%) | 143.97 |
+| 8 | 173.79 (+15.9%) | 119.40 (+32.7%) | 179.37 (+19.6%) | 145.43 |
+| 9 | 171.61 (+14.4%) | 121.97 (+35.5%) | 171.09 (+14.1%) | 139.06 |
+
+The overflows scenario is new in the release set. Its 260 overflows of
+channel 2 each set FIFO_OVERFLOW, the last as the first:
+
+    CHECK overflow_260_alarm  PASS at 11016612 ns cell sent 11.4 us after the credit ran out, ALARMS 008 16.5 us after the cell, poll of 26 us held
+    CHECK overflow_260_counts PASS at 11016612 ns FLUSH_COUNT 260 then 261, CELL_ERRORS 0 then 0, 0 FIFO writes after the cell before the new epoch, epoch 4 then 5 with credit 32 used
+
+It takes 12 ms of device time and ran beside the other scenarios, so the
+release set took 368 s longer than in release 2.5. Coverage counts 8 more
+RTL lines than in release 2.5, from the window sum of the sequence checker.
+
 ## Release 2.5: release run of 128b2f3
 
 `make release` (scripts/release.sh) was run once end to end from a clean
