@@ -229,7 +229,7 @@ strobes).
 
 | Issue | Reason |
 |---|---|
-| CI takes 7 min 41 s on an idle machine (clean clone of f6348d4), 9 min 25 s beside one testbench build (9aad61c), 10 min 20 s beside a synthesis run (661f89a) and more than 22 minutes on a loaded one; synthesis and the top-level check end within half a minute of each other and set it | Yosys synthesizes on one core (592 s in the clean-clone CI of 661f89a, 1,303 to 1,327 s beside other work); the job limit bounds the processes but cannot shorten synthesis (runs/ci_time.md). `make -n test` runs the checks marked `+` in the Makefile, because make treats them as recursive. The jobserver hand-over uses make's fifo form, which needs GNU make 4.4 or later (the machine has 4.4.1) |
+| CI takes 10 min 56 s on an idle machine (clean clone of af3de65, the planted faults longest at 656 s since each prbs row also runs the checker proof), 9 min 25 s beside one testbench build (9aad61c), 10 min 20 s beside a synthesis run (661f89a) and more than 22 minutes on a loaded one; synthesis and the top-level check end within half a minute of each other and set it | Yosys synthesizes on one core (592 s in the clean-clone CI of 661f89a, 1,303 to 1,327 s beside other work); the job limit bounds the processes but cannot shorten synthesis (runs/ci_time.md). `make -n test` runs the checks marked `+` in the Makefile, because make treats them as recursive. The jobserver hand-over uses make's fifo form, which needs GNU make 4.4 or later (the machine has 4.4.1) |
 | A client clock stop shorter than 31 ns is never caught, and one of 31 to 43 ns only at some phases, so such a stop placed mid-cell can still deliver a cell with one wrong bit per lane and its descrambler copy | The core samples a heartbeat that changes every 13.33 ns with its 11.11 ns clock, and a shorter stop cannot be told from the heartbeat's own jitter (specification section 5.4) |
 | Out-of-context client link (4796954, seed 1: 189.39 MHz) and line side (186.12 and 181.16 MHz) miss the 200 MHz that leaves a third of margin; the framer reaches 130.70 MHz on seed 1 at 120 MHz (632cd36) | The client link is limited by the payload checker's own prediction (code_held through five LUTs to word_miss_own, 1.48 ns logic, 3.81 ns routing); the release 2.5 link reached 200.92 MHz on the same seed, limited elsewhere, and its spread between seeds (176.68 to 200.92 MHz) is larger than the change. On the full device the client_word limits lie elsewhere, above the bar (run 28). The bank RAMs' clock-to-out without an output register limits the line side (the DP16KD output register is not inferred by Yosys); the idle sequence decode limits the framer |
 | client_word on the full device is set by the client I/O reset copy's route to the credit output's IOL (0.50 ns of logic, 5.11 to 5.32 ns of routing on six of twelve seeds) and by lane receiver flops; the variant's lowest is 165.89 MHz on seed 9, 5.3% above the bar (run 28) | The reset copy sits beside its other loads and no location constraint was added; the placer moves these floors by several MHz between runs with no change in the client logic |

@@ -174,3 +174,11 @@ with its count step monitor and single-lane loss.
 On a clean clone of f6348d4 (the release 2.5 tree with the client link
 bench's single-lane loss and overflow runs), on an otherwise idle machine,
 the same command passed 15 of 15 in 7 min 41 s wall (96 min of user time).
+
+On a clean clone of af3de65 (the release 2.6 tree with its records), on an
+otherwise idle machine, the same command passed 15 of 15 in 10 min 56 s wall
+(134 min of user time). The planted faults took 656 s (every prbs row whose
+bench passes now also runs the checker proof), the top-level check 560 s
+(923 checks; the overflows scenario runs in the release list only),
+synthesis 446 s, and the prbs check 176 s with the abc pdr proof at both
+widths.
