@@ -63,9 +63,8 @@ redone when the content of its inputs changes.
 ## Status
 
 Release 2.6 is met at 54c6445 ("Merge branch 'wt-alarmtop' ..."), whose
-netlist is that of 4796954
-(run 28); later commits change run records, this file and one sentence
-of specification section 5.3, and no RTL. Every counted
+netlist is that of 4796954 (run 28); later commits change run records, this
+file and one sentence of specification section 5.3, and no RTL. Every counted
 lane departure, cell error and FIFO overflow now sets its ALARMS bit, also
 once its count has saturated: the top takes the three client alarm events
 from the counted events, not from the steps of the counts (interface
